@@ -1,0 +1,321 @@
+sorgue-psync specification
+==========================
+
+sorgue-psync is the receive-and-sync block of a pseudolite master station, one block per chip. It takes 12-bit I/Q samples from the RF front end, removes the master's own emission with a replica from the transmit modulator, and tracks the code and carrier of every slave pseudolite in four identical tracking partitions. After each slave's code epoch it sends a correction word (slave ID, code phase, carrier phase and frequency corrections) to the modulator, which broadcasts it in the next TDMA slot. The block is built on IHP SG13G2 with OpenROAD-flow-scripts.
+
+Ports, registers and handshakes are specified in the interface specification (doc/interface.rst). This document gives the function, the clocking, the resets and the physical plan.
+
+Levels and sizing
+-----------------
+
+=========  ===============  ===================  ===================  ==========================================
+level      module           instances            planned cells        SRAMs
+=========  ===============  ===================  ===================  ==========================================
+top        ``psync``        1                    14,000 (own logic)   one 1P 256x32, two 1P 256x64
+partition  ``psync_track``  ``u_track0`` to 3    17,000 each          two 2P 256x32 each
+=========  ===============  ===================  ===================  ==========================================
+
+The sizing parameter is ``CORRELATORS`` in the package ``psync_pkg``, accepted from 3 to 5. A partition holds ``SLAVES = 2*CORRELATORS`` slaves, so the network holds 24 to 40 slaves. It is a package constant because a hardened partition is instantiated without parameter overrides. The value 4 gives 8 slaves per partition and 32 in the network, and every width below is given for that value.
+
+Slave ``s`` of partition ``p`` has the network slave ID ``8p + s``.
+
+Clocks
+------
+
+================  =============================  ==========  ===================  ==================
+clock             source                         period      setup uncertainty    hold uncertainty
+================  =============================  ==========  ===================  ==================
+``clk_core``      pin ``clk_core``               7.519 ns    0.23 ns              0.05 ns
+``clk_smp``       ``clk_core`` divided by 2      15.038 ns   0.45 ns              0.05 ns
+``clk_loop``      ``clk_core`` divided by 4      30.077 ns   0.90 ns              0.05 ns
+``scan_clk``      pin ``scan_clk``, shift only   50 ns       0.90 ns              0.05 ns
+================  =============================  ==========  ===================  ==================
+
+The three functional clocks are synchronous and every path among them is timed with the default single-cycle relationship. There is no clock group, false path or multicycle path among them.
+
+Divider and ``div_sync``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``psync_clkgen`` holds a two-bit down counter ``phase``. ``clk_smp`` is ``phase[0]`` and ``clk_loop`` is ``phase[1]``, so both rise together when the counter wraps from 0 to 3, and ``clk_smp`` rises alone when it steps from 2 to 1.
+
+``div_sync`` is sampled on every ``clk_core`` rising edge by ``sync_capture``, and ``sync_previous`` holds the value of the edge before. Let E0 be the edge that first samples ``div_sync`` high after it was sampled low. Counting the following ``clk_core`` rising edges as E1, E2 and so on:
+
+- on E1, E2 and E3 the counter steps down but stops at 0 instead of wrapping;
+- on E4 both ``clk_smp`` and ``clk_loop`` rise, and from then on ``clk_loop`` rises on every fourth edge and ``clk_smp`` on every second edge.
+
+If the counter is 3 after E0, the stepping on E1 to E3 is the normal count, and nothing changes. Otherwise the resynchronization holds the clocks low for one to three extra ``clk_core`` cycles, so a divided period is only ever stretched, never shortened. The front-end and modulator dividers follow the same rule from the same ``div_sync``, so all three blocks rise on E4. A level held high is one rising edge and reloads once.
+
+When a ``div_sync`` edge finds the counter at any value other than 3 after E0, the phase moves. ``psync_clkgen`` then asserts the ``clk_smp`` and ``clk_loop`` domain resets from E1 for 16 ``clk_core`` cycles, and they are released through their synchronizers as after a pin reset. A phase move therefore acts as ``rst_smp_n`` and ``rst_loop_n`` asserted together. An edge that moves nothing asserts no reset.
+
+The start-up sequence is: clocks running, ``div_sync`` pulsed (high for at least one ``clk_core`` cycle), then the three resets released.
+
+``div_sync`` is launched by the control processor from ``clk_core`` and counted from the ``clk_core`` pin: input delay 4.0 ns maximum, 1.0 ns minimum.
+
+Test clocks
+~~~~~~~~~~~
+
+Each of the three clock roots passes through one ``psync_clock_mux``, which selects ``scan_clk`` when ``test_mode`` is 1. The ``clk_core`` root also passes through a delay cell matched to the divider's clock-to-output, so the three roots leave ``psync_clkgen`` together.
+
+==========  =============  ===========  ============================================
+mode        ``test_mode``  ``scan_en``  clocks
+==========  =============  ===========  ============================================
+``func``    0              0            ``clk_core``, ``clk_smp``, ``clk_loop``
+``shift``   1              1            ``scan_clk`` on all three roots
+==========  =============  ===========  ============================================
+
+The divider counter and the two ``div_sync`` flip-flops are clock-source flops. They are clocked from the end of the ``clk_core`` trunk, ahead of the balanced tree, and are left out of balancing and of the within-level skew figure.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. Each pin is asserted asynchronously and released through a two-stage ``psync_reset_sync`` in its own domain inside ``psync_clkgen``. In ``test_mode`` the synchronizers are bypassed. Every reset pin must be held low for at least 16 ``clk_core`` cycles (8 ``clk_smp`` cycles, 4 ``clk_loop`` cycles), which covers the two-stage release in every domain and one full ``clk_loop`` cycle for the other side of each handshake to see the reset. The dividers are never reset, so a reset never stops a clock.
+
+==============  =====================================================================================================
+reset           what it clears, alone
+==============  =====================================================================================================
+``rst_core_n``  Every slave returns to idle (its NCOs, code generators and chip count cleared), every accumulator, dump record and pending flag, the history write pointers, the clock-core side of the dump handshakes and the slots-served counter. The history contents are kept. Slaves that are enabled start again at their programmed offset after the next master epoch.
+``rst_smp_n``   The canceller weights and pipeline, the scheduler's slot count and its applied configuration, the broadcast registers and the partitions' capture registers and sample counters. ``res_valid`` stays low until the pipeline is full again. Slaves do not advance while ``res_valid`` is low. A pending slot table access waits for the reset to end and is then carried out.
+``rst_loop_n``  Every register of the register map (configuration returns to its reset values, so every slave is disabled and the scheduler enable is cleared), the register port, the loop filter states, the measurement slots and drop counters, the combiner's valid-epoch counts and history pointers, and the correction output. SRAM contents are kept but are not used until rewritten.
+==============  =====================================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low while ``rst_loop_n`` is in effect, and an access to the slot table also waits for ``rst_smp_n`` to end. ``corr_valid`` is low while ``rst_loop_n`` is in effect. ``fe_*`` and ``mod_*`` samples are ignored while ``rst_smp_n`` is in effect.
+
+Every handshake between clocks is a four-phase handshake of levels (request held until acknowledged, acknowledge held until the request falls). A reset of either side returns it to idle without a spurious transfer, and a request still high when the other side leaves reset is served then.
+
+Data path
+---------
+
+Samples
+~~~~~~~
+
+One sample is taken in every ``clk_smp`` cycle. The front-end sample ``fe_i``, ``fe_q`` and the modulator replica ``mod_chip``, ``mod_epoch``, ``mod_phase`` of the same cycle belong to the same sample n. ``mod_epoch`` is high for the sample that carries the first chip of the master's code period, which is called a master epoch. It nominally comes every 66,495 samples (1 ms), but the block accepts any spacing of at least 1,024 samples.
+
+For each sample, ``msample`` is the number of samples since the latest master epoch: 0 on the epoch sample itself, counting up and stopping at 131,071. It is 131,071 until the first master epoch after ``rst_smp_n``.
+
+Canceller
+~~~~~~~~~
+
+The canceller is a two-tap complex delayed-LMS filter on the replica. The input is ``x(n) = fe_i + j fe_q`` (12-bit signed each). The replica is ``r(n) = c * t(mod_phase)``, where ``c`` is +1 when ``mod_chip`` is 0 and -1 when it is 1, and ``t`` is the table below (real, imaginary).
+
+=============  =======  =======  =======  =======  =======  =======  =======  =======
+``mod_phase``  0        1        2        3        4        5        6        7
+=============  =======  =======  =======  =======  =======  =======  =======  =======
+t              (8,0)    (6,6)    (0,8)    (-6,6)   (-8,0)   (-6,-6)  (0,-8)   (6,-6)
+=============  =======  =======  =======  =======  =======  =======  =======  =======
+
+The weights ``w0`` and ``w1`` are complex with 20-bit signed parts and 8 fraction bits, cleared by ``rst_smp_n``. For each sample, with ``>>>`` an arithmetic shift (floor):
+
+- ``y(n) = (w0 * r(n) + w1 * r(n-1)) >>> 8``, each part computed exactly and then shifted;
+- ``e(n) = x(n) - y(n)``, saturated to 14-bit signed parts when ``CANCEL_EN`` is applied, and ``e(n) = x(n)`` otherwise;
+- when ``CANCEL_EN`` and ``CANCEL_ADAPT`` are applied, ``wk(n+1) = wk(n) + ((e(n-1) * conj(r(n-1-k))) >>> STEP)`` for k = 0, 1, each part saturated to 20-bit signed; otherwise the weights hold.
+
+``r(n-1)`` and ``r(n-2)`` before the first sample after ``rst_smp_n`` are 0, and so is ``e(n-1)``. The one-sample delay in the update lets the loop be pipelined at ``clk_smp``.
+
+The residual is requantized to 4-bit signed parts: ``res = clamp(e >>> RQ_SHIFT, -8, 7)``, separately for each part.
+
+``CANCEL_EN``, ``CANCEL_ADAPT``, ``STEP`` and ``RQ_SHIFT`` are register fields (see the interface specification). They are applied at master epochs: the values held in the registers when a master epoch sample is processed are used from that sample on.
+
+Scheduler and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot table (1P 256x32) holds one word per TDMA slot. Each word holds four entries of 8 bits, ``{valid, 0, id[5:0]}`` in bits 31:24, 23:16, 15:8 and 7:0. The window of slave ID ``i`` is open in a slot whose word has a valid entry equal to ``i``.
+
+For sample n the slot is ``msample(n) / SLOT_LENGTH`` (integer division). The window bits of sample n are those of that slot's word if the slot is below ``SLOT_COUNT``, the scheduler enable is applied, and ``msample(n)`` is below 131,071; otherwise every window is closed. ``SCHED_EN``, ``SLOT_LENGTH`` and ``SLOT_COUNT`` are applied at master epochs, like the canceller fields, so every window stays closed until the first master epoch after ``SCHED_EN`` is set. ``SLOT_LENGTH`` must be at least 4.
+
+The residual bus carries, for each sample n, ``res_i``, ``res_q``, ``res_valid``, the partition's eight window bits ``res_window``, ``res_epoch`` (the master epoch mark) and ``res_mphase`` (``mod_phase`` of sample n). ``psync_broadcast`` launches it from top ``clk_smp`` registers and every partition captures it in ``track_capture`` one ``clk_smp`` cycle later, with buffering only between them.
+
+The pipeline from the pins to the partitions is fixed: sample n is captured at the pins on ``clk_smp`` edge n, launched from the hub on edge n+3 and captured in the partitions on edge n+4. ``res_valid`` is high for every sample that was captured at the pins outside ``rst_smp_n``.
+
+Slaves
+~~~~~~
+
+Each slave has a code generator, a code NCO, a carrier NCO and a chip count. They are updated in ``clk_core`` once per valid sample, in the cycle that serves that slave.
+
+The code is the exclusive OR of two 14-stage registers, restarted every 10,230 chips. Each register is a Fibonacci shift register ``g[13:0]`` whose output is ``g[13]`` and which steps as ``g = {g[12:0], f}``:
+
+- G1: ``f = g[13] ^ g[12] ^ g[11] ^ g[1]`` (x^14 + x^13 + x^12 + x^2 + 1), start state 14'h3FFF;
+- G2: ``f = g[13] ^ g[4] ^ g[2] ^ g[0]`` (x^14 + x^5 + x^3 + x + 1), start state ``SEED`` of the slave.
+
+Both polynomials are primitive (period 16,383). Chip k of the code (0 to 10,229) is ``G1[13] ^ G2[13]`` after k steps from the start states. After chip 10,229 both registers return to their start states. A chip value b stands for the amplitude ``1 - 2b``.
+
+The code NCO is a 32-bit phase ``code_phase`` in units of 2^-32 chip, and the carrier NCO a 32-bit phase ``carrier_phase`` in units of 2^-32 cycle. For the sample being processed a slave provides:
+
+- the prompt chip P, chip ``chip_index`` of the code;
+- the early chip E, which is the next chip when ``code_phase[31]`` is 1 and P otherwise;
+- the late chip L, which is P when ``code_phase[31]`` is 1 and the previous chip otherwise (the previous chip of chip 0 is chip 10,229);
+- the carrier index ``carrier_phase[31:29]``;
+- the dump strobe, described below.
+
+After the sample, ``carrier_phase += carrier_rate`` and ``code_phase += code_rate`` (modulo 2^32). A carry out of the code phase advances ``chip_index`` by one, from 10,229 back to 0, and steps the registers. A slave whose chip index has just wrapped to 0 raises its dump strobe on its next sample: that sample is the first of the new code period, and the sums taken before it form the dump.
+
+A slave is idle after reset and while ``ENABLE`` is 0. An enabled idle slave is armed at the next master epoch and starts at the first sample whose ``msample`` equals its ``START`` field: on that sample the chip index is 0, both phases are 0 and the registers hold their start states. No dump is raised on the start sample. Clearing ``ENABLE`` returns the slave to idle at once.
+
+A slave's active ``code_rate`` and ``carrier_rate`` are loaded on its start sample and on every sample with a dump strobe, from ``CODE_BASE + code_offset`` and ``CARRIER_BASE + carrier_offset`` (modulo 2^32), where the offsets are the slave's loop outputs. Between those samples the rates do not change, so the loop's result for one code period steers the next.
+
+Correlators
+~~~~~~~~~~~
+
+Correlator k serves slave 2k in the first ``clk_core`` cycle of each sample and slave 2k+1 in the second. The residual is wiped off with the carrier index q of the served slave, with the table below:
+
+===========  ====  ====  ====  ====  ====  ====  ====  ====
+q            0     1     2     3     4     5     6     7
+===========  ====  ====  ====  ====  ====  ====  ====  ====
+cos          2     1     -1    -2    -2    -1    1     2
+sin          1     2     2     1     -1    -2    -2    -1
+===========  ====  ====  ====  ====  ====  ====  ====  ====
+
+``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``. Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
+
+On a sample with a dump strobe, the six values as they stand before that sample form the dump, and the accumulators restart from that sample's contribution (0 if the window is closed). The accumulators of a slave are clock-gated by ``window open or dump strobe`` of the slave served, and the dump is taken into an ungated register.
+
+Dump record
+~~~~~~~~~~~
+
+A dump is packed into a 64-bit record with a shared exponent. The exponent ``x`` is the smallest value from 0 to 14 for which every one of the six values shifted right arithmetically by ``x`` lies in -512..511. Each mantissa is the value shifted right arithmetically by ``x``.
+
+=======  ==========  ===========
+bits     field       content
+=======  ==========  ===========
+63:60    EXPONENT    x
+59:50    EARLY_I     mantissa
+49:40    EARLY_Q     mantissa
+39:30    PROMPT_I    mantissa
+29:20    PROMPT_Q    mantissa
+19:10    LATE_I      mantissa
+9:0      LATE_Q      mantissa
+=======  ==========  ===========
+
+With the dump, the partition takes a snapshot for the loop unit: the sample stamp (the partition's free-running 17-bit ``clk_smp`` count), the master reference (that count at the latest master epoch, and ``res_mphase`` of the dump sample), ``code_phase[31:25]`` and ``carrier_phase[31:16]`` of the dump sample.
+
+Each slave has its own record register and pending flag, so all eight slaves can dump in one sample. Pending records are written into the history through port A, one per ``clk_core`` cycle, lowest slave first. The history holds 32 records per slave in a ring at address ``{slave[2:0], dump[4:0]}``, low word in ``u_memory_low`` and high word in ``u_memory_high``. After each write the slave's write pointer advances, and a four-phase handshake tells ``track_loop`` that a new record is ready.
+
+Loop unit
+~~~~~~~~~
+
+``track_loop`` runs at ``clk_loop``. It serves the slaves whose records are ready, lowest slave first, reading each slave's newest record through port B. For one record:
+
+1. Carrier phase. A vectoring CORDIC turns (``PROMPT_I``, ``PROMPT_Q``) into the angle ``theta`` in units of 2^-16 cycle (16 bits). ``x`` and ``y`` are 18-bit signed, started at the mantissas shifted left by 4, and ``z`` is 16 bits modulo 2^16. If ``x < 0``, then ``x = -x``, ``y = -y`` and ``z = 32768``, else ``z = 0``. Then, for i = 0 to 15: if ``y >= 0``, ``x, y, z = x + (y >>> i), y - (x >>> i), z + A(i)``, else ``x, y, z = x - (y >>> i), y + (x >>> i), z - A(i)``, with both updates using the old ``x`` and ``y``. ``A`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. ``theta`` is the final ``z``; the exponent is not used.
+2. Code discriminator. ``pe = EARLY_I^2 + EARLY_Q^2`` and ``pl = LATE_I^2 + LATE_Q^2``; ``code_error = clamp((pe - pl) >>> 4, -32768, 32767)``.
+3. Loop filters (32-bit, modulo 2^32), with ``t`` = ``theta`` read as signed 16-bit and both values sign-extended. When the slave's ``LOOP_EN`` is 1: ``carrier_frequency += t << KI_C``, ``carrier_offset = carrier_frequency + (t << KP_C)``, ``code_frequency += code_error << KI_D``, ``code_offset = code_frequency + (code_error << KP_D)``. When ``LOOP_EN`` is 0 the frequencies hold and each offset equals its frequency.
+4. Measurement: ``meas_code = {stamp[16:0], code_phase[31:25]}`` with the dump's sample stamp, ``meas_carrier = carrier_phase[31:16] + theta`` (modulo 2^16), ``meas_freq = (CARRIER_BASE + carrier_offset)[31:8]`` with the new offset, and ``meas_mref = {mphase[2:0], reference stamp[16:0]}``.
+
+The frequencies and offsets are cleared by ``rst_loop_n``. The new offsets reach the slave at its next dump strobe.
+
+Each slave has one measurement slot that holds only its newest measurement. A measurement that replaces one not yet taken is counted in ``MEAS_DROPS``. The partition offers full slots on ``meas_*``, lowest slave first, and a slot empties when ``meas_valid`` and ``meas_ready`` are both high on a ``clk_loop`` edge. The loop never waits for ``meas_ready``.
+
+Combiner
+~~~~~~~~
+
+The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = 8p + s``:
+
+- ``corr_code = {(meas_code[23:7] - meas_mref[16:0]) mod 2^17, meas_code[6:0]}``, the slave's code epoch in samples after the master epoch, with 7 bits of chip fraction;
+- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's;
+- ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
+
+It keeps a history of 8 epochs for each of the 32 slave IDs in two 1P 256x64 at address ``{id[4:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:
+
+=======  ================
+bits     field
+=======  ================
+127:104  ``meas_code``
+103:88   ``meas_carrier``
+87:64    ``meas_freq``
+63:44    ``meas_mref``
+43:20    ``corr_code``
+19:4     ``corr_carrier``
+3:0      0
+=======  ================
+
+Each slave ID has a 3-bit epoch pointer and a count of valid epochs (0 to 8), both cleared by ``rst_loop_n``. For each measurement the combiner reads the previous entry (pointer minus 1), writes the new one at the pointer, advances the pointer and counts the epoch. A correction is formed only when at least one earlier epoch was valid, so the first measurement of a slave after ``rst_loop_n`` gives no correction.
+
+The correction register holds one word. ``corr_valid`` stays high until ``corr_ready`` is high on a ``clk_loop`` edge. A correction formed while the register is still full is dropped and counted in ``CORR_DROPS``, so back-pressure never stops the loops or the history.
+
+Latency
+~~~~~~~
+
+The dump strobe of a sample is at the ``clk_core`` edge at which its correlator takes that sample for the dumping slave. Absent contention, ``corr_valid`` for that slave rises no later than 14 ``clk_loop`` edges after it.
+
+================================================  ==================
+step                                              ``clk_loop`` cycles
+================================================  ==================
+record written, ready taken by ``clk_loop``       1
+history read on port B                            1
+CORDIC, four iterations a cycle                   4
+discriminator and loop filters                    2
+measurement register, arbitration at the top      1
+master reference subtraction, history, register   2
+``corr_valid`` at the east pins                   1
+total                                             12 (2 spare)
+================================================  ==================
+
+Throughput
+~~~~~~~~~~
+
+Each partition takes one residual sample per ``clk_smp`` cycle and each correlator serves one slave in each ``clk_core`` cycle, so all eight slaves are updated once per sample. ``SLOTS_SERVED`` counts correlator slots served on valid samples, window open or not, adding ``CORRELATORS`` in every ``clk_core`` cycle of a valid sample. The update rate is ``slave_update_pct = 100 * (sum of SLOTS_SERVED increments over the four partitions) / (4 * SLAVES * clk_smp cycles between the two reads)``.
+
+Physical plan
+-------------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle, planned at 53% utilization. Its two 2P 256x32 (702.83 um x 136.97 um, 96,270 um2 each) lie along the far and near edges on the side away from the vertical channel, pins facing the logic. With 17,000 cells at about 21 um2 (357,000 um2) and the two macros (192,540 um2), 53% gives about 1,040,000 um2, about 1,020 um square. The height is a multiple of two rows (7.56 um). The outline is set at RTL freeze from the measured cell area.
+
+Its pins lie on the band-facing edge, in the 230 um next to the channel that faces open band (the near SRAM takes 703 um of the edge and the band's 1P 256x64 overhangs it by 81 um), with the three clock pins in the middle of the group. Its signals use Metal1 to Metal5. Its grid has Metal1 rails, horizontal Metal5 straps (also across the SRAMs, to reach their Metal4 supply pins) and vertical TopMetal1 straps, which are its supply pins.
+
+Top
+~~~
+
+The four partitions sit at the corners, placed R0 (``u_track0``, north-west), MY (``u_track1``, north-east), MX (``u_track2``, south-west) and R180 (``u_track3``, south-east), so every pin group faces the hub at the die centre. A horizontal band about 380 um high holds the 1P 256x32 and the canceller at the west, the hub (``psync_clkgen``, ``psync_broadcast``, ``psync_regport``, ``psync_scheduler``) in the middle and the combiner with its two 1P 256x64 at the east. The band SRAMs sit against the partitions' near SRAMs, pins facing into the band. The vertical channel between the partitions is 40 um, the widest plain channel allowed, and carries the 128 north nets (80 register port nets with ``clk_loop_out``, 5 clock and control nets, 43 scan nets) to the hub. Its vertical capacity is about 170 tracks on Metal2, Metal4 and TopMetal1 after the straps, so it is about 75% used. The die is about 2,120 um by 2,460 um, an aspect of 1.16 against the limit of 1.5.
+
+The top routes signals on Metal1 to TopMetal1. TopMetal2 carries supply only, in straps joined to the partitions' TopMetal1 pins, with TopMetal1 straps in the band and channel, Metal5 across the band SRAMs and Metal1 rails.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit of 3% per rail is shared between the levels because their drops add: 2.0% inside a partition and 1.0% at the top.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion is measured from the ``clk_core`` pin with the 5% late derate. At the slow corner every top sink of every clock is built to 2.5 ns within 0.2 ns and every partition sink to 2.8 ns within 0.2 ns. The latest top sink is then near 2.8 ns against the 3.0 ns cap, the spread within a level is 0.4 ns against 0.6 ns and across the hierarchy 0.7 ns against 0.8 ns.
+
+=================================================  ===========
+segment                                            budget
+=================================================  ===========
+trunk down the channel                             0.45 ns
+``psync_clkgen`` (flop clock-to-output and mux)    0.55 ns
+hub to partition clock pins                        0.30 ns
+inside a partition (1,700 um, fanout 8, gate)      1.50 ns
+total to a partition sink                          2.80 ns
+=================================================  ===========
+
+The partition's timing view carries its internal latency and the top tree is built to it. Inside the partition the ``clk_smp`` and ``clk_loop`` trees are balanced to ``clk_core``.
+
+Scan
+~~~~
+
+There are twenty chains: four in each partition and four at the top, chains 4p to 4p+3 in partition p (``scan_in[4+4p+j]`` of the top feeds the partition's ``scan_in[j]``) and chains 0 to 3 at the top. A chain stays within one clock domain or crosses with a lockup latch, and no chain ends on a synchronizer's first stage. Flops are swapped after floorplan and stitched by location after global placement. In shift mode every register is clocked by ``scan_clk`` through the three muxes. Clock gates are ``sg13g2_slgcp_1`` behind ``psync_clock_gate``, with the test enable on ``scan_en``.
+
+Crossings
+---------
+
+========================================  ==========  ====================================================================
+crossing                                  place       treatment
+========================================  ==========  ====================================================================
+residual, ``clk_smp`` to ``clk_smp``      top to      one cycle, buffers only, cross-hierarchy skew within 0.8 ns
+                                          partition
+residual capture to correlators,          partition   one ``clk_core`` cycle, crossing-pair skew within 0.8 ns, hold at
+``clk_smp`` to ``clk_core``                           the fast corner
+dump ready, ``clk_core`` to ``clk_loop``  partition   four-phase handshake of levels, timed as one ``clk_core`` cycle
+snapshot and write pointer,               partition   stable from the dump to the next dump of the slave (10,230 samples
+``clk_core`` to ``clk_loop``                          at least), timed as one ``clk_core`` cycle
+offsets and configuration,                partition   timed as one ``clk_core`` cycle, taken only at a start or dump
+``clk_loop`` to ``clk_core``
+history SRAM, write ``clk_core``,         partition   an entry is never read in the ``clk_loop`` cycle it is written
+read ``clk_loop``
+slot table access, ``clk_loop`` to        top         four-phase handshake, carried out when the scheduler does not read
+``clk_smp``
+configuration, ``clk_loop`` to            top         timed as one ``clk_core`` cycle, applied at master epochs
+``clk_smp``
+========================================  ==========  ====================================================================
