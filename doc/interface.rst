@@ -170,7 +170,8 @@ several slaves with records ready at ``track_loop``       served one at a time, 
                                                           newest record
 two records of one slave before ``track_loop`` serves it  the newest is processed; the older stays in the history
 a measurement replacing an untaken one in its slot        the newer is kept and ``MEAS_DROPS`` counts one
-several partitions offering measurements                  taken one per ``clk_loop`` cycle, lowest partition first
+several partitions offering measurements                  taken at most one every second ``clk_loop`` cycle, lowest
+                                                          partition first
 a correction formed while ``corr_valid`` waits            the new correction is dropped and ``CORR_DROPS`` counts one
 writes of the same register from the port and a unit      no register is written by both
 ========================================================  ====================================================================

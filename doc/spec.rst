@@ -63,7 +63,7 @@ mode        ``test_mode``  ``scan_en``  clocks
 ``shift``   1              1            ``scan_clk`` on all three roots
 ==========  =============  ===========  ============================================
 
-The divider counter and the two ``div_sync`` flip-flops are clock-source flops. They are clocked from the end of the ``clk_core`` trunk, ahead of the balanced tree, and are left out of balancing and of the within-level skew figure.
+The divider counter ``phase``, the two ``div_sync`` flip-flops and the two-bit ``window`` counter that marks E1 to E3 are clock-source flops. They are clocked from the end of the ``clk_core`` trunk, ahead of the balanced tree, and are left out of balancing and of the within-level skew figure.
 
 Resets
 ------
@@ -113,14 +113,14 @@ The weights ``w0`` and ``w1`` are complex with 20-bit signed parts and 8 fractio
 
 The residual is requantized to 4-bit signed parts: ``res = clamp(e >>> RQ_SHIFT, -8, 7)``, separately for each part.
 
-``CANCEL_EN``, ``CANCEL_ADAPT``, ``STEP`` and ``RQ_SHIFT`` are register fields (see the interface specification). They are applied at master epochs: the values held in the registers when a master epoch sample is processed are used from that sample on.
+``CANCEL_EN``, ``CANCEL_ADAPT``, ``STEP`` and ``RQ_SHIFT`` are register fields (see the interface specification). They are applied at master epochs: the values held in the registers when a master epoch sample is processed are used from that sample on. ``rst_smp_n`` returns the applied values to the registers' reset values (0, 0, 8 and 4) until the next master epoch.
 
 Scheduler and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The slot table (1P 256x32) holds one word per TDMA slot. Each word holds four entries of 8 bits, ``{valid, 0, id[5:0]}`` in bits 31:24, 23:16, 15:8 and 7:0. The window of slave ID ``i`` is open in a slot whose word has a valid entry equal to ``i``.
 
-For sample n the slot is ``msample(n) / SLOT_LENGTH`` (integer division). The window bits of sample n are those of that slot's word if the slot is below ``SLOT_COUNT``, the scheduler enable is applied, and ``msample(n)`` is below 131,071; otherwise every window is closed. ``SCHED_EN``, ``SLOT_LENGTH`` and ``SLOT_COUNT`` are applied at master epochs, like the canceller fields, so every window stays closed until the first master epoch after ``SCHED_EN`` is set. ``SLOT_LENGTH`` must be at least 4.
+For sample n the slot is ``msample(n) / SLOT_LENGTH`` (integer division). The window bits of sample n are those of that slot's word if the slot is below ``SLOT_COUNT``, the scheduler enable is applied, and ``msample(n)`` is below 131,071; otherwise every window is closed. ``SCHED_EN``, ``SLOT_LENGTH`` and ``SLOT_COUNT`` are applied at master epochs, like the canceller fields, and ``rst_smp_n`` returns them to their reset values, so every window stays closed until the first master epoch after ``SCHED_EN`` is set. ``SLOT_LENGTH`` must be at least 4.
 
 The residual bus carries, for each sample n, ``res_i``, ``res_q``, ``res_valid``, the partition's eight window bits ``res_window``, ``res_epoch`` (the master epoch mark) and ``res_mphase`` (``mod_phase`` of sample n). ``psync_broadcast`` launches it from top ``clk_smp`` registers and every partition captures it in ``track_capture`` one ``clk_smp`` cycle later, with buffering only between them.
 
