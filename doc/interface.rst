@@ -74,7 +74,7 @@ The port is a four-phase handshake on ``clk_loop``:
 3. The processor lowers ``reg_req``.
 4. The block lowers ``reg_ack`` on the next ``clk_loop`` edge. A new request may be raised once ``reg_ack`` is low.
 
-``reg_ack`` rises two ``clk_loop`` edges after ``reg_req`` is first seen for a top register, and later for the slot table, a partition register or a history word, by the waits given below. While ``rst_loop_n`` is in effect ``reg_ack`` stays low, and a request held through the reset is carried out after it. Writes to read-only registers and to unused addresses are acknowledged and ignored. Reads of unused addresses and of unused bits return 0.
+``reg_ack`` rises two ``clk_loop`` edges after ``reg_req`` is first seen for a top register, and later for the slot table, a partition register or a history word, by the waits given below. While ``rst_loop_n`` is in effect ``reg_ack`` stays low, and a request held through the reset is carried out after it. Because the reset is released through a two-stage synchronizer, a request raised in the first cycle after the reset pin rises is acknowledged up to two edges later than usual. Writes to read-only registers and to unused addresses are acknowledged and ignored. Reads of unused addresses and of unused bits return 0.
 
 Register map
 ------------
@@ -96,7 +96,7 @@ Top registers
 ==========  ===================  ======  ==============  ===================================================================
 address     name                 access  reset           fields
 ==========  ===================  ======  ==============  ===================================================================
-0x00        ``ID``               RO      0x50530404      {8'h50, 8'h53, partitions, ``CORRELATORS``}
+0x00        ``ID``               RO      0x50530403      {8'h50, 8'h53, partitions, ``CORRELATORS``}
 0x01        ``CONTROL``          RW      0               [0] ``SCHED_EN``, [1] ``CANCEL_EN``, [2] ``CANCEL_ADAPT``
 0x02        ``SLOT_LENGTH``      RW      260             [15:0] samples per slot, at least 4
 0x03        ``SLOT_COUNT``       RW      256             [8:0] slots per frame, 1 to 256
@@ -114,7 +114,7 @@ address     name                 access  reset           fields
 
 ``CONTROL``, ``SLOT_LENGTH``, ``SLOT_COUNT`` and ``CANCEL_CFG`` are applied at the next master epoch. The weights are read as they stand when the read is carried out.
 
-Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX`` (1,023 wraps to 0). A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0.
+Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX`` (1,023 wraps to 0). A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave IDs 24 to 31 select entries that are never written, and their data is undefined.
 
 Slot table
 ~~~~~~~~~~
@@ -124,7 +124,7 @@ Region 1 reads and writes the slot table words directly. The table has no reset 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-In the table, s is the slave 0 to 7 of the partition.
+In the table, s is the slave 0 to ``SLAVES`` - 1 (5) of the partition.
 
 ==========  ====================  ======  ==============  ===================================================================
 address     name                  access  reset           fields
@@ -138,14 +138,14 @@ address     name                  access  reset           fields
 0x06        ``CARRIER_BASE``      RW      0               [31:0] nominal carrier rate, 2^-32 cycle per sample
 0x10 + s    ``SLAVE_CTRL``        RW      0               [0] ``ENABLE``, [1] ``LOOP_EN``, [18:2] ``START``
 0x18 + s    ``SLAVE_SEED``        RW      s + 1           [13:0] ``SEED``, start state of G2
-0x20 + s    ``SLAVE_STATUS``      RO      0               [4:0] history write pointer, [8] active
+0x20 + s    ``SLAVE_STATUS``      RO      0               [4:0] history write pointer, [8] running (from the start sample until ``ENABLE`` is cleared)
 0x28 + s    ``CODE_OFFSET``       RO      0               [31:0] code loop offset
 0x30 + s    ``CARRIER_OFFSET``    RO      0               [31:0] carrier loop offset
 ==========  ====================  ======  ==============  ===================================================================
 
 ``CODE_BASE`` 0x27627627 is 2^32 x 2/13, one chip every 6.5 samples. ``SLOTS_SERVED`` and the write pointers belong to the ``clk_core`` domain and are cleared by ``rst_core_n``; every other partition register belongs to ``clk_loop``. ``ENABLE``, ``START`` and ``SEED`` are taken when the slave is armed and started, ``CODE_BASE`` and ``CARRIER_BASE`` at its start and dumps, and ``LOOP_GAINS`` and ``LOOP_EN`` at each loop update.
 
-Partition history. The record at ring position ``dump`` of slave ``slave`` is read as two words, word 0 holding bits 31:0. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 64-bit record into a holding register; a read with ``word`` 1 returns the holding register's high word without reading the SRAM. Every read adds 1 to ``HISTORY_INDEX`` (511 wraps to 0). A word 1 read not preceded by a word 0 read since ``rst_loop_n`` returns 0.
+Partition history. The record at ring position ``dump`` of slave ``slave`` is read as two words, word 0 holding bits 31:0. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 64-bit record into a holding register; a read with ``word`` 1 returns the holding register's high word without reading the SRAM. Every read adds 1 to ``HISTORY_INDEX`` (511 wraps to 0). A word 1 read not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave values 6 and 7 of the index select ring positions that are never written, and their data is undefined.
 
 Meetings on one address or resource
 -----------------------------------
@@ -193,7 +193,7 @@ port                    dir    width      clock          use
 ``res_i``               in     4          ``clk_smp``    residual in-phase, signed
 ``res_q``               in     4          ``clk_smp``    residual quadrature, signed
 ``res_valid``           in     1          ``clk_smp``    residual sample valid
-``res_window``          in     8          ``clk_smp``    window open, one bit per slave of the partition
+``res_window``          in     6          ``clk_smp``    window open, one bit per slave of the partition
 ``res_epoch``           in     1          ``clk_smp``    master epoch sample
 ``res_mphase``          in     3          ``clk_smp``    ``mod_phase`` of the sample
 ``cfg_req``             in     1          ``clk_loop``   register request

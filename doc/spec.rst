@@ -15,9 +15,9 @@ top        ``psync``        1                    14,000 (own logic)   one 1P 256
 partition  ``psync_track``  ``u_track0`` to 3    17,000 each          two 2P 256x32 each
 =========  ===============  ===================  ===================  ==========================================
 
-The sizing parameter is ``CORRELATORS`` in the package ``psync_pkg``, accepted from 3 to 5. A partition holds ``SLAVES = 2*CORRELATORS`` slaves, so the network holds 24 to 40 slaves. It is a package constant because a hardened partition is instantiated without parameter overrides. The value 4 gives 8 slaves per partition and 32 in the network, and every width below is given for that value.
+The sizing parameter is ``CORRELATORS`` in the package ``psync_pkg``, accepted from 3 to 5. A partition holds ``SLAVES = 2*CORRELATORS`` slaves, so the network holds 24 to 40 slaves. It is a package constant because a hardened partition is instantiated without parameter overrides. The plan's value was 4. The first synthesis counted about 52,500 cells in a partition at 4 correlators, so the value was set to 3, the one that comes nearest the planned 82,000 cells for the block (see the run records). It gives 6 slaves per partition and 24 in the network, and every figure below is given for that value.
 
-Slave ``s`` of partition ``p`` has the network slave ID ``8p + s``.
+Slave ``s`` of partition ``p`` has the network slave ID ``SLAVES*p + s`` (0 to 23).
 
 Clocks
 ------
@@ -122,7 +122,7 @@ The slot table (1P 256x32) holds one word per TDMA slot. Each word holds four en
 
 For sample n the slot is ``msample(n) / SLOT_LENGTH`` (integer division). The window bits of sample n are those of that slot's word if the slot is below ``SLOT_COUNT``, the scheduler enable is applied, and ``msample(n)`` is below 131,071; otherwise every window is closed. ``SCHED_EN``, ``SLOT_LENGTH`` and ``SLOT_COUNT`` are applied at master epochs, like the canceller fields, and ``rst_smp_n`` returns them to their reset values, so every window stays closed until the first master epoch after ``SCHED_EN`` is set. ``SLOT_LENGTH`` must be at least 4.
 
-The residual bus carries, for each sample n, ``res_i``, ``res_q``, ``res_valid``, the partition's eight window bits ``res_window``, ``res_epoch`` (the master epoch mark) and ``res_mphase`` (``mod_phase`` of sample n). ``psync_broadcast`` launches it from top ``clk_smp`` registers and every partition captures it in ``track_capture`` one ``clk_smp`` cycle later, with buffering only between them.
+The residual bus carries, for each sample n, ``res_i``, ``res_q``, ``res_valid``, the partition's ``SLAVES`` window bits ``res_window``, ``res_epoch`` (the master epoch mark) and ``res_mphase`` (``mod_phase`` of sample n). ``psync_broadcast`` launches it from top ``clk_smp`` registers and every partition captures it in ``track_capture`` one ``clk_smp`` cycle later, with buffering only between them.
 
 The pipeline from the pins to the partitions is fixed: sample n is captured at the pins on ``clk_smp`` edge n, launched from the hub on edge n+3 and captured in the partitions on edge n+4. ``res_valid`` is high for every sample that was captured at the pins outside ``rst_smp_n``.
 
@@ -148,7 +148,7 @@ The code NCO is a 32-bit phase ``code_phase`` in units of 2^-32 chip, and the ca
 
 After the sample, ``carrier_phase += carrier_rate`` and ``code_phase += code_rate`` (modulo 2^32). A carry out of the code phase advances ``chip_index`` by one, from 10,229 back to 0, and steps the registers. A slave whose chip index has just wrapped to 0 raises its dump strobe on its next sample: that sample is the first of the new code period, and the sums taken before it form the dump.
 
-A slave is idle after reset and while ``ENABLE`` is 0. An enabled idle slave is armed at the next master epoch and starts at the first sample whose ``msample`` equals its ``START`` field: on that sample the chip index is 0, both phases are 0 and the registers hold their start states. No dump is raised on the start sample. Clearing ``ENABLE`` returns the slave to idle at once.
+A slave is idle after reset and while ``ENABLE`` is 0. An enabled idle slave is armed at the next master epoch and starts at the first sample whose ``msample`` equals its ``START`` field: on that sample the chip index is 0, both phases are 0 and the registers hold their start states. No dump is raised on the start sample, and the slave's accumulators restart from that sample's contribution. Clearing ``ENABLE`` returns the slave to idle at once.
 
 A slave's active ``code_rate`` and ``carrier_rate`` are loaded on its start sample and on every sample with a dump strobe, from ``CODE_BASE + code_offset`` and ``CARRIER_BASE + carrier_offset`` (modulo 2^32), where the offsets are the slave's loop outputs. Between those samples the rates do not change, so the loop's result for one code period steers the next.
 
@@ -185,9 +185,9 @@ bits     field       content
 9:0      LATE_Q      mantissa
 =======  ==========  ===========
 
-With the dump, the partition takes a snapshot for the loop unit: the sample stamp (the partition's free-running 17-bit ``clk_smp`` count), the master reference (that count at the latest master epoch, and ``res_mphase`` of the dump sample), ``code_phase[31:25]`` and ``carrier_phase[31:16]`` of the dump sample.
+With the dump, the partition takes a snapshot for the loop unit: the sample stamp (the partition's free-running 17-bit ``clk_smp`` count, 0 after ``rst_smp_n`` and counting every cycle), the master reference (that count at the latest master epoch, and ``res_mphase`` of the dump sample), ``code_phase[31:25]`` and ``carrier_phase[31:16]`` of the dump sample.
 
-Each slave has its own record register and pending flag, so all eight slaves can dump in one sample. Pending records are written into the history through port A, one per ``clk_core`` cycle, lowest slave first. The history holds 32 records per slave in a ring at address ``{slave[2:0], dump[4:0]}``, low word in ``u_memory_low`` and high word in ``u_memory_high``. After each write the slave's write pointer advances, and a four-phase handshake tells ``track_loop`` that a new record is ready.
+Each slave has its own record register and pending flag, so every slave of the partition can dump in the same sample. Pending records are written into the history through port A, one per ``clk_core`` cycle, lowest slave first. The history holds 32 records per slave in a ring at address ``{slave[2:0], dump[4:0]}``, low word in ``u_memory_low`` and high word in ``u_memory_high``. After each write the slave's write pointer advances, and a four-phase handshake tells ``track_loop`` that a new record is ready.
 
 Loop unit
 ~~~~~~~~~
@@ -206,13 +206,13 @@ Each slave has one measurement slot that holds only its newest measurement. A me
 Combiner
 ~~~~~~~~
 
-The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = 8p + s``:
+The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = SLAVES*p + s``:
 
 - ``corr_code = {(meas_code[23:7] - meas_mref[16:0]) mod 2^17, meas_code[6:0]}``, the slave's code epoch in samples after the master epoch, with 7 bits of chip fraction;
 - ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's;
 - ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
 
-It keeps a history of 8 epochs for each of the 32 slave IDs in two 1P 256x64 at address ``{id[4:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:
+It keeps a history of 8 epochs for each of the 24 slave IDs in two 1P 256x64 at address ``{id[4:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:
 
 =======  ================
 bits     field
@@ -251,7 +251,7 @@ total                                             12 (2 spare)
 Throughput
 ~~~~~~~~~~
 
-Each partition takes one residual sample per ``clk_smp`` cycle and each correlator serves one slave in each ``clk_core`` cycle, so all eight slaves are updated once per sample. ``SLOTS_SERVED`` counts correlator slots served on valid samples, window open or not, adding ``CORRELATORS`` in every ``clk_core`` cycle of a valid sample. The update rate is ``slave_update_pct = 100 * (sum of SLOTS_SERVED increments over the four partitions) / (4 * SLAVES * clk_smp cycles between the two reads)``.
+Each partition takes one residual sample per ``clk_smp`` cycle and each correlator serves one slave in each ``clk_core`` cycle, so every slave is updated once per sample. ``SLOTS_SERVED`` counts correlator slots served on valid samples, window open or not, adding ``CORRELATORS`` in every ``clk_core`` cycle of a valid sample. The update rate is ``slave_update_pct = 100 * (sum of SLOTS_SERVED increments over the four partitions) / (4 * SLAVES * clk_smp cycles between the two reads)``.
 
 Physical plan
 -------------

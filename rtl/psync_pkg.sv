@@ -22,9 +22,25 @@ package psync_pkg;
   // combiner history: network slaves x 8 epochs
   localparam int EPOCHS = 8;
 
+  // partition indices and widths
+  localparam int SLAVE_BITS = $clog2(SLAVES);
+  localparam int DUMP_BITS = $clog2(HISTORY_DUMPS);
+  localparam int RECORD_BITS = 6 * MANTISSA_BITS + EXPONENT_BITS;
+  localparam int STAMP_BITS = 17;
+  localparam int SNAPSHOT_BITS = 2 * STAMP_BITS + 3 + 7 + 16;
+
+  // gold code
+  localparam logic [CODE_STAGES-1:0] G1_START = 14'h3FFF;
+  localparam logic [13:0] LAST_CHIP = 14'(CODE_LENGTH - 1);
+
+  // chip 10229 is the inverted parity of these seed bits, since g2 is linear in its seed and g1[13] is 1 there
+  localparam logic [CODE_STAGES-1:0] LAST_CHIP_SEED_MASK = 14'h3E62;
+
   // register reset values
   localparam logic [31:0] CODE_BASE_RESET = 32'h2762_7627;
   localparam logic [15:0] SLOT_LENGTH_RESET = 16'd260;
   localparam logic [8:0] SLOT_COUNT_RESET = 9'd256;
+  localparam logic [3:0] STEP_RESET = 4'd8;
+  localparam logic [3:0] RQ_SHIFT_RESET = 4'd4;
 
 endpackage

@@ -1,0 +1,1260 @@
+import argparse
+import cmath
+import math
+import os
+import sys
+
+import numpy as np
+
+import psync_model as model
+from psync_model import (CANCEL_CFG, CARRIER_BASE, CARRIER_OFFSET, CODE_BASE, CODE_OFFSET, CONTROL,
+                         CORR_DROPS, HISTORY_DATA, HISTORY_INDEX, ID, LOOP_GAINS, MEAS_DROPS,
+                         P_HISTORY_DATA, P_HISTORY_INDEX, SLAVE_CTRL, SLAVE_SEED, SLAVE_STATUS,
+                         SLOT_COUNT, SLOT_LENGTH, SLOTS_SERVED, VALID_EPOCHS, W0_IM, W0_RE, W1_IM,
+                         W1_RE, partition_address)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+GENERATOR = "model/gen_cases.py"
+
+FAST_CODE_BASE = 0xFFC00000
+FRAME = 10240
+
+# event operations, shared with tb/psync_tb.sv
+OP_WRITE = 1
+OP_READ = 2
+OP_RESET = 3
+OP_CORR_READY = 4
+OP_DIV_SYNC = 5
+OP_SLOTS = 6
+OP_FIGURE = 7
+OP_CHAOS = 8
+OP_CALM = 9
+OP_COLLIDE_PARTITION = 10
+OP_COLLIDE_COMBINER = 11
+OP_END = 12
+OP_READ_DROPS = 14
+OP_SWEEP_DUMP = 15
+
+FLAG_RESET_DURING = 1
+FLAG_SPLIT = 2
+
+# register access latency classes, checked by the bench
+LATENCY_NONE = 0
+LATENCY_TOP = 1
+LATENCY_PARTITION = 2
+LATENCY_PARTITION_HISTORY = 3
+LATENCY_SLOT = 4
+LATENCY_COMBINER_HISTORY = 5
+
+# planning estimates of one access, in samples
+DURATION = {LATENCY_TOP: 14, LATENCY_PARTITION: 18, LATENCY_PARTITION_HISTORY: 22,
+            LATENCY_SLOT: 20, LATENCY_COMBINER_HISTORY: 16, LATENCY_NONE: 24}
+
+
+def latency_class(addr):
+    region = addr >> 8
+    if region == 0:
+        return LATENCY_COMBINER_HISTORY if addr == HISTORY_DATA else LATENCY_TOP
+    if region == 1:
+        return LATENCY_SLOT
+    if 4 <= region <= 7:
+        return LATENCY_PARTITION_HISTORY if addr & 0xFF == P_HISTORY_DATA else LATENCY_PARTITION
+    return LATENCY_TOP
+
+
+class Event:
+    def __init__(self, op, start, **fields):
+        self.op = op
+        self.start = start
+        self.deadline = fields.pop("deadline", start + 4000)
+        self.flags = fields.pop("flags", 0)
+        self.addr = fields.pop("addr", 0)
+        self.data = fields.pop("data", 0)
+        self.expect = fields.pop("expect", [0, 0, 0, 0])
+        self.timing = fields.pop("timing", 0)
+        self.reset = fields.pop("reset", 0)
+        self.aux = fields.pop("aux", 0)
+        self.resolve = fields.pop("resolve", None)
+        self.quiet = fields.pop("quiet", None)
+        assert not fields, fields
+
+    def words(self):
+        expect = [e & model.MASK32 for e in self.expect]
+        return [self.start, self.deadline, (self.op << 24) | self.flags, self.addr, self.data & model.MASK32,
+                expect[0], expect[1], expect[2], expect[3], self.timing, self.reset, self.aux]
+
+
+class Plan:
+    def __init__(self, name, period, spacing, preroll):
+        self.name = name
+        self.period = period
+        self.spacing = spacing
+        self.preroll = preroll
+        self.events = []
+        self.cursor = 0
+        self.batch_end = None
+        self.writes = []
+        self.resets = []
+        self.ready = []
+        self.lenient = []
+        self.optional = []
+        self.sweeps = []
+        self.notes = []
+
+    def epoch(self, index):
+        return self.preroll + index * self.spacing
+
+    def batch(self, start, end):
+        self.cursor = start
+        self.batch_end = end
+
+    def close(self):
+        assert self.cursor <= self.batch_end, f"{self.name}: batch overruns {self.cursor} > {self.batch_end}"
+
+    def _place(self, duration):
+        start = self.cursor
+        self.cursor += duration
+        assert self.cursor <= self.batch_end, f"{self.name}: batch overruns at {start}"
+        return start
+
+    def _deadline(self, start, duration):
+        return min(self.batch_end, start + 3 * duration + 200)
+
+    def write(self, addr, data, model_write=True):
+        cls = latency_class(addr)
+        start = self._place(DURATION[cls])
+        self.events.append(Event(OP_WRITE, start, deadline=self._deadline(start, DURATION[cls]), addr=addr,
+                                 data=data, aux=cls))
+        if model_write:
+            self.writes.append((start, addr, data))
+
+    def read(self, addr, expect=None, mask=model.MASK32, resolve=None, cls=None, quiet=None, duration=None):
+        cls = latency_class(addr) if cls is None else cls
+        duration = DURATION[cls] if duration is None else duration
+        start = self._place(duration)
+        event = Event(OP_READ, start, deadline=self._deadline(start, duration), addr=addr, aux=cls,
+                      resolve=resolve, quiet=quiet)
+        if expect is not None:
+            event.expect = [expect, mask, 0, 0]
+        self.events.append(event)
+        return event
+
+    def read_held(self, addr, reset_mask, offset, expect=None, mask=model.MASK32, resolve=None, write=None):
+        """An access whose request is held through a reset asserted offset clk_core cycles after it is raised."""
+        start = self._place(60)
+        op = OP_WRITE if write is not None else OP_READ
+        event = Event(op, start, deadline=self._deadline(start, 60), addr=addr, flags=FLAG_RESET_DURING,
+                      reset=reset_mask | (offset << 8) | (16 << 16), aux=LATENCY_NONE, resolve=resolve)
+        if write is not None:
+            event.data = write
+            self.writes.append((start, addr, write))
+        elif expect is not None:
+            event.expect = [expect, mask, 0, 0]
+        self.events.append(event)
+        self.resets.append((start + 2, reset_mask))
+        return event
+
+    def reset(self, mask, length=16):
+        start = self._place(20)
+        self.events.append(Event(OP_RESET, start, deadline=self._deadline(start, 20), reset=mask | (length << 16)))
+        self.resets.append((start, mask))
+
+    def op(self, op, duration=4, **fields):
+        start = self._place(duration)
+        fields.setdefault("deadline", self._deadline(start, duration))
+        event = Event(op, start, **fields)
+        self.events.append(event)
+        return event
+
+
+# signal
+
+def slot_windows(words, slot_length, slot_count, spacing):
+    """Window mask of every network slave at each position of the master period."""
+    positions = np.arange(spacing)
+    slot = positions // slot_length
+    masks = np.zeros(spacing, dtype=np.uint64)
+    for index in range(min(slot_count, 256)):
+        mask = model.window_mask(words.get(index, 0))
+        masks[slot == index] = mask
+    return masks
+
+
+def make_stream(plan, slaves, words, slot_length, slot_count, chip_rate, seed, noise=10.0,
+                master_gain=(44.0, 0.7), echo_gain=(13.0, -1.9), master_cycles=3, rq_hint=3):
+    period = plan.period
+    spacing = plan.spacing
+    rng = np.random.default_rng(seed)
+    n = np.arange(period)
+    position = n % spacing
+
+    # master replica
+    master_chips = model.gold_code(0x1A5)
+    chip_of_position = np.minimum((position * chip_rate).astype(np.int64), model.CODE_LENGTH - 1)
+    mod_chip = master_chips[chip_of_position].astype(np.int64)
+    mod_epoch = (position == 0).astype(np.int64)
+    phase = (0.13 + master_cycles * n / period) % 1.0
+    mod_phase = np.floor(phase * 8).astype(np.int64) % 8
+    table = np.array([complex(*t) for t in model.REPLICA])
+    replica = np.where(mod_chip == 1, -1, 1) * table[mod_phase]
+    h0 = cmath.rect(*master_gain)
+    h1 = cmath.rect(*echo_gain)
+    signal = h0 * replica + h1 * np.roll(replica, 1)
+
+    # slaves in their windows
+    windows = slot_windows(words, slot_length, slot_count, spacing)
+    for slave in slaves:
+        chips = model.gold_code(slave["seed"])
+        delay = slave["start"] + slave.get("delay", 0.0)
+        chip_position = np.floor((n - delay) * chip_rate).astype(np.int64) % model.CODE_LENGTH
+        bpsk = 1 - 2 * chips[chip_position].astype(np.float64)
+        carrier = np.exp(2j * math.pi * (slave.get("phase", 0.0) + slave.get("cycles", 0) * n / period))
+        gate = ((windows[position] >> np.uint64(slave["id"])) & np.uint64(1)).astype(bool)
+        signal = signal + np.where(gate, slave["amplitude"] * bpsk * carrier, 0)
+
+    signal = signal + noise * (rng.standard_normal(period) + 1j * rng.standard_normal(period))
+    fe_i = np.clip(np.round(signal.real), -2048, 2047).astype(np.int64)
+    fe_q = np.clip(np.round(signal.imag), -2048, 2047).astype(np.int64)
+    return {"fe_i": fe_i, "fe_q": fe_q, "mod_chip": mod_chip, "mod_epoch": mod_epoch, "mod_phase": mod_phase}
+
+
+def tile_stream(plan, base, length):
+    offset = (plan.period - plan.preroll % plan.period) % plan.period
+    index = (np.arange(length) + offset) % plan.period
+    return {key: value[index] for key, value in base.items()}, offset
+
+
+# frame
+
+def standard_slot_words(slot_count=40, extra=True):
+    words = {0: 0}
+    for i in range(model.NETWORK_SLAVES):
+        # the second entry repeats a neighbour's ID without the valid bit
+        words[1 + i] = 0x80 | i | (((i + 1) % 32) << 8)
+    if extra:
+        for j in range(7):
+            ids = (j, j + 8, j + 16, j + 24)
+            words[33 + j] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate(ids))
+    for index in range(slot_count, 64):
+        words[index] = 0x80808080 | ((index % 32) << 16) | (((index + 7) % 32) << 8) | ((index + 13) % 32)
+    return words
+
+
+def cluster_windows(words, starts, slot_length, first_slot, last_slot):
+    # slots over the dump cluster, so that each slave's window is open around its code epoch
+    for index in range(first_slot, last_slot):
+        ids = [ident for ident in sorted(starts, key=starts.get)
+               if slot_length * index <= starts[ident] < slot_length * (index + 1)]
+        assert len(ids) <= 4, ids
+        words[index] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate(ids))
+
+
+def standard_starts(spacing=64, first=8100):
+    # partitions interleaved in the dump cluster at the end of the frame
+    return {ident: first + spacing * ((ident % 8) * 4 + ident // 8) for ident in range(32)}
+
+
+def standard_slaves(starts, rng, amplitude=None):
+    slaves = []
+    for ident in range(32):
+        slaves.append({
+            "id": ident,
+            "seed": 1 + ((ident * 389 + 77) % 16382),
+            "start": starts[ident],
+            "delay": float(rng.uniform(-0.45, 0.45)),
+            "phase": float(rng.uniform(0, 1)),
+            "cycles": int(rng.integers(-1, 2)),
+            "amplitude": amplitude[ident] if amplitude else float(rng.uniform(25, 70)),
+        })
+    return slaves
+
+
+def configure(plan, slaves, words, slot_length, slot_count, control, cancel_cfg, gains, code_base,
+              carrier_base, loop_en=True, enabled=None, slot_words=True, check=True):
+    plan.write(SLOT_LENGTH, slot_length)
+    plan.write(SLOT_COUNT, slot_count)
+    plan.write(CANCEL_CFG, cancel_cfg)
+    if slot_words:
+        for index in sorted(words):
+            plan.write(0x100 + index, words[index])
+    for p in range(model.PARTITIONS):
+        plan.write(partition_address(p, LOOP_GAINS), gains[p])
+        if code_base is not None:
+            plan.write(partition_address(p, CODE_BASE), code_base)
+        plan.write(partition_address(p, CARRIER_BASE), carrier_base[p])
+    for slave in slaves:
+        ident = slave["id"]
+        if enabled is not None and ident not in enabled:
+            continue
+        p, s = divmod(ident, 8)
+        plan.write(partition_address(p, SLAVE_SEED + s), slave["seed"])
+        ctrl = 1 | (2 if loop_en else 0) | (slave["start"] << 2)
+        plan.write(partition_address(p, SLAVE_CTRL + s), ctrl)
+    plan.write(CONTROL, control)
+    if check:
+        plan.read(SLOT_LENGTH, slot_length)
+        plan.read(CONTROL, control)
+        plan.read(partition_address(1, LOOP_GAINS), gains[1])
+
+
+# reads resolved against the model
+
+def read_register(plan, addr, getter, mask=model.MASK32, quiet="dumps"):
+    return plan.read(addr, resolve=lambda m, e: (getter(m, e.start), mask), quiet=quiet)
+
+
+def read_partition_record(plan, p, s, position, quiet="dumps"):
+    plan.write(partition_address(p, P_HISTORY_INDEX), (s << 6) | (position << 1), model_write=False)
+
+    def word(w):
+        def resolve(m, e):
+            record = m.partition_record(p, s, position, e.start)
+            if record is None:
+                return 0, 0
+            return (record >> (32 * w)) & model.MASK32, model.MASK32
+        return resolve
+    plan.read(partition_address(p, P_HISTORY_DATA), resolve=word(0), quiet=quiet)
+    plan.read(partition_address(p, P_HISTORY_DATA), resolve=word(1), quiet=quiet)
+
+
+STAMP_FIELDS = {1: 12, 3: 15}
+
+
+def entry_word(written, w):
+    value = (written["entry"] >> (32 * w)) & model.MASK32
+    mask = model.MASK32
+    aux = LATENCY_COMBINER_HISTORY
+    if w in STAMP_FIELDS:
+        lsb = STAMP_FIELDS[w]
+        mask &= ~(0x1FFFF << lsb) & model.MASK32
+        aux |= (lsb << 8) | (1 << 16) | ((written["id"] >> 3) << 20) | (written["era"] << 24)
+    return value, mask, aux
+
+
+def read_combiner_entry(plan, ident, epoch, quiet="dumps", valid=True):
+    plan.write(HISTORY_INDEX, (ident << 5) | (epoch << 2), model_write=False)
+    if valid:
+        read_register(plan, VALID_EPOCHS, lambda m, t: (lambda c: c[0] | (c[1] << 8))(m.valid_epochs(ident, t)),
+                      quiet=quiet)
+    for w in range(4):
+        def resolve(m, e, w=w):
+            written = m.combiner_entry(ident, epoch, e.start)
+            if written is None:
+                return 0, 0
+            value, mask, aux = entry_word(written, w)
+            e.aux = aux
+            return value, mask
+        plan.read(HISTORY_DATA, resolve=resolve, quiet=quiet)
+
+
+def read_slave_state(plan, ident, quiet="dumps", status_mask=0x11F):
+    p, s = divmod(ident, 8)
+    read_register(plan, partition_address(p, SLAVE_STATUS + s),
+                  lambda m, t: m.write_pointer(p, s, t) | (int(m.slave_active(p, s, t)) << 8),
+                  mask=status_mask, quiet=quiet)
+
+
+def read_offsets(plan, ident, quiet="dumps"):
+    p, s = divmod(ident, 8)
+    read_register(plan, partition_address(p, CODE_OFFSET + s), lambda m, t: m.loop_offsets(p, s, t)[0], quiet=quiet)
+    read_register(plan, partition_address(p, CARRIER_OFFSET + s), lambda m, t: m.loop_offsets(p, s, t)[1],
+                  quiet=quiet)
+
+
+def read_weights(plan):
+    for index, addr in enumerate((W0_RE, W0_IM, W1_RE, W1_IM)):
+        read_register(plan, addr, lambda m, t, index=index: int(m.weights[index, t]) & model.MASK32,
+                      quiet="weights")
+
+
+def read_reset_values(plan):
+    plan.read(ID, model.ID_VALUE)
+    plan.read(CONTROL, 0)
+    plan.read(SLOT_LENGTH, 260)
+    plan.read(SLOT_COUNT, 256)
+    plan.read(CANCEL_CFG, 0x408)
+    plan.read(CORR_DROPS, 0)
+    plan.read(HISTORY_INDEX, 0)
+    plan.read(VALID_EPOCHS, 0)
+    plan.write(HISTORY_INDEX, 1, model_write=False)
+    plan.read(HISTORY_DATA, 0, cls=LATENCY_NONE)
+    for p in range(model.PARTITIONS):
+        base = partition_address(p, 0)
+        plan.read(base + LOOP_GAINS, 0)
+        plan.read(base + CODE_BASE, model.CODE_BASE_RESET)
+        plan.read(base + CARRIER_BASE, 0)
+        plan.read(base + MEAS_DROPS, 0)
+        plan.read(base + P_HISTORY_INDEX, 0)
+        plan.read(base + SLAVE_CTRL + p, 0)
+        plan.read(base + SLAVE_SEED + 7 - p, 8 - p)
+        plan.read(base + CODE_OFFSET + 2 * p, 0)
+        plan.read(base + CARRIER_OFFSET + 2 * p + 1, 0)
+    plan.write(partition_address(2, P_HISTORY_INDEX), 0x55, model_write=False)
+    plan.read(partition_address(2, P_HISTORY_DATA), 0, cls=LATENCY_NONE)
+
+
+def register_map_checks(plan):
+    plan.read(ID, model.ID_VALUE)
+    plan.write(ID, 0x12345678)
+    plan.read(ID, model.ID_VALUE)
+    for addr in (0x00D, 0x0FF, 0x200, 0x3A5, 0x800, 0xF00):
+        plan.write(addr, 0xFFFFFFFF)
+        plan.read(addr, 0)
+    for addr in (partition_address(0, 0x07), partition_address(3, 0x38), partition_address(1, 0xFF)):
+        plan.write(addr, 0xFFFFFFFF)
+        plan.read(addr, 0)
+    plan.write(CANCEL_CFG, 0xFFFFFFFF)
+    plan.read(CANCEL_CFG, 0xF0F)
+    plan.write(SLOT_COUNT, 0xFFFFFFFF)
+    plan.read(SLOT_COUNT, 0x1FF)
+    plan.write(partition_address(2, SLAVE_SEED + 3), 0xFFFFFFFF)
+    plan.read(partition_address(2, SLAVE_SEED + 3), 0x3FFF)
+    plan.write(partition_address(2, SLAVE_CTRL + 3), 0xFFFFFFFF)
+    plan.read(partition_address(2, SLAVE_CTRL + 3), 0x7FFFF)
+    plan.write(partition_address(2, SLAVE_CTRL + 3), 0)
+    plan.write(W0_RE, 0x1234)
+    plan.write(CORR_DROPS, 0x55)
+    plan.read(CORR_DROPS, 0)
+
+
+# model run and output
+
+def run_model(plan, base, length):
+    stream, offset = tile_stream(plan, base, length)
+    block = model.Block(stream, plan.writes, plan.resets, plan.ready).run()
+    return block, offset
+
+
+def quiet_check(plan, block):
+    dump_samples = np.array(sorted(d["sample"] for d in block.dumps))
+    epochs = np.array(block.epochs)
+
+    def near(samples, low, high):
+        i = np.searchsorted(samples, low)
+        return i < len(samples) and samples[i] <= high
+
+    problems = []
+    own_dumps = {}
+    for index, event in enumerate(plan.events):
+        index_write = event.addr == HISTORY_INDEX or (event.addr >> 8 >= 4 and event.addr & 0xFF == P_HISTORY_INDEX)
+        if event.op == OP_WRITE and event.addr >> 8 in (0, 4, 5, 6, 7) and not index_write:
+            if near(epochs, event.start - 2, event.deadline + 8):
+                problems.append(f"write {event.addr:#x} at {event.start} meets an epoch")
+            if near(dump_samples, event.start - 8, event.deadline + model.LOOP_LATENCY + 8):
+                problems.append(f"write {event.addr:#x} at {event.start} meets a dump")
+        if event.quiet == "dumps" and near(dump_samples, event.start - model.LOOP_LATENCY - 24, event.deadline + 8):
+            problems.append(f"read {event.addr:#x} at {event.start} meets a dump")
+        if isinstance(event.quiet, tuple):
+            own = own_dumps.setdefault(event.quiet, np.array(sorted(
+                d["sample"] for d in block.dumps if (d["partition"], d["slave"]) == event.quiet)))
+            if near(own, event.start - model.LOOP_LATENCY - 24, event.deadline + 8):
+                problems.append(f"read {event.addr:#x} at {event.start} meets a dump of {event.quiet}")
+        if event.quiet == "weights":
+            # the engine is sequential, so a reset that follows the read cannot act before it
+            later = [e.start for e in plan.events if e.start > event.start and (e.op == OP_RESET or e.reset)]
+            until = min([event.deadline + 8] + later)
+            w = block.weights[:, event.start:until]
+            if not (w == w[:, :1]).all():
+                problems.append(f"weight read at {event.start} while the weights move")
+    for k, mask in plan.resets:
+        if near(dump_samples, k - 60, k + 30) and not any(low <= k <= high for low, high in plan.lenient) \
+                and k not in plan.sweeps:
+            problems.append(f"reset {mask} at {k} meets a dump")
+    return problems
+
+
+def resolve_reads(plan, block):
+    for event in plan.events:
+        if event.resolve is not None:
+            value, mask = event.resolve(block, event)
+            if isinstance(value, list):
+                event.expect = [v & model.MASK32 for v in value]
+            else:
+                event.expect = [value & model.MASK32, mask & model.MASK32, 0, 0]
+
+
+def write_hex(path, words, width, comment):
+    with open(path, "w") as f:
+        f.write(f"// generated by {GENERATOR}: {comment}\n")
+        for w in words:
+            f.write(f"{w:0{width}x}\n")
+
+
+def emit(plan, base, block, offset, length, out):
+    folder = os.path.join(out, plan.name)
+    os.makedirs(folder, exist_ok=True)
+    period = plan.period
+    packed = ((base["mod_epoch"] << 28) | (base["mod_phase"] << 25) | (base["mod_chip"] << 24)
+              | ((base["fe_i"] & 0xFFF) << 12) | (base["fe_q"] & 0xFFF))
+    write_hex(os.path.join(folder, "stimulus.hex"), packed.tolist(), 8,
+              f"{plan.name} samples, {{mod_epoch, mod_phase, mod_chip, fe_i, fe_q}}, repeated every {period}")
+
+    events = sorted(plan.events, key=lambda e: e.start)
+    words = []
+    for e in events:
+        words += e.words()
+    write_hex(os.path.join(folder, "events.hex"), words, 8, f"{plan.name} timed actions, 12 words each")
+
+    corrections = []
+    for c in block.corrections:
+        if any(low <= c["sample"] <= high for low, high in plan.lenient):
+            continue
+        if c["sample"] > length - 400:
+            continue
+        corrections.append(c)
+    corrections += plan.optional
+    corrections.sort(key=lambda c: c["sample"])
+    words = []
+    for c in corrections:
+        words += [(c["flags"] << 16) | c["id"], c["code"], c["carrier"], c["freq"], c["sample"], 0]
+    write_hex(os.path.join(folder, "corrections.hex"), words, 8,
+              f"{plan.name} corrections in dump order, 6 words each")
+
+    params = [period, offset, length, len(events), len(corrections), plan.spacing, plan.preroll, 0]
+    write_hex(os.path.join(folder, "params.hex"), params, 8,
+              f"{plan.name}: period, stream offset, length, events, corrections, spacing, preroll")
+    return corrections
+
+
+def report(plan, block, corrections):
+    exponents = sorted({d["record"] >> 60 for d in block.dumps})
+    flags = {}
+    for c in corrections:
+        for name, bit in (("timed", model.TIMED), ("droppable", model.DROPPABLE), ("must_drop", model.MUST_DROP),
+                          ("held", model.HELD), ("optional", model.OPTIONAL)):
+            if c["flags"] & bit:
+                flags[name] = flags.get(name, 0) + 1
+    print(f"{plan.name}: {len(block.dumps)} dumps, {len(corrections)} corrections {flags}, "
+          f"{len(plan.events)} events, exponents {exponents}")
+    for note in plan.notes:
+        print(f"  {note}")
+
+
+def finish(plan, base, length, out, extra=None):
+    block, offset = run_model(plan, base, length)
+    if extra:
+        extra(plan, block)
+    resolve_reads(plan, block)
+    problems = quiet_check(plan, block)
+    if problems:
+        for p in problems[:20]:
+            print(f"{plan.name}: {p}")
+        raise SystemExit(f"{plan.name}: {len(problems)} timing conflicts in the plan")
+    corrections = emit(plan, base, block, offset, length, out)
+    report(plan, block, corrections)
+    return block
+
+
+# cases
+
+GAINS = [0x0132, 0x0231, 0x1132, 0x0021]
+CARRIER_BASES = [0, 419430, 0xFFF99999, 123456]
+
+
+def period_window(plan, index, begin=120, end=7880):
+    return plan.epoch(index) + begin, plan.epoch(index) + end
+
+
+def case_workload(out, seed):
+    plan = Plan("workload", FRAME, FRAME, 4200)
+    rng = np.random.default_rng(seed)
+    starts = standard_starts()
+    slaves = standard_slaves(starts, rng)
+    words = standard_slot_words(slot_count=52)
+    cluster_windows(words, starts, 200, 40, 52)
+    base = make_stream(plan, slaves, words, 200, 52, FAST_CODE_BASE / 2**32, seed)
+
+    plan.batch(40, plan.preroll - 80)
+    register_map_checks(plan)
+    configure(plan, slaves, words, 200, 52, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
+    plan.close()
+
+    # slaves start in frame 0 and dump from the end of frame 1
+    plan.batch(*period_window(plan, 1))
+    for p in range(4):
+        plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], addr=p, data=0, aux=LATENCY_PARTITION)
+    for ident in range(32):
+        read_slave_state(plan, ident)
+    plan.close()
+
+    plan.batch(*period_window(plan, 2))
+    for ident in range(32):
+        p, s = divmod(ident, 8)
+        read_partition_record(plan, p, s, 0)
+        read_slave_state(plan, ident)
+    for ident in range(0, 32, 3):
+        read_combiner_entry(plan, ident, 0)
+    plan.close()
+
+    plan.batch(*period_window(plan, 3))
+    for ident in range(32):
+        read_offsets(plan, ident)
+    for ident in range(1, 32, 3):
+        read_combiner_entry(plan, ident, 1)
+    plan.read(CORR_DROPS, 0)
+    for p in range(4):
+        plan.read(partition_address(p, MEAS_DROPS), 0)
+    # SEED and START of a running slave wait for its next start, CARRIER_BASE for its next dump
+    for slave in slaves:
+        p, s = divmod(slave["id"], 8)
+        plan.write(partition_address(p, SLAVE_SEED + s), slave["seed"] ^ 0x1555)
+        plan.write(partition_address(p, SLAVE_CTRL + s), 3 | ((slave["start"] + 700) << 2))
+    plan.write(partition_address(3, CARRIER_BASE), 0x00A00000)
+    plan.close()
+
+    # adaptation stops at epoch 5 and resumes at epoch 6
+    plan.batch(*period_window(plan, 4))
+    for ident in range(32):
+        p, s = divmod(ident, 8)
+        read_partition_record(plan, p, s, 2)
+    for ident in range(2, 32, 3):
+        read_combiner_entry(plan, ident, 2)
+    plan.write(CONTROL, 3)
+    plan.close()
+
+    plan.batch(*period_window(plan, 5))
+    read_weights(plan)
+    for ident in range(32):
+        read_slave_state(plan, ident)
+    plan.write(CONTROL, 7)
+    for ident in (0, 13, 22, 31):
+        for epoch in range(8):
+            read_combiner_entry(plan, ident, epoch, valid=epoch == 0)
+        read_offsets(plan, ident)
+    plan.close()
+
+    plan.batch(*period_window(plan, 6))
+    for ident in range(0, 32, 5):
+        p, s = divmod(ident, 8)
+        read_partition_record(plan, p, s, 4)
+    plan.read(CORR_DROPS, 0)
+    plan.cursor = max(plan.cursor, plan.epoch(6) + 6000)
+    for p in range(4):
+        plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], addr=p, data=1, aux=LATENCY_PARTITION)
+    plan.op(OP_FIGURE)
+    plan.close()
+
+    length = plan.epoch(7) + 400
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+    finish(plan, base, length, out)
+
+
+def case_resets(out, seed):
+    plan = Plan("resets", FRAME, FRAME, 4200)
+    rng = np.random.default_rng(seed)
+    starts = standard_starts()
+    slaves = standard_slaves(starts, rng)
+    words = standard_slot_words()
+    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+
+    plan.batch(40, plan.preroll - 80)
+    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
+    plan.close()
+    plan.batch(*period_window(plan, 1))
+    plan.write(CONTROL, 3)
+    plan.close()
+
+    # rst_core_n alone: slaves go idle, loops and combiner keep their state
+    plan.batch(*period_window(plan, 2, 3000))
+    for ident in (3, 12):
+        read_offsets(plan, ident)
+    plan.reset(model.RESET_CORE)
+    read_slave_state(plan, 9)
+    for ident in (3, 12, 30):
+        read_slave_state(plan, ident)
+        read_offsets(plan, ident)
+    read_combiner_entry(plan, 12, 1)
+    plan.read(CONTROL, 3)
+    plan.close()
+
+    # rst_smp_n alone, with a slot table read held through it; rst_core_n then restarts the slaves
+    plan.batch(*period_window(plan, 4, 2000))
+    read_weights(plan)
+    plan.read_held(0x100 + 7, model.RESET_SMP, 3, expect=words[7])
+    read_weights(plan)
+    plan.read(0x100 + 33, words[33])
+    plan.read(CONTROL, 3)
+    plan.write(0x100 + 200, 0x5A5AA5A5)
+    plan.read(0x100 + 200, 0x5A5AA5A5)
+    plan.reset(model.RESET_CORE)
+    read_slave_state(plan, 17)
+    plan.close()
+
+    # rst_smp_n alone while an epoch sample is in the pipeline, one to three samples after it: the slaves
+    # armed at that epoch start only after the next one
+    for frame, delay in ((5, 1), (6, 2), (7, 3)):
+        plan.batch(plan.epoch(frame) + delay, plan.epoch(frame) + 400)
+        plan.reset(model.RESET_SMP)
+        read_weights(plan)
+        plan.read(CONTROL, 3)
+        plan.close()
+    plan.batch(*period_window(plan, 7, 500))
+    plan.write(CONTROL, 7)
+    plan.close()
+    plan.batch(*period_window(plan, 8))
+    plan.write(CONTROL, 3)
+    plan.close()
+
+    # rst_loop_n alone, with a register read held through it
+    plan.batch(*period_window(plan, 10, 1500))
+    plan.read_held(CONTROL, model.RESET_LOOP, 5, expect=0)
+    plan.read(ID, model.ID_VALUE)
+    read_reset_values(plan)
+    for ident in (0, 9, 18, 27):
+        read_slave_state(plan, ident)
+    configure(plan, slaves, words, 200, 40, 3, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False)
+    plan.reset(model.RESET_CORE)
+    plan.close()
+    plan.batch(*period_window(plan, 13))
+    for ident in (4, 21):
+        read_combiner_entry(plan, ident, 0)
+        read_offsets(plan, ident)
+    plan.read(CORR_DROPS, 0)
+    plan.close()
+
+    length = plan.epoch(14) + 400
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+    finish(plan, base, length, out)
+
+
+def case_reset_min(out, seed):
+    plan = Plan("reset_min", FRAME, FRAME, 4200)
+    rng = np.random.default_rng(seed)
+    starts = standard_starts()
+    slaves = standard_slaves(starts, rng)
+    words = standard_slot_words()
+    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+
+    plan.batch(40, plan.preroll - 80)
+    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
+    plan.close()
+    plan.batch(*period_window(plan, 1))
+    plan.write(CONTROL, 3)
+    plan.close()
+
+    # random resets at their minimum length in mid-traffic, then all three together
+    chaos_start = plan.epoch(3) + 7900
+    chaos_end = plan.epoch(4) + 2400
+    plan.batch(chaos_start, chaos_end)
+    plan.op(OP_CHAOS, duration=2000, data=1500)
+    plan.close()
+    plan.lenient.append((chaos_start - 100, plan.epoch(4) + 3000))
+    plan.batch(chaos_end + 20, plan.epoch(4) + 7800)
+    plan.reset(model.RESET_CORE | model.RESET_SMP | model.RESET_LOOP)
+    plan.op(OP_CALM)
+    plan.read(ID, model.ID_VALUE)
+    read_reset_values(plan)
+    read_weights(plan)
+    configure(plan, slaves, words, 200, 40, 3, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False)
+    plan.close()
+
+    # slot table transfers with a reset in each clk_core cycle of the handshake
+    plan.batch(*period_window(plan, 5, 200, 7880))
+    for offset in range(14):
+        value = 0xC0DE0000 | (offset << 8) | offset
+        plan.read_held(0x100 + 100 + offset, model.RESET_SMP, offset, write=value)
+        plan.read(0x100 + 100 + offset, value)
+        plan.read_held(0x100 + 1 + offset, model.RESET_SMP, offset, expect=words[1 + offset])
+    for offset in range(14):
+        value = 0xFACE0000 | (offset << 8) | offset
+        plan.read_held(0x100 + 120 + offset, model.RESET_LOOP, offset, write=value)
+        plan.read(0x100 + 120 + offset, value)
+    plan.read_held(0x100 + 40, model.RESET_LOOP, 3, expect=words[40])
+    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False,
+              check=False)
+    plan.reset(model.RESET_CORE)
+    plan.close()
+    plan.batch(*period_window(plan, 8))
+    for ident in (2, 11, 20, 29):
+        read_combiner_entry(plan, ident, 0)
+    plan.close()
+
+    length = plan.epoch(9) + 400
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+    finish(plan, base, length, out)
+
+
+def case_handshake(out, seed):
+    """Resets in each clk_core cycle of the dump transfers: sixteen slaves dump over eight samples, so that one
+    reset meets each slave's transfer at another cycle."""
+    plan = Plan("handshake", FRAME, FRAME, 4200)
+    rng = np.random.default_rng(seed)
+    last_dump = 8300
+    starts = {}
+    cycle_of = {}
+    for p in range(4):
+        for s in range(4):
+            lag = p + 4 * (s // 2)
+            starts[8 * p + s] = last_dump - lag
+            cycle_of[8 * p + s] = 2 * lag + 1 - s % 2
+    enabled = set(starts)
+    slaves = [slave for slave in standard_slaves(standard_starts(), rng) if slave["id"] in enabled]
+    for slave in slaves:
+        slave["start"] = starts[slave["id"]]
+    words = standard_slot_words()
+    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+
+    plan.batch(40, plan.preroll - 80)
+    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, loop_en=False,
+              enabled=enabled)
+    plan.close()
+    plan.batch(*period_window(plan, 1))
+    plan.write(CONTROL, 3)
+    plan.close()
+
+    # the first measurements come from frame 1, the resets from frame 2
+    sweeps = []
+    frame = 2
+    for kind, mask in (("core", model.RESET_CORE), ("loop", model.RESET_LOOP)):
+        for delay in (1, 17):
+            dump = plan.epoch(frame) + last_dump
+            plan.batch(*period_window(plan, frame, 200, 1000))
+            plan.op(OP_READ_DROPS, duration=16, addr=CORR_DROPS, aux=LATENCY_TOP)
+            plan.close()
+            plan.batch(dump - 30, dump + 60)
+            event = plan.op(OP_SWEEP_DUMP, duration=30, timing=1 << 17,
+                            reset=mask | (delay << 8) | (16 << 16), deadline=dump + 60)
+            event.start = dump
+            plan.resets.append((dump + 1, mask))
+            plan.sweeps.append(dump + 1)
+            sweeps.append((kind, dump))
+            plan.close()
+            if kind == "loop":
+                plan.batch(dump + 200, plan.epoch(frame + 1) - 100)
+                configure(plan, slaves, words, 200, 40, 3, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES,
+                          loop_en=False, enabled=enabled, slot_words=False, check=False)
+                plan.close()
+            plan.notes.append(f"rst_{kind}_n {delay} clk_core edges after the last strobe meets transfers "
+                              f"{sorted(cycle_of[i] + delay - 1 for i in enabled)} cycles after their strobes")
+            frame += 2
+
+    length = plan.epoch(frame) + 1400
+    plan.batch(length - 1200, length)
+    plan.op(OP_READ_DROPS, duration=16, addr=CORR_DROPS, aux=LATENCY_TOP)
+    plan.cursor = length - 100
+    plan.op(OP_END)
+    plan.close()
+
+    def adjust(plan, block):
+        # a transfer that a reset meets may or may not complete
+        for kind, dump in sweeps:
+            for ident in enabled:
+                series = [c for c in block.corrections if c["id"] == ident]
+                for c in series:
+                    if dump - 10 <= c["sample"] <= dump:
+                        c["flags"] |= model.OPTIONAL
+                later = [c for c in series if c["sample"] > dump]
+                if kind == "core":
+                    if later:
+                        later[0]["flags"] |= model.FREQ_FREE
+                    continue
+                # a record served after rst_loop_n leaves an entry, so the next measurement gives a correction
+                entry = next(d for d in block.dumps if d["id"] == ident and dump - 10 <= d["sample"] <= dump)
+                after = [d for d in block.dumps if d["id"] == ident and d["sample"] > dump]
+                if after:
+                    first = after[0]
+                    previous = (entry["meas_carrier"] - ((entry["meas_mref"] >> 17) << 13)) & 0xFFFF
+                    carrier = (first["meas_carrier"] - ((first["meas_mref"] >> 17) << 13)) & 0xFFFF
+                    code = ((((first["meas_code"] >> 7) - (first["meas_mref"] & 0x1FFFF)) & 0x1FFFF) << 7) \
+                        | (first["meas_code"] & 0x7F)
+                    plan.optional.append({
+                        "id": ident, "code": code, "carrier": carrier,
+                        "freq": model.sext((carrier - previous) & 0xFFFF, 16) & 0xFFFFFF,
+                        "sample": first["sample"], "formed": first["sample"] + 20,
+                        "flags": model.OPTIONAL | model.DROPPABLE,
+                    })
+    finish(plan, base, length, out, extra=adjust)
+
+
+def case_div_sync(out, seed):
+    plan = Plan("div_sync", FRAME, FRAME, 4200)
+    rng = np.random.default_rng(seed)
+    starts = standard_starts()
+    slaves = standard_slaves(starts, rng)
+    words = standard_slot_words()
+    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+
+    plan.batch(40, plan.preroll - 80)
+    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
+    plan.close()
+
+    # in phase: nothing moves, for a pulse and for a long level
+    plan.batch(*period_window(plan, 1))
+    plan.write(CONTROL, 3)
+    plan.op(OP_DIV_SYNC, duration=40, data=3, addr=1)
+    plan.read(CONTROL, 3)
+    plan.op(OP_DIV_SYNC, duration=60, data=3, addr=40)
+    plan.read(CONTROL, 3)
+    read_offsets(plan, 5)
+    plan.close()
+
+    # out of phase: each move resets the clk_smp and clk_loop domains; the slaves restart after the last
+    plan.batch(*period_window(plan, 3, 1000))
+    for phase in (0, 1, 2):
+        plan.op(OP_DIV_SYNC, duration=60, data=phase, addr=1 + phase)
+        plan.resets.append((plan.cursor - 30, model.RESET_SMP | model.RESET_LOOP))
+        plan.read(ID, model.ID_VALUE)
+        plan.read(CONTROL, 0)
+        read_weights(plan)
+        read_slave_state(plan, 6 + phase)
+        plan.write(CONTROL, 3)
+        plan.write(partition_address(phase, LOOP_GAINS), 0x1234)
+    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False)
+    plan.reset(model.RESET_CORE)
+    plan.close()
+    plan.batch(*period_window(plan, 6, 200, 2000))
+    for ident in (2, 13, 30):
+        read_combiner_entry(plan, ident, 0)
+    plan.close()
+
+    length = plan.epoch(7) + 400
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+    finish(plan, base, length, out)
+
+
+def case_backpressure(out, seed):
+    plan = Plan("backpressure", FRAME, FRAME, 4200)
+    rng = np.random.default_rng(seed)
+    starts = standard_starts()
+    slaves = standard_slaves(starts, rng)
+    words = standard_slot_words()
+    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+
+    plan.batch(40, plan.preroll - 80)
+    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
+    plan.close()
+
+    hold_start = plan.epoch(1) + 3000
+    # a little over 2 ms
+    hold_end = plan.epoch(14) + 3400
+    plan.batch(hold_start, hold_start + 100)
+    plan.op(OP_CORR_READY, data=0)
+    plan.ready.append((hold_start, 0))
+    plan.close()
+    for frame in (3, 6):
+        plan.batch(*period_window(plan, frame))
+        plan.read(CORR_DROPS, resolve=lambda m, e: (m.corr_drops(e.start), model.MASK32), quiet="dumps")
+        for ident in (2, 29):
+            read_combiner_entry(plan, ident, (frame - 2) % 8)
+            read_offsets(plan, ident)
+        plan.close()
+
+    # every history entry through the index and data registers, while the loops keep running
+    plan.batch(plan.epoch(7) + 120, plan.epoch(14) + 2800)
+    def clear_of_dump(ident):
+        # wait while the slave's own dump is near, so that each word is read between its updates
+        while True:
+            position = (plan.cursor - plan.preroll) % plan.spacing
+            distance = (starts[ident] - position) % plan.spacing
+            if 400 < distance < plan.spacing - 200:
+                return
+            plan.cursor += 50
+
+    plan.write(HISTORY_INDEX, 0, model_write=False)
+    # word 0 loads the holding register for the rest of the entry, so a wait only comes before it
+    for index in range(1024):
+        if index % 4 == 0:
+            clear_of_dump(index >> 5)
+        read_combiner_word(plan, index)
+    plan.read(HISTORY_INDEX, 0, cls=LATENCY_NONE)
+    for p in range(4):
+        plan.write(partition_address(p, P_HISTORY_INDEX), 0, model_write=False)
+        for index in range(512):
+            if index % 2 == 0:
+                clear_of_dump(8 * p + (index >> 6))
+            read_partition_word(plan, p, index)
+        plan.read(partition_address(p, P_HISTORY_INDEX), 0, cls=LATENCY_NONE)
+        plan.read(partition_address(p, MEAS_DROPS), 0, cls=LATENCY_NONE)
+    plan.close()
+
+    plan.batch(hold_end, hold_end + 100)
+    plan.op(OP_CORR_READY, data=1)
+    plan.ready.append((hold_end, 1))
+    plan.close()
+    plan.batch(hold_end + 200, hold_end + 4000)
+    plan.read(CORR_DROPS, resolve=lambda m, e: (m.corr_drops(e.start), model.MASK32), quiet="dumps")
+    plan.close()
+    length = plan.epoch(15) + 400
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+    plan.notes.append(f"corr_ready low for {hold_end - hold_start} samples, "
+                      f"{(hold_end - hold_start) * 2 * 7.5193e-6:.3f} ms")
+    finish(plan, base, length, out)
+
+
+def read_combiner_word(plan, index):
+    ident, epoch, w = index >> 5, (index >> 2) & 7, index & 3
+
+    def resolve(m, e):
+        written = m.combiner_entry(ident, epoch, e.start)
+        if written is None:
+            return 0, 0
+        value, mask, aux = entry_word(written, w)
+        e.aux = (aux & ~0xFF) | LATENCY_NONE
+        return value, mask
+    return plan.read(HISTORY_DATA, resolve=resolve, quiet=(ident >> 3, ident & 7), cls=LATENCY_NONE,
+                     duration=DURATION[LATENCY_COMBINER_HISTORY])
+
+
+def read_partition_word(plan, p, index):
+    s, position, w = index >> 6, (index >> 1) & 31, index & 1
+
+    def resolve(m, e):
+        record = m.partition_record(p, s, position, e.start)
+        if record is None:
+            return 0, 0
+        return (record >> (32 * w)) & model.MASK32, model.MASK32
+    plan.read(partition_address(p, P_HISTORY_DATA), resolve=resolve, quiet=(p, s), cls=LATENCY_NONE,
+              duration=DURATION[LATENCY_PARTITION_HISTORY])
+
+
+def case_collisions(out, seed):
+    plan = Plan("collisions", FRAME, FRAME, 8000)
+    rng = np.random.default_rng(seed)
+    clear = [8100 + 64 * k for k in range(34) if not 8900 <= 8100 + 64 * k <= 9150]
+    others = [ident for ident in range(32) if ident // 8 != 1]
+    order = sorted(others, key=lambda ident: ((ident % 8) * 4 + ident // 8))
+    starts = {ident: clear[k] for k, ident in enumerate(order)}
+    for s in range(8):
+        starts[8 + s] = 9000
+    # weak and strong slaves in partition 2
+    amplitude = {ident: float(rng.uniform(25, 70)) for ident in range(32)}
+    for s, value in enumerate((2.0, 4.0, 8.0, 20.0, 60.0, 110.0, 160.0, 220.0)):
+        amplitude[16 + s] = value
+    slaves = standard_slaves(starts, rng, amplitude)
+    words = standard_slot_words(slot_count=52, extra=True)
+    # two strong slaves share every extra slot, so their records reach larger exponents
+    for j in range(7):
+        words[33 + j] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate((j, j + 8, 22, 23)))
+    # late slots over the dump cluster, so that some dumps fall inside an open window
+    for index in range(40, 52):
+        ids = [ident for ident in range(32) if 200 * index <= starts[ident] < 200 * (index + 1)]
+        words[index] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate(ids[:4]))
+    base = make_stream(plan, slaves, words, 200, 52, FAST_CODE_BASE / 2**32, seed)
+    garbage = {index: 0x80808080 | ((index * 5) % 32) | (((index * 3) % 32) << 8) | (((index * 7) % 32) << 16)
+               | (((index + 11) % 32) << 24) for index in range(256)}
+
+    # windows stay closed until the scheduler enable, over a table full of valid entries
+    plan.batch(40, plan.preroll - 80)
+    for index in range(256):
+        plan.write(0x100 + index, garbage[index])
+    configure(plan, slaves, words, 200, 52, 6, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False,
+              check=False)
+    plan.close()
+    plan.batch(*period_window(plan, 0, 200, 7800))
+    for index in sorted(words):
+        plan.write(0x100 + index, words[index])
+    plan.close()
+    plan.batch(*period_window(plan, 1, 200, 7800))
+    plan.write(CONTROL, 7)
+    plan.op(OP_CORR_READY, data=2)
+    plan.close()
+
+    # the first records hold nothing; slot table reads and rewrites meet the scheduler at slot boundaries
+    plan.batch(*period_window(plan, 2, 100, 7800))
+    for ident in (0, 9, 18, 27):
+        p, s = divmod(ident, 8)
+        read_partition_record(plan, p, s, 0)
+    for k in range(12):
+        boundary = plan.epoch(2) + 200 * (12 + 2 * k)
+        plan.cursor = max(plan.cursor, boundary - 20)
+        event = plan.read(0x100 + 12 + 2 * k, words[12 + 2 * k], cls=LATENCY_NONE)
+        event.timing = (1 << 16) | (k % 8)
+        event.start = boundary - 8
+        plan.cursor = max(plan.cursor, boundary + 100)
+        event = plan.op(OP_WRITE, duration=24, addr=0x100 + 13 + 2 * k, data=words[13 + 2 * k], aux=LATENCY_NONE)
+        event.timing = (1 << 16) | ((k + 3) % 8)
+        event.start = boundary + 200 - 8
+        plan.writes.append((event.start, event.addr, event.data))
+        plan.cursor = max(plan.cursor, boundary + 260)
+    plan.close()
+
+    # history reads against port A and track_loop around the dumps of frame 3
+    ordered = sorted((starts[ident], ident) for ident in others)
+    collide = [(ident, number % 10 - 4) for number, (_, ident) in enumerate(ordered[::2])]
+    plan.batch(*period_window(plan, 3, 100, 7800))
+    for ident, _ in collide:
+        p, s = divmod(ident, 8)
+        read_partition_record(plan, p, s, 2)
+    plan.close()
+    for number, (ident, offset) in enumerate(collide):
+        p, s = divmod(ident, 8)
+        dump = plan.epoch(3) + starts[ident]
+        plan.batch(dump - 40, dump + 100)
+        split = FLAG_SPLIT if number % 4 == 3 else 0
+        plan.cursor = dump - 30
+        event = plan.op(OP_COLLIDE_PARTITION, duration=64, addr=p, data=(s << 5) | 2, flags=split,
+                        timing=(1 << 17) | ((s % 2) << 8) | (offset & 0xFF), deadline=dump + 100)
+        event.resolve = partition_collide(p, s, 2)
+        event.start = dump
+        plan.close()
+
+    # combiner history reads against the combiner around the dumps of frame 4
+    plan.batch(*period_window(plan, 4, 100, 7800))
+    for s in range(8):
+        read_partition_record(plan, 1, s, 2)
+    for ident, _ in collide:
+        p, s = divmod(ident, 8)
+        read_partition_record(plan, p, s, 2)
+        read_combiner_entry(plan, ident, 3, valid=False)
+        read_combiner_entry(plan, ident, 2, valid=False)
+    plan.close()
+    for number, (ident, offset) in enumerate(collide):
+        p, s = divmod(ident, 8)
+        dump = plan.epoch(4) + starts[ident]
+        plan.batch(dump - 40, dump + 100)
+        split = FLAG_SPLIT if number % 3 == 2 else 0
+        epoch = 3 if number % 2 == 0 else 2
+        plan.cursor = dump - 30
+        event = plan.op(OP_COLLIDE_COMBINER, duration=64, data=(ident << 5) | (epoch << 2), flags=split,
+                        timing=(1 << 17) | ((s % 2) << 8) | (8 + offset), deadline=dump + 100)
+        event.resolve = combiner_collide(ident, epoch)
+        event.start = dump
+        plan.close()
+
+    # eight dumps in one sample: every record and entry kept
+    plan.batch(*period_window(plan, 5, 100, 7800))
+    for ident, _ in collide:
+        read_combiner_entry(plan, ident, 3, valid=False)
+        read_combiner_entry(plan, ident, 2, valid=False)
+    for s in range(8):
+        read_partition_record(plan, 1, s, 3)
+        read_combiner_entry(plan, 8 + s, 3)
+    for s in range(8):
+        read_partition_record(plan, 2, s, 3)
+    plan.op(OP_READ_DROPS, duration=16, addr=CORR_DROPS, aux=LATENCY_TOP)
+    plan.close()
+
+    # other records and entries read while track_loop or the combiner uses the memory
+    for number, (ident, offset) in enumerate(collide):
+        p, s = divmod(ident, 8)
+        dump = plan.epoch(5) + starts[ident]
+        plan.batch(dump - 40, dump + 110)
+        timing = (1 << 17) | ((s % 2) << 8)
+        if number < len(collide) - 2:
+            other = (s + 3) % 8
+            plan.write(partition_address(p, P_HISTORY_INDEX), (other << 6) | (1 << 1), model_write=False)
+            for w in range(2):
+                event = plan.read(partition_address(p, P_HISTORY_DATA), cls=LATENCY_NONE, resolve=(
+                    lambda m, e, p=p, other=other, w=w: ((m.partition_record(p, other, 1, e.start) >> (32 * w))
+                                                         & model.MASK32, model.MASK32)))
+                event.start = dump
+                if w == 0:
+                    event.timing = timing | ((number - 4) & 0xFF)
+        else:
+            other = (ident + 9) % 32
+            plan.write(HISTORY_INDEX, (other << 5) | (1 << 2), model_write=False)
+            for w in range(4):
+                def resolve(m, e, other=other, w=w):
+                    value, mask, aux = entry_word(m.combiner_entry(other, 1, e.start), w)
+                    e.aux = (aux & ~0xFF) | LATENCY_NONE
+                    return value, mask
+                event = plan.read(HISTORY_DATA, cls=LATENCY_NONE, resolve=resolve)
+                event.start = dump
+                if w == 0:
+                    event.timing = timing | (8 + offset)
+        plan.close()
+
+    length = plan.epoch(6) + 400
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+    plan.notes.append(f"{len(collide)} partition and combiner history collisions")
+    finish(plan, base, length, out)
+
+
+def partition_collide(p, s, position):
+    def resolve(m, e):
+        record = m.partition_record(p, s, position, e.deadline + 100)
+        return [record & model.MASK32, record >> 32, 0, 0], None
+    return resolve
+
+
+def combiner_collide(ident, epoch):
+    def resolve(m, e):
+        written = m.combiner_entry(ident, epoch, e.deadline + 100)
+        expect = []
+        aux = 0
+        for w in range(4):
+            value, _, word_aux = entry_word(written, w)
+            expect.append(value)
+            if w == 3:
+                aux = word_aux
+        e.aux = (aux & ~0xFF) | LATENCY_NONE
+        return expect, None
+    return resolve
+
+
+def case_nominal(out, seed):
+    period = 66495
+    plan = Plan("nominal", period, period, 4600)
+    rng = np.random.default_rng(seed)
+    slot_length = 1300
+    # the code epochs early in the frame, inside the first slots, and one slot for each slave after them
+    enabled = list(range(32))
+    starts = {ident: 1400 + 330 * ((ident % 8) * 4 + ident // 8) for ident in enabled}
+    words = {0: 0}
+    cluster_windows(words, starts, slot_length, 1, 10)
+    for ident in enabled:
+        words[10 + ident] = 0x80 | ident | (((ident + 1) % 32) << 8)
+    for index in range(42, 64):
+        words[index] = 0x80808080 | ((index % 32) << 16) | (((index + 7) % 32) << 8) | ((index + 13) % 32)
+    slaves = []
+    for ident in enabled:
+        slaves.append({"id": ident, "seed": 1 + ((ident * 389 + 77) % 16382), "start": starts[ident],
+                       "delay": float(rng.uniform(-2.5, 2.5)), "phase": float(rng.uniform(0, 1)),
+                       "cycles": int(rng.integers(-2, 3)), "amplitude": float(rng.uniform(15, 40))})
+    base = make_stream(plan, slaves, words, slot_length, 42, 2 / 13, seed)
+
+    plan.batch(40, plan.preroll - 80)
+    configure(plan, slaves, words, slot_length, 42, 7, 0x409, GAINS, None, CARRIER_BASES, enabled=set(enabled))
+    plan.read(partition_address(2, CODE_BASE), model.CODE_BASE_RESET)
+    plan.close()
+    plan.batch(plan.epoch(1) + 12000, plan.epoch(1) + 40000)
+    for ident in enabled:
+        p, s = divmod(ident, 8)
+        read_partition_record(plan, p, s, 0)
+        read_offsets(plan, ident)
+        read_combiner_entry(plan, ident, 0)
+    plan.close()
+
+    length = plan.cursor + 400
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+    finish(plan, base, length, out)
+
+
+CASES = {
+    "workload": case_workload,
+    "resets": case_resets,
+    "reset_min": case_reset_min,
+    "handshake": case_handshake,
+    "div_sync": case_div_sync,
+    "backpressure": case_backpressure,
+    "collisions": case_collisions,
+    "nominal": case_nominal,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=11)
+    args = parser.parse_args()
+    for name in args.cases:
+        CASES[name](args.out, args.seed)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,101 @@
+import math
+import random
+import sys
+
+import psync_model as model
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+        print("FAIL", message)
+
+
+def recurrence_sequence(start, taps, length):
+    # a(k+14) is the sum of the listed a(k+tap), started from the register's own bits
+    bits = [(start >> (13 - j)) & 1 for j in range(14)]
+    while len(bits) < length:
+        k = len(bits) - 14
+        value = 0
+        for tap in taps:
+            value ^= bits[k + tap]
+        bits.append(value)
+    return bits[:length]
+
+
+# register periods
+check(model.register_period(model.g1_step, 0x3FFF) == 16383, "G1 period is not 16,383")
+for seed in (1, 2, 0x1234, 0x3FFF):
+    check(model.register_period(model.g2_step, seed) == 16383, f"G2 period from {seed:#x} is not 16,383")
+
+# gold code against the output recurrences
+for seed in (1, 5, 0x2A5B):
+    g1 = recurrence_sequence(0x3FFF, (0, 1, 2, 12), model.CODE_LENGTH)
+    g2 = recurrence_sequence(seed, (0, 9, 11, 13), model.CODE_LENGTH)
+    expected = [a ^ b for a, b in zip(g1, g2)]
+    chips = model.gold_code(seed).tolist()
+    check(len(chips) == 10230, "code length is not 10,230")
+    check(chips == expected, f"code of seed {seed:#x} differs from the recurrences")
+full_g1 = recurrence_sequence(0x3FFF, (0, 1, 2, 12), 16383)
+check(sum(full_g1) == 8192, "G1 sequence is not balanced")
+
+# cordic against atan2
+table = [round(math.atan(2.0 ** -i) / (2 * math.pi) * 65536) for i in range(16)]
+check(model.CORDIC_ANGLES == table, "angle table is not atan(2^-i) in 2^-16 cycle")
+rng = random.Random(7)
+worst = 0
+for _ in range(4000):
+    i = rng.randint(-512, 511)
+    q = rng.randint(-512, 511)
+    if math.hypot(i, q) < 400:
+        continue
+    reference = math.atan2(q, i) / (2 * math.pi) * 65536
+    theta = model.cordic(i, q)
+    difference = (theta - reference + 32768) % 65536 - 32768
+    worst = max(worst, abs(difference))
+# the floor shifts bias the angle by about 3,000 / magnitude LSB, so only near full-scale vectors are held to 8 LSB
+check(worst <= 8, f"cordic differs from atan2 by {worst:.1f} LSB")
+for angle, i, q in ((0, 511, 0), (16384, 0, 511), (32768, -511, 0), (49152, 0, -511)):
+    difference = (model.cordic(i, q) - angle + 32768) % 65536 - 32768
+    check(abs(difference) <= 4, f"cordic of ({i}, {q}) is {model.cordic(i, q)}")
+check(model.cordic(0, 0) == sum(model.CORDIC_ANGLES), "cordic of a zero vector")
+
+# record packing
+cases = [
+    ([0] * 6, 0),
+    ([511, -512, 0, 0, 0, 0], 0),
+    ([512, 0, 0, 0, 0, 0], 1),
+    ([0, 0, 0, 0, 0, -513], 1),
+    ([8388607, -8388608, 1, -1, 3, 0], 14),
+    ([100000, -3, 7, 0, 0, 0], 8),
+]
+for values, exponent in cases:
+    word = model.pack_record(values)
+    got_exponent, fields = model.unpack_record(word)
+    check(got_exponent == exponent, f"exponent of {values} is {got_exponent}, not {exponent}")
+    check(fields == [v >> exponent for v in values], f"mantissas of {values} are {fields}")
+    check(word >> 64 == 0, "record wider than 64 bits")
+check(model.pack_record([1, 2, 3, 4, 5, 6]) == (1 << 50) | (2 << 40) | (3 << 30) | (4 << 20) | (5 << 10) | 6,
+      "field order of the record")
+
+# discriminator
+check(model.code_error(-512, -512, 0, 0) == 32767, "code error clamp high")
+check(model.code_error(0, 0, -512, -512) == -32768, "code error clamp low")
+check(model.code_error(3, 4, 0, 0) == 1, "code error shift")
+
+# combiner history entry layout
+entry = model.history_entry(0xABCDEF, 0x1234, 0x56789A, 0xBCDEF, 0x13579B, 0x2468)
+check(entry >> 104 == 0xABCDEF, "meas_code field")
+check((entry >> 88) & 0xFFFF == 0x1234, "meas_carrier field")
+check((entry >> 64) & 0xFFFFFF == 0x56789A, "meas_freq field")
+check((entry >> 44) & 0xFFFFF == 0xBCDEF, "meas_mref field")
+check((entry >> 20) & 0xFFFFFF == 0x13579B, "corr_code field")
+check((entry >> 4) & 0xFFFF == 0x2468, "corr_carrier field")
+check(entry & 15 == 0, "low bits of the entry")
+
+if failures:
+    print(f"model self-test: {len(failures)} failures")
+    sys.exit(1)
+print("model self-test: all checks passed")

@@ -1,0 +1,89 @@
+module track_capture
+  import psync_pkg::*;
+(
+  input  logic                  clk_smp,
+  input  logic                  rst_smp_n,
+  input  logic                  clk_core,
+  input  logic                  rst_core_n,
+  input  logic [3:0]            res_i,
+  input  logic [3:0]            res_q,
+  input  logic                  res_valid,
+  input  logic [SLAVES-1:0]     res_window,
+  input  logic                  res_epoch,
+  input  logic [2:0]            res_mphase,
+  output logic [3:0]            sample_i,
+  output logic [3:0]            sample_q,
+  output logic                  sample_valid,
+  output logic [SLAVES-1:0]     sample_window,
+  output logic                  sample_epoch,
+  output logic [2:0]            sample_mphase,
+  output logic [STAMP_BITS-1:0] msample,
+  output logic [STAMP_BITS-1:0] stamp,
+  output logic [STAMP_BITS-1:0] reference,
+  output logic                  first_cycle
+);
+
+  localparam logic [STAMP_BITS-1:0] MSAMPLE_LAST = '1;
+
+  logic [STAMP_BITS-1:0] stamp_next;
+  logic                  toggle;
+  logic                  toggle_core;
+
+  // residual at the pins
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      sample_i <= '0;
+      sample_q <= '0;
+      sample_valid <= 1'b0;
+      sample_window <= '0;
+      sample_epoch <= 1'b0;
+      sample_mphase <= '0;
+    end else begin
+      sample_i <= res_i;
+      sample_q <= res_q;
+      sample_valid <= res_valid;
+      sample_window <= res_window;
+      sample_epoch <= res_epoch;
+      sample_mphase <= res_mphase;
+    end
+  end
+
+  // sample counters
+  assign stamp_next = stamp + 1'b1;
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      msample <= MSAMPLE_LAST;
+      stamp <= '0;
+      reference <= '0;
+    end else begin
+      stamp <= stamp_next;
+      if (res_epoch) begin
+        msample <= '0;
+        reference <= stamp_next;
+      end else if (msample != MSAMPLE_LAST) begin
+        msample <= msample + 1'b1;
+      end
+    end
+  end
+
+  // first clk_core cycle of a sample
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      toggle <= 1'b0;
+    end else begin
+      toggle <= !toggle;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      toggle_core <= 1'b0;
+    end else begin
+      toggle_core <= toggle;
+    end
+  end
+
+  assign first_cycle = toggle != toggle_core;
+
+endmodule

@@ -1,0 +1,1062 @@
+`timescale 1ns / 1ps
+
+module psync_tb;
+
+  import psync_pkg::*;
+
+  localparam int STIMULUS_WORDS = 70000;
+  localparam int EVENT_WORDS = 12;
+  localparam int EVENT_LIMIT = 8192;
+  localparam int CORRECTION_WORDS = 6;
+  localparam int CORRECTION_LIMIT = 4096;
+  localparam int ERROR_LIMIT = 60;
+
+  // event operations, as written by model/gen_cases.py
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_RESET = 3;
+  localparam int OP_CORR_READY = 4;
+  localparam int OP_DIV_SYNC = 5;
+  localparam int OP_SLOTS = 6;
+  localparam int OP_FIGURE = 7;
+  localparam int OP_CHAOS = 8;
+  localparam int OP_CALM = 9;
+  localparam int OP_COLLIDE_PARTITION = 10;
+  localparam int OP_COLLIDE_COMBINER = 11;
+  localparam int OP_END = 12;
+  localparam int OP_READ_DROPS = 14;
+  localparam int OP_SWEEP_DUMP = 15;
+
+  localparam int FLAG_RESET_DURING = 1;
+  localparam int FLAG_SPLIT = 2;
+
+  localparam int TIMED = 1;
+  localparam int DROPPABLE = 2;
+  localparam int MUST_DROP = 4;
+  localparam int OPTIONAL = 8;
+  localparam int FREQ_FREE = 16;
+
+  localparam logic [11:0] REG_CONTROL = 12'h001;
+  localparam logic [11:0] REG_W0_RE = 12'h005;
+  localparam logic [11:0] REG_CORR_DROPS = 12'h009;
+  localparam logic [11:0] REG_HISTORY_INDEX = 12'h00A;
+  localparam logic [11:0] REG_HISTORY_DATA = 12'h00B;
+  localparam logic [31:0] ID_VALUE = 32'h5053_0404;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic div_sync = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_smp_n = 1'b0;
+  logic rst_loop_n = 1'b0;
+  logic [11:0] fe_i = '0;
+  logic [11:0] fe_q = '0;
+  logic mod_chip = 1'b0;
+  logic mod_epoch = 1'b0;
+  logic [2:0] mod_phase = '0;
+  logic corr_valid;
+  logic corr_ready = 1'b1;
+  logic [5:0] corr_slave;
+  logic [23:0] corr_code;
+  logic [15:0] corr_carrier;
+  logic [23:0] corr_freq;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic clk_loop_out;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  psync dut (
+    .clk_core(clk_core),
+    .div_sync(div_sync),
+    .rst_core_n(rst_core_n),
+    .rst_smp_n(rst_smp_n),
+    .rst_loop_n(rst_loop_n),
+    .fe_i(fe_i),
+    .fe_q(fe_q),
+    .mod_chip(mod_chip),
+    .mod_epoch(mod_epoch),
+    .mod_phase(mod_phase),
+    .corr_valid(corr_valid),
+    .corr_ready(corr_ready),
+    .corr_slave(corr_slave),
+    .corr_code(corr_code),
+    .corr_carrier(corr_carrier),
+    .corr_freq(corr_freq),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .clk_loop_out(clk_loop_out),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  string test_name;
+  string case_folder;
+  int seed;
+  bit verbose;
+  real period_ns;
+  logic [31:0] params [0:7];
+  logic [31:0] stimulus [0:STIMULUS_WORDS-1];
+  logic [31:0] events [0:EVENT_LIMIT*EVENT_WORDS-1];
+  logic [31:0] corrections [0:CORRECTION_LIMIT*CORRECTION_WORDS-1];
+  int period;
+  int stream_offset;
+  int run_length;
+  int event_count;
+  int correction_count;
+
+  // clocks and the divider as the specification gives it
+  int core_edges = 0;
+  int loop_edges = 0;
+  int smp_edges = 0;
+  int smp_index = -2;
+  logic [1:0] phase_model = 2'd0;
+  logic sync_capture_model = 1'b0;
+  logic sync_previous_model = 1'b0;
+  int since_e0 = 100;
+  bit synced = 1'b0;
+  bit stream_on = 1'b0;
+  int move_begin = -100;
+  int move_end = -100;
+  int moves = 0;
+  bit drive_due = 1'b0;
+
+  // register port state
+  int latency_seen [0:15];
+  int latency_calibrated [0:15];
+  logic [9:0] top_index = '0;
+  logic [8:0] partition_index [0:3];
+  logic [31:0] combiner_last [0:1023];
+  bit combiner_known [0:1023];
+  logic [31:0] partition_last [0:2047];
+  bit partition_known [0:2047];
+  bit stamp_known [0:15][0:3];
+  logic [16:0] stamp_base [0:15][0:3];
+
+  // expected corrections
+  logic [5:0] expect_slave [0:CORRECTION_LIMIT-1];
+  int expect_flags [0:CORRECTION_LIMIT-1];
+  int expect_sample [0:CORRECTION_LIMIT-1];
+  int strobe_core [0:CORRECTION_LIMIT-1];
+  int strobe_loop [0:CORRECTION_LIMIT-1];
+  int next_of [0:CORRECTION_LIMIT-1];
+  int head [0:63];
+  int timed_cursor = 0;
+  int received = 0;
+  int dropped = 0;
+  int drops_counted = 0;
+  int drops_uncertain = 0;
+  int skipped_optional = 0;
+  int latency_max = 0;
+  bit lenient = 1'b0;
+  int lenient_received = 0;
+  int ready_mode = 1;
+
+  // results
+  int errors = 0;
+  int checks = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("BENCH CHECK FAILED at %0t ns, core cycle %0d, sample %0d: %s", $time, core_edges, smp_index,
+               message);
+  endfunction
+
+  function automatic void pass_check();
+    checks++;
+  endfunction
+
+  task automatic finish_run(string reason);
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("BENCH SUMMARY %s: %0d checks, %0d failed (%s)", test_name, checks, errors, reason);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5193;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always @(posedge clk_core) begin
+    logic [1:0] last_phase;
+    last_phase = phase_model;
+    core_edges++;
+    sync_previous_model = sync_capture_model;
+    sync_capture_model = div_sync;
+    if (sync_capture_model && !sync_previous_model)
+      since_e0 = 0;
+    else if (since_e0 < 100)
+      since_e0++;
+    if (since_e0 >= 1 && since_e0 <= 3)
+      phase_model = (phase_model == 2'd0) ? 2'd0 : phase_model - 2'd1;
+    else
+      phase_model = phase_model - 2'd1;
+    if (since_e0 == 0 && phase_model != 2'd3 && synced) begin
+      move_begin = core_edges + 1;
+      move_end = core_edges + 17;
+      moves++;
+    end
+    if (since_e0 == 4)
+      synced = 1'b1;
+    if (phase_model[1] && !last_phase[1])
+      loop_edges++;
+    if (phase_model[0] && !last_phase[0]) begin
+      smp_edges++;
+      if (stream_on)
+        smp_index++;
+      sample_edge();
+    end
+    strobe_track();
+  end
+
+  // the forwarded clock follows the divider edge by edge, and samples change 1 ns after a clk_smp edge
+  always @(posedge clk_core) begin
+    #1;
+    if (synced) begin
+      if (clk_loop_out !== phase_model[1])
+        fail($sformatf("clk_loop_out is %b, the divider gives %b", clk_loop_out, phase_model[1]));
+      if (scan_out !== 20'd0)
+        fail($sformatf("scan_out is %h in functional mode", scan_out));
+    end
+    if (drive_due) begin
+      drive_due = 1'b0;
+      drive_sample(smp_index + 1);
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (synced && clk_loop_out !== phase_model[1])
+      fail($sformatf("clk_loop_out changes between clk_core edges: %b", clk_loop_out));
+  end
+
+  // samples
+  function automatic void sample_edge();
+    if (!synced)
+      return;
+    if (!stream_on) begin
+      stream_on = 1'b1;
+      smp_index = -1;
+    end
+    drive_due = 1'b1;
+  endfunction
+
+  task automatic drive_sample(int index);
+    logic [31:0] word;
+    word = stimulus[(index + stream_offset) % period];
+    mod_epoch = word[28];
+    mod_phase = word[27:25];
+    mod_chip = word[24];
+    fe_i = word[23:12];
+    fe_q = word[11:0];
+  endtask
+
+  // reset pins and the internal reset of a phase move
+
+  function automatic bit loop_reset_on();
+    return !rst_loop_n || (core_edges >= move_begin && core_edges <= move_end);
+  endfunction
+
+  task automatic pulse_resets(logic [2:0] mask, int length);
+    @(posedge clk_core);
+    #1;
+    if (mask[0])
+      rst_core_n = 1'b0;
+    if (mask[1])
+      rst_smp_n = 1'b0;
+    if (mask[2]) begin
+      rst_loop_n = 1'b0;
+      loop_reset_taken();
+    end
+    repeat (length) @(posedge clk_core);
+    #1;
+    if (mask[0])
+      rst_core_n = 1'b1;
+    if (mask[1])
+      rst_smp_n = 1'b1;
+    if (mask[2])
+      rst_loop_n = 1'b1;
+  endtask
+
+  // register port, driven from the forwarded clock
+
+  function automatic void loop_reset_taken();
+    top_index = '0;
+    for (int p = 0; p < 4; p++)
+      partition_index[p] = '0;
+    drops_counted = 0;
+    drops_uncertain = 0;
+  endfunction
+
+  task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output int latency);
+    int edges;
+    @(posedge clk_loop_out);
+    #1;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    edges = 0;
+    forever begin
+      @(posedge clk_loop_out);
+      #1;
+      edges++;
+      if (reg_ack === 1'b1)
+        break;
+      if (edges > 4000) begin
+        fail($sformatf("no reg_ack for address %h", addr));
+        break;
+      end
+    end
+    rdata = reg_rdata;
+    latency = edges - 1;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    @(posedge clk_loop_out);
+    #0.5;
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack still high one clk_loop edge after reg_req fell, address %h", addr));
+    #0.5;
+    history_effects(write, addr, wdata, rdata);
+  endtask
+
+  function automatic void history_effects(bit write, logic [11:0] addr, logic [31:0] wdata, logic [31:0] rdata);
+    int p;
+    if (addr == REG_HISTORY_INDEX && write)
+      top_index = wdata[9:0];
+    if (addr == REG_HISTORY_DATA && !write) begin
+      combiner_last[top_index] = rdata;
+      combiner_known[top_index] = 1'b1;
+      top_index = top_index + 10'd1;
+    end
+    if (addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7) begin
+      p = addr[11:8] - 4;
+      if (addr[7:0] == 8'h01 && write)
+        partition_index[p] = wdata[8:0];
+      if (addr[7:0] == 8'h02 && !write) begin
+        if (verbose)
+          $display("BENCH NOTE partition %0d history word %0d is %h at sample %0d", p, partition_index[p], rdata,
+                   smp_index);
+        partition_last[512 * p + partition_index[p]] = rdata;
+        partition_known[512 * p + partition_index[p]] = 1'b1;
+        partition_index[p] = partition_index[p] + 9'd1;
+      end
+    end
+  endfunction
+
+  function automatic int latency_subclass(int cls, logic [11:0] addr);
+    if (cls == 5 && top_index[1:0] != 2'd0)
+      return 6;
+    if (cls == 3 && addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7 && partition_index[addr[11:8] - 4][0])
+      return 7;
+    return cls;
+  endfunction
+
+  function automatic void check_latency(int cls, int latency, logic [11:0] addr);
+    if (cls == 0)
+      return;
+    if (latency > latency_seen[cls])
+      latency_seen[cls] = latency;
+    if (cls == 1) begin
+      if (latency != 2)
+        fail($sformatf("top register %h acknowledged %0d clk_loop edges after the request, not 2", addr, latency));
+      else
+        pass_check();
+      return;
+    end
+    if (cls == 4) begin
+      if (latency < 2)
+        fail($sformatf("slot table word %h acknowledged after %0d edges", addr, latency));
+      return;
+    end
+    if (latency_calibrated[cls] < 0) begin
+      latency_calibrated[cls] = latency;
+      $display("BENCH NOTE latency of class %0d is %0d clk_loop edges (address %h)", cls, latency, addr);
+    end else if (latency != latency_calibrated[cls])
+      fail($sformatf("address %h acknowledged after %0d edges, uncontended accesses of its kind take %0d", addr,
+                     latency, latency_calibrated[cls]));
+    else
+      pass_check();
+  endfunction
+
+  // a history read that meets a unit waits for it, at most a clk_loop cycle for each of two accesses
+  function automatic void check_history_wait(logic [11:0] addr, int latency);
+    int base;
+    base = -1;
+    if (addr == REG_HISTORY_DATA)
+      base = latency_calibrated[5];
+    if (addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7 && addr[7:0] == 8'h02)
+      base = latency_calibrated[3];
+    if (base >= 0 && latency > base + 2)
+      fail($sformatf("history read of %h waited %0d clk_loop edges, uncontended reads take %0d", addr, latency,
+                     base));
+  endfunction
+
+  function automatic bit stamp_match(logic [31:0] actual, logic [31:0] expected, logic [31:0] aux);
+    int lsb;
+    int era;
+    int p;
+    logic [16:0] difference;
+    if (!aux[16])
+      return 1'b1;
+    lsb = aux[12:8];
+    era = aux[27:24];
+    p = aux[21:20];
+    difference = 17'((actual >> lsb) - (expected >> lsb));
+    if (!stamp_known[era][p]) begin
+      stamp_known[era][p] = 1'b1;
+      stamp_base[era][p] = difference;
+      return 1'b1;
+    end
+    return difference == stamp_base[era][p];
+  endfunction
+
+  function automatic void check_read(logic [11:0] addr, logic [31:0] actual, logic [31:0] expected,
+                                     logic [31:0] mask, logic [31:0] aux);
+    if (((actual ^ expected) & mask) != 0 || !stamp_match(actual, expected, aux))
+      fail($sformatf("read of %h gives %h, expected %h (mask %h)", addr, actual, expected, mask));
+    else
+      pass_check();
+  endfunction
+
+  // corrections
+
+  function automatic void strobe_track();
+    int i;
+    int parity;
+    while (timed_cursor < correction_count && expect_sample[timed_cursor] + 4 < smp_index)
+      timed_cursor++;
+    i = timed_cursor;
+    while (i < correction_count && expect_sample[i] + 4 == smp_index) begin
+      parity = expect_slave[i][0];
+      if (strobe_core[i] < 0)
+        strobe_core[i] = core_edges + 1 + parity;
+      i++;
+    end
+    for (int j = timed_cursor > 8 ? timed_cursor - 8 : 0; j < i; j++)
+      if (strobe_core[j] == core_edges)
+        strobe_loop[j] = loop_edges;
+  endfunction
+
+  function automatic logic [23:0] expected_freq(int i);
+    return corrections[CORRECTION_WORDS * i + 3][23:0];
+  endfunction
+
+  function automatic bit word_matches(int i, logic [5:0] slave, logic [23:0] code, logic [15:0] carrier,
+                                      logic [23:0] freq);
+    if (slave != expect_slave[i])
+      return 1'b0;
+    if (code != corrections[CORRECTION_WORDS * i + 1][23:0])
+      return 1'b0;
+    if (carrier != corrections[CORRECTION_WORDS * i + 2][15:0])
+      return 1'b0;
+    // after a reset that may cut a transfer, the previous history entry of the slave is not known
+    if (expect_flags[i] & FREQ_FREE)
+      return 1'b1;
+    return freq == expected_freq(i);
+  endfunction
+
+  // an optional correction that may also have been dropped leaves CORR_DROPS open by one
+  function automatic void skip_entry(int i);
+    if ((expect_flags[i] & OPTIONAL) && (expect_flags[i] & DROPPABLE))
+      drops_uncertain++;
+    else if (expect_flags[i] & OPTIONAL)
+      skipped_optional++;
+    else begin
+      dropped++;
+      drops_counted++;
+    end
+  endfunction
+
+  function automatic void take_correction(logic [5:0] slave, logic [23:0] code, logic [15:0] carrier,
+                                          logic [23:0] freq);
+    int i;
+    received++;
+    if (verbose)
+      $display("BENCH NOTE correction %0d of slave %0d at sample %0d: %h %h %h", received, slave, smp_index, code,
+               carrier, freq);
+    if (lenient) begin
+      lenient_received++;
+      return;
+    end
+    i = head[slave];
+    while (i >= 0) begin
+      if (word_matches(i, slave, code, carrier, freq) && !(expect_flags[i] & MUST_DROP)) begin
+        head[slave] = next_of[i];
+        pass_check();
+        return;
+      end
+      if (expect_flags[i] & (DROPPABLE | MUST_DROP | OPTIONAL)) begin
+        skip_entry(i);
+        i = next_of[i];
+        head[slave] = i;
+        continue;
+      end
+      fail($sformatf("correction of slave %0d is {code %h, carrier %h, freq %h}, expected {%h, %h, %h} (dump at sample %0d)",
+                     slave, code, carrier, freq, corrections[CORRECTION_WORDS * i + 1][23:0],
+                     corrections[CORRECTION_WORDS * i + 2][15:0], expected_freq(i), expect_sample[i]));
+      head[slave] = next_of[i];
+      return;
+    end
+    fail($sformatf("unexpected correction of slave %0d {code %h, carrier %h, freq %h}", slave, code, carrier, freq));
+  endfunction
+
+  function automatic void check_rise(logic [5:0] slave);
+    int i;
+    int latency;
+    if (lenient)
+      return;
+    i = head[slave];
+    while (i >= 0 && (expect_flags[i] & (OPTIONAL | DROPPABLE | MUST_DROP)) && !(expect_flags[i] & TIMED))
+      i = next_of[i];
+    if (i < 0 || !(expect_flags[i] & TIMED) || strobe_loop[i] < 0)
+      return;
+    if (!word_matches(i, slave, corr_code, corr_carrier, corr_freq))
+      return;
+    latency = loop_edges - strobe_loop[i];
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency > 14 || latency < 1)
+      fail($sformatf("corr_valid of slave %0d rose %0d clk_loop edges after its dump strobe, limit 14", slave,
+                     latency));
+    else
+      pass_check();
+  endfunction
+
+  // correction port monitor, one step per clk_loop edge
+  logic valid_before = 1'b0;
+  logic ready_before = 1'b1;
+  logic [5:0] slave_before;
+  logic [23:0] code_before;
+  logic [15:0] carrier_before;
+  logic [23:0] freq_before;
+
+  always @(posedge clk_loop_out) begin
+    #0.5;
+    if (!finished && synced) begin
+      if ($isunknown({corr_valid, reg_ack, clk_loop_out}) && rst_loop_n)
+        fail("control output unknown");
+      if (reg_ack === 1'b1 && reg_req !== 1'b1)
+        fail("reg_ack high without a request");
+      if (loop_reset_on()) begin
+        if (corr_valid !== 1'b0)
+          fail("corr_valid high while the clk_loop domain is in reset");
+        if (reg_ack !== 1'b0)
+          fail("reg_ack high while the clk_loop domain is in reset");
+        valid_before = 1'b0;
+      end else begin
+        if (valid_before && ready_before)
+          take_correction(slave_before, code_before, carrier_before, freq_before);
+        if (valid_before && !ready_before) begin
+          if (corr_valid !== 1'b1)
+            fail("corr_valid fell before the word was taken");
+          else if ({corr_slave, corr_code, corr_carrier, corr_freq} !==
+                   {slave_before, code_before, carrier_before, freq_before})
+            fail("correction word changed while it waited for corr_ready");
+          else
+            pass_check();
+        end
+        if (corr_valid === 1'b1 && (!valid_before || ready_before))
+          check_rise(corr_slave);
+        valid_before = corr_valid;
+      end
+      slave_before = corr_slave;
+      code_before = corr_code;
+      carrier_before = corr_carrier;
+      freq_before = corr_freq;
+    end
+    #0.5;
+    case (ready_mode)
+      0: corr_ready = 1'b0;
+      1: corr_ready = 1'b1;
+      default: corr_ready = $urandom_range(0, 1);
+    endcase
+    ready_before = corr_ready;
+  end
+
+  // timed actions
+  int slots_first_value [0:3];
+  int slots_first_edge [0:3];
+  longint slots_total = 0;
+  longint slots_cycles = 0;
+  int collisions_old = 0;
+  int collisions_new = 0;
+
+  task automatic wait_sample(int k);
+    wait (smp_index >= k);
+  endtask
+
+  // offsets from a dump strobe are signed, in clk_loop edges
+  task automatic wait_timing(int start, logic [31:0] timing);
+    int offset;
+    offset = int'($signed(timing[7:0]));
+    if (timing[17] && offset < 0) begin
+      wait_sample(start + 4 + 2 * offset);
+    end else if (timing[17]) begin
+      wait_sample(start + 4);
+      repeat (1 + timing[8]) @(posedge clk_core);
+      repeat (offset) @(posedge clk_loop_out);
+    end else if (timing[16]) begin
+      wait_sample(start);
+      repeat (timing[7:0]) @(posedge clk_loop_out);
+    end else
+      wait_sample(start);
+  endtask
+
+  task automatic do_access(int e, bit write);
+    logic [31:0] rdata;
+    int latency;
+    int cls;
+    logic [11:0] addr;
+    logic [31:0] reset_field;
+    addr = events[EVENT_WORDS * e + 3][11:0];
+    cls = latency_subclass(events[EVENT_WORDS * e + 11][3:0], addr);
+    reset_field = events[EVENT_WORDS * e + 10];
+    if (events[EVENT_WORDS * e + 2][0]) begin
+      fork
+        access(write, addr, events[EVENT_WORDS * e + 4], rdata, latency);
+        begin
+          @(posedge clk_loop_out);
+          #1;
+          repeat (reset_field[15:8]) @(posedge clk_core);
+          pulse_resets(reset_field[2:0], reset_field[31:16]);
+        end
+      join
+      cls = 0;
+    end else
+      access(write, addr, events[EVENT_WORDS * e + 4], rdata, latency);
+    check_latency(cls, latency, addr);
+    if (cls == 0 && !write)
+      check_history_wait(addr, latency);
+    if (!write)
+      check_read(addr, rdata, events[EVENT_WORDS * e + 5], events[EVENT_WORDS * e + 6], events[EVENT_WORDS * e + 11]);
+  endtask
+
+  task automatic do_slots(int e);
+    logic [31:0] rdata;
+    int latency;
+    int p;
+    int edge_count;
+    int delta;
+    int cycles;
+    p = events[EVENT_WORDS * e + 3];
+    edge_count = smp_edges;
+    access(1'b0, 12'h400 + 12'(p * 256), 32'd0, rdata, latency);
+    check_latency(2, latency, 12'h400 + 12'(p * 256));
+    if (events[EVENT_WORDS * e + 4] == 0) begin
+      slots_first_value[p] = rdata;
+      slots_first_edge[p] = edge_count;
+      return;
+    end
+    delta = rdata - slots_first_value[p];
+    cycles = edge_count - slots_first_edge[p];
+    slots_total += delta;
+    slots_cycles += cycles;
+    if (delta != 2 * CORRELATORS * cycles)
+      fail($sformatf("SLOTS_SERVED of partition %0d rose by %0d in %0d clk_smp cycles, expected %0d", p, delta,
+                     cycles, 2 * CORRELATORS * cycles));
+    else
+      pass_check();
+  endtask
+
+  task automatic do_figure();
+    real percent;
+    percent = 100.0 * real'(slots_total) / (real'(SLAVES) * real'(slots_cycles));
+    $display("FIGURE slave_update_pct %0.2f", percent);
+    $display("FIGURE correction_latency_loop_edges %0d", latency_max);
+    if (percent < 100.0)
+      fail($sformatf("slave_update_pct %0.2f is below 100", percent));
+  endtask
+
+  task automatic do_div_sync(int e);
+    int target;
+    int hold;
+    int moves_before;
+    target = events[EVENT_WORDS * e + 4];
+    hold = events[EVENT_WORDS * e + 3];
+    moves_before = moves;
+    forever begin
+      @(posedge clk_core);
+      #1;
+      if (((phase_model - 2'd1) & 2'd3) == 2'(target))
+        break;
+    end
+    div_sync = 1'b1;
+    repeat (hold) @(posedge clk_core);
+    #1;
+    div_sync = 1'b0;
+    repeat (24) @(posedge clk_core);
+    if ((target == 3) != (moves == moves_before))
+      fail($sformatf("divider model: a div_sync edge in phase %0d moved %0d times", target, moves - moves_before));
+    if (moves != moves_before) begin
+      loop_reset_taken();
+      $display("BENCH NOTE div_sync in phase %0d moved the dividers at core cycle %0d", target, move_begin);
+    end
+  endtask
+
+  task automatic chaos(int span);
+    int order [0:3];
+    int when [0:3];
+    logic [31:0] rdata;
+    int latency;
+    int start;
+    lenient = 1'b1;
+    start = smp_index;
+    order = '{1, 2, 4, 7};
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      int swap;
+      j = $urandom_range(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < 4; i++)
+      when[i] = start + $urandom_range(0, span / 4 - 40) + i * (span / 4);
+    for (int i = 0; i < 4; i++) begin
+      wait_sample(when[i]);
+      repeat ($urandom_range(0, 7)) @(posedge clk_core);
+      $display("BENCH NOTE reset mask %0d at sample %0d", order[i], smp_index);
+      pulse_resets(order[i][2:0], 16);
+      access(1'b0, 12'h000, 32'd0, rdata, latency);
+      // a request raised in the first cycle after the pin rises waits for the two synchronizer stages
+      if (order[i][2] && latency > 4)
+        fail($sformatf("first access after rst_loop_n acknowledged after %0d edges", latency));
+      else if (!order[i][2])
+        check_latency(1, latency, 12'h000);
+      check_read(12'h000, rdata, ID_VALUE, 32'hFFFF_FFFF, 32'd0);
+      if (order[i][2]) begin
+        access(1'b0, REG_CONTROL, 32'd0, rdata, latency);
+        check_read(REG_CONTROL, rdata, 32'd0, 32'hFFFF_FFFF, 32'd0);
+      end
+      if (order[i][1]) begin
+        access(1'b0, REG_W0_RE, 32'd0, rdata, latency);
+        check_read(REG_W0_RE, rdata, 32'd0, 32'hFFFF_FFFF, 32'd0);
+      end
+      if (order[i][0]) begin
+        access(1'b0, 12'h420, 32'd0, rdata, latency);
+        check_read(12'h420, rdata, 32'd0, 32'h0000_001F, 32'd0);
+      end
+    end
+  endtask
+
+  task automatic do_collide_partition(int e);
+    logic [31:0] rdata;
+    logic [31:0] word0;
+    logic [31:0] word1;
+    int latency;
+    int p;
+    int index;
+    bit split;
+    bit old_match;
+    bit new_match;
+    logic [31:0] old0;
+    logic [31:0] old1;
+    bit waited;
+    logic [11:0] base;
+    p = events[EVENT_WORDS * e + 3];
+    index = {events[EVENT_WORDS * e + 4][7:5], events[EVENT_WORDS * e + 4][4:0], 1'b0};
+    split = events[EVENT_WORDS * e + 2][1];
+    base = 12'h400 + 12'(p * 256);
+    if (!partition_known[512 * p + index] || !partition_known[512 * p + index + 1]) begin
+      fail($sformatf("no earlier read of partition %0d record %0d", p, index >> 1));
+      return;
+    end
+    old0 = partition_last[512 * p + index];
+    old1 = partition_last[512 * p + index + 1];
+    access(1'b1, base + 12'h001, 32'(index), rdata, latency);
+    if (split)
+      access(1'b0, base + 12'h002, 32'd0, word0, latency);
+    wait_timing(events[EVENT_WORDS * e], events[EVENT_WORDS * e + 9]);
+    if (!split) begin
+      access(1'b0, base + 12'h002, 32'd0, word0, latency);
+      waited = latency_calibrated[3] >= 0 && latency > latency_calibrated[3];
+    end
+    access(1'b0, base + 12'h002, 32'd0, word1, latency);
+    if (verbose)
+      $display("BENCH NOTE partition %0d record %0d around the dump at sample %0d (held %0d): %h_%h, old %h_%h, new %h_%h",
+               p, index >> 1, events[EVENT_WORDS * e], waited, word1, word0, old1, old0, events[EVENT_WORDS * e + 6], events[EVENT_WORDS * e + 5]);
+    old_match = word0 == old0 && word1 == old1;
+    new_match = word0 == events[EVENT_WORDS * e + 5] && word1 == events[EVENT_WORDS * e + 6];
+    // a read held for port A or track_loop comes after the write of this record
+    if (waited && !new_match)
+      fail($sformatf("partition %0d record %0d read was held but returns %h_%h, not the new record %h_%h", p,
+                     index >> 1, word1, word0, events[EVENT_WORDS * e + 6], events[EVENT_WORDS * e + 5]));
+    else if (old_match) begin
+      collisions_old++;
+      pass_check();
+    end else if (new_match && !split) begin
+      collisions_new++;
+      pass_check();
+    end else
+      fail($sformatf("partition %0d record %0d read around its dump gives %h_%h, old %h_%h, new %h_%h%s", p,
+                     index >> 1, word1, word0, old1, old0,
+                     events[EVENT_WORDS * e + 6], events[EVENT_WORDS * e + 5], split ? " (split read)" : ""));
+  endtask
+
+  task automatic do_collide_combiner(int e);
+    logic [31:0] rdata;
+    logic [31:0] words [0:3];
+    logic [31:0] old_words [0:3];
+    int latency;
+    int index;
+    bit split;
+    bit old_match;
+    bit new_match;
+    logic [31:0] aux;
+    index = events[EVENT_WORDS * e + 4][9:0];
+    split = events[EVENT_WORDS * e + 2][1];
+    aux = events[EVENT_WORDS * e + 11];
+    for (int w = 0; w < 4; w++)
+      if (!combiner_known[index + w]) begin
+        fail($sformatf("no earlier read of combiner entry %h", index >> 2));
+        return;
+      end
+    for (int w = 0; w < 4; w++)
+      old_words[w] = combiner_last[index + w];
+    access(1'b1, REG_HISTORY_INDEX, 32'(index), rdata, latency);
+    if (split)
+      access(1'b0, REG_HISTORY_DATA, 32'd0, words[0], latency);
+    wait_timing(events[EVENT_WORDS * e], events[EVENT_WORDS * e + 9]);
+    for (int w = split ? 1 : 0; w < 4; w++)
+      access(1'b0, REG_HISTORY_DATA, 32'd0, words[w], latency);
+    old_match = 1'b1;
+    new_match = !split;
+    for (int w = 0; w < 4; w++) begin
+      if (words[w] != old_words[w])
+        old_match = 1'b0;
+      if (w == 1 || w == 3) begin
+        logic [31:0] field_aux;
+        field_aux = {aux[31:13], (w == 1) ? 5'd12 : 5'd15, aux[7:0]};
+        if (((words[w] ^ events[EVENT_WORDS * e + 5 + w]) & ~(32'h1FFFF << field_aux[12:8])) != 0 ||
+            !stamp_match(words[w], events[EVENT_WORDS * e + 5 + w], field_aux))
+          new_match = 1'b0;
+      end else if (words[w] != events[EVENT_WORDS * e + 5 + w])
+        new_match = 1'b0;
+    end
+    if (old_match) begin
+      collisions_old++;
+      pass_check();
+    end else if (new_match) begin
+      collisions_new++;
+      pass_check();
+    end else
+      fail($sformatf("combiner entry %h read around a combiner access gives %h_%h_%h_%h, old %h_%h_%h_%h%s",
+                     index >> 2, words[3], words[2], words[1], words[0], old_words[3], old_words[2], old_words[1],
+                     old_words[0],
+                     split ? " (split read)" : ""));
+  endtask
+
+  task automatic do_sweep_dump(int e);
+    logic [31:0] reset_field;
+    reset_field = events[EVENT_WORDS * e + 10];
+    wait_sample(events[EVENT_WORDS * e] + 4);
+    repeat (1 + events[EVENT_WORDS * e + 9][8]) @(posedge clk_core);
+    repeat (reset_field[15:8]) @(posedge clk_core);
+    #1;
+    if (reset_field[0])
+      rst_core_n = 1'b0;
+    if (reset_field[2]) begin
+      rst_loop_n = 1'b0;
+      loop_reset_taken();
+    end
+    repeat (reset_field[31:16]) @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    rst_loop_n = 1'b1;
+  endtask
+
+  task automatic do_read_drops();
+    logic [31:0] rdata;
+    int latency;
+    for (int slave = 0; slave < 64; slave++)
+      while (head[slave] >= 0 && (expect_flags[head[slave]] & (DROPPABLE | MUST_DROP | OPTIONAL)) &&
+             expect_sample[head[slave]] < smp_index - 200) begin
+        skip_entry(head[slave]);
+        head[slave] = next_of[head[slave]];
+      end
+    access(1'b0, REG_CORR_DROPS, 32'd0, rdata, latency);
+    check_latency(1, latency, REG_CORR_DROPS);
+    if (rdata < drops_counted || rdata > drops_counted + drops_uncertain)
+      fail($sformatf("CORR_DROPS is %0d, %0d corrections were not delivered and %0d more may have been dropped",
+                     rdata, drops_counted, drops_uncertain));
+    else
+      pass_check();
+    $display("BENCH NOTE CORR_DROPS %0d at sample %0d", rdata, smp_index);
+  endtask
+
+  task automatic finish_checks();
+    int missing;
+    missing = 0;
+    for (int slave = 0; slave < 64; slave++) begin
+      int i;
+      i = head[slave];
+      while (i >= 0) begin
+        if (!(expect_flags[i] & (OPTIONAL | DROPPABLE | MUST_DROP))) begin
+          missing++;
+          if (missing <= 10)
+            fail($sformatf("correction of slave %0d for the dump at sample %0d never came", slave,
+                           expect_sample[i]));
+        end
+        i = next_of[i];
+      end
+    end
+    $display("BENCH NOTE %0d corrections received (%0d unchecked during random resets), %0d dropped, %0d optional ones absent, %0d more absent or dropped, %0d missing",
+             received, lenient_received, dropped, skipped_optional, drops_uncertain, missing);
+    $display("BENCH NOTE history reads around writes: %0d returned the old contents, %0d the new", collisions_old,
+             collisions_new);
+    for (int c = 1; c < 8; c++)
+      if (latency_seen[c] > 0)
+        $display("BENCH NOTE register latency class %0d: up to %0d clk_loop edges", c, latency_seen[c]);
+    if (latency_max > 0)
+      $display("BENCH NOTE longest correction latency %0d clk_loop edges after the dump strobe", latency_max);
+  endtask
+
+  task automatic run_events();
+    for (int e = 0; e < event_count; e++) begin
+      int op;
+      int start;
+      int deadline;
+      op = events[EVENT_WORDS * e + 2][31:24];
+      start = events[EVENT_WORDS * e];
+      deadline = events[EVENT_WORDS * e + 1];
+      if (op != OP_COLLIDE_PARTITION && op != OP_COLLIDE_COMBINER && op != OP_SWEEP_DUMP)
+        wait_timing(start, events[EVENT_WORDS * e + 9]);
+      else
+        wait_sample(start - 30);
+      case (op)
+        OP_WRITE: do_access(e, 1'b1);
+        OP_READ: do_access(e, 1'b0);
+        OP_RESET: pulse_resets(events[EVENT_WORDS * e + 10][2:0], events[EVENT_WORDS * e + 10][31:16]);
+        OP_CORR_READY: ready_mode = events[EVENT_WORDS * e + 4];
+        OP_DIV_SYNC: do_div_sync(e);
+        OP_SLOTS: do_slots(e);
+        OP_FIGURE: do_figure();
+        OP_CHAOS: chaos(events[EVENT_WORDS * e + 4]);
+        OP_CALM: lenient = 1'b0;
+        OP_COLLIDE_PARTITION: do_collide_partition(e);
+        OP_COLLIDE_COMBINER: do_collide_combiner(e);
+        OP_READ_DROPS: do_read_drops();
+        OP_SWEEP_DUMP: do_sweep_dump(e);
+        OP_END: begin
+          finish_checks();
+          finish_run("end of case");
+          return;
+        end
+        default: fail($sformatf("unknown event operation %0d", op));
+      endcase
+      if (smp_index > deadline)
+        fail($sformatf("event %0d (operation %0d) planned for sample %0d ended at %0d, after its deadline %0d", e,
+                       op, start, smp_index, deadline));
+    end
+    finish_checks();
+    finish_run("events exhausted");
+  endtask
+
+  // start-up and case loading
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    case_folder = {"tests/cases/", test_name, "/"};
+    for (int i = 0; i < 8; i++)
+      params[i] = 32'hFFFF_FFFF;
+    $readmemh({case_folder, "params.hex"}, params);
+    if (params[0] == 32'hFFFF_FFFF || params[0] == 0 || params[0] > STIMULUS_WORDS) begin
+      $display("BENCH CHECK FAILED: no case data for test %s in %s", test_name, case_folder);
+      errors++;
+      finish_run("no case data");
+    end
+    period = params[0];
+    stream_offset = params[1];
+    run_length = params[2];
+    event_count = params[3];
+    correction_count = params[4];
+    $readmemh({case_folder, "stimulus.hex"}, stimulus, 0, period - 1);
+    $readmemh({case_folder, "events.hex"}, events, 0, EVENT_WORDS * event_count - 1);
+    if (correction_count > 0)
+      $readmemh({case_folder, "corrections.hex"}, corrections, 0, CORRECTION_WORDS * correction_count - 1);
+    for (int c = 0; c < 16; c++) begin
+      latency_seen[c] = 0;
+      latency_calibrated[c] = -1;
+      for (int p = 0; p < 4; p++)
+        stamp_known[c][p] = 1'b0;
+    end
+    for (int i = 0; i < 1024; i++)
+      combiner_known[i] = 1'b0;
+    for (int i = 0; i < 2048; i++)
+      partition_known[i] = 1'b0;
+    for (int p = 0; p < 4; p++)
+      partition_index[p] = '0;
+    for (int s = 0; s < 64; s++) begin
+      head[s] = -1;
+    end
+    for (int i = correction_count - 1; i >= 0; i--) begin
+      expect_slave[i] = corrections[CORRECTION_WORDS * i][5:0];
+      expect_flags[i] = corrections[CORRECTION_WORDS * i][31:16];
+      expect_sample[i] = corrections[CORRECTION_WORDS * i + 4];
+      strobe_core[i] = -1;
+      strobe_loop[i] = -1;
+      next_of[i] = head[expect_slave[i]];
+      head[expect_slave[i]] = i;
+    end
+    $display("BENCH NOTE test %s: %0d samples, %0d actions, %0d corrections expected, clk_core %0.4f ns", test_name,
+             run_length, event_count, correction_count, period_ns);
+
+    // clocks running, div_sync pulsed, then the resets released
+    repeat (5) @(posedge clk_core);
+    #1;
+    div_sync = 1'b1;
+    @(posedge clk_core);
+    #1;
+    div_sync = 1'b0;
+    wait (synced);
+    repeat (16) @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_loop_n = 1'b1;
+    run_events();
+  end
+
+  // watchdog
+  initial begin
+    real limit;
+    #1;
+    wait (run_length > 0);
+    limit = (real'(run_length) + 20000.0) * 2.0 * period_ns;
+    #(limit);
+    fail($sformatf("watchdog: the run did not end within %0.0f ns", limit));
+    finish_checks();
+    finish_run("watchdog");
+  end
+
+endmodule
