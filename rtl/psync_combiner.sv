@@ -64,13 +64,13 @@ module psync_combiner
   logic [NETWORK_SLAVES-1:0][3:0]            count;
   logic [ID_BITS-1:0]                        take_id;
 
-  // meas_slave[3] is 0 while a partition holds eight slaves
+  // meas_slave[3] is 0 while a partition holds eight slaves or fewer
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]                                take_slave;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign take_slave = meas_slave[winner];
-  assign take_id = {winner, take_slave[SLAVE_BITS-1:0]};
+  assign take_id = ID_BITS'(winner * SLAVES + take_slave[SLAVE_BITS-1:0]);
   assign valid_epochs = count[history_slave];
   assign epoch_pointer = pointer[history_slave];
 

@@ -1,7 +1,7 @@
 package psync_pkg;
 
   // sizing
-  localparam int CORRELATORS = 4;
+  localparam int CORRELATORS = 3;
   localparam int SLAVES = 2 * CORRELATORS;
   localparam int PARTITIONS = 4;
   localparam int NETWORK_SLAVES = PARTITIONS * SLAVES;

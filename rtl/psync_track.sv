@@ -29,7 +29,9 @@ module psync_track
   // verilator lint_off UNUSEDSIGNAL
   // scan chains are stitched by the flow, and test_mode only switches clocks above the partition
   input  logic              test_mode,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic              scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0]        scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]        scan_out
@@ -54,6 +56,7 @@ module psync_track
   logic [SLAVES-1:0]                          dump;
   logic [SLAVES-1:0]                          active;
   logic [SLAVES-1:0][SNAPSHOT_BITS-1:0]       snapshot;
+  logic [SLAVES-1:0]                          dumping;
   logic [CORRELATORS-1:0][RECORD_BITS-1:0]    record;
   logic [CORRELATORS-1:0]                     record_valid;
   logic [CORRELATORS-1:0]                     record_slot;
@@ -150,6 +153,7 @@ module psync_track
       .tracking(tracking[2*k+1:2*k]),
       .restart(restart[2*k+1:2*k]),
       .dump(dump[2*k+1:2*k]),
+      .dumping(dumping[2*k+1:2*k]),
       .record(record[k]),
       .record_valid(record_valid[k]),
       .record_slot(record_slot[k])
@@ -160,6 +164,7 @@ module psync_track
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .clk_loop(clk_loop),
+    .dumping(dumping),
     .record(record),
     .record_valid(record_valid),
     .record_slot(record_slot),

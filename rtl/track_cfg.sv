@@ -78,7 +78,6 @@ module track_cfg
 
   // read data
   always_comb begin
-    read_value = '0;
     case (cfg_addr)
       SLOTS_SERVED: read_value = slots_served;
       HISTORY_INDEX: read_value = 32'(history_index);
@@ -88,14 +87,18 @@ module track_cfg
       CODE_BASE: read_value = code_base;
       CARRIER_BASE: read_value = carrier_base;
       default: begin
-        case (group)
-          SLAVE_CTRL: read_value = 32'({start_sample[index], loop_enable[index], enable[index]});
-          SLAVE_SEED: read_value = 32'(seed[index]);
-          SLAVE_STATUS: read_value = 32'({active[index], 3'b000, pointer[index]});
-          CODE_OFFSET: read_value = code_offset[index];
-          CARRIER_OFFSET: read_value = carrier_offset[index];
-          default: read_value = '0;
-        endcase
+        if (32'(index) >= SLAVES) begin
+          read_value = '0;
+        end else begin
+          case (group)
+            SLAVE_CTRL: read_value = 32'({start_sample[index], loop_enable[index], enable[index]});
+            SLAVE_SEED: read_value = 32'(seed[index]);
+            SLAVE_STATUS: read_value = 32'({active[index], 3'b000, pointer[index]});
+            CODE_OFFSET: read_value = code_offset[index];
+            CARRIER_OFFSET: read_value = carrier_offset[index];
+            default: read_value = '0;
+          endcase
+        end
       end
     endcase
   end

@@ -16,6 +16,7 @@ module track_correlator
   input  logic [1:0]             tracking,
   input  logic [1:0]             restart,
   input  logic [1:0]             dump,
+  output logic [1:0]             dumping,
   output logic [RECORD_BITS-1:0] record,
   output logic                   record_valid,
   output logic                   record_slot
@@ -110,6 +111,10 @@ module track_correlator
     end
   end
 
+  for (genvar j = 0; j < 2; j++) begin : gen_dumping
+    assign dumping[j] = slot == 1'(j) && sample_valid && dump[j];
+  end
+
   // terms are held one cycle, so the accumulators add them on the edge after the sample is taken
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -122,7 +127,7 @@ module track_correlator
       term_held <= term;
       slot_held <= slot;
       restart_held <= restart[slot];
-      dump_held <= sample_valid && dump[slot];
+      dump_held <= dumping[slot];
       for (int j = 0; j < 2; j++) begin
         gate_enable[j] <= slot == 1'(j) && sample_valid && tracking[j] && (window[j] || restart[j]);
       end

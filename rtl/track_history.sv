@@ -4,6 +4,7 @@ module track_history
   input  logic                                    clk_core,
   input  logic                                    rst_core_n,
   input  logic                                    clk_loop,
+  input  logic [SLAVES-1:0]                       dumping,
   input  logic [CORRELATORS-1:0][RECORD_BITS-1:0] record,
   input  logic [CORRELATORS-1:0]                  record_valid,
   input  logic [CORRELATORS-1:0]                  record_slot,
@@ -50,7 +51,6 @@ module track_history
   for (genvar s = 0; s < SLAVES; s++) begin : gen_slave
     assign packed_now[s] = record_valid[s / 2] && record_slot[s / 2] == 1'(s % 2);
     assign written[s] = write_enable && write_slave == s;
-    assign recording[s] = packed_now[s] || pending[s];
     assign raise[s] = !ready[s] && !ready_taken[s] && (written[s] || again[s]);
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -67,7 +67,17 @@ module track_history
       end
     end
 
-    // ready handshake; a record written while the loop holds its acknowledge asks again after it
+    // a dump is marked from its sample to its port a write, so the loop never pairs a new snapshot with an old pointer
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        recording[s] <= 1'b0;
+      end else begin
+        recording[s] <= dumping[s] || recording[s] && !written[s];
+      end
+    end
+
+    // ready handshake
+    // a record written while the loop holds its acknowledge raises the request again once the acknowledge falls
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         ready[s] <= 1'b0;
@@ -79,7 +89,8 @@ module track_history
     end
   end
 
-  // port b, loop first; a register read waits while port a writes its address
+  // port b, loop first
+  // a register read waits one cycle while port a writes the same address, since the macro has no collision handling
   assign register_grant = register_read && !loop_read && !(write_enable && write_address == register_address);
   assign read_enable = loop_read || register_grant;
   assign read_address = loop_read ? loop_address : register_address;

@@ -249,10 +249,11 @@ module track_loop
     end
   end
 
-  // measurement: code, carrier, frequency, master reference
+  // measurement of code, carrier, frequency and master reference
   assign measurement = {dump_snapshot[59:36], dump_snapshot[15:0] + z, 24'((carrier_base + carrier_offset_next) >> 8), dump_snapshot[35:16]};
 
-  // slots, offered lowest slave first; a slot empties when its word moves to the port
+  // measurement slots, lowest slave first
+  // a slot empties when its word moves to the output register, so a newer measurement never changes an offered word
   assign offer = !meas_valid || meas_ready;
 
   always_comb begin
