@@ -143,6 +143,8 @@ address     name                  access  reset           fields
 0x30 + s    ``CARRIER_OFFSET``    RO      0               [31:0] carrier loop offset
 ==========  ====================  ======  ==============  ===================================================================
 
+The slave register blocks are eight words apart, so this map serves at most 8 slaves (``CORRELATORS`` up to 4). At 5 correlators the blocks would overlap and must be respaced first.
+
 ``CODE_BASE`` 0x27627627 is 2^32 x 2/13, one chip every 6.5 samples. ``SLOTS_SERVED`` and the write pointers belong to the ``clk_core`` domain and are cleared by ``rst_core_n``; every other partition register belongs to ``clk_loop``. ``ENABLE``, ``START`` and ``SEED`` are taken when the slave is armed and started, ``CODE_BASE`` and ``CARRIER_BASE`` at its start and dumps, and ``LOOP_GAINS`` and ``LOOP_EN`` at each loop update.
 
 Partition history. The record at ring position ``dump`` of slave ``slave`` is read as two words, word 0 holding bits 31:0. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 64-bit record into a holding register; a read with ``word`` 1 returns the holding register's high word without reading the SRAM. Every read adds 1 to ``HISTORY_INDEX`` (511 wraps to 0). A word 1 read not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave values 6 and 7 of the index select ring positions that are never written, and their data is undefined.

@@ -11,6 +11,49 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [files]
-synth = "build/flow/psync/1_synth.v"
-odb = "build/flow/psync/6_final.odb"
-gds = "build/flow/psync/6_final.gds"
+synth = "build/flow/main/psync/results/ihp-sg13g2/psync/base/1_2_yosys.v"
+odb = "build/flow/main/psync/results/ihp-sg13g2/psync/base/6_final.odb"
+gds = "build/flow/main/psync/results/ihp-sg13g2/psync/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/psync/psync.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/psync/psync.sdc"]
+
+# forwarded clock of the register port
+[[timing.clock]]
+name = "clk_loop_out"
+modes = ["func"]
+period_ns = 30.0774
+uncertainty_ns = [0.05, 0.90]
+
+# div_sync from the control processor, counted from the clk_core pin
+[[timing.port]]
+name = "div_sync"
+modes = ["func"]
+input_ns = [1.0, 4.0]
+
+# scan ports outside shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# shift: every port against scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after floorplan and stitched after global placement"

@@ -11,6 +11,66 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [files]
-synth = "build/flow/psync_track/1_synth.v"
-odb = "build/flow/psync_track/6_final.odb"
-gds = "build/flow/psync_track/6_final.gds"
+synth = "build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/1_2_yosys.v"
+odb = "build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/6_final.odb"
+gds = "build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/psync_track/psync_track.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/psync_track/psync_track.sdc"]
+
+# port budgets, shared out from the top's clk_smp and clk_loop cycles
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [1.0, 4.5]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [1.0, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [1.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "meas_ready"
+modes = ["func"]
+input_ns = [1.0, 8.0]
+
+[[timing.port]]
+name = "meas_*"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after floorplan and stitched after global placement"

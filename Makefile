@@ -1,0 +1,44 @@
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+THREADS ?= 4
+
+include flow/flow.mk
+
+.PHONY: all ci model-test bench bench-track mutants early-track early-top signoff clean
+
+all: ci
+
+# model
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# function, through the sign-off command
+bench:
+	signoff run signoff/psync.toml --only lock,design,bench --out build/check/psync_bench -j $(THREADS)
+
+bench-track:
+	signoff run signoff/psync_track.toml --only lock,design,bench --out build/check/psync_track_bench -j $(THREADS)
+
+mutants:
+	signoff run signoff/psync.toml --only mutants --out build/check/psync_mutants -j $(THREADS)
+
+# constraints on the placed partition and the synthesized top
+early-track: flow-track-place
+	signoff run signoff/psync_track.toml --early $(TRACK_RESULTS)/3_3_place_gp.odb --out build/check/psync_track_early -j $(THREADS)
+
+early-top: flow-top-synth
+	signoff run signoff/psync.toml --early $(TOP_RESULTS)/1_synth.v --out build/check/psync_early -j $(THREADS)
+
+# continuous integration
+CI_STEPS = model-test bench bench-track mutants flow-ci early-track early-top
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
+
+clean:
+	rm -rf build/check build/flow

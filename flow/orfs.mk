@@ -1,0 +1,18 @@
+# targets that run inside the flow's own environment, read after its Makefile
+
+.PHONY: check-stage
+check-stage:
+	STAGE_ODB=$(RESULTS_DIR)/$(STAGE).odb $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/scripts/check_stage.tcl \
+	  > $(LOG_DIR)/check_$(STAGE).log 2>&1 || { grep '^stage:\|ERROR\|Error' $(LOG_DIR)/check_$(STAGE).log; exit 1; }
+	grep '^stage:' $(LOG_DIR)/check_$(STAGE).log
+
+.PHONY: check-floorplan
+check-floorplan:
+	FLOORPLAN_ODB=$(RESULTS_DIR)/$(STAGE).odb $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/../scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/floorplan_$(STAGE).log 2>&1 || { grep '^floorplan:\|ERROR\|Error' $(LOG_DIR)/floorplan_$(STAGE).log; exit 1; }
+	grep '^floorplan:' $(LOG_DIR)/floorplan_$(STAGE).log
+
+.PHONY: views
+views:
+	VIEW_ODB=$(RESULTS_DIR)/$(STAGE).odb VIEW_CORNER=$(VIEW_CORNER) $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/scripts/views.tcl \
+	  > $(LOG_DIR)/views_$(VIEW_CORNER).log 2>&1 || { tail -20 $(LOG_DIR)/views_$(VIEW_CORNER).log; exit 1; }

@@ -1,0 +1,141 @@
+# sign-off names its mode; the flow reads this file as func with scan_en left free, and writes views in func
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "psync.sdc: no mode $mode"
+}
+source /opt/signoff/sdc.tcl
+
+# divided clock roots: the muxes in psync_clkgen
+set smp_root [get_pins -hierarchical */u_smp_mux/u_cell/X]
+set loop_root [get_pins -hierarchical */u_loop_mux/u_cell/X]
+
+# clocks
+create_clock -name clk_core -period 7.5193 [get_ports clk_core]
+set_clock_uncertainty -setup 0.23 [get_clocks clk_core]
+if {$mode eq "shift"} {
+  # clk_core keeps the dividers running in shift; its way through the unselected mux input is cut,
+  # which the timer would otherwise follow to every clk_core sink
+  set_disable_timing -from A0 -to X [get_cells -hierarchical */u_core_mux/u_cell]
+  create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+  set_clock_uncertainty -setup 0.90 [get_clocks scan_clk]
+  # clk_loop_out forwards the loop root, which carries scan_clk in shift
+  create_generated_clock -name clk_loop_out -source $loop_root -master_clock scan_clk -divide_by 1 \
+    [get_ports clk_loop_out]
+} else {
+  # divided clocks on the mux outputs after the divider register, where the tree builder accepts them
+  create_generated_clock -name clk_smp -source [get_ports clk_core] -master_clock clk_core -divide_by 2 $smp_root
+  create_generated_clock -name clk_loop -source [get_ports clk_core] -master_clock clk_core -divide_by 4 $loop_root
+  # clk_loop forwarded to the control processor
+  create_generated_clock -name clk_loop_out -source $loop_root -master_clock clk_loop -divide_by 1 \
+    [get_ports clk_loop_out]
+  set_clock_uncertainty -setup 0.45 [get_clocks clk_smp]
+  set_clock_uncertainty -setup 0.90 [get_clocks {clk_loop clk_loop_out}]
+}
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+if {$mode eq "shift"} {
+  # shift: scan_clk on every root, registers in their chains
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # functional clocks on every root
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "func"} {
+  # scan muxes on their functional inputs; the flow leaves them free so that shift paths get hold repair
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {reg_ack reg_rdata*}]
+
+# div_sync, launched by the control processor from clk_core and counted from the clk_core pin
+set_input_delay -clock clk_core -max 4.0 [get_ports div_sync]
+set_input_delay -clock clk_core -min 1.0 [get_ports div_sync]
+
+# reset pins, asynchronous in assertion and released through the synchronizers
+if {$mode eq "shift"} {
+  # resets are held inactive while the chains shift
+  set_case_analysis 1 [get_ports {rst_core_n rst_smp_n rst_loop_n}]
+} else {
+  set_input_delay -clock clk_core 0.0 [get_ports {rst_core_n rst_smp_n rst_loop_n}]
+  # the synchronizers take any release time, so only the wire from the pins to them is bounded
+  set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_core_n rst_smp_n rst_loop_n}]
+  # a reset pin has no clock to hold against
+  set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_loop_n}]
+}
+
+# front end and modulator replica, west and east, counted from the mean clk_smp arrival
+if {$mode ne "shift"} {
+  set smp_outside [at_mean_arrival clk_smp]
+  set_input_delay {*}$smp_outside -max 6.0 [get_ports {fe_i* fe_q*}]
+  set_input_delay {*}$smp_outside -min 0.8 [get_ports {fe_i* fe_q*}]
+  set_input_delay {*}$smp_outside -max 6.8 [get_ports mod_*]
+  set_input_delay {*}$smp_outside -min 0.0 [get_ports mod_*]
+}
+
+# correction words, east, counted from the mean clk_loop arrival
+if {$mode ne "shift"} {
+  set loop_outside [at_mean_arrival clk_loop]
+  set corrections [get_ports {corr_valid corr_slave* corr_code* corr_carrier* corr_freq*}]
+  set_output_delay {*}$loop_outside -max 13.5 $corrections
+  set_output_delay {*}$loop_outside -min 0.0 $corrections
+  set_input_delay {*}$loop_outside -max 13.5 [get_ports corr_ready]
+  set_input_delay {*}$loop_outside -min 0.0 [get_ports corr_ready]
+}
+
+# forwarded clock: timed as a clock, and given an output delay only so that the port counts as constrained
+set forwarded [expr {$mode eq "shift" ? "scan_clk" : "clk_loop"}]
+set_output_delay -clock $forwarded 0.0 [get_ports clk_loop_out]
+
+# register port, north, counted from the forwarded clock at the clk_loop_out pin
+set requests [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set replies [get_ports {reg_ack reg_rdata*}]
+if {$mode ne "shift"} {
+  set_input_delay -clock clk_loop_out -max 16.5 $requests
+  set_input_delay -clock clk_loop_out -min 0.0 $requests
+  set_output_delay -clock clk_loop_out -max 16.5 $replies
+  set_output_delay -clock clk_loop_out -min 0.0 $replies
+}
+
+# shift: every data port against scan_clk
+if {$mode eq "shift"} {
+  set shifted_inputs [get_ports {fe_i* fe_q* mod_* corr_ready reg_req reg_write reg_addr* reg_wdata* scan_in*}]
+  set_input_delay -clock scan_clk -max 10.0 $shifted_inputs
+  set_input_delay -clock scan_clk -min 0.0 $shifted_inputs
+  set shifted_outputs [get_ports {corr_valid corr_slave* corr_code* corr_carrier* corr_freq* reg_ack reg_rdata* scan_out*}]
+  set_output_delay -clock scan_clk -max 10.0 $shifted_outputs
+  set_output_delay -clock scan_clk -min 0.0 $shifted_outputs
+}
+
+# scan ports outside shift; scan_clk then reaches only the unselected mux inputs
+if {$mode ne "shift"} {
+  set_input_delay -clock clk_core 0.0 [get_ports scan_clk]
+  set_input_delay -clock clk_core -max 2.0 [get_ports scan_in*]
+  set_input_delay -clock clk_core -min 0.0 [get_ports scan_in*]
+  set_output_delay -clock clk_core -max 2.0 [get_ports scan_out*]
+  set_output_delay -clock clk_core -min 0.0 [get_ports scan_out*]
+}
+if {$mode eq "flow"} {
+  set_input_delay -clock clk_core -max 2.0 [get_ports scan_en]
+  set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+}

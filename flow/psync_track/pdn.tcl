@@ -1,0 +1,22 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+source $::env(FLOW_DIR)/scripts/connect_supplies.tcl
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and the TopMetal1 straps that are the partition's supply pins
+# Metal5 straps over the logic as well stop pdngen in channel repair (PDN-0179), so Metal5 is laid over the SRAMs only
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 across the history SRAMs to their Metal4 VDD!, VDDARRAY! and VSS!
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE \
+  -halo 0 -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,114 @@
+# sign-off names its mode; the flow reads this file as func with scan_en left free, and writes views in func
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "psync_track.sdc: no mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+  create_clock -name scan_clk -period 50.0 [get_ports {clk_core clk_smp clk_loop}]
+  set_clock_uncertainty -setup 0.90 [get_clocks scan_clk]
+} else {
+  # the divided clocks are exact multiples of clk_core, as the dividers make them; the rounded 15.0387 ns
+  # and 30.0774 ns would set their edges 0.1 ps and 0.2 ps after clk_core's and time crossings in zero time
+  set core_period 7.5193
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
+  create_clock -name clk_smp -period [expr {2 * $core_period}] [get_ports clk_smp]
+  create_clock -name clk_loop -period [expr {4 * $core_period}] [get_ports clk_loop]
+  set_clock_uncertainty -setup 0.23 [get_clocks clk_core]
+  set_clock_uncertainty -setup 0.45 [get_clocks clk_smp]
+  set_clock_uncertainty -setup 0.90 [get_clocks clk_loop]
+}
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+if {$mode eq "shift"} {
+  # shift: scan_clk on every root, registers in their chains
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # functional clocks on every root
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "func"} {
+  # scan muxes on their functional inputs; the flow leaves them free so that shift paths get hold repair
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+# resets, released by the synchronizers at the hub
+if {$mode eq "shift"} {
+  # resets are held inactive while the chains shift
+  set_case_analysis 1 [get_ports {rst_core_n rst_smp_n rst_loop_n}]
+} else {
+  set_input_delay -clock clk_core -max 4.0 [get_ports rst_core_n]
+  set_input_delay -clock clk_core -min 1.0 [get_ports rst_core_n]
+  set_input_delay -clock clk_smp -max 4.0 [get_ports rst_smp_n]
+  set_input_delay -clock clk_smp -min 1.0 [get_ports rst_smp_n]
+  set_input_delay -clock clk_loop -max 4.0 [get_ports rst_loop_n]
+  set_input_delay -clock clk_loop -min 1.0 [get_ports rst_loop_n]
+}
+
+# residual bus from the hub's clk_smp registers, which are clocked about 1.2 ns after this pin
+if {$mode ne "shift"} {
+  set residual [get_ports {res_i* res_q* res_valid res_window* res_epoch res_mphase*}]
+  set_input_delay -clock clk_smp -max 4.5 $residual
+  set_input_delay -clock clk_smp -min 1.0 $residual
+}
+
+# configuration bus from the register port
+if {$mode ne "shift"} {
+  set_input_delay -clock clk_loop -max 8.0 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+  set_input_delay -clock clk_loop -min 1.0 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+  set_output_delay -clock clk_loop -max 8.0 [get_ports {cfg_ack cfg_rdata*}]
+  set_output_delay -clock clk_loop -min 0.0 [get_ports {cfg_ack cfg_rdata*}]
+}
+
+# measurement stream to the combiner at the east end of the band
+if {$mode ne "shift"} {
+  set measurement [get_ports {meas_valid meas_slave* meas_code* meas_carrier* meas_freq* meas_mref*}]
+  set_output_delay -clock clk_loop -max 10.0 $measurement
+  set_output_delay -clock clk_loop -min 0.0 $measurement
+  set_input_delay -clock clk_loop -max 8.0 [get_ports meas_ready]
+  set_input_delay -clock clk_loop -min 1.0 [get_ports meas_ready]
+}
+
+# shift: every data port against scan_clk
+if {$mode eq "shift"} {
+  set shifted_inputs [get_ports {res_* cfg_req cfg_write cfg_addr* cfg_wdata* meas_ready scan_in*}]
+  set_input_delay -clock scan_clk -max 10.0 $shifted_inputs
+  set_input_delay -clock scan_clk -min 0.0 $shifted_inputs
+  set_output_delay -clock scan_clk -max 10.0 [all_outputs]
+  set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+}
+
+# scan ports outside shift
+if {$mode ne "shift"} {
+  set_input_delay -clock clk_core -max 2.0 [get_ports scan_in*]
+  set_input_delay -clock clk_core -min 0.0 [get_ports scan_in*]
+  set_output_delay -clock clk_core -max 2.0 [get_ports scan_out*]
+  set_output_delay -clock clk_core -min 0.0 [get_ports scan_out*]
+}
+if {$mode eq "flow"} {
+  set_input_delay -clock clk_core -max 2.0 [get_ports scan_en]
+  set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+}
