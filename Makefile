@@ -32,10 +32,10 @@ early-track: flow-track-place
 	signoff run signoff/psync_track.toml --early $(TRACK_RESULTS)/3_3_place_gp.odb --out build/check/psync_track_early -j $(THREADS)
 
 early-top: flow-top-synth
-	signoff run signoff/psync.toml --early $(TOP_RESULTS)/1_synth.v --out build/check/psync_early -j $(THREADS)
+	signoff run signoff/psync.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/check/psync_early -j $(THREADS)
 
 # continuous integration
-CI_STEPS = model-test bench bench-track mutants flow-ci early-track early-top
+CI_STEPS = model-test flow-ci flow-track-views bench bench-track mutants early-track early-top
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

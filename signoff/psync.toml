@@ -1,6 +1,9 @@
 include = "signoff/psync.limits.toml"
 design = "designs/psync.json"
 
+[vars]
+views = "build/flow/main/views"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -9,6 +12,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# the hardened partition, from its own flow run
+[[macro]]
+name = "psync_track"
+lef = "$views/psync_track.lef"
+lib = { slow = "$views/psync_track_slow.lib", typical = "$views/psync_track_typ.lib", fast = "$views/psync_track_fast.lib" }
 
 [files]
 synth = "build/flow/main/psync/results/ihp-sg13g2/psync/base/1_2_yosys.v"
@@ -31,17 +40,38 @@ modes = ["func"]
 period_ns = 30.0774
 uncertainty_ns = [0.05, 0.90]
 
-# div_sync from the control processor, counted from the clk_core pin
+# clk_core still runs the dividers in shift
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 7.5193
+uncertainty_ns = [0.05, 0.23]
+
+# div_sync from the control processor, counted from the clk_core pin, in both modes
 [[timing.port]]
 name = "div_sync"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [1.0, 4.0]
 
-# scan ports outside shift
+# scan ports outside shift; scan_clk then reaches only the unselected clock-mux inputs
 [[timing.port]]
-name = "scan_*"
+name = "scan_clk"
 modes = ["func"]
 input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 2.0]
 
 # shift: every port against scan_clk

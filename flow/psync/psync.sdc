@@ -129,9 +129,8 @@ if {$mode eq "shift"} {
 
 # scan ports outside shift; scan_clk then reaches only the unselected mux inputs
 if {$mode ne "shift"} {
-  set_input_delay -clock clk_core 0.0 [get_ports scan_clk]
-  set_input_delay -clock clk_core -max 2.0 [get_ports scan_in*]
-  set_input_delay -clock clk_core -min 0.0 [get_ports scan_in*]
+  set_input_delay -clock clk_core -max 2.0 [get_ports {scan_clk scan_in*}]
+  set_input_delay -clock clk_core -min 0.0 [get_ports {scan_clk scan_in*}]
   set_output_delay -clock clk_core -max 2.0 [get_ports scan_out*]
   set_output_delay -clock clk_core -min 0.0 [get_ports scan_out*]
 }

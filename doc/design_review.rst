@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown with a failing case, and the specification now carries the fix. The last column names the bench run or flow run that covers it; a finding whose cover has not run yet says so.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The combiner history (32 slaves x 8 epochs x 128 bits) is 1,024 words of 32 bits, and a partition history (512 words) fills its whole 9-bit window. At 5 correlators the histories alone take the 12-bit register space.
+     - high
+     - Both histories are reached through an auto-incrementing index register and a data register. The slot table stays direct, and partition windows hold registers only.
+     - bench run ``workload`` checks the register map and bench run ``backpressure`` reads every history entry through the index and data registers
+   * - R2
+     - A Gold code of 2^n - 1 chips does not repeat every 1 ms at 10.23 Mchip/s, so dumps would come ten times too often.
+     - medium
+     - The code is 10,230 chips long, from two 14-stage registers (see case S3 below).
+     - bench run ``workload`` checks every dump against the model, whose code sequence is checked by the model's own test
+   * - R3
+     - A throughput figure that counts window-gated updates reads about 100/N percent for a slave pulsing in one slot of N.
+     - medium
+     - ``SLOTS_SERVED`` counts correlator slots served on valid samples, window open or not.
+     - bench run ``workload`` prints ``FIGURE slave_update_pct``; the top limits require 100
+   * - R4
+     - The control processor does not share the dividers. Timed from the ``clk_core`` pin, a request launched before a ``clk_loop`` edge has 7.5 ns against a 16.5 ns input delay, and every north input needs about 3 ns of hold delay.
+     - medium
+     - ``clk_loop`` is forwarded on ``clk_loop_out`` as a generated clock, and the register port is timed against that pin.
+     - every bench run drives the register port from ``clk_loop_out``; sign-off timing in ``func``
+   * - R5
+     - A register read of a partition history entry can meet the port A write of the same entry, and the 2P macro has no conflict handling.
+     - medium
+     - The read is held one ``clk_loop`` cycle on an address match with port A.
+     - bench run ``collisions``
+   * - R6
+     - A second ``div_sync`` while running can reload the counter mid-period, giving a 15 ns ``clk_loop`` period or a fixed-length pulse taken twice.
+     - high
+     - ``div_sync`` is edge-detected, a phase move only stretches periods and resets the ``clk_smp`` and ``clk_loop`` domains, and every handshake between clocks is a four-phase handshake of levels.
+     - bench run ``div_sync`` in each of the four counter phases during traffic
+   * - R7
+     - ``corr_ready`` held low for over 1 ms fills the correction pipeline and stops every loop update.
+     - medium
+     - ``track_loop`` never waits on ``meas_ready``; each slave's measurement slot keeps its newest value, and the combiner drops and counts corrections it cannot deliver.
+     - bench run ``backpressure`` (``corr_ready`` low for over 2 ms)
+   * - R8
+     - SRAMs hold X after reset in four-state simulation, so an unwritten slot table gives X windows and X outputs, and after ``rst_loop_n`` alone the combiner uses stale history.
+     - medium
+     - The scheduler enable resets to 0 and applies at a master epoch; the combiner keeps per-slave valid-epoch counts in flip-flops.
+     - bench run ``resets``; the four-state reset simulation is not written yet
+   * - R9
+     - Gating the accumulator clocks by the window alone gives no edge at a dump strobe outside the window.
+     - low
+     - The gate enable is "window open or dump strobe", and the dump goes into an ungated register.
+     - every bench run compares each dump with the model; no case was checked to place a code epoch outside its window, so this is open
+   * - R10
+     - Balanced like any sink, the divider flops would push divided top sinks to about 4.75 ns, over the 3.0 ns cap.
+     - high
+     - The divider counter and the ``div_sync`` flops are clock-source flops, clocked from the trunk end and left out of balancing.
+     - clock report script after clock tree synthesis (not yet run)
+   * - R11
+     - Top sinks at 2.6 ns plus 0.3 ns spread, with the 5% late derate, reach 3.05 ns.
+     - medium
+     - Insertion is measured with the late derate, and sinks are built to 2.5 ns (top) and 2.8 ns (partition) within 0.2 ns.
+     - clock report script at both corners (not yet run)
+   * - R12
+     - The channel carries 128 north nets, and only 230 um of the partition edge faces open band.
+     - low
+     - 128 nets at about 75% of the channel's tracks, and the partition pins in the open 230 um.
+     - floorplan check in CI; top global route (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Two slaves that share a correlator reach their code epochs in the same sample. With one record register per correlator, the second dump overwrites the first, and with all eight slaves dumping in one sample three of four records are lost.
+     - high
+     - Each slave has its own record register and pending flag, drained through port A one record per ``clk_core`` cycle, lowest slave first.
+     - bench run ``collisions`` has every slave of a partition dump in one sample
+   * - S2
+     - The plan fixed only that the first rises of both divided clocks coincide, not on which ``clk_core`` edge, so a neighbouring divider could restart one edge apart and run in antiphase.
+     - high
+     - Both divided clocks rise on the fourth ``clk_core`` edge after the one that samples ``div_sync`` high, after a move too, and the counter only stretches.
+     - bench run ``div_sync`` checks the edge against ``clk_loop_out``
+   * - S3
+     - Two 13-stage registers repeat after 8,191 chips and cannot be truncated to 10,230; the repeat gives a 20% false correlation peak.
+     - medium
+     - Two 14-stage registers with stated polynomials, start states and restart rule.
+     - model self-test (periods 16,383) and bench run ``workload``
+   * - S4
+     - A 64-bit record cannot hold six 20-bit accumulator values, and no scaling was defined, so weak signals read as 0 or strong ones saturate.
+     - medium
+     - Six 10-bit mantissas with a shared 4-bit exponent chosen at each dump.
+     - bench run ``collisions`` covers exponents 0 to 6
+   * - S5
+     - A 64-bit history record (or 128-bit combiner entry) read as 32-bit words can mix two dumps when the unit writes it between the reads.
+     - medium
+     - A word 0 read copies the whole entry into a holding register that serves the other words.
+     - bench run ``collisions``

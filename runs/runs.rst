@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one flow run. Slack figures are at the slow corner (1.08 V, 125 C) with ideal clocks after global placement, before any timing repair, from the flow's stage gate. Hold, overflow and DRC columns stay empty until a run reaches clock tree synthesis and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS clk_core / clk_smp / clk_loop (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells (no buffers)
+     - area
+   * - ``run4`` (4 correlators)
+     - working tree between ``6c8475c`` and ``7ff1108``, package at 4
+     - ``psync_track``
+     - global placement
+     - -0.803 / +1.489 / -0.208
+     - -99.6
+     - not run
+     - not run
+     - not run
+     - 48,182
+     - 745,839 um2 cells, core 1,375 x 1,376 um
+   * - ``run4`` (4 correlators)
+     - as above
+     - ``psync``
+     - global placement
+     - +1.759 / +1.450 / +1.686
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,458 own
+     - die 2,841 x 3,187 um
+   * - ``main`` (3 correlators)
+     - ``976e6c9``
+     - ``psync_track``
+     - global placement
+     - +0.464 / +1.495 / +1.249
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,782
+     - 646,516 um2 cells, core 1,254 x 1,263 um
+   * - ``main`` (3 correlators)
+     - ``976e6c9``
+     - ``psync``
+     - global placement
+     - +1.949 / +1.658 / +1.741
+     - 0
+     - not run
+     - not run
+     - not run
+     - about 10,500 own
+     - die 2,599 x 2,960 um, aspect 1.14
+
+The top's figures rest on the partition's timing views taken from its placed database, so they are estimates. The SRAMs are timed by their kit Liberty at each corner.
