@@ -16,8 +16,17 @@ from psync_model import (CANCEL_CFG, CARRIER_BASE, CARRIER_OFFSET, CODE_BASE, CO
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GENERATOR = "model/gen_cases.py"
 
+SLAVES = model.SLAVES
+NETWORK = model.NETWORK_SLAVES
+# slots 1 to NETWORK hold one slave each, the next SLAVES slots one slave of every partition
+EXTRA_SLOT = 1 + NETWORK
+
 FAST_CODE_BASE = 0xFFC00000
 FRAME = 10240
+# five master epochs per code period, so that a slave restarts soon after a reset
+SHORT = 2048
+SHORT_SLOTS = EXTRA_SLOT + SLAVES
+SHORT_SLOT = SHORT // SHORT_SLOTS
 
 # event operations, shared with tb/psync_tb.sv
 OP_WRITE = 1
@@ -34,6 +43,7 @@ OP_COLLIDE_COMBINER = 11
 OP_END = 12
 OP_READ_DROPS = 14
 OP_SWEEP_DUMP = 15
+OP_WAITS = 16
 
 FLAG_RESET_DURING = 1
 FLAG_SPLIT = 2
@@ -45,10 +55,14 @@ LATENCY_PARTITION = 2
 LATENCY_PARTITION_HISTORY = 3
 LATENCY_SLOT = 4
 LATENCY_COMBINER_HISTORY = 5
+LATENCY_PARTITION_MEETING = 8
 
 # planning estimates of one access, in samples
 DURATION = {LATENCY_TOP: 14, LATENCY_PARTITION: 18, LATENCY_PARTITION_HISTORY: 22,
-            LATENCY_SLOT: 20, LATENCY_COMBINER_HISTORY: 16, LATENCY_NONE: 24}
+            LATENCY_SLOT: 20, LATENCY_COMBINER_HISTORY: 16, LATENCY_NONE: 24, LATENCY_PARTITION_MEETING: 22}
+
+# a planned reset waits this many samples after the previous action, which must be over by then
+RESET_GAP = 40
 
 
 def latency_class(addr):
@@ -76,6 +90,8 @@ class Event:
         self.aux = fields.pop("aux", 0)
         self.resolve = fields.pop("resolve", None)
         self.quiet = fields.pop("quiet", None)
+        # (partition, slave) of the dump that a timed event is counted from
+        self.anchor = fields.pop("anchor", None)
         assert not fields, fields
 
     def words(self):
@@ -95,11 +111,14 @@ class Plan:
         self.batch_end = None
         self.writes = []
         self.resets = []
+        self.inexact = set()
         self.ready = []
         self.lenient = []
         self.optional = []
         self.sweeps = []
         self.notes = []
+        turn = TURN.get(name, 0)
+        self.gains = GAINS[turn:] + GAINS[:turn]
 
     def epoch(self, index):
         return self.preroll + index * self.spacing
@@ -120,8 +139,16 @@ class Plan:
     def _deadline(self, start, duration):
         return min(self.batch_end, start + 3 * duration + 200)
 
+    def near_epoch(self, low, high):
+        index = -(-(low - self.preroll) // self.spacing)
+        return self.preroll + index * self.spacing <= high
+
     def write(self, addr, data, model_write=True):
         cls = latency_class(addr)
+        # a register write that the model applies at one sample must not meet an epoch
+        while model_write and addr >> 8 != 1 and self.near_epoch(
+                self.cursor - 2, self._deadline(self.cursor, DURATION[cls]) + 8):
+            self.cursor += 20
         start = self._place(DURATION[cls])
         self.events.append(Event(OP_WRITE, start, deadline=self._deadline(start, DURATION[cls]), addr=addr,
                                  data=data, aux=cls))
@@ -144,20 +171,31 @@ class Plan:
         start = self._place(60)
         op = OP_WRITE if write is not None else OP_READ
         event = Event(op, start, deadline=self._deadline(start, 60), addr=addr, flags=FLAG_RESET_DURING,
-                      reset=reset_mask | (offset << 8) | (16 << 16), aux=LATENCY_NONE, resolve=resolve)
+                      reset=reset_mask | (offset << 8) | (model.RESET_CYCLES << 16), aux=LATENCY_NONE,
+                      resolve=resolve)
         if write is not None:
             event.data = write
             self.writes.append((start, addr, write))
         elif expect is not None:
             event.expect = [expect, mask, 0, 0]
         self.events.append(event)
+        # the reset follows the request by up to six samples, which the model does not follow exactly
         self.resets.append((start + 2, reset_mask))
+        self.inexact.add(start + 2)
         return event
 
-    def reset(self, mask, length=16):
-        start = self._place(20)
-        self.events.append(Event(OP_RESET, start, deadline=self._deadline(start, 20), reset=mask | (length << 16)))
+    def reset(self, mask, at=None):
+        """A reset that the bench asserts 1 ns after the clk_smp edge of its sample, as the model assumes."""
+        self.cursor = max(self.cursor + RESET_GAP, at if at is not None else 0)
+        start = self._place(24)
+        for event in self.events:
+            if event.start < start and event.deadline > start - 2:
+                event.deadline = start - 2
+                assert event.deadline > event.start + 8, f"{self.name}: no room before the reset at {start}"
+        self.events.append(Event(OP_RESET, start, deadline=self._deadline(start, 24),
+                                 reset=mask | (model.RESET_CYCLES << 16)))
         self.resets.append((start, mask))
+        return start
 
     def op(self, op, duration=4, **fields):
         start = self._place(duration)
@@ -181,7 +219,7 @@ def slot_windows(words, slot_length, slot_count, spacing):
 
 
 def make_stream(plan, slaves, words, slot_length, slot_count, chip_rate, seed, noise=10.0,
-                master_gain=(44.0, 0.7), echo_gain=(13.0, -1.9), master_cycles=3, rq_hint=3):
+                master_gain=(44.0, 0.7), echo_gain=(13.0, -1.9), master_cycles=3):
     period = plan.period
     spacing = plan.spacing
     rng = np.random.default_rng(seed)
@@ -226,17 +264,22 @@ def tile_stream(plan, base, length):
 
 # frame
 
-def standard_slot_words(slot_count=40, extra=True):
+def garbage_word(index):
+    # valid entries that name slave IDs above the network, and slaves that are not in this slot
+    return 0x80808080 | ((index % 64) << 16) | (((index + 7) % 64) << 8) | ((index + 13) % 64)
+
+
+def standard_slot_words(slot_count=EXTRA_SLOT + SLAVES, extra=True):
     words = {0: 0}
-    for i in range(model.NETWORK_SLAVES):
+    for i in range(NETWORK):
         # the second entry repeats a neighbour's ID without the valid bit
         words[1 + i] = 0x80 | i | (((i + 1) % 32) << 8)
     if extra:
-        for j in range(7):
-            ids = (j, j + 8, j + 16, j + 24)
-            words[33 + j] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate(ids))
+        for j in range(SLAVES):
+            ids = [j + SLAVES * p for p in range(model.PARTITIONS)]
+            words[EXTRA_SLOT + j] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate(ids))
     for index in range(slot_count, 64):
-        words[index] = 0x80808080 | ((index % 32) << 16) | (((index + 7) % 32) << 8) | ((index + 13) % 32)
+        words[index] = garbage_word(index)
     return words
 
 
@@ -250,13 +293,13 @@ def cluster_windows(words, starts, slot_length, first_slot, last_slot):
 
 
 def standard_starts(spacing=64, first=8100):
-    # partitions interleaved in the dump cluster at the end of the frame
-    return {ident: first + spacing * ((ident % 8) * 4 + ident // 8) for ident in range(32)}
+    # partitions interleaved in the dump cluster
+    return {ident: first + spacing * ((ident % SLAVES) * 4 + ident // SLAVES) for ident in range(NETWORK)}
 
 
 def standard_slaves(starts, rng, amplitude=None):
     slaves = []
-    for ident in range(32):
+    for ident in range(NETWORK):
         slaves.append({
             "id": ident,
             "seed": 1 + ((ident * 389 + 77) % 16382),
@@ -270,7 +313,7 @@ def standard_slaves(starts, rng, amplitude=None):
 
 
 def configure(plan, slaves, words, slot_length, slot_count, control, cancel_cfg, gains, code_base,
-              carrier_base, loop_en=True, enabled=None, slot_words=True, check=True):
+              carrier_base, loop_en=True, enabled=None, slot_words=True, check=True, arm_after=None):
     plan.write(SLOT_LENGTH, slot_length)
     plan.write(SLOT_COUNT, slot_count)
     plan.write(CANCEL_CFG, cancel_cfg)
@@ -282,12 +325,15 @@ def configure(plan, slaves, words, slot_length, slot_count, control, cancel_cfg,
         if code_base is not None:
             plan.write(partition_address(p, CODE_BASE), code_base)
         plan.write(partition_address(p, CARRIER_BASE), carrier_base[p])
-    for slave in slaves:
-        ident = slave["id"]
-        if enabled is not None and ident not in enabled:
-            continue
-        p, s = divmod(ident, 8)
+    chosen = [slave for slave in slaves if enabled is None or slave["id"] in enabled]
+    for slave in chosen:
+        p, s = divmod(slave["id"], SLAVES)
         plan.write(partition_address(p, SLAVE_SEED + s), slave["seed"])
+    # slaves are armed at the first epoch after their ENABLE write
+    if arm_after is not None:
+        plan.cursor = max(plan.cursor, arm_after)
+    for slave in chosen:
+        p, s = divmod(slave["id"], SLAVES)
         ctrl = 1 | (2 if loop_en else 0) | (slave["start"] << 2)
         plan.write(partition_address(p, SLAVE_CTRL + s), ctrl)
     plan.write(CONTROL, control)
@@ -295,6 +341,32 @@ def configure(plan, slaves, words, slot_length, slot_count, control, cancel_cfg,
         plan.read(SLOT_LENGTH, slot_length)
         plan.read(CONTROL, control)
         plan.read(partition_address(1, LOOP_GAINS), gains[1])
+
+
+def write_loop_enable(plan, slaves, loop_en, starts):
+    """SLAVE_CTRL of every enabled slave, of which a running slave takes only LOOP_EN, at its next loop update."""
+    for slave in slaves:
+        p, s = divmod(slave["id"], SLAVES)
+        plan.write(partition_address(p, SLAVE_CTRL + s), 1 | (2 if loop_en else 0) | (starts[slave["id"]] << 2))
+
+
+def short_frame(plan, seed, first=200):
+    """Slaves of a short master frame: one TDMA slot each, code epochs interleaved by partition."""
+    rng = np.random.default_rng(seed)
+    starts = standard_starts(min(64, (SHORT - 2 * first) // NETWORK), first)
+    assert max(starts.values()) + 200 < SHORT
+    slaves = standard_slaves(starts, rng)
+    words = standard_slot_words(SHORT_SLOTS)
+    base = make_stream(plan, slaves, words, SHORT_SLOT, SHORT_SLOTS, FAST_CODE_BASE / 2**32, seed)
+    return starts, slaves, words, base
+
+
+def configure_short(plan, slaves, words, control, **options):
+    """Configuration for short master frames, which in the preroll arms the slaves at epoch 0."""
+    if plan.cursor < plan.preroll:
+        options.setdefault("arm_after", plan.epoch(-1) + 20)
+    configure(plan, slaves, words, SHORT_SLOT, SHORT_SLOTS, control, 0x306, plan.gains, FAST_CODE_BASE, CARRIER_BASES,
+              **options)
 
 
 # reads resolved against the model
@@ -320,14 +392,15 @@ def read_partition_record(plan, p, s, position, quiet="dumps"):
 STAMP_FIELDS = {1: 12, 3: 15}
 
 
-def entry_word(written, w):
+def entry_word(block, written, w):
     value = (written["entry"] >> (32 * w)) & model.MASK32
     mask = model.MASK32
     aux = LATENCY_COMBINER_HISTORY
     if w in STAMP_FIELDS:
         lsb = STAMP_FIELDS[w]
         mask &= ~(0x1FFFF << lsb) & model.MASK32
-        aux |= (lsb << 8) | (1 << 16) | ((written["id"] >> 3) << 20) | (written["era"] << 24)
+        era = written["era"]
+        aux |= (lsb << 8) | (1 << 16) | (int(block.exact_eras[era]) << 17) | (era << 22)
     return value, mask, aux
 
 
@@ -341,21 +414,21 @@ def read_combiner_entry(plan, ident, epoch, quiet="dumps", valid=True):
             written = m.combiner_entry(ident, epoch, e.start)
             if written is None:
                 return 0, 0
-            value, mask, aux = entry_word(written, w)
+            value, mask, aux = entry_word(m, written, w)
             e.aux = aux
             return value, mask
         plan.read(HISTORY_DATA, resolve=resolve, quiet=quiet)
 
 
 def read_slave_state(plan, ident, quiet="dumps", status_mask=0x11F):
-    p, s = divmod(ident, 8)
+    p, s = divmod(ident, SLAVES)
     read_register(plan, partition_address(p, SLAVE_STATUS + s),
                   lambda m, t: m.write_pointer(p, s, t) | (int(m.slave_active(p, s, t)) << 8),
                   mask=status_mask, quiet=quiet)
 
 
 def read_offsets(plan, ident, quiet="dumps"):
-    p, s = divmod(ident, 8)
+    p, s = divmod(ident, SLAVES)
     read_register(plan, partition_address(p, CODE_OFFSET + s), lambda m, t: m.loop_offsets(p, s, t)[0], quiet=quiet)
     read_register(plan, partition_address(p, CARRIER_OFFSET + s), lambda m, t: m.loop_offsets(p, s, t)[1],
                   quiet=quiet)
@@ -365,6 +438,22 @@ def read_weights(plan):
     for index, addr in enumerate((W0_RE, W0_IM, W1_RE, W1_IM)):
         read_register(plan, addr, lambda m, t, index=index: int(m.weights[index, t]) & model.MASK32,
                       quiet="weights")
+
+
+def read_slots_served(plan, second=False):
+    """SLOTS_SERVED of every partition; the second read checks the rise against the valid samples between."""
+    events = []
+    for p in range(model.PARTITIONS):
+        events.append(plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], addr=p, data=int(second),
+                              aux=LATENCY_PARTITION))
+    if second:
+        firsts = [e for e in plan.events if e.op == OP_SLOTS and e.data == 0][-model.PARTITIONS:]
+        for first, event in zip(firsts, events):
+            def resolve(m, e, first=first):
+                e.reset = int(np.count_nonzero(~m.valid[first.start:e.start]))
+                return [0, 0, 0, 0], None
+            event.resolve = resolve
+    return events
 
 
 def read_reset_values(plan):
@@ -385,10 +474,10 @@ def read_reset_values(plan):
         plan.read(base + CARRIER_BASE, 0)
         plan.read(base + MEAS_DROPS, 0)
         plan.read(base + P_HISTORY_INDEX, 0)
-        plan.read(base + SLAVE_CTRL + p, 0)
-        plan.read(base + SLAVE_SEED + 7 - p, 8 - p)
-        plan.read(base + CODE_OFFSET + 2 * p, 0)
-        plan.read(base + CARRIER_OFFSET + 2 * p + 1, 0)
+        plan.read(base + SLAVE_CTRL + p % SLAVES, 0)
+        plan.read(base + SLAVE_SEED + SLAVES - 1 - p, SLAVES - p)
+        plan.read(base + CODE_OFFSET + (2 * p) % SLAVES, 0)
+        plan.read(base + CARRIER_OFFSET + (2 * p + 1) % SLAVES, 0)
     plan.write(partition_address(2, P_HISTORY_INDEX), 0x55, model_write=False)
     plan.read(partition_address(2, P_HISTORY_DATA), 0, cls=LATENCY_NONE)
 
@@ -403,6 +492,12 @@ def register_map_checks(plan):
     for addr in (partition_address(0, 0x07), partition_address(3, 0x38), partition_address(1, 0xFF)):
         plan.write(addr, 0xFFFFFFFF)
         plan.read(addr, 0)
+    # slave registers above the partition's slaves are unused addresses
+    for s in range(SLAVES, 8):
+        for offset in (SLAVE_CTRL, SLAVE_SEED):
+            plan.write(partition_address(s % model.PARTITIONS, offset + s), 0xFFFFFFFF)
+        for offset in (SLAVE_CTRL, SLAVE_SEED, SLAVE_STATUS, CODE_OFFSET, CARRIER_OFFSET):
+            plan.read(partition_address(s % model.PARTITIONS, offset + s), 0)
     plan.write(CANCEL_CFG, 0xFFFFFFFF)
     plan.read(CANCEL_CFG, 0xF0F)
     plan.write(SLOT_COUNT, 0xFFFFFFFF)
@@ -422,12 +517,14 @@ def register_map_checks(plan):
 def run_model(plan, base, length):
     stream, offset = tile_stream(plan, base, length)
     block = model.Block(stream, plan.writes, plan.resets, plan.ready).run()
+    # era 0 starts at power-up and the others at the clk_smp resets, in time order
+    block.exact_eras = [True] + [k not in plan.inexact for k in block.smp_resets]
     return block, offset
 
 
 def quiet_check(plan, block):
     dump_samples = np.array(sorted(d["sample"] for d in block.dumps))
-    epochs = np.array(block.epochs)
+    epochs = np.flatnonzero(block.mod_epoch)
 
     def near(samples, low, high):
         i = np.searchsorted(samples, low)
@@ -435,6 +532,8 @@ def quiet_check(plan, block):
 
     problems = []
     own_dumps = {}
+    resets_after = sorted(e.start for e in plan.events
+                          if e.op in (OP_RESET, OP_SWEEP_DUMP, OP_DIV_SYNC) or e.flags & FLAG_RESET_DURING)
     for index, event in enumerate(plan.events):
         index_write = event.addr == HISTORY_INDEX or (event.addr >> 8 >= 4 and event.addr & 0xFF == P_HISTORY_INDEX)
         if event.op == OP_WRITE and event.addr >> 8 in (0, 4, 5, 6, 7) and not index_write:
@@ -451,8 +550,8 @@ def quiet_check(plan, block):
                 problems.append(f"read {event.addr:#x} at {event.start} meets a dump of {event.quiet}")
         if event.quiet == "weights":
             # the engine is sequential, so a reset that follows the read cannot act before it
-            later = [e.start for e in plan.events if e.start > event.start and (e.op == OP_RESET or e.reset)]
-            until = min([event.deadline + 8] + later)
+            later = [k for k in resets_after if k > event.start]
+            until = min([event.deadline + 8] + later[:1])
             w = block.weights[:, event.start:until]
             if not (w == w[:, :1]).all():
                 problems.append(f"weight read at {event.start} while the weights move")
@@ -460,7 +559,25 @@ def quiet_check(plan, block):
         if near(dump_samples, k - 60, k + 30) and not any(low <= k <= high for low, high in plan.lenient) \
                 and k not in plan.sweeps:
             problems.append(f"reset {mask} at {k} meets a dump")
+        # the model places these resets within a few samples only, so no epoch may be near
+        if k in plan.inexact and mask & model.RESET_SMP and near(epochs, k - 24, k + 30):
+            problems.append(f"reset {mask} at {k}, timed by the bench, meets an epoch")
     return problems
+
+
+def anchor_events(plan, block):
+    """Move each event timed from a dump to the dump sample of the model, which the code loop shifts."""
+    samples = {}
+    for d in block.dumps:
+        samples.setdefault((d["partition"], d["slave"]), []).append(d["sample"])
+    for event in plan.events:
+        if event.anchor is None:
+            continue
+        nearest = min(samples.get(event.anchor, []), key=lambda k: abs(k - event.start), default=None)
+        assert nearest is not None and abs(nearest - event.start) <= 8, \
+            f"{plan.name}: no dump of {event.anchor} near sample {event.start}"
+        event.deadline += nearest - event.start
+        event.start = nearest
 
 
 def resolve_reads(plan, block):
@@ -510,10 +627,13 @@ def emit(plan, base, block, offset, length, out):
     write_hex(os.path.join(folder, "corrections.hex"), words, 8,
               f"{plan.name} corrections in dump order, 6 words each")
 
-    params = [period, offset, length, len(events), len(corrections), plan.spacing, plan.preroll, 0]
+    params = [period, offset, length, len(events), len(corrections), plan.spacing, plan.preroll, model.CORRELATORS]
     write_hex(os.path.join(folder, "params.hex"), params, 8,
-              f"{plan.name}: period, stream offset, length, events, corrections, spacing, preroll")
+              f"{plan.name}: period, stream offset, length, events, corrections, spacing, preroll, correlators")
     return corrections
+
+
+FREQUENCY_BITS = {}
 
 
 def report(plan, block, corrections):
@@ -524,14 +644,20 @@ def report(plan, block, corrections):
                           ("held", model.HELD), ("optional", model.OPTIONAL)):
             if c["flags"] & bit:
                 flags[name] = flags.get(name, 0) + 1
-    print(f"{plan.name}: {len(block.dumps)} dumps, {len(corrections)} corrections {flags}, "
-          f"{len(plan.events)} events, exponents {exponents}")
+    lost = int(np.count_nonzero(~block.valid[plan.preroll:]))
+    print(f"{plan.name}: {block.length} samples, {len(block.dumps)} dumps, {len(corrections)} corrections {flags}, "
+          f"{len(plan.events)} events, exponents {exponents}, {lost} samples lost to rst_smp_n")
     for note in plan.notes:
         print(f"  {note}")
+    for key, bits in block.frequency_bits.items():
+        seen = FREQUENCY_BITS.setdefault(key, [0, 0, 0, 0])
+        for index, value in enumerate(bits):
+            seen[index] |= value
 
 
 def finish(plan, base, length, out, extra=None):
     block, offset = run_model(plan, base, length)
+    anchor_events(plan, block)
     if extra:
         extra(plan, block)
     resolve_reads(plan, block)
@@ -547,7 +673,10 @@ def finish(plan, base, length, out, extra=None):
 
 # cases
 
-GAINS = [0x0132, 0x0231, 0x1132, 0x0021]
+# KI_C of 0 to 3, turned by one partition from case to case, so that every loop sees small integrator steps
+GAINS = [0x0102, 0x0211, 0x1122, 0x0031]
+TURN = {"workload": 0, "resets": 1, "reset_min": 2, "handshake": 3, "div_sync": 1, "backpressure": 0,
+        "collisions": 2, "nominal": 3}
 CARRIER_BASES = [0, 419430, 0xFFF99999, 123456]
 
 
@@ -563,74 +692,92 @@ def case_workload(out, seed):
     words = standard_slot_words(slot_count=52)
     cluster_windows(words, starts, 200, 40, 52)
     base = make_stream(plan, slaves, words, 200, 52, FAST_CODE_BASE / 2**32, seed)
+    # one slave of each partition is stopped and started again with new fields
+    restarted = [SLAVES * p + (2 * p + 1) % SLAVES for p in range(model.PARTITIONS)]
 
     plan.batch(40, plan.preroll - 80)
     register_map_checks(plan)
-    configure(plan, slaves, words, 200, 52, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
+    configure(plan, slaves, words, 200, 52, 7, 0x306, plan.gains, FAST_CODE_BASE, CARRIER_BASES)
     plan.close()
 
     # slaves start in frame 0 and dump from the end of frame 1
     plan.batch(*period_window(plan, 1))
-    for p in range(4):
-        plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], addr=p, data=0, aux=LATENCY_PARTITION)
-    for ident in range(32):
+    read_slots_served(plan)
+    for ident in range(NETWORK):
         read_slave_state(plan, ident)
     plan.close()
 
+    # the loops hold their frequencies at the dumps of frames 2, 4 and 6
     plan.batch(*period_window(plan, 2))
-    for ident in range(32):
-        p, s = divmod(ident, 8)
+    for ident in range(NETWORK):
+        p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 0)
         read_slave_state(plan, ident)
-    for ident in range(0, 32, 3):
+    for ident in range(0, NETWORK, 3):
         read_combiner_entry(plan, ident, 0)
+    write_loop_enable(plan, slaves, False, starts)
     plan.close()
 
+    # SEED and START of a running slave wait for its next start, CARRIER_BASE for its next dump. A slave whose
+    # ENABLE is cleared stops at once and is armed again at the next epoch.
     plan.batch(*period_window(plan, 3))
-    for ident in range(32):
+    for ident in range(NETWORK):
         read_offsets(plan, ident)
-    for ident in range(1, 32, 3):
+    for ident in range(1, NETWORK, 3):
         read_combiner_entry(plan, ident, 1)
     plan.read(CORR_DROPS, 0)
-    for p in range(4):
+    for p in range(model.PARTITIONS):
         plan.read(partition_address(p, MEAS_DROPS), 0)
-    # SEED and START of a running slave wait for its next start, CARRIER_BASE for its next dump
+    for ident in restarted:
+        p, s = divmod(ident, SLAVES)
+        plan.write(partition_address(p, SLAVE_CTRL + s), 2 | (starts[ident] << 2))
+        read_slave_state(plan, ident)
     for slave in slaves:
-        p, s = divmod(slave["id"], 8)
+        p, s = divmod(slave["id"], SLAVES)
         plan.write(partition_address(p, SLAVE_SEED + s), slave["seed"] ^ 0x1555)
-        plan.write(partition_address(p, SLAVE_CTRL + s), 3 | ((slave["start"] + 700) << 2))
+        plan.write(partition_address(p, SLAVE_CTRL + s), 3 | ((slave["start"] - 500) << 2))
     plan.write(partition_address(3, CARRIER_BASE), 0x00A00000)
+    for ident in restarted:
+        read_slave_state(plan, ident)
     plan.close()
 
     # adaptation stops at epoch 5 and resumes at epoch 6
     plan.batch(*period_window(plan, 4))
-    for ident in range(32):
-        p, s = divmod(ident, 8)
-        read_partition_record(plan, p, s, 2)
-    for ident in range(2, 32, 3):
+    for ident in range(NETWORK):
+        p, s = divmod(ident, SLAVES)
+        read_partition_record(plan, p, s, 1 if ident in restarted else 2)
+    for ident in range(2, NETWORK, 3):
         read_combiner_entry(plan, ident, 2)
     plan.write(CONTROL, 3)
+    for ident in restarted:
+        read_slave_state(plan, ident)
+    moved = {ident: start - 500 for ident, start in starts.items()}
+    write_loop_enable(plan, slaves, False, moved)
     plan.close()
 
     plan.batch(*period_window(plan, 5))
     read_weights(plan)
-    for ident in range(32):
+    for ident in range(NETWORK):
         read_slave_state(plan, ident)
+    write_loop_enable(plan, slaves, True, moved)
     plan.write(CONTROL, 7)
-    for ident in (0, 13, 22, 31):
+    for ident in (0, 13, 22, NETWORK - 1):
         for epoch in range(8):
             read_combiner_entry(plan, ident, epoch, valid=epoch == 0)
         read_offsets(plan, ident)
     plan.close()
 
+    # the first records after the restart hold the sums from the start sample on
     plan.batch(*period_window(plan, 6))
-    for ident in range(0, 32, 5):
-        p, s = divmod(ident, 8)
-        read_partition_record(plan, p, s, 4)
+    write_loop_enable(plan, slaves, False, moved)
+    for ident in sorted(set(range(0, NETWORK, 5)) | set(restarted)):
+        p, s = divmod(ident, SLAVES)
+        read_partition_record(plan, p, s, 2 if ident in restarted else 4)
+    for ident in restarted:
+        read_combiner_entry(plan, ident, 2)
     plan.read(CORR_DROPS, 0)
     plan.cursor = max(plan.cursor, plan.epoch(6) + 6000)
-    for p in range(4):
-        plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], addr=p, data=1, aux=LATENCY_PARTITION)
+    read_slots_served(plan, second=True)
     plan.op(OP_FIGURE)
     plan.close()
 
@@ -638,83 +785,79 @@ def case_workload(out, seed):
     plan.batch(length - 100, length)
     plan.op(OP_END)
     plan.close()
+    plan.notes.append(f"slaves {restarted} stopped in frame 3 and started again in frame 4")
     finish(plan, base, length, out)
 
 
 def case_resets(out, seed):
-    plan = Plan("resets", FRAME, FRAME, 4200)
-    rng = np.random.default_rng(seed)
-    starts = standard_starts()
-    slaves = standard_slaves(starts, rng)
-    words = standard_slot_words()
-    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+    """rst_smp_n around the master epochs while every slave keeps running, then each other reset alone."""
+    plan = Plan("resets", FRAME, SHORT, 4200)
+    starts, slaves, words, base = short_frame(plan, seed)
 
     plan.batch(40, plan.preroll - 80)
-    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
+    configure_short(plan, slaves, words, 7)
     plan.close()
-    plan.batch(*period_window(plan, 1))
+    plan.batch(plan.epoch(0) + 300, plan.epoch(1) - 100)
+    read_slots_served(plan)
+    plan.close()
+
+    # each reset comes this many samples after an epoch, which is lost for -10 to 4 and kept otherwise. The
+    # dumps of frames 5, 10 and 15 need their epoch.
+    positions = {1: 5, 2: 4, 3: 3, 4: 2, 5: -11, 6: 1, 7: 0, 8: -1, 9: -5, 11: -10}
+    for frame in range(1, 14):
+        if frame in positions:
+            plan.batch(plan.epoch(frame) - 200, plan.epoch(frame) + 1900)
+            plan.reset(model.RESET_SMP, at=plan.epoch(frame) + positions[frame])
+        elif frame == 12:
+            # the canceller has adapted for 1,000 samples since the epoch
+            plan.batch(plan.epoch(frame) + 900, plan.epoch(frame) + 1900)
+            plan.reset(model.RESET_SMP, at=plan.epoch(frame) + 1000)
+        else:
+            continue
+        # the applied fields stay at their reset values until the next epoch, so the weights hold at 0
+        plan.cursor += 100
+        # an epoch just after the reset applies the fields again
+        if positions.get(frame, 0) >= -10:
+            read_weights(plan)
+        if frame == 9:
+            read_slots_served(plan, second=True)
+        plan.close()
+    plan.notes.append("rst_smp_n at epoch offsets " + ", ".join(f"{-d:+d}" for d in positions.values())
+                      + " and 1,000 samples after an epoch")
+
+    # adaptation stops at epoch 14, and the weights are then those adapted over frame 13
+    plan.batch(plan.epoch(13) + 1900, plan.epoch(14) - 20)
     plan.write(CONTROL, 3)
+    plan.close()
+    plan.batch(plan.epoch(14) + 100, plan.epoch(14) + 1900)
+    read_weights(plan)
+    for ident in (4, 11, 18):
+        read_offsets(plan, ident)
     plan.close()
 
     # rst_core_n alone: slaves go idle, loops and combiner keep their state
-    plan.batch(*period_window(plan, 2, 3000))
+    plan.batch(plan.epoch(16) + 100, plan.epoch(17) - 100)
     for ident in (3, 12):
         read_offsets(plan, ident)
     plan.reset(model.RESET_CORE)
-    read_slave_state(plan, 9)
-    for ident in (3, 12, 30):
+    for ident in (9, 3, 12, NETWORK - 2):
         read_slave_state(plan, ident)
+    for ident in (3, 12):
         read_offsets(plan, ident)
-    read_combiner_entry(plan, 12, 1)
+    read_combiner_entry(plan, 12, 2)
     plan.read(CONTROL, 3)
-    plan.close()
-
-    # rst_smp_n alone, with a slot table read held through it; rst_core_n then restarts the slaves
-    plan.batch(*period_window(plan, 4, 2000))
-    read_weights(plan)
-    plan.read_held(0x100 + 7, model.RESET_SMP, 3, expect=words[7])
-    read_weights(plan)
-    plan.read(0x100 + 33, words[33])
-    plan.read(CONTROL, 3)
-    plan.write(0x100 + 200, 0x5A5AA5A5)
-    plan.read(0x100 + 200, 0x5A5AA5A5)
-    plan.reset(model.RESET_CORE)
-    read_slave_state(plan, 17)
-    plan.close()
-
-    # rst_smp_n alone while an epoch sample is in the pipeline, one to three samples after it: the slaves
-    # armed at that epoch start only after the next one
-    for frame, delay in ((5, 1), (6, 2), (7, 3)):
-        plan.batch(plan.epoch(frame) + delay, plan.epoch(frame) + 400)
-        plan.reset(model.RESET_SMP)
-        read_weights(plan)
-        plan.read(CONTROL, 3)
-        plan.close()
-    plan.batch(*period_window(plan, 7, 500))
-    plan.write(CONTROL, 7)
-    plan.close()
-    plan.batch(*period_window(plan, 8))
-    plan.write(CONTROL, 3)
     plan.close()
 
     # rst_loop_n alone, with a register read held through it
-    plan.batch(*period_window(plan, 10, 1500))
+    plan.batch(plan.epoch(17) + 100, plan.epoch(18) - 100)
     plan.read_held(CONTROL, model.RESET_LOOP, 5, expect=0)
     plan.read(ID, model.ID_VALUE)
     read_reset_values(plan)
-    for ident in (0, 9, 18, 27):
+    for ident in (0, 9, 18):
         read_slave_state(plan, ident)
-    configure(plan, slaves, words, 200, 40, 3, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False)
-    plan.reset(model.RESET_CORE)
-    plan.close()
-    plan.batch(*period_window(plan, 13))
-    for ident in (4, 21):
-        read_combiner_entry(plan, ident, 0)
-        read_offsets(plan, ident)
-    plan.read(CORR_DROPS, 0)
     plan.close()
 
-    length = plan.epoch(14) + 400
+    length = plan.epoch(18) + 400
     plan.batch(length - 100, length)
     plan.op(OP_END)
     plan.close()
@@ -722,59 +865,60 @@ def case_resets(out, seed):
 
 
 def case_reset_min(out, seed):
-    plan = Plan("reset_min", FRAME, FRAME, 4200)
-    rng = np.random.default_rng(seed)
-    starts = standard_starts()
-    slaves = standard_slaves(starts, rng)
-    words = standard_slot_words()
-    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+    plan = Plan("reset_min", FRAME, SHORT, 4200)
+    starts, slaves, words, base = short_frame(plan, seed)
 
     plan.batch(40, plan.preroll - 80)
-    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
-    plan.close()
-    plan.batch(*period_window(plan, 1))
-    plan.write(CONTROL, 3)
+    configure_short(plan, slaves, words, 7)
     plan.close()
 
-    # random resets at their minimum length in mid-traffic, then all three together
-    chaos_start = plan.epoch(3) + 7900
-    chaos_end = plan.epoch(4) + 2400
-    plan.batch(chaos_start, chaos_end)
-    plan.op(OP_CHAOS, duration=2000, data=1500)
+    # random resets at their minimum length over the first dumps, then all three together
+    chaos_start = plan.epoch(5) + 100
+    plan.batch(chaos_start, chaos_start + 1800)
+    plan.op(OP_CHAOS, duration=1700, data=1600)
     plan.close()
-    plan.lenient.append((chaos_start - 100, plan.epoch(4) + 3000))
-    plan.batch(chaos_end + 20, plan.epoch(4) + 7800)
+    plan.lenient.append((chaos_start - 100, plan.epoch(6) + 600))
+    plan.batch(plan.epoch(6) + 200, plan.epoch(8) - 100)
     plan.reset(model.RESET_CORE | model.RESET_SMP | model.RESET_LOOP)
     plan.op(OP_CALM)
     plan.read(ID, model.ID_VALUE)
     read_reset_values(plan)
     read_weights(plan)
-    configure(plan, slaves, words, 200, 40, 3, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False)
+    configure_short(plan, slaves, words, 3, slot_words=False)
     plan.close()
 
-    # slot table transfers with a reset in each clk_core cycle of the handshake
-    plan.batch(*period_window(plan, 5, 200, 7880))
+    # slot table transfers with a reset in each clk_core cycle of the handshake, away from the epochs
+    plan.batch(plan.cursor + 40, plan.epoch(11) - 60)
     for offset in range(14):
-        value = 0xC0DE0000 | (offset << 8) | offset
-        plan.read_held(0x100 + 100 + offset, model.RESET_SMP, offset, write=value)
-        plan.read(0x100 + 100 + offset, value)
-        plan.read_held(0x100 + 1 + offset, model.RESET_SMP, offset, expect=words[1 + offset])
-    for offset in range(14):
-        value = 0xFACE0000 | (offset << 8) | offset
-        plan.read_held(0x100 + 120 + offset, model.RESET_LOOP, offset, write=value)
-        plan.read(0x100 + 120 + offset, value)
+        for step in range(3):
+            while not 40 <= (plan.cursor - plan.preroll) % SHORT <= SHORT - 120:
+                plan.cursor += 20
+            if step == 0:
+                value = 0xC0DE0000 | (offset << 8) | offset
+                plan.read_held(0x100 + 100 + offset, model.RESET_SMP, offset, write=value)
+                plan.read(0x100 + 100 + offset, value)
+            elif step == 1:
+                plan.read_held(0x100 + 1 + offset, model.RESET_SMP, offset, expect=words[1 + offset])
+            else:
+                value = 0xFACE0000 | (offset << 8) | offset
+                plan.read_held(0x100 + 120 + offset, model.RESET_LOOP, offset, write=value)
+                plan.read(0x100 + 120 + offset, value)
     plan.read_held(0x100 + 40, model.RESET_LOOP, 3, expect=words[40])
-    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False,
-              check=False)
+    configure_short(plan, slaves, words, 7, slot_words=False, check=False)
     plan.reset(model.RESET_CORE)
     plan.close()
-    plan.batch(*period_window(plan, 8))
-    for ident in (2, 11, 20, 29):
+
+    # slaves start after epoch 11 and dump in frame 16, a first measurement that gives no correction
+    plan.batch(plan.epoch(16) + max(starts.values()) + 100, plan.epoch(17) + 1900)
+    for ident in (2, 11, 20, 23):
+        p, s = divmod(ident, SLAVES)
+        read_partition_record(plan, p, s, 0)
         read_combiner_entry(plan, ident, 0)
+        read_offsets(plan, ident)
     plan.close()
 
-    length = plan.epoch(9) + 400
-    plan.batch(length - 100, length)
+    length = plan.epoch(18) + 100
+    plan.batch(length - 80, length)
     plan.op(OP_END)
     plan.close()
     finish(plan, base, length, out)
@@ -783,58 +927,58 @@ def case_reset_min(out, seed):
 def case_handshake(out, seed):
     """Resets in each clk_core cycle of the dump transfers: sixteen slaves dump over eight samples, so that one
     reset meets each slave's transfer at another cycle."""
-    plan = Plan("handshake", FRAME, FRAME, 4200)
+    plan = Plan("handshake", FRAME, SHORT, 4200)
     rng = np.random.default_rng(seed)
-    last_dump = 8300
+    last_dump = 1500
     starts = {}
     cycle_of = {}
-    for p in range(4):
+    for p in range(model.PARTITIONS):
         for s in range(4):
             lag = p + 4 * (s // 2)
-            starts[8 * p + s] = last_dump - lag
-            cycle_of[8 * p + s] = 2 * lag + 1 - s % 2
+            starts[SLAVES * p + s] = last_dump - lag
+            cycle_of[SLAVES * p + s] = 2 * lag + 1 - s % 2
     enabled = set(starts)
     slaves = [slave for slave in standard_slaves(standard_starts(), rng) if slave["id"] in enabled]
     for slave in slaves:
         slave["start"] = starts[slave["id"]]
-    words = standard_slot_words()
-    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+    words = standard_slot_words(SHORT_SLOTS)
+    base = make_stream(plan, slaves, words, SHORT_SLOT, SHORT_SLOTS, FAST_CODE_BASE / 2**32, seed)
 
     plan.batch(40, plan.preroll - 80)
-    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, loop_en=False,
-              enabled=enabled)
+    configure_short(plan, slaves, words, 7, loop_en=False, enabled=enabled)
     plan.close()
-    plan.batch(*period_window(plan, 1))
+    plan.batch(plan.epoch(1) + 100, plan.epoch(2) - 100)
     plan.write(CONTROL, 3)
     plan.close()
 
-    # the first measurements come from frame 1, the resets from frame 2
+    # the first dumps come in frame 5, and a slave stopped by a reset starts again after the next epoch
     sweeps = []
-    frame = 2
+    frame = 5
     for kind, mask in (("core", model.RESET_CORE), ("loop", model.RESET_LOOP)):
         for delay in (1, 17):
             dump = plan.epoch(frame) + last_dump
-            plan.batch(*period_window(plan, frame, 200, 1000))
+            plan.batch(plan.epoch(frame) + 100, plan.epoch(frame) + 1000)
             plan.op(OP_READ_DROPS, duration=16, addr=CORR_DROPS, aux=LATENCY_TOP)
             plan.close()
             plan.batch(dump - 30, dump + 60)
             event = plan.op(OP_SWEEP_DUMP, duration=30, timing=1 << 17,
-                            reset=mask | (delay << 8) | (16 << 16), deadline=dump + 60)
+                            reset=mask | (delay << 8) | (model.RESET_CYCLES << 16), deadline=dump + 60)
             event.start = dump
             plan.resets.append((dump + 1, mask))
             plan.sweeps.append(dump + 1)
             sweeps.append((kind, dump))
             plan.close()
             if kind == "loop":
-                plan.batch(dump + 200, plan.epoch(frame + 1) - 100)
-                configure(plan, slaves, words, 200, 40, 3, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES,
-                          loop_en=False, enabled=enabled, slot_words=False, check=False)
+                plan.batch(dump + 200, plan.epoch(frame + 2) - 100)
+                configure_short(plan, slaves, words, 3, loop_en=False, enabled=enabled, slot_words=False,
+                                check=False, arm_after=plan.epoch(frame + 1) + 20)
                 plan.close()
+                frame += 1
             plan.notes.append(f"rst_{kind}_n {delay} clk_core edges after the last strobe meets transfers "
                               f"{sorted(cycle_of[i] + delay - 1 for i in enabled)} cycles after their strobes")
-            frame += 2
+            frame += 6
 
-    length = plan.epoch(frame) + 1400
+    length = plan.epoch(frame) + last_dump + 1400
     plan.batch(length - 1200, length)
     plan.op(OP_READ_DROPS, duration=16, addr=CORR_DROPS, aux=LATENCY_TOP)
     plan.cursor = length - 100
@@ -850,12 +994,15 @@ def case_handshake(out, seed):
                     if dump - 10 <= c["sample"] <= dump:
                         c["flags"] |= model.OPTIONAL
                 later = [c for c in series if c["sample"] > dump]
+                entry = next(d for d in block.dumps if d["id"] == ident and dump - 10 <= d["sample"] <= dump)
                 if kind == "core":
                     if later:
                         later[0]["flags"] |= model.FREQ_FREE
+                        # without an earlier entry, the cut measurement decides whether there is a correction
+                        if not any(dump - 10 <= c["sample"] <= dump for c in series):
+                            later[0]["flags"] |= model.OPTIONAL
                     continue
                 # a record served after rst_loop_n leaves an entry, so the next measurement gives a correction
-                entry = next(d for d in block.dumps if d["id"] == ident and dump - 10 <= d["sample"] <= dump)
                 after = [d for d in block.dumps if d["id"] == ident and d["sample"] > dump]
                 if after:
                     first = after[0]
@@ -873,121 +1020,70 @@ def case_handshake(out, seed):
 
 
 def case_div_sync(out, seed):
-    plan = Plan("div_sync", FRAME, FRAME, 4200)
-    rng = np.random.default_rng(seed)
-    starts = standard_starts()
-    slaves = standard_slaves(starts, rng)
-    words = standard_slot_words()
-    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+    plan = Plan("div_sync", FRAME, SHORT, 4200)
+    starts, slaves, words, base = short_frame(plan, seed)
 
     plan.batch(40, plan.preroll - 80)
-    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
+    configure_short(plan, slaves, words, 7)
     plan.close()
 
-    # in phase: nothing moves, for a pulse and for a long level
-    plan.batch(*period_window(plan, 1))
-    plan.write(CONTROL, 3)
+    # in phase: nothing moves, for a pulse and for a long level, and the slaves run on. Meanwhile the weights
+    # take their largest steps (STEP 0), and slots of 4 samples run the slot count to its end.
+    plan.batch(plan.epoch(1) + 100, plan.epoch(2) - 100)
+    plan.write(CANCEL_CFG, 0x300)
+    plan.write(SLOT_LENGTH, 4)
+    plan.write(SLOT_COUNT, 64)
     plan.op(OP_DIV_SYNC, duration=40, data=3, addr=1)
-    plan.read(CONTROL, 3)
+    plan.read(CANCEL_CFG, 0x300)
     plan.op(OP_DIV_SYNC, duration=60, data=3, addr=40)
-    plan.read(CONTROL, 3)
+    plan.read(SLOT_LENGTH, 4)
     read_offsets(plan, 5)
     plan.close()
+    plan.batch(plan.epoch(3) + 100, plan.epoch(4) - 100)
+    plan.write(CONTROL, 3)
+    plan.write(CANCEL_CFG, 0x306)
+    plan.write(SLOT_LENGTH, SHORT_SLOT)
+    plan.write(SLOT_COUNT, SHORT_SLOTS)
+    plan.close()
+    plan.batch(plan.epoch(4) + 100, plan.epoch(5) - 100)
+    read_weights(plan)
+    plan.close()
+    plan.batch(plan.epoch(6) + 100, plan.epoch(7) - 100)
+    plan.op(OP_DIV_SYNC, duration=40, data=3, addr=2)
+    for ident in (5, 14):
+        read_offsets(plan, ident)
+    plan.close()
 
-    # out of phase: each move resets the clk_smp and clk_loop domains; the slaves restart after the last
-    plan.batch(*period_window(plan, 3, 1000))
+    # out of phase: each move resets the clk_smp and clk_loop domains, away from the epochs
+    plan.batch(plan.epoch(11) + 100, plan.epoch(13) - 100)
     for phase in (0, 1, 2):
-        plan.op(OP_DIV_SYNC, duration=60, data=phase, addr=1 + phase)
-        plan.resets.append((plan.cursor - 30, model.RESET_SMP | model.RESET_LOOP))
+        while not 40 <= (plan.cursor - plan.preroll) % SHORT <= SHORT - 400:
+            plan.cursor += 20
+        event = plan.op(OP_DIV_SYNC, duration=60, data=phase, addr=1 + phase)
+        plan.resets.append((event.start + 2, model.RESET_SMP | model.RESET_LOOP))
+        plan.inexact.add(event.start + 2)
         plan.read(ID, model.ID_VALUE)
         plan.read(CONTROL, 0)
         read_weights(plan)
         read_slave_state(plan, 6 + phase)
         plan.write(CONTROL, 3)
         plan.write(partition_address(phase, LOOP_GAINS), 0x1234)
-    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False)
+    configure_short(plan, slaves, words, 7, slot_words=False, arm_after=plan.epoch(12) + 20)
     plan.reset(model.RESET_CORE)
     plan.close()
-    plan.batch(*period_window(plan, 6, 200, 2000))
-    for ident in (2, 13, 30):
+
+    # slaves armed at epoch 13 dump in frame 18, the first measurement after the moves
+    plan.batch(plan.epoch(18) + max(starts.values()) + 100, plan.epoch(19) + 1900)
+    for ident in (2, 13, 21):
+        p, s = divmod(ident, SLAVES)
+        read_partition_record(plan, p, s, 0)
         read_combiner_entry(plan, ident, 0)
     plan.close()
 
-    length = plan.epoch(7) + 400
-    plan.batch(length - 100, length)
+    length = plan.epoch(20) + 100
+    plan.batch(length - 80, length)
     plan.op(OP_END)
     plan.close()
-    finish(plan, base, length, out)
-
-
-def case_backpressure(out, seed):
-    plan = Plan("backpressure", FRAME, FRAME, 4200)
-    rng = np.random.default_rng(seed)
-    starts = standard_starts()
-    slaves = standard_slaves(starts, rng)
-    words = standard_slot_words()
-    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
-
-    plan.batch(40, plan.preroll - 80)
-    configure(plan, slaves, words, 200, 40, 7, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES)
-    plan.close()
-
-    hold_start = plan.epoch(1) + 3000
-    # a little over 2 ms
-    hold_end = plan.epoch(14) + 3400
-    plan.batch(hold_start, hold_start + 100)
-    plan.op(OP_CORR_READY, data=0)
-    plan.ready.append((hold_start, 0))
-    plan.close()
-    for frame in (3, 6):
-        plan.batch(*period_window(plan, frame))
-        plan.read(CORR_DROPS, resolve=lambda m, e: (m.corr_drops(e.start), model.MASK32), quiet="dumps")
-        for ident in (2, 29):
-            read_combiner_entry(plan, ident, (frame - 2) % 8)
-            read_offsets(plan, ident)
-        plan.close()
-
-    # every history entry through the index and data registers, while the loops keep running
-    plan.batch(plan.epoch(7) + 120, plan.epoch(14) + 2800)
-    def clear_of_dump(ident):
-        # wait while the slave's own dump is near, so that each word is read between its updates
-        while True:
-            position = (plan.cursor - plan.preroll) % plan.spacing
-            distance = (starts[ident] - position) % plan.spacing
-            if 400 < distance < plan.spacing - 200:
-                return
-            plan.cursor += 50
-
-    plan.write(HISTORY_INDEX, 0, model_write=False)
-    # word 0 loads the holding register for the rest of the entry, so a wait only comes before it
-    for index in range(1024):
-        if index % 4 == 0:
-            clear_of_dump(index >> 5)
-        read_combiner_word(plan, index)
-    plan.read(HISTORY_INDEX, 0, cls=LATENCY_NONE)
-    for p in range(4):
-        plan.write(partition_address(p, P_HISTORY_INDEX), 0, model_write=False)
-        for index in range(512):
-            if index % 2 == 0:
-                clear_of_dump(8 * p + (index >> 6))
-            read_partition_word(plan, p, index)
-        plan.read(partition_address(p, P_HISTORY_INDEX), 0, cls=LATENCY_NONE)
-        plan.read(partition_address(p, MEAS_DROPS), 0, cls=LATENCY_NONE)
-    plan.close()
-
-    plan.batch(hold_end, hold_end + 100)
-    plan.op(OP_CORR_READY, data=1)
-    plan.ready.append((hold_end, 1))
-    plan.close()
-    plan.batch(hold_end + 200, hold_end + 4000)
-    plan.read(CORR_DROPS, resolve=lambda m, e: (m.corr_drops(e.start), model.MASK32), quiet="dumps")
-    plan.close()
-    length = plan.epoch(15) + 400
-    plan.batch(length - 100, length)
-    plan.op(OP_END)
-    plan.close()
-    plan.notes.append(f"corr_ready low for {hold_end - hold_start} samples, "
-                      f"{(hold_end - hold_start) * 2 * 7.5193e-6:.3f} ms")
     finish(plan, base, length, out)
 
 
@@ -998,10 +1094,10 @@ def read_combiner_word(plan, index):
         written = m.combiner_entry(ident, epoch, e.start)
         if written is None:
             return 0, 0
-        value, mask, aux = entry_word(written, w)
+        value, mask, aux = entry_word(m, written, w)
         e.aux = (aux & ~0xFF) | LATENCY_NONE
         return value, mask
-    return plan.read(HISTORY_DATA, resolve=resolve, quiet=(ident >> 3, ident & 7), cls=LATENCY_NONE,
+    return plan.read(HISTORY_DATA, resolve=resolve, quiet=divmod(ident, SLAVES), cls=LATENCY_NONE,
                      duration=DURATION[LATENCY_COMBINER_HISTORY])
 
 
@@ -1017,37 +1113,151 @@ def read_partition_word(plan, p, index):
               duration=DURATION[LATENCY_PARTITION_HISTORY])
 
 
+def case_backpressure(out, seed):
+    plan = Plan("backpressure", FRAME, FRAME, 4200)
+    rng = np.random.default_rng(seed)
+    starts = standard_starts()
+    slaves = standard_slaves(starts, rng)
+    words = standard_slot_words(40)
+    base = make_stream(plan, slaves, words, 200, 40, FAST_CODE_BASE / 2**32, seed)
+
+    plan.batch(40, plan.preroll - 80)
+    configure(plan, slaves, words, 200, 40, 7, 0x306, plan.gains, FAST_CODE_BASE, CARRIER_BASES)
+    plan.close()
+
+    hold_start = plan.epoch(1) + 3000
+    plan.batch(hold_start, hold_start + 100)
+    plan.op(OP_CORR_READY, data=0)
+    plan.ready.append((hold_start, 0))
+    plan.close()
+
+    # KI_C of 15 and then 0 walks every carrier_frequency bit of every slave, and LOOP_EN is cleared for every
+    # other update, so that the updates and the holds both read random frequencies
+    high_gains = [(g & ~0xF0) | 0xF0 for g in plan.gains]
+    low_gains = [g & ~0xF0 for g in plan.gains]
+    settings = [(1, high_gains, True), (2, low_gains, False), (3, None, True), (4, high_gains, False),
+                (5, None, True), (6, low_gains, False), (7, None, True), (8, plan.gains, False), (9, None, True)]
+    switches = [(plan.epoch(frame) + 3000, gains, loop_en) for frame, gains, loop_en in settings]
+    applied = {"loop_en": True}
+
+    def switch():
+        _, gains, loop_en = switches.pop(0)
+        if gains is not None:
+            for p in range(model.PARTITIONS):
+                plan.write(partition_address(p, LOOP_GAINS), gains[p])
+        if loop_en != applied["loop_en"]:
+            for slave in slaves:
+                p, s = divmod(slave["id"], SLAVES)
+                plan.write(partition_address(p, SLAVE_CTRL + s), 1 | (2 if loop_en else 0) | (slave["start"] << 2))
+            applied["loop_en"] = loop_en
+
+    def clear_of_dump(ident):
+        # wait while the slave's own dump is near, so that each word is read between its updates
+        while True:
+            if switches and plan.cursor >= switches[0][0]:
+                switch()
+            position = (plan.cursor - plan.preroll) % plan.spacing
+            distance = (starts[ident] - position) % plan.spacing
+            if 400 < distance < plan.spacing - 200:
+                return
+            plan.cursor += 50
+
+    # every written history word through the index and data registers, while the loops keep running
+    plan.batch(hold_start + 100, plan.epoch(12))
+    plan.write(HISTORY_INDEX, 0, model_write=False)
+    # word 0 loads the holding register for the rest of the entry, so a wait only comes before it
+    for index in range(32 * NETWORK):
+        if index % 4 == 0:
+            clear_of_dump(index >> 5)
+        read_combiner_word(plan, index)
+    plan.read(HISTORY_INDEX, (32 * NETWORK) & 0x3FF, cls=LATENCY_NONE)
+    for p in range(model.PARTITIONS):
+        plan.write(partition_address(p, P_HISTORY_INDEX), 0, model_write=False)
+        for index in range(64 * SLAVES):
+            if index % 2 == 0:
+                clear_of_dump(SLAVES * p + (index >> 6))
+            read_partition_word(plan, p, index)
+        plan.read(partition_address(p, P_HISTORY_INDEX), (64 * SLAVES) & 0x1FF, cls=LATENCY_NONE)
+        plan.read(partition_address(p, MEAS_DROPS), 0, cls=LATENCY_NONE)
+    plan.close()
+
+    # corr_ready rises in the first frame that leaves room after the reads, and the loop settings go on
+    last = 6
+    while plan.epoch(last) + 2900 < plan.cursor:
+        last += 1
+    hold_end = plan.epoch(last) + 3600
+    for frame in range(last, 10):
+        plan.batch(max(plan.cursor, plan.epoch(frame) + 120), plan.epoch(frame) + 7880)
+        while switches and switches[0][0] < plan.epoch(frame + 1):
+            plan.cursor = max(plan.cursor, switches[0][0])
+            switch()
+        if frame == last:
+            plan.cursor = max(plan.cursor, hold_end)
+            plan.op(OP_CORR_READY, data=1)
+            plan.ready.append((plan.cursor - 4, 1))
+            hold_end = plan.cursor - 4
+            plan.read(CORR_DROPS, resolve=lambda m, e: (m.corr_drops(e.start), model.MASK32), quiet="dumps")
+        plan.close()
+
+    # the ninth measurement of a slave overwrites its first entry, and the count of valid epochs stays at 8
+    plan.batch(plan.epoch(9) + max(starts.values()) + 100, plan.epoch(10) + 7880)
+    for ident in range(NETWORK):
+        read_offsets(plan, ident)
+    for ident in range(0, NETWORK, 5):
+        read_combiner_entry(plan, ident, 0)
+        read_combiner_entry(plan, ident, 1, valid=False)
+    plan.close()
+    length = plan.cursor + 200
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+    plan.notes.append(f"corr_ready low for {hold_end - hold_start} samples, "
+                      f"{(hold_end - hold_start) * 2 * 7.5193e-6:.3f} ms")
+    finish(plan, base, length, out)
+
+
 def case_collisions(out, seed):
     plan = Plan("collisions", FRAME, FRAME, 8000)
     rng = np.random.default_rng(seed)
-    clear = [8100 + 64 * k for k in range(34) if not 8900 <= 8100 + 64 * k <= 9150]
-    others = [ident for ident in range(32) if ident // 8 != 1]
-    order = sorted(others, key=lambda ident: ((ident % 8) * 4 + ident // 8))
+    # every slave of partition 1 dumps in one sample, the others one at a time around it and far enough apart
+    # for one timed read each
+    crowd = 9000
+    others = [ident for ident in range(NETWORK) if ident // SLAVES != 1]
+    clear = [7900 + 110 * k for k in range(2 * NETWORK) if not crowd - 100 <= 7900 + 110 * k <= crowd + 150]
+    clear = clear[:len(others)]
+    assert clear[-1] < FRAME - 140, f"collisions: {len(others)} dumps do not fit 110 samples apart"
+    order = sorted(others, key=lambda ident: ((ident % SLAVES) * 4 + ident // SLAVES))
     starts = {ident: clear[k] for k, ident in enumerate(order)}
-    for s in range(8):
-        starts[8 + s] = 9000
+    for s in range(SLAVES):
+        starts[SLAVES + s] = crowd
     # weak and strong slaves in partition 2
-    amplitude = {ident: float(rng.uniform(25, 70)) for ident in range(32)}
-    for s, value in enumerate((2.0, 4.0, 8.0, 20.0, 60.0, 110.0, 160.0, 220.0)):
-        amplitude[16 + s] = value
+    amplitude = {ident: float(rng.uniform(25, 70)) for ident in range(NETWORK)}
+    levels = np.geomspace(2.0, 220.0, SLAVES)
+    for s in range(SLAVES):
+        amplitude[2 * SLAVES + s] = float(levels[s])
+    strong = (3 * SLAVES - 2, 3 * SLAVES - 1)
     slaves = standard_slaves(starts, rng, amplitude)
+    # seed bit 13 opposite to the other cases, which sets the early chip of the last chip the other way
+    for slave in slaves:
+        slave["seed"] ^= 0x2000
+        assert slave["seed"]
     words = standard_slot_words(slot_count=52, extra=True)
     # two strong slaves share every extra slot, so their records reach larger exponents
-    for j in range(7):
-        words[33 + j] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate((j, j + 8, 22, 23)))
+    for j in range(SLAVES):
+        words[EXTRA_SLOT + j] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate((j, j + SLAVES) + strong))
     # late slots over the dump cluster, so that some dumps fall inside an open window
     for index in range(40, 52):
-        ids = [ident for ident in range(32) if 200 * index <= starts[ident] < 200 * (index + 1)]
+        ids = [ident for ident in range(NETWORK) if 200 * index <= starts[ident] < 200 * (index + 1)]
         words[index] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate(ids[:4]))
     base = make_stream(plan, slaves, words, 200, 52, FAST_CODE_BASE / 2**32, seed)
-    garbage = {index: 0x80808080 | ((index * 5) % 32) | (((index * 3) % 32) << 8) | (((index * 7) % 32) << 16)
-               | (((index + 11) % 32) << 24) for index in range(256)}
+    garbage = {index: 0x80808080 | ((index * 5) % 64) | (((index * 3) % 64) << 8) | (((index * 7) % 64) << 16)
+               | (((index + 11) % 64) << 24) for index in range(256)}
 
     # windows stay closed until the scheduler enable, over a table full of valid entries
     plan.batch(40, plan.preroll - 80)
     for index in range(256):
         plan.write(0x100 + index, garbage[index])
-    configure(plan, slaves, words, 200, 52, 6, 0x306, GAINS, FAST_CODE_BASE, CARRIER_BASES, slot_words=False,
+    configure(plan, slaves, words, 200, 52, 6, 0x306, plan.gains, FAST_CODE_BASE, CARRIER_BASES, slot_words=False,
               check=False)
     plan.close()
     plan.batch(*period_window(plan, 0, 200, 7800))
@@ -1061,21 +1271,24 @@ def case_collisions(out, seed):
 
     # the first records hold nothing; slot table reads and rewrites meet the scheduler at slot boundaries
     plan.batch(*period_window(plan, 2, 100, 7800))
-    for ident in (0, 9, 18, 27):
-        p, s = divmod(ident, 8)
+    for ident in (0, SLAVES + 3, 2 * SLAVES + 4, 3 * SLAVES + 5):
+        p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 0)
     for k in range(12):
         boundary = plan.epoch(2) + 200 * (12 + 2 * k)
         plan.cursor = max(plan.cursor, boundary - 20)
-        event = plan.read(0x100 + 12 + 2 * k, words[12 + 2 * k], cls=LATENCY_NONE)
+        event = plan.read(0x100 + 12 + 2 * k, words.get(12 + 2 * k, garbage[12 + 2 * k]), cls=LATENCY_NONE)
         event.timing = (1 << 16) | (k % 8)
         event.start = boundary - 8
         plan.cursor = max(plan.cursor, boundary + 100)
-        event = plan.op(OP_WRITE, duration=24, addr=0x100 + 13 + 2 * k, data=words[13 + 2 * k], aux=LATENCY_NONE)
+        event = plan.op(OP_WRITE, duration=24, addr=0x100 + 13 + 2 * k, data=words.get(13 + 2 * k, 0),
+                        aux=LATENCY_NONE)
         event.timing = (1 << 16) | ((k + 3) % 8)
         event.start = boundary + 200 - 8
         plan.writes.append((event.start, event.addr, event.data))
         plan.cursor = max(plan.cursor, boundary + 260)
+    # the loops hold their frequencies at the dumps of frames 2, 4 and 6
+    write_loop_enable(plan, slaves, False, starts)
     plan.close()
 
     # history reads against port A and track_loop around the dumps of frame 3
@@ -1083,93 +1296,123 @@ def case_collisions(out, seed):
     collide = [(ident, number % 10 - 4) for number, (_, ident) in enumerate(ordered[::2])]
     plan.batch(*period_window(plan, 3, 100, 7800))
     for ident, _ in collide:
-        p, s = divmod(ident, 8)
+        p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 2)
+    write_loop_enable(plan, slaves, True, starts)
     plan.close()
+    sweep = {p: iter(range(-14, 12, 2)) for p in range(model.PARTITIONS)}
+    sweep[1] = iter(range(-11, -5))
     for number, (ident, offset) in enumerate(collide):
-        p, s = divmod(ident, 8)
+        p, s = divmod(ident, SLAVES)
         dump = plan.epoch(3) + starts[ident]
+        if dump > plan.epoch(3) + crowd > plan.cursor:
+            plan.batch(plan.epoch(3) + crowd - 40, plan.epoch(3) + crowd + 70)
+            meeting_read(plan, 1, 0, plan.epoch(3) + crowd, next(sweep[1]))
+            plan.close()
         plan.batch(dump - 40, dump + 100)
         split = FLAG_SPLIT if number % 4 == 3 else 0
         plan.cursor = dump - 30
         event = plan.op(OP_COLLIDE_PARTITION, duration=64, addr=p, data=(s << 5) | 2, flags=split,
-                        timing=(1 << 17) | ((s % 2) << 8) | (offset & 0xFF), deadline=dump + 100)
+                        timing=(1 << 17) | ((s % 2) << 8) | (offset & 0xFF), deadline=dump + 100, anchor=(p, s))
         event.resolve = partition_collide(p, s, 2)
         event.start = dump
         plan.close()
 
     # combiner history reads against the combiner around the dumps of frame 4
     plan.batch(*period_window(plan, 4, 100, 7800))
-    for s in range(8):
+    for s in range(SLAVES):
         read_partition_record(plan, 1, s, 2)
     for ident, _ in collide:
-        p, s = divmod(ident, 8)
+        p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 2)
         read_combiner_entry(plan, ident, 3, valid=False)
         read_combiner_entry(plan, ident, 2, valid=False)
+    write_loop_enable(plan, slaves, False, starts)
     plan.close()
     for number, (ident, offset) in enumerate(collide):
-        p, s = divmod(ident, 8)
+        p, s = divmod(ident, SLAVES)
         dump = plan.epoch(4) + starts[ident]
+        if dump > plan.epoch(4) + crowd > plan.cursor:
+            plan.batch(plan.epoch(4) + crowd - 40, plan.epoch(4) + crowd + 70)
+            meeting_read(plan, 1, 0, plan.epoch(4) + crowd, next(sweep[1]))
+            plan.close()
         plan.batch(dump - 40, dump + 100)
         split = FLAG_SPLIT if number % 3 == 2 else 0
         epoch = 3 if number % 2 == 0 else 2
         plan.cursor = dump - 30
         event = plan.op(OP_COLLIDE_COMBINER, duration=64, data=(ident << 5) | (epoch << 2), flags=split,
-                        timing=(1 << 17) | ((s % 2) << 8) | (8 + offset), deadline=dump + 100)
+                        timing=(1 << 17) | ((s % 2) << 8) | (8 + offset), deadline=dump + 100, anchor=(p, s))
         event.resolve = combiner_collide(ident, epoch)
         event.start = dump
         plan.close()
 
-    # eight dumps in one sample: every record and entry kept
+    # every slave of partition 1 dumping in one sample: every record and entry kept
     plan.batch(*period_window(plan, 5, 100, 7800))
     for ident, _ in collide:
         read_combiner_entry(plan, ident, 3, valid=False)
         read_combiner_entry(plan, ident, 2, valid=False)
-    for s in range(8):
+    for s in range(SLAVES):
         read_partition_record(plan, 1, s, 3)
-        read_combiner_entry(plan, 8 + s, 3)
-    for s in range(8):
+        read_combiner_entry(plan, SLAVES + s, 3)
+    for s in range(SLAVES):
         read_partition_record(plan, 2, s, 3)
     plan.op(OP_READ_DROPS, duration=16, addr=CORR_DROPS, aux=LATENCY_TOP)
+    write_loop_enable(plan, slaves, True, starts)
     plan.close()
 
-    # other records and entries read while track_loop or the combiner uses the memory
-    for number, (ident, offset) in enumerate(collide):
-        p, s = divmod(ident, 8)
-        dump = plan.epoch(5) + starts[ident]
-        plan.batch(dump - 40, dump + 110)
-        timing = (1 << 17) | ((s % 2) << 8)
-        if number < len(collide) - 2:
-            other = (s + 3) % 8
-            plan.write(partition_address(p, P_HISTORY_INDEX), (other << 6) | (1 << 1), model_write=False)
-            for w in range(2):
-                event = plan.read(partition_address(p, P_HISTORY_DATA), cls=LATENCY_NONE, resolve=(
-                    lambda m, e, p=p, other=other, w=w: ((m.partition_record(p, other, 1, e.start) >> (32 * w))
-                                                         & model.MASK32, model.MASK32)))
-                event.start = dump
-                if w == 0:
-                    event.timing = timing | ((number - 4) & 0xFF)
-        else:
-            other = (ident + 9) % 32
-            plan.write(HISTORY_INDEX, (other << 5) | (1 << 2), model_write=False)
-            for w in range(4):
-                def resolve(m, e, other=other, w=w):
-                    value, mask, aux = entry_word(m.combiner_entry(other, 1, e.start), w)
-                    e.aux = (aux & ~0xFF) | LATENCY_NONE
-                    return value, mask
-                event = plan.read(HISTORY_DATA, cls=LATENCY_NONE, resolve=resolve)
-                event.start = dump
-                if w == 0:
-                    event.timing = timing | (8 + offset)
-        plan.close()
+    # reads of other records across each dump of frames 5 and 6, two clk_core edges apart from dump to dump,
+    # so that some meet the track_loop read. The last dumps of frame 5 meet combiner entry reads instead.
+    for frame in (5, 6):
+        if frame == 6:
+            plan.batch(*period_window(plan, 6, 100, 7800))
+            write_loop_enable(plan, slaves, False, starts)
+            plan.close()
+        dumps = sorted((starts[ident], ident) for ident in range(NETWORK) if ident // SLAVES != 1 or
+                       ident % SLAVES == 0)
+        for number, (_, ident) in enumerate(dumps):
+            p, s = divmod(ident, SLAVES)
+            dump = plan.epoch(frame) + starts[ident]
+            plan.batch(dump - 40, dump + 70)
+            if frame == 6 or number < len(dumps) - 2:
+                meeting_read(plan, p, s, dump, next(sweep[p]))
+            else:
+                other = (ident + 9) % NETWORK
+                plan.write(HISTORY_INDEX, (other << 5) | (1 << 2), model_write=False)
+                for w in range(4):
+                    def resolve(m, e, other=other, w=w):
+                        value, mask, aux = entry_word(m, m.combiner_entry(other, 1, e.start), w)
+                        e.aux = (aux & ~0xFF) | LATENCY_NONE
+                        return value, mask
+                    event = plan.read(HISTORY_DATA, cls=LATENCY_NONE, resolve=resolve)
+                    event.start = dump
+                    event.anchor = (p, s)
+                    if w == 0:
+                        event.timing = (1 << 17) | ((s % 2) << 8) | (8 + number % 10 - 4)
+            plan.close()
+    plan.batch(plan.epoch(6) + max(starts.values()) + 100, plan.epoch(7) - 20)
+    plan.op(OP_WAITS, data=0xF)
+    plan.close()
 
-    length = plan.epoch(6) + 400
+    length = plan.epoch(7) + 400
     plan.batch(length - 100, length)
     plan.op(OP_END)
     plan.close()
     plan.notes.append(f"{len(collide)} partition and combiner history collisions")
     finish(plan, base, length, out)
+
+
+def meeting_read(plan, p, s, dump, offset):
+    """A read of another slave's record, timed in clk_core edges from the dump strobe of slave s."""
+    other = (s + 3) % SLAVES
+    plan.write(partition_address(p, P_HISTORY_INDEX), (other << 6) | (1 << 1), model_write=False)
+    for w in range(2):
+        event = plan.read(partition_address(p, P_HISTORY_DATA), cls=LATENCY_PARTITION_MEETING,
+                          resolve=(lambda m, e, w=w: ((m.partition_record(p, other, 1, e.start) >> (32 * w))
+                                                      & model.MASK32, model.MASK32)))
+        event.start = dump
+        event.anchor = (p, s)
+        if w == 0:
+            event.timing = (1 << 18) | ((s % 2) << 8) | (offset & 0xFF)
 
 
 def partition_collide(p, s, position):
@@ -1185,7 +1428,7 @@ def combiner_collide(ident, epoch):
         expect = []
         aux = 0
         for w in range(4):
-            value, _, word_aux = entry_word(written, w)
+            value, _, word_aux = entry_word(m, written, w)
             expect.append(value)
             if w == 3:
                 aux = word_aux
@@ -1196,32 +1439,33 @@ def combiner_collide(ident, epoch):
 
 def case_nominal(out, seed):
     period = 66495
-    plan = Plan("nominal", period, period, 4600)
+    plan = Plan("nominal", period, period, 3600)
     rng = np.random.default_rng(seed)
-    slot_length = 1300
+    slot_length = 400
     # the code epochs early in the frame, inside the first slots, and one slot for each slave after them
-    enabled = list(range(32))
-    starts = {ident: 1400 + 330 * ((ident % 8) * 4 + ident // 8) for ident in enabled}
+    enabled = list(range(NETWORK))
+    starts = {ident: 400 + 100 * ((ident % SLAVES) * 4 + ident // SLAVES) for ident in enabled}
     words = {0: 0}
     cluster_windows(words, starts, slot_length, 1, 10)
     for ident in enabled:
         words[10 + ident] = 0x80 | ident | (((ident + 1) % 32) << 8)
     for index in range(42, 64):
-        words[index] = 0x80808080 | ((index % 32) << 16) | (((index + 7) % 32) << 8) | ((index + 13) % 32)
+        words[index] = garbage_word(index)
     slaves = []
     for ident in enabled:
-        slaves.append({"id": ident, "seed": 1 + ((ident * 389 + 77) % 16382), "start": starts[ident],
+        # seed bit 13 opposite to the cases at the fast code rate, for the early chip of the last chip
+        slaves.append({"id": ident, "seed": (1 + ((ident * 389 + 77) % 16382)) ^ 0x2000, "start": starts[ident],
                        "delay": float(rng.uniform(-2.5, 2.5)), "phase": float(rng.uniform(0, 1)),
                        "cycles": int(rng.integers(-2, 3)), "amplitude": float(rng.uniform(15, 40))})
     base = make_stream(plan, slaves, words, slot_length, 42, 2 / 13, seed)
 
     plan.batch(40, plan.preroll - 80)
-    configure(plan, slaves, words, slot_length, 42, 7, 0x409, GAINS, None, CARRIER_BASES, enabled=set(enabled))
+    configure(plan, slaves, words, slot_length, 42, 7, 0x409, plan.gains, None, CARRIER_BASES, enabled=set(enabled))
     plan.read(partition_address(2, CODE_BASE), model.CODE_BASE_RESET)
     plan.close()
-    plan.batch(plan.epoch(1) + 12000, plan.epoch(1) + 40000)
+    plan.batch(plan.epoch(1) + max(starts.values()) + 100, plan.epoch(1) + 20000)
     for ident in enabled:
-        p, s = divmod(ident, 8)
+        p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 0)
         read_offsets(plan, ident)
         read_combiner_entry(plan, ident, 0)
@@ -1254,6 +1498,14 @@ def main():
     args = parser.parse_args()
     for name in args.cases:
         CASES[name](args.out, args.seed)
+    if set(args.cases) == set(CASES):
+        # theta is always even, so bit 0 of a frequency never rises
+        for index, what in enumerate(("at 1 by an update", "at 0 by an update", "at 1 by a hold", "at 0 by a hold")):
+            missing = {key: ~bits[index] & 0xFFFFFFFE for key, bits in FREQUENCY_BITS.items()
+                       if ~bits[index] & 0xFFFFFFFE}
+            count = sum(bin(value).count("1") for value in missing.values())
+            print(f"carrier_frequency bits 31:1 never read {what}: {count} of {31 * len(FREQUENCY_BITS)} "
+                  + " ".join(f"{key}:{value:08x}" for key, value in sorted(missing.items())))
 
 
 if __name__ == "__main__":

@@ -1,9 +1,25 @@
 import bisect
+import os
+import re
 from functools import lru_cache
 
 import numpy as np
 
-CORRELATORS = 4
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "psync_pkg.sv")
+
+
+def package_correlators(path=PACKAGE):
+    with open(path) as f:
+        found = re.findall(r"^\s*localparam\s+int\s+CORRELATORS\s*=\s*(\d+)\s*;", f.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError(f"{path}: expected one CORRELATORS line, found {len(found)}")
+    value = int(found[0])
+    if not 3 <= value <= 5:
+        raise ValueError(f"{path}: CORRELATORS is {value}, outside 3 to 5")
+    return value
+
+
+CORRELATORS = package_correlators()
 SLAVES = 2 * CORRELATORS
 PARTITIONS = 4
 NETWORK_SLAVES = PARTITIONS * SLAVES
@@ -28,6 +44,13 @@ CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
 RESET_CORE = 1
 RESET_SMP = 2
 RESET_LOOP = 4
+
+# rst_smp_n asserted 1 ns after the clk_smp edge that captures sample k at the pins, held 16 clk_core cycles:
+# samples k-4 to k are still in the pipeline and are cleared with it, k+1 to k+8 are captured while the pin is
+# low and k+9, k+10 while the two-stage synchronizer releases
+RESET_CYCLES = 16
+SMP_LOST_BEFORE = 4
+SMP_LOST_AFTER = RESET_CYCLES // 2 + 2
 
 # top registers
 ID = 0x000
@@ -59,7 +82,7 @@ SLAVE_STATUS = 0x20
 CODE_OFFSET = 0x28
 CARRIER_OFFSET = 0x30
 
-ID_VALUE = 0x50530404
+ID_VALUE = 0x50530000 | (PARTITIONS << 8) | CORRELATORS
 CODE_BASE_RESET = 0x27627627
 
 
@@ -165,13 +188,18 @@ def history_entry(meas_code, meas_carrier, meas_freq, meas_mref, corr_code, corr
 
 
 class Loop:
-    def __init__(self):
+    def __init__(self, observed=None):
         self.carrier_frequency = 0
         self.carrier_offset = 0
         self.code_frequency = 0
         self.code_offset = 0
+        # bits of carrier_frequency seen at 1 and at 0 by updates with LOOP_EN set, and then by those without
+        self.observed = observed if observed is not None else [0, 0, 0, 0]
 
     def update(self, record, loop_en, gains):
+        held = 0 if loop_en else 2
+        self.observed[held] |= self.carrier_frequency
+        self.observed[held + 1] |= ~self.carrier_frequency & MASK32
         _, (early_i, early_q, prompt_i, prompt_q, late_i, late_q) = unpack_record(record)
         theta = cordic(prompt_i, prompt_q)
         error = code_error(early_i, early_q, late_i, late_q)
@@ -294,15 +322,18 @@ class Block:
 
     # top: canceller, scheduler and broadcast
 
-    def run_top(self, smp_gap=14):
+    def run_top(self):
         n_total = self.length
         valid = np.ones(n_total, dtype=bool)
+        # the testbench releases the power-up reset as if it had been asserted after sample -1
+        self.origins = [-1 - SMP_LOST_BEFORE]
         for k in self.smp_resets:
-            valid[k:k + smp_gap] = False
+            valid[max(0, k - SMP_LOST_BEFORE):k + SMP_LOST_AFTER + 1] = False
+            self.origins.append(k - SMP_LOST_BEFORE)
         self.valid = valid
         self.era = np.zeros(n_total, dtype=np.int32)
         for k in self.smp_resets:
-            self.era[k:] += 1
+            self.era[max(0, k - SMP_LOST_BEFORE):] += 1
 
         res_i = np.zeros(n_total, dtype=np.int8)
         res_q = np.zeros(n_total, dtype=np.int8)
@@ -312,7 +343,7 @@ class Block:
         epoch_of = np.full(n_total, -1, dtype=np.int64)
 
         slots = SlotTable(self.writes)
-        smp_reset_set = set(self.smp_resets)
+        smp_reset_set = {max(0, k - SMP_LOST_BEFORE) for k in self.smp_resets}
         mask_cache = {}
 
         w0r = w0i = w1r = w1i = 0
@@ -337,9 +368,12 @@ class Block:
                 e1r = e1i = 0
                 m = MSAMPLE_LAST
                 latest_epoch = -1
+                cancel_en = adapt = False
+                step = 8
+                rq_shift = 4
                 sched_en = False
-                # the applied canceller fields are left as they were; the case generator
-                # only resets the clk_smp domain while adaptation is off, so both readings agree
+                slot_length = 260
+                slot_count = 256
             if not valid[n]:
                 weights[:, n] = (w0r, w0i, w1r, w1i)
                 continue
@@ -421,6 +455,7 @@ class Block:
 
         self.dumps = []
         self.active = {}
+        self.frequency_bits = {}
         for p in range(PARTITIONS):
             for s in range(SLAVES):
                 network_id = SLAVES * p + s
@@ -449,7 +484,8 @@ class Block:
         n_valid = len(valid_index)
         key = (p, s)
         self.active[key] = []
-        loop = Loop()
+        self.frequency_bits[key] = [0, 0, 0, 0]
+        loop = Loop(self.frequency_bits[key])
         loop_events = []
         position = 0
 
@@ -540,6 +576,10 @@ class Block:
                 carrier_phase = (carrier_phase + carrier_rate * span) & MASK32
                 dump_sample = int(valid_index[dump_position])
                 reference = int(self.epoch_of[dump_sample])
+                if reference < 0:
+                    raise ValueError(f"dump of partition {p} slave {s} at sample {dump_sample} "
+                                     f"has no master epoch since rst_smp_n")
+                origin = self.origins[int(self.era[dump_sample])]
                 dump = {
                     "sample": dump_sample, "partition": p, "slave": s, "id": SLAVES * p + s,
                     "record": record, "values": values,
@@ -556,10 +596,10 @@ class Block:
                 steering = (loop.code_offset, loop.carrier_offset)
                 theta = loop.update(record, bool(ctrl & 2), gains)
                 dump["theta"] = theta
-                dump["meas_code"] = ((dump_sample & 0x1FFFF) << 7) | (code_phase >> 25)
+                dump["meas_code"] = (((dump_sample - origin) & 0x1FFFF) << 7) | (code_phase >> 25)
                 dump["meas_carrier"] = ((carrier_phase >> 16) + theta) & MASK16
                 dump["meas_freq"] = ((carrier_base + loop.carrier_offset) & MASK32) >> 8
-                dump["meas_mref"] = (dump["mphase"] << 17) | (reference & 0x1FFFF)
+                dump["meas_mref"] = (dump["mphase"] << 17) | ((reference - origin) & 0x1FFFF)
                 dump["code_offset"] = loop.code_offset
                 dump["carrier_offset"] = loop.carrier_offset
                 loop_events.append((dump_sample, dump))
@@ -571,7 +611,7 @@ class Block:
         last = loop_events[-1][0] if loop_events else -1
         for k in self.loop_resets:
             if last < k <= sample:
-                loop = Loop()
+                loop = Loop(loop.observed)
         return loop
 
     # combiner

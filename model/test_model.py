@@ -1,6 +1,8 @@
 import math
+import os
 import random
 import sys
+import tempfile
 
 import psync_model as model
 
@@ -24,6 +26,25 @@ def recurrence_sequence(start, taps, length):
         bits.append(value)
     return bits[:length]
 
+
+# sizing from the package
+def parse_package(text):
+    with tempfile.NamedTemporaryFile("w", suffix=".sv", delete=False) as f:
+        f.write(text)
+    try:
+        return model.package_correlators(f.name)
+    except ValueError:
+        return None
+    finally:
+        os.unlink(f.name)
+
+
+check(parse_package("package p;\n  localparam int CORRELATORS = 5;\nendpackage\n") == 5, "package value 5 not read")
+check(parse_package("  localparam int CORRELATORS = 6;\n") is None, "CORRELATORS 6 accepted")
+check(parse_package("  // localparam int CORRELATORS = 4;\n") is None, "a commented CORRELATORS line accepted")
+check(parse_package("  localparam int SLAVES = 8;\n") is None, "a package without CORRELATORS accepted")
+check(model.SLAVES == 2 * model.CORRELATORS and model.NETWORK_SLAVES == 4 * model.SLAVES, "derived sizes")
+check(model.ID_VALUE == 0x50530400 | model.CORRELATORS, f"ID value {model.ID_VALUE:#x}")
 
 # register periods
 check(model.register_period(model.g1_step, 0x3FFF) == 16383, "G1 period is not 16,383")

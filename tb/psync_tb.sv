@@ -26,9 +26,20 @@ module psync_tb;
   localparam int OP_END = 12;
   localparam int OP_READ_DROPS = 14;
   localparam int OP_SWEEP_DUMP = 15;
+  localparam int OP_WAITS = 16;
 
   localparam int FLAG_RESET_DURING = 1;
   localparam int FLAG_SPLIT = 2;
+
+  // register latency classes
+  localparam int LATENCY_TOP = 1;
+  localparam int LATENCY_PARTITION = 2;
+  localparam int LATENCY_PARTITION_HISTORY = 3;
+  localparam int LATENCY_SLOT = 4;
+  localparam int LATENCY_COMBINER_HISTORY = 5;
+  localparam int LATENCY_COMBINER_HELD = 6;
+  localparam int LATENCY_PARTITION_HELD = 7;
+  localparam int LATENCY_PARTITION_MEETING = 8;
 
   localparam int TIMED = 1;
   localparam int DROPPABLE = 2;
@@ -41,7 +52,7 @@ module psync_tb;
   localparam logic [11:0] REG_CORR_DROPS = 12'h009;
   localparam logic [11:0] REG_HISTORY_INDEX = 12'h00A;
   localparam logic [11:0] REG_HISTORY_DATA = 12'h00B;
-  localparam logic [31:0] ID_VALUE = 32'h5053_0404;
+  localparam logic [31:0] ID_VALUE = {8'h50, 8'h53, 8'(PARTITIONS), 8'(CORRELATORS)};
 
   // ports
   logic clk_core = 1'b0;
@@ -131,6 +142,10 @@ module psync_tb;
   int since_e0 = 100;
   bit synced = 1'b0;
   bit stream_on = 1'b0;
+  realtime smp_edge_time = 0;
+  bit loop_due = 1'b0;
+  bit loop_reset_seen = 1'b0;
+  logic request_seen = 1'b0;
   int move_begin = -100;
   int move_end = -100;
   int moves = 0;
@@ -138,15 +153,18 @@ module psync_tb;
 
   // register port state
   int latency_seen [0:15];
-  int latency_calibrated [0:15];
   logic [9:0] top_index = '0;
-  logic [8:0] partition_index [0:3];
+  logic [8:0] partition_index [0:PARTITIONS-1];
   logic [31:0] combiner_last [0:1023];
   bit combiner_known [0:1023];
   logic [31:0] partition_last [0:2047];
   bit partition_known [0:2047];
-  bit stamp_known [0:15][0:3];
-  logic [16:0] stamp_base [0:15][0:3];
+  bit stamp_known [0:1023];
+  logic [16:0] stamp_base [0:1023];
+  bit stamp_offset_known = 1'b0;
+  logic [16:0] stamp_offset;
+  int meeting_waits [0:PARTITIONS-1];
+  int meeting_reads [0:PARTITIONS-1];
 
   // expected corrections
   logic [5:0] expect_slave [0:CORRECTION_LIMIT-1];
@@ -223,10 +241,15 @@ module psync_tb;
     end
     if (since_e0 == 4)
       synced = 1'b1;
-    if (phase_model[1] && !last_phase[1])
+    if (phase_model[1] && !last_phase[1]) begin
       loop_edges++;
+      loop_due = 1'b1;
+      loop_reset_seen = loop_reset_on();
+      request_seen = reg_req;
+    end
     if (phase_model[0] && !last_phase[0]) begin
       smp_edges++;
+      smp_edge_time = $realtime;
       if (stream_on)
         smp_index++;
       sample_edge();
@@ -234,9 +257,8 @@ module psync_tb;
     strobe_track();
   end
 
-  // the forwarded clock follows the divider edge by edge, and samples change 1 ns after a clk_smp edge
-  always @(posedge clk_core) begin
-    #1;
+  // outputs are sampled and inputs driven at the falling clk_core edge, which adds no time step to the simulation
+  always @(negedge clk_core) begin
     if (synced) begin
       if (clk_loop_out !== phase_model[1])
         fail($sformatf("clk_loop_out is %b, the divider gives %b", clk_loop_out, phase_model[1]));
@@ -247,11 +269,10 @@ module psync_tb;
       drive_due = 1'b0;
       drive_sample(smp_index + 1);
     end
-  end
-
-  always @(negedge clk_core) begin
-    if (synced && clk_loop_out !== phase_model[1])
-      fail($sformatf("clk_loop_out changes between clk_core edges: %b", clk_loop_out));
+    if (loop_due) begin
+      loop_due = 1'b0;
+      correction_monitor();
+    end
   end
 
   // samples
@@ -302,11 +323,36 @@ module psync_tb;
       rst_loop_n = 1'b1;
   endtask
 
+  // a planned reset is asserted 1 ns after the clk_smp edge that captures its sample, as the model assumes
+  task automatic planned_reset(int start, logic [2:0] mask, int length);
+    wait_sample(start);
+    if (smp_index != start || $realtime != smp_edge_time)
+      fail($sformatf("reset %0d planned 1 ns after the edge of sample %0d comes at sample %0d, %0.1f ns after its edge",
+                     mask, start, smp_index, $realtime - smp_edge_time));
+    #1;
+    if (mask[0])
+      rst_core_n = 1'b0;
+    if (mask[1])
+      rst_smp_n = 1'b0;
+    if (mask[2]) begin
+      rst_loop_n = 1'b0;
+      loop_reset_taken();
+    end
+    repeat (length) @(posedge clk_core);
+    #1;
+    if (mask[0])
+      rst_core_n = 1'b1;
+    if (mask[1])
+      rst_smp_n = 1'b1;
+    if (mask[2])
+      rst_loop_n = 1'b1;
+  endtask
+
   // register port, driven from the forwarded clock
 
   function automatic void loop_reset_taken();
     top_index = '0;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < PARTITIONS; p++)
       partition_index[p] = '0;
     drops_counted = 0;
     drops_uncertain = 0;
@@ -316,7 +362,7 @@ module psync_tb;
                         output logic [31:0] rdata, output int latency);
     int edges;
     @(posedge clk_loop_out);
-    #1;
+    @(negedge clk_core);
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = addr;
@@ -324,7 +370,7 @@ module psync_tb;
     edges = 0;
     forever begin
       @(posedge clk_loop_out);
-      #1;
+      @(negedge clk_core);
       edges++;
       if (reg_ack === 1'b1)
         break;
@@ -338,10 +384,9 @@ module psync_tb;
     reg_req = 1'b0;
     reg_write = 1'b0;
     @(posedge clk_loop_out);
-    #0.5;
+    @(negedge clk_core);
     if (reg_ack !== 1'b0)
       fail($sformatf("reg_ack still high one clk_loop edge after reg_req fell, address %h", addr));
-    #0.5;
     history_effects(write, addr, wdata, rdata);
   endtask
 
@@ -370,36 +415,70 @@ module psync_tb;
   endfunction
 
   function automatic int latency_subclass(int cls, logic [11:0] addr);
-    if (cls == 5 && top_index[1:0] != 2'd0)
-      return 6;
-    if (cls == 3 && addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7 && partition_index[addr[11:8] - 4][0])
-      return 7;
+    if (cls == LATENCY_COMBINER_HISTORY && top_index[1:0] != 2'd0)
+      return LATENCY_COMBINER_HELD;
+    if ((cls == LATENCY_PARTITION_HISTORY || cls == LATENCY_PARTITION_MEETING) && addr[11:8] >= 4'd4 &&
+        addr[11:8] <= 4'd7 && partition_index[addr[11:8] - 4][0])
+      return LATENCY_PARTITION_HELD;
     return cls;
   endfunction
 
+  // partition registers and combiner word 0 reads take their base from the first access. The interface gives
+  // the rest against them (2 edges for a top register, 2 more for a partition history read and 1 more when
+  // that read meets the track_loop read).
+  int partition_base = -1;
+  int combiner_base = -1;
+
   function automatic void check_latency(int cls, int latency, logic [11:0] addr);
+    int expected;
+    int extra;
+    int p;
     if (cls == 0)
       return;
     if (latency > latency_seen[cls])
       latency_seen[cls] = latency;
-    if (cls == 1) begin
-      if (latency != 2)
-        fail($sformatf("top register %h acknowledged %0d clk_loop edges after the request, not 2", addr, latency));
+    if (cls == LATENCY_SLOT) begin
+      if (latency < 2)
+        fail($sformatf("slot table word %h acknowledged after %0d edges", addr, latency));
       else
         pass_check();
       return;
     end
-    if (cls == 4) begin
-      if (latency < 2)
-        fail($sformatf("slot table word %h acknowledged after %0d edges", addr, latency));
+    extra = (cls == LATENCY_PARTITION_HISTORY || cls == LATENCY_PARTITION_MEETING) ? 2 : 0;
+    if (cls == LATENCY_TOP || cls == LATENCY_COMBINER_HELD)
+      expected = 2;
+    else if (cls == LATENCY_COMBINER_HISTORY) begin
+      if (combiner_base < 0) begin
+        combiner_base = latency;
+        $display("BENCH NOTE combiner history word 0 reads take %0d clk_loop edges (address %h)", latency, addr);
+      end
+      expected = combiner_base;
+    end else begin
+      if (partition_base < 0) begin
+        partition_base = latency - extra;
+        $display("BENCH NOTE partition registers take %0d clk_loop edges (address %h, class %0d)", partition_base,
+                 addr, cls);
+      end
+      expected = partition_base + extra;
+    end
+    if (cls == LATENCY_PARTITION_MEETING) begin
+      p = addr[11:8] - 4;
+      meeting_reads[p]++;
+      if (latency == expected + 1)
+        meeting_waits[p]++;
+      if (verbose)
+        $display("BENCH NOTE partition %0d history read at sample %0d acknowledged after %0d edges", p, smp_index,
+                 latency);
+      if (latency != expected && latency != expected + 1)
+        fail($sformatf("history read of %h next to a track_loop read acknowledged after %0d edges, expected %0d or %0d",
+                       addr, latency, expected, expected + 1));
+      else
+        pass_check();
       return;
     end
-    if (latency_calibrated[cls] < 0) begin
-      latency_calibrated[cls] = latency;
-      $display("BENCH NOTE latency of class %0d is %0d clk_loop edges (address %h)", cls, latency, addr);
-    end else if (latency != latency_calibrated[cls])
-      fail($sformatf("address %h acknowledged after %0d edges, uncontended accesses of its kind take %0d", addr,
-                     latency, latency_calibrated[cls]));
+    if (latency != expected)
+      fail($sformatf("address %h (class %0d) acknowledged after %0d clk_loop edges, expected %0d", addr, cls, latency,
+                     expected));
     else
       pass_check();
   endfunction
@@ -409,31 +488,58 @@ module psync_tb;
     int base;
     base = -1;
     if (addr == REG_HISTORY_DATA)
-      base = latency_calibrated[5];
-    if (addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7 && addr[7:0] == 8'h02)
-      base = latency_calibrated[3];
+      base = combiner_base;
+    if (addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7 && addr[7:0] == 8'h02 && partition_base >= 0)
+      base = partition_base + 2;
     if (base >= 0 && latency > base + 2)
       fail($sformatf("history read of %h waited %0d clk_loop edges, uncontended reads take %0d", addr, latency,
                      base));
   endfunction
 
+  // every sweep of reads across the track_loop reads of a partition must meet one of them
+  task automatic do_waits(int e);
+    logic [3:0] partitions;
+    partitions = events[EVENT_WORDS * e + 4][3:0];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (partitions[p]) begin
+        $display("BENCH NOTE partition %0d: %0d of %0d history reads in the sweep waited for track_loop", p,
+                 meeting_waits[p], meeting_reads[p]);
+        if (meeting_waits[p] == 0)
+          fail($sformatf("no history read of partition %0d met a track_loop read in %0d reads across its dumps", p,
+                         meeting_reads[p]));
+        else
+          pass_check();
+      end
+      meeting_waits[p] = 0;
+      meeting_reads[p] = 0;
+    end
+  endtask
+
+  // a stamp counts clk_smp cycles from the release of rst_smp_n, so its offset from the model's count is
+  // learned once and held for every reset that the bench times exactly. Other resets learn their own.
   function automatic bit stamp_match(logic [31:0] actual, logic [31:0] expected, logic [31:0] aux);
     int lsb;
     int era;
-    int p;
     logic [16:0] difference;
     if (!aux[16])
       return 1'b1;
     lsb = aux[12:8];
-    era = aux[27:24];
-    p = aux[21:20];
+    era = aux[31:22];
     difference = 17'((actual >> lsb) - (expected >> lsb));
-    if (!stamp_known[era][p]) begin
-      stamp_known[era][p] = 1'b1;
-      stamp_base[era][p] = difference;
+    if (aux[17]) begin
+      if (!stamp_offset_known) begin
+        stamp_offset_known = 1'b1;
+        stamp_offset = difference;
+        $display("BENCH NOTE sample stamps run %0d ahead of the model's count", difference);
+      end
+      return difference == stamp_offset;
+    end
+    if (!stamp_known[era]) begin
+      stamp_known[era] = 1'b1;
+      stamp_base[era] = difference;
       return 1'b1;
     end
-    return difference == stamp_base[era][p];
+    return difference == stamp_base[era];
   endfunction
 
   function automatic void check_read(logic [11:0] addr, logic [31:0] actual, logic [31:0] expected,
@@ -556,14 +662,13 @@ module psync_tb;
   logic [15:0] carrier_before;
   logic [23:0] freq_before;
 
-  always @(posedge clk_loop_out) begin
-    #0.5;
+  function automatic void correction_monitor();
     if (!finished && synced) begin
       if ($isunknown({corr_valid, reg_ack, clk_loop_out}) && rst_loop_n)
         fail("control output unknown");
-      if (reg_ack === 1'b1 && reg_req !== 1'b1)
+      if (reg_ack === 1'b1 && request_seen !== 1'b1)
         fail("reg_ack high without a request");
-      if (loop_reset_on()) begin
+      if (loop_reset_seen) begin
         if (corr_valid !== 1'b0)
           fail("corr_valid high while the clk_loop domain is in reset");
         if (reg_ack !== 1'b0)
@@ -572,36 +677,40 @@ module psync_tb;
       end else begin
         if (valid_before && ready_before)
           take_correction(slave_before, code_before, carrier_before, freq_before);
-        if (valid_before && !ready_before) begin
-          if (corr_valid !== 1'b1)
-            fail("corr_valid fell before the word was taken");
-          else if ({corr_slave, corr_code, corr_carrier, corr_freq} !==
-                   {slave_before, code_before, carrier_before, freq_before})
-            fail("correction word changed while it waited for corr_ready");
-          else
-            pass_check();
+        // a reset asserted since the edge has already cleared the port
+        if (loop_reset_on())
+          valid_before = 1'b0;
+        else begin
+          if (valid_before && !ready_before) begin
+            if (corr_valid !== 1'b1)
+              fail("corr_valid fell before the word was taken");
+            else if ({corr_slave, corr_code, corr_carrier, corr_freq} !==
+                     {slave_before, code_before, carrier_before, freq_before})
+              fail("correction word changed while it waited for corr_ready");
+            else
+              pass_check();
+          end
+          if (corr_valid === 1'b1 && (!valid_before || ready_before))
+            check_rise(corr_slave);
+          valid_before = corr_valid;
         end
-        if (corr_valid === 1'b1 && (!valid_before || ready_before))
-          check_rise(corr_slave);
-        valid_before = corr_valid;
       end
       slave_before = corr_slave;
       code_before = corr_code;
       carrier_before = corr_carrier;
       freq_before = corr_freq;
     end
-    #0.5;
     case (ready_mode)
       0: corr_ready = 1'b0;
       1: corr_ready = 1'b1;
       default: corr_ready = $urandom_range(0, 1);
     endcase
     ready_before = corr_ready;
-  end
+  endfunction
 
   // timed actions
-  int slots_first_value [0:3];
-  int slots_first_edge [0:3];
+  int slots_first_value [0:PARTITIONS-1];
+  int slots_first_edge [0:PARTITIONS-1];
   longint slots_total = 0;
   longint slots_cycles = 0;
   int collisions_old = 0;
@@ -611,11 +720,21 @@ module psync_tb;
     wait (smp_index >= k);
   endtask
 
-  // offsets from a dump strobe are signed, in clk_loop edges
+  // offsets from a dump strobe are signed, in clk_loop edges or in clk_core edges from the strobe itself. The
+  // strobe comes 1 (even slave) or 2 (odd slave) clk_core edges after the partition captures the sample.
   task automatic wait_timing(int start, logic [31:0] timing);
     int offset;
+    int edges;
+    int samples;
     offset = int'($signed(timing[7:0]));
-    if (timing[17] && offset < 0) begin
+    if (timing[18]) begin
+      edges = 1 + timing[8] + offset;
+      samples = edges >= 0 ? edges / 2 : -((1 - edges) / 2);
+      wait_sample(start + 4 + samples);
+      repeat (edges - 2 * samples) @(posedge clk_core);
+      // leave the edge, so that the access takes the next clk_loop edge whatever the race order
+      @(negedge clk_core);
+    end else if (timing[17] && offset < 0) begin
       wait_sample(start + 4 + 2 * offset);
     end else if (timing[17]) begin
       wait_sample(start + 4);
@@ -664,10 +783,13 @@ module psync_tb;
     int edge_count;
     int delta;
     int cycles;
+    int lost;
     p = events[EVENT_WORDS * e + 3];
+    // count from a clk_loop edge, so that both reads sample the counter at the same phase
+    @(posedge clk_loop_out);
     edge_count = smp_edges;
     access(1'b0, 12'h400 + 12'(p * 256), 32'd0, rdata, latency);
-    check_latency(2, latency, 12'h400 + 12'(p * 256));
+    check_latency(LATENCY_PARTITION, latency, 12'h400 + 12'(p * 256));
     if (events[EVENT_WORDS * e + 4] == 0) begin
       slots_first_value[p] = rdata;
       slots_first_edge[p] = edge_count;
@@ -675,11 +797,14 @@ module psync_tb;
     end
     delta = rdata - slots_first_value[p];
     cycles = edge_count - slots_first_edge[p];
-    slots_total += delta;
-    slots_cycles += cycles;
-    if (delta != 2 * CORRELATORS * cycles)
-      fail($sformatf("SLOTS_SERVED of partition %0d rose by %0d in %0d clk_smp cycles, expected %0d", p, delta,
-                     cycles, 2 * CORRELATORS * cycles));
+    lost = events[EVENT_WORDS * e + 10];
+    if (lost == 0) begin
+      slots_total += delta;
+      slots_cycles += cycles;
+    end
+    if (delta != 2 * CORRELATORS * (cycles - lost))
+      fail($sformatf("SLOTS_SERVED of partition %0d rose by %0d in %0d clk_smp cycles with %0d lost, expected %0d", p,
+                     delta, cycles, lost, 2 * CORRELATORS * (cycles - lost)));
     else
       pass_check();
   endtask
@@ -748,7 +873,7 @@ module psync_tb;
       if (order[i][2] && latency > 4)
         fail($sformatf("first access after rst_loop_n acknowledged after %0d edges", latency));
       else if (!order[i][2])
-        check_latency(1, latency, 12'h000);
+        check_latency(LATENCY_TOP, latency, 12'h000);
       check_read(12'h000, rdata, ID_VALUE, 32'hFFFF_FFFF, 32'd0);
       if (order[i][2]) begin
         access(1'b0, REG_CONTROL, 32'd0, rdata, latency);
@@ -795,7 +920,7 @@ module psync_tb;
     wait_timing(events[EVENT_WORDS * e], events[EVENT_WORDS * e + 9]);
     if (!split) begin
       access(1'b0, base + 12'h002, 32'd0, word0, latency);
-      waited = latency_calibrated[3] >= 0 && latency > latency_calibrated[3];
+      waited = partition_base >= 0 && latency > partition_base + 2;
     end
     access(1'b0, base + 12'h002, 32'd0, word1, latency);
     if (verbose)
@@ -901,7 +1026,7 @@ module psync_tb;
         head[slave] = next_of[head[slave]];
       end
     access(1'b0, REG_CORR_DROPS, 32'd0, rdata, latency);
-    check_latency(1, latency, REG_CORR_DROPS);
+    check_latency(LATENCY_TOP, latency, REG_CORR_DROPS);
     if (rdata < drops_counted || rdata > drops_counted + drops_uncertain)
       fail($sformatf("CORR_DROPS is %0d, %0d corrections were not delivered and %0d more may have been dropped",
                      rdata, drops_counted, drops_uncertain));
@@ -930,7 +1055,7 @@ module psync_tb;
              received, lenient_received, dropped, skipped_optional, drops_uncertain, missing);
     $display("BENCH NOTE history reads around writes: %0d returned the old contents, %0d the new", collisions_old,
              collisions_new);
-    for (int c = 1; c < 8; c++)
+    for (int c = 1; c < 9; c++)
       if (latency_seen[c] > 0)
         $display("BENCH NOTE register latency class %0d: up to %0d clk_loop edges", c, latency_seen[c]);
     if (latency_max > 0)
@@ -945,14 +1070,14 @@ module psync_tb;
       op = events[EVENT_WORDS * e + 2][31:24];
       start = events[EVENT_WORDS * e];
       deadline = events[EVENT_WORDS * e + 1];
-      if (op != OP_COLLIDE_PARTITION && op != OP_COLLIDE_COMBINER && op != OP_SWEEP_DUMP)
+      if (op != OP_COLLIDE_PARTITION && op != OP_COLLIDE_COMBINER && op != OP_SWEEP_DUMP && op != OP_RESET)
         wait_timing(start, events[EVENT_WORDS * e + 9]);
       else
         wait_sample(start - 30);
       case (op)
         OP_WRITE: do_access(e, 1'b1);
         OP_READ: do_access(e, 1'b0);
-        OP_RESET: pulse_resets(events[EVENT_WORDS * e + 10][2:0], events[EVENT_WORDS * e + 10][31:16]);
+        OP_RESET: planned_reset(start, events[EVENT_WORDS * e + 10][2:0], events[EVENT_WORDS * e + 10][31:16]);
         OP_CORR_READY: ready_mode = events[EVENT_WORDS * e + 4];
         OP_DIV_SYNC: do_div_sync(e);
         OP_SLOTS: do_slots(e);
@@ -963,6 +1088,7 @@ module psync_tb;
         OP_COLLIDE_COMBINER: do_collide_combiner(e);
         OP_READ_DROPS: do_read_drops();
         OP_SWEEP_DUMP: do_sweep_dump(e);
+        OP_WAITS: do_waits(e);
         OP_END: begin
           finish_checks();
           finish_run("end of case");
@@ -995,6 +1121,12 @@ module psync_tb;
       errors++;
       finish_run("no case data");
     end
+    if (params[7] != CORRELATORS) begin
+      $display("BENCH CHECK FAILED: case %s was generated for CORRELATORS = %0d, psync_pkg has %0d", test_name,
+               params[7], CORRELATORS);
+      errors++;
+      finish_run("case data of another size");
+    end
     period = params[0];
     stream_offset = params[1];
     run_length = params[2];
@@ -1006,15 +1138,14 @@ module psync_tb;
       $readmemh({case_folder, "corrections.hex"}, corrections, 0, CORRECTION_WORDS * correction_count - 1);
     for (int c = 0; c < 16; c++) begin
       latency_seen[c] = 0;
-      latency_calibrated[c] = -1;
-      for (int p = 0; p < 4; p++)
-        stamp_known[c][p] = 1'b0;
     end
-    for (int i = 0; i < 1024; i++)
+    for (int i = 0; i < 1024; i++) begin
       combiner_known[i] = 1'b0;
+      stamp_known[i] = 1'b0;
+    end
     for (int i = 0; i < 2048; i++)
       partition_known[i] = 1'b0;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < PARTITIONS; p++)
       partition_index[p] = '0;
     for (int s = 0; s < 64; s++) begin
       head[s] = -1;
