@@ -5,6 +5,8 @@ export TMPDIR := /tmp
 THREADS ?= 4
 
 include flow/flow.mk
+-include flow/top.mk
+-include checks/*.mk
 
 .PHONY: all ci model-test bench bench-track mutants early-track early-top signoff clean
 
@@ -32,7 +34,7 @@ early-track: flow-track-place
 	signoff run signoff/psync_track.toml --early $(TRACK_RESULTS)/3_3_place_gp.odb --out build/check/psync_track_early -j $(THREADS)
 
 early-top: flow-top-synth
-	signoff run signoff/psync.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/check/psync_early -j $(THREADS)
+	signoff run signoff/psync.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=build/flow/$(FLOW_RUN)/views_early --out build/check/psync_early -j $(THREADS)
 
 # continuous integration
 CI_STEPS = model-test flow-ci flow-track-views bench bench-track mutants early-track early-top

@@ -50,6 +50,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair after placement
 export HOLD_SLACK_MARGIN = 0.05
 
+# clock tree: the kit's fanout limit of 8 binds the tree's leaves too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+
+# timing repair after the tree runs in the hook, once the constraints are read again with propagated clocks
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export PROJECT_SDC = $(SDC_FILE)
+
+# routing and fill; decap cells break M1.b when placed after routing
+export SETUP_SLACK_MARGIN = 0.05
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # run
 export NUM_CORES = 4
 export OR_SEED = 4127

@@ -1,13 +1,15 @@
 FLOW_RUN ?= main
 FLOW_WORK = $(CURDIR)/build/flow/$(FLOW_RUN)
 TRACK_VIEWS = $(FLOW_WORK)/views
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/orfs.mk \
+EARLY_VIEWS = $(FLOW_WORK)/views_early
+FLOW_INPUTS = $(wildcard rtl/*.sv flow/*.mk flow/*/*.mk flow/*/*.tcl flow/*/*.sdc)
+ORFS = python3 scripts/restamp.py $(FLOW_WORK)/inputs.json $(FLOW_INPUTS) && $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/orfs.mk \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) TRACK_VIEWS=$(TRACK_VIEWS)
 TRACK_RESULTS = $(FLOW_WORK)/psync_track/results/ihp-sg13g2/psync_track/base
 TOP_RESULTS = $(FLOW_WORK)/psync/results/ihp-sg13g2/psync/base
 
 # partition
-.PHONY: flow-track-synth flow-track-place flow-track-check check-floorplan flow-track-views
+.PHONY: flow-track-cts flow-track-grt flow-track-gds flow-track-synth flow-track-place flow-track-check check-floorplan flow-track-views
 flow-track-synth:
 	$(call ORFS,psync_track) synth
 
@@ -20,21 +22,31 @@ flow-track-check: flow-track-place
 check-floorplan: flow-track-place
 	$(call ORFS,psync_track) check-floorplan STAGE=3_3_place_gp
 
-flow-track-views: flow-track-place
-	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=slow VIEW_DIR=$(TRACK_VIEWS)
-	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=fast VIEW_DIR=$(TRACK_VIEWS)
-	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=typ VIEW_DIR=$(TRACK_VIEWS)
+flow-track-cts: flow-track-place
+	$(call ORFS,psync_track) $(TRACK_RESULTS)/4_1_cts.odb
 
-# top, on the partition's early views
+flow-track-grt: flow-track-cts
+	$(call ORFS,psync_track) $(TRACK_RESULTS)/5_1_grt.odb
+
+flow-track-gds: flow-track-grt
+	$(call ORFS,psync_track) finish
+
+# early views from the placed partition, for the top's synthesis and early checks in CI
+flow-track-views: flow-track-place
+	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=slow VIEW_DIR=$(EARLY_VIEWS)
+	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=fast VIEW_DIR=$(EARLY_VIEWS)
+	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=typ VIEW_DIR=$(EARLY_VIEWS)
+
+# top synthesis, which takes the partition as a black box from its views
 .PHONY: flow-top-synth flow-top-place flow-top-check
 flow-top-synth: flow-track-views
-	$(call ORFS,psync) synth
+	$(call ORFS,psync) synth TRACK_VIEWS=$(EARLY_VIEWS)
 
 flow-top-place: flow-track-views
-	$(call ORFS,psync) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call ORFS,psync) $(TOP_RESULTS)/3_3_place_gp.odb TRACK_VIEWS=$(EARLY_VIEWS)
 
 flow-top-check: flow-top-place
-	$(call ORFS,psync) check-stage STAGE=3_3_place_gp
+	$(call ORFS,psync) check-stage STAGE=3_3_place_gp TRACK_VIEWS=$(EARLY_VIEWS)
 
 # continuous integration: the partition through global placement, held to its constraints and floorplan
 .PHONY: flow-ci

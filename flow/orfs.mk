@@ -14,5 +14,5 @@ check-floorplan:
 
 .PHONY: views
 views:
-	VIEW_ODB=$(RESULTS_DIR)/$(STAGE).odb VIEW_CORNER=$(VIEW_CORNER) $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/scripts/views.tcl \
+	VIEW_ODB=$(RESULTS_DIR)/$(STAGE).odb VIEW_CORNER=$(VIEW_CORNER) VIEW_SPEF=$(VIEW_SPEF) $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/scripts/views.tcl \
 	  > $(LOG_DIR)/views_$(VIEW_CORNER).log 2>&1 || { tail -20 $(LOG_DIR)/views_$(VIEW_CORNER).log; exit 1; }

@@ -24,7 +24,8 @@ sdc = ["flow/psync_track/psync_track.sdc"]
 name = "shift"
 sdc = ["flow/psync_track/psync_track.sdc"]
 
-# port budgets, shared out from the top's clk_smp and clk_loop cycles
+# port budgets, shared out from the top's clk_smp and clk_loop cycles; they count from the partition's clock
+# pins, because its timing views carry the internal latency to the top
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -34,39 +35,46 @@ load_ff = 10
 name = "res_*"
 modes = ["func"]
 input_ns = [1.0, 4.5]
+against = "pin"
 
 [[timing.port]]
 name = "rst_*"
 modes = ["func"]
 input_ns = [1.0, 4.0]
+against = "pin"
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [1.0, 8.0]
 output_ns = [0.0, 8.0]
+against = "pin"
 
 [[timing.port]]
 name = "meas_ready"
 modes = ["func"]
 input_ns = [1.0, 8.0]
+against = "pin"
 
 [[timing.port]]
 name = "meas_*"
 modes = ["func"]
 output_ns = [0.0, 10.0]
+against = "pin"
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+against = "pin"
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+against = "pin"
 
 # scan added by the flow
 [[inserted]]
