@@ -59,7 +59,7 @@ Plan review
      - Gating the accumulator clocks by the window alone gives no edge at a dump strobe outside the window.
      - low
      - The gate enable is "window open or dump strobe", and the dump goes into an ungated register.
-     - every bench run compares each dump with the model; no case was checked to place a code epoch outside its window, so this is open
+     - bench run ``backpressure`` places every code epoch outside its slave's window, after a code period with the window open (the case generator refuses the case otherwise), and compares the records read from the partition histories and every delivered correction with the model
    * - R10
      - Balanced like any sink, the divider flops would push divided top sinks to about 4.75 ns, over the 3.0 ns cap.
      - high

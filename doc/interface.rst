@@ -114,7 +114,7 @@ address     name                 access  reset           fields
 
 ``CONTROL``, ``SLOT_LENGTH``, ``SLOT_COUNT`` and ``CANCEL_CFG`` are applied at the next master epoch. The weights are read as they stand when the read is carried out.
 
-Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX`` (1,023 wraps to 0). A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave IDs 24 to 31 select entries that are never written, and their data is undefined.
+Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Its ``reg_ack`` rises three ``clk_loop`` edges after ``reg_req`` is first seen when no combiner access meets it, one edge later than for other top registers. Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so they take the two edges of a top register, and the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX`` (1,023 wraps to 0). A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave IDs 24 to 31 select entries that are never written, and their data is undefined.
 
 Slot table
 ~~~~~~~~~~

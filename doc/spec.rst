@@ -17,6 +17,8 @@ partition  ``psync_track``  ``u_track0`` to 3    17,000 each          two 2P 256
 
 The sizing parameter is ``CORRELATORS`` in the package ``psync_pkg``, accepted from 3 to 5. A partition holds ``SLAVES = 2*CORRELATORS`` slaves, so the network holds 24 to 40 slaves. It is a package constant because a hardened partition is instantiated without parameter overrides. The plan's value was 4. The first synthesis counted about 52,500 cells in a partition at 4 correlators, so the value was set to 3, the one that comes nearest the planned 82,000 cells for the block (see the run records). It gives 6 slaves per partition and 24 in the network, and every figure below is given for that value.
 
+At 5 correlators more than the partition register map breaks. The 10 slaves of a partition need 320 history records, against the 256 words of its SRAMs and the 3-bit slave field of its history index, and the 40 network slaves need a 6-bit ID, against the 5-bit ID of the combiner history and its 256 entries. These must be widened with the register map before the value 5 is used.
+
 Slave ``s`` of partition ``p`` has the network slave ID ``SLAVES*p + s`` (0 to 23).
 
 Clocks
@@ -124,7 +126,7 @@ For sample n the slot is ``msample(n) / SLOT_LENGTH`` (integer division). The wi
 
 The residual bus carries, for each sample n, ``res_i``, ``res_q``, ``res_valid``, the partition's ``SLAVES`` window bits ``res_window``, ``res_epoch`` (the master epoch mark) and ``res_mphase`` (``mod_phase`` of sample n). ``psync_broadcast`` launches it from top ``clk_smp`` registers and every partition captures it in ``track_capture`` one ``clk_smp`` cycle later, with buffering only between them.
 
-The pipeline from the pins to the partitions is fixed: sample n is captured at the pins on ``clk_smp`` edge n, launched from the hub on edge n+3 and captured in the partitions on edge n+4. ``res_valid`` is high for every sample that was captured at the pins outside ``rst_smp_n``.
+The pipeline from the pins to the partitions is fixed: sample n is captured at the pins on ``clk_smp`` edge n, launched from the hub on edge n+3 and captured in the partitions on edge n+4. ``res_valid`` is high for every sample that was captured at the pins outside ``rst_smp_n``. The samples still in the pipeline when ``rst_smp_n`` is asserted are cleared with it and never reach the slaves. A reset asserted just after edge k therefore loses samples k-4 to k as well as those captured while it is in effect.
 
 Slaves
 ~~~~~~
@@ -185,7 +187,7 @@ bits     field       content
 9:0      LATE_Q      mantissa
 =======  ==========  ===========
 
-With the dump, the partition takes a snapshot for the loop unit: the sample stamp (the partition's free-running 17-bit ``clk_smp`` count, 0 after ``rst_smp_n`` and counting every cycle), the master reference (that count at the latest master epoch, and ``res_mphase`` of the dump sample), ``code_phase[31:25]`` and ``carrier_phase[31:16]`` of the dump sample.
+With the dump, the partition takes a snapshot for the loop unit: the sample stamp (the partition's free-running 17-bit ``clk_smp`` count, 0 after ``rst_smp_n`` and counting every cycle), the master reference (that count at the latest master epoch, and ``res_mphase`` of the dump sample), ``code_phase[31:25]`` and ``carrier_phase[31:16]`` of the dump sample. The count leaves 0 on the first ``clk_smp`` edge after ``rst_smp_n`` is released within the block, and the first sample captured at the pins after the reset reaches the partition four edges later, so it has stamp 5.
 
 Each slave has its own record register and pending flag, so every slave of the partition can dump in the same sample. Pending records are written into the history through port A, one per ``clk_core`` cycle, lowest slave first. The history holds 32 records per slave in a ring at address ``{slave[2:0], dump[4:0]}``, low word in ``u_memory_low`` and high word in ``u_memory_high``. After each write the slave's write pointer advances, and a four-phase handshake tells ``track_loop`` that a new record is ready.
 

@@ -396,11 +396,12 @@ def entry_word(block, written, w):
     value = (written["entry"] >> (32 * w)) & model.MASK32
     mask = model.MASK32
     aux = LATENCY_COMBINER_HISTORY
-    if w in STAMP_FIELDS:
+    era = written["era"]
+    # stamps after a reset that the bench times are compared against the first stamp read after it
+    if w in STAMP_FIELDS and not block.exact_eras[era]:
         lsb = STAMP_FIELDS[w]
         mask &= ~(0x1FFFF << lsb) & model.MASK32
-        era = written["era"]
-        aux |= (lsb << 8) | (1 << 16) | (int(block.exact_eras[era]) << 17) | (era << 22)
+        aux |= (lsb << 8) | (1 << 16) | (era << 22)
     return value, mask, aux
 
 
@@ -1131,12 +1132,13 @@ def case_backpressure(out, seed):
     plan.ready.append((hold_start, 0))
     plan.close()
 
-    # KI_C of 15 and then 0 walks every carrier_frequency bit of every slave, and LOOP_EN is cleared for every
-    # other update, so that the updates and the holds both read random frequencies
+    # KI_C of 15 and of 0 in turn walks every carrier_frequency bit of every slave, and LOOP_EN is cleared for
+    # every other update from frame 5 on, so that the holds read random frequencies too
     high_gains = [(g & ~0xF0) | 0xF0 for g in plan.gains]
     low_gains = [g & ~0xF0 for g in plan.gains]
-    settings = [(1, high_gains, True), (2, low_gains, False), (3, None, True), (4, high_gains, False),
-                (5, None, True), (6, low_gains, False), (7, None, True), (8, plan.gains, False), (9, None, True)]
+    settings = [(1, high_gains, True), (2, low_gains, True), (3, high_gains, True), (4, low_gains, True),
+                (5, None, False), (6, high_gains, True), (7, None, False), (8, low_gains, True), (9, None, False),
+                (10, plan.gains, True)]
     switches = [(plan.epoch(frame) + 3000, gains, loop_en) for frame, gains, loop_en in settings]
     applied = {"loop_en": True}
 
@@ -1186,7 +1188,7 @@ def case_backpressure(out, seed):
     while plan.epoch(last) + 2900 < plan.cursor:
         last += 1
     hold_end = plan.epoch(last) + 3600
-    for frame in range(last, 10):
+    for frame in range(last, 11):
         plan.batch(max(plan.cursor, plan.epoch(frame) + 120), plan.epoch(frame) + 7880)
         while switches and switches[0][0] < plan.epoch(frame + 1):
             plan.cursor = max(plan.cursor, switches[0][0])
@@ -1200,7 +1202,7 @@ def case_backpressure(out, seed):
         plan.close()
 
     # the ninth measurement of a slave overwrites its first entry, and the count of valid epochs stays at 8
-    plan.batch(plan.epoch(9) + max(starts.values()) + 100, plan.epoch(10) + 7880)
+    plan.batch(plan.epoch(10) + max(starts.values()) + 100, plan.epoch(11) + 7880)
     for ident in range(NETWORK):
         read_offsets(plan, ident)
     for ident in range(0, NETWORK, 5):
@@ -1213,7 +1215,24 @@ def case_backpressure(out, seed):
     plan.close()
     plan.notes.append(f"corr_ready low for {hold_end - hold_start} samples, "
                       f"{(hold_end - hold_start) * 2 * 7.5193e-6:.3f} ms")
-    finish(plan, base, length, out)
+    finish(plan, base, length, out, extra=closed_windows)
+
+
+def closed_windows(plan, block):
+    """Every code epoch falls outside its slave's window, so the accumulators restart while the window is closed."""
+    series = {}
+    for d in block.dumps:
+        ident = d["id"]
+        window = (block.windows >> np.uint64(ident)) & np.uint64(1)
+        assert not window[d["sample"]], f"{plan.name}: slave {ident} dumps at sample {d['sample']} in its window"
+        series.setdefault(ident, []).append(d["sample"])
+    summed = 0
+    for ident, samples in series.items():
+        window = ((block.windows >> np.uint64(ident)) & np.uint64(1)).astype(bool) & block.valid
+        summed += sum(1 for a, b in zip(samples, samples[1:]) if window[a + 1:b].any())
+    assert summed >= NETWORK, f"{plan.name}: {summed} records follow a dump outside the window"
+    plan.notes.append(f"{len(block.dumps)} code epochs outside their windows, {summed} records summed over an open "
+                      "window after one")
 
 
 def case_collisions(out, seed):
@@ -1287,7 +1306,7 @@ def case_collisions(out, seed):
         event.start = boundary + 200 - 8
         plan.writes.append((event.start, event.addr, event.data))
         plan.cursor = max(plan.cursor, boundary + 260)
-    # the loops hold their frequencies at the dumps of frames 2, 4 and 6
+    # the loops hold their frequencies at the dumps of frames 2 and 4
     write_loop_enable(plan, slaves, False, starts)
     plan.close()
 
@@ -1300,7 +1319,8 @@ def case_collisions(out, seed):
         read_partition_record(plan, p, s, 2)
     write_loop_enable(plan, slaves, True, starts)
     plan.close()
-    sweep = {p: iter(range(-14, 12, 2)) for p in range(model.PARTITIONS)}
+    # close steps around the meeting, then wider ones while track_loop works on the record
+    sweep = {p: iter([-12, -10, -8, -6, -4, 0, 4, 8, 12, 16, 20, 24, 28]) for p in range(model.PARTITIONS)}
     sweep[1] = iter(range(-11, -5))
     for number, (ident, offset) in enumerate(collide):
         p, s = divmod(ident, SLAVES)
@@ -1358,15 +1378,14 @@ def case_collisions(out, seed):
         read_partition_record(plan, 2, s, 3)
     plan.op(OP_READ_DROPS, duration=16, addr=CORR_DROPS, aux=LATENCY_TOP)
     write_loop_enable(plan, slaves, True, starts)
+    # from epoch 6 on, slots of 4 samples run through the whole table, which holds a word in every slot
+    plan.write(SLOT_LENGTH, 4)
+    plan.write(SLOT_COUNT, 256)
     plan.close()
 
-    # reads of other records across each dump of frames 5 and 6, two clk_core edges apart from dump to dump,
-    # so that some meet the track_loop read. The last dumps of frame 5 meet combiner entry reads instead.
+    # reads of other records across each dump of frames 5 and 6, each later after its strobe than the one
+    # before, so that some meet the track_loop read. The last dumps of frame 5 meet combiner entry reads instead.
     for frame in (5, 6):
-        if frame == 6:
-            plan.batch(*period_window(plan, 6, 100, 7800))
-            write_loop_enable(plan, slaves, False, starts)
-            plan.close()
         dumps = sorted((starts[ident], ident) for ident in range(NETWORK) if ident // SLAVES != 1 or
                        ident % SLAVES == 0)
         for number, (_, ident) in enumerate(dumps):

@@ -52,6 +52,15 @@ RESET_CYCLES = 16
 SMP_LOST_BEFORE = 4
 SMP_LOST_AFTER = RESET_CYCLES // 2 + 2
 
+# the first valid sample after rst_smp_n has stamp 5, because the partition captures it on the fifth clk_smp edge
+# after the release. The testbench releases the power-up resets as if they had been asserted after sample -1.
+STAMP_FIRST = 5
+POWER_UP_RESET = -1
+
+
+def stamp_origin(k):
+    return k + SMP_LOST_AFTER + 1 - STAMP_FIRST
+
 # top registers
 ID = 0x000
 CONTROL = 0x001
@@ -325,11 +334,11 @@ class Block:
     def run_top(self):
         n_total = self.length
         valid = np.ones(n_total, dtype=bool)
-        # the testbench releases the power-up reset as if it had been asserted after sample -1
-        self.origins = [-1 - SMP_LOST_BEFORE]
+        valid[:POWER_UP_RESET + SMP_LOST_AFTER + 1] = False
+        self.origins = [stamp_origin(POWER_UP_RESET)]
         for k in self.smp_resets:
             valid[max(0, k - SMP_LOST_BEFORE):k + SMP_LOST_AFTER + 1] = False
-            self.origins.append(k - SMP_LOST_BEFORE)
+            self.origins.append(stamp_origin(k))
         self.valid = valid
         self.era = np.zeros(n_total, dtype=np.int32)
         for k in self.smp_resets:

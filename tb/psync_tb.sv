@@ -161,8 +161,6 @@ module psync_tb;
   bit partition_known [0:2047];
   bit stamp_known [0:1023];
   logic [16:0] stamp_base [0:1023];
-  bit stamp_offset_known = 1'b0;
-  logic [16:0] stamp_offset;
   int meeting_waits [0:PARTITIONS-1];
   int meeting_reads [0:PARTITIONS-1];
 
@@ -423,11 +421,11 @@ module psync_tb;
     return cls;
   endfunction
 
-  // partition registers and combiner word 0 reads take their base from the first access. The interface gives
-  // the rest against them (2 edges for a top register, 2 more for a partition history read and 1 more when
+  // partition registers take their base from the first access. The interface gives the rest (2 edges for a top
+  // register, 3 for a combiner word 0 read, 2 more than the base for a partition history read and 1 more when
   // that read meets the track_loop read).
+  localparam int COMBINER_FETCH = 3;
   int partition_base = -1;
-  int combiner_base = -1;
 
   function automatic void check_latency(int cls, int latency, logic [11:0] addr);
     int expected;
@@ -447,13 +445,9 @@ module psync_tb;
     extra = (cls == LATENCY_PARTITION_HISTORY || cls == LATENCY_PARTITION_MEETING) ? 2 : 0;
     if (cls == LATENCY_TOP || cls == LATENCY_COMBINER_HELD)
       expected = 2;
-    else if (cls == LATENCY_COMBINER_HISTORY) begin
-      if (combiner_base < 0) begin
-        combiner_base = latency;
-        $display("BENCH NOTE combiner history word 0 reads take %0d clk_loop edges (address %h)", latency, addr);
-      end
-      expected = combiner_base;
-    end else begin
+    else if (cls == LATENCY_COMBINER_HISTORY)
+      expected = COMBINER_FETCH;
+    else begin
       if (partition_base < 0) begin
         partition_base = latency - extra;
         $display("BENCH NOTE partition registers take %0d clk_loop edges (address %h, class %0d)", partition_base,
@@ -488,7 +482,7 @@ module psync_tb;
     int base;
     base = -1;
     if (addr == REG_HISTORY_DATA)
-      base = combiner_base;
+      base = COMBINER_FETCH;
     if (addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7 && addr[7:0] == 8'h02 && partition_base >= 0)
       base = partition_base + 2;
     if (base >= 0 && latency > base + 2)
@@ -515,8 +509,8 @@ module psync_tb;
     end
   endtask
 
-  // a stamp counts clk_smp cycles from the release of rst_smp_n, so its offset from the model's count is
-  // learned once and held for every reset that the bench times exactly. Other resets learn their own.
+  // the model places the resets that the bench times only roughly, so the stamps after such a reset are held to
+  // the offset of the first one read. Stamps after every other reset are compared exactly.
   function automatic bit stamp_match(logic [31:0] actual, logic [31:0] expected, logic [31:0] aux);
     int lsb;
     int era;
@@ -526,14 +520,6 @@ module psync_tb;
     lsb = aux[12:8];
     era = aux[31:22];
     difference = 17'((actual >> lsb) - (expected >> lsb));
-    if (aux[17]) begin
-      if (!stamp_offset_known) begin
-        stamp_offset_known = 1'b1;
-        stamp_offset = difference;
-        $display("BENCH NOTE sample stamps run %0d ahead of the model's count", difference);
-      end
-      return difference == stamp_offset;
-    end
     if (!stamp_known[era]) begin
       stamp_known[era] = 1'b1;
       stamp_base[era] = difference;
@@ -975,7 +961,7 @@ module psync_tb;
     for (int w = 0; w < 4; w++) begin
       if (words[w] != old_words[w])
         old_match = 1'b0;
-      if (w == 1 || w == 3) begin
+      if ((w == 1 || w == 3) && aux[16]) begin
         logic [31:0] field_aux;
         field_aux = {aux[31:13], (w == 1) ? 5'd12 : 5'd15, aux[7:0]};
         if (((words[w] ^ events[EVENT_WORDS * e + 5 + w]) & ~(32'h1FFFF << field_aux[12:8])) != 0 ||
