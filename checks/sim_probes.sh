@@ -1,0 +1,17 @@
+#!/usr/bin/env bash
+set -euo pipefail
+netlist="$1"
+target="$2"
+test -s "$netlist"
+mkdir -p "$(dirname "$target")"
+
+# divided clock roots: hierarchical in a synthesized netlist, flat names in one written from a database
+if grep -q '^module \\\?psync_clkgen' "$netlist"; then
+  printf '`define DIVIDER_SMP dut.u_clkgen.clock_smp\n`define DIVIDER_LOOP dut.u_clkgen.clock_loop\n' > "$target"
+elif grep -q 'u_clkgen/u_smp_mux/u_cell ' "$netlist"; then
+  printf '`define DIVIDER_SMP dut.\\u_clkgen/u_smp_mux/u_cell .X\n' > "$target"
+  printf '`define DIVIDER_LOOP dut.\\u_clkgen/u_loop_mux/u_cell .X\n' >> "$target"
+else
+  echo "no clock muxes of psync_clkgen in $netlist" >&2
+  exit 1
+fi
