@@ -37,10 +37,24 @@ early-top: flow-top-synth
 	signoff run signoff/psync.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=build/flow/$(FLOW_RUN)/views_early --out build/check/psync_early -j $(THREADS)
 
 # continuous integration
-CI_STEPS = model-test flow-ci flow-track-views bench bench-track mutants early-track early-top
+CI_STEPS = model-test flow-ci flow-track-views bench bench-track mutants early-track early-top \
+  divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# sign-off: both levels from their sources to GDS, the command on each, then the project's own checks
+SIGNOFF_STEPS = flow-track-gds signoff-track flow-track-views-final flow-top-gds signoff-top own-physical own-simulation
+
+signoff:
+	STEPS_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+.PHONY: signoff-track signoff-top
+signoff-track:
+	signoff run signoff/psync_track.toml -j $(THREADS)
+
+signoff-top:
+	signoff run signoff/psync.toml -j $(THREADS)
 
 clean:
 	rm -rf build/check build/flow

@@ -33,18 +33,18 @@
   "reset": {
     "port": "rst_core_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
       "port": "rst_smp_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "rst_loop_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -39,7 +39,7 @@ port                dir    width  clock          use
 ``scan_out``        out    20     ``scan_clk``   scan chain outputs
 ==================  =====  =====  =============  =========================================================================
 
-The west and east ports (``fe_*``, ``mod_*``, ``corr_*``) are timed from the mean clock arrival at their port registers, because the front end and modulator are built to the same insertion caps. The north register port is timed against ``clk_loop_out``. Each ``scan_out`` is driven by the last register of its chain in every mode, so it toggles in functional mode and carries meaning only in shift.
+The west and east ports (``fe_*``, ``mod_*``, ``corr_*``) are timed from the mean clock arrival at their port registers, because the front end and modulator are built to the same insertion caps. The north register port is timed against ``clk_loop_out``. In functional mode ``scan_out`` is held low, because each chain's last register reaches its port through an AND with ``test_mode``.
 
 ========================  ==================  ===============  =============
 ports                     clock               input delay      output delay

@@ -50,6 +50,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair after placement
 export HOLD_SLACK_MARGIN = 0.05
 
+# a history SRAM's output pin drove 71 fF against its 64 fF limit once extracted, so buffering aims 20% below
+export CAP_MARGIN = 20
+
 # clock tree: the kit's fanout limit of 8 binds the tree's leaves too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60

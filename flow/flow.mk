@@ -37,6 +37,17 @@ flow-track-views: flow-track-place
 	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=fast VIEW_DIR=$(EARLY_VIEWS)
 	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=typ VIEW_DIR=$(EARLY_VIEWS)
 
+# routed views, one corner a session, on the parasitics that sign-off extracted from the routed partition
+TRACK_PARASITICS = $(CURDIR)/build/signoff/psync_track/parasitics
+.PHONY: flow-track-views-final
+flow-track-views-final:
+	$(call ORFS,psync_track) views STAGE=6_final VIEW_CORNER=slow VIEW_DIR=$(TRACK_VIEWS) \
+	  VIEW_SPEF=$(TRACK_PARASITICS)/slow_1p08V_125C.spef
+	$(call ORFS,psync_track) views STAGE=6_final VIEW_CORNER=fast VIEW_DIR=$(TRACK_VIEWS) \
+	  VIEW_SPEF=$(TRACK_PARASITICS)/fast_1p32V_m40C.spef
+	$(call ORFS,psync_track) views STAGE=6_final VIEW_CORNER=typ VIEW_DIR=$(TRACK_VIEWS) \
+	  VIEW_SPEF=$(TRACK_PARASITICS)/typ_1p20V_25C.spef
+
 # top synthesis, which takes the partition as a black box from its views
 .PHONY: flow-top-synth flow-top-place flow-top-check
 flow-top-synth: flow-track-views
@@ -51,3 +62,9 @@ flow-top-check: flow-top-place
 # continuous integration: the partition through global placement, held to its constraints and floorplan
 .PHONY: flow-ci
 flow-ci: flow-track-check check-floorplan
+
+# the top with every level flattened into one cell, for hand-off
+FLAT_GDS = $(FLOW_WORK)/psync_flat.gds
+.PHONY: flat-gds
+flat-gds:
+	klayout -zz -r scripts/flat_gds.py -rd source=$(TOP_RESULTS)/6_final.gds -rd target=$(FLAT_GDS)

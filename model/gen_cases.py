@@ -318,6 +318,9 @@ def configure(plan, slaves, words, slot_length, slot_count, control, cancel_cfg,
     plan.write(SLOT_COUNT, slot_count)
     plan.write(CANCEL_CFG, cancel_cfg)
     if slot_words:
+        # the slot table has no reset value, so every word the scheduler can read is written, unused ones as 0
+        for index in range(min(slot_count, 256)):
+            words.setdefault(index, 0)
         for index in sorted(words):
             plan.write(0x100 + index, words[index])
     for p in range(model.PARTITIONS):

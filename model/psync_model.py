@@ -434,7 +434,10 @@ class Block:
                 slot = m // slot_length
                 if slot < slot_count:
                     slots.advance(n)
-                    word = slots.words.get(slot, 0)
+                    # the table has no reset value, so a word read before it is written is undefined
+                    if slot not in slots.words:
+                        raise ValueError(f"sample {n} reads slot table word {slot}, which is never written before it")
+                    word = slots.words[slot]
                     mask = mask_cache.get(word)
                     if mask is None:
                         mask = window_mask(word)

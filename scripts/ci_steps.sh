@@ -17,5 +17,5 @@ for target in "$@"; do
   fi
 done
 [ -n "$failures" ] && echo "failed:$failures"
-echo "ci: $passed passed, $failed failed"
+echo "${STEPS_NAME:-ci}: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

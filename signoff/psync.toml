@@ -17,6 +17,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "psync_track"
 lef = "$views/psync_track.lef"
+gds = "build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds"
 lib = { slow = "$views/psync_track_slow.lib", typical = "$views/psync_track_typ.lib", fast = "$views/psync_track_fast.lib" }
 
 [files]

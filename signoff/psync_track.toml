@@ -1,6 +1,9 @@
 include = "signoff/psync_track.limits.toml"
 design = "designs/psync_track.json"
 
+# the three clocks come from one divider at the hub and rise together on clk_core's edges
+related_clocks = [["clk_core", "clk_smp", "clk_loop"]]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -70,9 +73,16 @@ output_ns = [0.0, 2.0]
 against = "pin"
 
 [[timing.port]]
-name = "*"
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
 output_ns = [0.0, 10.0]
 against = "pin"
 
@@ -82,3 +92,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched after global placement"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, added at stitching"
+
+[[allow]]
+what = "constant_output"
+names = ["meas_slave[3]"]
+reason = "the slave field is four bits wide for up to ten slaves; at three correlators the six slaves need three"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "read only by the scan-out gates that stitching adds, so the RTL leaves it unread"

@@ -92,11 +92,14 @@ if {$mode ne "shift"} {
   set_input_delay -clock clk_loop -min 1.0 [get_ports meas_ready]
 }
 
-# shift: every data port against scan_clk
+# shift: every data port against scan_clk; the inputs from the top's registers keep their functional minimum,
+# since those registers shift on the same tree
 if {$mode eq "shift"} {
-  set shifted_inputs [get_ports {res_* cfg_req cfg_write cfg_addr* cfg_wdata* meas_ready scan_in*}]
-  set_input_delay -clock scan_clk -max 10.0 $shifted_inputs
-  set_input_delay -clock scan_clk -min 0.0 $shifted_inputs
+  set registered_inputs [get_ports {res_* cfg_req cfg_write cfg_addr* cfg_wdata* meas_ready}]
+  set_input_delay -clock scan_clk -max 10.0 $registered_inputs
+  set_input_delay -clock scan_clk -min 1.0 $registered_inputs
+  set_input_delay -clock scan_clk -max 10.0 [get_ports scan_in*]
+  set_input_delay -clock scan_clk -min 0.0 [get_ports scan_in*]
   set_output_delay -clock scan_clk -max 10.0 [all_outputs]
   set_output_delay -clock scan_clk -min 0.0 [all_outputs]
 }

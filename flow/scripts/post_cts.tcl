@@ -7,6 +7,13 @@ if {[env_var_exists_and_non_empty CLOCK_BALANCE_TCL]} {
   source $::env(CLOCK_BALANCE_TCL)
 }
 
+# the SRAMs' data pins missed hold by up to 0.1 ns at sign-off after repair with the 0.05 ns margin, because
+# the routed clock reaches the macros later than estimated here; their clock pins get 0.2 ns more for repair
+set sram_clocks [get_pins -quiet -hierarchical */u_sram/?_CLK]
+if {[llength $sram_clocks] > 0} {
+  set_clock_uncertainty -hold 0.25 $sram_clocks
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

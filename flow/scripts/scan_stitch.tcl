@@ -111,6 +111,13 @@ proc output_net {block inst pin} {
   return $net
 }
 
+# test_mode, which gates the chain outputs
+set test_mode [[$block findBTerm test_mode] getNet]
+if {$test_mode eq "NULL"} {
+  set test_mode [odb::dbNet_create $block test_mode]
+  [$block findBTerm test_mode] connect $test_mode
+}
+
 # chains of equal length that never end on a first stage
 set total [llength $ordered]
 set start 0
@@ -153,21 +160,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
   }
 
+  # the chain's end reaches its port through an AND with test_mode, so the port stays low in functional
+  # mode as the RTL's tied output does
   set output [$block findBTerm [lindex $scan_outputs $chain]]
   set tied [$output getNet]
   $output disconnect
-  $output connect [output_net $block $previous Q]
   if {[llength [$tied getITerms]] == 1} {
     set tie [[lindex [$tied getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tied
   }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$chain]
+  lassign [$previous getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect [output_net $block $previous Q]
+  [$gate findITerm B] connect $test_mode
+  set net [odb::dbNet_create $block [$output getName]_gated]
+  [$gate findITerm X] connect $net
+  $output connect $net
   puts "scan: chain $chain from [$input getName] to [$output getName], [llength $members] registers"
 }
 
 # supplies of the latches and ties
 foreach inst [$block getInsts] {
-  if {[string match scan_lockup_* [$inst getName]]} {
+  if {[string match scan_lockup_* [$inst getName]] || [string match scan_out_gate_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type eq "POWER"} {
