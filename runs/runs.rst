@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run. Slack figures are at the slow corner (1.08 V, 125 C) with ideal clocks after global placement, before any timing repair, from the flow's stage gate. Hold, overflow and DRC columns stay empty until a run reaches clock tree synthesis and routing.
+Each row is one flow run. Up to global placement, slack figures are at the slow corner (1.08 V, 125 C) with ideal clocks, before any timing repair, from the flow's stage gate. Rows of routed runs give the sign-off command's figures on extracted parasitics, worst over both modes and all corners unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -61,5 +61,16 @@ Each row is one flow run. Slack figures are at the slow corner (1.08 V, 125 C) w
      - not run
      - about 10,500 own
      - die 2,599 x 2,960 um, aspect 1.14
+   * - ``keep-r1`` (first routed)
+     - ``eed9b99``
+     - ``psync_track``
+     - GDS, full sign-off run
+     - setup met in both modes at every corner
+     - 0
+     - -0.103 ns func (SRAM data pins), -0.973 ns shift (inputs)
+     - 0 at global route
+     - 0 router markers, DRC clean in the main and back-end decks
+     - 46,800 placed, 318 + 28 hold buffers
+     - 953,549 um2 cells and macros, 60%
 
 The top's figures rest on the partition's timing views taken from its placed database, so they are estimates. The SRAMs are timed by their kit Liberty at each corner.

@@ -88,3 +88,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched after global placement"
+
+# the kit's extra rules take over an hour on a die of this size and a release leaves them out above 10,000 cells
+[decks]
+extra_rules = false

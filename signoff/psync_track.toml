@@ -108,3 +108,7 @@ reason = "the slave field is four bits wide for up to ten slaves; at three corre
 what = "unread_input"
 names = ["test_mode"]
 reason = "read only by the scan-out gates that stitching adds, so the RTL leaves it unread"
+
+# the kit's extra rules take over an hour on a die of this size and a release leaves them out above 10,000 cells
+[decks]
+extra_rules = false

@@ -26,3 +26,35 @@ export MACRO_PLACE_HALO = 4 4
 
 # clock cells of psync_clkgen at the die centre
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/psync/hub.tcl
+
+# clock tree: the kit's fanout limit of 8 binds the clock nets too; repeaters 200 um apart on the trunks
+# of the band's trees took 0.14 ns off clk_loop against 100 um
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(FLOW_DIR)/psync/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/psync/post_cts.tcl
+export TOP_SDC = $(FLOW_DIR)/psync/psync.sdc
+# insertion from the clk_core pin at the slow corner: the top sinks, and the partition sinks counted through
+# the internal latency of the partition's timing view; the top aims 0.1 ns above the plan's 2.5 ns, because
+# extraction read the routed clock wires 0.08 to 0.2 ns faster than the placement estimate that builds them
+export TOP_CORE_LATENCY = 2.6
+export TRACK_CORE_LATENCY = 2.8
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/psync/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/psync/post_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# test_mode and scan_clk reach the clock muxes ahead of the port budgets' reference pins, where the stage
+# metrics' report_checks -from runs without end
+export SKIP_REPORT_METRICS = 1
+
+# layout: the partition's own GDS; TRACK_GDS_EMPTY = 1 streams it as an empty cell instead, for runs
+# made before the partition is routed
+TRACK_GDS ?= $(FLOW_DIR)/../build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds
+ifeq ($(TRACK_GDS_EMPTY),1)
+  override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|psync_track
+else
+  export ADDITIONAL_GDS += $(TRACK_GDS)
+endif

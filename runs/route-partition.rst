@@ -1,0 +1,45 @@
+Partition to GDS, first sign-off run
+====================================
+
+Run ``main`` at commit ``eed9b99`` took the partition from its clock tree through global and detailed routing, antenna repair, fill and GDS with ``make flow-track-gds``, 8 threads. It was then judged with ``signoff run signoff/psync_track.toml`` (every group, both modes, three corners). This first routed database is kept as ``keep-r1``.
+
+Flow
+----
+
+Global routing had no overflow, with Metal2 the busiest layer::
+
+    Metal2          127378         79194           62.17%             0 /  0 /  0
+    Metal3          221796        116448           52.50%             0 /  0 /  0
+    Total          1042242        302366           29.01%             0 /  0 /  0
+
+Repair at global route left the worst setup slack at +0.044 ns (the 0.05 ns margin was not quite reached) and added 28 hold buffers. Detailed routing converged in 38 minutes, and the antenna repair that followed inserted 8 diodes and routed clean again::
+
+    [INFO GRT-0012] Found 8 antenna violations.
+    [INFO GRT-0015] Inserted 8 diodes.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off
+--------
+
+Setup passed at every corner in both modes. So did equivalence, LVS, routing, antennas, the grid, placement and the bench. Five groups failed::
+
+    fail hold/func/slow_1p08V_125C: -0.10313 ns (at least 0), u_history/records[263]$_DFFE_PN0P_/Q to u_history/u_memory_low/u_sram/A_DIN[7]; 5 of 10828 endpoints miss
+    fail hold/shift/slow_1p08V_125C: -0.97303 ns (at least 0), cfg_wdata[30] to u_cfg/carrier_base[30]$_DFFE_PN0P_/D; 92 of 10828 endpoints miss
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_history/u_memory_low/u_sram/B_DOUT[24] 71.42 fF (at most 64)
+    fail unlisted/func: 32131 crossings with no [[crossing]] entry
+    fail synth/test=workload: fails from seed1
+    fail final/test=workload: ... scan_out is 00010 in functional mode
+
+The causes and the fixes, all in the next run:
+
+- The flow repaired hold with a 0.05 ns margin on estimated parasitics, and the routed clock reaches the history SRAMs later than estimated. The SRAMs' clock pins now get 0.2 ns more hold margin during repair.
+- The shift constraints gave every input a minimum delay of 0 ns against a 1.8 ns internal clock, while the flow repairs only the functional mode. The inputs from the top's registers now keep the functional 1.0 ns minimum in shift too, since those registers shift on the same tree, and the top must deliver it.
+- One SRAM output drove 71 fF. Buffering now aims 20% below every capacitance limit.
+- The crossings between ``clk_core``, ``clk_smp`` and ``clk_loop`` are synchronous, so the three clocks are declared related.
+- The gate-level runs from a random start failed because three cases read slot-table words that they never wrote. The slot table has no reset value, and the model took an unwritten word as 0. The case generator now writes every word below ``SLOT_COUNT``, and the model refuses a read of an unwritten word. The RTL bench from the same random start failed identically, so the netlist was not at fault.
+- The routed netlist drove each ``scan_out`` from the last register of its chain, while the specification and the RTL hold it low in functional mode. Stitching now puts an AND with ``test_mode`` at each chain's end.
+
+The routed partition:
+
+.. image:: images/psync_track_routed.png
+   :width: 450
