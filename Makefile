@@ -21,10 +21,10 @@ cases:
 
 # function, through the sign-off command
 bench:
-	signoff run signoff/psync.toml --only lock,design,bench --out build/check/psync_bench -j $(THREADS)
+	signoff run signoff/psync.toml --only lock,design,bench,coverage --out build/check/psync_bench -j $(THREADS)
 
 bench-track:
-	signoff run signoff/psync_track.toml --only lock,design,bench --out build/check/psync_track_bench -j $(THREADS)
+	signoff run signoff/psync_track.toml --only lock,design,bench,coverage --out build/check/psync_track_bench -j $(THREADS)
 
 mutants:
 	signoff run signoff/psync.toml --only mutants --out build/check/psync_mutants -j $(THREADS)

@@ -70,7 +70,7 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - -0.103 ns func (SRAM data pins), -0.973 ns shift (inputs)
      - 0 at global route
      - 0 router markers, DRC clean in the main and back-end decks
-     - 46,800 placed, 318 + 28 hold buffers
-     - 953,549 um2 cells and macros, 60%
+     - 46,802 placed (318 hold buffers after the tree, 28 at global route)
+     - 761,016 um2 cells, 60.2% with the SRAMs
 
 The top's figures rest on the partition's timing views taken from its placed database, so they are estimates. The SRAMs are timed by their kit Liberty at each corner.

@@ -53,34 +53,40 @@ uncertainty_ns = [0.05, 0.23]
 name = "div_sync"
 modes = ["func", "shift"]
 input_ns = [1.0, 4.0]
+against = "pin"
 
 # scan ports outside shift; scan_clk then reaches only the unselected clock-mux inputs
 [[timing.port]]
 name = "scan_clk"
 modes = ["func"]
 input_ns = [0.0, 2.0]
+against = "pin"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
+against = "pin"
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 2.0]
+against = "pin"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
+against = "pin"
 
-# shift: every port against scan_clk
+# shift: every port against scan_clk at the pins, as the tester drives and strobes them
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 output_ns = [0.0, 10.0]
+against = "pin"
 
 # scan added by the flow
 [[inserted]]
@@ -92,3 +98,33 @@ reason = "scan flops are swapped after floorplan and stitched after global place
 # the kit's extra rules take over an hour on a die of this size and a release leaves them out above 10,000 cells
 [decks]
 extra_rules = false
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, added at stitching"
+
+[[allow]]
+what = "constant_output"
+names = ["corr_slave[5]"]
+reason = "the slave ID field is six bits wide for up to 40 slaves; at three correlators the 24 slaves need five"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_loop_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the pins and released through the two-stage synchronizer of each domain in psync_clkgen"
+
+[[crossing]]
+scheme = "static"
+from = ["u_track*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each partition's scan_out is held low by its test_mode gate in functional mode, and the top passes it to its pins unchanged"
+
+# the div_sync capture flop is a clock-source flop at the end of the trunk, clocked ahead of the balanced tree
+[[timing.offset]]
+name = ["u_clkgen/sync_capture*"]
+reason = "clock-source flop of the dividers: it and the divider counter are clocked from the trunk's end, ahead of the balanced tree, so that clk_smp and clk_loop leave psync_clkgen with clk_core"

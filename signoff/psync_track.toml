@@ -1,6 +1,9 @@
 include = "signoff/psync_track.limits.toml"
 design = "designs/psync_track.json"
 
+[vars]
+run = "main"
+
 # the three clocks come from one divider at the hub and rise together on clk_core's edges
 related_clocks = [["clk_core", "clk_smp", "clk_loop"]]
 
@@ -14,9 +17,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [files]
-synth = "build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/1_2_yosys.v"
-odb = "build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/6_final.odb"
-gds = "build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds"
+synth = "build/flow/$run/psync_track/results/ihp-sg13g2/psync_track/base/1_2_yosys.v"
+odb = "build/flow/$run/psync_track/results/ihp-sg13g2/psync_track/base/6_final.odb"
+gds = "build/flow/$run/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds"
 
 # modes
 [[mode]]
@@ -103,11 +106,6 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 what = "constant_output"
 names = ["meas_slave[3]"]
 reason = "the slave field is four bits wide for up to ten slaves; at three correlators the six slaves need three"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "read only by the scan-out gates that stitching adds, so the RTL leaves it unread"
 
 # the kit's extra rules take over an hour on a die of this size and a release leaves them out above 10,000 cells
 [decks]

@@ -58,3 +58,8 @@ ifeq ($(TRACK_GDS_EMPTY),1)
 else
   export ADDITIONAL_GDS += $(TRACK_GDS)
 endif
+
+# the scheduler SRAM's pins were 11% over their capacitance and 31% over their slew limit once extracted
+# (run main), with the shared 20% capacitance margin; the top buffers further below both limits
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 40

@@ -26,6 +26,11 @@ if {$mode eq "shift"} {
   # clk_loop_out forwards the loop root, which carries scan_clk in shift
   create_generated_clock -name clk_loop_out -source $loop_root -master_clock scan_clk -divide_by 1 \
     [get_ports clk_loop_out]
+  # the divider keeps running on clk_core while the chains shift on scan_clk; its phase reaches only the
+  # functional inputs of scan registers, which shift does not select, so that crossing is bounded by one
+  # clk_core period and has no hold check
+  set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_core] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
 } else {
   # divided clocks on the mux outputs after the divider register, where the tree builder accepts them
   create_generated_clock -name clk_smp -source [get_ports clk_core] -master_clock clk_core -divide_by 2 $smp_root
@@ -117,11 +122,12 @@ if {$mode ne "shift"} {
   set_output_delay -clock clk_loop_out -min 0.0 $replies
 }
 
-# shift: every data port against scan_clk
+# shift: every data port against scan_clk at the pins; the tester changes its inputs 5 to 10 ns after
+# the scan_clk edge, since the roots reach the registers about 2.5 ns after the pin
 if {$mode eq "shift"} {
   set shifted_inputs [get_ports {fe_i* fe_q* mod_* corr_ready reg_req reg_write reg_addr* reg_wdata* scan_in*}]
   set_input_delay -clock scan_clk -max 10.0 $shifted_inputs
-  set_input_delay -clock scan_clk -min 0.0 $shifted_inputs
+  set_input_delay -clock scan_clk -min 5.0 $shifted_inputs
   set shifted_outputs [get_ports {corr_valid corr_slave* corr_code* corr_carrier* corr_freq* reg_ack reg_rdata* scan_out*}]
   set_output_delay -clock scan_clk -max 10.0 $shifted_outputs
   set_output_delay -clock scan_clk -min 0.0 $shifted_outputs

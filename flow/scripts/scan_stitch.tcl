@@ -178,13 +178,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$gate findITerm B] connect $test_mode
   set net [odb::dbNet_create $block [$output getName]_gated]
   [$gate findITerm X] connect $net
+
+  # a port is driven by a buffer, never by logic
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_$chain]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block [$output getName]_buffered]
+  [$buffer findITerm X] connect $net
   $output connect $net
   puts "scan: chain $chain from [$input getName] to [$output getName], [llength $members] registers"
 }
 
 # supplies of the latches and ties
 foreach inst [$block getInsts] {
-  if {[string match scan_lockup_* [$inst getName]] || [string match scan_out_gate_* [$inst getName]]} {
+  if {[string match scan_lockup_* [$inst getName]] || [string match scan_out_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type eq "POWER"} {

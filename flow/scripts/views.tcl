@@ -13,6 +13,10 @@ set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
 set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 
+# one view serves both of the top's modes, so the scan chains' ends and the scan inputs keep their arcs
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
 # parasitics of this corner from sign-off's extraction once routed, else estimated from placement
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {

@@ -1,0 +1,119 @@
+set corner $::env(CHECK_CORNER)
+set level $::env(CHECK_LEVEL)
+set mode $::env(SIGNOFF_MODE)
+set partitions [expr {$level eq "flat" ? $::env(TRACK_INSTANCES) : {}}]
+set inputs {}
+proc input {path} {
+  if {![file readable $path]} {
+    error "missing input $path"
+  }
+  if {$path ni $::inputs} {
+    lappend ::inputs $path
+  }
+  return $path
+}
+
+# kit views of the corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+switch -- $corner {
+  slow {
+    set cell_corner slow_1p08V_125C
+    set sram_corner slow_1p08V_125C
+  }
+  fast {
+    set cell_corner fast_1p32V_m40C
+    set sram_corner fast_1p32V_m55C
+  }
+  default {
+    error "no corner $corner"
+  }
+}
+read_liberty [input $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_liberty [input $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib]
+}
+
+# netlists: the partition's module serves every copy at the top
+read_verilog [input $::env(TRACK_NETLIST)]
+if {$level eq "flat"} {
+  read_verilog [input $::env(TOP_NETLIST)]
+  link_design psync
+  foreach instance $partitions {
+    set cell [get_cells -quiet $instance]
+    if {[llength $cell] != 1 || ![get_property $cell is_hierarchical]} {
+      error "$instance is not linked to the partition netlist"
+    }
+  }
+} else {
+  link_design psync_track
+}
+
+# parasitics, the partition's once for each copy
+# the top's are read first, because reading them later drops the copies' part of every net across a partition edge
+proc read_parasitics {} {
+  if {$::level eq "flat"} {
+    read_spef [input $::env(TOP_SPEF)]
+    foreach instance $::partitions {
+      read_spef -path $instance [input $::env(TRACK_SPEF)]
+    }
+  } else {
+    read_spef [input $::env(TRACK_SPEF)]
+  }
+}
+read_parasitics
+
+# constraints as sign-off reads them, with the tree built
+set ::clock_tree_built 1
+read_sdc [input [expr {$level eq "flat" ? $::env(TOP_SDC) : $::env(TRACK_SDC)}]]
+
+# the SDC sets the loads after its mean-arrival reference, and they take effect only once the parasitics are read again
+read_parasitics
+
+# every driver with loads must be annotated
+# unconnected macro outputs, dummy clock loads and unused ports have no loads and are left out
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set section ""
+foreach line [split $text \n] {
+  if {[string trim $line] eq "" || [llength $unannotated] >= 20} {
+    continue
+  }
+  if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+    set section whole
+    continue
+  }
+  if {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+    set section partial
+    continue
+  }
+  set name [string trim $line]
+  if {$section eq "partial"} {
+    # a driver, followed by its loads without parasitics
+    if {![string match "  *" $line]} {
+      lappend unannotated "$name (in part)"
+    }
+    continue
+  }
+  if {$section ne "whole"} {
+    error "unparsed annotation line: $line"
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    error "unparsed annotation line: $line"
+  }
+  foreach load [get_fanout -from $pin -flat -pin_levels 1] {
+    if {[get_full_name $load] ne $name && [get_property $load direction] eq "input"} {
+      lappend unannotated $name
+      break
+    }
+  }
+}
+if {[llength $unannotated]} {
+  error "loaded drivers without parasitics: [join $unannotated {, }]"
+}
+if {$section ne "partial"} {
+  error "parasitic annotation report not understood"
+}
