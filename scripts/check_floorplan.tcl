@@ -220,8 +220,10 @@ foreach inst [$block getInsts] {
     incr registers
   }
 }
-# loads of a net, followed through buffers; an output port stands for itself
+# loads of a net, followed through buffers and the chain ends' gates on test_mode; an output port stands
+# for itself
 proc through_buffers {net} {
+  set test_mode [[[ord::get_db_block] findBTerm test_mode] getNet]
   set loads {}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
@@ -233,7 +235,9 @@ proc through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    set gated [expr {[string match scan_out_gate_* [$inst getName]] && [[$inst findITerm B] getNet] eq $test_mode}]
+    if {[string match sg13g2_buf_* $master] || ($gated && [$iterm getMTerm] eq [[$inst findITerm A] getMTerm])} {
       set driven [[$inst findITerm X] getNet]
       if {$driven ne "NULL"} {
         lappend loads {*}[through_buffers $driven]

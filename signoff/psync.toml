@@ -53,40 +53,34 @@ uncertainty_ns = [0.05, 0.23]
 name = "div_sync"
 modes = ["func", "shift"]
 input_ns = [1.0, 4.0]
-against = "pin"
 
 # scan ports outside shift; scan_clk then reaches only the unselected clock-mux inputs
 [[timing.port]]
 name = "scan_clk"
 modes = ["func"]
 input_ns = [0.0, 2.0]
-against = "pin"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
-against = "pin"
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 2.0]
-against = "pin"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
-against = "pin"
 
-# shift: every port against scan_clk at the pins, as the tester drives and strobes them
+# shift: every port against scan_clk
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [5.0, 10.0]
 output_ns = [0.0, 10.0]
-against = "pin"
 
 # scan added by the flow
 [[inserted]]

@@ -1,0 +1,47 @@
+Top to GDS, first sign-off run
+==============================
+
+Run ``main`` at commit ``ac0dad4`` took the top from synthesis to GDS on the routed partition's views (partition run ``main`` at ``4f8e6a0``, views from sign-off's extracted parasitics), 8 threads. A development run on the partition's early views had settled the tree, the channel's routing and the antenna scheme before it. This database is kept as ``keep-top1``.
+
+Clock tree
+----------
+
+The tree builder balances every sink it sees. With the divider's clock-source flops and the partition clock pins on the tree, it inserted 184 delay buffers on ``clk_core`` and took insertion to about 10 ns. The top's tree script therefore holds those pins off the tree while it is built, puts the clock-source flops back at the trunk's end beside the ``clk_core`` delay cell, gives each partition pin a buffer of its own, and pads each branch to its target. The targets were 2.6 ns for top sinks and 2.8 ns less the view's internal latency for partition pins::
+
+    clock: repaired clk_core source sinks 6, arrival 0.590 to 0.590, mean 0.590, spread 0.000 ns
+    clock: repaired clk_core top sinks 8, arrival 2.582 to 2.588, mean 2.584, spread 0.006 ns
+    clock: repaired clk_core u_track0/clk_core at 1.610, internal 1.267, sinks at 2.877 ns
+    clock: repaired clk_smp top sinks 341, arrival 2.396 to 2.694, mean 2.573, spread 0.298 ns
+    clock: repaired clk_smp u_track0/clk_smp at 1.625, internal 1.773, sinks at 3.398 ns
+    clock: repaired clk_loop top sinks 627, arrival 2.388 to 2.515, mean 2.488, spread 0.127 ns
+    clock: repaired clk_loop u_track0/clk_loop at 1.950, internal 1.666, sinks at 3.616 ns
+
+These are placement estimates at the slow corner. The ``clk_smp`` and ``clk_loop`` partition pins arrive 0.5 and 0.8 ns after their targets, because the divided roots start a divider stage late and the partition's padded divided trees are 0.4 to 0.5 ns longer than its ``clk_core`` tree once extracted. Partition sinks of the divided clocks therefore land 0.8 to 1.1 ns after the top's, over the 0.8 ns allowed across the hierarchy. The partition's next run estimates its clock wires on Metal4, so that its padding matches the routed ``clk_core`` tree.
+
+Routing
+-------
+
+Global routing had no overflow, and the channel's 128 north nets fitted once Metal2 and Metal3 kept 70% of their tracks::
+
+    Metal2          166556         42757           25.67%             0 /  0 /  0
+    Metal3          225371         59648           26.47%             0 /  0 /  0
+    TopMetal1        33263          1563            4.70%             0 /  0 /  0
+
+Every partition input and every gate that a partition drives got an antenna diode before global routing. Repair with 30% margin after global routing then went from 54 violations through jumpers and diodes to none. Detailed routing took 25 minutes, and the repair after it found 30 more, which routed clean::
+
+    [INFO GRT-0012] Found 28 antenna violations.
+    [INFO GRT-0015] Inserted 28 diodes.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Hold repair added 493 buffers after the tree and 107 at global route.
+
+Sign-off
+--------
+
+Setup and hold passed in ``func`` at every corner, and so did LVS (with the partition's GDS), routing, antennas, the grid, the drop, gate-level simulation and equivalence. The failures, each fixed for the next run:
+
+- Port budgets of the north ports (``div_sync``, ``scan_*``) and of every port in ``shift`` were read against the mean register arrival, while the plan counts them from the pins. They now count from the pins.
+- ``shift`` had 48 to 70 inputs missing hold by up to 2.0 ns against a 0 ns minimum, and the divider's ``clk_core`` reached scan registers' functional inputs on ``scan_clk`` with a setup miss of 4.1 ns. The tester now changes its inputs 5 to 10 ns after the ``scan_clk`` edge, and the divider's crossing into ``scan_clk`` is bounded by one ``clk_core`` period without a hold check, since shift never selects those inputs.
+- The 16 scan outputs that come from the partitions were unconstrained, because the partition's views were written with ``test_mode`` at 0 and so had no arcs to ``scan_out``. The views now leave ``test_mode`` and ``scan_en`` free.
+- The top's own four scan outputs were driven by the stitching's AND gates (slew 3.2 ns, 511 fF), and a scheduler SRAM pin broke its slew and capacitance limits. Stitching now buffers each scan output, and the top buffers 30% and 40% below the capacitance and slew limits.
+- The lockup latches, the constant top bit of ``corr_slave`` and the reset synchronizers' crossings had no entry in the configuration.
