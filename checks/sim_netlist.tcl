@@ -95,6 +95,10 @@ foreach index [lsort -integer $outputs] {
       set net [[$inst findITerm D] getNet]
     } elseif {[regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} $master]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "X"
+              && [[$inst findITerm B] getNet] eq [[$block findBTerm test_mode] getNet]} {
+      # the chain's end passes an AND with test_mode, which shift holds at 1
+      set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^sg13g2_inv_\d+$} $master]} {
       set inverted [expr {!$inverted}]
       set net [[$inst findITerm A] getNet]

@@ -1,11 +1,12 @@
 include = "signoff/psync_track.limits.toml"
 design = "designs/psync_track.json"
 
-[vars]
-run = "main"
-
 # the three clocks come from one divider at the hub and rise together on clk_core's edges
 related_clocks = [["clk_core", "clk_smp", "clk_loop"]]
+
+# the flow run whose layout is judged
+[vars]
+run = "main"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
