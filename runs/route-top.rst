@@ -45,3 +45,23 @@ Setup and hold passed in ``func`` at every corner, and so did LVS (with the part
 - The 16 scan outputs that come from the partitions were unconstrained, because the partition's views were written with ``test_mode`` at 0 and so had no arcs to ``scan_out``. The views now leave ``test_mode`` and ``scan_en`` free.
 - The top's own four scan outputs were driven by the stitching's AND gates (slew 3.2 ns, 511 fF), and a scheduler SRAM pin broke its slew and capacitance limits. Stitching now buffers each scan output, and the top buffers 30% and 40% below the capacitance and slew limits.
 - The lockup latches, the constant top bit of ``corr_slave`` and the reset synchronizers' crossings had no entry in the configuration.
+
+Second run
+----------
+
+Run ``main`` at commit ``75c99f2`` took the top again from floorplan to GDS with those fixes, on the same routed partition and its views written again with ``test_mode`` and ``scan_en`` free. A first attempt at ``07e9e14`` was stopped at global route: with the partitions' ``scan_en`` pins now timed, hold repair spent ten minutes on them without progress::
+
+      140 |       0 |       0 |            0 |    +0.0% |  -0.759 | -38.892 | u_track2/scan_en
+
+``scan_en`` changes only between shift bursts and no sign-off mode times it, so the flow's constraints leave its hold out of repair. The tree came out as before (slow corner, placement estimate), with hold repair adding 586 buffers after the tree and 105 at global route, and detailed routing took 28 minutes::
+
+    clock: repaired clk_core top sinks 8, arrival 2.595 to 2.602, mean 2.598, spread 0.007 ns
+    clock: repaired clk_smp top sinks 341, arrival 2.391 to 2.592, mean 2.530, spread 0.201 ns
+    clock: repaired clk_loop top sinks 627, arrival 2.401 to 2.538, mean 2.503, spread 0.137 ns
+
+Sign-off then passed setup and hold in both modes at every corner. What still failed, and the fix where there is one:
+
+- The buffer that stitching puts between each chain's test_mode gate and its port was removed by repair, so four ports met logic, and one gate drove 370 fF in shift. Stitching now marks the buffer ``dont_touch``; this is not yet run.
+- A port buffer (``output749``) drove 627 fF against 600 fF at the slow corner.
+- The ``clk_core`` port register on the reset path (the first stage of the ``rst_core_n`` synchronizer, at 2.42 ns) was 0.81 ns from the mean ``clk_core`` arrival, which the divider's clock-source flops at 0.59 ns pull down. The configuration now names all six clock-source flops as offset registers; this is not yet run.
+- The crossing entry for the partitions' scan outputs matched nothing once the views carried their arcs, and has been removed.

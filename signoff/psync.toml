@@ -111,14 +111,7 @@ from = ["rst_core_n", "rst_smp_n", "rst_loop_n"]
 modes = ["func"]
 reason = "asserted asynchronously at the pins and released through the two-stage synchronizer of each domain in psync_clkgen"
 
-[[crossing]]
-scheme = "static"
-from = ["u_track*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "each partition's scan_out is held low by its test_mode gate in functional mode, and the top passes it to its pins unchanged"
-
-# the div_sync capture flop is a clock-source flop at the end of the trunk, clocked ahead of the balanced tree
+# the divider's clock-source flops sit at the end of the trunk, clocked ahead of the balanced tree
 [[timing.offset]]
-name = ["u_clkgen/sync_capture*"]
-reason = "clock-source flop of the dividers: it and the divider counter are clocked from the trunk's end, ahead of the balanced tree, so that clk_smp and clk_loop leave psync_clkgen with clk_core"
+name = ["u_clkgen/sync_capture*", "u_clkgen/sync_previous*", "u_clkgen/window*", "u_clkgen/phase*"]
+reason = "clock-source flops of the dividers: the div_sync capture and the divider counter are clocked from the trunk's end, ahead of the balanced tree, so that clk_smp and clk_loop leave psync_clkgen with clk_core"

@@ -179,11 +179,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set net [odb::dbNet_create $block [$output getName]_gated]
   [$gate findITerm X] connect $net
 
-  # a port is driven by a buffer, never by logic; repair would remove a plain one
+  # a port is driven by a buffer, never by logic
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_$chain]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   [$buffer findITerm A] connect $net
   set net [odb::dbNet_create $block [$output getName]_buffered]
   [$buffer findITerm X] connect $net
