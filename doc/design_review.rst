@@ -44,7 +44,7 @@ Plan review
      - A second ``div_sync`` while running can reload the counter mid-period, giving a 15 ns ``clk_loop`` period or a fixed-length pulse taken twice.
      - high
      - ``div_sync`` is edge-detected, a phase move only stretches periods and resets the ``clk_smp`` and ``clk_loop`` domains, and every handshake between clocks is a four-phase handshake of levels.
-     - bench run ``div_sync`` in each of the four counter phases during traffic
+     - bench run ``div_sync`` in each of the four counter phases during traffic; ``make divider-sim`` and ``divider-sim-netlist`` check the stretch on RTL and the routed top netlist
    * - R7
      - ``corr_ready`` held low for over 1 ms fills the correction pipeline and stops every loop update.
      - medium
@@ -54,7 +54,7 @@ Plan review
      - SRAMs hold X after reset in four-state simulation, so an unwritten slot table gives X windows and X outputs, and after ``rst_loop_n`` alone the combiner uses stale history.
      - medium
      - The scheduler enable resets to 0 and applies at a master epoch; the combiner keeps per-slave valid-epoch counts in flip-flops.
-     - bench run ``resets``; the four-state reset simulation is not written yet
+     - bench run ``resets``; ``make reset-sim`` and ``reset-sim-netlist`` find no control output unknown after reset, on RTL and the routed netlists
    * - R9
      - Gating the accumulator clocks by the window alone gives no edge at a dump strobe outside the window.
      - low
@@ -64,17 +64,17 @@ Plan review
      - Balanced like any sink, the divider flops would push divided top sinks to about 4.75 ns, over the 3.0 ns cap.
      - high
      - The divider counter and the ``div_sync`` flops are clock-source flops, clocked from the trunk end and left out of balancing.
-     - clock report script after clock tree synthesis (not yet run)
+     - ``make clock-report`` on the routed design leaves the six clock-source flops out and reports them apart; top sinks reach at most 2.563 ns at the slow corner
    * - R11
      - Top sinks at 2.6 ns plus 0.3 ns spread, with the 5% late derate, reach 3.05 ns.
      - medium
      - Insertion is measured with the late derate, and sinks are built to 2.5 ns (top) and 2.8 ns (partition) within 0.2 ns.
-     - clock report script at both corners (not yet run)
+     - ``make clock-report`` at both corners: 2.563 ns top and 3.715 ns partition at the slow corner, within the caps; skew across the hierarchy misses at the slow corner (1.320 ns), listed as open
    * - R12
      - The channel carries 128 north nets, and only 230 um of the partition edge faces open band.
      - low
      - 128 nets at about 75% of the channel's tracks, and the partition pins in the open 230 um.
-     - floorplan check in CI; top global route (not yet run)
+     - floorplan check in CI; the top's global route has no overflow, with Metal2 at 26% (``runs/route-top.rst``)
 
 Second review
 -------------
@@ -97,7 +97,7 @@ Second review
      - The plan fixed only that the first rises of both divided clocks coincide, not on which ``clk_core`` edge, so a neighbouring divider could restart one edge apart and run in antiphase.
      - high
      - Both divided clocks rise on the fourth ``clk_core`` edge after the one that samples ``div_sync`` high, after a move too, and the counter only stretches.
-     - bench run ``div_sync`` checks the edge against ``clk_loop_out``
+     - bench run ``div_sync`` checks the edge against ``clk_loop_out``; ``make divider-sim-netlist`` checks it on the routed top netlist
    * - S3
      - Two 13-stage registers repeat after 8,191 chips and cannot be truncated to 10,230; the repeat gives a 20% false correlation peak.
      - medium

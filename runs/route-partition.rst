@@ -43,3 +43,39 @@ The routed partition:
 
 .. image:: images/psync_track_routed.png
    :width: 450
+
+Second run
+----------
+
+Run ``main`` at commit ``4f8e6a0`` took the partition again from stitching to GDS with those fixes (antenna repair added 11 diodes, detailed routing ended with no marker). Its sign-off run passed setup and hold in both modes at every corner (worst setup +0.112 ns, worst hold +0.043 ns), DRC, LVS, gate-level simulation, crossings, power (44.6 mW) and drop (0.09%). Two items failed::
+
+    fail listed: 1 [[allow]] names that match no finding: unread_input test_mode
+    fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+
+The first needed only the entry removed, since the stitched gates now read ``test_mode``. For the second, stitching puts a buffer between each chain's gate and its port. This database is the one that the top is built on, and its sign-off run is recorded in ``runs/signoff.csv``.
+
+Third run
+---------
+
+Run ``r3`` at commit ``07e9e14`` took the partition once more from stitching, with the buffer at each scan output and the tree estimated on Metal4. The padded divided trees then matched the routed ``clk_core`` tree (mean register insertion at the slow corner, from the sign-off runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk_core
+     - clk_smp
+     - clk_loop
+     - skew in the partition
+   * - ``main``, platform estimate
+     - 1.515
+     - 1.778
+     - 1.657
+     - 0.437
+   * - ``r3``, Metal4 estimate
+     - 1.516
+     - 1.506
+     - 1.665
+     - 0.324
+
+Sign-off passed everything but the port buffers again: repair had removed the new buffers, so each ``scan_out`` still meets its gate. Marking the buffer ``dont_touch`` in stitching stopped the stage (``ODB-0369``), because the buffer's supply pins are connected after it, so that miss stays open. Its crossing check first failed because the configuration's ``[vars]`` table had swallowed ``related_clocks``, and passed once that was corrected (``--only crossings``). The top has not been rebuilt on this run yet.

@@ -73,4 +73,49 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - 46,802 placed (318 hold buffers after the tree, 28 at global route)
      - 761,016 um2 cells, 60.2% with the SRAMs
 
-The top's figures rest on the partition's timing views taken from its placed database, so they are estimates. The SRAMs are timed by their kit Liberty at each corner.
+   * - ``main`` (second routed)
+     - ``4f8e6a0``
+     - ``psync_track``
+     - GDS, full sign-off run
+     - +0.112 ns (func, slow)
+     - 0
+     - +0.043 ns (func, fast)
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 47,003 placed
+     - 763,637 um2 cells, 60.4% with the SRAMs
+   * - ``r3``
+     - ``07e9e14``
+     - ``psync_track``
+     - GDS, full sign-off run
+     - +0.109 ns (func, slow)
+     - 0
+     - +0.041 ns
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 46,946 placed
+     - 762,721 um2 cells, 60.3% with the SRAMs
+   * - ``keep-top1`` (first routed top)
+     - ``ac0dad4``
+     - ``psync``
+     - GDS, full sign-off run
+     - +0.467 ns func slow; -4.118 ns shift
+     - shift only
+     - +0.016 ns func; -2.012 ns shift
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 14,597 placed, 10,444 logic
+     - 192,756 um2 cells, die 2,599 x 2,960 um
+   * - ``main`` (second routed top)
+     - ``75c99f2``
+     - ``psync``
+     - GDS, full sign-off run
+     - +0.340 ns (func, slow)
+     - 0
+     - +0.018 ns (fast)
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 14,588 placed, 10,444 logic
+     - 192,423 um2 cells, die 2,599 x 2,960 um
+
+The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

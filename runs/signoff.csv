@@ -1,4 +1,19 @@
 name,figure,value
+psync,bench_correction_latency_loop_edges,11
+psync,bench_slave_update_pct,100
+psync,cell_area_um2,192423
+psync,core_area_um2,7.5748e+06
+psync,die_area_um2,7.69296e+06
+psync,excepted_endpoints,30
+psync,exceptions,10
+psync,hold_slack_ns,0.017881
+psync,max_delays_ns,12.5
+psync,period_ns,7.5193
+psync,power_mw,184.016
+psync,setup_slack_ns,0.339831
+psync,synth_cells,11307
+psync,timed_endpoints,6027
+psync,wire_length_um,1.1553e+06
 psync_track,bench_correction_latency_loop_edges,11
 psync_track,bench_slave_update_pct,100
 psync_track,cell_area_um2,763637
