@@ -66,7 +66,7 @@ Sign-off then passed setup and hold in both modes at every corner. What still fa
 - The ``clk_core`` port register on the reset path (the first stage of the ``rst_core_n`` synchronizer, at 2.42 ns) was 0.81 ns from the mean ``clk_core`` arrival, which the divider's clock-source flops at 0.59 ns pull down. The configuration now names all six clock-source flops as offset registers; this is not yet run.
 - The crossing entry for the partitions' scan outputs matched nothing once the views carried their arcs, and has been removed.
 
-The top's GDS holds the partition's GDS as a cell. ``make flat-gds`` flattens every level, SRAM and standard cell into one top cell (124,949,504 shapes from this run, about 4 minutes and 5 GB); the script fails on a referenced cell that has no layout.
+The top's GDS holds the partition's GDS as a cell. ``make flat-gds`` flattens every level, SRAM and standard cell into one top cell (124,949,504 shapes from this run; the first top's took 3 minutes 50 seconds and 5.2 GB); the script fails on a referenced cell that has no layout.
 
 .. image:: images/psync_routed.png
    :width: 450
