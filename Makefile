@@ -51,10 +51,10 @@ signoff:
 
 .PHONY: signoff-track signoff-top
 signoff-track:
-	signoff run signoff/psync_track.toml -j $(THREADS)
+	signoff run signoff/psync_track.toml -D run=$(FLOW_RUN) -j $(THREADS)
 
 signoff-top:
-	signoff run signoff/psync.toml -j $(THREADS)
+	signoff run signoff/psync.toml -D run=$(FLOW_RUN) -j $(THREADS)
 
 clean:
 	rm -rf build/check build/flow

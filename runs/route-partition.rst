@@ -79,3 +79,34 @@ Run ``r3`` at commit ``07e9e14`` took the partition once more from stitching, wi
      - 0.324
 
 Sign-off passed everything but the port buffers again: repair had removed the new buffers, so each ``scan_out`` still meets its gate. Marking the buffer ``dont_touch`` in stitching stopped the stage (``ODB-0369``), because the buffer's supply pins are connected after it, so that miss stays open. Its crossing check first failed because the configuration's ``[vars]`` table had swallowed ``related_clocks``, and passed once that was corrected (``--only crossings``). The top has not been rebuilt on this run yet.
+
+Fourth run
+----------
+
+Run ``r4`` took the partition from stitching to GDS on the flow of run ``r3`` with one change: stitching marks each scan-output buffer ``dont_touch`` once the supplies of its new cells are connected. Reading the databases of run ``r3`` stage by stage had shown where the buffers went: all four were there after stitching and none after global placement, whose script starts with ``remove_buffers`` when placement is timing-driven::
+
+    3_1_place_gp_skip_io: buffers 4 drivers scan_out_buffer_0 scan_out_buffer_1 scan_out_buffer_2 scan_out_buffer_3
+    3_3_place_gp: buffers 0 drivers scan_out_gate_0 scan_out_gate_1 scan_out_gate_2 scan_out_gate_3
+    [INFO RSZ-0026] Removed 4 buffers.
+
+On the stitched database of run ``r3``, marking the buffers and then running ``remove_buffers`` and ``global_connect`` removed none and raised no error. In run ``r4`` each ``scan_out`` is driven by its ``sg13g2_buf_2`` to the end. The run used 4 threads, so its databases differ from those of 8-thread runs at the same commit.
+
+Its sign-off run (``-j 6``, recorded in ``runs/signoff.csv``) passed every check; the first attempt was FAIL only because the pending row for the port buffers matched nothing any more, and passed once the row was removed. Setup +0.372 ns (func, slow), hold +0.054 ns (fast), power 44.1 mW, cell area 761,036 um2. Its routed views, written one corner a session from that run's extraction, give these internal clock latencies (slow, ``max_clock_tree_path`` and ``min_clock_tree_path``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - max (ns)
+     - min (ns)
+   * - ``clk_core``
+     - 1.273
+     - 1.068
+   * - ``clk_smp``
+     - 1.485
+     - 1.453
+   * - ``clk_loop``
+     - 1.678
+     - 1.501
+
+The views are written without a driving cell on the clock pins, while the partition's own clock balancing measures with the SDC's ``sg13g2_buf_4`` driver, whose delay into the large ``clk_core`` root is about 0.25 ns longer than into the divided roots' single pad buffers. Driven by the top's ``sg13g2_buf_16``, the partition's ``clk_loop`` tree is therefore 0.4 ns longer than its ``clk_core`` tree, and the top brings the pins in apart to make up for it (``runs/route-top.rst``).

@@ -70,3 +70,20 @@ The top's GDS holds the partition's GDS as a cell. ``make flat-gds`` flattens ev
 
 .. image:: images/psync_routed.png
    :width: 450
+
+Trial runs on partition run ``r3``
+-----------------------------------
+
+The top was then built on the routed views of partition run ``r3`` (written from that run's sign-off extraction) to try a new tree script before the partition's next run ended. Its first tree kept the old structure, and the trace of the clock paths in the flat design of run ``main`` (extracted, slow) had shown where ``clk_loop`` lost its time: each clock mux drove its tree's roots directly, and the ``clk_loop`` mux (``sg13g2_mux2_2``) carried four ``sg13g2_buf_16`` inputs and 60 fF of wire::
+
+    == u_clkgen/u_smp_mux/u_cell X arr 1.190075 slew 0.127331 net clock_smp
+    == u_clkgen/u_loop_mux/u_cell X arr 1.443240 slew 0.429950 net net643
+    u_track0/clk_core at 1.512, u_track0/clk_smp at 1.556, u_track0/clk_loop at 1.925
+
+The tree script now puts a third buffer beside each mux for the top tree's roots, so that the mux drives three buffer inputs and no long wire, and it brings each partition's three pins in so that the partition's sinks of all three clocks end together: at 2.8 ns, or where the latest pin already ends with its view's latency, since the tree can only be delayed. With the ``clk_loop`` pin 0.24 ns earlier than before, the partitions' sinks end at 3.41 ns (placement estimate, slow), and the top sinks aim at 2.8 ns so that the skew across the hierarchy stays within 0.8 ns. A port buffer more than 500 um from its port is made ``sg13g2_buf_4``, for the coupling that extraction found on those wires. A first attempt at that, ``repair_design -max_wire_length 800``, did nothing: the tool raised the length to its own minimum (``RSZ-0058 Using max wire length 1471um``).
+
+Global routing of the trial then failed three times in the stage's incremental route after hold repair, though the full route before it had no overflow::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The congestion report named gcells with no capacity at the partitions' edges and in the die's 10 um margin west of ``u_track0``, crossed by north-port nets (``reg_wdata``, ``reg_addr``, ``scan_clk``) that the incremental router had sent around the partition. In this trial, repair at global route spent 700 iterations on the flow-only ``scan_en`` paths (1.25 ns short) before 89 hold buffers; 4_cts.odb had the same cells in the north channel as run ``main`` (258 against 248). Giving Metal2 and Metal3 85% of their tracks did not help and was taken back. Running the repair in the post-route hook instead failed at once (``EST-0104 inconsistent parasitics state`` from ``repair_design`` on global-route parasitics). The flow now lets the stage's incremental routes end over capacity and routes the whole design again in the post-route hook, which must end without overflow. In this trial the full route then failed too (47 gcells over, demand 200,244 against 155,437 before repair), after the stage's own antenna repair had run for 15 minutes on the congested route; the trial was stopped there. In run ``r4`` below, the incremental route ended without congestion and the full route with none.

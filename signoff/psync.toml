@@ -2,7 +2,8 @@ include = "signoff/psync.limits.toml"
 design = "designs/psync.json"
 
 [vars]
-views = "build/flow/main/views"
+run = "main"
+views = "build/flow/$run/views"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -17,13 +18,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "psync_track"
 lef = "$views/psync_track.lef"
-gds = "build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds"
+gds = "build/flow/$run/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds"
 lib = { slow = "$views/psync_track_slow.lib", typical = "$views/psync_track_typ.lib", fast = "$views/psync_track_fast.lib" }
 
 [files]
-synth = "build/flow/main/psync/results/ihp-sg13g2/psync/base/1_2_yosys.v"
-odb = "build/flow/main/psync/results/ihp-sg13g2/psync/base/6_final.odb"
-gds = "build/flow/main/psync/results/ihp-sg13g2/psync/base/6_final.gds"
+synth = "build/flow/$run/psync/results/ihp-sg13g2/psync/base/1_2_yosys.v"
+odb = "build/flow/$run/psync/results/ihp-sg13g2/psync/base/6_final.odb"
+gds = "build/flow/$run/psync/results/ihp-sg13g2/psync/base/6_final.gds"
 
 # modes
 [[mode]]

@@ -35,10 +35,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/psync/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/psync/post_cts.tcl
 export TOP_SDC = $(FLOW_DIR)/psync/psync.sdc
-# insertion from the clk_core pin at the slow corner: the top sinks, and the partition sinks counted through
-# the internal latency of the partition's timing view; the top aims 0.1 ns above the plan's 2.5 ns, because
-# extraction read the routed clock wires 0.08 to 0.2 ns faster than the placement estimate that builds them
-export TOP_CORE_LATENCY = 2.6
+# insertion from the clk_core pin at the slow corner: the top sinks' mean, and the partition sinks counted
+# through the internal latency of the partition's timing view, all three clocks ending together; the
+# partitions' sinks end where the latest partition pin already ends with its view's latency (3.41 ns on the
+# views of partition run r3), since the tree can only be delayed, so the top sinks aim 0.3 ns above the
+# plan's 2.5 ns to keep the skew across the hierarchy within 0.8 ns
+export TOP_CORE_LATENCY = 2.8
 export TRACK_CORE_LATENCY = 2.8
 
 # routing

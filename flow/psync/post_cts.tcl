@@ -41,20 +41,24 @@ foreach iterm [dict keys $::held_tracks] {
   lappend track_buffers [[sta::sta_to_db_inst $buffer] findITerm A]
 }
 
-# each clock mux drives its top tree's roots and a buffer beside it for the long wires to the partition
-# pins, and one for the forwarded clock's port; with those wires on the mux itself, clk_loop took 0.9 ns
-# through it
+# each clock mux drives three buffers beside it: one for the long wires to the partition pins, one for the
+# forwarded clock's port and one for its top tree's roots; with those wires on the mux itself, clk_loop took
+# 0.9 ns through it, and with the tree's roots on it as well, the mux2_2 slewed at 0.43 ns and brought
+# clk_loop to the partition pins 0.34 ns after clk_core (top run main)
 foreach {root clock} [clock_roots $block] {
   set tracks {}
   set ports {}
+  set tops {}
   foreach iterm [$root getITerms] {
     if {$iterm in $track_buffers} {
       lappend tracks [sta_pin $iterm]
     } elseif {[dict exists $::held_ports $iterm]} {
       lappend ports [sta_pin $iterm]
+    } elseif {[$iterm isInputSignal]} {
+      lappend tops [sta_pin $iterm]
     }
   }
-  foreach {name loads} [list track $tracks port $ports] {
+  foreach {name loads} [list track $tracks port $ports top $tops] {
     if {[llength $loads]} {
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [driver_location $root] \
         -buffer_name ${clock}_${name}_buffer
@@ -126,8 +130,21 @@ proc ::split_branches {net} {
   return $branches
 }
 
+# the partitions' sinks of all three clocks end together: at TRACK_CORE_LATENCY, or where the latest partition
+# pin with its internal latency already ends, since the tree can only be delayed
+proc ::track_sink_target {} {
+  set internal [view_latencies]
+  set latest $::env(TRACK_CORE_LATENCY)
+  foreach clock {clk_core clk_smp clk_loop} {
+    foreach pin [dict get [clock_sinks $clock] track] {
+      set latest [expr {max($latest, [arrival $pin] + [dict get $internal [get_property $pin lib_pin_name]])}]
+    }
+  }
+  return $latest
+}
+
 # how much later a branch must arrive: the top sinks' mean against TOP_CORE_LATENCY, and each partition
-# pin against TRACK_CORE_LATENCY less its internal latency
+# pin against the partitions' sink target less its internal latency
 proc ::branch_shortfall {group loads} {
   set internal [view_latencies]
   set total 0.0
@@ -135,7 +152,7 @@ proc ::branch_shortfall {group loads} {
   foreach load $loads {
     foreach sink [branch_sinks $load] {
       if {$group eq "track"} {
-        set target [expr {$::env(TRACK_CORE_LATENCY) - [dict get $internal [[$sink getMTerm] getName]]}]
+        set target [expr {$::track_target - [dict get $internal [[$sink getMTerm] getName]]}]
       } else {
         set target $::env(TOP_CORE_LATENCY)
       }
@@ -147,7 +164,9 @@ proc ::branch_shortfall {group loads} {
 }
 
 # delay cells where the branches part, largest first and timed again after each, so that a branch ends
-# within 0.12 ns of its target or late; a branch that comes late already is left as built
+# within 0.06 ns of its target or late; a branch that comes late already is left as built
+set ::track_target [track_sink_target]
+puts [format "clock: partition sinks of every clock to end at %.3f ns" $::track_target]
 set delays 0
 foreach {root clock} [clock_roots $block] {
   foreach branch [split_branches $root] {
@@ -156,7 +175,7 @@ foreach {root clock} [clock_roots $block] {
     set shortfall [branch_shortfall $group $loads]
     set start $shortfall
     set cells 0
-    while {$shortfall > 0.12 && $cells < 12} {
+    while {$shortfall > 0.06 && $cells < 12} {
       set cell [expr {$shortfall > 0.8 ? "sg13g2_dlygate4sd3_1" : $shortfall > 0.55 ? "sg13g2_dlygate4sd2_1"
         : $shortfall > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
       insert_buffer -buffer_cell $cell -load_pins $pins -location [driver_location $net] \
@@ -175,6 +194,34 @@ if {$delays > 0} {
   estimate_parasitics -placement
 }
 report_clock_arrivals built
+
+# port buffers far from their ports drive long wires that run beside each other to the north edge; the
+# placement estimate leaves out their coupling, which took port buffer output749 (sg13g2_buf_2) to 627 fF
+# against its 600 fF once extracted, over 1.3 mm to scan_out[11] (top run main); beyond 500 um a port
+# gets sg13g2_buf_4, whose limit is 1.2 pF
+set far_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin [microns [list [[$bterm getBBox] xCenter] [[$bterm getBBox] yCenter]]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [microns [$inst getLocation]] x y
+    if {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1]) > 500} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+      $inst setDoNotTouch $kept
+      incr far_ports
+    }
+  }
+}
+puts "clock: $far_ports port buffers more than 500 um from their ports made sg13g2_buf_4"
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

@@ -203,4 +203,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the port buffers are kept from the buffer removal ahead of timing-driven placement and from repair; marked
+# only now, since an instance marked dont_touch can no longer be connected (ODB-0369)
+foreach inst [$block getInsts] {
+  if {[string match scan_out_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 puts "scan: [llength $ordered] registers in $chains chains, $latches lockup latches"
