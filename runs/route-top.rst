@@ -87,3 +87,30 @@ Global routing of the trial then failed three times in the stage's incremental r
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 The congestion report named gcells with no capacity at the partitions' edges and in the die's 10 um margin west of ``u_track0``, crossed by north-port nets (``reg_wdata``, ``reg_addr``, ``scan_clk``) that the incremental router had sent around the partition. In this trial, repair at global route spent 700 iterations on the flow-only ``scan_en`` paths (1.25 ns short) before 89 hold buffers; 4_cts.odb had the same cells in the north channel as run ``main`` (258 against 248). Giving Metal2 and Metal3 85% of their tracks did not help and was taken back. Running the repair in the post-route hook instead failed at once (``EST-0104 inconsistent parasitics state`` from ``repair_design`` on global-route parasitics). The flow now lets the stage's incremental routes end over capacity and routes the whole design again in the post-route hook, which must end without overflow. In this trial the full route then failed too (47 gcells over, demand 200,244 against 155,437 before repair), after the stage's own antenna repair had run for 15 minutes on the congested route; the trial was stopped there. In run ``r4`` below, the incremental route ended without congestion and the full route with none.
+
+Run ``r4``
+----------
+
+Run ``r4`` took the top from synthesis to GDS on the routed views of partition run ``r4`` (views written one corner a session from that run's extraction), 4 threads to global route and 6 after. The tree (placement estimate, slow)::
+
+    clock: partition sinks of every clock to end at 3.430 ns
+    clock: repaired clk_core top sinks 8, arrival 2.774 to 2.782, mean 2.777, spread 0.008 ns
+    clock: repaired clk_core u_track0/clk_core at 2.169, internal 1.273, sinks at 3.441 ns
+    clock: repaired clk_smp top sinks 341, arrival 2.696 to 2.953, mean 2.844, spread 0.257 ns
+    clock: repaired clk_smp u_track0/clk_smp at 1.945, internal 1.485, sinks at 3.431 ns
+    clock: repaired clk_loop top sinks 627, arrival 2.789 to 2.935, mean 2.907, spread 0.145 ns
+    clock: repaired clk_loop u_track0/clk_loop at 1.700, internal 1.678, sinks at 3.378 ns
+
+Global routing ended without overflow both in the stage's incremental route after repair (49 hold buffers) and in the full route of the post-route hook; detailed routing ended with no marker and no antenna violation.
+
+Its first sign-off run (``-j 8``) was stopped before DRC ended, once LVS showed that the top's GDS held the partition GDS of run ``main``: the top's configuration named that path outright. It now follows the run's views folder, and the GDS was merged again with the partition of run ``r4``. What that first run reported otherwise, against the top of run ``main``:
+
+- setup passed; hold missed by 0.003 ns at fast in both modes on one SRAM data input (``u_combiner/u_memory_low/u_sram/A_DIN[35]``);
+- the scan-out port buffers and the port-buffer capacitance passed; a scheduler SRAM output (``A_DOUT[17]``) drove 67.77 fF against its 64 fF;
+- ``clk_core`` port skew 0.873 ns (slow), the reset synchronizer's first stage against a mean that the clock-source flops pull down;
+- the pending row for the port buffers matched nothing and was removed.
+
+The second sign-off run, on the merged GDS, had not ended when this record was committed, and the own checks (flat timing, clock report) were not run on this top.
+
+.. image:: images/psync_routed.png
+   :width: 450

@@ -1,30 +1,30 @@
 name,figure,value
 psync,bench_correction_latency_loop_edges,11
 psync,bench_slave_update_pct,100
-psync,cell_area_um2,192423
+psync,cell_area_um2,191619
 psync,core_area_um2,7.5748e+06
 psync,die_area_um2,7.69296e+06
-psync,excepted_endpoints,30
+psync,excepted_endpoints,34
 psync,exceptions,10
-psync,hold_slack_ns,0.017881
+psync,hold_slack_ns,-0.003343
 psync,max_delays_ns,12.5
 psync,period_ns,7.5193
-psync,power_mw,184.016
-psync,setup_slack_ns,0.339831
+psync,power_mw,182.387
+psync,setup_slack_ns,0.385326
 psync,synth_cells,11307
-psync,timed_endpoints,6027
-psync,wire_length_um,1.1553e+06
+psync,timed_endpoints,6029
+psync,wire_length_um,1.1455e+06
 psync_track,bench_correction_latency_loop_edges,11
 psync_track,bench_slave_update_pct,100
-psync_track,cell_area_um2,763637
+psync_track,cell_area_um2,761036
 psync_track,core_area_um2,1.5835e+06
 psync_track,die_area_um2,1.62209e+06
 psync_track,excepted_endpoints,0
 psync_track,exceptions,5
-psync_track,hold_slack_ns,0.043065
+psync_track,hold_slack_ns,0.054199
 psync_track,period_ns,7.5193
-psync_track,power_mw,44.5782
-psync_track,setup_slack_ns,0.111633
+psync_track,power_mw,44.1394
+psync_track,setup_slack_ns,0.372124
 psync_track,synth_cells,41501
 psync_track,timed_endpoints,27260
-psync_track,wire_length_um,2.18766e+06
+psync_track,wire_length_um,2.19549e+06

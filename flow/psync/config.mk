@@ -54,7 +54,7 @@ export SKIP_REPORT_METRICS = 1
 
 # layout: the partition's own GDS; TRACK_GDS_EMPTY = 1 streams it as an empty cell instead, for runs
 # made before the partition is routed
-TRACK_GDS ?= $(FLOW_DIR)/../build/flow/main/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds
+TRACK_GDS ?= $(TRACK_VIEWS)/../psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds
 ifeq ($(TRACK_GDS_EMPTY),1)
   override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|psync_track
 else

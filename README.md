@@ -60,7 +60,8 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - Skew across the hierarchy and on crossing pairs misses at the slow corner, and the flat design misses setup and hold by up to 0.63 ns, mostly on `clk_loop` to `clk_core` paths inside the partitions: the top delivers `clk_loop` to each partition 0.35 ns after `clk_core`, and the partition of run `main` had its divided trees 0.14 to 0.26 ns longer than its `clk_core` tree. Partition run `r3` balanced its trees; the top's tree script still has to bring a partition's three clock pins together.
 - The scan outputs at both levels meet their `test_mode` gates without a port buffer, because repair removes the buffer that stitching adds.
 - The sign-off runs of each level pass setup, hold, DRC, LVS, antennas, gate-level simulation, equivalence, power and drop. The top's crossing entries were corrected after its full run and pass with `--only crossings`; its `clk_core` port-register skew still fails (0.81 ns against 0.5 ns), because the divider's clock-source flops pull the mean arrival down.
-- `make signoff` has not yet been run from a clean checkout; its stages were run one by one in the build folder (see `runs/`).
+- `make signoff` ran once from a clean checkout of `2723c4c` (`runs/make-signoff.rst`): `signoff: 5 passed, 2 failed` (the top's sign-off run and the own physical checks); it has not been repeated at a later commit.
+- Partition run `r4` (scan-out buffers kept) passes its full sign-off run (setup +0.372 ns, hold +0.054 ns). The top of run `r4`, with each partition's clock pins brought together, routed clean; its first sign-off run misses hold by 0.003 ns on one SRAM input, an SRAM output's capacitance (67.77 fF against 64) and the `clk_core` port skew (a `tool:` row in `signoff/pending`), and its rerun on the corrected GDS and the own checks on it are still to be read (`runs/route-top.rst`). The figures in the table above are still those of the runs `main`.
 - The static drop is fed over the supply pins' whole length, which is optimistic, and Metal5 crosses only the partition's SRAMs.
 - Mutant survivors: `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
 - The partition's `MEAS_DROPS` counter is never counted by a bench run, since the combiner at the top never withholds `meas_ready`.
