@@ -110,7 +110,7 @@ Its first sign-off run (``-j 8``) was stopped before DRC ended, once LVS showed 
 - ``clk_core`` port skew 0.873 ns (slow), the reset synchronizer's first stage against a mean that the clock-source flops pull down;
 - the pending row for the port buffers matched nothing and was removed.
 
-The second sign-off run, on the merged GDS, had not ended when this record was committed, and the own checks (flat timing, clock report) were not run on this top.
+The second sign-off run (``-j 10``), on the merged GDS, ended ``SIGNOFF FAIL psync``, 26 passed: DRC and LVS clean, ``levels`` passed against the partition's PASS run; failed ``slack`` (the same 0.003 ns hold miss, whose pending row was added after the run started) and the pending row for ``levels`` (nothing failed under it, so it was removed); open ``clocks`` (port skew) and ``electrical`` (the SRAM output). The own checks (flat timing, clock report) were not run on this top.
 
 .. image:: images/psync_routed.png
    :width: 450

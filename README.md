@@ -61,7 +61,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - The scan outputs at both levels meet their `test_mode` gates without a port buffer, because repair removes the buffer that stitching adds.
 - The sign-off runs of each level pass setup, hold, DRC, LVS, antennas, gate-level simulation, equivalence, power and drop. The top's crossing entries were corrected after its full run and pass with `--only crossings`; its `clk_core` port-register skew still fails (0.81 ns against 0.5 ns), because the divider's clock-source flops pull the mean arrival down.
 - `make signoff` ran once from a clean checkout of `2723c4c` (`runs/make-signoff.rst`): `signoff: 5 passed, 2 failed` (the top's sign-off run and the own physical checks); it has not been repeated at a later commit.
-- Partition run `r4` (scan-out buffers kept) passes its full sign-off run (setup +0.372 ns, hold +0.054 ns). The top of run `r4`, with each partition's clock pins brought together, routed clean; its first sign-off run misses hold by 0.003 ns on one SRAM input, an SRAM output's capacitance (67.77 fF against 64) and the `clk_core` port skew (a `tool:` row in `signoff/pending`), and its rerun on the corrected GDS and the own checks on it are still to be read (`runs/route-top.rst`). The figures in the table above are still those of the runs `main`.
+- Partition run `r4` (scan-out buffers kept) passes its full sign-off run (setup +0.372 ns, hold +0.054 ns). The top of run `r4`, with each partition's clock pins brought together, routed clean; its first sign-off run misses hold by 0.003 ns on one SRAM input, an SRAM output's capacitance (67.77 fF against 64) and the `clk_core` port skew (a `tool:` row in `signoff/pending`), its rerun on the corrected GDS passed DRC, LVS and levels, and the own checks were not run on it (`runs/route-top.rst`). The figures in the table above are still those of the runs `main`.
 - The static drop is fed over the supply pins' whole length, which is optimistic, and Metal5 crosses only the partition's SRAMs.
 - Mutant survivors: `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
 - The partition's `MEAS_DROPS` counter is never counted by a bench run, since the combiner at the top never withholds `meas_ready`.
