@@ -64,6 +64,39 @@ read_parasitics
 
 # constraints as sign-off reads them, with the tree built
 set ::clock_tree_built 1
+
+# port budgets of the flattened design count from the reference pins that the top's sign-off run chose in this
+# mode and corner (its sta.tsv), since the mean arrival here would take in the partitions' registers
+if {$level eq "flat"} {
+  set table [input $::env(TOP_SIGNOFF)/timing/$mode/$cell_corner/sta.tsv]
+  set stream [open $table]
+  set references {}
+  foreach line [split [read $stream] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "sdc" || [lindex $fields 1] ni {set_input_delay set_output_delay}} {
+      continue
+    }
+    set at [lsearch $fields -reference_pin]
+    if {$at < 0} {
+      continue
+    }
+    set clock_at [lsearch $fields -clock]
+    if {$clock_at < 0 || ![regexp {^clocks:(\S+)$} [lindex $fields $clock_at+1] -> clock]
+        || ![regexp {^pins:(\S+)$} [lindex $fields $at+1] -> pin]} {
+      error "unparsed port delay in $table: $line"
+    }
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      error "$table gives $clock two reference pins"
+    }
+    dict set references $clock $pin
+  }
+  close $stream
+  if {![dict size $references]} {
+    error "no port delay with a reference pin in $table"
+  }
+  set ::env(PORT_REFERENCES) $references
+  puts "port references of the top's sign-off: $references"
+}
 read_sdc [input [expr {$level eq "flat" ? $::env(TOP_SDC) : $::env(TRACK_SDC)}]]
 
 # the SDC sets the loads after its mean-arrival reference, and they take effect only once the parasitics are read again

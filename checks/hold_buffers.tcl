@@ -10,7 +10,8 @@ if {[catch {
   set dbu [$block getDbUnitsPerMicron]
 
   # standard cells without fill, decap, taps and macros
-  # repair_timing -hold names its buffers hold<N>, under the module's path where it has one
+  # repair_timing -hold names its buffers hold<N>, under the module's path where it has one, and the
+  # top's engineering change (flow/psync/eco.tcl) names its delay cells eco_hold_<N>
   set cell_area 0.0
   set hold_area 0.0
   set antenna_area 0.0
@@ -28,7 +29,7 @@ if {[catch {
       set antenna_area [expr {$antenna_area + $area}]
     }
     set name [$inst getName]
-    if {[regexp {(^|/)hold\d+$} $name]} {
+    if {[regexp {(^|/)(hold\d+|eco_hold_\d+)$} $name]} {
       incr holds
       set hold_area [expr {$hold_area + $area}]
       dict incr hold_masters [$master getName]
@@ -42,18 +43,28 @@ if {[catch {
   }
   set share [expr {100.0 * $hold_area / $cell_area}]
 
-  # the flow's own count, to show that the naming holds
-  set logs [glob -nocomplain -directory $::env(FLOW_LOGS) *.log]
+  # the flow's own count, to show that the naming holds; FLOW_LOGS lists the log folders of the stages
+  # that made the database, each of which must hold logs
+  set logs {}
+  foreach folder $::env(FLOW_LOGS) {
+    set found [glob -nocomplain -directory $folder *.log]
+    if {![llength $found]} {
+      error "no flow logs in $folder"
+    }
+    lappend logs {*}$found
+  }
   if {![llength $logs]} {
-    error "no flow logs in $::env(FLOW_LOGS)"
+    error "no flow log folder given"
   }
   set inserted 0
   foreach log $logs {
     set stream [open $log]
-    foreach {line count} [regexp -all -inline -line {Inserted (\d+) hold buffers} [read $stream]] {
+    set text [read $stream]
+    close $stream
+    foreach {line count} [regexp -all -inline -line {Inserted (\d+) hold buffers} $text] {
       incr inserted $count
     }
-    close $stream
+    incr inserted [regexp -all -line {^eco: \S+ eco_hold_\d+ ahead of } $text]
   }
 
   file mkdir $::env(REPORT_DIR)

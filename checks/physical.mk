@@ -8,13 +8,13 @@ TRACK_SPEF_fast ?= $(TRACK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 TOP_SPEF_slow ?= $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 TOP_SPEF_fast ?= $(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 CHECK_TRACK_RESULTS ?= $(TRACK_RESULTS)
-CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
+CHECK_TOP_RESULTS ?= $(TOP_FINAL_RESULTS)
 TRACK_FLOORPLAN_ODB ?= $(CHECK_TRACK_RESULTS)/2_1_floorplan.odb
 TRACK_PLACED_ODB ?= $(CHECK_TRACK_RESULTS)/3_3_place_gp.odb
 TRACK_FINAL_ODB ?= $(CHECK_TRACK_RESULTS)/6_final.odb
 TOP_FINAL_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 TRACK_FLOW_LOGS ?= $(subst /results/,/logs/,$(CHECK_TRACK_RESULTS))
-TOP_FLOW_LOGS ?= $(subst /results/,/logs/,$(CHECK_TOP_RESULTS))
+TOP_FLOW_LOGS ?= $(sort $(subst /results/,/logs/,$(TOP_RESULTS) $(CHECK_TOP_RESULTS)))
 
 # limits and plan figures
 SETUP_LIMIT ?= 0.0
@@ -48,7 +48,7 @@ check_run = mkdir -p $(CHECKS_OUT)/$(1); \
 
 flat_settings = CHECK_CORNER=$(1) SIGNOFF_MODE=$(2) TRACK_NETLIST=$(TRACK_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
   TRACK_SPEF=$(TRACK_SPEF_$(1)) TOP_SPEF=$(TOP_SPEF_$(1)) TRACK_SDC=flow/psync_track/psync_track.sdc \
-  TOP_SDC=flow/psync/psync.sdc TRACK_INSTANCES="u_track0 u_track1 u_track2 u_track3"
+  TOP_SDC=flow/psync/psync.sdc TOP_SIGNOFF=$(TOP_SIGNOFF) TRACK_INSTANCES="u_track0 u_track1 u_track2 u_track3"
 
 .PHONY: flat-timing clock-report hold-buffers utilization own-physical
 
@@ -74,7 +74,7 @@ hold-buffers:
 	$(call check_run,hold_buffers,psync_track,$(OPENROAD_CHECK),LEVEL_ODB=$(TRACK_FINAL_ODB) \
 	  FLOW_LOGS=$(TRACK_FLOW_LOGS) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT)) \
 	$(call check_run,hold_buffers,psync,$(OPENROAD_CHECK),LEVEL_ODB=$(TOP_FINAL_ODB) \
-	  FLOW_LOGS=$(TOP_FLOW_LOGS) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT)) \
+	  FLOW_LOGS="$(TOP_FLOW_LOGS)" HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT)) \
 	exit $$status
 
 utilization:

@@ -7,6 +7,8 @@ ORFS = python3 scripts/restamp.py $(FLOW_WORK)/inputs.json $(FLOW_INPUTS) && $(M
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) TRACK_VIEWS=$(TRACK_VIEWS)
 TRACK_RESULTS = $(FLOW_WORK)/psync_track/results/ihp-sg13g2/psync_track/base
 TOP_RESULTS = $(FLOW_WORK)/psync/results/ihp-sg13g2/psync/base
+# the top's final results: the routed base after its engineering changes (flow/top.mk, flow-top-eco)
+TOP_FINAL_RESULTS = $(FLOW_WORK)/psync/results/ihp-sg13g2/psync/eco
 
 # partition
 .PHONY: flow-track-cts flow-track-grt flow-track-gds flow-track-synth flow-track-place flow-track-check check-floorplan flow-track-views
@@ -67,4 +69,4 @@ flow-ci: flow-track-check check-floorplan
 FLAT_GDS = $(FLOW_WORK)/psync_flat.gds
 .PHONY: flat-gds
 flat-gds:
-	klayout -zz -r scripts/flat_gds.py -rd source=$(TOP_RESULTS)/6_final.gds -rd target=$(FLAT_GDS)
+	klayout -zz -r scripts/flat_gds.py -rd source=$(TOP_FINAL_RESULTS)/6_final.gds -rd target=$(FLAT_GDS)

@@ -16,3 +16,9 @@ check-floorplan:
 views:
 	VIEW_ODB=$(RESULTS_DIR)/$(STAGE).odb VIEW_CORNER=$(VIEW_CORNER) VIEW_SPEF=$(VIEW_SPEF) $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/scripts/views.tcl \
 	  > $(LOG_DIR)/views_$(VIEW_CORNER).log 2>&1 || { tail -20 $(LOG_DIR)/views_$(VIEW_CORNER).log; exit 1; }
+
+.PHONY: eco
+eco:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/psync/eco.tcl > $(LOG_DIR)/6_0_eco.log 2>&1 || { tail -30 $(LOG_DIR)/6_0_eco.log; exit 1; }
+	grep '^eco: done' $(LOG_DIR)/6_0_eco.log

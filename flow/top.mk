@@ -1,5 +1,5 @@
 # top, on the routed partition's views in $(TRACK_VIEWS), from synthesis to the layout
-.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-gds
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-gds flow-top-eco
 flow-top-cts:
 	$(call ORFS,psync) $(TOP_RESULTS)/4_cts.odb
 
@@ -11,3 +11,12 @@ flow-top-route:
 
 flow-top-gds:
 	$(call ORFS,psync) $(TOP_RESULTS)/6_final.gds
+
+# engineering changes on the routed top (flow/psync/eco.tcl) as variant eco, whose GDS and databases are
+# the top's final results; the ECO script reads copies of the base variant's routed database and SDC
+flow-top-eco: flow-top-gds
+	mkdir -p $(TOP_FINAL_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_0_eco.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_0_eco.sdc
+	$(call ORFS,psync) eco FLOW_VARIANT=eco
+	$(call ORFS,psync) do-6_report do-gds FLOW_VARIANT=eco

@@ -3,6 +3,8 @@ design = "designs/psync.json"
 
 [vars]
 run = "main"
+# the routed top after its engineering changes (flow/psync/eco.tcl); base is the flow's own result
+variant = "eco"
 views = "build/flow/$run/views"
 
 [[macro]]
@@ -23,8 +25,8 @@ lib = { slow = "$views/psync_track_slow.lib", typical = "$views/psync_track_typ.
 
 [files]
 synth = "build/flow/$run/psync/results/ihp-sg13g2/psync/base/1_2_yosys.v"
-odb = "build/flow/$run/psync/results/ihp-sg13g2/psync/base/6_final.odb"
-gds = "build/flow/$run/psync/results/ihp-sg13g2/psync/base/6_final.gds"
+odb = "build/flow/$run/psync/results/ihp-sg13g2/psync/$variant/6_final.odb"
+gds = "build/flow/$run/psync/results/ihp-sg13g2/psync/$variant/6_final.gds"
 
 # modes
 [[mode]]

@@ -10,6 +10,23 @@ if {$mode ni {flow func shift}} {
 }
 source /opt/signoff/sdc.tcl
 
+# port budgets count from the mean register arrival of each clock (at_mean_arrival); a session that times the
+# flattened design names the top sign-off's reference pins in PORT_REFERENCES ({clock pin ...}), because its mean
+# would take in the partitions' registers, which the top's sign-off reads as macros and leaves out
+proc port_reference {clock} {
+  if {![info exists ::env(PORT_REFERENCES)]} {
+    return [at_mean_arrival $clock]
+  }
+  if {![dict exists $::env(PORT_REFERENCES) $clock]} {
+    error "psync.sdc: PORT_REFERENCES names no reference pin of $clock"
+  }
+  set pin [get_pins [dict get $::env(PORT_REFERENCES) $clock]]
+  if {[llength $pin] != 1} {
+    error "psync.sdc: reference pin [dict get $::env(PORT_REFERENCES) $clock] of $clock not found"
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # divided clock roots: the muxes in psync_clkgen
 set smp_root [get_pins -hierarchical */u_smp_mux/u_cell/X]
 set loop_root [get_pins -hierarchical */u_loop_mux/u_cell/X]
@@ -75,7 +92,7 @@ set_load 0.020 [get_ports {reg_ack reg_rdata*}]
 
 # div_sync, launched by the control processor from clk_core; its budget counts from the mean clk_core
 # register arrival, like every budget that the limits do not tie to the pin
-set core_outside [at_mean_arrival clk_core]
+set core_outside [port_reference clk_core]
 set_input_delay {*}$core_outside -max 4.0 [get_ports div_sync]
 set_input_delay {*}$core_outside -min 1.0 [get_ports div_sync]
 
@@ -93,7 +110,7 @@ if {$mode eq "shift"} {
 
 # front end and modulator replica, west and east, counted from the mean clk_smp arrival
 if {$mode ne "shift"} {
-  set smp_outside [at_mean_arrival clk_smp]
+  set smp_outside [port_reference clk_smp]
   set_input_delay {*}$smp_outside -max 6.0 [get_ports {fe_i* fe_q*}]
   set_input_delay {*}$smp_outside -min 0.8 [get_ports {fe_i* fe_q*}]
   set_input_delay {*}$smp_outside -max 6.8 [get_ports mod_*]
@@ -102,7 +119,7 @@ if {$mode ne "shift"} {
 
 # correction words, east, counted from the mean clk_loop arrival
 if {$mode ne "shift"} {
-  set loop_outside [at_mean_arrival clk_loop]
+  set loop_outside [port_reference clk_loop]
   set corrections [get_ports {corr_valid corr_slave* corr_code* corr_carrier* corr_freq*}]
   set_output_delay {*}$loop_outside -max 13.5 $corrections
   set_output_delay {*}$loop_outside -min 0.0 $corrections
@@ -127,7 +144,7 @@ if {$mode ne "shift"} {
 # shift: every data port against the mean scan_clk register arrival; the tester changes its inputs 5 to
 # 10 ns after that edge
 if {$mode eq "shift"} {
-  set scan_outside [at_mean_arrival scan_clk]
+  set scan_outside [port_reference scan_clk]
   set shifted_inputs [get_ports {fe_i* fe_q* mod_* corr_ready reg_req reg_write reg_addr* reg_wdata* scan_in*}]
   set_input_delay {*}$scan_outside -max 10.0 $shifted_inputs
   set_input_delay {*}$scan_outside -min 5.0 $shifted_inputs
