@@ -60,7 +60,14 @@ proc read_parasitics {} {
     read_spef [input $::env(TRACK_SPEF)]
   }
 }
-read_parasitics
+
+# the partition alone finds its port budgets' reference pins by timing the design (at_mean_arrival), so its
+# parasitics are read ahead of the SDC, and again after it, since the SDC's loads take effect only then; the
+# flattened design names its reference pins and reads its parasitics once, after the SDC: read twice without a
+# timing update between, they slowed the partitions' cells by about a tenth (func, fast)
+if {$level ne "flat"} {
+  read_parasitics
+}
 
 # constraints as sign-off reads them, with the tree built
 set ::clock_tree_built 1
@@ -99,7 +106,6 @@ if {$level eq "flat"} {
 }
 read_sdc [input [expr {$level eq "flat" ? $::env(TOP_SDC) : $::env(TRACK_SDC)}]]
 
-# the SDC sets the loads after its mean-arrival reference, and they take effect only once the parasitics are read again
 read_parasitics
 
 # every driver with loads must be annotated
