@@ -16,6 +16,8 @@ SIM_WRITE_NETLIST = openroad -no_splash -exit checks/sim_netlist.tcl
 
 # the routed database once it exists, else the stage given
 sim_latest = $(firstword $(wildcard $(1)/6_final.odb) $(1)/$(2))
+# the top: its final database after the engineering changes, else the base variant's
+sim_top = $(firstword $(wildcard $(TOP_FINAL_RESULTS)/6_final.odb) $(call sim_latest,$(TOP_RESULTS),$(1)))
 
 # paths in verdicts, from the project root
 sim_shown = $(patsubst $(CURDIR)/%,%,$(1))
@@ -37,7 +39,7 @@ own-simulation:
 
 # divider, with the partitions stubbed, since Icarus cannot read their RTL and they take no part in the clocks
 DIVIDER_RTL_FILES = $(filter-out rtl/psync_track.sv rtl/track_%.sv,$(SIM_RTL_FILES))
-DIVIDER_NETLIST ?= $(call sim_latest,$(TOP_RESULTS),1_2_yosys.v)
+DIVIDER_NETLIST ?= $(call sim_top,1_2_yosys.v)
 DIVIDER_VERILOG = $(call sim_verilog,$(DIVIDER_NETLIST),$(SIM_DIR)/divider/psync.v)
 
 divider-sim:
@@ -63,7 +65,7 @@ divider-sim-netlist:
 SIM_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SIM_SRAMS),$(SIM_KIT)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
 SIM_YOSYS_SIMLIB = $(shell yosys-config --datdir 2>/dev/null)/simlib.v
-RESET_NETLIST ?= $(call sim_latest,$(TOP_RESULTS),1_2_yosys.v)
+RESET_NETLIST ?= $(call sim_top,1_2_yosys.v)
 RESET_TRACK_NETLIST ?= $(call sim_latest,$(TRACK_RESULTS),1_2_yosys.v)
 RESET_VERILOG = $(call sim_verilog,$(RESET_NETLIST),$(SIM_DIR)/reset/psync.v)
 RESET_TRACK_VERILOG = $(call sim_verilog,$(RESET_TRACK_NETLIST),$(SIM_DIR)/reset/psync_track.v)
@@ -90,7 +92,7 @@ reset-sim-netlist:
 
 # scan shift through every chain of a placed or routed database; the top takes the partition's netlist
 SCAN_TRACK_ODB ?= $(call sim_latest,$(TRACK_RESULTS),3_3_place_gp.odb)
-SCAN_TOP_ODB ?= $(call sim_latest,$(TOP_RESULTS),3_3_place_gp.odb)
+SCAN_TOP_ODB ?= $(call sim_top,3_3_place_gp.odb)
 SCAN_SEED ?= 1
 
 scan-sim: scan-sim-track scan-sim-top

@@ -13,8 +13,9 @@ flow-top-gds:
 	$(call ORFS,psync) $(TOP_RESULTS)/6_final.gds
 
 # engineering changes on the routed top (flow/psync/eco.tcl) as variant eco, whose GDS and databases are
-# the top's final results; the ECO script reads copies of the base variant's routed database and SDC
-flow-top-eco: flow-top-gds
+# the top's final results; the ECO script reads copies of the base variant's routed database and SDC, so
+# make flow-top-gds first (make signoff does)
+flow-top-eco:
 	mkdir -p $(TOP_FINAL_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_0_eco.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_0_eco.sdc

@@ -8,6 +8,16 @@
 #   about 0.1 ns at the fast corner, on paths with 7 ns or more of setup slack at the slow one
 # - capacitance: the scheduler SRAM's A_DOUT[17] drove 67.77 fF once extracted, against the pin's 64 fF;
 #   a buffer beside the pin takes the long wire
+#
+# Edit, from the flat timing of the design after those edits (func and shift, fast):
+# - clock: 23 hold misses inside the partitions (func, worst -0.026 ns, clk_loop to clk_core, as
+#   u_loop/ready_taken to u_history/ready), 25 in shift (-0.030 ns). The top delays each partition's clk_core pin
+#   to meet the longer clk_loop and clk_smp trees inside it, balanced at the slow corner; those trees are 0.40 and
+#   0.21 ns longer than its clk_core tree at slow but only 0.11 and 0.02 ns at fast, so at fast the partitions'
+#   clk_core sinks end after their clk_loop sinks. The pad's delay cell (sg13g2_dlygate4sd1_1) becomes an
+#   sg13g2_buf_2, 0.13 ns shorter at slow and 0.05 ns at fast: in the flat timing of the same extraction
+#   with the cell replaced, hold went to +0.018 ns (func) and +0.014 ns (shift) at fast, and setup at slow
+#   from +0.170 to +0.102 ns
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 
@@ -24,6 +34,9 @@ set load_pins {
   u_scheduler/u_table/u_sram/A_DOUT[17]
 }
 set load_cell sg13g2_buf_4
+set clock_pad_pattern clk_core_track_delay_0*
+set clock_pad_from sg13g2_dlygate4sd1_1
+set clock_pad_to sg13g2_buf_2
 
 # a point 6 um outside the macro edge nearest the pin, from which legalisation finds a site
 proc outside_pin {name} {
@@ -79,6 +92,16 @@ foreach name $load_pins {
   puts "eco: $load_cell eco_load_$index after $name"
   incr index
 }
+
+set pads [get_cells $clock_pad_pattern]
+if {[llength $pads] != 1 || [get_property $pads ref_name] ne $clock_pad_from} {
+  error "eco: expected one $clock_pad_from named $clock_pad_pattern, found [llength $pads]"
+}
+foreach pin [get_pins -of_objects $pads] {
+  lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+}
+replace_cell $pads $clock_pad_to
+puts "eco: [get_full_name $pads] $clock_pad_from to $clock_pad_to"
 
 detailed_placement
 foreach inst $locked {
