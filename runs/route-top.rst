@@ -114,3 +114,70 @@ The second sign-off run (``-j 10``), on the merged GDS, ended ``SIGNOFF FAIL psy
 
 .. image:: images/psync_routed.png
    :width: 450
+
+Engineering changes on run ``r4``
+---------------------------------
+
+The misses of the second sign-off run were mended on the routed database by a scripted stage, ``flow/psync/eco.tcl`` (``make flow-top-eco``). It copies the base variant's ``6_final.odb`` and SDC into the variant ``eco``, makes its edits with the cells already placed locked, legalises only the new cells, destroys the wires of each net whose pins changed, routes them incrementally (``global_route -start_incremental`` and ``-end_incremental``, then ``detailed_route``), places fill, and writes ``6_1_fill.odb``; the flow's own final report and GDS merge then make the variant's ``6_final`` files. Sign-off, the own checks, the simulations and ``make flat-gds`` read the variant ``eco``.
+
+First round (commit ``971c740``): an ``sg13g2_dlygate4sd1_1`` just ahead of each of the combiner SRAM inputs ``A_DIN[35]``, ``[33]`` and ``[38]`` (hold slack -0.003, +0.016 and +0.021 ns at fast against the SRAM's 0.375 ns hold time; each path has 7 ns or more of setup slack), and an ``sg13g2_buf_4`` beside the scheduler SRAM's ``A_DOUT[17]`` to take its 67.77 fF wire. Detailed routing of the touched nets ran four iterations on 8 threads (98, 75, 75, then 0 violations; 12 minutes), with no antenna violation. Its sign-off run (``-j 10``, recorded)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    OPEN  clocks       14 of 16 items passed
+    PASS  drc          3 of 3 items passed, 1802 s
+    PASS  lvs          12 of 12 items passed, 1156 s
+    SIGNOFF OPEN psync (not signed off): 29 passed; open: clocks; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.385 ns (func, slow, the ``div_sync`` input), hold +0.042 ns, 182.4 mW. The open item is the ``clk_core`` port skew (0.873 ns at slow), whose ``tool:`` row was tried again with this run and still applies.
+
+The own checks on that state (``make own-physical``): utilization, hold buffers (4.82% at the top, 566 counted, the three ECO delay cells among them) and the clock report passed (skew across the hierarchy 0.774 ns at slow against 0.8; crossing pairs 0.230 ns). Flat timing passed at slow in both modes (setup +0.170 ns, hold +0.099 ns) and missed hold at fast::
+
+    flat_timing: FAIL func fast: ... hold WNS -0.026 TNS -0.313 ns (23 failing, limit 0.0)
+    flat_timing: FAIL shift fast: ... hold WNS -0.030 TNS -0.392 ns (25 failing, limit 0.0)
+
+Two faults of the flat check itself came out on the way. Its SDC session had found the port budgets' reference pins by the mean ``clk_core`` arrival of the flattened design, which takes in the partitions' registers and put the reference inside a partition at 3.46 ns: the ``div_sync`` input then missed setup by 0.332 ns, where the top's sign-off, which reads the partitions as macros, has +0.385 ns. The flat session now takes the reference pins that the top's sign-off chose, from that run's ``sta.tsv`` (``PORT_REFERENCES`` in ``psync.sdc``). With that change no timing update fell between the flat session's two reads of the parasitics any more, and the second read slowed the partitions' cells by about a tenth (``u_track0``'s ``clk_loop`` tree 0.80 ns from its pin, against 0.64 ns before and at most 0.71 ns in the partition's view); the flat session now reads its parasitics once, after the SDC.
+
+The remaining misses are inside the partitions, from ``clk_loop`` to ``clk_core`` registers (``u_loop/ready_taken`` to ``u_history/ready``)::
+
+    0.067    0.605 ^ u_track0_clk_loop_buffer5206/X (sg13g2_buf_16)
+    0.121    0.726 ^ u_track0/clk_loop_balance_016671/X (sg13g2_buf_2)
+    ...
+    0.001    1.245 ^ u_track0/u_loop/ready_taken[2]$_DFFE_PN0P_/CLK
+    ...
+    0.099    0.563 ^ clk_core_track_delay_05224/X (sg13g2_dlygate4sd1_1)
+    ...
+    0.003    1.526 ^ u_track0/u_history/ready[2]$_DFF_PN0_/CLK
+           -0.025   slack (VIOLATED)
+
+The top delays each partition's ``clk_core`` pin so that the partition's sinks of all three clocks end together at slow, where the partition's views put its ``clk_loop`` tree 0.40 ns and its ``clk_smp`` tree 0.21 ns longer than its ``clk_core`` tree (maximum ``clock_tree_path``, 1.678, 1.485 and 1.273 ns). At fast those differences are 0.11 and 0.02 ns (0.714, 0.624 and 0.603 ns), so the pad that the top gives ``clk_core`` leaves the partitions' ``clk_core`` sinks after their ``clk_loop`` sinks there; the partition timed alone, with its pins together, sees the opposite. The longer ``clk_loop`` tree comes from the partition's balance buffer, an ``sg13g2_buf_2`` driving 130 fF. In the flat session of the same extraction, with the pad's ``sg13g2_dlygate4sd1_1`` replaced by an ``sg13g2_buf_2`` (``replace_cell``), hold at fast went to +0.018 ns (func) and +0.014 ns (shift) with no miss, and setup at slow from +0.170 to +0.102 ns.
+
+Second round (commit ``a040632``): the same edits, and the pad's delay cell replaced by an ``sg13g2_buf_2``.
+Its detailed routing took six iterations (105, 82, 85, 3, 3, then 0 violations) on 8 threads, the whole stage 22 minutes, with no antenna violation. Its sign-off run (``-j 12``, recorded)::
+
+    PASS  electrical   19 of 19 items passed, 157 s
+    PASS  slack        36 of 36 items passed, 159 s
+    OPEN  clocks       14 of 16 items passed, 206 s
+            fail port_skew/func/slow_1p08V_125C/clk_core: 0.87576 ns (at most 0.5), u_clkgen/u_core_reset/stage_first$_DFF_PN0_/CLK at 2.623, mean 1.747; 1 of 1 port registers over [open: tool: ...]
+    PASS  lvs          12 of 12 items passed, 1012 s
+    PASS  drc          3 of 3 items passed, 1622 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN psync (not signed off): 29 passed; open: clocks; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.378 ns (func, slow, ``div_sync``), hold +0.042 ns (fast, a combiner SRAM data input), 182.4 mW, cell area 191,671 um2. The own checks on it (``make own-physical``, ``make own-simulation``) all passed::
+
+    clock_report: PASS flat slow: insertion top 2.895 ns (limit 3.0), partition 3.527 ns (limit 5.1); skew in a level 0.217 ns (limit 0.6), across the hierarchy 0.757 ns (limit 0.8), crossing pairs 0.303 ns (limit 0.8, 128750 pairs)
+    clock_report: PASS flat fast: insertion top 1.227 ns (limit 3.0), partition 1.510 ns (limit 5.1); skew in a level 0.121 ns (limit 0.6), across the hierarchy 0.336 ns (limit 0.8), crossing pairs 0.123 ns (limit 0.8, 128750 pairs)
+    flat_timing: PASS func slow: setup WNS 0.104 TNS 0.000 ns (0 failing, limit 0.0), hold WNS 0.099 TNS 0.000 ns (0 failing, limit 0.0), across partitions setup 0.738 hold 0.652 ns
+    flat_timing: PASS func fast: setup WNS 2.085 TNS 0.000 ns (0 failing, limit 0.0), hold WNS 0.017 TNS 0.000 ns (0 failing, limit 0.0), across partitions setup 2.932 hold 0.175 ns
+    flat_timing: PASS shift slow: setup WNS 2.435 TNS 0.000 ns (0 failing, limit 0.0), hold WNS 0.099 TNS 0.000 ns (0 failing, limit 0.0), across partitions setup 34.995 hold 0.652 ns
+    flat_timing: PASS shift fast: setup WNS 3.014 TNS 0.000 ns (0 failing, limit 0.0), hold WNS 0.015 TNS 0.000 ns (0 failing, limit 0.0), across partitions setup 37.381 hold 0.175 ns
+    hold_buffers: PASS psync: 566 hold buffers, 9237.1 of 191671.4 um2, 4.82% (limit under 8.0%), flow logs report 566 inserted
+    own-simulation: PASS 6 simulations
+
+The partitions' ``clk_core`` sinks now end at 3.20 to 3.42 ns at slow (3.32 to 3.54 before), their ``clk_loop`` sinks at 3.29 to 3.49 ns. The flat hold at fast is left 17 ps (func) and 15 ps (shift); the cause, the partition's unevenly scaled trees, stays. ``make flat-gds`` flattened this top into one cell (124,943,272 shapes, 3 minutes 56 seconds, 5.2 GB).
+
+The changed hold-buffer check was seen to fail on two bad inputs: a limit of 1% (``FAIL psync: ... 4.82% (limit under 1.0%)``) and a missing log folder (``FAIL cannot run: no flow logs in ...``); the flat timing check fails when the top's sign-off timing table is missing (``FAIL cannot run: missing input build/nowhere/timing/func/fast_1p32V_m40C/sta.tsv``).
+
+.. image:: images/psync_routed.png
+   :width: 450

@@ -117,5 +117,49 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - 0 router markers, DRC and LVS clean
      - 14,588 placed, 10,444 logic
      - 192,423 um2 cells, die 2,599 x 2,960 um
+   * - ``r4``
+     - flow ``be63567``
+     - ``psync_track``
+     - GDS, full sign-off run (PASS)
+     - +0.372 ns (func, slow)
+     - 0
+     - +0.054 ns (fast)
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 46,881 placed, 38,776 logic
+     - 761,036 um2 cells, 60.2% with the SRAMs
+   * - ``r4``
+     - flow ``be63567``, partition ``r4``
+     - ``psync``
+     - GDS, full sign-off run
+     - +0.385 ns (func, slow)
+     - 0
+     - -0.003 ns (fast, one SRAM data input)
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 14,517 placed, 10,444 logic
+     - die 2,599 x 2,960 um
+   * - ``r4``, variant ``eco``, first round
+     - ``971c740``
+     - ``psync``
+     - engineering changes, full sign-off run (OPEN)
+     - +0.385 ns (func, slow); flat -0.026 ns hold at fast
+     - 0
+     - +0.042 ns (fast)
+     - incremental
+     - 0 router markers, DRC and LVS clean
+     - 14,521 placed
+     - 191,677 um2 cells
+   * - ``r4``, variant ``eco``
+     - ``a040632``
+     - ``psync``
+     - engineering changes, full sign-off run (OPEN, port skew)
+     - +0.378 ns (func, slow); flat +0.104 ns
+     - 0
+     - +0.042 ns (fast); flat +0.015 ns
+     - incremental
+     - 0 router markers, DRC and LVS clean
+     - 14,521 placed
+     - 191,671 um2 cells, die 2,599 x 2,960 um
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.
