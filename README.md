@@ -17,7 +17,7 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 | `psync_track` | 1,254.24 x 1,262.52 | 1,269.60 x 1,277.64 | 1,622,091.744 | 52.99% |
 | `psync` | 2,579.04 x 2,937.06 | 2,599.20 x 2,959.74 | 7,692,956.208 | |
 
-`die_area_um2` is the sign-off command's figure for each level's routed runs `main` and `r4`, which are equal.
+`die_area_um2` is the sign-off command's figure for each level's routed runs `main` and `r4`, which are equal. The start utilization is the flow's figure at the floorplan of run `main`; `make utilization` gives 53.22% at the floorplan of run `r4`.
 
 ## Documents
 
