@@ -86,3 +86,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_slave_update_pct"
 min = 100.0
+
+# outline fixed at RTL freeze: 2,599.20 x 2,959.74 um, from four partitions at 53% start utilization,
+# 40 um channels and the hub band
+[[goal]]
+figure = "die_area_um2"
+max = 7692957

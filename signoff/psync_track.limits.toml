@@ -39,3 +39,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.90]
+
+# outline fixed at RTL freeze: 1,269.60 x 1,277.64 um, 53% start utilization on the measured cells
+[[goal]]
+figure = "die_area_um2"
+max = 1622092

@@ -14,7 +14,7 @@ export MACRO_PLACE_HALO = 10 15
 
 # divided trees padded to clk_core's insertion after the tree is built
 export CLOCK_BALANCE_TCL = $(FLOW_DIR)/psync_track/clock_balance.tcl
-export CLOCK_PAD_CELL = sg13g2_buf_2
+export CLOCK_PAD_CELL = sg13g2_buf_8
 
 # repeaters every 200 um on the tree's trunks: at 100 um the clk_core registers sat ten levels and 1.99 ns deep
 export CTS_BUF_DISTANCE = 200

@@ -7,12 +7,16 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 source $::env(FLOW_DIR)/scripts/connect_supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and the TopMetal1 straps that are the partition's supply pins
-# Metal5 straps over the logic as well stop pdngen in channel repair (PDN-0179), so Metal5 is laid over the SRAMs only
+# rails, horizontal Metal5 straps and the vertical TopMetal1 straps that are the partition's supply pins
+# Metal5 straps of 1.2 um or wider leave Metal1 rails without a via stack to TopMetal1 in a band above each
+# strap pair (PDN-0178), which channel repair can't close (PDN-0179); at 0.5 um the Metal5 to TopMetal1 vias
+# fail (PDN-0110), so the straps are 1.0 um
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 2.78 -pitch 75.6 -offset 17.9 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Metal5 across the history SRAMs to their Metal4 VDD!, VDDARRAY! and VSS!
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE \
