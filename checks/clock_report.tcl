@@ -13,7 +13,7 @@ if {[catch {
 
   # register clock pins with their late arrival, macros apart
   # the divider and div_sync flops are clocked from the trunk ahead of the balanced tree, so they stay out of the skew figures
-  set source_flops {^u_clkgen/(phase\[[01]\]|sync_capture|sync_previous|window\[[01]\])\$}
+  set source_flops {^u_clkgen/(phase\[[01]\]|window\[[01]\])\$}
   set sinks {}
   set macros {}
   set excluded {}

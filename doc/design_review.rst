@@ -113,3 +113,26 @@ Second review
      - medium
      - A word 0 read copies the whole entry into a holding register that serves the other words.
      - bench run ``collisions``
+
+Findings from the routed runs
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - The ``div_sync`` capture flops were clock-source flops at the trunk end, so they sat on the ``div_sync`` port path. The mean ``clk_core`` arrival over port registers then fell about 1 ns ahead of the balanced tree, and the reset synchronizer's first stage read 0.876 ns off that mean against 0.5 ns (top sign-off of run ``r4``, clocks check, slow corner). The ``div_sync`` budget counted from the same skewed mean.
+     - high
+     - ``div_sync`` enters one register on the balanced ``clk_core`` tree, and the clock-source flops take its edge from there. The E4 rule is unchanged, because the edge detect uses the port register and its delayed copy, as before.
+     - top sign-off clocks check at every corner; ``make divider-sim`` and ``make divider-sim-netlist``
+   * - R14
+     - ``CORRELATORS`` is accepted from 3 to 5, but at 5 the partition register blocks overlap, 320 records overflow the 256-word histories and the slave fields, and 40 slaves overflow the combiner ID.
+     - medium
+     - Every width, the register map and the history depth derive from ``CORRELATORS``. At 5 the partition histories are 2P 512x32 and the combiner's 1P 512x64. At 3 the logic is unchanged.
+     - bench at 3, 4 and 5; the synthesized netlists at 3 compared (``runs/correlators-range.rst``)

@@ -40,7 +40,7 @@ Divider and ``div_sync``
 
 ``psync_clkgen`` holds a two-bit down counter ``phase``. ``clk_smp`` is ``phase[0]`` and ``clk_loop`` is ``phase[1]``, so both rise together when the counter wraps from 0 to 3, and ``clk_smp`` rises alone when it steps from 2 to 1.
 
-``div_sync`` is sampled on every ``clk_core`` rising edge by ``sync_capture``, and ``sync_previous`` holds the value of the edge before. Let E0 be the edge that first samples ``div_sync`` high after it was sampled low. Counting the following ``clk_core`` rising edges as E1, E2 and so on:
+``div_sync`` is sampled on every ``clk_core`` rising edge by ``sync_capture``, a register on the balanced ``clk_core`` tree like every other port register, and ``sync_previous`` holds the value of the edge before. Let E0 be the edge that first samples ``div_sync`` high after it was sampled low. Counting the following ``clk_core`` rising edges as E1, E2 and so on:
 
 - on E1, E2 and E3 the counter steps down but stops at 0 instead of wrapping;
 - on E4 both ``clk_smp`` and ``clk_loop`` rise, and from then on ``clk_loop`` rises on every fourth edge and ``clk_smp`` on every second edge.
@@ -65,7 +65,7 @@ mode        ``test_mode``  ``scan_en``  clocks
 ``shift``   1              1            ``scan_clk`` on all three roots
 ==========  =============  ===========  ============================================
 
-The divider counter ``phase``, the two ``div_sync`` flip-flops and the two-bit ``window`` counter that marks E1 to E3 are clock-source flops. They are clocked from the end of the ``clk_core`` trunk, ahead of the balanced tree, and are left out of balancing and of the within-level skew figure.
+The divider counter ``phase`` and the two-bit ``window`` counter that marks E1 to E3 are clock-source flops. They are clocked from the end of the ``clk_core`` trunk, ahead of the balanced tree, and are left out of balancing and of the within-level skew figure. They take the ``div_sync`` edge from ``sync_capture`` and ``sync_previous`` on the balanced tree, a path from a late clock to an early one with about 4 ns of setup room at the slow corner. No clock-source flop sits on a port path, so the mean arrival that the port budgets count from is that of the balanced tree. In test mode the edge is held off the counter, because the two ``div_sync`` flops then run on ``scan_clk``.
 
 Resets
 ------

@@ -26,14 +26,17 @@ module psync_clkgen (
   logic       loop_request_n;
   logic       core_delayed;
 
-  // clock-source flops on the clk_core trunk
-  // they have no reset, so that no domain reset can stop a clock
-  always_ff @(posedge clk_core) begin
+  // div_sync port register on the balanced clk_core tree, so that no clock-source flop sits on a port path
+  // it has no reset, so that no domain reset can stop a clock
+  always_ff @(posedge clock_core) begin
     sync_capture <= div_sync;
     sync_previous <= sync_capture;
   end
 
-  assign sync_edge = sync_capture & ~sync_previous;
+  // these two flops run on scan_clk in test mode, so their edge is held off the clk_core counter there
+  assign sync_edge = sync_capture & ~sync_previous & ~test_mode;
+
+  // clock-source flops on the clk_core trunk, without reset
 
   // window over E1 to E3 after a div_sync edge
   always_ff @(posedge clk_core) begin

@@ -116,5 +116,5 @@ reason = "asserted asynchronously at the pins and released through the two-stage
 
 # the divider's clock-source flops sit at the end of the trunk, clocked ahead of the balanced tree
 [[timing.offset]]
-name = ["u_clkgen/sync_capture*", "u_clkgen/sync_previous*", "u_clkgen/window*", "u_clkgen/phase*"]
-reason = "clock-source flops of the dividers: the div_sync capture and the divider counter are clocked from the trunk's end, ahead of the balanced tree, so that clk_smp and clk_loop leave psync_clkgen with clk_core"
+name = ["u_clkgen/window*", "u_clkgen/phase*"]
+reason = "clock-source flops of the dividers: the divider counter and its window counter are clocked from the trunk's end, ahead of the balanced tree, so that clk_smp and clk_loop leave psync_clkgen with clk_core"
