@@ -8,12 +8,12 @@ source $::env(FLOW_DIR)/scripts/connect_supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, horizontal Metal5 straps and the vertical TopMetal1 straps that are the partition's supply pins
-# Metal5 straps of 1.2 um or wider leave Metal1 rails without a via stack to TopMetal1 in a band above each
-# strap pair (PDN-0178), which channel repair can't close (PDN-0179); at 0.5 um the Metal5 to TopMetal1 vias
-# fail (PDN-0110), so the straps are 1.0 um
+# each Metal5 strap is centred between two rails: 0.89 um off that centre, the via stacks of the nearer rail
+# left a 0.19 um notch on Metal5 (M5.b, partition run r6), and straps of 1.2 um or wider there cost those
+# stacks (PDN-0178, then PDN-0179 in channel repair)
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 2.78 -pitch 75.6 -offset 17.9 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 75.6 -offset 17.01 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
