@@ -1,46 +1,63 @@
-# Engineering change on the routed top: the edits that its sign-off run asked for, made on the routed
-# database of the base variant (copied in as 6_0_eco.odb and .sdc), routed incrementally, and written as
-# 6_1_fill.odb and .sdc of the ECO variant, from which the flow's final report and GDS merge follow.
-#
-# Edits, from the top's sign-off run on run r4:
-# - hold: the combiner's SRAM data inputs met hold at the fast corner by -3, 16 and 21 ps (A_DIN[35], [33],
-#   [38]), against the SRAM's 0.375 ns hold time; each gets a delay cell just ahead of its pin, worth
-#   about 0.1 ns at the fast corner, on paths with 7 ns or more of setup slack at the slow one
-# - capacitance: the scheduler SRAM's A_DOUT[17] drove 67.77 fF once extracted, against the pin's 64 fF;
-#   a buffer beside the pin takes the long wire
-#
-# Edit, from the flat timing of the design after those edits (func and shift, fast):
-# - clock: 23 hold misses inside the partitions (func, worst -0.026 ns, clk_loop to clk_core, as
-#   u_loop/ready_taken to u_history/ready), 25 in shift (-0.030 ns). The top delays each partition's clk_core pin
-#   to meet the longer clk_loop and clk_smp trees inside it, balanced at the slow corner; those trees are 0.40 and
-#   0.21 ns longer than its clk_core tree at slow but only 0.11 and 0.02 ns at fast, so at fast the partitions'
-#   clk_core sinks end after their clk_loop sinks. The pad's delay cell (sg13g2_dlygate4sd1_1) becomes an
-#   sg13g2_buf_2, 0.13 ns shorter at slow and 0.05 ns at fast: in the flat timing of the same extraction
-#   with the cell replaced, hold went to +0.018 ns (func) and +0.014 ns (shift) at fast, and setup at slow
-#   from +0.170 to +0.102 ns
+# Engineering changes on the routed top, found on its own extraction: hold misses and electrical misses that
+# the estimates before routing did not show. The base variant's routed database and SDC come in as
+# 6_0_eco.odb and .sdc; the result is 6_1_fill.odb and .sdc of the ECO variant, from which the flow's final
+# report and GDS follow. With no target the database passes through unchanged. A target that remains after
+# the change stops the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
 
-set hold_pins {
-  u_combiner/u_memory_low/u_sram/A_DIN[35]
-  u_combiner/u_memory_low/u_sram/A_DIN[33]
-  u_combiner/u_memory_low/u_sram/A_DIN[38]
+# targets: hold slack under 0.02 ns at a data pin whose setup slack can spare delay cells, and every pin
+# over its capacitance or slew limit
+set hold_target 0.02
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  read_spef $::env(RESULTS_DIR)/6_0_eco.spef
 }
-set hold_cell sg13g2_dlygate4sd1_1
-set load_pins {
-  u_scheduler/u_table/u_sram/A_DOUT[17]
-}
-set load_cell sg13g2_buf_4
-set clock_pad_pattern clk_core_track_delay_0*
-set clock_pad_from sg13g2_dlygate4sd1_1
-set clock_pad_to sg13g2_buf_2
 
-# a point 6 um outside the macro edge nearest the pin, from which legalisation finds a site
-proc outside_pin {name} {
-  set iterm [$::block findITerm $name]
+proc hold_targets {} {
+  set pins [all_registers -data_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        lappend pins $pin
+      }
+    }
+  }
+  set targets {}
+  foreach pin $pins {
+    set hold [get_property $pin slack_min]
+    if {$hold ne "INF" && $hold < $::hold_target} {
+      lappend targets [get_full_name $pin] $hold [get_property $pin slack_max]
+    }
+  }
+  return $targets
+}
+
+proc electrical_targets {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators
+  set report [sta::redirect_string_end]
+  set targets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
+      lappend targets $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: unparsed line: $line"
+    }
+  }
+  return [lsort -unique $targets]
+}
+
+# a point beside the pin, outside a macro's edge for a macro pin, from which legalisation finds a site
+proc beside_pin {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [$block findITerm $name]
   if {$iterm eq "NULL"} {
     error "eco: no pin $name"
   }
@@ -48,14 +65,30 @@ proc outside_pin {name} {
   if {!$found} {
     error "eco: pin $name has no shape"
   }
-  set box [[$iterm getInst] getBBox]
-  set gap [expr {round(6.0 * $::dbu)}]
-  if {$y - [$box yMin] < [$box yMax] - $y} {
-    set y [expr {[$box yMin] - $gap}]
-  } else {
-    set y [expr {[$box yMax] + $gap}]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [[$iterm getInst] getBBox]
+    set gap [expr {round(6.0 * $dbu)}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $gap}]
+    } else {
+      set y [expr {[$box yMax] + $gap}]
+    }
   }
-  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+extract
+set holds [hold_targets]
+set loads [electrical_targets]
+report_worst_slack -min
+report_worst_slack -max
+puts "eco: [expr {[llength $holds] / 3}] hold targets, [llength $loads] electrical targets"
+
+if {[llength $holds] == 0 && [llength $loads] == 0} {
+  file copy -force $::env(RESULTS_DIR)/6_0_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  puts "eco: done, no change"
+  return
 }
 
 remove_fillers
@@ -71,37 +104,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# hold: sg13g2_dlygate4sd1_1 cells of about 0.1 ns at the fast corner ahead of the pin, half a
+# nanosecond of setup slack left for each
 set touched {}
 set index 0
-foreach name $hold_pins {
+foreach {name hold setup} $holds {
+  set cells [expr {min(3, int(ceil(($hold_target - $hold) / 0.1)))}]
+  if {$setup < 0.5 * $cells + 0.5} {
+    error [format "eco: %s misses hold by %.3f ns with %.3f ns of setup slack" $name $hold $setup]
+  }
   set pin [get_pins $name]
-  set net [get_nets -of_objects $pin]
-  lappend touched [sta::sta_to_db_net $net]
-  insert_buffer -net $net -load_pins $pin -buffer_cell $hold_cell -location [outside_pin $name] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  puts "eco: $hold_cell eco_hold_$index ahead of $name"
-  incr index
-}
-set index 0
-foreach name $load_pins {
-  set pin [get_pins $name]
-  set net [get_nets -of_objects $pin]
-  lappend touched [sta::sta_to_db_net $net]
-  insert_buffer -net $net -buffer_cell $load_cell -location [outside_pin $name] \
-    -buffer_name eco_load_$index -net_name eco_load_net_$index
-  puts "eco: $load_cell eco_load_$index after $name"
-  incr index
+  lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -location [beside_pin $name] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
+  puts [format "eco: %s hold %.3f ns, %d delay cells" $name $hold $cells]
 }
 
-set pads [get_cells $clock_pad_pattern]
-if {[llength $pads] != 1 || [get_property $pads ref_name] ne $clock_pad_from} {
-  error "eco: expected one $clock_pad_from named $clock_pad_pattern, found [llength $pads]"
-}
-foreach pin [get_pins -of_objects $pads] {
+# capacitance and slew: a buffer beside the driver takes its net
+set index 0
+foreach name $loads {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "output"} {
+    set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set name [get_full_name $pin]
+  }
   lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location [beside_pin $name] \
+    -buffer_name eco_load_$index -net_name eco_load_net_$index
+  puts "eco: sg13g2_buf_4 eco_load_$index after $name"
+  incr index
 }
-replace_cell $pads $clock_pad_to
-puts "eco: [get_full_name $pads] $clock_pad_from to $clock_pad_to"
 
 detailed_placement
 foreach inst $locked {
@@ -142,6 +177,16 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# the change is judged again on a new extraction
+extract
+set holds [hold_targets]
+set loads [electrical_targets]
+report_worst_slack -min
+report_worst_slack -max
+if {[llength $holds] > 0 || [llength $loads] > 0} {
+  error "eco: [expr {[llength $holds] / 3}] hold and [llength $loads] electrical targets remain: $holds $loads"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

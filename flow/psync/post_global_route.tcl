@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/psync/macro_pins.tcl
+
 # the whole design routed again after the stage's repair, which must end without overflow; the incremental
 # routes after repair may end over capacity (see global_route.tcl)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
