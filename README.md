@@ -24,6 +24,7 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 - `doc/spec.rst`: the specification, with the floorplan, clocking and resets.
 - `doc/interface.rst`: ports, registers and the outcome of every meeting on a shared resource.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/integration.rst`: pins, clocking, port budgets, resets, scan, power and exceptions for placing the block in the chip.
 - `runs/`: the table of runs, a record of each run that decided something, and `runs/signoff.csv`, the sign-off command's recorded figures.
 
 ## Targets and measured results
