@@ -541,7 +541,6 @@ Known limitations
 
 - The top's sign-off run on top run ``r4``, variant ``eco``, ended ``SIGNOFF OPEN``. Its one open item is the ``clk_core`` port skew (0.876 ns at slow and 0.552 ns at typical against 0.5 ns), held by a ``tool:`` row in ``signoff/pending``. The partition's run ``r4`` ended ``SIGNOFF PASS``.
 - The ``div_sync`` capture on the balanced tree, described under *Divider phase*, is in the RTL and the constraints, but no flow or sign-off run of either level has been made on it. Every layout figure in these notes is from the earlier capture. Whether it clears the port-skew item will be known from the next top sign-off run.
-- The specification (section *Divider and div_sync*) and the interface specification count the ``div_sync`` budget from the ``clk_core`` pin, and so does a comment in ``signoff/psync.toml``. The constraints and the sign-off check count it from the mean ``clk_core`` arrival at the port registers, as the port budget tables above give it. The two references are about 2.8 ns apart at the slow corner, the top tree's target.
 - The partition's ``clk_loop`` tree was 0.40 ns longer than its ``clk_core`` tree at slow and 0.11 ns at fast in partition run ``r4``. The top's engineering change on the ``clk_core`` pad left the flat hold at fast 17 ps (``func``) and 15 ps (``shift``). The flow now pads with ``sg13g2_buf_8``, which kept ``clk_loop`` within 0.015 ns of ``clk_core`` at both corners in trial ``r5`` (tree step only, placement estimates).
 - The engineering changes are a stage on the routed top (``make flow-top-eco``) whose edits name cells and pins of that routing. The stage stops if a named cell is missing.
 - The partition has 38,776 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).

@@ -49,7 +49,7 @@ ports                     clock               input delay      output delay
 ``corr_ready``            ``clk_loop``        0 to 13.5 ns
 ``corr_*`` outputs        ``clk_loop``                         0 to 13.5 ns
 ``reg_*``                 ``clk_loop_out``    0 to 16.5 ns     0 to 16.5 ns
-``div_sync``              ``clk_core`` pin    1.0 to 4.0 ns
+``div_sync``              ``clk_core``        1.0 to 4.0 ns
 ========================  ==================  ===============  =============
 
 Every input is driven by ``sg13g2_buf_4``. Every output sees 10 fF, and ``reg_*`` outputs 20 fF.

@@ -51,7 +51,7 @@ When a ``div_sync`` edge finds the counter at any value other than 3 after E0, t
 
 The start-up sequence is: clocks running, ``div_sync`` pulsed (high for at least one ``clk_core`` cycle), then the three resets released.
 
-``div_sync`` is launched by the control processor from ``clk_core`` and counted from the ``clk_core`` pin: input delay 4.0 ns maximum, 1.0 ns minimum.
+``div_sync`` is launched from ``clk_core`` outside the block. Its budget counts from the mean ``clk_core`` arrival at the port registers, like the west and east budgets, with an input delay of 4.0 ns maximum and 1.0 ns minimum. Counted from the pin, the 1.0 ns minimum would miss hold at its balanced port register by the tree's insertion.
 
 Test clocks
 ~~~~~~~~~~~

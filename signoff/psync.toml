@@ -51,7 +51,7 @@ modes = ["shift"]
 period_ns = 7.5193
 uncertainty_ns = [0.05, 0.23]
 
-# div_sync from the control processor, counted from the clk_core pin, in both modes
+# div_sync, counted from the mean clk_core arrival at its port register, in both modes
 [[timing.port]]
 name = "div_sync"
 modes = ["func", "shift"]
