@@ -39,7 +39,7 @@ port                dir    width  clock          use
 ``scan_out``        out    20     ``scan_clk``   scan chain outputs
 ==================  =====  =====  =============  =========================================================================
 
-The west and east ports (``fe_*``, ``mod_*``, ``corr_*``) are timed from the mean clock arrival at their port registers, because the front end and modulator are built to the same insertion caps. The north register port is timed against ``clk_loop_out``. In functional mode ``scan_out`` is held low, because each chain's last register reaches its port through an AND with ``test_mode``.
+The west and east ports (``fe_*``, ``mod_*``, ``corr_*``) and ``div_sync`` are timed from the mean clock arrival at their port registers, because the front end and modulator are built to the same insertion caps. The north register port is timed against ``clk_loop_out``. In functional mode ``scan_out`` is held low, because each chain's last register reaches its port through an AND with ``test_mode``.
 
 ========================  ==================  ===============  =============
 ports                     clock               input delay      output delay
