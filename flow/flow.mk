@@ -70,3 +70,10 @@ FLAT_GDS = $(FLOW_WORK)/psync_flat.gds
 .PHONY: flat-gds
 flat-gds:
 	klayout -zz -r scripts/flat_gds.py -rd source=$(TOP_FINAL_RESULTS)/6_final.gds -rd target=$(FLAT_GDS)
+
+# supply feed points for both levels' sign-off drop, from the top's floorplan (scripts/feed_points.tcl);
+# the two files are committed
+.PHONY: feed-points
+feed-points:
+	FEED_RUN=$(FLOW_RUN) FEED_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_FEED=signoff/psync.feed.toml \
+	  TRACK_FEED=signoff/psync_track.feed.toml openroad -no_splash -exit -threads 1 scripts/feed_points.tcl

@@ -1,4 +1,5 @@
-include = "signoff/psync.limits.toml"
+# the drop is fed at the ends of the TopMetal2 straps, where a chip's ring joins them (scripts/feed_points.tcl)
+include = ["signoff/psync.limits.toml", "signoff/psync.feed.toml"]
 design = "designs/psync.json"
 
 [vars]

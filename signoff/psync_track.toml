@@ -1,4 +1,5 @@
-include = "signoff/psync_track.limits.toml"
+# the drop is fed where the top's TopMetal2 straps cross the TopMetal1 supply pins (scripts/feed_points.tcl)
+include = ["signoff/psync_track.limits.toml", "signoff/psync_track.feed.toml"]
 design = "designs/psync_track.json"
 
 # the three clocks come from one divider at the hub and rise together on clk_core's edges
