@@ -10,8 +10,9 @@ if {[catch {
   set dbu [$block getDbUnitsPerMicron]
 
   # standard cells without fill, decap, taps and macros
-  # repair_timing -hold names its buffers hold<N>, under the module's path where it has one, and the
-  # top's engineering change (flow/psync/eco.tcl) names its delay cells eco_hold_<N>
+  # repair_timing -hold names its buffers hold<N>, under the module's path where it has one; the top's
+  # SRAM pin margins (flow/psync/macro_pins.tcl) and engineering change (flow/psync/eco.tcl) name their
+  # delay cells macro_hold_<N> and eco_hold_<N>
   set cell_area 0.0
   set hold_area 0.0
   set antenna_area 0.0
@@ -29,7 +30,7 @@ if {[catch {
       set antenna_area [expr {$antenna_area + $area}]
     }
     set name [$inst getName]
-    if {[regexp {(^|/)(hold\d+|eco_hold_\d+)$} $name]} {
+    if {[regexp {(^|/)(hold\d+|eco_hold_\d+|macro_hold_\d+)$} $name]} {
       incr holds
       set hold_area [expr {$hold_area + $area}]
       dict incr hold_masters [$master getName]
@@ -61,10 +62,33 @@ if {[catch {
     set stream [open $log]
     set text [read $stream]
     close $stream
-    foreach {line count} [regexp -all -inline -line {Inserted (\d+) hold buffers} $text] {
+    # repair_timing's hold table restarts its buffer column when a second pass begins, and RSZ-0032
+    # reports only the last pass, so each pass is counted at its last row
+    set section 0
+    foreach line [split $text "\n"] {
+      if {[regexp {RSZ-0046\]} $line]} {
+        set section 1
+        set last 0
+        set passes 0
+      } elseif {$section && [regexp {^\s*(\d+|final)\s*\|\s*\d+\s*\|\s*(\d+)\s*\|} $line -> row buffers]} {
+        if {$buffers < $last} {
+          incr passes $last
+        }
+        set last $buffers
+      } elseif {$section && [regexp {RSZ-0032\] Inserted (\d+) hold buffers} $line -> count]} {
+        if {$count != $last} {
+          error "$log: RSZ-0032 reports $count hold buffers, the table's last row $last"
+        }
+        incr inserted [expr {$passes + $last}]
+        set section 0
+      }
+    }
+    if {$section} {
+      error "$log: a hold repair table without its RSZ-0032 line"
+    }
+    foreach {line count} [regexp -all -inline -line {^(?:eco|macro pins): \S+ hold -?[0-9.]+ ns, (\d+) delay cells$} $text] {
       incr inserted $count
     }
-    incr inserted [regexp -all -line {^eco: \S+ eco_hold_\d+ ahead of } $text]
   }
 
   file mkdir $::env(REPORT_DIR)
