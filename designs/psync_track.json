@@ -76,7 +76,8 @@
       "+test=div_sync",
       "+test=backpressure",
       "+test=collisions",
-      "+test=nominal"
+      "+test=nominal",
+      "+test=track_drops"
     ]
   },
   "spec": "doc/spec.rst",

@@ -44,6 +44,7 @@ OP_END = 12
 OP_READ_DROPS = 14
 OP_SWEEP_DUMP = 15
 OP_WAITS = 16
+OP_MEAS_READY = 17
 
 FLAG_RESET_DURING = 1
 FLAG_SPLIT = 2
@@ -680,7 +681,7 @@ def finish(plan, base, length, out, extra=None):
 # KI_C of 0 to 3, turned by one partition from case to case, so that every loop sees small integrator steps
 GAINS = [0x0102, 0x0211, 0x1122, 0x0031]
 TURN = {"workload": 0, "resets": 1, "reset_min": 2, "handshake": 3, "div_sync": 1, "backpressure": 0,
-        "collisions": 2, "nominal": 3}
+        "collisions": 2, "nominal": 3, "track_drops": 1}
 CARRIER_BASES = [0, 419430, 0xFFF99999, 123456]
 
 
@@ -1500,6 +1501,127 @@ def case_nominal(out, seed):
     finish(plan, base, length, out)
 
 
+# psync_track alone: the bench drives the partition's own ports, cases named track_*
+
+def partition_residual(plan, starts, seeds, rng, noise=1.6):
+    """Residual bus of one partition: the slaves' codes from their start samples, a master epoch every spacing
+    samples from the preroll on, and windows open except in one stretch of 128 samples in five."""
+    length = plan.period
+    n = np.arange(length)
+    rate = FAST_CODE_BASE / 2**32
+    res_epoch = ((n >= plan.preroll) & ((n - plan.preroll) % plan.spacing == 0)).astype(np.int64)
+    res_mphase = np.floor(((0.37 + 5 * n / length) % 1.0) * 8).astype(np.int64) % 8
+    res_window = np.zeros(length, dtype=np.uint64)
+    signal = noise * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
+    for s in range(SLAVES):
+        gate = ((n >> 7) + s) % 5 != 0
+        res_window |= np.where(gate, np.uint64(1 << s), np.uint64(0))
+        chips = model.gold_code(seeds[s])
+        begin = plan.preroll + starts[s] + float(rng.uniform(-0.4, 0.4))
+        bpsk = 1 - 2 * chips[np.floor((n - begin) * rate).astype(np.int64) % model.CODE_LENGTH].astype(np.float64)
+        carrier = np.exp(2j * math.pi * (float(rng.uniform(0, 1)) + int(rng.integers(-1, 2)) * n / length))
+        signal = signal + float(rng.uniform(1.0, 3.0)) * bpsk * carrier
+    return {"res_i": np.clip(np.round(signal.real), -8, 7).astype(np.int64),
+            "res_q": np.clip(np.round(signal.imag), -8, 7).astype(np.int64),
+            "res_epoch": res_epoch, "res_mphase": res_mphase, "res_window": res_window}
+
+
+def emit_partition(plan, residual, taken, out):
+    folder = os.path.join(out, plan.name)
+    os.makedirs(folder, exist_ok=True)
+    packed = ((residual["res_epoch"] << 28) | (residual["res_mphase"] << 25) | (1 << 24)
+              | (residual["res_window"].astype(np.int64) << 8) | ((residual["res_i"] & 15) << 4)
+              | (residual["res_q"] & 15))
+    write_hex(os.path.join(folder, "stimulus.hex"), packed.tolist(), 8,
+              f"{plan.name} samples at the partition's ports, {{res_epoch, res_mphase, res_valid, res_window, "
+              "res_i, res_q}")
+    events = sorted(plan.events, key=lambda e: e.start)
+    words = []
+    for e in events:
+        words += e.words()
+    write_hex(os.path.join(folder, "events.hex"), words, 8, f"{plan.name} timed actions, 12 words each")
+    words = []
+    for d in taken:
+        words += [d["slave"], d["meas_code"], d["meas_carrier"], d["meas_freq"], d["sample"], d["meas_mref"]]
+    write_hex(os.path.join(folder, "corrections.hex"), words, 8,
+              f"{plan.name} measurements in the order the port transfers them, six words each: slave, meas_code, "
+              "meas_carrier, meas_freq, dump sample, meas_mref")
+    params = [plan.period, 0, plan.period, len(events), len(taken), plan.spacing, plan.preroll, model.CORRELATORS]
+    write_hex(os.path.join(folder, "params.hex"), params, 8,
+              f"{plan.name}: period, stream offset, length, events, measurements, spacing, preroll, correlators")
+
+
+def case_track_drops(out, seed):
+    """meas_ready held low across the first and second dumps of the partition's slaves: the first measurement
+    waits in the output register, every later one in its slave's slot, and each one that replaces an untaken one
+    counts in MEAS_DROPS. Once meas_ready rises, the port gives the held word and then each slave's newest."""
+    preroll = 400
+    starts = {s: 200 + 160 * s for s in range(SLAVES)}
+    length = preroll + 2 * FRAME + max(starts.values()) + 700
+    plan = Plan("track_drops", length, FRAME, preroll)
+    rng = np.random.default_rng(seed)
+    seeds = {s: 1 + ((s * 389 + 77) % 16382) for s in range(SLAVES)}
+    residual = partition_residual(plan, starts, seeds, rng)
+    dump = {(s, k): preroll + starts[s] + k * FRAME for s in range(SLAVES) for k in (1, 2)}
+
+    plan.batch(20, preroll - 40)
+    plan.write(partition_address(0, LOOP_GAINS), GAINS[1])
+    plan.write(partition_address(0, CODE_BASE), FAST_CODE_BASE)
+    plan.write(partition_address(0, CARRIER_BASE), CARRIER_BASES[1])
+    for s in range(SLAVES):
+        plan.write(partition_address(0, SLAVE_SEED + s), seeds[s])
+    for s in range(SLAVES):
+        plan.write(partition_address(0, SLAVE_CTRL + s), 3 | (starts[s] << 2))
+    plan.read(partition_address(0, LOOP_GAINS), GAINS[1])
+    plan.close()
+
+    # the first measurement of slave 0 is taken at once; meas_ready falls before the next one
+    ready = []
+    plan.batch(dump[(0, 1)] + 80, dump[(1, 1)] - 40)
+    ready.append((plan.cursor, 0))
+    plan.op(OP_MEAS_READY, data=0)
+    plan.close()
+    plan.batch(dump[(SLAVES - 1, 1)] + 200, dump[(0, 2)] - 200)
+    plan.read(partition_address(0, MEAS_DROPS), resolve=lambda m, e: (m.meas_drops(e.start), model.MASK32))
+    for s in range(SLAVES):
+        read_register(plan, partition_address(0, SLAVE_STATUS + s),
+                      lambda m, t, s=s: m.write_pointer(0, s, t) | (int(m.slave_active(0, s, t)) << 8),
+                      mask=0x11F, quiet=None)
+    plan.close()
+
+    # after the second dumps: the count, then meas_ready high, then rst_loop_n clears the count
+    plan.batch(dump[(SLAVES - 1, 2)] + 100, length - 20)
+    plan.read(partition_address(0, MEAS_DROPS), resolve=lambda m, e: (m.meas_drops(e.start), model.MASK32))
+    ready.append((plan.cursor, 1))
+    plan.op(OP_MEAS_READY, data=1, duration=40)
+    plan.read(partition_address(0, MEAS_DROPS), resolve=lambda m, e: (m.meas_drops(e.start), model.MASK32))
+    plan.reset(model.RESET_LOOP)
+    plan.read(partition_address(0, MEAS_DROPS), 0)
+    plan.read(partition_address(0, LOOP_GAINS), 0)
+    plan.op(OP_END)
+    plan.close()
+
+    loop_resets = [k for k, mask in plan.resets if mask & model.RESET_LOOP]
+    block = model.Block.partition_alone(residual, plan.writes, loop_resets)
+    samples = sorted(d["sample"] for d in block.dumps)
+    for k, _ in ready:
+        assert all(abs(k - d) > 60 for d in samples), f"{plan.name}: meas_ready changes near a dump at {k}"
+    assert all(d["sample"] == dump[(d["slave"], 1 + i)] for s in range(SLAVES)
+               for i, d in enumerate([d for d in block.dumps if d["slave"] == s])), "dumps off their plan"
+    taken = block.measurement_port(0, ready)
+    resolve_reads(plan, block)
+    problems = quiet_check(plan, block)
+    if problems:
+        raise SystemExit(f"{plan.name}: " + "; ".join(problems[:10]))
+    emit_partition(plan, residual, taken, out)
+    drops = block.meas_drops(length)
+    exponents = sorted({d["record"] >> 60 for d in block.dumps})
+    print(f"{plan.name}: {length} samples, {len(block.dumps)} dumps, {len(taken)} measurements taken, "
+          f"{block.drop_counts[-2][1] if len(block.drop_counts) > 1 else 0} counted in MEAS_DROPS before rst_loop_n, "
+          f"{len(plan.events)} events, exponents {exponents}")
+    return block
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -1509,6 +1631,7 @@ CASES = {
     "backpressure": case_backpressure,
     "collisions": case_collisions,
     "nominal": case_nominal,
+    "track_drops": case_track_drops,
 }
 
 

@@ -58,6 +58,10 @@ STAMP_FIRST = 5
 POWER_UP_RESET = -1
 
 
+# a partition driven alone has no pipeline before it: sample n has the stamp n + 1
+PARTITION_ORIGIN = -1
+
+
 def stamp_origin(k):
     return k + SMP_LOST_AFTER + 1 - STAMP_FIRST
 
@@ -774,6 +778,88 @@ class Block:
         self.run_slaves()
         self.run_combiner()
         return self
+
+    # one partition driven at its own ports
+
+    @classmethod
+    def partition_alone(cls, residual, writes, loop_resets=()):
+        """Model of psync_track alone, from its residual ports: sample n is the one driven after the n-th clk_smp
+        edge from the release of its resets, so every sample is valid and has the stamp n + 1."""
+        block = cls.__new__(cls)
+        n_total = len(residual["res_i"])
+        block.length = n_total
+        block.writes = sorted(writes, key=lambda w: w[0])
+        block.resets = [(k, RESET_LOOP) for k in loop_resets]
+        block.ready_changes = []
+        block.loop_resets = sorted(loop_resets)
+        block.smp_resets = []
+        block.core_resets = []
+        block.registers = RegisterTimeline(block.writes, block.loop_resets)
+        block.valid = np.ones(n_total, dtype=bool)
+        block.origins = [PARTITION_ORIGIN]
+        block.era = np.zeros(n_total, dtype=np.int32)
+        block.res_i = np.asarray(residual["res_i"], dtype=np.int8)
+        block.res_q = np.asarray(residual["res_q"], dtype=np.int8)
+        block.mod_epoch = np.asarray(residual["res_epoch"], dtype=np.int64)
+        block.mod_phase = np.asarray(residual["res_mphase"], dtype=np.int64)
+        # the window bits of the partition are those of network IDs 0 to SLAVES - 1
+        block.windows = np.asarray(residual["res_window"], dtype=np.uint64)
+        msample = np.full(n_total, MSAMPLE_LAST, dtype=np.int32)
+        epoch_of = np.full(n_total, -1, dtype=np.int64)
+        m = MSAMPLE_LAST
+        latest = -1
+        block.epochs = []
+        for n in range(n_total):
+            if block.mod_epoch[n]:
+                m = 0
+                latest = n
+                block.epochs.append(n)
+            elif m < MSAMPLE_LAST:
+                m += 1
+            msample[n] = m
+            epoch_of[n] = latest
+        block.msample = msample
+        block.epoch_of = epoch_of
+        block.run_slaves()
+        return block
+
+    def measurement_port(self, p, ready_changes, latency=LOOP_LATENCY // 2):
+        """The words that partition p's measurement port transfers, in order, for meas_ready levels that change at
+        samples well away from the measurements (meas_ready is high at the start). A measurement moves to the
+        output register at once when that is empty, and otherwise into its slave's slot, where it replaces an
+        untaken one and MEAS_DROPS counts one. While meas_ready is high the output register is taken and refilled
+        from the full slots, lowest slave first. rst_loop_n empties the slots and the register and clears the
+        count."""
+        events = [(d["sample"] + latency, 1, d) for d in self.dumps if d["partition"] == p]
+        events += [(k, 0, level) for k, level in ready_changes]
+        events += [(k, 2, None) for k in self.loop_resets]
+        ready = 1
+        held = None
+        slots = {}
+        drops = 0
+        taken = []
+        self.drop_counts = [(-1, 0)]
+        for k, kind, item in sorted(events, key=lambda e: (e[0], e[1])):
+            if kind == 0:
+                ready = item
+            elif kind == 2:
+                held = None
+                slots = {}
+                drops = 0
+            elif held is None:
+                held = item
+            else:
+                if item["slave"] in slots:
+                    drops += 1
+                slots[item["slave"]] = item
+            while ready and held is not None:
+                taken.append(held)
+                held = slots.pop(min(slots)) if slots else None
+            self.drop_counts.append((k, drops))
+        return taken
+
+    def meas_drops(self, sample):
+        return [count for k, count in self.drop_counts if k < sample][-1]
 
 
 TIMED = 1

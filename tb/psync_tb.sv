@@ -27,6 +27,7 @@ module psync_tb;
   localparam int OP_READ_DROPS = 14;
   localparam int OP_SWEEP_DUMP = 15;
   localparam int OP_WAITS = 16;
+  localparam int OP_MEAS_READY = 17;
 
   localparam int FLAG_RESET_DURING = 1;
   localparam int FLAG_SPLIT = 2;
@@ -215,7 +216,11 @@ module psync_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.5193;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    // a case named track_* drives the partition alone, and psync's clock stays still
+    if (alone_case())
+      alone_clocks();
+    else
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
   always @(posedge clk_core) begin
@@ -1148,21 +1153,290 @@ module psync_tb;
     $display("BENCH NOTE test %s: %0d samples, %0d actions, %0d corrections expected, clk_core %0.4f ns", test_name,
              run_length, event_count, correction_count, period_ns);
 
-    // clocks running, div_sync pulsed, then the resets released
-    repeat (5) @(posedge clk_core);
-    #1;
-    div_sync = 1'b1;
-    @(posedge clk_core);
-    #1;
-    div_sync = 1'b0;
-    wait (synced);
-    repeat (16) @(posedge clk_core);
-    #1;
-    rst_core_n = 1'b1;
-    rst_smp_n = 1'b1;
-    rst_loop_n = 1'b1;
-    run_events();
+    if (alone_case()) begin
+      alone_start();
+      alone_events();
+    end else begin
+      // clocks running, div_sync pulsed, then the resets released
+      repeat (5) @(posedge clk_core);
+      #1;
+      div_sync = 1'b1;
+      @(posedge clk_core);
+      #1;
+      div_sync = 1'b0;
+      wait (synced);
+      repeat (16) @(posedge clk_core);
+      #1;
+      rst_core_n = 1'b1;
+      rst_smp_n = 1'b1;
+      rst_loop_n = 1'b1;
+      run_events();
+    end
   end
+
+  // psync_track alone, driven at its own ports by the cases named track_*. Its three clocks rise together from
+  // one process, clk_smp every second and clk_loop every fourth clk_core edge, as psync_clkgen gives them. Sample
+  // n of a case is driven after the n-th clk_smp edge from the release of the resets, so it has the stamp n + 1.
+  logic a_clk_core = 1'b0;
+  logic a_clk_smp = 1'b0;
+  logic a_clk_loop = 1'b0;
+  logic a_rst_core_n = 1'b0;
+  logic a_rst_smp_n = 1'b0;
+  logic a_rst_loop_n = 1'b0;
+  logic [3:0] a_res_i = '0;
+  logic [3:0] a_res_q = '0;
+  logic a_res_valid = 1'b0;
+  logic [SLAVES-1:0] a_res_window = '0;
+  logic a_res_epoch = 1'b0;
+  logic [2:0] a_res_mphase = '0;
+  logic a_cfg_req = 1'b0;
+  logic a_cfg_write = 1'b0;
+  logic [7:0] a_cfg_addr = '0;
+  logic [31:0] a_cfg_wdata = '0;
+  logic a_cfg_ack;
+  logic [31:0] a_cfg_rdata;
+  logic a_meas_valid;
+  logic a_meas_ready = 1'b1;
+  logic [3:0] a_meas_slave;
+  logic [23:0] a_meas_code;
+  logic [15:0] a_meas_carrier;
+  logic [23:0] a_meas_freq;
+  logic [19:0] a_meas_mref;
+  logic [3:0] a_scan_out;
+
+  psync_track alone (
+    .clk_core(a_clk_core),
+    .clk_smp(a_clk_smp),
+    .clk_loop(a_clk_loop),
+    .rst_core_n(a_rst_core_n),
+    .rst_smp_n(a_rst_smp_n),
+    .rst_loop_n(a_rst_loop_n),
+    .res_i(a_res_i),
+    .res_q(a_res_q),
+    .res_valid(a_res_valid),
+    .res_window(a_res_window),
+    .res_epoch(a_res_epoch),
+    .res_mphase(a_res_mphase),
+    .cfg_req(a_cfg_req),
+    .cfg_write(a_cfg_write),
+    .cfg_addr(a_cfg_addr),
+    .cfg_wdata(a_cfg_wdata),
+    .cfg_ack(a_cfg_ack),
+    .cfg_rdata(a_cfg_rdata),
+    .meas_valid(a_meas_valid),
+    .meas_ready(a_meas_ready),
+    .meas_slave(a_meas_slave),
+    .meas_code(a_meas_code),
+    .meas_carrier(a_meas_carrier),
+    .meas_freq(a_meas_freq),
+    .meas_mref(a_meas_mref),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(4'd0),
+    .scan_out(a_scan_out)
+  );
+
+  bit a_stream = 1'b0;
+  bit a_ready_level = 1'b1;
+  int a_taken = 0;
+  logic a_valid_before = 1'b0;
+  logic a_ready_before = 1'b1;
+  logic [3:0] a_slave_before;
+  logic [83:0] a_word_before;
+
+  function automatic bit alone_case();
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      return 1'b0;
+    return name.len() > 6 && name.substr(0, 5) == "track_";
+  endfunction
+
+  task automatic alone_clocks();
+    logic [1:0] phase;
+    logic [1:0] last;
+    bit smp_rose;
+    bit loop_rose;
+    phase = 2'd0;
+    forever begin
+      #(period_ns / 2.0);
+      last = phase;
+      phase = phase - 2'd1;
+      a_clk_core = 1'b1;
+      a_clk_smp = phase[0];
+      a_clk_loop = phase[1];
+      core_edges++;
+      smp_rose = phase[0] && !last[0];
+      loop_rose = phase[1] && !last[1];
+      if (loop_rose)
+        loop_edges++;
+      if (smp_rose)
+        smp_edge_time = $realtime;
+      #(period_ns / 2.0);
+      a_clk_core = 1'b0;
+      // outputs sampled and inputs driven at the falling edge
+      if (smp_rose && a_stream) begin
+        smp_index++;
+        alone_drive(smp_index);
+      end
+      if (loop_rose)
+        alone_monitor();
+    end
+  endtask
+
+  task automatic alone_drive(int index);
+    logic [31:0] word;
+    word = index < period ? stimulus[index] : 32'd0;
+    a_res_valid = index < period;
+    a_res_epoch = word[28];
+    a_res_mphase = word[27:25];
+    a_res_window = word[8 +: SLAVES];
+    a_res_i = word[7:4];
+    a_res_q = word[3:0];
+  endtask
+
+  // one step per clk_loop edge: the word taken at the edge, and a waiting word held unchanged
+  function automatic void alone_monitor();
+    if (finished)
+      return;
+    if (!a_rst_loop_n) begin
+      if (a_meas_valid !== 1'b0)
+        fail("meas_valid high while rst_loop_n is low");
+      a_valid_before = 1'b0;
+    end else begin
+      if ($isunknown({a_meas_valid, a_cfg_ack}) && a_stream)
+        fail("partition control output unknown");
+      if (a_valid_before && a_ready_before)
+        alone_take(a_slave_before, a_word_before);
+      else if (a_valid_before) begin
+        if (a_meas_valid !== 1'b1)
+          fail("meas_valid fell before the word was taken");
+        else if ({a_meas_slave, a_meas_code, a_meas_carrier, a_meas_freq, a_meas_mref} !==
+                 {a_slave_before, a_word_before})
+          fail("measurement word changed while it waited for meas_ready");
+        else
+          pass_check();
+      end
+      a_valid_before = a_meas_valid;
+    end
+    a_slave_before = a_meas_slave;
+    a_word_before = {a_meas_code, a_meas_carrier, a_meas_freq, a_meas_mref};
+    a_meas_ready = a_ready_level;
+    a_ready_before = a_meas_ready;
+  endfunction
+
+  function automatic void alone_take(logic [3:0] slave, logic [83:0] word);
+    int i;
+    logic [83:0] expected;
+    i = CORRECTION_WORDS * a_taken;
+    if (verbose)
+      $display("BENCH NOTE measurement %0d of slave %0d at sample %0d: %h", a_taken, slave, smp_index, word);
+    if (a_taken >= correction_count) begin
+      fail($sformatf("unexpected measurement of slave %0d: %h", slave, word));
+      return;
+    end
+    expected = {corrections[i + 1][23:0], corrections[i + 2][15:0], corrections[i + 3][23:0], corrections[i + 5][19:0]};
+    if (slave != corrections[i][3:0] || word != expected)
+      fail($sformatf("measurement %0d is slave %0d {code, carrier, freq, mref} %h, expected slave %0d %h (dump at sample %0d)",
+                     a_taken, slave, word, corrections[i][3:0], expected, corrections[i + 4]));
+    else
+      pass_check();
+    a_taken++;
+  endfunction
+
+  task automatic alone_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output int edges);
+    @(posedge a_clk_loop);
+    @(negedge a_clk_core);
+    a_cfg_req = 1'b1;
+    a_cfg_write = write;
+    a_cfg_addr = addr;
+    a_cfg_wdata = wdata;
+    edges = 0;
+    forever begin
+      @(posedge a_clk_loop);
+      @(negedge a_clk_core);
+      edges++;
+      if (a_cfg_ack === 1'b1)
+        break;
+      if (edges > 4000) begin
+        fail($sformatf("no cfg_ack for address %h", addr));
+        break;
+      end
+    end
+    rdata = a_cfg_rdata;
+    a_cfg_req = 1'b0;
+    a_cfg_write = 1'b0;
+    @(posedge a_clk_loop);
+    @(negedge a_clk_core);
+    if (a_cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack still high one clk_loop edge after cfg_req fell, address %h", addr));
+  endtask
+
+  task automatic alone_start();
+    repeat (20) @(posedge a_clk_core);
+    @(posedge a_clk_smp);
+    #1;
+    a_rst_core_n = 1'b1;
+    a_rst_smp_n = 1'b1;
+    a_rst_loop_n = 1'b1;
+    smp_index = -1;
+    a_stream = 1'b1;
+  endtask
+
+  task automatic alone_events();
+    logic [31:0] rdata;
+    int edges;
+    for (int e = 0; e < event_count; e++) begin
+      int op;
+      logic [31:0] reset_field;
+      op = events[EVENT_WORDS * e + 2][31:24];
+      wait_sample(events[EVENT_WORDS * e]);
+      case (op)
+        OP_WRITE, OP_READ: begin
+          alone_access(op == OP_WRITE, events[EVENT_WORDS * e + 3][7:0], events[EVENT_WORDS * e + 4], rdata, edges);
+          // the partition raises cfg_ack on the clk_loop edge that first samples cfg_req
+          if (edges != 1)
+            fail($sformatf("partition address %h acknowledged after %0d clk_loop edges, expected 1",
+                           events[EVENT_WORDS * e + 3][7:0], edges));
+          else
+            pass_check();
+          if (op == OP_READ)
+            check_read(events[EVENT_WORDS * e + 3][11:0], rdata, events[EVENT_WORDS * e + 5],
+                       events[EVENT_WORDS * e + 6], 32'd0);
+        end
+        OP_MEAS_READY: a_ready_level = events[EVENT_WORDS * e + 4][0];
+        OP_RESET: begin
+          reset_field = events[EVENT_WORDS * e + 10];
+          #1;
+          if (reset_field[0])
+            a_rst_core_n = 1'b0;
+          if (reset_field[1])
+            a_rst_smp_n = 1'b0;
+          if (reset_field[2])
+            a_rst_loop_n = 1'b0;
+          repeat (reset_field[31:16]) @(posedge a_clk_core);
+          #1;
+          a_rst_core_n = 1'b1;
+          a_rst_smp_n = 1'b1;
+          a_rst_loop_n = 1'b1;
+        end
+        OP_END: begin
+          if (a_taken != correction_count)
+            fail($sformatf("%0d of %0d measurements taken", a_taken, correction_count));
+          else
+            pass_check();
+          $display("BENCH NOTE %0d measurements taken at the partition's port", a_taken);
+          finish_run("end of case");
+          return;
+        end
+        default: fail($sformatf("operation %0d is not for a partition alone", op));
+      endcase
+      if (smp_index > events[EVENT_WORDS * e + 1])
+        fail($sformatf("event %0d (operation %0d) planned for sample %0d ended at %0d, after its deadline %0d", e,
+                       op, events[EVENT_WORDS * e], smp_index, events[EVENT_WORDS * e + 1]));
+    end
+    finish_run("events exhausted");
+  endtask
 
   // watchdog
   initial begin
