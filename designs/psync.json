@@ -71,7 +71,8 @@
       "+test=backpressure",
       "+test=collisions",
       "+test=nominal",
-      "+test=track_drops"
+      "+test=track_drops",
+      "+test=history_wait"
     ]
   },
   "spec": "doc/spec.rst",

@@ -681,7 +681,7 @@ def finish(plan, base, length, out, extra=None):
 # KI_C of 0 to 3, turned by one partition from case to case, so that every loop sees small integrator steps
 GAINS = [0x0102, 0x0211, 0x1122, 0x0031]
 TURN = {"workload": 0, "resets": 1, "reset_min": 2, "handshake": 3, "div_sync": 1, "backpressure": 0,
-        "collisions": 2, "nominal": 3, "track_drops": 1}
+        "collisions": 2, "nominal": 3, "track_drops": 1, "history_wait": 2}
 CARRIER_BASES = [0, 419430, 0xFFF99999, 123456]
 
 
@@ -1368,6 +1368,8 @@ def case_collisions(out, seed):
                         timing=(1 << 17) | ((s % 2) << 8) | (8 + offset), deadline=dump + 100, anchor=(p, s))
         event.resolve = combiner_collide(ident, epoch)
         event.start = dump
+        # one combiner take meets the read, since the dumps near it come one at a time
+        event.reset = 1
         plan.close()
 
     # every slave of partition 1 dumping in one sample: every record and entry kept
@@ -1411,6 +1413,7 @@ def case_collisions(out, seed):
                     event.anchor = (p, s)
                     if w == 0:
                         event.timing = (1 << 17) | ((s % 2) << 8) | (8 + number % 10 - 4)
+                        event.reset = 1
             plan.close()
     plan.batch(plan.epoch(6) + max(starts.values()) + 100, plan.epoch(7) - 20)
     plan.op(OP_WAITS, data=0xF)
@@ -1496,6 +1499,64 @@ def case_nominal(out, seed):
 
     length = plan.cursor + 400
     plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+    finish(plan, base, length, out)
+
+
+def case_history_wait(out, seed):
+    """Combiner history word 0 reads timed across the combiner takes: in the first round of dumps, whose first
+    measurements form no correction, and in the second while corr_ready is held low, so that the correction
+    register is full at every entry write. Each read meets one take, since the dumps come 64 samples apart."""
+    plan = Plan("history_wait", FRAME, SHORT, 4200)
+    starts, slaves, words, base = short_frame(plan, seed)
+
+    plan.batch(40, plan.preroll - 80)
+    configure_short(plan, slaves, words, 7)
+    plan.close()
+
+    order = sorted(starts, key=starts.get)
+
+    def timed_reads(frame, first):
+        for number, ident in enumerate(order[first::2]):
+            p, s = divmod(ident, SLAVES)
+            dump = plan.epoch(frame) + starts[ident]
+            other = (ident + 9) % NETWORK
+            plan.batch(dump - 40, dump + 60)
+            plan.write(HISTORY_INDEX, other << 5, model_write=False)
+
+            def resolve(m, e, other=other):
+                written = m.combiner_entry(other, 0, e.start)
+                if written is None:
+                    return 0, 0
+                value, mask, aux = entry_word(m, written, 0)
+                e.aux = (aux & ~0xFF) | LATENCY_NONE
+                return value, mask
+            event = plan.read(HISTORY_DATA, cls=LATENCY_NONE, resolve=resolve)
+            event.start = dump
+            event.anchor = (p, s)
+            event.timing = (1 << 17) | ((s % 2) << 8) | (3 + number % 12)
+            # the combiner takes that can meet the read
+            event.reset = 1
+            plan.close()
+
+    # first measurements: the take reads the previous entry and writes the new one, and no correction is formed
+    timed_reads(5, 0)
+    plan.batch(plan.epoch(6) + 100, plan.epoch(6) + 300)
+    plan.op(OP_CORR_READY, data=0)
+    plan.ready.append((plan.cursor - 4, 0))
+    plan.close()
+    # second measurements with corr_ready low: the first correction waits, and every later one is dropped
+    timed_reads(10, 1)
+    plan.batch(plan.epoch(11) + 100, plan.epoch(11) + 1900)
+    plan.op(OP_CORR_READY, data=1)
+    plan.ready.append((plan.cursor - 4, 1))
+    plan.op(OP_READ_DROPS, duration=16, addr=CORR_DROPS, aux=LATENCY_TOP)
+    plan.read(CORR_DROPS, resolve=lambda m, e: (m.corr_drops(e.start), model.MASK32), quiet="dumps")
+    plan.close()
+
+    length = plan.epoch(12) + 100
+    plan.batch(length - 80, length)
     plan.op(OP_END)
     plan.close()
     finish(plan, base, length, out)
@@ -1632,6 +1693,7 @@ CASES = {
     "collisions": case_collisions,
     "nominal": case_nominal,
     "track_drops": case_track_drops,
+    "history_wait": case_history_wait,
 }
 
 

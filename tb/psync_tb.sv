@@ -482,17 +482,46 @@ module psync_tb;
       pass_check();
   endfunction
 
-  // a history read that meets a unit waits for it, at most a clk_loop cycle for each of two accesses
-  function automatic void check_history_wait(logic [11:0] addr, int latency);
+  // A combiner history read waits for every combiner access that meets it (doc/interface.rst, Combiner history):
+  // a take holds the SRAM for two clk_loop cycles, the previous entry's read and the new entry's write, so a
+  // read that n takes meet is acknowledged at most 3 + 2n edges after reg_req is first seen. Takes follow each
+  // other every second cycle while partitions offer, at most one for each slave ID, so n is at most 24. The case
+  // gives n for a read that it times against known takes. A partition history read waits at most a clk_loop
+  // cycle for each of two accesses.
+  localparam int COMBINER_TAKE_CYCLES = 2;
+  int combiner_wait_max = 0;
+
+  function automatic int combiner_bound(int takes);
+    return COMBINER_FETCH + COMBINER_TAKE_CYCLES * takes;
+  endfunction
+
+  function automatic void check_history_wait(logic [11:0] addr, int latency, int takes);
     int base;
     base = -1;
-    if (addr == REG_HISTORY_DATA)
-      base = COMBINER_FETCH;
+    if (addr == REG_HISTORY_DATA) begin
+      if (latency > combiner_wait_max)
+        combiner_wait_max = latency;
+      if (verbose)
+        $display("BENCH NOTE combiner history read at sample %0d acknowledged after %0d edges", smp_index, latency);
+      if (latency > combiner_bound(takes))
+        fail($sformatf("combiner history read waited %0d clk_loop edges; with %0d combiner takes meeting it the bound is %0d",
+                       latency, takes, combiner_bound(takes)));
+      else
+        pass_check();
+      return;
+    end
     if (addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7 && addr[7:0] == 8'h02 && partition_base >= 0)
       base = partition_base + 2;
     if (base >= 0 && latency > base + 2)
       fail($sformatf("history read of %h waited %0d clk_loop edges, uncontended reads take %0d", addr, latency,
                      base));
+  endfunction
+
+  // the combiner takes that a read may meet, as the case gives them in the reset word of a read without a reset
+  function automatic int takes_of(int e);
+    if (events[EVENT_WORDS * e + 2][0] || events[EVENT_WORDS * e + 10] == 0)
+      return NETWORK_SLAVES;
+    return events[EVENT_WORDS * e + 10];
   endfunction
 
   // every sweep of reads across the track_loop reads of a partition must meet one of them
@@ -762,7 +791,7 @@ module psync_tb;
       access(write, addr, events[EVENT_WORDS * e + 4], rdata, latency);
     check_latency(cls, latency, addr);
     if (cls == 0 && !write)
-      check_history_wait(addr, latency);
+      check_history_wait(addr, latency, takes_of(e));
     if (!write)
       check_read(addr, rdata, events[EVENT_WORDS * e + 5], events[EVENT_WORDS * e + 6], events[EVENT_WORDS * e + 11]);
   endtask
@@ -959,8 +988,11 @@ module psync_tb;
     if (split)
       access(1'b0, REG_HISTORY_DATA, 32'd0, words[0], latency);
     wait_timing(events[EVENT_WORDS * e], events[EVENT_WORDS * e + 9]);
-    for (int w = split ? 1 : 0; w < 4; w++)
+    for (int w = split ? 1 : 0; w < 4; w++) begin
       access(1'b0, REG_HISTORY_DATA, 32'd0, words[w], latency);
+      if (w == 0)
+        check_history_wait(REG_HISTORY_DATA, latency, takes_of(e));
+    end
     old_match = 1'b1;
     new_match = !split;
     for (int w = 0; w < 4; w++) begin
@@ -1049,6 +1081,8 @@ module psync_tb;
     for (int c = 1; c < 9; c++)
       if (latency_seen[c] > 0)
         $display("BENCH NOTE register latency class %0d: up to %0d clk_loop edges", c, latency_seen[c]);
+    if (combiner_wait_max > 0)
+      $display("BENCH NOTE combiner history reads next to combiner takes: up to %0d clk_loop edges", combiner_wait_max);
     if (latency_max > 0)
       $display("BENCH NOTE longest correction latency %0d clk_loop edges after the dump strobe", latency_max);
   endtask

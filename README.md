@@ -66,8 +66,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - At `CORRELATORS` = 5 several fields overflow (`signoff/pending`, `registers_five`).
 - `make signoff` ran once from a clean checkout of `2723c4c` (`runs/make-signoff.rst`): `signoff: 5 passed, 2 failed`; it has not been repeated since the engineering-change stage was added. In that run the partition's hold-buffer check failed its own consistency test (386 instances named `hold<N>` against 327 that the flow's `RSZ-0032` lines report); the cause was not found, and the check passes on run `r4` (364 and 364).
 - Mutant survivors: `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
-- The partition's `MEAS_DROPS` counter is never counted by a bench run, since the combiner at the top never withholds `meas_ready`.
-- A combiner history read that meets a combiner take can wait longer than the one `clk_loop` cycle that the interface document states, while other partitions keep offering measurements; the bench allows two extra edges and no run exceeded them.
+- **Combiner history wait.** A `HISTORY_DATA` word 0 read may wait two `clk_loop` cycles for each combiner take that meets it (the previous entry's read and the new entry's write), 3 + 2n edges for n takes and at most 51 (`doc/interface.rst`, Combiner history), and the bench asserts that bound. `psync_combiner` also holds the read in the cycle after an entry write that finds `corr_valid` high (its `PENDING` stage), when the SRAM is idle, so a read that meets one take while the correction register is full is acknowledged after 6 edges against 5. Bench run `history_wait` fails on it (`signoff/pending`); the RTL is frozen and was not changed. While it fails, the mutant check cannot run on `signoff/psync.toml`, since every run must pass with no mutant on.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder.
 
