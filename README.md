@@ -47,7 +47,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 | scan shift through every chain | 20 chains | 20 chains, lengths 242 to 1,340 | `make scan-sim` |
 | slave update rate | at least 100% | 100.00% | bench run `workload` |
 | correction latency | 14 `clk_loop` cycles | 11 | bench run `workload` |
-| coverage | 90% of lines and branches | 98.87% and 98.33% top, 98.68% and 98.40% partition | sign-off |
+| coverage | 90% of lines and branches | 99.10% and 98.61% top (without run `history_wait`, which fails and stops the check), 99.12% and 98.93% partition | sign-off |
 | partition start utilization | 53% | 53.22% at floorplan, 60.22% routed | `make utilization` |
 | top aspect ratio | at most 1.5 | 1.14 (2,599.20 x 2,959.74 um) | `make utilization` |
 | channels between partitions | at most 40 um | 39.84 um | `make utilization` |
@@ -65,7 +65,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - The static drop is fed over the supply pins' whole length, which is optimistic, and Metal5 crosses only the partition's SRAMs.
 - At `CORRELATORS` = 5 several fields overflow (`signoff/pending`, `registers_five`).
 - `make signoff` ran once from a clean checkout of `2723c4c` (`runs/make-signoff.rst`): `signoff: 5 passed, 2 failed`; it has not been repeated since the engineering-change stage was added. In that run the partition's hold-buffer check failed its own consistency test (386 instances named `hold<N>` against 327 that the flow's `RSZ-0032` lines report); the cause was not found, and the check passes on run `r4` (364 and 364).
-- Mutant survivors: `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
+- Mutant survivors (measured once at `f790866` on a scratch configuration without run `history_wait`: 29 of 30 and 19 of 20 caught, 96.7% and 95.0%): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
 - **Combiner history wait.** A `HISTORY_DATA` word 0 read may wait two `clk_loop` cycles for each combiner take that meets it (the previous entry's read and the new entry's write), 3 + 2n edges for n takes and at most 51 (`doc/interface.rst`, Combiner history), and the bench asserts that bound. `psync_combiner` also holds the read in the cycle after an entry write that finds `corr_valid` high (its `PENDING` stage), when the SRAM is idle, so a read that meets one take while the correction register is full is acknowledged after 6 edges against 5. Bench run `history_wait` fails on it (`signoff/pending`); the RTL is frozen and was not changed. While it fails, the mutant check cannot run on `signoff/psync.toml`, since every run must pass with no mutant on.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder.
