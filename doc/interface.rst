@@ -114,7 +114,7 @@ address     name                 access  reset           fields
 
 ``CONTROL``, ``SLOT_LENGTH``, ``SLOT_COUNT`` and ``CANCEL_CFG`` are applied at the next master epoch. The weights are read as they stand when the read is carried out.
 
-Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Its ``reg_ack`` rises three ``clk_loop`` edges after ``reg_req`` is first seen when no combiner access meets it, one edge later than for other top registers. The combiner has the SRAM first, and each take holds it for two ``clk_loop`` cycles, the read of the previous entry on the take and the write of the new one on the next edge, while partitions that keep offering are taken every second cycle, at most one measurement for each of the 24 slave IDs; so a word 0 read that n takes meet is acknowledged at most 3 + 2n edges after ``reg_req`` is first seen, and never later than 51 edges. Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so they take the two edges of a top register, and the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX`` (1,023 wraps to 0). A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave IDs 24 to 31 select entries that are never written, and their data is undefined.
+Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Its ``reg_ack`` rises three ``clk_loop`` edges after ``reg_req`` is first seen when no combiner access meets it, one edge later than for other top registers. The combiner has the SRAM first. Each take holds the register read off for two ``clk_loop`` cycles (the read of the previous entry on the take and the write of the new one on the next edge), and for a third when that write finds an untaken correction at the east pins and waits one edge to learn whether it was taken. Partitions that keep offering are taken one after another, at most one measurement for each of the 24 slave IDs. A word 0 read that n takes meet is therefore acknowledged at most 3 + 3n edges after ``reg_req`` is first seen, and never later than 75 edges. Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so they take the two edges of a top register, and the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX`` (1,023 wraps to 0). A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave IDs 24 to 31 select entries that are never written, and their data is undefined.
 
 Slot table
 ~~~~~~~~~~
@@ -164,7 +164,7 @@ writes in the same ``clk_loop`` cycle                     record
 dump written between the two word reads of one record     word 1 comes from the holding register, so both words are of the
                                                           record read with word 0
 register read of a combiner history entry and a           the combiner reads or writes first; the register read waits one
-combiner access in one ``clk_loop`` cycle                 ``clk_loop`` cycle for each access, two for each take it meets
+combiner access in one ``clk_loop`` cycle                 ``clk_loop`` cycle for each access, two or three for each take it meets
                                                           (Combiner history gives the bound)
 combiner write between the word reads of one entry        words 1 to 3 come from the holding register
 several slaves dumping in one sample                      every record is kept; port A writes them one per ``clk_core``

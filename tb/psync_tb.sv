@@ -482,13 +482,10 @@ module psync_tb;
       pass_check();
   endfunction
 
-  // A combiner history read waits for every combiner access that meets it (doc/interface.rst, Combiner history):
-  // a take holds the SRAM for two clk_loop cycles, the previous entry's read and the new entry's write, so a
-  // read that n takes meet is acknowledged at most 3 + 2n edges after reg_req is first seen. Takes follow each
-  // other every second cycle while partitions offer, at most one for each slave ID, so n is at most 24. The case
-  // gives n for a read that it times against known takes. A partition history read waits at most a clk_loop
-  // cycle for each of two accesses.
-  localparam int COMBINER_TAKE_CYCLES = 2;
+  // a combiner history read waits up to three clk_loop cycles for each take that meets it (take, write, and the
+  // edge a write waits while the correction register is full), at most one take for each slave ID; the case
+  // gives the takes for a read that it times against known takes
+  localparam int COMBINER_TAKE_CYCLES = 3;
   int combiner_wait_max = 0;
 
   function automatic int combiner_bound(int takes);

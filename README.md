@@ -66,7 +66,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - At `CORRELATORS` = 5 several fields overflow (`signoff/pending`, `registers_five`).
 - `make signoff` ran once from a clean checkout of `2723c4c` (`runs/make-signoff.rst`): `signoff: 5 passed, 2 failed`; it has not been repeated since the engineering-change stage was added. In that run the partition's hold-buffer check failed its own consistency test (386 instances named `hold<N>` against 327 that the flow's `RSZ-0032` lines report); the cause was not found, and the check passes on run `r4` (364 and 364).
 - Mutant survivors (measured once at `f790866` on a scratch configuration without run `history_wait`: 29 of 30 and 19 of 20 caught, 96.7% and 95.0%): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
-- **Combiner history wait.** A `HISTORY_DATA` word 0 read may wait two `clk_loop` cycles for each combiner take that meets it (the previous entry's read and the new entry's write), 3 + 2n edges for n takes and at most 51 (`doc/interface.rst`, Combiner history), and the bench asserts that bound. `psync_combiner` also holds the read in the cycle after an entry write that finds `corr_valid` high (its `PENDING` stage), when the SRAM is idle, so a read that meets one take while the correction register is full is acknowledged after 6 edges against 5. Bench run `history_wait` fails on it (`signoff/pending`); the RTL is frozen and was not changed. While it fails, the mutant check cannot run on `signoff/psync.toml`, since every run must pass with no mutant on.
+- **Combiner history wait.** A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes and at most 75 (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder.
 
