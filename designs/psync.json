@@ -70,7 +70,9 @@
       "+test=div_sync",
       "+test=backpressure",
       "+test=collisions",
-      "+test=nominal"
+      "+test=nominal",
+      "+test=track_drops",
+      "+test=history_wait"
     ]
   },
   "spec": "doc/spec.rst",
