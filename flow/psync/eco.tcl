@@ -32,7 +32,7 @@ proc hold_targets {} {
   foreach pin $pins {
     set hold [get_property $pin slack_min]
     if {$hold ne "INF" && $hold < $::hold_target} {
-      lappend targets [get_full_name $pin] $hold [get_property $pin slack_max]
+      lappend targets $pin $hold [get_property $pin slack_max]
     }
   }
   return $targets
@@ -45,7 +45,7 @@ proc electrical_targets {} {
   set targets {}
   foreach line [split $report "\n"] {
     if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
-      lappend targets $pin
+      lappend targets [get_pins [string map {[ \\[ ] \\]} $pin]]
     } elseif {[regexp {VIOLATED} $line]} {
       error "eco: unparsed line: $line"
     }
@@ -54,13 +54,11 @@ proc electrical_targets {} {
 }
 
 # a point beside the pin, outside a macro's edge for a macro pin, from which legalisation finds a site
-proc beside_pin {name} {
+proc beside_pin {pin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    error "eco: no pin $name"
-  }
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     error "eco: pin $name has no shape"
@@ -108,15 +106,15 @@ foreach inst [$block getInsts] {
 # nanosecond of setup slack left for each
 set touched {}
 set index 0
-foreach {name hold setup} $holds {
+foreach {pin hold setup} $holds {
+  set name [get_full_name $pin]
   set cells [expr {min(3, int(ceil(($hold_target - $hold) / 0.1)))}]
   if {$setup < 0.5 * $cells + 0.5} {
     error [format "eco: %s misses hold by %.3f ns with %.3f ns of setup slack" $name $hold $setup]
   }
-  set pin [get_pins $name]
   lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
   for {set cell 0} {$cell < $cells} {incr cell} {
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -location [beside_pin $name] \
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -location [beside_pin $pin] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     incr index
   }
@@ -125,14 +123,13 @@ foreach {name hold setup} $holds {
 
 # capacitance and slew: a buffer beside the driver takes its net
 set index 0
-foreach name $loads {
-  set pin [get_pins $name]
+foreach pin $loads {
   if {[get_property $pin direction] ne "output"} {
     set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    set name [get_full_name $pin]
   }
+  set name [get_full_name $pin]
   lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location [beside_pin $name] \
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location [beside_pin $pin] \
     -buffer_name eco_load_$index -net_name eco_load_net_$index
   puts "eco: sg13g2_buf_4 eco_load_$index after $name"
   incr index
@@ -185,7 +182,14 @@ set loads [electrical_targets]
 report_worst_slack -min
 report_worst_slack -max
 if {[llength $holds] > 0 || [llength $loads] > 0} {
-  error "eco: [expr {[llength $holds] / 3}] hold and [llength $loads] electrical targets remain: $holds $loads"
+  set names {}
+  foreach {pin hold setup} $holds {
+    lappend names [format "%s %.3f" [get_full_name $pin] $hold]
+  }
+  foreach pin $loads {
+    lappend names [get_full_name $pin]
+  }
+  error "eco: [expr {[llength $holds] / 3}] hold and [llength $loads] electrical targets remain: [join $names {, }]"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
