@@ -163,10 +163,10 @@ module psync
   logic [PARTITIONS-1:0][23:0] meas_freq;
   logic [PARTITIONS-1:0][19:0] meas_mref;
   logic                        history_req;
-  logic [7:0]                  history_address;
+  logic [COMBINER_ADDRESS_BITS-1:0] history_address;
   logic                        history_valid;
   logic [127:0]                history_data;
-  logic [4:0]                  history_slave;
+  logic [ID_BITS-1:0]          history_slave;
   logic [3:0]                  valid_epochs;
   logic [2:0]                  epoch_pointer;
 

@@ -18,16 +18,13 @@ module psync_combiner
   output logic [23:0]                 corr_freq,
   output logic [31:0]                 corr_drops,
   input  logic                        history_req,
-  input  logic [7:0]                  history_address,
+  input  logic [COMBINER_ADDRESS_BITS-1:0] history_address,
   output logic                        history_valid,
   output logic [127:0]                history_data,
-  input  logic [4:0]                  history_slave,
+  input  logic [ID_BITS-1:0]          history_slave,
   output logic [3:0]                  valid_epochs,
   output logic [2:0]                  epoch_pointer
 );
-
-  localparam int ID_BITS = $clog2(NETWORK_SLAVES);
-  localparam int EPOCH_BITS = $clog2(EPOCHS);
 
   typedef enum logic [1:0] {
     EMPTY,
@@ -64,7 +61,7 @@ module psync_combiner
   logic [NETWORK_SLAVES-1:0][3:0]            count;
   logic [ID_BITS-1:0]                        take_id;
 
-  // meas_slave[3] is 0 while a partition holds eight slaves or fewer
+  // meas_slave[3] is 0 while a partition holds eight slaves or fewer (CORRELATORS up to 4)
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]                                take_slave;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -115,7 +112,7 @@ module psync_combiner
   logic                  write;
   logic                  history_grant;
   logic                  memory_enable;
-  logic [7:0]            memory_address;
+  logic [COMBINER_ADDRESS_BITS-1:0] memory_address;
   logic [63:0]           low_data;
   logic [63:0]           high_data;
 
@@ -133,6 +130,47 @@ module psync_combiner
     end
   end
 
+  // 1P 256x64 up to 32 network slaves (COMBINER_DEPTH 256), 1P 512x64 above; the default build keeps the pair
+  // outside any generate block, since the flow and its engineering changes name them
+`ifdef CORRELATORS
+  if (COMBINER_DEPTH > 256) begin : gen_memory_512
+    psync_sram_1p_512x64 u_memory_low (
+      .clock(clock),
+      .enable(memory_enable),
+      .write(write),
+      .address(memory_address),
+      .write_data({entry_mref, new_code, new_carrier, 4'd0}),
+      .read_data(low_data)
+    );
+
+    psync_sram_1p_512x64 u_memory_high (
+      .clock(clock),
+      .enable(memory_enable),
+      .write(write),
+      .address(memory_address),
+      .write_data({entry_code, entry_carrier, entry_freq}),
+      .read_data(high_data)
+    );
+  end else begin : gen_memory_256
+    psync_sram_1p_256x64 u_memory_low (
+      .clock(clock),
+      .enable(memory_enable),
+      .write(write),
+      .address(memory_address),
+      .write_data({entry_mref, new_code, new_carrier, 4'd0}),
+      .read_data(low_data)
+    );
+
+    psync_sram_1p_256x64 u_memory_high (
+      .clock(clock),
+      .enable(memory_enable),
+      .write(write),
+      .address(memory_address),
+      .write_data({entry_code, entry_carrier, entry_freq}),
+      .read_data(high_data)
+    );
+  end
+`else
   psync_sram_1p_256x64 u_memory_low (
     .clock(clock),
     .enable(memory_enable),
@@ -150,6 +188,7 @@ module psync_combiner
     .write_data({entry_code, entry_carrier, entry_freq}),
     .read_data(high_data)
   );
+`endif
 
   assign history_data = {high_data, low_data};
   assign carrier_change = new_carrier - low_data[19:4];

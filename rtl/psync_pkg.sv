@@ -1,7 +1,11 @@
 package psync_pkg;
 
-  // sizing
+  // sizing, 3 to 5; a build for a bench at another value defines CORRELATORS (make CORRELATORS=N)
+`ifdef CORRELATORS
+  localparam int CORRELATORS = `CORRELATORS;
+`else
   localparam int CORRELATORS = 3;
+`endif
   localparam int SLAVES = 2 * CORRELATORS;
   localparam int PARTITIONS = 4;
   localparam int NETWORK_SLAVES = PARTITIONS * SLAVES;
@@ -19,8 +23,22 @@ package psync_pkg;
   localparam int HISTORY_DUMPS = 32;
   localparam int HISTORY_ADDRESS_BITS = $clog2(SLAVES * HISTORY_DUMPS);
 
+  // partition history words, one 2P macro pair: 256 up to 8 slaves, 512 above
+  /* verilator lint_off UNUSEDPARAM */
+  // the depths choose the macros only in a build that defines CORRELATORS
+  localparam int HISTORY_DEPTH = 2 ** HISTORY_ADDRESS_BITS;
+  /* verilator lint_on UNUSEDPARAM */
+  localparam int HISTORY_INDEX_BITS = HISTORY_ADDRESS_BITS + 1;
+
   // combiner history: network slaves x 8 epochs
   localparam int EPOCHS = 8;
+  localparam int EPOCH_BITS = $clog2(EPOCHS);
+  localparam int ID_BITS = $clog2(NETWORK_SLAVES);
+  localparam int COMBINER_ADDRESS_BITS = ID_BITS + EPOCH_BITS;
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int COMBINER_DEPTH = 2 ** COMBINER_ADDRESS_BITS;
+  /* verilator lint_on UNUSEDPARAM */
+  localparam int COMBINER_INDEX_BITS = COMBINER_ADDRESS_BITS + 2;
 
   // partition indices and widths
   localparam int SLAVE_BITS = $clog2(SLAVES);

@@ -22,10 +22,10 @@ module psync_regport
   input  logic [19:0]                 w1_im,
   input  logic [31:0]                 corr_drops,
   output logic                        history_req,
-  output logic [7:0]                  history_address,
+  output logic [COMBINER_ADDRESS_BITS-1:0] history_address,
   input  logic                        history_valid,
   input  logic [127:0]                history_data,
-  output logic [4:0]                  history_slave,
+  output logic [ID_BITS-1:0]          history_slave,
   input  logic [3:0]                  valid_epochs,
   input  logic [2:0]                  epoch_pointer,
   output logic                        table_req,
@@ -87,7 +87,7 @@ module psync_regport
 
   // decode
   state_t     state;
-  logic [9:0] history_index;
+  logic [COMBINER_INDEX_BITS-1:0] history_index;
   logic [7:0] word;
   logic [1:0] partition;
   logic       region_top;
@@ -149,11 +149,11 @@ module psync_regport
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      history_index <= 10'd0;
+      history_index <= '0;
     end else if (top_write && word == ADDRESS_HISTORY_INDEX) begin
-      history_index <= request_data[9:0];
+      history_index <= request_data[COMBINER_INDEX_BITS-1:0];
     end else if (history_step) begin
-      history_index <= history_index + 10'd1;
+      history_index <= history_index + COMBINER_INDEX_BITS'(1);
     end
   end
 
@@ -165,8 +165,9 @@ module psync_regport
     end
   end
 
-  assign history_address = history_index[9:2];
-  assign history_slave = history_index[9:5];
+  // {id, epoch, word}
+  assign history_address = history_index[COMBINER_INDEX_BITS-1:2];
+  assign history_slave = history_index[COMBINER_INDEX_BITS-1:EPOCH_BITS+2];
 
   // read data of an access carried out at once
   logic [31:0] top_data;
@@ -183,7 +184,7 @@ module psync_regport
       ADDRESS_W1_RE: top_data = 32'($signed(w1_re));
       ADDRESS_W1_IM: top_data = 32'($signed(w1_im));
       ADDRESS_CORR_DROPS: top_data = corr_drops;
-      ADDRESS_HISTORY_INDEX: top_data = {22'd0, history_index};
+      ADDRESS_HISTORY_INDEX: top_data = 32'(history_index);
       ADDRESS_HISTORY_DATA: top_data = holding[32 * history_index[1:0] +: 32];
       ADDRESS_VALID_EPOCHS: top_data = {21'd0, epoch_pointer, 4'd0, valid_epochs};
       default: top_data = 32'd0;

@@ -38,31 +38,35 @@ module track_cfg
   localparam logic [7:0] LOOP_GAINS = 8'h04;
   localparam logic [7:0] CODE_BASE = 8'h05;
   localparam logic [7:0] CARRIER_BASE = 8'h06;
-  localparam logic [4:0] SLAVE_CTRL = 5'h02;
-  localparam logic [4:0] SLAVE_SEED = 5'h03;
-  localparam logic [4:0] SLAVE_STATUS = 5'h04;
-  localparam logic [4:0] CODE_OFFSET = 5'h05;
-  localparam logic [4:0] CARRIER_OFFSET = 5'h06;
+
+  // slave blocks 2^SLAVE_BITS words apart from 0x10: addr[7:SLAVE_BITS] selects the block, addr[SLAVE_BITS-1:0] the slave
+  localparam int GROUP_BITS = 8 - SLAVE_BITS;
+  localparam int FIRST_GROUP = 16 >> SLAVE_BITS;
+  localparam logic [GROUP_BITS-1:0] SLAVE_CTRL = GROUP_BITS'(FIRST_GROUP);
+  localparam logic [GROUP_BITS-1:0] SLAVE_SEED = GROUP_BITS'(FIRST_GROUP + 1);
+  localparam logic [GROUP_BITS-1:0] SLAVE_STATUS = GROUP_BITS'(FIRST_GROUP + 2);
+  localparam logic [GROUP_BITS-1:0] CODE_OFFSET = GROUP_BITS'(FIRST_GROUP + 3);
+  localparam logic [GROUP_BITS-1:0] CARRIER_OFFSET = GROUP_BITS'(FIRST_GROUP + 4);
 
   logic [31:0]                slots_served;
   logic [31:0]                meas_drops;
-  logic [8:0]                 history_index;
+  logic [HISTORY_INDEX_BITS-1:0] history_index;
   logic [31:0]                history_high;
   logic                       history_wait;
   logic                       history_done;
   logic                       accept;
   logic                       history_data;
   logic                       record_read;
-  logic [4:0]                 group;
-  logic [2:0]                 index;
+  logic [GROUP_BITS-1:0]      group;
+  logic [SLAVE_BITS-1:0]      index;
   logic [31:0]                read_value;
 
   // four-phase port
   assign accept = cfg_req && !cfg_ack && !history_wait && !history_done;
   assign history_data = !cfg_write && cfg_addr == HISTORY_DATA;
   assign record_read = history_data && !history_index[0];
-  assign group = cfg_addr[7:3];
-  assign index = cfg_addr[2:0];
+  assign group = cfg_addr[7:SLAVE_BITS];
+  assign index = cfg_addr[SLAVE_BITS-1:0];
 
   always_ff @(posedge clk_loop or negedge rst_loop_n) begin
     if (!rst_loop_n) begin
@@ -115,7 +119,7 @@ module track_cfg
 
   // history index and holding register
   assign history_request = history_wait;
-  assign history_address = history_index[8:1];
+  assign history_address = history_index[HISTORY_INDEX_BITS-1:1];
 
   always_ff @(posedge clk_loop or negedge rst_loop_n) begin
     if (!rst_loop_n) begin
@@ -127,7 +131,7 @@ module track_cfg
     end else if (accept && history_data && !record_read) begin
       history_index <= history_index + 1'b1;
     end else if (accept && cfg_write && cfg_addr == HISTORY_INDEX) begin
-      history_index <= cfg_wdata[8:0];
+      history_index <= cfg_wdata[HISTORY_INDEX_BITS-1:0];
     end
   end
 

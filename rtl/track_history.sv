@@ -95,6 +95,55 @@ module track_history
   assign read_enable = loop_read || register_grant;
   assign read_address = loop_read ? loop_address : register_address;
 
+  // 2P 256x32 up to 8 slaves (HISTORY_DEPTH 256), 2P 512x32 above; the default build (3 correlators) keeps the
+  // pair outside any generate block, since the flow places them and the checks find them by these names
+`ifdef CORRELATORS
+  if (HISTORY_DEPTH > 256) begin : gen_memory_512
+    psync_sram_2p_512x32 u_memory_low (
+      .write_clock(clk_core),
+      .write_enable(write_enable),
+      .write_address(write_address),
+      .write_data(write_data[31:0]),
+      .read_clock(clk_loop),
+      .read_enable(read_enable),
+      .read_address(read_address),
+      .read_data(read_data[31:0])
+    );
+
+    psync_sram_2p_512x32 u_memory_high (
+      .write_clock(clk_core),
+      .write_enable(write_enable),
+      .write_address(write_address),
+      .write_data(write_data[RECORD_BITS-1:32]),
+      .read_clock(clk_loop),
+      .read_enable(read_enable),
+      .read_address(read_address),
+      .read_data(read_data[RECORD_BITS-1:32])
+    );
+  end else begin : gen_memory_256
+    psync_sram_2p_256x32 u_memory_low (
+      .write_clock(clk_core),
+      .write_enable(write_enable),
+      .write_address(write_address),
+      .write_data(write_data[31:0]),
+      .read_clock(clk_loop),
+      .read_enable(read_enable),
+      .read_address(read_address),
+      .read_data(read_data[31:0])
+    );
+
+    psync_sram_2p_256x32 u_memory_high (
+      .write_clock(clk_core),
+      .write_enable(write_enable),
+      .write_address(write_address),
+      .write_data(write_data[RECORD_BITS-1:32]),
+      .read_clock(clk_loop),
+      .read_enable(read_enable),
+      .read_address(read_address),
+      .read_data(read_data[RECORD_BITS-1:32])
+    );
+  end
+`else
   psync_sram_2p_256x32 u_memory_low (
     .write_clock(clk_core),
     .write_enable(write_enable),
@@ -116,5 +165,6 @@ module track_history
     .read_address(read_address),
     .read_data(read_data[RECORD_BITS-1:32])
   );
+`endif
 
 endmodule
