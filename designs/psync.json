@@ -4,6 +4,7 @@
     "rtl/psync_pkg.sv",
     "rtl/psync_clock_gate.sv",
     "rtl/psync_sram_2p_256x32.sv",
+    "rtl/psync_sram_2p_512x32.sv",
     "rtl/track_capture.sv",
     "rtl/track_slave.sv",
     "rtl/track_correlator.sv",
@@ -15,6 +16,7 @@
     "rtl/psync_reset_sync.sv",
     "rtl/psync_sram_1p_256x32.sv",
     "rtl/psync_sram_1p_256x64.sv",
+    "rtl/psync_sram_1p_512x64.sv",
     "rtl/psync_clkgen.sv",
     "rtl/psync_canceller.sv",
     "rtl/psync_scheduler.sv",
