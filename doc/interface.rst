@@ -90,6 +90,32 @@ Register map
 others              unused
 ==================  ==============================================================
 
+Sizes by ``CORRELATORS``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every field and address below that depends on ``CORRELATORS`` (``psync_pkg``, 3 to 5) takes these values. The block is built and signed off at 3, and the tables give that value where one figure is shown.
+
+====================================================  ==========================  ==========================  ==========================
+``CORRELATORS``                                       3                           4                           5
+====================================================  ==========================  ==========================  ==========================
+``SLAVES`` per partition; ``res_window`` width        6                           8                           10
+``NETWORK_SLAVES``, IDs                               24, 0 to 23                 32, 0 to 31                 40, 0 to 39
+``ID`` reset                                          0x50530403                  0x50530404                  0x50530405
+``SLOTS_SERVED`` step per ``clk_core`` cycle          3                           4                           5
+partition block spacing B                             8                           8                           16
+partition slave blocks (B = 16 at 5)                  0x10, 0x18, 0x20, 0x28,     as at 3                     0x10, 0x20, 0x30, 0x40,
+                                                      0x30                                                    0x50
+partition ``HISTORY_INDEX``                           [8:0] {slave[2:0], dump,    as at 3                     [9:0] {slave[3:0], dump,
+                                                      word}, wraps after 511                                  word}, wraps after 1,023
+partition history SRAMs, words written                two 2P 256x32, 192          two 2P 256x32, 256          two 2P 512x32, 320
+top ``HISTORY_INDEX``                                 [9:0] {id[4:0], epoch,      as at 3                     [10:0] {id[5:0], epoch,
+                                                      word}, wraps after 1,023                                word}, wraps after 2,047
+``VALID_EPOCHS`` slave ID                             ``HISTORY_INDEX[9:5]``      ``HISTORY_INDEX[9:5]``      ``HISTORY_INDEX[10:5]``
+combiner history SRAMs, entries written               two 1P 256x64, 192          two 1P 256x64, 256          two 1P 512x64, 320
+====================================================  ==========================  ==========================  ==========================
+
+``dump`` is 5 bits, ``epoch`` 3 bits and the combiner's ``word`` 2 bits at every value. ``corr_slave`` (6 bits), ``meas_slave`` (4 bits), the slot table's ``id[5:0]`` and every other port width hold all three values.
+
 Top registers
 ~~~~~~~~~~~~~
 
@@ -108,13 +134,13 @@ address     name                 access  reset           fields
 0x09        ``CORR_DROPS``       RO      0               [31:0] corrections dropped, wraps
 0x0A        ``HISTORY_INDEX``    RW      0               [9:0] {id[4:0], epoch[2:0], word[1:0]}
 0x0B        ``HISTORY_DATA``     RO      \-              word ``word`` of the combiner history entry
-0x0C        ``VALID_EPOCHS``     RO      0               [3:0] valid epochs of slave ID ``HISTORY_INDEX[9:5]``,
+0x0C        ``VALID_EPOCHS``     RO      0               [3:0] valid epochs of slave ID ``id`` of ``HISTORY_INDEX``,
                                                          [10:8] its epoch pointer
 ==========  ===================  ======  ==============  ===================================================================
 
 ``CONTROL``, ``SLOT_LENGTH``, ``SLOT_COUNT`` and ``CANCEL_CFG`` are applied at the next master epoch. The weights are read as they stand when the read is carried out.
 
-Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Its ``reg_ack`` rises three ``clk_loop`` edges after ``reg_req`` is first seen when no combiner access meets it, one edge later than for other top registers. Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so they take the two edges of a top register, and the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX`` (1,023 wraps to 0). A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave IDs 24 to 31 select entries that are never written, and their data is undefined.
+Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Its ``reg_ack`` rises three ``clk_loop`` edges after ``reg_req`` is first seen when no combiner access meets it, one edge later than for other top registers. Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so they take the two edges of a top register, and the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX``, and its highest value wraps to 0. A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave IDs from ``NETWORK_SLAVES`` up select entries that are never written, and their data is undefined.
 
 Slot table
 ~~~~~~~~~~
@@ -124,7 +150,7 @@ Region 1 reads and writes the slot table words directly. The table has no reset 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-In the table, s is the slave 0 to ``SLAVES`` - 1 (5) of the partition.
+In the table, s is the slave 0 to ``SLAVES`` - 1 of the partition and B the spacing of the slave blocks; both follow ``CORRELATORS`` as in Sizes by ``CORRELATORS``.
 
 ==========  ====================  ======  ==============  ===================================================================
 address     name                  access  reset           fields
@@ -137,17 +163,17 @@ address     name                  access  reset           fields
 0x05        ``CODE_BASE``         RW      0x27627627      [31:0] nominal code rate, 2^-32 chip per sample
 0x06        ``CARRIER_BASE``      RW      0               [31:0] nominal carrier rate, 2^-32 cycle per sample
 0x10 + s    ``SLAVE_CTRL``        RW      0               [0] ``ENABLE``, [1] ``LOOP_EN``, [18:2] ``START``
-0x18 + s    ``SLAVE_SEED``        RW      s + 1           [13:0] ``SEED``, start state of G2
-0x20 + s    ``SLAVE_STATUS``      RO      0               [4:0] history write pointer, [8] running (from the start sample until ``ENABLE`` is cleared)
-0x28 + s    ``CODE_OFFSET``       RO      0               [31:0] code loop offset
-0x30 + s    ``CARRIER_OFFSET``    RO      0               [31:0] carrier loop offset
++ B         ``SLAVE_SEED``        RW      s + 1           [13:0] ``SEED``, start state of G2
++ 2B        ``SLAVE_STATUS``      RO      0               [4:0] history write pointer, [8] running (from the start sample until ``ENABLE`` is cleared)
++ 3B        ``CODE_OFFSET``       RO      0               [31:0] code loop offset
++ 4B        ``CARRIER_OFFSET``    RO      0               [31:0] carrier loop offset
 ==========  ====================  ======  ==============  ===================================================================
 
-The slave register blocks are eight words apart, so this map serves at most 8 slaves (``CORRELATORS`` up to 4). At 5 correlators the blocks would overlap and must be respaced first.
+The five slave blocks start at 0x10, 0x10 + B, 0x10 + 2B, 0x10 + 3B and 0x10 + 4B. A slave block word with s from ``SLAVES`` to B - 1 is unused.
 
 ``CODE_BASE`` 0x27627627 is 2^32 x 2/13, one chip every 6.5 samples. ``SLOTS_SERVED`` and the write pointers belong to the ``clk_core`` domain and are cleared by ``rst_core_n``; every other partition register belongs to ``clk_loop``. ``ENABLE``, ``START`` and ``SEED`` are taken when the slave is armed and started, ``CODE_BASE`` and ``CARRIER_BASE`` at its start and dumps, and ``LOOP_GAINS`` and ``LOOP_EN`` at each loop update.
 
-Partition history. The record at ring position ``dump`` of slave ``slave`` is read as two words, word 0 holding bits 31:0. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 64-bit record into a holding register; a read with ``word`` 1 returns the holding register's high word without reading the SRAM. Every read adds 1 to ``HISTORY_INDEX`` (511 wraps to 0). A word 1 read not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave values 6 and 7 of the index select ring positions that are never written, and their data is undefined.
+Partition history. The record at ring position ``dump`` of slave ``slave`` is read as two words, word 0 holding bits 31:0. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 64-bit record into a holding register; a read with ``word`` 1 returns the holding register's high word without reading the SRAM. Every read adds 1 to ``HISTORY_INDEX``, and its highest value wraps to 0. A word 1 read not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave values from ``SLAVES`` up select ring positions that are never written, and their data is undefined.
 
 Meetings on one address or resource
 -----------------------------------
@@ -195,7 +221,7 @@ port                    dir    width      clock          use
 ``res_i``               in     4          ``clk_smp``    residual in-phase, signed
 ``res_q``               in     4          ``clk_smp``    residual quadrature, signed
 ``res_valid``           in     1          ``clk_smp``    residual sample valid
-``res_window``          in     6          ``clk_smp``    window open, one bit per slave of the partition
+``res_window``          in     6          ``clk_smp``    window open, one bit per slave of the partition (``SLAVES``)
 ``res_epoch``           in     1          ``clk_smp``    master epoch sample
 ``res_mphase``          in     3          ``clk_smp``    ``mod_phase`` of the sample
 ``cfg_req``             in     1          ``clk_loop``   register request
@@ -206,7 +232,7 @@ port                    dir    width      clock          use
 ``cfg_rdata``           out    32         ``clk_loop``   read data, valid while ``cfg_ack`` is high
 ``meas_valid``          out    1          ``clk_loop``   measurement present
 ``meas_ready``          in     1          ``clk_loop``   measurement taken
-``meas_slave``          out    4          ``clk_loop``   slave of the partition
+``meas_slave``          out    4          ``clk_loop``   slave of the partition, 0 to ``SLAVES`` - 1
 ``meas_code``           out    24         ``clk_loop``   {sample stamp, chip fraction}
 ``meas_carrier``        out    16         ``clk_loop``   carrier phase, 2^-16 cycle
 ``meas_freq``           out    24         ``clk_loop``   carrier rate bits 31:8

@@ -11,15 +11,15 @@ Levels and sizing
 =========  ===============  ===================  ===================  ==========================================
 level      module           instances            planned cells        SRAMs
 =========  ===============  ===================  ===================  ==========================================
-top        ``psync``        1                    14,000 (own logic)   one 1P 256x32, two 1P 256x64
-partition  ``psync_track``  ``u_track0`` to 3    17,000 each          two 2P 256x32 each
+top        ``psync``        1                    14,000 (own logic)   one 1P 256x32, two 1P 256x64 (512x64 at 5)
+partition  ``psync_track``  ``u_track0`` to 3    17,000 each          two 2P 256x32 each (512x32 at 5)
 =========  ===============  ===================  ===================  ==========================================
 
 The sizing parameter is ``CORRELATORS`` in the package ``psync_pkg``, accepted from 3 to 5. A partition holds ``SLAVES = 2*CORRELATORS`` slaves, so the network holds 24 to 40 slaves. It is a package constant because a hardened partition is instantiated without parameter overrides. The plan's value was 4. The first synthesis counted about 52,500 cells in a partition at 4 correlators, so the value was set to 3, the one that comes nearest the planned 82,000 cells for the block (see the run records). It gives 6 slaves per partition and 24 in the network, and every figure below is given for that value.
 
-At 5 correlators more than the partition register map breaks. The 10 slaves of a partition need 320 history records, against the 256 words of its SRAMs and the 3-bit slave field of its history index, and the 40 network slaves need a 6-bit ID, against the 5-bit ID of the combiner history and its 256 entries. These must be widened with the register map before the value 5 is used.
+Every width, the partition register map and both history depths follow ``CORRELATORS``; the interface specification gives them for 3, 4 and 5 (Sizes by ``CORRELATORS``). ``SLAVE_BITS`` = clog2(``SLAVES``) is 3, 3 and 4, and the network slave ID has ``ID_BITS`` = clog2(``4*SLAVES``) = 5, 5 and 6 bits. At 5 the partition history is two 2P 512x32 (320 of 512 words written) and the combiner history two 1P 512x64 (320 entries). The macros are chosen by generate only in a build that defines ``CORRELATORS``; the default build, at 3, keeps the 256-deep macros at the instance names that the flow places.
 
-Slave ``s`` of partition ``p`` has the network slave ID ``SLAVES*p + s`` (0 to 23).
+Slave ``s`` of partition ``p`` has the network slave ID ``SLAVES*p + s`` (0 to 23 at 3 correlators).
 
 Clocks
 ------
@@ -189,7 +189,7 @@ bits     field       content
 
 With the dump, the partition takes a snapshot for the loop unit: the sample stamp (the partition's free-running 17-bit ``clk_smp`` count, 0 after ``rst_smp_n`` and counting every cycle), the master reference (that count at the latest master epoch, and ``res_mphase`` of the dump sample), ``code_phase[31:25]`` and ``carrier_phase[31:16]`` of the dump sample. The count leaves 0 on the first ``clk_smp`` edge after ``rst_smp_n`` is released within the block, and the first sample captured at the pins after the reset reaches the partition four edges later, so it has stamp 5.
 
-Each slave has its own record register and pending flag, so every slave of the partition can dump in the same sample. Pending records are written into the history through port A, one per ``clk_core`` cycle, lowest slave first. The history holds 32 records per slave in a ring at address ``{slave[2:0], dump[4:0]}``, low word in ``u_memory_low`` and high word in ``u_memory_high``. After each write the slave's write pointer advances, and a four-phase handshake tells ``track_loop`` that a new record is ready.
+Each slave has its own record register and pending flag, so every slave of the partition can dump in the same sample. Pending records are written into the history through port A, one per ``clk_core`` cycle, lowest slave first. The history holds 32 records per slave in a ring at address ``{slave[SLAVE_BITS-1:0], dump[4:0]}``, low word in ``u_memory_low`` and high word in ``u_memory_high``. After each write the slave's write pointer advances, and a four-phase handshake tells ``track_loop`` that a new record is ready.
 
 Loop unit
 ~~~~~~~~~
@@ -214,7 +214,7 @@ The combiner takes measurements from the four partitions, lowest partition first
 - ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's;
 - ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
 
-It keeps a history of 8 epochs for each of the 24 slave IDs in two 1P 256x64 at address ``{id[4:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:
+It keeps a history of 8 epochs for each of the ``4*SLAVES`` slave IDs in two 1P 256x64 (1P 512x64 at 5 correlators) at address ``{id[ID_BITS-1:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:
 
 =======  ================
 bits     field

@@ -63,7 +63,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - The engineering changes are a stage on the routed database (`make flow-top-eco`); its edits name cells and pins of this routing, and the stage stops if a named cell is missing.
 - Partition cells: 38,776 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against the plan's 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
 - The static drop is fed over the supply pins' whole length, which is optimistic, and Metal5 crosses only the partition's SRAMs.
-- At `CORRELATORS` = 5 several fields overflow (`signoff/pending`, `registers_five`).
+- At `CORRELATORS` = 4 and 5 the RTL, register map and histories follow the value (`doc/interface.rst`, Sizes by `CORRELATORS`), but only the RTL is checked there (lint and elaboration, `runs/correlators-range.rst`): the flow's SRAM lists and macro placement and the sign-off configurations name the 256-deep macros, and the bench runs at 3.
 - `make signoff` ran once from a clean checkout of `2723c4c` (`runs/make-signoff.rst`): `signoff: 5 passed, 2 failed`; it has not been repeated since the engineering-change stage was added. In that run the partition's hold-buffer check failed its own consistency test (386 instances named `hold<N>` against 327 that the flow's `RSZ-0032` lines report); the cause was not found, and the check passes on run `r4` (364 and 364).
 - Mutant survivors: `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
 - The partition's `MEAS_DROPS` counter is never counted by a bench run, since the combiner at the top never withholds `meas_ready`.
@@ -74,6 +74,8 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 ## Building and testing
 
 The project needs the installed `signoff` command (its verdict is the sign-off), OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+
+The RTL builds at 4 or 5 correlators with the define `CORRELATORS` (for example `-DCORRELATORS=5`, or `"defines"` in a design JSON); without it the package value is 3, the built and signed-off value.
 
 The test command is `make ci`. `.ci/run` installs what is missing and calls it. It runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, `signoff run --only lock,design,bench,coverage` at both levels, the mutants, `signoff run --early` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. It ends with a line `ci: N passed, N failed`.
 
