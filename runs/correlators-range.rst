@@ -55,3 +55,5 @@ Bench at 3
 ``signoff run signoff/psync.toml --only lock,design,bench --out build/check/param_bench -j 4`` and the same for ``signoff/psync_track.toml`` (``build/check/param_track_bench``) gave ``SIGNOFF PARTIAL``, with lock, design and bench passed: 12 of 12 and 13 of 13 bench items, ``bench_slave_update_pct=100``, ``bench_correction_latency_loop_edges=11``.
 
 A bench at 5 still needs three things. The two 512-deep macros must be added as ``[[macro]]`` entries of both ``signoff/*.toml`` files (the sign-off command finds a kit macro's Verilog model only for a macro named there), and to the designs' ``macros`` lists. ``CORRELATORS`` must also be set in the design's ``defines``. The flow's SRAM lists and macro placement name only the 256-deep macros.
+
+With ``-DCORRELATORS=5`` and the kit's 512-deep models, Verilator (``--binary --timing``) builds the present bench. Its run stops at once with ``BENCH CHECK FAILED: case nominal was generated for CORRELATORS = 3, psync_pkg has 5``, because the cases are made for one size.
