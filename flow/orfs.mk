@@ -20,5 +20,8 @@ views:
 .PHONY: eco
 eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/psync/eco.tcl > $(LOG_DIR)/6_0_eco.log 2>&1 || { tail -30 $(LOG_DIR)/6_0_eco.log; exit 1; }
-	grep '^eco: done' $(LOG_DIR)/6_0_eco.log
+	for step in find change check; do \
+	  ECO_STEP=$$step $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/psync/eco.tcl > $(LOG_DIR)/6_0_eco_$$step.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/6_0_eco_$$step.log; exit 1; }; \
+	done
+	grep '^eco: done' $(LOG_DIR)/6_0_eco_check.log

@@ -2,9 +2,15 @@
 # the estimates before routing did not show. The base variant's routed database and SDC come in as
 # 6_0_eco.odb and .sdc; the result is 6_1_fill.odb and .sdc of the ECO variant, from which the flow's final
 # report and GDS follow. With no target the database passes through unchanged. A target that remains after
-# the change stops the stage.
+# the change stops the stage. Each step runs in a session of its own (ECO_STEP find, change, check), because
+# extract_parasitics drops the router's patches and leaves wires that detailed routing refuses (DRT-1010).
+set step $::env(ECO_STEP)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
+if {$step eq "check"} {
+  load_design 6_1_fill.odb 6_1_fill.sdc
+} else {
+  load_design 6_0_eco.odb 6_0_eco.sdc
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,7 +35,12 @@ proc hold_targets {} {
     }
   }
   set targets {}
+  set seen {}
   foreach pin $pins {
+    if {[dict exists $seen [get_full_name $pin]]} {
+      continue
+    }
+    dict set seen [get_full_name $pin] 1
     set hold [get_property $pin slack_min]
     if {$hold ne "INF" && $hold < $::hold_target} {
       lappend targets $pin $hold [get_property $pin slack_max]
@@ -75,17 +86,48 @@ proc beside_pin {pin} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-extract
-set holds [hold_targets]
-set loads [electrical_targets]
-report_worst_slack -min
-report_worst_slack -max
-puts "eco: [expr {[llength $holds] / 3}] hold targets, [llength $loads] electrical targets"
+proc pin_named {name} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "eco: no pin $name"
+  }
+  return $pin
+}
 
+set targets_file $::env(RESULTS_DIR)/6_0_eco_targets.tcl
+if {$step eq "find" || $step eq "check"} {
+  extract
+  set holds [hold_targets]
+  set loads [electrical_targets]
+  report_worst_slack -min
+  report_worst_slack -max
+  set names {}
+  foreach {pin hold setup} $holds {
+    lappend names [format "%s %.3f" [get_full_name $pin] $hold]
+  }
+  foreach pin $loads {
+    lappend names [get_full_name $pin]
+  }
+  puts "eco: $step: [expr {[llength $holds] / 3}] hold targets, [llength $loads] electrical targets"
+  if {$step eq "check"} {
+    if {[llength $names] > 0} {
+      error "eco: targets remain after the change: [join $names {, }]"
+    }
+    puts "eco: done"
+    return
+  }
+  set stream [open $targets_file w]
+  puts $stream [list set holds [lmap {pin hold setup} $holds {list [get_full_name $pin] $hold $setup}]]
+  puts $stream [list set loads [lmap pin $loads {get_full_name $pin}]]
+  close $stream
+  return
+}
+
+source $targets_file
 if {[llength $holds] == 0 && [llength $loads] == 0} {
   file copy -force $::env(RESULTS_DIR)/6_0_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  puts "eco: done, no change"
+  puts "eco: no change"
   return
 }
 
@@ -106,8 +148,9 @@ foreach inst [$block getInsts] {
 # nanosecond of setup slack left for each
 set touched {}
 set index 0
-foreach {pin hold setup} $holds {
-  set name [get_full_name $pin]
+foreach target $holds {
+  lassign $target name hold setup
+  set pin [pin_named $name]
   set cells [expr {min(3, int(ceil(($hold_target - $hold) / 0.1)))}]
   if {$setup < 0.5 * $cells + 0.5} {
     error [format "eco: %s misses hold by %.3f ns with %.3f ns of setup slack" $name $hold $setup]
@@ -123,7 +166,8 @@ foreach {pin hold setup} $holds {
 
 # capacitance and slew: a buffer beside the driver takes its net
 set index 0
-foreach pin $loads {
+foreach name $loads {
+  set pin [pin_named $name]
   if {[get_property $pin direction] ne "output"} {
     set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
   }
@@ -175,23 +219,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# the change is judged again on a new extraction
-extract
-set holds [hold_targets]
-set loads [electrical_targets]
-report_worst_slack -min
-report_worst_slack -max
-if {[llength $holds] > 0 || [llength $loads] > 0} {
-  set names {}
-  foreach {pin hold setup} $holds {
-    lappend names [format "%s %.3f" [get_full_name $pin] $hold]
-  }
-  foreach pin $loads {
-    lappend names [get_full_name $pin]
-  }
-  error "eco: [expr {[llength $holds] / 3}] hold and [llength $loads] electrical targets remain: [join $names {, }]"
-}
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "eco: done"
+puts "eco: changed"
