@@ -21,3 +21,9 @@ flow-top-eco:
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_0_eco.sdc
 	$(call ORFS,psync) eco FLOW_VARIANT=eco
 	$(call ORFS,psync) do-6_report do-gds FLOW_VARIANT=eco
+
+# hand-off views of both levels (scripts/handoff.sh) into build/handoff; the abstract, timing views and
+# constraints are committed in handoff/ as well, and sign-off compares them with these ([[rebuilt]])
+.PHONY: handoff
+handoff:
+	scripts/handoff.sh $(FLOW_RUN) $(TRACK_VIEWS) $(TRACK_RESULTS) $(TOP_FINAL_RESULTS) build/signoff/psync

@@ -114,13 +114,13 @@ if {$step eq "find" || $step eq "check"} {
       error "eco: targets remain after the change: [join $names {, }]"
     }
     puts "eco: done"
-    return
+    exit 0
   }
   set stream [open $targets_file w]
   puts $stream [list set holds [lmap {pin hold setup} $holds {list [get_full_name $pin] $hold $setup}]]
   puts $stream [list set loads [lmap pin $loads {get_full_name $pin}]]
   close $stream
-  return
+  exit 0
 }
 
 source $targets_file
@@ -128,7 +128,7 @@ if {[llength $holds] == 0 && [llength $loads] == 0} {
   file copy -force $::env(RESULTS_DIR)/6_0_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   puts "eco: no change"
-  return
+  exit 0
 }
 
 remove_fillers
