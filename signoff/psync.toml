@@ -119,3 +119,16 @@ reason = "asserted asynchronously at the pins and released through the two-stage
 [[timing.offset]]
 name = ["u_clkgen/window*", "u_clkgen/phase*"]
 reason = "clock-source flops of the dividers: the divider counter and its window counter are clocked from the trunk's end, ahead of the balanced tree, so that clk_smp and clk_loop leave psync_clkgen with clk_core"
+
+# faults that the project's own simulations must catch
+[[fault]]
+name = "divider_early_reload"
+patch = "tests/faults/divider_early_reload.patch"
+command = "make divider-sim"
+says = "divider-sim: FAIL"
+
+[[fault]]
+name = "scheduler_enable_unreset"
+patch = "tests/faults/scheduler_enable_unreset.patch"
+command = "make reset-sim"
+says = "res_window is x"
