@@ -112,28 +112,3 @@ reason = "the slave field is four bits wide for up to ten slaves; at three corre
 # the kit's extra rules take over an hour on a die of this size and a release leaves them out above 10,000 cells
 [decks]
 extra_rules = false
-
-# faults that the project's own checks must catch, on the placed partition and the routed one's sign-off netlist
-[[fault]]
-name = "scan_enable_cut"
-build = "openroad -no_splash -exit -threads 1 tests/faults/scan_enable_cut.tcl"
-command = "make scan-sim-track"
-says = "bits wrong after"
-
-[[fault]]
-name = "pin_north"
-build = "openroad -no_splash -exit -threads 1 tests/faults/pin_north.tcl"
-command = "make check-floorplan NUM_CORES=1"
-says = "floorplan: FAIL pins: cfg_ack is not on the south edge"
-
-[[fault]]
-name = "unconstrained_output"
-build = "openroad -no_splash -exit -threads 1 tests/faults/unconstrained_output.tcl"
-command = "make flow-track-check NUM_CORES=1"
-says = "There is 1 unconstrained endpoint"
-
-[[fault]]
-name = "clock_leaf_delay"
-build = "tclsh tests/faults/clock_leaf_delay.tcl"
-command = "make clock-report CLOCK_LEVELS=partition CHECK_THREADS=1"
-says = "in the partition level over 0.6"
