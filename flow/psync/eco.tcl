@@ -56,7 +56,7 @@ proc electrical_targets {} {
   set targets {}
   foreach line [split $report "\n"] {
     if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
-      lappend targets [get_pins [string map {[ \\[ ] \\]} $pin]]
+      lappend targets [pin_named $pin]
     } elseif {[regexp {VIOLATED} $line]} {
       error "eco: unparsed line: $line"
     }
@@ -86,8 +86,12 @@ proc beside_pin {pin} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# names with brackets in an instance name need them escaped, while a bus pin's bit matches as it stands
 proc pin_named {name} {
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet $name]
+  }
   if {[llength $pin] != 1} {
     error "eco: no pin $name"
   }
