@@ -7,26 +7,31 @@ import sys
 import numpy as np
 
 import psync_model as model
-from psync_model import (CANCEL_CFG, CARRIER_BASE, CARRIER_OFFSET, CODE_BASE, CODE_OFFSET, CONTROL,
-                         CORR_DROPS, HISTORY_DATA, HISTORY_INDEX, ID, LOOP_GAINS, MEAS_DROPS,
-                         P_HISTORY_DATA, P_HISTORY_INDEX, SLAVE_CTRL, SLAVE_SEED, SLAVE_STATUS,
-                         SLOT_COUNT, SLOT_LENGTH, SLOTS_SERVED, VALID_EPOCHS, W0_IM, W0_RE, W1_IM,
-                         W1_RE, partition_address)
+from psync_model import (CANCEL_CFG, CARRIER_BASE, CODE_BASE, CONTROL, CORR_DROPS, HISTORY_DATA, HISTORY_INDEX,
+                         ID, LOOP_GAINS, MEAS_DROPS, P_HISTORY_DATA, P_HISTORY_INDEX, SLAVE_CTRL, SLOT_COUNT,
+                         SLOT_LENGTH, SLOTS_SERVED, VALID_EPOCHS, W0_IM, W0_RE, W1_IM, W1_RE, partition_address)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GENERATOR = "model/gen_cases.py"
-
-SLAVES = model.SLAVES
-NETWORK = model.NETWORK_SLAVES
-# slots 1 to NETWORK hold one slave each, the next SLAVES slots one slave of every partition
-EXTRA_SLOT = 1 + NETWORK
 
 FAST_CODE_BASE = 0xFFC00000
 FRAME = 10240
 # five master epochs per code period, so that a slave restarts soon after a reset
 SHORT = 2048
-SHORT_SLOTS = EXTRA_SLOT + SLAVES
-SHORT_SLOT = SHORT // SHORT_SLOTS
+
+
+def set_size(correlators):
+    global SLAVES, NETWORK, EXTRA_SLOT, SHORT_SLOTS, SHORT_SLOT
+    model.set_size(correlators)
+    SLAVES = model.SLAVES
+    NETWORK = model.NETWORK_SLAVES
+    # slots 1 to NETWORK hold one slave each, the next SLAVES slots one slave of every partition
+    EXTRA_SLOT = 1 + NETWORK
+    SHORT_SLOTS = EXTRA_SLOT + SLAVES
+    SHORT_SLOT = SHORT // SHORT_SLOTS
+
+
+set_size(model.CORRELATORS)
 
 # event operations, shared with tb/psync_tb.sv
 OP_WRITE = 1
@@ -332,7 +337,7 @@ def configure(plan, slaves, words, slot_length, slot_count, control, cancel_cfg,
     chosen = [slave for slave in slaves if enabled is None or slave["id"] in enabled]
     for slave in chosen:
         p, s = divmod(slave["id"], SLAVES)
-        plan.write(partition_address(p, SLAVE_SEED + s), slave["seed"])
+        plan.write(partition_address(p, model.SLAVE_SEED + s), slave["seed"])
     # slaves are armed at the first epoch after their ENABLE write
     if arm_after is not None:
         plan.cursor = max(plan.cursor, arm_after)
@@ -427,15 +432,16 @@ def read_combiner_entry(plan, ident, epoch, quiet="dumps", valid=True):
 
 def read_slave_state(plan, ident, quiet="dumps", status_mask=0x11F):
     p, s = divmod(ident, SLAVES)
-    read_register(plan, partition_address(p, SLAVE_STATUS + s),
+    read_register(plan, partition_address(p, model.SLAVE_STATUS + s),
                   lambda m, t: m.write_pointer(p, s, t) | (int(m.slave_active(p, s, t)) << 8),
                   mask=status_mask, quiet=quiet)
 
 
 def read_offsets(plan, ident, quiet="dumps"):
     p, s = divmod(ident, SLAVES)
-    read_register(plan, partition_address(p, CODE_OFFSET + s), lambda m, t: m.loop_offsets(p, s, t)[0], quiet=quiet)
-    read_register(plan, partition_address(p, CARRIER_OFFSET + s), lambda m, t: m.loop_offsets(p, s, t)[1],
+    read_register(plan, partition_address(p, model.CODE_OFFSET + s), lambda m, t: m.loop_offsets(p, s, t)[0],
+                  quiet=quiet)
+    read_register(plan, partition_address(p, model.CARRIER_OFFSET + s), lambda m, t: m.loop_offsets(p, s, t)[1],
                   quiet=quiet)
 
 
@@ -480,9 +486,9 @@ def read_reset_values(plan):
         plan.read(base + MEAS_DROPS, 0)
         plan.read(base + P_HISTORY_INDEX, 0)
         plan.read(base + SLAVE_CTRL + p % SLAVES, 0)
-        plan.read(base + SLAVE_SEED + SLAVES - 1 - p, SLAVES - p)
-        plan.read(base + CODE_OFFSET + (2 * p) % SLAVES, 0)
-        plan.read(base + CARRIER_OFFSET + (2 * p + 1) % SLAVES, 0)
+        plan.read(base + model.SLAVE_SEED + SLAVES - 1 - p, SLAVES - p)
+        plan.read(base + model.CODE_OFFSET + (2 * p) % SLAVES, 0)
+        plan.read(base + model.CARRIER_OFFSET + (2 * p + 1) % SLAVES, 0)
     plan.write(partition_address(2, P_HISTORY_INDEX), 0x55, model_write=False)
     plan.read(partition_address(2, P_HISTORY_DATA), 0, cls=LATENCY_NONE)
 
@@ -494,21 +500,22 @@ def register_map_checks(plan):
     for addr in (0x00D, 0x0FF, 0x200, 0x3A5, 0x800, 0xF00):
         plan.write(addr, 0xFFFFFFFF)
         plan.read(addr, 0)
-    for addr in (partition_address(0, 0x07), partition_address(3, 0x38), partition_address(1, 0xFF)):
+    after_blocks = SLAVE_CTRL + 5 * model.SLAVE_BLOCK
+    for addr in (partition_address(0, 0x07), partition_address(3, after_blocks), partition_address(1, 0xFF)):
         plan.write(addr, 0xFFFFFFFF)
         plan.read(addr, 0)
     # slave registers above the partition's slaves are unused addresses
-    for s in range(SLAVES, 8):
-        for offset in (SLAVE_CTRL, SLAVE_SEED):
+    for s in range(SLAVES, model.SLAVE_BLOCK):
+        for offset in (SLAVE_CTRL, model.SLAVE_SEED):
             plan.write(partition_address(s % model.PARTITIONS, offset + s), 0xFFFFFFFF)
-        for offset in (SLAVE_CTRL, SLAVE_SEED, SLAVE_STATUS, CODE_OFFSET, CARRIER_OFFSET):
+        for offset in (SLAVE_CTRL, model.SLAVE_SEED, model.SLAVE_STATUS, model.CODE_OFFSET, model.CARRIER_OFFSET):
             plan.read(partition_address(s % model.PARTITIONS, offset + s), 0)
     plan.write(CANCEL_CFG, 0xFFFFFFFF)
     plan.read(CANCEL_CFG, 0xF0F)
     plan.write(SLOT_COUNT, 0xFFFFFFFF)
     plan.read(SLOT_COUNT, 0x1FF)
-    plan.write(partition_address(2, SLAVE_SEED + 3), 0xFFFFFFFF)
-    plan.read(partition_address(2, SLAVE_SEED + 3), 0x3FFF)
+    plan.write(partition_address(2, model.SLAVE_SEED + 3), 0xFFFFFFFF)
+    plan.read(partition_address(2, model.SLAVE_SEED + 3), 0x3FFF)
     plan.write(partition_address(2, SLAVE_CTRL + 3), 0xFFFFFFFF)
     plan.read(partition_address(2, SLAVE_CTRL + 3), 0x7FFFF)
     plan.write(partition_address(2, SLAVE_CTRL + 3), 0)
@@ -739,7 +746,7 @@ def case_workload(out, seed):
         read_slave_state(plan, ident)
     for slave in slaves:
         p, s = divmod(slave["id"], SLAVES)
-        plan.write(partition_address(p, SLAVE_SEED + s), slave["seed"] ^ 0x1555)
+        plan.write(partition_address(p, model.SLAVE_SEED + s), slave["seed"] ^ 0x1555)
         plan.write(partition_address(p, SLAVE_CTRL + s), 3 | ((slave["start"] - 500) << 2))
     plan.write(partition_address(3, CARRIER_BASE), 0x00A00000)
     for ident in restarted:
@@ -1176,14 +1183,15 @@ def case_backpressure(out, seed):
         if index % 4 == 0:
             clear_of_dump(index >> 5)
         read_combiner_word(plan, index)
-    plan.read(HISTORY_INDEX, (32 * NETWORK) & 0x3FF, cls=LATENCY_NONE)
+    plan.read(HISTORY_INDEX, (32 * NETWORK) & model.TOP_MASK[HISTORY_INDEX], cls=LATENCY_NONE)
     for p in range(model.PARTITIONS):
         plan.write(partition_address(p, P_HISTORY_INDEX), 0, model_write=False)
         for index in range(64 * SLAVES):
             if index % 2 == 0:
                 clear_of_dump(SLAVES * p + (index >> 6))
             read_partition_word(plan, p, index)
-        plan.read(partition_address(p, P_HISTORY_INDEX), (64 * SLAVES) & 0x1FF, cls=LATENCY_NONE)
+        plan.read(partition_address(p, P_HISTORY_INDEX), (64 * SLAVES) & model.PARTITION_MASK[P_HISTORY_INDEX],
+                  cls=LATENCY_NONE)
         plan.read(partition_address(p, MEAS_DROPS), 0, cls=LATENCY_NONE)
     plan.close()
 
@@ -1630,7 +1638,7 @@ def case_track_drops(out, seed):
     plan.write(partition_address(0, CODE_BASE), FAST_CODE_BASE)
     plan.write(partition_address(0, CARRIER_BASE), CARRIER_BASES[1])
     for s in range(SLAVES):
-        plan.write(partition_address(0, SLAVE_SEED + s), seeds[s])
+        plan.write(partition_address(0, model.SLAVE_SEED + s), seeds[s])
     for s in range(SLAVES):
         plan.write(partition_address(0, SLAVE_CTRL + s), 3 | (starts[s] << 2))
     plan.read(partition_address(0, LOOP_GAINS), GAINS[1])
@@ -1645,7 +1653,7 @@ def case_track_drops(out, seed):
     plan.batch(dump[(SLAVES - 1, 1)] + 200, dump[(0, 2)] - 200)
     plan.read(partition_address(0, MEAS_DROPS), resolve=lambda m, e: (m.meas_drops(e.start), model.MASK32))
     for s in range(SLAVES):
-        read_register(plan, partition_address(0, SLAVE_STATUS + s),
+        read_register(plan, partition_address(0, model.SLAVE_STATUS + s),
                       lambda m, t, s=s: m.write_pointer(0, s, t) | (int(m.slave_active(0, s, t)) << 8),
                       mask=0x11F, quiet=None)
     plan.close()

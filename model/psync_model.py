@@ -19,10 +19,7 @@ def package_correlators(path=PACKAGE):
     return value
 
 
-CORRELATORS = package_correlators()
-SLAVES = 2 * CORRELATORS
 PARTITIONS = 4
-NETWORK_SLAVES = PARTITIONS * SLAVES
 
 CODE_LENGTH = 10230
 MSAMPLE_LAST = 131071
@@ -90,12 +87,7 @@ LOOP_GAINS = 0x04
 CODE_BASE = 0x05
 CARRIER_BASE = 0x06
 SLAVE_CTRL = 0x10
-SLAVE_SEED = 0x18
-SLAVE_STATUS = 0x20
-CODE_OFFSET = 0x28
-CARRIER_OFFSET = 0x30
 
-ID_VALUE = 0x50530000 | (PARTITIONS << 8) | CORRELATORS
 CODE_BASE_RESET = 0x27627627
 
 
@@ -235,7 +227,6 @@ class Loop:
 # registers
 
 TOP_RESET = {CONTROL: 0, SLOT_LENGTH: 260, SLOT_COUNT: 256, CANCEL_CFG: 0x408, HISTORY_INDEX: 0}
-TOP_MASK = {CONTROL: 0x7, SLOT_LENGTH: 0xFFFF, SLOT_COUNT: 0x1FF, CANCEL_CFG: 0xF0F, HISTORY_INDEX: 0x3FF}
 
 
 def partition_reset():
@@ -246,10 +237,40 @@ def partition_reset():
     return values
 
 
-PARTITION_MASK = {P_HISTORY_INDEX: 0x1FF, LOOP_GAINS: 0xFFFF, CODE_BASE: MASK32, CARRIER_BASE: MASK32}
-for _s in range(SLAVES):
-    PARTITION_MASK[SLAVE_CTRL + _s] = 0x7FFFF
-    PARTITION_MASK[SLAVE_SEED + _s] = 0x3FFF
+def set_size(correlators):
+    """Every figure that follows CORRELATORS, as the interface's table of sizes gives it."""
+    global CORRELATORS, SLAVES, NETWORK_SLAVES, SLAVE_BLOCK, SLAVE_SEED, SLAVE_STATUS, CODE_OFFSET, CARRIER_OFFSET
+    global PARTITION_INDEX_BITS, TOP_INDEX_BITS, ID_VALUE, TOP_MASK, PARTITION_MASK
+    if not 3 <= correlators <= 5:
+        raise ValueError(f"CORRELATORS is {correlators}, outside 3 to 5")
+    CORRELATORS = correlators
+    SLAVES = 2 * correlators
+    NETWORK_SLAVES = PARTITIONS * SLAVES
+    slave_bits = (SLAVES - 1).bit_length()
+    id_bits = (NETWORK_SLAVES - 1).bit_length()
+
+    # slave blocks of the partition window, 2^slave_bits words apart from SLAVE_CTRL
+    SLAVE_BLOCK = 1 << slave_bits
+    SLAVE_SEED = SLAVE_CTRL + SLAVE_BLOCK
+    SLAVE_STATUS = SLAVE_CTRL + 2 * SLAVE_BLOCK
+    CODE_OFFSET = SLAVE_CTRL + 3 * SLAVE_BLOCK
+    CARRIER_OFFSET = SLAVE_CTRL + 4 * SLAVE_BLOCK
+
+    # history indices: {slave, dump[4:0], word} and {id, epoch[2:0], word[1:0]}
+    PARTITION_INDEX_BITS = slave_bits + 6
+    TOP_INDEX_BITS = id_bits + 5
+
+    ID_VALUE = 0x50530000 | (PARTITIONS << 8) | CORRELATORS
+    TOP_MASK = {CONTROL: 0x7, SLOT_LENGTH: 0xFFFF, SLOT_COUNT: 0x1FF, CANCEL_CFG: 0xF0F,
+                HISTORY_INDEX: (1 << TOP_INDEX_BITS) - 1}
+    PARTITION_MASK = {P_HISTORY_INDEX: (1 << PARTITION_INDEX_BITS) - 1, LOOP_GAINS: 0xFFFF, CODE_BASE: MASK32,
+                      CARRIER_BASE: MASK32}
+    for s in range(SLAVES):
+        PARTITION_MASK[SLAVE_CTRL + s] = 0x7FFFF
+        PARTITION_MASK[SLAVE_SEED + s] = 0x3FFF
+
+
+set_size(package_correlators())
 
 
 def register_reset():
