@@ -1,5 +1,6 @@
 import argparse
 import cmath
+import itertools
 import math
 import os
 import sys
@@ -1254,8 +1255,12 @@ def case_collisions(out, seed):
     # for one timed read each
     crowd = 9000
     others = [ident for ident in range(NETWORK) if ident // SLAVES != 1]
-    clear = [7900 + 110 * k for k in range(2 * NETWORK) if not crowd - 100 <= 7900 + 110 * k <= crowd + 150]
+    # the others end 110 samples before the last 140 of the frame, and two places near the crowd stay empty
+    first = FRAME - 140 - 110 * (len(others) + 2)
+    clear = [first + 110 * k for k in range(2 * NETWORK) if not crowd - 100 <= first + 110 * k <= crowd + 150]
     clear = clear[:len(others)]
+    # register work of a frame ends before its first dump
+    quiet_end = min(7800, first - 100)
     assert clear[-1] < FRAME - 140, f"collisions: {len(others)} dumps do not fit 110 samples apart"
     order = sorted(others, key=lambda ident: ((ident % SLAVES) * 4 + ident // SLAVES))
     starts = {ident: clear[k] for k, ident in enumerate(order)}
@@ -1291,22 +1296,24 @@ def case_collisions(out, seed):
     configure(plan, slaves, words, 200, 52, 6, 0x306, plan.gains, FAST_CODE_BASE, CARRIER_BASES, slot_words=False,
               check=False)
     plan.close()
-    plan.batch(*period_window(plan, 0, 200, 7800))
+    plan.batch(*period_window(plan, 0, 200, quiet_end))
     for index in sorted(words):
         plan.write(0x100 + index, words[index])
     plan.close()
-    plan.batch(*period_window(plan, 1, 200, 7800))
+    plan.batch(*period_window(plan, 1, 200, quiet_end))
     plan.write(CONTROL, 7)
     plan.op(OP_CORR_READY, data=2)
     plan.close()
 
     # the first records hold nothing; slot table reads and rewrites meet the scheduler at slot boundaries
-    plan.batch(*period_window(plan, 2, 100, 7800))
+    plan.batch(*period_window(plan, 2, 100, quiet_end))
     for ident in (0, SLAVES + 3, 2 * SLAVES + 4, 3 * SLAVES + 5):
         p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 0)
     for k in range(12):
         boundary = plan.epoch(2) + 200 * (12 + 2 * k)
+        if boundary + 260 + DURATION[LATENCY_PARTITION] * NETWORK > plan.epoch(2) + quiet_end:
+            break
         plan.cursor = max(plan.cursor, boundary - 20)
         event = plan.read(0x100 + 12 + 2 * k, words.get(12 + 2 * k, garbage[12 + 2 * k]), cls=LATENCY_NONE)
         event.timing = (1 << 16) | (k % 8)
@@ -1325,14 +1332,14 @@ def case_collisions(out, seed):
     # history reads against port A and track_loop around the dumps of frame 3
     ordered = sorted((starts[ident], ident) for ident in others)
     collide = [(ident, number % 10 - 4) for number, (_, ident) in enumerate(ordered[::2])]
-    plan.batch(*period_window(plan, 3, 100, 7800))
+    plan.batch(*period_window(plan, 3, 100, quiet_end))
     for ident, _ in collide:
         p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 2)
     write_loop_enable(plan, slaves, True, starts)
     plan.close()
     # close steps around the meeting, then wider ones while track_loop works on the record
-    sweep = {p: iter([-12, -10, -8, -6, -4, 0, 4, 8, 12, 16, 20, 24, 28]) for p in range(model.PARTITIONS)}
+    sweep = {p: itertools.cycle([-12, -10, -8, -6, -4, 0, 4, 8, 12, 16, 20, 24, 28]) for p in range(model.PARTITIONS)}
     sweep[1] = iter(range(-11, -5))
     for number, (ident, offset) in enumerate(collide):
         p, s = divmod(ident, SLAVES)
@@ -1351,7 +1358,7 @@ def case_collisions(out, seed):
         plan.close()
 
     # combiner history reads against the combiner around the dumps of frame 4
-    plan.batch(*period_window(plan, 4, 100, 7800))
+    plan.batch(*period_window(plan, 4, 100, quiet_end))
     for s in range(SLAVES):
         read_partition_record(plan, 1, s, 2)
     for ident, _ in collide:
@@ -1381,7 +1388,7 @@ def case_collisions(out, seed):
         plan.close()
 
     # every slave of partition 1 dumping in one sample: every record and entry kept
-    plan.batch(*period_window(plan, 5, 100, 7800))
+    plan.batch(*period_window(plan, 5, 100, quiet_end))
     for ident, _ in collide:
         read_combiner_entry(plan, ident, 3, valid=False)
         read_combiner_entry(plan, ident, 2, valid=False)
@@ -1405,8 +1412,11 @@ def case_collisions(out, seed):
         for number, (_, ident) in enumerate(dumps):
             p, s = divmod(ident, SLAVES)
             dump = plan.epoch(frame) + starts[ident]
-            plan.batch(dump - 40, dump + 70)
-            if frame == 6 or number < len(dumps) - 2:
+            combiner_read = frame == 5 and number >= len(dumps) - 2
+            offset = 8 + number % 10 - 4
+            # a word 0 read timed later than 12 edges leaves less of the window for the three reads after it
+            plan.batch(dump - 40, dump + 70 + (2 * max(0, offset - 12) if combiner_read else 0))
+            if not combiner_read:
                 meeting_read(plan, p, s, dump, next(sweep[p]))
             else:
                 other = (ident + 9) % NETWORK
@@ -1420,7 +1430,7 @@ def case_collisions(out, seed):
                     event.start = dump
                     event.anchor = (p, s)
                     if w == 0:
-                        event.timing = (1 << 17) | ((s % 2) << 8) | (8 + number % 10 - 4)
+                        event.timing = (1 << 17) | ((s % 2) << 8) | offset
                         event.reset = 1
             plan.close()
     plan.batch(plan.epoch(6) + max(starts.values()) + 100, plan.epoch(7) - 20)
@@ -1471,7 +1481,9 @@ def combiner_collide(ident, epoch):
     return resolve
 
 
-def case_nominal(out, seed):
+def case_nominal(out, seed, rounds=1):
+    """The reset code rate, one master epoch per code period. A second round of dumps gives every slave its first
+    correction."""
     period = 66495
     plan = Plan("nominal", period, period, 3600)
     rng = np.random.default_rng(seed)
@@ -1480,10 +1492,12 @@ def case_nominal(out, seed):
     enabled = list(range(NETWORK))
     starts = {ident: 400 + 100 * ((ident % SLAVES) * 4 + ident // SLAVES) for ident in enabled}
     words = {0: 0}
-    cluster_windows(words, starts, slot_length, 1, 10)
+    own = max(10, max(starts.values()) // slot_length + 1)
+    slot_count = own + max(NETWORK, 32)
+    cluster_windows(words, starts, slot_length, 1, own)
     for ident in enabled:
-        words[10 + ident] = 0x80 | ident | (((ident + 1) % 32) << 8)
-    for index in range(42, 64):
+        words[own + ident] = 0x80 | ident | (((ident + 1) % 32) << 8)
+    for index in range(slot_count, 64):
         words[index] = garbage_word(index)
     slaves = []
     for ident in enabled:
@@ -1491,10 +1505,11 @@ def case_nominal(out, seed):
         slaves.append({"id": ident, "seed": (1 + ((ident * 389 + 77) % 16382)) ^ 0x2000, "start": starts[ident],
                        "delay": float(rng.uniform(-2.5, 2.5)), "phase": float(rng.uniform(0, 1)),
                        "cycles": int(rng.integers(-2, 3)), "amplitude": float(rng.uniform(15, 40))})
-    base = make_stream(plan, slaves, words, slot_length, 42, 2 / 13, seed)
+    base = make_stream(plan, slaves, words, slot_length, slot_count, 2 / 13, seed)
 
     plan.batch(40, plan.preroll - 80)
-    configure(plan, slaves, words, slot_length, 42, 7, 0x409, plan.gains, None, CARRIER_BASES, enabled=set(enabled))
+    configure(plan, slaves, words, slot_length, slot_count, 7, 0x409, plan.gains, None, CARRIER_BASES,
+              enabled=set(enabled))
     plan.read(partition_address(2, CODE_BASE), model.CODE_BASE_RESET)
     plan.close()
     plan.batch(plan.epoch(1) + max(starts.values()) + 100, plan.epoch(1) + 20000)
@@ -1504,6 +1519,12 @@ def case_nominal(out, seed):
         read_offsets(plan, ident)
         read_combiner_entry(plan, ident, 0)
     plan.close()
+    if rounds == 2:
+        plan.batch(plan.epoch(2) + max(starts.values()) + 100, plan.epoch(2) + 20000)
+        for ident in enabled:
+            read_combiner_entry(plan, ident, 1)
+            read_offsets(plan, ident)
+        plan.close()
 
     length = plan.cursor + 400
     plan.batch(length - 100, length)
@@ -1565,6 +1586,89 @@ def case_history_wait(out, seed):
 
     length = plan.epoch(12) + 100
     plan.batch(length - 80, length)
+    plan.op(OP_END)
+    plan.close()
+    finish(plan, base, length, out)
+
+
+def index_widths(plan):
+    """Both history index registers keep exactly their width, and a data read at the highest index wraps it to 0.
+    No word 0 read has come yet, so the data reads return 0."""
+    plan.write(HISTORY_INDEX, 0xFFFFFFFF, model_write=False)
+    plan.read(HISTORY_INDEX, model.TOP_MASK[HISTORY_INDEX])
+    plan.read(HISTORY_DATA, 0)
+    plan.read(HISTORY_INDEX, 0)
+    for p in range(model.PARTITIONS):
+        plan.write(partition_address(p, P_HISTORY_INDEX), 0xFFFFFFFF, model_write=False)
+        plan.read(partition_address(p, P_HISTORY_INDEX), model.PARTITION_MASK[P_HISTORY_INDEX])
+        plan.read(partition_address(p, P_HISTORY_DATA), 0)
+        plan.read(partition_address(p, P_HISTORY_INDEX), 0)
+
+
+def case_registers(out, seed):
+    """The register map at this size: the top registers, every slave block of every partition at reset, with its
+    slave's fields and while it runs, and both histories read through their index and data registers over the whole
+    index range."""
+    plan = Plan("registers", FRAME, SHORT, 4200 + 3 * SHORT)
+    starts, slaves, words, base = short_frame(plan, seed)
+    first, last = min(starts.values()), max(starts.values())
+
+    def clear_of_dumps():
+        # the slaves dump from first to last in every code period, a little later or earlier as the loops steer
+        while (plan.cursor - plan.preroll - first + 320) % FRAME <= last - first + 440:
+            plan.cursor += 50
+
+    plan.batch(40, plan.preroll - 80)
+    read_reset_values(plan)
+    for p in range(model.PARTITIONS):
+        for s in range(SLAVES):
+            for offset, value in ((SLAVE_CTRL, 0), (model.SLAVE_SEED, s + 1), (model.SLAVE_STATUS, 0),
+                                  (model.CODE_OFFSET, 0), (model.CARRIER_OFFSET, 0)):
+                plan.read(partition_address(p, offset + s), value)
+    register_map_checks(plan)
+    index_widths(plan)
+    configure_short(plan, slaves, words, 7)
+    plan.close()
+
+    # each slave's own fields in its block, and the first count of slots served
+    plan.batch(plan.epoch(0) + 100, plan.epoch(5) - 100)
+    for slave in slaves:
+        p, s = divmod(slave["id"], SLAVES)
+        plan.read(partition_address(p, SLAVE_CTRL + s), 3 | (slave["start"] << 2))
+        plan.read(partition_address(p, model.SLAVE_SEED + s), slave["seed"])
+    read_slots_served(plan)
+    plan.close()
+
+    # every word of both index ranges after three rounds of dumps, while the slaves go on dumping
+    plan.batch(plan.epoch(15) + last + 200, plan.epoch(200))
+    for ident in range(NETWORK):
+        clear_of_dumps()
+        read_slave_state(plan, ident)
+        read_offsets(plan, ident)
+    plan.write(HISTORY_INDEX, 0, model_write=False)
+    for index in range(1 << model.TOP_INDEX_BITS):
+        ident = index >> 5
+        if index % 4 == 0:
+            clear_of_dumps()
+        if index % 32 == 0 and ident < NETWORK:
+            read_register(plan, VALID_EPOCHS,
+                          lambda m, t, ident=ident: (lambda c: c[0] | (c[1] << 8))(m.valid_epochs(ident, t)))
+        read_combiner_word(plan, index)
+    plan.read(HISTORY_INDEX, 0)
+    for p in range(model.PARTITIONS):
+        plan.write(partition_address(p, P_HISTORY_INDEX), 0, model_write=False)
+        for index in range(1 << model.PARTITION_INDEX_BITS):
+            if index % 2 == 0:
+                clear_of_dumps()
+            read_partition_word(plan, p, index)
+        plan.read(partition_address(p, P_HISTORY_INDEX), 0)
+    clear_of_dumps()
+    read_slots_served(plan, second=True)
+    plan.read(CORR_DROPS, 0)
+    length = plan.cursor + 400
+    plan.close()
+
+    plan.batch(length - 100, length)
     plan.op(OP_END)
     plan.close()
     finish(plan, base, length, out)
@@ -1704,16 +1808,34 @@ CASES = {
     "history_wait": case_history_wait,
 }
 
+SIZE_CASES = {
+    "nominal": lambda out, seed: case_nominal(out, seed, rounds=2),
+    "registers": case_registers,
+    "collisions": case_collisions,
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=11)
+    # another size than the package's writes the short cases of that size into a folder of their own
+    parser.add_argument("--correlators", type=int)
     args = parser.parse_args()
-    for name in args.cases:
-        CASES[name](args.out, args.seed)
-    if set(args.cases) == set(CASES):
+    if args.correlators is None:
+        cases = CASES
+        out = args.out or os.path.join(ROOT, "tests", "cases")
+    else:
+        set_size(args.correlators)
+        cases = SIZE_CASES
+        out = args.out or os.path.join(ROOT, "tests", "cases", f"size{args.correlators}")
+    names = args.cases or list(cases)
+    for name in names:
+        if name not in cases:
+            raise SystemExit(f"no case {name}; the cases are {', '.join(cases)}")
+        cases[name](out, args.seed)
+    if cases is CASES and set(names) == set(CASES):
         # theta is always even, so bit 0 of a frequency never rises
         for index, what in enumerate(("at 1 by an update", "at 0 by an update", "at 1 by a hold", "at 0 by a hold")):
             missing = {key: ~bits[index] & 0xFFFFFFFE for key, bits in FREQUENCY_BITS.items()
