@@ -55,6 +55,14 @@ module psync_tb;
   localparam logic [11:0] REG_HISTORY_DATA = 12'h00B;
   localparam logic [31:0] ID_VALUE = {8'h50, 8'h53, 8'(PARTITIONS), 8'(CORRELATORS)};
 
+  // history indices {slave, dump[4:0], word} and {id, epoch[2:0], word[1:0]}, and the slave block spacing
+  localparam int PARTITION_INDEX_BITS = $clog2(SLAVES) + 6;
+  localparam int TOP_INDEX_BITS = $clog2(NETWORK_SLAVES) + 5;
+  localparam int PARTITION_WORDS = 2 ** PARTITION_INDEX_BITS;
+  localparam int TOP_WORDS = 2 ** TOP_INDEX_BITS;
+  localparam int SLAVE_BLOCK = 2 ** $clog2(SLAVES);
+  localparam logic [11:0] SLAVE_STATUS_FIRST = 12'h410 + 12'(2 * SLAVE_BLOCK);
+
   // ports
   logic clk_core = 1'b0;
   logic div_sync = 1'b0;
@@ -154,12 +162,12 @@ module psync_tb;
 
   // register port state
   int latency_seen [0:15];
-  logic [9:0] top_index = '0;
-  logic [8:0] partition_index [0:PARTITIONS-1];
-  logic [31:0] combiner_last [0:1023];
-  bit combiner_known [0:1023];
-  logic [31:0] partition_last [0:2047];
-  bit partition_known [0:2047];
+  logic [TOP_INDEX_BITS-1:0] top_index = '0;
+  logic [PARTITION_INDEX_BITS-1:0] partition_index [0:PARTITIONS-1];
+  logic [31:0] combiner_last [0:TOP_WORDS-1];
+  bit combiner_known [0:TOP_WORDS-1];
+  logic [31:0] partition_last [0:PARTITIONS*PARTITION_WORDS-1];
+  bit partition_known [0:PARTITIONS*PARTITION_WORDS-1];
   bit stamp_known [0:1023];
   logic [16:0] stamp_base [0:1023];
   int meeting_waits [0:PARTITIONS-1];
@@ -396,23 +404,23 @@ module psync_tb;
   function automatic void history_effects(bit write, logic [11:0] addr, logic [31:0] wdata, logic [31:0] rdata);
     int p;
     if (addr == REG_HISTORY_INDEX && write)
-      top_index = wdata[9:0];
+      top_index = wdata[TOP_INDEX_BITS-1:0];
     if (addr == REG_HISTORY_DATA && !write) begin
       combiner_last[top_index] = rdata;
       combiner_known[top_index] = 1'b1;
-      top_index = top_index + 10'd1;
+      top_index = top_index + 1'b1;
     end
     if (addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7) begin
       p = addr[11:8] - 4;
       if (addr[7:0] == 8'h01 && write)
-        partition_index[p] = wdata[8:0];
+        partition_index[p] = wdata[PARTITION_INDEX_BITS-1:0];
       if (addr[7:0] == 8'h02 && !write) begin
         if (verbose)
           $display("BENCH NOTE partition %0d history word %0d is %h at sample %0d", p, partition_index[p], rdata,
                    smp_index);
-        partition_last[512 * p + partition_index[p]] = rdata;
-        partition_known[512 * p + partition_index[p]] = 1'b1;
-        partition_index[p] = partition_index[p] + 9'd1;
+        partition_last[PARTITION_WORDS * p + int'(partition_index[p])] = rdata;
+        partition_known[PARTITION_WORDS * p + int'(partition_index[p])] = 1'b1;
+        partition_index[p] = partition_index[p] + 1'b1;
       end
     end
   endfunction
@@ -901,8 +909,8 @@ module psync_tb;
         check_read(REG_W0_RE, rdata, 32'd0, 32'hFFFF_FFFF, 32'd0);
       end
       if (order[i][0]) begin
-        access(1'b0, 12'h420, 32'd0, rdata, latency);
-        check_read(12'h420, rdata, 32'd0, 32'h0000_001F, 32'd0);
+        access(1'b0, SLAVE_STATUS_FIRST, 32'd0, rdata, latency);
+        check_read(SLAVE_STATUS_FIRST, rdata, 32'd0, 32'h0000_001F, 32'd0);
       end
     end
   endtask
@@ -922,15 +930,15 @@ module psync_tb;
     bit waited;
     logic [11:0] base;
     p = events[EVENT_WORDS * e + 3];
-    index = {events[EVENT_WORDS * e + 4][7:5], events[EVENT_WORDS * e + 4][4:0], 1'b0};
+    index = int'(events[EVENT_WORDS * e + 4][PARTITION_INDEX_BITS-2:0]) << 1;
     split = events[EVENT_WORDS * e + 2][1];
     base = 12'h400 + 12'(p * 256);
-    if (!partition_known[512 * p + index] || !partition_known[512 * p + index + 1]) begin
+    if (!partition_known[PARTITION_WORDS * p + index] || !partition_known[PARTITION_WORDS * p + index + 1]) begin
       fail($sformatf("no earlier read of partition %0d record %0d", p, index >> 1));
       return;
     end
-    old0 = partition_last[512 * p + index];
-    old1 = partition_last[512 * p + index + 1];
+    old0 = partition_last[PARTITION_WORDS * p + index];
+    old1 = partition_last[PARTITION_WORDS * p + index + 1];
     access(1'b1, base + 12'h001, 32'(index), rdata, latency);
     if (split)
       access(1'b0, base + 12'h002, 32'd0, word0, latency);
@@ -971,7 +979,7 @@ module psync_tb;
     bit old_match;
     bit new_match;
     logic [31:0] aux;
-    index = events[EVENT_WORDS * e + 4][9:0];
+    index = int'(events[EVENT_WORDS * e + 4][TOP_INDEX_BITS-1:0]);
     split = events[EVENT_WORDS * e + 2][1];
     aux = events[EVENT_WORDS * e + 11];
     for (int w = 0; w < 4; w++)
@@ -1134,7 +1142,10 @@ module psync_tb;
       seed = 1;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
-    case_folder = {"tests/cases/", test_name, "/"};
+    // the cases of another CORRELATORS value lie in a folder of their own
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    case_folder = {case_folder, "/", test_name, "/"};
     for (int i = 0; i < 8; i++)
       params[i] = 32'hFFFF_FFFF;
     $readmemh({case_folder, "params.hex"}, params);
@@ -1161,11 +1172,11 @@ module psync_tb;
     for (int c = 0; c < 16; c++) begin
       latency_seen[c] = 0;
     end
-    for (int i = 0; i < 1024; i++) begin
+    for (int i = 0; i < TOP_WORDS; i++)
       combiner_known[i] = 1'b0;
+    for (int i = 0; i < 1024; i++)
       stamp_known[i] = 1'b0;
-    end
-    for (int i = 0; i < 2048; i++)
+    for (int i = 0; i < PARTITIONS * PARTITION_WORDS; i++)
       partition_known[i] = 1'b0;
     for (int p = 0; p < PARTITIONS; p++)
       partition_index[p] = '0;
