@@ -8,7 +8,7 @@ include flow/flow.mk
 -include flow/top.mk
 -include checks/*.mk
 
-.PHONY: all ci model-test bench bench-track mutants early-track early-top signoff clean
+.PHONY: all ci model-test cases bench bench-track bench-sizes mutants early-track early-top signoff clean
 
 all: ci
 
@@ -18,6 +18,8 @@ model-test:
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --correlators 4
+	python3 model/gen_cases.py --correlators 5
 
 # function, through the sign-off command
 bench:
@@ -25,6 +27,10 @@ bench:
 
 bench-track:
 	signoff run signoff/psync_track.toml --only lock,design,bench,coverage --out build/check/psync_track_bench -j $(THREADS)
+
+# the same bench at CORRELATORS 4 and 5, on the cases of those sizes, in a plain Verilator build
+bench-sizes:
+	scripts/bench_sizes.sh
 
 mutants:
 	signoff run signoff/psync.toml --only mutants --out build/check/psync_mutants -j $(THREADS)
@@ -37,7 +43,7 @@ early-top: flow-top-synth
 	signoff run signoff/psync.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=build/flow/$(FLOW_RUN)/views_early --out build/check/psync_early -j $(THREADS)
 
 # continuous integration
-CI_STEPS = model-test flow-ci flow-track-views bench bench-track mutants early-track early-top \
+CI_STEPS = model-test flow-ci flow-track-views bench bench-track bench-sizes mutants early-track early-top \
   divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track
 
 ci:
