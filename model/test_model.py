@@ -46,6 +46,24 @@ check(parse_package("  localparam int SLAVES = 8;\n") is None, "a package withou
 check(model.SLAVES == 2 * model.CORRELATORS and model.NETWORK_SLAVES == 4 * model.SLAVES, "derived sizes")
 check(model.ID_VALUE == 0x50530400 | model.CORRELATORS, f"ID value {model.ID_VALUE:#x}")
 
+# sizes at every accepted value, typed in from the interface's table
+for correlators, block, status, partition_last, top_last, ident in (
+        (3, 8, 0x20, 511, 1023, 0x50530403), (4, 8, 0x20, 511, 1023, 0x50530404),
+        (5, 16, 0x30, 1023, 2047, 0x50530405)):
+    model.set_size(correlators)
+    check(model.NETWORK_SLAVES == 8 * correlators, f"{correlators}: {model.NETWORK_SLAVES} network slaves")
+    check(model.SLAVE_BLOCK == block and model.SLAVE_STATUS == status,
+          f"{correlators}: slave block {model.SLAVE_BLOCK}")
+    check(model.PARTITION_MASK[model.P_HISTORY_INDEX] == partition_last, f"{correlators}: partition index")
+    check(model.TOP_MASK[model.HISTORY_INDEX] == top_last, f"{correlators}: top index")
+    check(model.ID_VALUE == ident, f"{correlators}: ID value {model.ID_VALUE:#x}")
+try:
+    model.set_size(6)
+    check(False, "CORRELATORS 6 accepted by set_size")
+except ValueError:
+    pass
+model.set_size(model.package_correlators())
+
 # register periods
 check(model.register_period(model.g1_step, 0x3FFF) == 16383, "G1 period is not 16,383")
 for seed in (1, 2, 0x1234, 0x3FFF):
