@@ -1626,6 +1626,7 @@ def case_registers(out, seed):
                                   (model.CODE_OFFSET, 0), (model.CARRIER_OFFSET, 0)):
                 plan.read(partition_address(p, offset + s), value)
     register_map_checks(plan)
+    read_weights(plan)
     index_widths(plan)
     configure_short(plan, slaves, words, 7)
     plan.close()
