@@ -135,4 +135,4 @@ Findings from the routed runs
      - ``CORRELATORS`` is accepted from 3 to 5, but at 5 the partition register blocks overlap, 320 records overflow the 256-word histories and the slave fields, and 40 slaves overflow the combiner ID.
      - medium
      - Every width, the register map and the history depth derive from ``CORRELATORS``. At 5 the partition histories are 2P 512x32 and the combiner's 1P 512x64. At 3 the logic is unchanged.
-     - bench at 3, 4 and 5; the synthesized netlists at 3 compared (``runs/correlators-range.rst``)
+     - bench at 3, and at 4 and 5 on three short cases each (``make bench-sizes``); the synthesized netlists at 3 compared (``runs/correlators-range.rst``)

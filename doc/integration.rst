@@ -545,7 +545,7 @@ Known limitations
 - The engineering changes are a stage on the routed top (``make flow-top-eco``) whose edits name cells and pins of that routing. The stage stops if a named cell is missing.
 - The partition has 38,776 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
 - The static drop was fed over the supply pins' whole length (``metal5_straps`` in ``signoff/pending``), and is being re-measured as described under *Power*.
-- At ``CORRELATORS`` = 5 several register and history fields overflow (``registers_five`` in ``signoff/pending``). The block is built at 3.
+- The block is built and signed off at ``CORRELATORS`` = 3. At 4 and 5 the testbench passes three short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists.
 - ``make signoff`` ran once from a clean checkout, at commit ``2723c4c`` (``signoff: 5 passed, 2 failed``), and has not been repeated since the engineering-change stage was added.
 - A register read of the combiner history that meets a combiner access can wait longer than the one ``clk_loop`` cycle that the interface specification states, while other partitions keep offering measurements. The bench allows two extra edges, and no run exceeded them.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL.

@@ -57,3 +57,44 @@ Bench at 3
 A bench at 5 still needs three things. The two 512-deep macros must be added as ``[[macro]]`` entries of both ``signoff/*.toml`` files (the sign-off command finds a kit macro's Verilog model only for a macro named there), and to the designs' ``macros`` lists. ``CORRELATORS`` must also be set in the design's ``defines``. The flow's SRAM lists and macro placement name only the 256-deep macros.
 
 With ``-DCORRELATORS=5`` and the kit's 512-deep models, Verilator (``--binary --timing``) builds the present bench. Its run stops at once with ``BENCH CHECK FAILED: case nominal was generated for CORRELATORS = 3, psync_pkg has 5``, because the cases are made for one size.
+
+Bench at 4 and 5
+----------------
+
+``make bench-sizes`` (scripts/bench_sizes.sh) builds the testbench once for each size with ``-DCORRELATORS=4`` or ``-DCORRELATORS=5`` and runs it on the cases of that size in ``tests/cases/size4`` and ``tests/cases/size5``. The build uses Verilator with the options of the sign-off command's bench build, the source list of designs/psync.json and the kit's models of all five macros. The three kit cells that the RTL instantiates get functional models in tb/kit_cells.sv, because the kit's own cell models take their inputs through the delayed nets of their timing checks, which Verilator leaves undriven. The sign-off configurations are unchanged, so this bench is not a sign-off item.
+
+The model and the case generator take the size with ``set_size`` (``gen_cases.py --correlators N``). Three cases are generated for each size: ``nominal`` with a second round of dumps, so that each of the 32 or 40 slaves gives a correction, ``registers`` (the whole register map, and both history index ranges read word by word, the highest slave included) and ``collisions`` (every slave of partition 1 dumping in one sample). The cases at 3 were written again by ``make cases`` and are byte-identical to those committed, and the testbench changes (index widths, slave block spacing, the ``+cases`` folder) leave the runs at 3 as they were.
+
+================  ===============================  ==============  ======  ===============
+CORRELATORS       cases                            checks          result  time
+================  ===============================  ==============  ======  ===============
+3 (sign-off)      10 runs of ``psync``             34,427          PASS    15 s
+3 (sign-off)      9 runs of ``psync_track``        33,254          PASS    15 s
+4                 nominal, registers, collisions   8,848           PASS    20 s
+5                 nominal, registers, collisions   14,333          PASS    20 s
+================  ===============================  ==============  ======  ===============
+
+The rows at 3 are ``signoff run signoff/psync.toml --only lock,design,bench --out build/check/sizes_bench -j 3`` and the same for signoff/psync_track.toml (``build/check/sizes_track``), both ``SIGNOFF PARTIAL`` with lock, design and bench passed. The times at 4 and 5 include the build, from an empty build folder, and the whole target took 41 s. Each case ended with ``BENCH PASS`` and none printed a failed check:
+
+::
+
+    bench-sizes: CORRELATORS = 4 PASS, 3 of 3 cases, 8848 checks, 20 s
+    bench-sizes: CORRELATORS = 5 PASS, 3 of 3 cases, 14333 checks, 20 s
+
+In ``registers`` at 5, 650 of the 2,050 combiner ``HISTORY_DATA`` reads and 951 of the 4,101 partition reads hit entries and records that the model knows to be written and are compared. The others select ring positions not yet written or IDs and slaves above the network, whose data is undefined, and only their latency and the index increments are checked. At 5 the two index registers read back 0x7FF and 0x3FF after a write of all ones (0x3FF and 0x1FF at 4), and 0 after the data read at the highest index.
+
+The target was seen to fail on three bad inputs, each restored from git afterwards:
+
+==========================================================  ====================================================================
+input                                                       result
+==========================================================  ====================================================================
+``nominal`` at 3 copied into tests/cases/size4              ``case nominal was generated for CORRELATORS = 3, psync_pkg has 4``,
+                                                            size 4 FAIL
+one expected partition history word at 5 changed            ``read of 702 gives ccb01415, expected ccb01515``, size 5 FAIL
+(slave 9 of partition 3, 0xccb01415 to 0xccb01515)
+tests/cases/size5/collisions removed                        ``failed: collisions(missing)``, size 5 FAIL
+==========================================================  ====================================================================
+
+The new size checks of model/test_model.py failed once, as expected, on a copy whose table gave a block spacing of 8 at 5.
+
+Not run at 4 and 5: the other seven cases (``workload``, ``resets``, ``reset_min``, ``handshake``, ``div_sync``, ``backpressure``, ``history_wait``) and the partition alone (``track_drops``), coverage, mutants and gate-level simulation, synthesis and the flow. In ``collisions`` at 5 the late slots over the dump cluster take the slot table words of the extra slots, so the two strong slaves of partition 2 share no extra slot there. Its records reach exponent 4, against 6 at 3 and 4.

@@ -64,7 +64,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - The engineering changes are a stage on the routed database (`make flow-top-eco`); its edits name cells and pins of this routing, and the stage stops if a named cell is missing.
 - Partition cells: 38,776 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against the plan's 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
 - The static drop is fed over the supply pins' whole length, which is optimistic, and Metal5 crosses only the partition's SRAMs.
-- At `CORRELATORS` = 4 and 5 the RTL, register map and histories follow the value (`doc/interface.rst`, Sizes by `CORRELATORS`), but only the RTL is checked there (lint and elaboration, `runs/correlators-range.rst`): the flow's SRAM lists and macro placement and the sign-off configurations name the 256-deep macros, and the bench runs at 3.
+- At `CORRELATORS` = 4 and 5 the RTL, register map and histories follow the value (`doc/interface.rst`, Sizes by `CORRELATORS`). There the RTL passes lint and elaboration and `make bench-sizes` passes three short cases at each size in a plain Verilator build (`runs/correlators-range.rst`), but the flow's SRAM lists and macro placement and the sign-off configurations name only the 256-deep macros, so no synthesis, coverage, mutant or gate-level run exists at 4 or 5.
 - `make signoff` ran once from a clean checkout of `2723c4c` (`runs/make-signoff.rst`): `signoff: 5 passed, 2 failed`; it has not been repeated since the engineering-change stage was added. In that run the partition's hold-buffer check failed its own consistency test (386 instances named `hold<N>` against 327 that the flow's `RSZ-0032` lines report); the cause was not found, and the check passes on run `r4` (364 and 364).
 - Mutant survivors (measured once at `f790866` on a scratch configuration without run `history_wait`: 29 of 30 and 19 of 20 caught, 96.7% and 95.0%): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
 - **Combiner history wait.** A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes and at most 75 (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
@@ -77,7 +77,7 @@ The project needs the installed `signoff` command (its verdict is the sign-off),
 
 The RTL builds at 4 or 5 correlators with the define `CORRELATORS` (for example `-DCORRELATORS=5`, or `"defines"` in a design JSON); without it the package value is 3, the built and signed-off value.
 
-The test command is `make ci`. `.ci/run` installs what is missing and calls it. It runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, `signoff run --only lock,design,bench,coverage` at both levels, the mutants, `signoff run --early` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. It ends with a line `ci: N passed, N failed`.
+The test command is `make ci`. `.ci/run` installs what is missing and calls it. It runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, `signoff run --only lock,design,bench,coverage` at both levels, the bench at `CORRELATORS` = 4 and 5 (`make bench-sizes`), the mutants, `signoff run --early` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics), the top, the top's engineering changes, the top's sign-off run, then the project's own checks. It ends with `signoff: N passed, N failed`, and takes about three hours on 8 threads.
 
@@ -93,4 +93,4 @@ Own checks, outside the sign-off command:
 | `make reset-sim`, `make reset-sim-netlist` | no control output unknown after reset, from an all-unknown start (Icarus) |
 | `make scan-sim` | a pattern shifted through all 20 chains, each against its traced length |
 
-Other targets: `make bench`, `make mutants`, `make flow-track-gds`, `make flow-top-gds`, `make flow-top-eco` (the scripted engineering changes on the routed top, as variant `eco`), `make flat-gds` (the top with every level flattened into one cell), `make cases` (regenerates `tests/cases` from the model). Flow results go to `build/flow/$(FLOW_RUN)`, `main` by default.
+Other targets: `make bench`, `make mutants`, `make flow-track-gds`, `make flow-top-gds`, `make flow-top-eco` (the scripted engineering changes on the routed top, as variant `eco`), `make flat-gds` (the top with every level flattened into one cell), `make cases` (regenerates `tests/cases` from the model, with the cases of 4 and 5 in `tests/cases/size4` and `size5`), `make bench-sizes` (the bench built at 4 and 5 and run on those cases, about 45 s; it is a CI step). Flow results go to `build/flow/$(FLOW_RUN)`, `main` by default.
