@@ -46,6 +46,10 @@ export TRACK_CORE_LATENCY = 2.8
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/psync/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/psync/post_global_route.tcl
+# the stock antenna repair runs on the stage's last incremental route, which may end over capacity; with
+# 59 diodes it left no global route to estimate from (EST-0005, top run r7), so the post-route hook repairs
+# after its full route instead
+export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # test_mode and scan_clk reach the clock muxes ahead of the port budgets' reference pins, where the stage
