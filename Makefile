@@ -50,7 +50,8 @@ ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 # sign-off: both levels from their sources to GDS, the command on each, then the project's own checks
-SIGNOFF_STEPS = flow-track-gds signoff-track flow-track-views-final flow-top-gds flow-top-eco signoff-top own-physical own-simulation
+SIGNOFF_STEPS = flow-track-gds signoff-track flow-track-views-final handoff-views flow-top-gds flow-top-eco signoff-top \
+  handoff own-physical own-simulation
 
 signoff:
 	STEPS_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)

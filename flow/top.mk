@@ -22,8 +22,12 @@ flow-top-eco:
 	$(call ORFS,psync) eco FLOW_VARIANT=eco
 	$(call ORFS,psync) do-6_report do-gds FLOW_VARIANT=eco
 
-# hand-off views of both levels (scripts/handoff.sh) into build/handoff; the abstract, timing views and
-# constraints are committed in handoff/ as well, and sign-off compares them with these ([[rebuilt]])
-.PHONY: handoff
+# hand-off views of both levels (scripts/handoff.sh) into build/handoff: the partition's abstract and timing
+# views before the top's sign-off, which compares them with those committed in handoff/ ([[rebuilt]]), and
+# the netlists, the top's layout, parasitics and constraints after it
+.PHONY: handoff-views handoff
+handoff-views:
+	scripts/handoff.sh views $(FLOW_RUN) $(TRACK_VIEWS) $(TRACK_RESULTS) $(TOP_FINAL_RESULTS) build/signoff/psync
+
 handoff:
-	scripts/handoff.sh $(FLOW_RUN) $(TRACK_VIEWS) $(TRACK_RESULTS) $(TOP_FINAL_RESULTS) build/signoff/psync
+	scripts/handoff.sh all $(FLOW_RUN) $(TRACK_VIEWS) $(TRACK_RESULTS) $(TOP_FINAL_RESULTS) build/signoff/psync

@@ -132,3 +132,12 @@ name = "scheduler_enable_unreset"
 patch = "tests/faults/scheduler_enable_unreset.patch"
 command = "make reset-sim"
 says = "res_window is x"
+
+# the partition's hand-off views, committed in handoff/ and written again by make handoff-views
+[[rebuilt]]
+committed = "handoff/psync_track.lef"
+built = "build/handoff/psync_track.lef"
+
+[[rebuilt]]
+committed = "handoff/psync_track_*.lib"
+built = "build/handoff/psync_track_*.lib"
