@@ -16,15 +16,15 @@ psync,timed_endpoints,6029
 psync,wire_length_um,1.14552e+06
 psync_track,bench_correction_latency_loop_edges,11
 psync_track,bench_slave_update_pct,100
-psync_track,cell_area_um2,761036
+psync_track,cell_area_um2,761828
 psync_track,core_area_um2,1.5835e+06
 psync_track,die_area_um2,1.62209e+06
 psync_track,excepted_endpoints,0
 psync_track,exceptions,5
-psync_track,hold_slack_ns,0.054199
+psync_track,hold_slack_ns,0.043288
 psync_track,period_ns,7.5193
-psync_track,power_mw,44.1394
-psync_track,setup_slack_ns,0.372124
+psync_track,power_mw,44.4773
+psync_track,setup_slack_ns,0.158122
 psync_track,synth_cells,41501
 psync_track,timed_endpoints,27260
-psync_track,wire_length_um,2.19549e+06
+psync_track,wire_length_um,2.19522e+06
