@@ -130,7 +130,7 @@ Findings from the routed runs
      - The ``div_sync`` capture flops were clock-source flops at the trunk end, so they sat on the ``div_sync`` port path. The mean ``clk_core`` arrival over port registers then fell about 1 ns ahead of the balanced tree, and the reset synchronizer's first stage read 0.876 ns off that mean against 0.5 ns (top sign-off of run ``r4``, clocks check, slow corner). The ``div_sync`` budget counted from the same skewed mean.
      - high
      - ``div_sync`` enters one register on the balanced ``clk_core`` tree, and the clock-source flops take its edge from there. The E4 rule is unchanged, because the edge detect uses the port register and its delayed copy, as before.
-     - top sign-off clocks check at every corner; ``make divider-sim`` and ``make divider-sim-netlist``
+     - ``make divider-sim`` and ``make divider-sim-netlist`` pass on top run ``r7``. The top sign-off clocks check on run ``r7`` passes at typical and fast, and at slow the port register reads 0.615 ns off the mean against 0.5 ns, open in ``signoff/pending``: that mean is the arrival at the partitions' ``clk_core`` pins, which lie 1.28 ns ahead of their sinks
    * - R14
      - ``CORRELATORS`` is accepted from 3 to 5, but at 5 the partition register blocks overlap, 320 records overflow the 256-word histories and the slave fields, and 40 slaves overflow the combiner ID.
      - medium
