@@ -44,11 +44,8 @@ stamp block $top_results/6_final.v $out/psync.v
 stamp hash $top_results/6_final.def $out/psync.def
 stamp slash $top_signoff/parasitics/slow_1p08V_125C.spef $out/psync_slow.spef
 stamp slash $top_signoff/parasitics/fast_1p32V_m40C.spef $out/psync_fast.spef
+# constraints as sign-off read them, at the slow corner, whose reference pins the port budgets count from
 for mode in func shift; do
-  SIGNOFF_MODE=$mode TOP_NETLIST=$top_results/6_final.v TRACK_VIEWS=$views TOP_SIGNOFF=$top_signoff \
-    TOP_SDC=flow/psync/psync.sdc SDC_OUT=$out/written_$mode.sdc \
-    sta -no_splash -exit scripts/handoff_sdc.tcl > $out/sdc_$mode.log 2>&1 || { tail -20 $out/sdc_$mode.log; exit 1; }
-  stamp hash $out/written_$mode.sdc $out/psync_$mode.sdc
-  rm $out/written_$mode.sdc
+  stamp hash $top_signoff/timing/$mode/slow_1p08V_125C/effective.sdc $out/psync_$mode.sdc
 done
 ls -l $out
