@@ -49,10 +49,14 @@ proc hold_targets {} {
   return $targets
 }
 
+# the flow's constraints hold test_mode at 0, which leaves the scan-out gates' nets constant and unchecked,
+# though they switch in shift (scan_out_gate_0 drove 364.7 fF against 300 there, top run r7)
 proc electrical_targets {} {
+  unset_case_analysis [get_ports test_mode]
   sta::redirect_string_begin
   report_check_types -max_capacitance -max_slew -violators
   set report [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports test_mode]
   set targets {}
   foreach line [split $report "\n"] {
     if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
