@@ -45,8 +45,8 @@ if {[catch {
   if {![llength $sinks]} {
     error "no register clock pins"
   }
-  if {$level eq "flat" && [llength $excluded] != 6} {
-    error "found [llength $excluded] of the 6 clock-source flops in u_clkgen"
+  if {$level eq "flat" && [llength $excluded] != 4} {
+    error "found [llength $excluded] of the 4 clock-source flops in u_clkgen"
   }
 
   # spread of a set of sinks
