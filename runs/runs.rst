@@ -161,5 +161,49 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - 0 router markers, DRC and LVS clean
      - 14,521 placed
      - 191,671 um2 cells, die 2,599 x 2,960 um
+   * - ``r6``
+     - ``0b5e8ca``
+     - ``psync_track``
+     - full sign-off run (FAIL, DRC)
+     - +0.351 ns (func, slow)
+     - 0
+     - +0.056 ns (fast)
+     - 0
+     - 485 M5.b markers at the new Metal5 straps' edges (``runs/power-grid.rst``)
+     - 41,501 synthesized
+     - 761,750 um2 cells
+   * - ``r6``
+     - ``a1bd591`` to ``ebb7648``
+     - ``psync``
+     - routed, engineering-change stage tried (on partition ``r6``'s views; not signed off)
+     - not judged
+     - not judged
+     - 8 hold targets under 0.02 ns found by the stage's own extraction, 0 after its change
+     - 0 at global route
+     - not judged
+     - not counted
+     - not counted
+   * - ``r7``
+     - ``1bfb35c``
+     - ``psync_track``
+     - full sign-off run, recorded (PASS)
+     - +0.158 ns (func, slow)
+     - 0
+     - +0.043 ns (fast)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 41,501 synthesized
+     - 761,830 um2 cells
+   * - ``r7``, variant ``eco``
+     - {TOPCOMMIT}
+     - ``psync``
+     - full sign-off run ({TOPVERDICT})
+     - {TOPSETUP}
+     - 0
+     - {TOPHOLD}
+     - 0 at global route
+     - 0 router markers, {TOPDRC}
+     - {TOPCELLS}
+     - {TOPAREA}
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.
