@@ -1,12 +1,12 @@
 Faults planted in the project's own checks
 ==========================================
 
-Each of the project's own checks was given one bad input that it must reject. Six of them are kept as ``[[fault]]`` entries, so the sign-off command's ``faults`` check plants them in a copy of the project and its build, runs the make target on a clean copy and on the faulted one, and looks for the check's own failure line. Three more need the routed partition or the routed top and were run once by hand on copies of run ``r6``. Flat timing was not run.
+Each of the project's own checks was given one bad input that it must reject. Two of them, for the divider and four-state reset simulations, are kept as ``[[fault]]`` entries of ``signoff/psync.toml``, so the sign-off command's ``faults`` check plants them in a copy of the project and its build, runs the make target on a clean copy and on the faulted one, and looks for the check's own failure line; they passed in the top's sign-off runs of run ``r7``. Four more (scan, floorplan, stage gate, clock report) ran as ``[[fault]]`` entries in a small build folder, below, but are not in the configurations: in the project's full build, which is over 3 GB, the faults check copies no built file over 1 MB unless a fault names it, and the clock-report fault failed on its clean copy with ``missing input build/signoff/psync_track/layout/final.v`` even with that file under ``needs``. Their patches and scripts stay in ``tests/faults``. Three more need the routed partition or the routed top and were run once by hand on copies of run ``r6``. Flat timing was not run.
 
-The partition faults use a build folder assembled by copying, not by the flow. The placed partition in ``build/flow/main`` is that of run ``r7`` up to ``3_3_place_gp``, with its ``inputs.json``, whose records match this commit, so make treats it as up to date. The sign-off netlist and the slow and fast parasitics in ``build/signoff/psync_track`` are those of the partition's sign-off run on ``r6``. The hand runs read copies of the ``r6`` partition (``2_1_floorplan``, ``3_3_place_gp``, ``6_final`` and its flow logs) and of the routed ``r6`` top in its ``base`` variant, because its ``eco`` variant did not exist yet.
+The partition faults used a build folder assembled by copying, not by the flow. The placed partition in ``build/flow/main`` was that of run ``r7`` up to ``3_3_place_gp``, with its ``inputs.json``, so make treated it as up to date. The sign-off netlist and the slow and fast parasitics in ``build/signoff/psync_track`` were those of the partition's sign-off run on ``r6``. The hand runs read copies of the ``r6`` partition (``2_1_floorplan``, ``3_3_place_gp``, ``6_final`` and its flow logs) and of the routed ``r6`` top in its ``base`` variant.
 
-Faults kept in the configurations
----------------------------------
+Faults run through the faults check
+-----------------------------------
 
 These ran as ``signoff run signoff/psync_track.toml --only faults --out build/check/faults_track -j 2`` (4 of 4 items passed, 133 s) and ``signoff run signoff/psync.toml --only faults --out build/check/faults_top -j 2`` (2 of 2 passed, 12 s).
 

@@ -4,9 +4,9 @@ sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP
 
 <img src="runs/images/psync_routed.png" width="300" alt="routed top level">
 
-The routed top (run `r4`, variant `eco`): four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
+The routed top (run `r7`, variant `eco`): four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
 
-The design is **not signed off**. The partition's sign-off run ends `SIGNOFF PASS psync_track`; the top's ends `SIGNOFF OPEN psync` (29 passed), with one open item, the `clk_core` port skew, held open by a `tool:` row in `signoff/pending` (see below).
+The design is **not signed off**. Partition run `r7` ends `SIGNOFF PASS psync_track`. The top run `r7` built on it ends `SIGNOFF OPEN psync` (31 passed), with one open item, the `clk_core` port skew at the slow corner. Of the project's own checks, flat timing misses setup at slow and the top's hold-buffer count check fails; the rest pass (see below).
 
 ## RTL freeze
 
@@ -29,47 +29,48 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 
 ## Targets and measured results
 
-Figures are from the sign-off command on extracted parasitics, or from the project's own check named, on one state of the design: the partition of flow run `r4` (flow at `be63567`) and the top of flow run `r4` built on it, after the scripted engineering changes of `flow/psync/eco.tcl` at `a040632` (variant `eco`; `runs/route-partition.rst`, `runs/route-top.rst`). Misses are in bold and stand in `signoff/pending` with their causes.
+Figures are from the sign-off command on extracted parasitics, or from the project's own check named, on one state of the design: partition run `r7` and the top of run `r7` built on its routed views, after the engineering-change stage (variant `eco`); the partition run started at commit `1bfb35c` and the top's last stage ran at `46585fd` (`runs/closure-r7.rst`). They come from runs made step by step in one build folder, not from one `make signoff` of a clean checkout. Misses are in bold and stand in `signoff/pending` with their causes.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, `clk_core` at 7.519 ns, `clk_smp`, `clk_loop` | slack at least 0 at every corner, both modes | partition +0.372 ns, top +0.378 ns (func, slow); the flat design +0.104 ns (func, slow) | sign-off; `make flat-timing` |
-| hold | slack at least 0, slow and fast | partition +0.054 ns, top +0.042 ns (fast); the flat design +0.017 ns (func, fast) | sign-off; `make flat-timing` |
-| insertion delay from the `clk_core` pin, slow | 3.0 ns top sinks, 5.1 ns partition sinks | 2.895 ns top, 3.527 ns partition | `make clock-report` |
-| skew within a level, slow | 0.6 ns | 0.217 ns (partition alone 0.211 ns) | `make clock-report` |
-| skew across the hierarchy, slow | 0.8 ns | 0.757 ns (0.336 ns at fast) | `make clock-report` |
-| skew on `clk_core` to divided-clock crossing pairs, slow | 0.8 ns | 0.303 ns (0.123 ns at fast) | `make clock-report` |
-| `clk_core` port registers against the mean arrival | 0.5 ns | **0.876 ns** at slow (`tool:` row; the top level's balanced `clk_core` registers lie within 0.011 ns) | sign-off; `make clock-report` |
-| hold buffers | under 8% of cell area | 0.78% partition, 4.82% top | `make hold-buffers` |
-| static IR drop | 2.0% partition, 1.0% top | 0.11%, 0.08% (fed over the supply pins' whole length) | sign-off |
+| setup, `clk_core` at 7.519 ns, `clk_smp`, `clk_loop` | slack at least 0 at every corner, both modes | partition +0.158 ns, top +0.903 ns (func, slow); **the flat design -0.279 ns** (func, slow, 8 endpoints) | sign-off; `make flat-timing` |
+| hold | slack at least 0, slow and fast | partition +0.043 ns, top +0.037 ns (fast); the flat design +0.004 ns (func, fast) | sign-off; `make flat-timing` |
+| insertion delay from the `clk_core` pin, slow | 3.0 ns top sinks, 5.1 ns partition sinks | 2.842 ns top, 3.391 ns partition (1.202 and 1.501 ns at fast) | `make clock-report` |
+| skew within a level, slow | 0.6 ns | 0.241 ns (partition alone 0.208 ns) | `make clock-report` |
+| skew across the hierarchy, slow | 0.8 ns | 0.775 ns (0.382 ns at fast) | `make clock-report` |
+| skew on `clk_core` to divided-clock crossing pairs, slow | 0.8 ns | 0.283 ns (0.153 ns at fast) | `make clock-report` |
+| port registers against the mean arrival | 0.5 ns (with macros) | **0.613 ns** `clk_core` at slow; every other clock and corner passes | sign-off |
+| hold buffers | under 8% of cell area | 0.80% partition, 5.16% top (**the top's count check fails**, see below) | `make hold-buffers` |
+| static IR drop, fed at the TopMetal2 strap ends and the partitions' pin crossings | 2.0% partition, 1.0% top, 3% in all | `VDD` 0.115% + 0.303% = 0.418%, `VSS` 0.084% + 0.270% = 0.354% | sign-off |
 | DRC, LVS, antennas, routing | no marker | clean at both levels | sign-off |
 | divider phase after `div_sync` | aligned on RTL and netlist | aligned, RTL and routed top netlist | `make divider-sim divider-sim-netlist` |
 | no control output unknown after reset | none | none, RTL and routed netlists | `make reset-sim reset-sim-netlist` |
-| scan shift through every chain | 20 chains | 20 chains, lengths 242 to 1,340 | `make scan-sim` |
+| scan shift through every chain | 20 chains | 20 chains, lengths 243 to 1,340 | `make scan-sim` |
 | slave update rate | at least 100% | 100.00% | bench run `workload` |
 | correction latency | 14 `clk_loop` cycles | 11 | bench run `workload` |
-| coverage | 90% of lines and branches | 99.10% and 98.61% top (without run `history_wait`, which fails and stops the check), 99.12% and 98.93% partition | sign-off |
-| partition start utilization | 53% | 53.22% at floorplan, 60.22% routed | `make utilization` |
+| coverage | 90% of lines and branches | 99.10% and 98.61% top, 99.12% and 98.93% partition | sign-off |
+| partition start utilization | 53% | 53.22% at floorplan, 60.27% routed | `make utilization` |
 | top aspect ratio | at most 1.5 | 1.14 (2,599.20 x 2,959.74 um) | `make utilization` |
 | channels between partitions | at most 40 um | 39.84 um | `make utilization` |
-| power (workload) | none | 44.1 mW a partition, 182.4 mW the block | sign-off |
-| cells | 17,000 partition, 14,000 top (estimates) | **38,776** partition, 10,444 top logic cells; 165,548 in all | sign-off |
+| power (workload) | none | 44.5 mW a partition, 183.7 mW the block | sign-off |
+| cells | 17,000 partition, 14,000 top (estimates) | **38,776** partition logic cells (41,501 synthesized with tie cells), 11,335 top synthesized | sign-off |
 
 `CORRELATORS` is 3, set from the first synthesis count (`runs/first-count.rst`), so the network holds 24 slaves.
 
 ## Open items and known weaknesses
 
-- The top's `clk_core` port-skew item fails at slow and typical (0.876 and 0.552 ns against 0.5 ns): the check takes the first stage of the `rst_core_n` synchronizer as a port register, though its only port path is bounded by `set_max_delay -ignore_clock_latency`, and its mean takes in the six clock-source flops that `[[timing.offset]]` names as clocked apart. It stands as a `tool:` row in `signoff/pending`; the own stand-in is `make clock-report`'s skew among the top level's balanced `clk_core` registers (0.011 ns at slow). It was tried again with the top's latest sign-off run and still applies.
-- The partition's `clk_loop` tree is 0.40 ns longer than its `clk_core` tree at slow and 0.11 ns at fast (its balance buffer, an `sg13g2_buf_2`, drives 130 fF). The top balances the partition pins at slow; a buffer in place of the delay cell on the top's `clk_core` pad (engineering change) brought the flat hold at fast from -0.026 ns (23 endpoints) to +0.017 ns, which leaves 17 ps. A partition tree balanced at both corners would remove the cause.
-- The engineering changes are a stage on the routed database (`make flow-top-eco`); its edits name cells and pins of this routing, and the stage stops if a named cell is missing.
+- **`clk_core` port skew at slow.** The `div_sync` port register `u_clkgen/sync_capture` is now on the balanced tree (review finding R13), and the item passes at typical and fast, but at slow it reads 0.615 ns off the check's mean against 0.5 ns (2.688 against 2.073 ns, top run `r7`). That mean is the arrival at the partitions' `clk_core` pins, which reach their sinks 1.28 ns later through the timing views' internal latency, so a top register has only 0.02 ns between 0.5 ns of the pins and 0.8 ns of the partition sinks. It stands in `signoff/pending`; a shorter `clk_core` tree inside the partition is the next attempt.
 - Partition cells: 38,776 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against the plan's 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
-- The static drop is fed over the supply pins' whole length, which is optimistic, and Metal5 crosses only the partition's SRAMs.
-- At `CORRELATORS` = 4 and 5 the RTL, register map and histories follow the value (`doc/interface.rst`, Sizes by `CORRELATORS`). There the RTL passes lint and elaboration and `make bench-sizes` passes three short cases at each size in a plain Verilator build (`runs/correlators-range.rst`), but the flow's SRAM lists and macro placement and the sign-off configurations name only the 256-deep macros, so no synthesis, coverage, mutant or gate-level run exists at 4 or 5.
-- `make signoff` ran once from a clean checkout of `2723c4c` (`runs/make-signoff.rst`): `signoff: 5 passed, 2 failed`; it has not been repeated since the engineering-change stage was added. In that run the partition's hold-buffer check failed its own consistency test (386 instances named `hold<N>` against 327 that the flow's `RSZ-0032` lines report); the cause was not found, and the check passes on run `r4` (364 and 364).
-- Mutant survivors (measured once at `f790866` on a scratch configuration without run `history_wait`: 29 of 30 and 19 of 20 caught, 96.7% and 95.0%): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
-- **Combiner history wait.** A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes and at most 75 (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
+- At `CORRELATORS` = 4 and 5 the RTL, register map and histories follow the value (`doc/interface.rst`, Sizes by `CORRELATORS`). There `make bench-sizes` passes three short cases at each size in a plain Verilator build (`runs/correlators-range.rst`), but the flow and the sign-off configurations name only the 256-deep macros, so no synthesis, coverage, mutant or gate-level run exists at 4 or 5.
+- `make signoff` has not run from a clean checkout since `2723c4c` (`runs/make-signoff.rst`); the figures above come from runs made stage by stage. The partition's faults for its own checks (scan, floorplan, stage gate and clock report) are recorded in `runs/own-check-faults.rst` but are not yet `[[fault]]` entries of a sign-off run.
+- The ECO stage judges capacitance and slew on the flow's own extraction, which is nominal, while sign-off's slow corner takes 1.12 times that capacitance, so a net within 12% of its limit passes the stage and can fail sign-off.
+- Mutant survivors (29 of 30 and 19 of 20 caught, 96.7% and 95.0%): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
+- A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
-- The flat checks take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder.
+- The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder. The committed constraints in `handoff/` are not compared by `[[rebuilt]]`, since they are written after the top's sign-off run.
+- **Flat setup at slow.** `make flat-timing` finds -0.279 ns on 8 endpoints in `func` at slow (top run `r7`); the three paths listed run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing, and the partition alone meets it by +0.158 ns. The partition balances its trees with `sg13g2_buf_4` driving its clock ports, while the top drives them with `sg13g2_buf_16`, so its timing view gives `clk_core` 0.33 ns less internal latency than `clk_loop`; the top then delays the partitions' `clk_core` pins to match, and the SRAMs' port B clock pins, which lie 0.33 to 0.54 ns ahead of the partition's `clk_loop` registers, end 0.58 ns before the launching `clk_core` registers. The next partition run must balance its trees with the top's drive and bring the SRAM clock pins to the register arrival (`signoff/pending`, `flat_timing`).
+- **Hold-buffer count at the top.** The top has 615 cells named as hold buffers and the flow logs account for 608. The partition's counts agree (375 and 375) since `RSZ-0032` was found to report only the last pass of a hold repair; the rest at the top are buffers inserted after the last row that `repair_timing` prints (every tenth iteration). The share itself, 5.16%, is within the 8% target (`signoff/pending`, `hold_buffers`).
+- Partition mutant survivors (26 of 30 and 17 of 20 caught, sign-off run of partition run `r7`): `u_history.recording[2]` stuck at 0, `code_rate[21]` inverted in one slave, the `msample` wrap condition stuck at 1, bit 27 of the `MEAS_DROPS` increment and bit 24 of the `slots_served` increment (counters that no short run brings that high), `u_loop.offer` stuck at 1 in the slot check, and `dump_held` never reset. They need better tests.
 
 ## Building and testing
 
@@ -79,7 +80,7 @@ The RTL builds at 4 or 5 correlators with the define `CORRELATORS` (for example 
 
 The test command is `make ci`. `.ci/run` installs what is missing and calls it. It runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, `signoff run --only lock,design,bench,coverage` at both levels, the bench at `CORRELATORS` = 4 and 5 (`make bench-sizes`), the mutants, `signoff run --early` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics), the top, the top's engineering changes, the top's sign-off run, then the project's own checks. It ends with `signoff: N passed, N failed`, and takes about three hours on 8 threads.
+`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics), the top, the top's engineering changes, the top's sign-off run, then the project's own checks. It ends with `signoff: N passed, N failed`, and took about four hours (`runs/make-signoff.rst`).
 
 Own checks, outside the sign-off command:
 
