@@ -38,3 +38,17 @@ Feed points
 -----------
 
 Sign-off fed both levels over the supply pins' whole length until now, which understates the drop. The feed points now follow the chip: the top is fed at both ends of each of its TopMetal2 straps, where a chip's ring joins them, and the partition where the top's TopMetal2 straps cross its TopMetal1 supply pins. ``make feed-points`` writes them from the top's floorplan (``scripts/feed_points.tcl``) into ``signoff/psync.feed.toml`` and ``signoff/psync_track.feed.toml``, which the sign-off configurations include. The partition's points are those of ``u_track0`` (R0), 336 for ``VDD`` and 357 for ``VSS``; the top has 98 for each net.
+
+Results
+-------
+
+=================  ======  =========  ===========================  ===================================
+level              rail    drop       limit                        sign-off run
+=================  ======  =========  ===========================  ===================================
+``psync_track``    VDD     0.115%     2.0%                         partition run ``r7``
+``psync_track``    VSS     0.084%     2.0%                         partition run ``r7``
+``psync``          VDD     0.303%     1.0%                         top run ``r7``, variant ``eco``
+``psync``          VSS     0.270%     1.0%                         top run ``r7``, variant ``eco``
+=================  ======  =========  ===========================  ===================================
+
+The drops of the two levels add to 0.418% on ``VDD`` and 0.354% on ``VSS``, against the specification's 3% per rail. Fed over the whole pins' length, run ``r4`` had read 0.11% in the partition and 0.08% at the top. Sign-off reports the partition's worst point at the east edge of the slaves (1252.85, 299.11 um) and the top's inside ``u_track1`` and ``u_track3``, at x 1963 um.

@@ -195,15 +195,15 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - 41,501 synthesized
      - 761,830 um2 cells
    * - ``r7``, variant ``eco``
-     - {TOPCOMMIT}
+     - ``46585fd`` (ECO stage)
      - ``psync``
-     - full sign-off run ({TOPVERDICT})
-     - {TOPSETUP}
+     - full sign-off run (OPEN, port skew; recorded)
+     - +0.903 ns (func, slow); flat -0.279 ns
      - 0
-     - {TOPHOLD}
+     - +0.037 ns (fast); flat +0.004 ns
      - 0 at global route
-     - 0 router markers, {TOPDRC}
-     - {TOPCELLS}
-     - {TOPAREA}
+     - 0 router markers, DRC and LVS clean
+     - 11,335 synthesized
+     - 192,180 um2 cells, die 2,599 x 2,960 um
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.
