@@ -69,7 +69,7 @@ Plan review
      - Top sinks at 2.6 ns plus 0.3 ns spread, with the 5% late derate, reach 3.05 ns.
      - medium
      - Insertion is measured with the late derate, and sinks are built to 2.5 ns (top) and 2.8 ns (partition) within 0.2 ns.
-     - ``make clock-report`` at both corners: 2.563 ns top and 3.715 ns partition at the slow corner, within the caps; skew across the hierarchy misses at the slow corner (1.320 ns), listed as open
+     - ``make clock-report`` at both corners on top run ``r7``: 2.842 ns top and 3.391 ns partition sinks at the slow corner, within the caps; skew 0.241 ns within a level, 0.775 ns across the hierarchy and 0.283 ns on crossing pairs at slow (0.142, 0.382 and 0.153 ns at fast)
    * - R12
      - The channel carries 128 north nets, and only 230 um of the partition edge faces open band.
      - low
