@@ -185,13 +185,9 @@ Insertion is measured from the block's ``clk_core`` pin, with the 5% late derate
    * - skew between ``clk_core`` and divided-clock sinks on every crossing pair
      - 0.8 ns
 
-The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``). The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends (3.430 ns in top run ``r4``). A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
+The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``). The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends (3.354 ns in the tree step of top run ``r7``). A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
 
-.. note::
-
-   The figures in the next table are from the latest recorded run and will be replaced by those of the final run. They are from ``make clock-report`` on top run ``r4``, variant ``eco`` (commit ``a040632``), on partition run ``r4``, recorded in the run record *Top to GDS, first sign-off run*, section *Engineering changes on run r4*. That run was built before the ``div_sync`` capture moved onto the balanced tree. The record gives the latest sink over all three clocks, so the rows for single clocks are empty.
-
-.. list-table:: Insertion from the ``clk_core`` pin at the top's sinks (ns), flat design, extracted parasitics
+.. list-table:: Latest arrival from the ``clk_core`` pin (ns), flat design, extracted parasitics, top run ``r7``, ``make clock-report``
    :header-rows: 1
 
    * - clock
@@ -200,32 +196,27 @@ The top's tree script builds the mean of the top sinks to 2.8 ns at the slow cor
      - partition sinks, slow
      - partition sinks, fast
    * - ``clk_core``
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
+     - 2.842
+     - 1.202
+     - 3.391
+     - 1.501
    * - ``clk_smp``
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
+     - 2.746
+     - 1.163
+     - 3.283
+     - 1.431
    * - ``clk_loop``
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-   * - latest of the three
-     - 2.895
-     - 1.227
-     - 3.527
-     - 1.510
+     - 2.730
+     - 1.172
+     - 3.331
+     - 1.471
    * - cap
      - 3.0
      - 3.0
      - 5.1
      - 5.1
 
-The same report gave 0.217 ns of skew within a level, 0.757 ns across the hierarchy and 0.303 ns on crossing pairs at the slow corner (0.121, 0.336 and 0.123 ns at fast). Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The tree step of the same run estimated the top sinks, from placement, at 2.774 to 2.782 ns for ``clk_core``, 2.696 to 2.953 ns for ``clk_smp`` and 2.789 to 2.935 ns for ``clk_loop`` at the slow corner.
+The same report gave 0.241 ns of skew within a level, 0.775 ns across the hierarchy and 0.283 ns on crossing pairs at the slow corner (0.142, 0.382 and 0.153 ns at fast). Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The front-end and modulator dividers and their port registers should be built to the same arrivals, so that the mean arrivals that the west and east budgets count from agree across the boundary.
 
 Port budgets
 ------------
@@ -394,13 +385,13 @@ There are 20 chains, four at the top and four in each partition. Flops are swapp
    * - 0 to 3
      - top
      - ``scan_in[j]`` to ``scan_out[j]``
-     - not recorded per chain (the shortest of the 20 has 242)
+     - 243, 243, 243 and 244
    * - 4p to 4p+3
      - ``u_trackp``
      - ``scan_in[4+4p+j]`` to ``scan_out[4+4p+j]``
      - 1,339, 1,340, 1,339 and 1,340
 
-The partition lengths are from the floorplan check of partition run ``main`` (run record *Placement at 3 correlators*). ``make scan-sim`` shifted a pattern through all 20 chains on top run ``r4``, variant ``eco``, and found lengths of 242 to 1,340 registers. Where a chain passes from one clock domain to the next, stitching inserts a lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) that is transparent while the launching register's clock is low. With the ordering above a level has at most two. The number in the routed runs is not recorded. Each chain's last register reaches its ``scan_out`` through an AND with ``test_mode`` and a buffer, so every ``scan_out`` is low in functional mode.
+The partition lengths are from the floorplan check of partition run ``main`` (run record *Placement at 3 correlators*). ``make scan-sim`` shifted a pattern through all 20 chains on top run ``r7``, variant ``eco``, and found lengths of 243 to 1,340 registers. Where a chain passes from one clock domain to the next, stitching inserts a lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) that is transparent while the launching register's clock is low. With the ordering above a level has at most two. The number in the routed runs is not recorded. Each chain's last register reaches its ``scan_out`` through an AND with ``test_mode`` and a buffer, so every ``scan_out`` is low in functional mode.
 
 The tester must follow this protocol:
 
@@ -415,28 +406,31 @@ The clock gates (``sg13g2_slgcp_1`` behind ``psync_clock_gate``) take ``scan_en`
 Power
 -----
 
-The figures below come from the sign-off runs named, with the activity of the bench's ``workload`` run, which updates every slave once per ``clk_smp`` cycle. The 3% static drop allowed per rail is shared between the levels because their drops add. The sign-off runs fed the grid over the supply pins' whole length, which is optimistic. The drop is being re-measured from feed points at the TopMetal2 strap ends at the die edge, and the figures below stand until that run is recorded.
+The figures below come from the sign-off runs named, with the activity of the bench's ``workload`` run, which updates every slave once per ``clk_smp`` cycle. The 3% static drop allowed per rail is shared between the levels because their drops add. The top is fed at both ends of each TopMetal2 strap, where the chip's ring joins them, and the partition where the top's TopMetal2 straps cross its TopMetal1 pins (``signoff/psync.feed.toml``, ``signoff/psync_track.feed.toml``, written by ``make feed-points``). A ring that feeds the straps elsewhere changes the top's figures.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - power at the workload
-     - static drop, worse rail
+     - drop ``VDD``
+     - drop ``VSS``
      - limit per rail
      - sign-off run
    * - ``psync`` (whole block)
-     - 182.4 mW
-     - 0.08%
+     - 183.7 mW
+     - 0.303%
+     - 0.270%
      - 1.0%
-     - top run ``r4``, variant ``eco``
+     - top run ``r7``, variant ``eco``
    * - ``psync_track`` (each of four)
-     - 44.1 mW
-     - 0.11%
+     - 44.5 mW
+     - 0.115%
+     - 0.084%
      - 2.0%
-     - partition run ``r4``
+     - partition run ``r7``
 
-The drop of ``VDD`` and of ``VSS`` apart is not in the records, so only the worse rail is given.
+The two levels add to 0.418% on ``VDD`` and 0.354% on ``VSS``, against 3% per rail.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -467,8 +461,8 @@ The drop of ``VDD`` and of ``VSS`` apart is not in the records, so only the wors
      - 0.44
    * - partition
      - Metal5
-     - horizontal strap pairs across the logic, 2.78 um apart
-     - 1.0, 75.6, 17.9
+     - horizontal strap pairs across the logic, 3.78 um apart centre to centre, each strap centred between two rails
+     - 2.0, 75.6, 17.01
    * - partition
      - Metal5
      - across the history SRAMs, to their Metal4 supply pins
@@ -478,7 +472,6 @@ The drop of ``VDD`` and of ``VSS`` apart is not in the records, so only the wors
      - vertical straps, the partition's supply pins
      - 2.2, 75.6, 13.6
 
-The Metal5 straps across the partition's logic are set in the flow but are in no recorded run. Partition run ``r4`` had Metal5 across its SRAMs only.
 
 Timing exceptions
 -----------------
@@ -534,20 +527,18 @@ The functional clocks have no clock group, false path or multicycle path among t
      - both
      - the field is six bits wide for up to 40 slaves, and the 24 slaves at three correlators need five
 
-Inside the partition the three clocks are declared related, and its ``meas_slave[3]`` is allowed to be constant for the same reason as ``corr_slave[5]``. The top's sign-off run on top run ``r4``, variant ``eco``, counted 10 exceptions covering 34 endpoints.
+Inside the partition the three clocks are declared related, and its ``meas_slave[3]`` is allowed to be constant for the same reason as ``corr_slave[5]``. The top's sign-off run on top run ``r7``, variant ``eco``, counted 10 exceptions covering 34 endpoints.
 
 Known limitations
 -----------------
 
-- The top's sign-off run on top run ``r4``, variant ``eco``, ended ``SIGNOFF OPEN``. Its one open item is the ``clk_core`` port skew (0.876 ns at slow and 0.552 ns at typical against 0.5 ns), held by a ``tool:`` row in ``signoff/pending``. The partition's run ``r4`` ended ``SIGNOFF PASS``.
-- The ``div_sync`` capture on the balanced tree, described under *Divider phase*, is in the RTL and the constraints, but no flow or sign-off run of either level has been made on it. Every layout figure in these notes is from the earlier capture. Whether it clears the port-skew item will be known from the next top sign-off run.
-- The partition's ``clk_loop`` tree was 0.40 ns longer than its ``clk_core`` tree at slow and 0.11 ns at fast in partition run ``r4``. The top's engineering change on the ``clk_core`` pad left the flat hold at fast 17 ps (``func``) and 15 ps (``shift``). The flow now pads with ``sg13g2_buf_8``, which kept ``clk_loop`` within 0.015 ns of ``clk_core`` at both corners in trial ``r5`` (tree step only, placement estimates).
-- The engineering changes are a stage on the routed top (``make flow-top-eco``) whose edits name cells and pins of that routing. The stage stops if a named cell is missing.
+- The top's sign-off run on top run ``r7``, variant ``eco``, ended ``SIGNOFF OPEN``. Its one open item is the ``clk_core`` port skew at the slow corner: the ``div_sync`` port register reads 0.613 ns off the check's mean against 0.5 ns (typical and fast pass). The mean is the arrival at the partitions' ``clk_core`` pins. The partition's run ``r7`` ended ``SIGNOFF PASS``.
+- Flat timing misses setup at the slow corner by 0.279 ns on 8 endpoints inside the partitions, from ``clk_core`` registers to a history SRAM's port B enable on ``clk_loop``, because the partition's trees were balanced with a weaker drive on its clock pins than the top gives. Hold passes in both modes (worst +0.004 ns at fast).
+- The engineering-change stage (``make flow-top-eco``) takes its targets from its own extraction of the routed top and stops when one remains after its change. It judges capacitance on that nominal extraction, 12% below sign-off's at slow.
 - The partition has 38,776 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
-- The static drop was fed over the supply pins' whole length (``metal5_straps`` in ``signoff/pending``), and is being re-measured as described under *Power*.
 - The block is built and signed off at ``CORRELATORS`` = 3. At 4 and 5 the testbench passes three short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists.
-- ``make signoff`` ran once from a clean checkout, at commit ``2723c4c`` (``signoff: 5 passed, 2 failed``), and has not been repeated since the engineering-change stage was added.
-- A register read of the combiner history that meets a combiner access can wait longer than the one ``clk_loop`` cycle that the interface specification states, while other partitions keep offering measurements. The bench allows two extra edges, and no run exceeded them.
+- ``make signoff`` ran once from a clean checkout, at commit ``2723c4c`` (``signoff: 5 passed, 2 failed``); the figures in these notes come from runs made stage by stage in one build folder.
+- A register read of the combiner history waits up to three ``clk_loop`` cycles for each combiner take that meets it (interface specification, *Combiner history*).
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL.
-- The partition's ``MEAS_DROPS`` counter is never counted by a bench run, and two registers (``res_valid`` in ``psync_broadcast``, ``stage_epoch`` in ``psync_canceller``) survive as mutants because no port shows them.
-- The Makefile writes an abstract and timing views for the partition only. The top's hand-off is its GDS (variant ``eco``) and the flattened GDS of ``make flat-gds``, and no top-level abstract or timing model is built yet.
+- Two registers (``res_valid`` in ``psync_broadcast``, ``stage_epoch`` in ``psync_canceller``) survive as mutants because no port shows them, and seven partition mutants survive the partition's bench.
+- ``make handoff`` writes the partition's abstract, timing views at three corners and netlist, and the top's netlist, DEF, SPEF at slow and fast and the constraints of both modes into ``build/handoff``; the abstract, timing views and constraints are also committed in ``handoff/``. No top-level abstract or timing model is built. The top's GDS (variant ``eco``) and the flattened GDS of ``make flat-gds`` are built, not committed.
