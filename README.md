@@ -80,7 +80,7 @@ The RTL builds at 4 or 5 correlators with the define `CORRELATORS` (for example 
 
 The test command is `make ci`. `.ci/run` installs what is missing and calls it. It runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, `signoff run --only lock,design,bench,coverage` at both levels, the bench at `CORRELATORS` = 4 and 5 (`make bench-sizes`), the mutants, `signoff run --early` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics), the top, the top's engineering changes, the top's sign-off run, then the project's own checks. It ends with `signoff: N passed, N failed`, and took about four hours (`runs/make-signoff.rst`).
+`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage, the top's sign-off run, the rest of the hand-off views, then the project's own checks. It ends with `signoff: N passed, N failed`, and took about four hours (`runs/make-signoff.rst`).
 
 Own checks, outside the sign-off command:
 
@@ -94,4 +94,4 @@ Own checks, outside the sign-off command:
 | `make reset-sim`, `make reset-sim-netlist` | no control output unknown after reset, from an all-unknown start (Icarus) |
 | `make scan-sim` | a pattern shifted through all 20 chains, each against its traced length |
 
-Other targets: `make bench`, `make mutants`, `make flow-track-gds`, `make flow-top-gds`, `make flow-top-eco` (the scripted engineering changes on the routed top, as variant `eco`), `make flat-gds` (the top with every level flattened into one cell), `make cases` (regenerates `tests/cases` from the model, with the cases of 4 and 5 in `tests/cases/size4` and `size5`), `make bench-sizes` (the bench built at 4 and 5 and run on those cases, about 45 s; it is a CI step). Flow results go to `build/flow/$(FLOW_RUN)`, `main` by default.
+Other targets: `make bench`, `make mutants`, `make flow-track-gds`, `make flow-top-gds`, `make flow-top-eco` (the scripted engineering changes on the routed top, as variant `eco`), `make flat-gds` (the top with every level flattened into one cell), `make cases` (regenerates `tests/cases` from the model, with the cases of 4 and 5 in `tests/cases/size4` and `size5`), `make bench-sizes` (the bench built at 4 and 5 and run on those cases, about 45 s; it is a CI step), `make feed-points` (the sign-off drop's feed points from the top's floorplan, committed in `signoff/*.feed.toml`), `make handoff-views` and `make handoff` (the hand-off views into `build/handoff`: the partition's abstract, Liberty at three corners and netlist, the top's netlist, DEF, SPEF at slow and fast and the effective constraints of both modes; the abstract, Liberty and constraints are committed in `handoff/`, and the top's sign-off compares the abstract and Liberty with those just built). Flow results go to `build/flow/$(FLOW_RUN)`, `main` by default.
