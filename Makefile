@@ -57,11 +57,13 @@ signoff:
 	STEPS_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 .PHONY: signoff-track signoff-top
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run (a run outside CI only)
+SIGNOFF_FLAGS ?=
 signoff-track:
-	signoff run signoff/psync_track.toml -D run=$(FLOW_RUN) -j $(THREADS)
+	signoff run signoff/psync_track.toml -D run=$(FLOW_RUN) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/psync.toml -D run=$(FLOW_RUN) -j $(THREADS)
+	signoff run signoff/psync.toml -D run=$(FLOW_RUN) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/check build/flow

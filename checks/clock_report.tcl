@@ -12,8 +12,8 @@ if {[catch {
   }
 
   # register clock pins with their late arrival, macros apart
-  # the divider and div_sync flops are clocked from the trunk ahead of the balanced tree, so they stay out of the skew figures
-  set source_flops {^u_clkgen/(phase\[[01]\]|window\[[01]\])\$}
+  # the divider counter is clocked from the trunk ahead of the balanced tree, so it stays out of the skew figures
+  set source_flops {^u_clkgen/phase\[[01]\]\$}
   set sinks {}
   set macros {}
   set excluded {}
@@ -45,8 +45,8 @@ if {[catch {
   if {![llength $sinks]} {
     error "no register clock pins"
   }
-  if {$level eq "flat" && [llength $excluded] != 4} {
-    error "found [llength $excluded] of the 4 clock-source flops in u_clkgen"
+  if {$level eq "flat" && [llength $excluded] != 2} {
+    error "found [llength $excluded] of the 2 clock-source flops in u_clkgen"
   }
 
   # spread of a set of sinks

@@ -18,6 +18,7 @@ module psync_clkgen (
   logic       sync_capture;
   logic       sync_previous;
   logic [1:0] window;
+  logic [1:0] window_live;
   logic       sync_edge;
   logic       phase_move;
   logic       resync_n;
@@ -36,10 +37,10 @@ module psync_clkgen (
   // these two flops run on scan_clk in test mode, so their edge is held off the clk_core counter there
   assign sync_edge = sync_capture & ~sync_previous & ~test_mode;
 
-  // clock-source flops on the clk_core trunk, without reset
-
-  // window over E1 to E3 after a div_sync edge
-  always_ff @(posedge clk_core) begin
+  // window over E1 to E3 after a div_sync edge, on the balanced clk_core tree and without reset, so that
+  // the divider counter is the only clock-source register (review finding R15); it runs on scan_clk in
+  // test mode, where the counter does not read it
+  always_ff @(posedge clock_core) begin
     if (sync_edge) begin
       window <= 2'd2;
     end else if (window != 2'd0) begin
@@ -47,13 +48,16 @@ module psync_clkgen (
     end
   end
 
-  // divider: saturating on E1 and E2, loaded with 0 on E3, so both clocks rise on E4
+  assign window_live = window & {2{~test_mode}};
+
+  // divider: the clock-source flops on the clk_core trunk, without reset; saturating on E1 and E2, loaded
+  // with 0 on E3, so both clocks rise on E4
   always_ff @(posedge clk_core) begin
-    if (sync_edge || window == 2'd2) begin
+    if (sync_edge || window_live == 2'd2) begin
       if (phase != 2'd0) begin
         phase <= phase - 2'd1;
       end
-    end else if (window == 2'd1) begin
+    end else if (window_live == 2'd1) begin
       phase <= 2'd0;
     end else begin
       phase <= phase - 2'd1;

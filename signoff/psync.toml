@@ -117,8 +117,8 @@ reason = "asserted asynchronously at the pins and released through the two-stage
 
 # the divider's clock-source flops sit at the end of the trunk, clocked ahead of the balanced tree
 [[timing.offset]]
-name = ["u_clkgen/window*", "u_clkgen/phase*"]
-reason = "clock-source flops of the dividers: the divider counter and its window counter are clocked from the trunk's end, ahead of the balanced tree, so that clk_smp and clk_loop leave psync_clkgen with clk_core"
+name = ["u_clkgen/phase*"]
+reason = "clock-source flops of the divider: the divider counter is clocked from the trunk's end, ahead of the balanced tree, so that clk_smp and clk_loop leave psync_clkgen with clk_core"
 
 # faults that the project's own simulations must catch
 [[fault]]
