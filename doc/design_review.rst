@@ -63,7 +63,7 @@ Plan review
    * - R10
      - Balanced like any sink, the divider flops would push divided top sinks to about 4.75 ns, over the 3.0 ns cap.
      - high
-     - The divider counter and the ``div_sync`` flops are clock-source flops, clocked from the trunk end and left out of balancing.
+     - The divider counter and the ``div_sync`` flops are clock-source flops, clocked from the trunk end and left out of balancing. R13 and R15 later moved the ``div_sync`` flops and the ``window`` counter onto the balanced tree, so that only the divider counter remains.
      - ``make clock-report`` on the routed design leaves the six clock-source flops out and reports them apart; top sinks reach at most 2.563 ns at the slow corner
    * - R11
      - Top sinks at 2.6 ns plus 0.3 ns spread, with the 5% late derate, reach 3.05 ns.
@@ -130,9 +130,14 @@ Findings from the routed runs
      - The ``div_sync`` capture flops were clock-source flops at the trunk end, so they sat on the ``div_sync`` port path. The mean ``clk_core`` arrival over port registers then fell about 1 ns ahead of the balanced tree, and the reset synchronizer's first stage read 0.876 ns off that mean against 0.5 ns (top sign-off of run ``r4``, clocks check, slow corner). The ``div_sync`` budget counted from the same skewed mean.
      - high
      - ``div_sync`` enters one register on the balanced ``clk_core`` tree, and the clock-source flops take its edge from there. The E4 rule is unchanged, because the edge detect uses the port register and its delayed copy, as before.
-     - ``make divider-sim`` and ``make divider-sim-netlist`` pass on top run ``r7``. The top sign-off clocks check on run ``r7`` passes at typical and fast, and at slow the port register reads 0.615 ns off the mean against 0.5 ns, open in ``signoff/pending``: that mean is the arrival at the partitions' ``clk_core`` pins, which lie 1.28 ns ahead of their sinks
+     - ``make divider-sim`` and ``make divider-sim-netlist`` pass on top run ``r7``. The top sign-off clocks check on run ``r7`` passes at typical and fast; at slow the port register still reads 0.613 ns off the mean against 0.5 ns, for the cause in R15
    * - R14
      - ``CORRELATORS`` is accepted from 3 to 5, but at 5 the partition register blocks overlap, 320 records overflow the 256-word histories and the slave fields, and 40 slaves overflow the combiner ID.
      - medium
      - Every width, the register map and the history depth derive from ``CORRELATORS``. At 5 the partition histories are 2P 512x32 and the combiner's 1P 512x64. At 3 the logic is unchanged.
      - bench at 3, and at 4 and 5 on three short cases each (``make bench-sizes``); the synthesized netlists at 3 compared (``runs/correlators-range.rst``)
+   * - R15
+     - After R13 the mean ``clk_core`` arrival that the clocks check holds port registers to still took in four clock-source flops: the divider counter ``phase`` and the ``window`` counter, at 0.51 ns (midway between early and late, slow corner), against ten balanced top sinks at 2.68 ns. The mean fell to 2.068 ns and ``sync_capture`` read 0.613 ns off it against 0.5 ns (top sign-off of run ``r7``, clocks check, slow corner). The check leaves out macros and clock dividers; it counts the ``phase`` flops, whose outputs reach the clock only through the muxes that carry the generated clocks. The sinks that this run's ``sta.tsv`` lists account for that mean.
+     - high
+     - ``window`` is clocked from the balanced ``clk_core`` tree. The counter reads it through ``window & ~test_mode``, since ``window`` runs on ``scan_clk`` in test mode. ``phase`` is then the only clock-source register. It stays at the trunk end, so that ``clk_smp`` and ``clk_loop`` leave ``psync_clkgen`` with ``clk_core``. The ``window`` to ``phase`` path runs from a late clock to an early one, like the ``sync_previous`` path, with about 4 ns of setup room at slow. The cycle behaviour is unchanged.
+     - ``make divider-sim`` on RTL (the divider fault still fails it); the top sign-off clocks check and ``make divider-sim-netlist`` of the clean ``make signoff`` run (``runs/make-signoff.rst``)

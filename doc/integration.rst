@@ -151,7 +151,7 @@ Hold uncertainty is 0.05 ns on every clock. The three functional clocks are sync
 Divider phase
 ~~~~~~~~~~~~~
 
-``div_sync`` enters exactly one register, ``sync_capture``, which is clocked from the balanced ``clk_core`` tree like every other port register. Its delayed copy ``sync_previous`` is also on the balanced tree. The divider counter ``phase`` and the two-bit ``window`` counter are clock-source flops. They are clocked from the end of the ``clk_core`` trunk, ahead of the balanced tree, and take the ``div_sync`` edge from the two balanced registers. No clock-source flop lies on a port path, so the mean arrival that the port budgets count from is that of the balanced tree. This arrangement is the fix for finding R13 of the design review (section *Findings from the routed runs*).
+``div_sync`` enters exactly one register, ``sync_capture``, which is clocked from the balanced ``clk_core`` tree like every other port register. Its delayed copy ``sync_previous`` and the two-bit ``window`` counter are also on the balanced tree. The divider counter ``phase`` is the only clock-source register. It is clocked from the end of the ``clk_core`` trunk, ahead of the balanced tree, and takes the ``div_sync`` edge and the window from the balanced registers. No clock-source flop lies on a port path, and only the two ``phase`` flops pull the mean arrival that the port budgets count from. This arrangement is the fix for findings R13 and R15 of the design review (section *Findings from the routed runs*).
 
 The rule that the front-end and modulator dividers must follow is the block's own. Let E0 be the ``clk_core`` rising edge that first samples ``div_sync`` high after it was sampled low, and E1, E2 and so on the edges that follow.
 
@@ -511,9 +511,9 @@ The functional clocks have no clock group, false path or multicycle path among t
    * - ``set_false_path -hold`` from ``scan_en``
      - flow only, in no sign-off mode
      - ``scan_en`` changes only between shift bursts, and its hold at the partitions' pins had stalled repair at global route
-   * - ``[[timing.offset]]`` on ``u_clkgen/phase*`` and ``u_clkgen/window*``
+   * - ``[[timing.offset]]`` on ``u_clkgen/phase*``
      - both
-     - the divider's clock-source flops are clocked from the trunk's end, ahead of the balanced tree, so that ``clk_smp`` and ``clk_loop`` leave ``psync_clkgen`` with ``clk_core``
+     - the divider counter is clocked from the trunk's end, ahead of the balanced tree, so that ``clk_smp`` and ``clk_loop`` leave ``psync_clkgen`` with ``clk_core``
    * - ``[[crossing]]`` of scheme ``reset`` from the three reset pins
      - ``func``
      - asserted asynchronously and released through the synchronizer of each domain

@@ -65,7 +65,7 @@ mode        ``test_mode``  ``scan_en``  clocks
 ``shift``   1              1            ``scan_clk`` on all three roots
 ==========  =============  ===========  ============================================
 
-The divider counter ``phase`` and the two-bit ``window`` counter that marks E1 to E3 are clock-source flops. They are clocked from the end of the ``clk_core`` trunk, ahead of the balanced tree, and are left out of balancing and of the within-level skew figure. They take the ``div_sync`` edge from ``sync_capture`` and ``sync_previous`` on the balanced tree, a path from a late clock to an early one with about 4 ns of setup room at the slow corner. No clock-source flop sits on a port path, so the mean arrival that the port budgets count from is that of the balanced tree. In test mode the edge is held off the counter, because the two ``div_sync`` flops then run on ``scan_clk``.
+The divider counter ``phase`` is the only clock-source register. It is clocked from the end of the ``clk_core`` trunk, ahead of the balanced tree, and is left out of balancing and of the within-level skew figure. The two-bit ``window`` counter that marks E1 to E3 is on the balanced tree, with ``sync_capture`` and ``sync_previous``. The counter takes the ``div_sync`` edge and the window from these balanced registers, a path from a late clock to an early one with about 4 ns of setup room at the slow corner. No clock-source flop sits on a port path, and only the two ``phase`` flops lie ahead of the balanced tree, so the mean arrival that the port budgets count from stays near that of the balanced tree. In test mode the edge and the window are held off the counter, because the three balanced registers then run on ``scan_clk``.
 
 Resets
 ------
