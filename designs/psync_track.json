@@ -79,7 +79,8 @@
       "+test=backpressure",
       "+test=collisions",
       "+test=nominal",
-      "+test=track_drops"
+      "+test=track_drops",
+      "+test=track_armed"
     ]
   },
   "spec": "doc/spec.rst",

@@ -689,7 +689,7 @@ def finish(plan, base, length, out, extra=None):
 # KI_C of 0 to 3, turned by one partition from case to case, so that every loop sees small integrator steps
 GAINS = [0x0102, 0x0211, 0x1122, 0x0031]
 TURN = {"workload": 0, "resets": 1, "reset_min": 2, "handshake": 3, "div_sync": 1, "backpressure": 0,
-        "collisions": 2, "nominal": 3, "track_drops": 1, "history_wait": 2}
+        "collisions": 2, "nominal": 3, "track_drops": 1, "history_wait": 2, "track_armed": 2}
 CARRIER_BASES = [0, 419430, 0xFFF99999, 123456]
 
 
@@ -1796,6 +1796,100 @@ def case_track_drops(out, seed):
     return block
 
 
+def case_track_armed(out, seed):
+    """Slaves 3 to 5 start in falling order, so that with meas_ready low the first measurement waits in the
+    output register while slot 4 is the lowest full slot. Slaves 0 and 1 are armed and not yet started when
+    rst_smp_n is asserted: slave 1, whose START is 131,071, starts on the first sample after the reset, and slave
+    0 waits for the next master epoch. SLOTS_SERVED is read before and after the reset."""
+    preroll = 400
+    starts = {s: 200 + 160 * (SLAVES - 1 - s) for s in range(3, SLAVES)}
+    starts[1] = model.MSAMPLE_LAST
+    starts[0] = 600
+    late, waiting = 1, 0
+    reset_at = preroll + SHORT + 300
+    restart = preroll + 2 * SHORT + starts[waiting]
+    length = restart + FRAME + 500
+    plan = Plan("track_armed", length, SHORT, preroll)
+    rng = np.random.default_rng(seed)
+    seeds = {s: 1 + ((s * 389 + 77) % 16382) for s in range(SLAVES)}
+    lost = model.PARTITION_LOST_BEFORE + 1 + model.PARTITION_LOST_AFTER
+    # residual codes from the samples the slaves start on, slave 2 idle
+    begins = {s: starts[s] for s in range(3, SLAVES)}
+    begins.update({late: reset_at + lost - 1 - preroll, waiting: restart - preroll, 2: 1500})
+    residual = partition_residual(plan, begins, seeds, rng)
+    first = {s: preroll + starts[s] + FRAME + lost for s in range(3, SLAVES)}
+
+    plan.batch(20, preroll - 40)
+    plan.write(partition_address(0, LOOP_GAINS), GAINS[2])
+    plan.write(partition_address(0, CODE_BASE), FAST_CODE_BASE)
+    plan.write(partition_address(0, CARRIER_BASE), CARRIER_BASES[2])
+    for s in range(SLAVES):
+        plan.write(partition_address(0, model.SLAVE_SEED + s), seeds[s])
+    for s in range(3, SLAVES):
+        plan.write(partition_address(0, SLAVE_CTRL + s), 3 | (starts[s] << 2))
+    plan.close()
+
+    # armed at epoch 1, after slave 0's START has passed in epoch 0
+    plan.batch(plan.epoch(0) + starts[waiting] + 100, plan.epoch(1) - 150)
+    plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], aux=LATENCY_PARTITION)
+    for s in (late, waiting):
+        plan.write(partition_address(0, SLAVE_CTRL + s), 3 | (starts[s] << 2))
+    plan.close()
+
+    # rst_smp_n between epoch 1 and slave 0's START after it
+    plan.batch(reset_at - 60, reset_at + 100)
+    plan.reset(model.RESET_SMP, at=reset_at)
+    plan.close()
+    plan.batch(plan.epoch(1) + starts[waiting] + 500, plan.epoch(2) - 100)
+    plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], aux=LATENCY_PARTITION)
+    for s in (late, waiting):
+        read_slave_state(plan, s, quiet=None)
+    plan.close()
+    plan.batch(restart + 100, restart + 400)
+    read_slave_state(plan, waiting, quiet=None)
+    plan.close()
+
+    # meas_ready low across the first measurements of slaves 5, 4 and 3
+    ready = []
+    plan.batch(first[SLAVES - 1] - 300, first[SLAVES - 1] - 100)
+    ready.append((plan.cursor, 0))
+    plan.op(OP_MEAS_READY, data=0)
+    plan.close()
+    plan.batch(first[3] + 100, first[3] + 400)
+    plan.read(partition_address(0, MEAS_DROPS), resolve=lambda m, e: (m.meas_drops(e.start), model.MASK32))
+    ready.append((plan.cursor, 1))
+    plan.op(OP_MEAS_READY, data=1, duration=40)
+    plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], aux=LATENCY_PARTITION)
+    plan.close()
+
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+
+    block = model.Block.partition_alone(residual, plan.writes, smp_resets=[reset_at])
+    samples = sorted(d["sample"] for d in block.dumps)
+    for k, _ in ready:
+        assert all(abs(k - d) > 60 for d in samples), f"{plan.name}: meas_ready changes near a dump at {k}"
+    dumped = {d["slave"]: d["sample"] for d in block.dumps}
+    assert sorted(dumped) == [0, 1, 3, 4, 5] and len(block.dumps) == 5, f"{plan.name}: dumps {dumped}"
+    assert all(dumped[s] == first[s] for s in range(3, SLAVES)), f"{plan.name}: dumps off their plan {dumped}"
+    assert block.active[(0, late)][0][0] == reset_at + 1 + model.PARTITION_LOST_AFTER, \
+        f"{plan.name}: slave {late} starts at {block.active[(0, late)]}"
+    assert block.active[(0, waiting)][0][0] == restart, \
+        f"{plan.name}: slave {waiting} starts at {block.active[(0, waiting)]}"
+    taken = block.measurement_port(0, ready)
+    assert [d["slave"] for d in taken] == [5, 3, 4, late, waiting], [d["slave"] for d in taken]
+    resolve_reads(plan, block)
+    problems = quiet_check(plan, block)
+    if problems:
+        raise SystemExit(f"{plan.name}: " + "; ".join(problems[:10]))
+    emit_partition(plan, residual, taken, out)
+    exponents = sorted({d["record"] >> 60 for d in block.dumps})
+    print(f"{plan.name}: {length} samples, {len(block.dumps)} dumps, {len(taken)} measurements taken in the order "
+          f"{[d['slave'] for d in taken]}, {len(plan.events)} events, exponents {exponents}")
+    return block
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -1807,6 +1901,7 @@ CASES = {
     "nominal": case_nominal,
     "track_drops": case_track_drops,
     "history_wait": case_history_wait,
+    "track_armed": case_track_armed,
 }
 
 SIZE_CASES = {

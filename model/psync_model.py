@@ -58,6 +58,12 @@ POWER_UP_RESET = -1
 # a partition driven alone has no pipeline before it: sample n has the stamp n + 1
 PARTITION_ORIGIN = -1
 
+# rst_smp_n of a partition alone is asserted 1 ns after sample k is driven and held 16 clk_core cycles. Sample
+# k-1 sits in the capture registers and is cleared before a slave takes it, and k to k+7 are driven while the pin
+# is low, so k+8 is the first valid sample and has stamp 1.
+PARTITION_LOST_BEFORE = 1
+PARTITION_LOST_AFTER = RESET_CYCLES // 2 - 1
+
 
 def stamp_origin(k):
     return k + SMP_LOST_AFTER + 1 - STAMP_FIRST
@@ -803,22 +809,31 @@ class Block:
     # one partition driven at its own ports
 
     @classmethod
-    def partition_alone(cls, residual, writes, loop_resets=()):
+    def partition_alone(cls, residual, writes, loop_resets=(), smp_resets=()):
         """Model of psync_track alone, from its residual ports: sample n is the one driven after the n-th clk_smp
-        edge from the release of its resets, so every sample is valid and has the stamp n + 1."""
+        edge from the release of its resets, so every sample is valid and has the stamp n + 1 until the first
+        rst_smp_n. That reset clears the capture registers and the sample counters: msample is 131,071 until the
+        next master epoch, the stamps restart, and enabled slaves keep their state but do not advance."""
         block = cls.__new__(cls)
         n_total = len(residual["res_i"])
         block.length = n_total
         block.writes = sorted(writes, key=lambda w: w[0])
-        block.resets = [(k, RESET_LOOP) for k in loop_resets]
+        block.resets = sorted([(k, RESET_LOOP) for k in loop_resets] + [(k, RESET_SMP) for k in smp_resets])
         block.ready_changes = []
         block.loop_resets = sorted(loop_resets)
-        block.smp_resets = []
+        block.smp_resets = sorted(smp_resets)
         block.core_resets = []
         block.registers = RegisterTimeline(block.writes, block.loop_resets)
         block.valid = np.ones(n_total, dtype=bool)
         block.origins = [PARTITION_ORIGIN]
         block.era = np.zeros(n_total, dtype=np.int32)
+        cleared = set()
+        for k in block.smp_resets:
+            first = k - PARTITION_LOST_BEFORE
+            block.valid[first:k + PARTITION_LOST_AFTER + 1] = False
+            block.era[first:] += 1
+            block.origins.append(k + PARTITION_LOST_AFTER)
+            cleared.add(first)
         block.res_i = np.asarray(residual["res_i"], dtype=np.int8)
         block.res_q = np.asarray(residual["res_q"], dtype=np.int8)
         block.mod_epoch = np.asarray(residual["res_epoch"], dtype=np.int64)
@@ -831,6 +846,11 @@ class Block:
         latest = -1
         block.epochs = []
         for n in range(n_total):
+            if n in cleared:
+                m = MSAMPLE_LAST
+                latest = -1
+            if not block.valid[n]:
+                continue
             if block.mod_epoch[n]:
                 m = 0
                 latest = n

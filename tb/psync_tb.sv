@@ -1286,6 +1286,13 @@ module psync_tb;
   logic [3:0] a_slave_before;
   logic [83:0] a_word_before;
 
+  // expected SLOTS_SERVED, which adds CORRELATORS on every clk_core edge that finds a valid sample captured and is
+  // cleared by rst_core_n. a_served_loop holds the count before the latest clk_loop edge.
+  bit a_captured = 1'b0;
+  longint a_served = 0;
+  longint a_served_loop = 0;
+  longint a_served_accept = 0;
+
   function automatic bit alone_case();
     string name;
     if (!$value$plusargs("test=%s", name))
@@ -1313,6 +1320,18 @@ module psync_tb;
         loop_edges++;
       if (smp_rose)
         smp_edge_time = $realtime;
+
+      // slots served
+      if (!a_rst_smp_n)
+        a_captured = 1'b0;
+      if (loop_rose)
+        a_served_loop = a_served;
+      if (!a_rst_core_n)
+        a_served = 0;
+      else if (a_captured)
+        a_served += CORRELATORS;
+      if (smp_rose)
+        a_captured = a_rst_smp_n && a_res_valid;
       #(period_ns / 2.0);
       a_clk_core = 1'b0;
       // outputs sampled and inputs driven at the falling edge
@@ -1406,6 +1425,7 @@ module psync_tb;
       end
     end
     rdata = a_cfg_rdata;
+    a_served_accept = a_served_loop;
     a_cfg_req = 1'b0;
     a_cfg_write = 1'b0;
     @(posedge a_clk_loop);
@@ -1447,8 +1467,22 @@ module psync_tb;
                        events[EVENT_WORDS * e + 6], 32'd0);
         end
         OP_MEAS_READY: a_ready_level = events[EVENT_WORDS * e + 4][0];
+        OP_SLOTS: begin
+          alone_access(1'b0, 8'h00, 32'd0, rdata, edges);
+          if (edges != 1)
+            fail($sformatf("SLOTS_SERVED acknowledged after %0d clk_loop edges, expected 1", edges));
+          else if (rdata !== 32'(a_served_accept))
+            fail($sformatf("SLOTS_SERVED is %h at sample %0d, expected %h", rdata, smp_index,
+                           32'(a_served_accept)));
+          else
+            pass_check();
+        end
         OP_RESET: begin
           reset_field = events[EVENT_WORDS * e + 10];
+          // the model counts the lost samples from this one, so it must be exact
+          if (smp_index != events[EVENT_WORDS * e])
+            fail($sformatf("reset %0d planned 1 ns after sample %0d is driven comes at sample %0d",
+                           reset_field[2:0], events[EVENT_WORDS * e], smp_index));
           #1;
           if (reset_field[0])
             a_rst_core_n = 1'b0;
