@@ -75,7 +75,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
   - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave, and after a `rst_core_n` release that meets a master epoch (below), where the unmutated partition already steps an odd slave twice.
   - Bit 27 of the `MEAS_DROPS` increment stuck at 0. It shows after 2^27 drops, and the count rises by at most six in a code period of 10,240 samples.
   - `dump_held` never reset in correlator 1. Every slave is idle while `rst_core_n` is low, so the register loads 0 on the first `clk_core` edge of the reset, which lasts at least 16 cycles, before `record_valid` is released.
-- `toggle_core` is cleared by `rst_core_n` while `toggle` runs on, so the first `clk_core` cycle after the release can serve the wrong half of the slaves. A probe simulation of the partition alone (not a bench case) showed both forms. Released in the second cycle of a sample while `toggle` is 1, the even slaves take that sample and the odd slaves miss it. Released just after the `clk_smp` edge that sets `toggle` to 0, the odd slaves take the sample twice and the even slaves miss it. From the RTL, not from a run: the slaves are idle after the reset, so this matters only when that sample is a master epoch, and then the slaves that miss it are armed one epoch late and an odd slave with `START` 0 starts with a double step. No case places a `rst_core_n` release on an epoch sample.
+- `toggle_core` is cleared by `rst_core_n` while `toggle` runs on, so the first `clk_core` cycle after the release can serve the wrong half of the slaves. A probe simulation of the partition alone (not a bench case) showed both forms. Released in the second cycle of a sample while `toggle` is 1, the even slaves take that sample and the odd slaves miss it. Released just after the `clk_smp` edge that sets `toggle` to 0, the odd slaves take the sample twice and the even slaves miss it. The slaves are idle after the reset, so this matters only when that sample is a master epoch. A second probe, with slaves 0 and 1 enabled at `START` 0 and the release just after the `clk_smp` edge that captures an epoch, showed slave 1 starting there with two NCO steps for the start sample and slave 0 missing the epoch, so it is armed one epoch late. No bench case places a `rst_core_n` release on an epoch sample.
 
 ## Building and testing
 
