@@ -70,7 +70,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder. The committed constraints in `handoff/` are not compared by `[[rebuilt]]`, since they are written after the top's sign-off run.
 - **Flat setup at slow.** `make flat-timing` finds -0.279 ns on 8 endpoints in `func` at slow (top run `r7`); the three paths listed run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing, and the partition alone meets it by +0.158 ns. The partition balances its trees with `sg13g2_buf_4` driving its clock ports, while the top drives them with `sg13g2_buf_16`, so its timing view gives `clk_core` 0.33 ns less internal latency than `clk_loop`; the top then delays the partitions' `clk_core` pins to match, and the SRAMs' port B clock pins, which lie 0.33 to 0.54 ns ahead of the partition's `clk_loop` registers, end 0.58 ns before the launching `clk_core` registers. The next partition run must balance its trees with the top's drive and bring the SRAM clock pins to the register arrival (`signoff/pending`, `flat_timing`).
 - **Hold-buffer count at the top.** The top has 615 cells named as hold buffers and the flow logs account for 608. The partition's counts agree (375 and 375) since `RSZ-0032` was found to report only the last pass of a hold repair; the rest at the top are buffers inserted after the last row that `repair_timing` prints (every tenth iteration). The share itself, 5.16%, is within the 8% target (`signoff/pending`, `hold_buffers`).
-- Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, mutants check of the partition, branch mutants, signoff run --only). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length:
+- Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length:
   - `u_history.recording[2]` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for `track_loop`. A record waits for `track_loop` only while the loop serves other slaves, seven `clk_loop` cycles each, or while `rst_loop_n` is held, and that reset clears every `ENABLE`. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
   - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave, and after a `rst_core_n` release that meets a master epoch (below), where the unmutated partition already steps an odd slave twice.
   - Bit 27 of the `MEAS_DROPS` increment stuck at 0. It shows after 2^27 drops, and the count rises by at most six in a code period of 10,240 samples.
