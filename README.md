@@ -68,7 +68,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder. The committed constraints in `handoff/` are not compared by `[[rebuilt]]`, since they are written after the top's sign-off run.
-- **Flat setup at slow.** `make flat-timing` finds -0.279 ns on 8 endpoints in `func` at slow (top run `r7`); the three paths listed run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing, and the partition alone meets it by +0.158 ns. The partition balances its trees with `sg13g2_buf_4` driving its clock ports, while the top drives them with `sg13g2_buf_16`, so its timing view gives `clk_core` 0.33 ns less internal latency than `clk_loop`; the top then delays the partitions' `clk_core` pins to match, and the SRAMs' port B clock pins, which lie 0.33 to 0.54 ns ahead of the partition's `clk_loop` registers, end 0.58 ns before the launching `clk_core` registers. The next partition run must balance its trees with the top's drive and bring the SRAM clock pins to the register arrival (`signoff/pending`, `flat_timing`).
+- **Flat setup at slow.** `make flat-timing` finds -0.279 ns on 8 endpoints in `func` at slow (partition run `r7`, top run `r7`). The paths run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing that the partition alone meets by +0.158 ns. Three hold buffers of about 0.66 ns each lie in series at shared drivers on that path. The partition's post-tree repair placed them for the SRAMs' port A inputs, which it holds to 0.25 ns of hold uncertainty, and those inputs keep 0.49 ns of hold slack at fast with all three in place. In the flattened design the two clocks also run 2.8 ns apart from the trunk's end, so the 5% derates take about 0.28 ns more than in the partition alone. Moving the partitions' `clk_core` pins earlier at the top was weighed on a flat analysis with the flow's parasitics and rejected, because `clk_loop` to `clk_core` setup (+0.40 ns) and `clk_core` to `clk_loop` hold at fast (+0.10 ns) leave no room. The fix belongs in the partition's repair (`signoff/pending`, `flat_timing`).
 - **Hold-buffer count at the top.** The top has 615 cells named as hold buffers and the flow logs account for 608. The partition's counts agree (375 and 375) since `RSZ-0032` was found to report only the last pass of a hold repair; the rest at the top are buffers inserted after the last row that `repair_timing` prints (every tenth iteration). The share itself, 5.16%, is within the 8% target (`signoff/pending`, `hold_buffers`).
 - Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length:
   - `u_history.recording[2]` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for `track_loop`. A record waits for `track_loop` only while the loop serves other slaves, seven `clk_loop` cycles each, or while `rst_loop_n` is held, and that reset clears every `ENABLE`. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
