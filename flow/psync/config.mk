@@ -42,6 +42,9 @@ export TOP_SDC = $(FLOW_DIR)/psync/psync.sdc
 # plan's 2.5 ns to keep the skew across the hierarchy within 0.8 ns
 export TOP_CORE_LATENCY = 2.8
 export TRACK_CORE_LATENCY = 2.8
+# the top's clk_loop tree extracts about 0.15 ns faster than this estimate, which took the skew across the
+# hierarchy to 0.845 ns on clk_loop (flat clock report of the clean run of bd9b245), so its sinks aim higher
+export TOP_LOOP_LATENCY = 2.95
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/psync/global_route.tcl

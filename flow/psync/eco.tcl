@@ -51,19 +51,33 @@ proc hold_targets {} {
 
 # the flow's constraints hold test_mode at 0, which leaves the scan-out gates' nets constant and unchecked,
 # though they switch in shift (scan_out_gate_0 drove 364.7 fF against 300 there, top run r7)
+# this extraction is nominal, while sign-off's slow corner takes about 11% more capacitance, so a pin
+# counts once its load or slew times 1.15 reaches the limit (u_scheduler/u_table/u_sram/A_DOUT[21] drove
+# 64.14 fF against 64 at sign-off with no target found here, clean run of bd9b245)
+set electrical_scale 1.15
 proc electrical_targets {} {
   unset_case_analysis [get_ports test_mode]
   sta::redirect_string_begin
-  report_check_types -max_capacitance -max_slew -violators
+  report_check_types -max_capacitance -max_slew -max_count 2000
   set report [sta::redirect_string_end]
   set_case_analysis 0 [get_ports test_mode]
   set targets {}
+  set rows 0
   foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
-      lappend targets [pin_named $pin]
-    } elseif {[regexp {VIOLATED} $line]} {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin limit value slack]} {
+      incr rows
+      if {$value * $::electrical_scale >= $limit} {
+        lappend targets [pin_named $pin]
+      }
+    } elseif {[regexp {MET|VIOLATED} $line]} {
       error "eco: unparsed line: $line"
     }
+  }
+  if {$rows == 0} {
+    error "eco: no capacitance or slew rows in the report"
+  }
+  if {$rows >= 4000 && [llength $targets] >= 2000} {
+    error "eco: the report's 2,000 pins a check may not reach every target"
   }
   return [lsort -unique $targets]
 }

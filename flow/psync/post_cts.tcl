@@ -143,10 +143,12 @@ proc ::track_sink_target {} {
   return $latest
 }
 
-# how much later a branch must arrive: the top sinks' mean against TOP_CORE_LATENCY, and each partition
+# how much later a branch must arrive: the top sinks' mean against TOP_CORE_LATENCY (TOP_LOOP_LATENCY on
+# clk_loop), and each partition
 # pin against the partitions' sink target less its internal latency
-proc ::branch_shortfall {group loads} {
+proc ::branch_shortfall {clock group loads} {
   set internal [view_latencies]
+  set top_target [expr {$clock eq "clk_loop" ? $::env(TOP_LOOP_LATENCY) : $::env(TOP_CORE_LATENCY)}]
   set total 0.0
   set count 0
   foreach load $loads {
@@ -154,7 +156,7 @@ proc ::branch_shortfall {group loads} {
       if {$group eq "track"} {
         set target [expr {$::track_target - [dict get $internal [[$sink getMTerm] getName]]}]
       } else {
-        set target $::env(TOP_CORE_LATENCY)
+        set target $top_target
       }
       set total [expr {$total + $target - [arrival [sta_pin $sink]]}]
       incr count
@@ -172,7 +174,7 @@ foreach {root clock} [clock_roots $block] {
   foreach branch [split_branches $root] {
     lassign $branch net group loads
     set pins [lmap load $loads {sta_pin $load}]
-    set shortfall [branch_shortfall $group $loads]
+    set shortfall [branch_shortfall $clock $group $loads]
     set start $shortfall
     set cells 0
     while {$shortfall > 0.06 && $cells < 12} {
@@ -183,7 +185,7 @@ foreach {root clock} [clock_roots $block] {
       estimate_parasitics -placement
       incr cells
       incr delays
-      set shortfall [branch_shortfall $group $loads]
+      set shortfall [branch_shortfall $clock $group $loads]
     }
     puts [format "clock: %s %s branch at %s, %d delay cells, %.3f then %.3f ns early" $clock $group \
       [[[lindex $loads 0] getInst] getName] $cells $start $shortfall]
