@@ -69,7 +69,7 @@ Plan review
      - Top sinks at 2.6 ns plus 0.3 ns spread, with the 5% late derate, reach 3.05 ns.
      - medium
      - Insertion is measured with the late derate, and sinks are built to 2.5 ns (top) and 2.8 ns (partition) within 0.2 ns.
-     - ``make clock-report`` at both corners on top run ``r7``: 2.842 ns top and 3.391 ns partition sinks at the slow corner, within the caps; skew 0.241 ns within a level, 0.775 ns across the hierarchy and 0.283 ns on crossing pairs at slow (0.142, 0.382 and 0.153 ns at fast)
+     - ``make clock-report`` at both corners in the clean ``make signoff`` of commit ``829705d``: 2.995 ns top and 3.460 ns partition sinks at the slow corner, within the caps; skew 0.226 ns within a level, 0.612 ns across the hierarchy and 0.235 ns on crossing pairs at slow (0.134, 0.303 and 0.091 ns at fast). The top's ``clk_loop`` sinks aim at 2.95 ns, since that tree extracts about 0.15 ns faster than estimated, so the latest top sink leaves 5 ps below the cap
    * - R12
      - The channel carries 128 north nets, and only 230 um of the partition edge faces open band.
      - low
@@ -140,4 +140,4 @@ Findings from the routed runs
      - After R13 the mean ``clk_core`` arrival that the clocks check holds port registers to still took in four clock-source flops: the divider counter ``phase`` and the ``window`` counter, at 0.51 ns (midway between early and late, slow corner), against ten balanced top sinks at 2.68 ns. The mean fell to 2.068 ns and ``sync_capture`` read 0.613 ns off it against 0.5 ns (top sign-off of run ``r7``, clocks check, slow corner). The check leaves out macros and clock dividers; it counts the ``phase`` flops, whose outputs reach the clock only through the muxes that carry the generated clocks. The sinks that this run's ``sta.tsv`` lists account for that mean.
      - high
      - ``window`` is clocked from the balanced ``clk_core`` tree. The counter reads it through ``window & ~test_mode``, since ``window`` runs on ``scan_clk`` in test mode. ``phase`` is then the only clock-source register. It stays at the trunk end, so that ``clk_smp`` and ``clk_loop`` leave ``psync_clkgen`` with ``clk_core``. The ``window`` to ``phase`` path runs from a late clock to an early one, like the ``sync_previous`` path, with about 4 ns of setup room at slow. The cycle behaviour is unchanged.
-     - ``make divider-sim`` on RTL (the divider fault still fails it); the top sign-off clocks check and ``make divider-sim-netlist`` of the clean ``make signoff`` run (``runs/make-signoff.rst``)
+     - ``make divider-sim`` on RTL, which the divider fault still fails; in the clean ``make signoff`` of commit ``829705d`` the top sign-off clocks check passes at every corner (``clk_core`` 0.305 ns at slow, 0.191 ns typical, 0.129 ns fast) and ``make divider-sim-netlist`` passes on the routed top (``runs/make-signoff.rst``)

@@ -1,6 +1,135 @@
 ``make signoff`` from a clean checkout
 ======================================
 
+Each run below is ``make signoff`` on a fresh clone with an empty build folder, newest first. The step timings are those that ``scripts/ci_steps.sh`` printed.
+
+Commit ``829705d``
+------------------
+
+``make signoff NUM_CORES=6 THREADS=10 SIGNOFF_FLAGS=--record`` ran from 02:10 to 03:52 UTC. Both levels end ``SIGNOFF PASS``, and ``runs/signoff.csv`` was renewed from this run. Its last lines::
+
+    failed: own-physical
+    signoff: 9 passed, 1 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``flow-track-gds``
+     - 1,944 s
+     - ``6_final.odb`` has the same checksum as in the run of ``bd9b245`` and as partition run ``r7`` (the GDS files differ only in their time stamps)
+   * - ``signoff-track``
+     - 625 s
+     - ``SIGNOFF PASS psync_track``, 29 passed; mutants 27 of 30 and 19 of 20 caught
+   * - ``flow-track-views-final``, ``handoff-views``
+     - 41 s, 0 s
+     - the views equal the committed ones but for their first line
+   * - ``flow-top-gds``, ``flow-top-eco``
+     - 1,616 s, 297 s
+     - the ECO stage found 4 hold targets and one electrical target (``scan_out_gate_2/X``), and its check step found none left
+   * - ``signoff-top``
+     - 903 s
+     - ``SIGNOFF PASS psync``, 32 passed
+   * - ``own-physical``
+     - 471 s
+     - utilization, hold buffers and clock report PASS; flat timing FAIL in ``func`` at slow
+   * - ``own-simulation``
+     - 218 s
+     - six simulations PASS
+
+Worst slack from the sign-off command (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup ``func`` slow
+     - setup ``shift`` slow
+     - hold ``func`` fast
+     - hold ``shift`` fast
+   * - ``psync_track``
+     - +0.158
+     - +22.511
+     - +0.043
+     - +0.043
+   * - ``psync``
+     - +1.113
+     - +1.367
+     - +0.039
+     - +0.039
+
+The clocks check of the top passed at every corner: ``clk_core`` port skew 0.305 ns at slow (``u_clkgen/u_core_reset/stage_first`` at 2.731 ns against a mean of 2.426 ns), 0.191 ns at typical and 0.129 ns at fast. Drop per rail: partition ``VDD`` 0.115% and ``VSS`` 0.084%, top ``VDD`` 0.303% and ``VSS`` 0.270%. Power at the workload: 44.5 mW a partition, 183.8 mW the block.
+
+``make clock-report``, flat design at slow::
+
+    clock     sinks        count   min ns   max ns  skew ns
+    clk_core  top             12    2.892    2.895    0.003  level
+    clk_core  partition    13564    3.196    3.422    0.226  level
+    clk_core  both         13576    2.892    3.422    0.530  hierarchy
+    clk_smp   top            340    2.848    2.910    0.061  level
+    clk_smp   partition      288    3.401    3.460    0.059  level
+    clk_smp   both           628    2.848    3.460    0.612  hierarchy
+    clk_loop  top            625    2.843    2.995    0.152  level
+    clk_loop  partition     7588    3.230    3.448    0.218  level
+
+With ``TOP_LOOP_LATENCY`` at 2.95 ns the skew across the hierarchy fell from 0.845 to 0.612 ns. The latest top sink is now ``clk_loop`` at 2.995 ns against the 3.0 ns cap, which leaves 5 ps. A target between 2.85 and 2.9 ns would balance the two limits better.
+
+``make flat-timing``, ``func`` at slow::
+
+    check        WNS ns     TNS ns  failing
+    setup        -0.187     -1.148        8
+    hold          0.165      0.000        0
+
+The failing paths are those of run ``r7``, from ``u_history/pending[4]`` to the lower history SRAM's ``B_MEN`` in the partitions (``signoff/pending``, ``flat_timing``). Flat hold at fast is +0.020 ns.
+
+Commit ``bd9b245``
+------------------
+
+``make signoff NUM_CORES=6 THREADS=10 SIGNOFF_FLAGS=--record`` ran from 00:28 to about 02:05 UTC. It was the first run after the ``window`` counter moved onto the balanced ``clk_core`` tree (finding R15). Its last lines::
+
+    failed: signoff-top own-physical
+    signoff: 8 passed, 2 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``flow-track-gds``
+     - 1,921 s
+     - the partition's global route database has the same checksum as partition run ``r7`` (both at 6 threads)
+   * - ``signoff-track``
+     - 514 s
+     - ``SIGNOFF PASS psync_track``, 29 passed; setup +0.158 ns, hold +0.043 ns, 44.5 mW
+   * - ``flow-top-gds``, ``flow-top-eco``
+     - 1,650 s, 314 s
+     - the ECO stage found 6 hold targets and no electrical target
+   * - ``signoff-top``
+     - 730 s
+     - ``SIGNOFF FAIL psync``, 31 passed, failed ``electrical``
+   * - ``own-physical``
+     - 364 s
+     - utilization and hold buffers PASS (top 654 named and 654 logged, 5.44%); clock report FAIL at slow; flat timing FAIL in ``func`` at slow
+   * - ``own-simulation``
+     - 165 s
+     - six simulations PASS
+
+The clocks check passed at every corner for the first time. ``clk_core`` port skew read 0.306 ns at slow (``u_clkgen/u_core_reset/stage_first`` at 2.661 ns against a mean of 2.356 ns), 0.192 ns at typical and 0.130 ns at fast, against 0.613 ns at slow in top run ``r7``.
+
+The top failed on one pin::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_scheduler/u_table/u_sram/A_DOUT[21] 64.14 fF (at most 64)
+
+The ECO stage judged capacitance on its own nominal extraction, which reads about 11% below sign-off's slow corner, and found no target. It now counts a pin once its load or slew times 1.15 reaches the limit. On the same base database (top run ``r8pre``, which has the same checksum as this run's base) the stage then buffered ``A_DOUT[21]``, and ``signoff run --only electrical,slack,clocks`` passed.
+
+The clock report failed on ``clk_loop`` skew across the hierarchy, 0.845 ns against 0.8 ns. The top's ``clk_loop`` sinks extracted to 2.533 to 2.690 ns while the tree script had estimated a mean of 2.80 ns, and the partitions' ``clk_loop`` sinks reached 3.378 ns. The top's ``clk_loop`` sinks now aim at 2.95 ns (``TOP_LOOP_LATENCY``). Flat timing read -0.178 ns in ``func`` at slow on the same partition path as in run ``r7`` (``signoff/pending``, ``flat_timing``).
+
+Commit ``2723c4c``
+------------------
+
 ``make signoff NUM_CORES=8 THREADS=6`` ran once on a fresh clone of commit ``2723c4c`` with an empty build folder, from 07:54 UTC; it had ended by 12:08 UTC. It rebuilt the partition to GDS (3,943 s), ran its sign-off command, wrote its routed views, built the top to GDS (2,421 s), ran the top's sign-off command, then the project's own physical checks and simulations. Its last line::
 
     failed: signoff-top own-physical

@@ -205,5 +205,49 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - 0 router markers, DRC and LVS clean
      - 11,335 synthesized
      - 192,180 um2 cells, die 2,599 x 2,960 um
+   * - ``make signoff``, clean checkout
+     - ``bd9b245``
+     - ``psync_track``
+     - full sign-off run (PASS; same database as ``r7``)
+     - +0.158 ns (func, slow)
+     - 0
+     - +0.043 ns (fast)
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 41,501 synthesized
+     - 761,828 um2 cells
+   * - ``make signoff``, clean checkout
+     - ``bd9b245``
+     - ``psync``
+     - full sign-off run (FAIL, one SRAM output at 64.14 fF against 64)
+     - +0.901 ns (func, slow); flat -0.178 ns
+     - 0
+     - +0.037 ns (fast); flat +0.020 ns
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 11,306 synthesized
+     - 193,802 um2 cells
+   * - ``make signoff``, clean checkout
+     - ``829705d``
+     - ``psync_track``
+     - full sign-off run (PASS; same database as ``r7``)
+     - +0.158 ns (func, slow)
+     - 0
+     - +0.043 ns (fast)
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 41,501 synthesized
+     - 761,828 um2 cells
+   * - ``make signoff``, clean checkout
+     - ``829705d``
+     - ``psync``
+     - full sign-off run (PASS; recorded)
+     - +1.113 ns (func, slow); flat -0.187 ns
+     - 0
+     - +0.039 ns (fast); flat +0.020 ns
+     - 0 at global route
+     - 0 router markers, DRC and LVS clean
+     - 11,306 synthesized
+     - 193,943 um2 cells
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

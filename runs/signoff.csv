@@ -1,19 +1,19 @@
 name,figure,value
 psync,bench_correction_latency_loop_edges,11
 psync,bench_slave_update_pct,100
-psync,cell_area_um2,192178
+psync,cell_area_um2,193943
 psync,core_area_um2,7.5748e+06
 psync,die_area_um2,7.69296e+06
-psync,excepted_endpoints,34
+psync,excepted_endpoints,28
 psync,exceptions,10
-psync,hold_slack_ns,0.037348
+psync,hold_slack_ns,0.039446
 psync,max_delays_ns,12.5
 psync,period_ns,7.5193
-psync,power_mw,183.675
-psync,setup_slack_ns,0.902502
-psync,synth_cells,11335
-psync,timed_endpoints,6037
-psync,wire_length_um,1.1452e+06
+psync,power_mw,183.766
+psync,setup_slack_ns,1.11316
+psync,synth_cells,11306
+psync,timed_endpoints,6038
+psync,wire_length_um,1.14186e+06
 psync_track,bench_correction_latency_loop_edges,11
 psync_track,bench_slave_update_pct,100
 psync_track,cell_area_um2,761828

@@ -4,9 +4,9 @@ sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP
 
 <img src="runs/images/psync_routed.png" width="300" alt="routed top level">
 
-The routed top (run `r7`, variant `eco`): four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
+The routed top from the clean `make signoff` of commit `829705d`: four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
 
-The design is **not signed off**. Partition run `r7` ends `SIGNOFF PASS psync_track`. The top run `r7` built on it ends `SIGNOFF OPEN psync` (31 passed), with one open item, the `clk_core` port skew at the slow corner. Of the project's own checks, flat timing misses setup at slow and the top's hold-buffer count check fails; the rest pass (see below).
+Both levels are signed off: the clean `make signoff` of commit `829705d` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed). Of the project's own checks, flat timing misses setup at slow by 0.187 ns on 8 paths inside the partitions; every other own check and simulation passes (see below).
 
 ## RTL freeze
 
@@ -29,18 +29,18 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 
 ## Targets and measured results
 
-Figures are from the sign-off command on extracted parasitics, or from the project's own check named, on one state of the design: partition run `r7` and the top of run `r7` built on its routed views, after the engineering-change stage (variant `eco`); the partition run started at commit `1bfb35c` and the top's last stage ran at `46585fd` (`runs/closure-r7.rst`). They come from runs made step by step in one build folder, not from one `make signoff` of a clean checkout. Misses are in bold and stand in `signoff/pending` with their causes.
+Figures are from the sign-off command on extracted parasitics, or from the project's own check named, all from one `make signoff` of a clean checkout of commit `829705d` with an empty build folder (`runs/make-signoff.rst`). Misses are in bold and stand in `signoff/pending` with their causes.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, `clk_core` at 7.519 ns, `clk_smp`, `clk_loop` | slack at least 0 at every corner, both modes | partition +0.158 ns, top +0.903 ns (func, slow); **the flat design -0.279 ns** (func, slow, 8 endpoints) | sign-off; `make flat-timing` |
-| hold | slack at least 0, slow and fast | partition +0.043 ns, top +0.037 ns (fast); the flat design +0.004 ns (func, fast) | sign-off; `make flat-timing` |
-| insertion delay from the `clk_core` pin, slow | 3.0 ns top sinks, 5.1 ns partition sinks | 2.842 ns top, 3.391 ns partition (1.202 and 1.501 ns at fast) | `make clock-report` |
-| skew within a level, slow | 0.6 ns | 0.241 ns (partition alone 0.208 ns) | `make clock-report` |
-| skew across the hierarchy, slow | 0.8 ns | 0.775 ns (0.382 ns at fast) | `make clock-report` |
-| skew on `clk_core` to divided-clock crossing pairs, slow | 0.8 ns | 0.283 ns (0.153 ns at fast) | `make clock-report` |
-| port registers against the mean arrival | 0.5 ns (with macros) | **0.613 ns** `clk_core` at slow; every other clock and corner passes | sign-off |
-| hold buffers | under 8% of cell area | 0.80% partition, 5.16% top (**the top's count check fails**, see below) | `make hold-buffers` |
+| setup, `clk_core` at 7.519 ns, `clk_smp`, `clk_loop` | slack at least 0 at every corner, both modes | partition +0.158 ns, top +1.113 ns (func, slow); **the flat design -0.187 ns** (func, slow, 8 endpoints) | sign-off; `make flat-timing` |
+| hold | slack at least 0, slow and fast | partition +0.043 ns, top +0.039 ns (fast); the flat design +0.020 ns (fast) | sign-off; `make flat-timing` |
+| insertion delay from the `clk_core` pin, slow | 3.0 ns top sinks, 5.1 ns partition sinks | 2.995 ns top, 3.460 ns partition (1.290 and 1.519 ns at fast) | `make clock-report` |
+| skew within a level, slow | 0.6 ns | 0.226 ns (partition alone 0.208 ns) | `make clock-report` |
+| skew across the hierarchy, slow | 0.8 ns | 0.612 ns (0.303 ns at fast) | `make clock-report` |
+| skew on `clk_core` to divided-clock crossing pairs, slow | 0.8 ns | 0.235 ns (0.091 ns at fast) | `make clock-report` |
+| port registers against the mean arrival | 0.5 ns (with macros) | 0.305 ns `clk_core` at slow, 0.191 ns typical, 0.129 ns fast | sign-off |
+| hold buffers | under 8% of cell area | 0.80% partition, 5.55% top | `make hold-buffers` |
 | static IR drop, fed at the TopMetal2 strap ends and the partitions' pin crossings | 2.0% partition, 1.0% top, 3% in all | `VDD` 0.115% + 0.303% = 0.418%, `VSS` 0.084% + 0.270% = 0.354% | sign-off |
 | DRC, LVS, antennas, routing | no marker | clean at both levels | sign-off |
 | divider phase after `div_sync` | aligned on RTL and netlist | aligned, RTL and routed top netlist | `make divider-sim divider-sim-netlist` |
@@ -52,24 +52,24 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 | partition start utilization | 53% | 53.22% at floorplan, 60.27% routed | `make utilization` |
 | top aspect ratio | at most 1.5 | 1.14 (2,599.20 x 2,959.74 um) | `make utilization` |
 | channels between partitions | at most 40 um | 39.84 um | `make utilization` |
-| power (workload) | none | 44.5 mW a partition, 183.7 mW the block | sign-off |
-| cells | 17,000 partition, 14,000 top (estimates) | **38,776** partition logic cells (41,501 synthesized with tie cells), 11,335 top synthesized | sign-off |
+| power (workload) | none | 44.5 mW a partition, 183.8 mW the block | sign-off |
+| cells | 17,000 partition, 14,000 top (estimates) | **38,776** partition logic cells (41,501 synthesized with tie cells), 11,306 top synthesized | sign-off |
 
 `CORRELATORS` is 3, set from the first synthesis count (`runs/first-count.rst`), so the network holds 24 slaves.
 
 ## Open items and known weaknesses
 
-- **`clk_core` port skew at slow.** The `div_sync` port register `u_clkgen/sync_capture` is now on the balanced tree (review finding R13), and the item passes at typical and fast, but at slow it reads 0.615 ns off the check's mean against 0.5 ns (2.688 against 2.073 ns, top run `r7`). That mean is the arrival at the partitions' `clk_core` pins, which reach their sinks 1.28 ns later through the timing views' internal latency, so a top register has only 0.02 ns between 0.5 ns of the pins and 0.8 ns of the partition sinks. It stands in `signoff/pending`; a shorter `clk_core` tree inside the partition is the next attempt.
 - Partition cells: 38,776 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against the plan's 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
 - At `CORRELATORS` = 4 and 5 the RTL, register map and histories follow the value (`doc/interface.rst`, Sizes by `CORRELATORS`). There `make bench-sizes` passes three short cases at each size in a plain Verilator build (`runs/correlators-range.rst`), but the flow and the sign-off configurations name only the 256-deep macros, so no synthesis, coverage, mutant or gate-level run exists at 4 or 5.
-- `make signoff` has not run from a clean checkout since `2723c4c` (`runs/make-signoff.rst`); the figures above come from runs made stage by stage. The partition's faults for its own checks (scan, floorplan, stage gate and clock report) are recorded in `runs/own-check-faults.rst` but are not yet `[[fault]]` entries of a sign-off run.
-- The ECO stage judges capacitance and slew on the flow's own extraction, which is nominal, while sign-off's slow corner takes 1.12 times that capacitance, so a net within 12% of its limit passes the stage and can fail sign-off.
+- The partition's faults for its own checks (scan, floorplan, stage gate and clock report) are recorded in `runs/own-check-faults.rst` but are not `[[fault]]` entries of a sign-off run.
+- The ECO stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. The factor rests on the two clean runs of `runs/make-signoff.rst` only.
+- **Top insertion margin.** The latest top sink, on `clk_loop`, arrives at 2.995 ns against the 3.0 ns cap at slow, because its target (`TOP_LOOP_LATENCY`, 2.95 ns) was raised by 0.15 ns to bring the skew across the hierarchy from 0.845 to 0.612 ns. A target near 2.88 ns would leave margin on both.
 - Mutant survivors (29 of 30 and 19 of 20 caught, 96.7% and 95.0%): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
 - A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder. The committed constraints in `handoff/` are not compared by `[[rebuilt]]`, since they are written after the top's sign-off run.
-- **Flat setup at slow.** `make flat-timing` finds -0.279 ns on 8 endpoints in `func` at slow (partition run `r7`, top run `r7`). The paths run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing that the partition alone meets by +0.158 ns. Three hold buffers of about 0.66 ns each lie in series at shared drivers on that path. The partition's post-tree repair placed them for the SRAMs' port A inputs, which it holds to 0.25 ns of hold uncertainty, and those inputs keep 0.49 ns of hold slack at fast with all three in place. In the flattened design the two clocks also run 2.8 ns apart from the trunk's end, so the 5% derates take about 0.28 ns more than in the partition alone. Moving the partitions' `clk_core` pins earlier at the top was weighed on a flat analysis with the flow's parasitics and rejected, because `clk_loop` to `clk_core` setup (+0.40 ns) and `clk_core` to `clk_loop` hold at fast (+0.10 ns) leave no room. The fix belongs in the partition's repair (`signoff/pending`, `flat_timing`).
-- **Hold-buffer count at the top.** The top has 615 cells named as hold buffers and the flow logs account for 608. The partition's counts agree (375 and 375) since `RSZ-0032` was found to report only the last pass of a hold repair; the rest at the top are buffers inserted after the last row that `repair_timing` prints (every tenth iteration). The share itself, 5.16%, is within the 8% target (`signoff/pending`, `hold_buffers`).
+- **Flat setup at slow.** `make flat-timing` finds -0.187 ns on 8 endpoints in `func` at slow (clean run of `829705d`; -0.279 ns in top run `r7`). The paths run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing that the partition alone meets by +0.158 ns. Three hold buffers of about 0.66 ns each lie in series at shared drivers on that path. The partition's post-tree repair placed them for the SRAMs' port A inputs, which it holds to 0.25 ns of hold uncertainty, and those inputs keep 0.49 ns of hold slack at fast with all three in place. In the flattened design the two clocks also run 2.8 ns apart from the trunk's end, so the 5% derates take about 0.28 ns more than in the partition alone. Moving the partitions' `clk_core` pins earlier at the top was weighed on a flat analysis with the flow's parasitics and rejected, because `clk_loop` to `clk_core` setup (+0.40 ns) and `clk_core` to `clk_loop` hold at fast (+0.10 ns) leave no room. The fix belongs in the partition's repair (`signoff/pending`, `flat_timing`).
+- The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In top run `r7` the check failed so (615 named, 608 logged). In the clean run of `829705d` the counts agree (667 and 667).
 - Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length:
   - `u_history.recording[2]` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for `track_loop`. A record waits for `track_loop` only while the loop serves other slaves, seven `clk_loop` cycles each, or while `rst_loop_n` is held, and that reset clears every `ENABLE`. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
   - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave, and after a `rst_core_n` release that meets a master epoch (below), where the unmutated partition already steps an odd slave twice.
