@@ -51,7 +51,7 @@ ci:
 
 # sign-off: both levels from their sources to GDS, the command on each, then the project's own checks
 SIGNOFF_STEPS = flow-track-gds signoff-track flow-track-views-final handoff-views flow-top-gds flow-top-eco signoff-top \
-  handoff own-physical own-simulation
+  handoff flat-gds own-physical own-simulation
 
 signoff:
 	STEPS_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
