@@ -6,7 +6,7 @@ sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP
 
 The routed top from the clean `make signoff` of commit `829705d`: four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
 
-Both levels are signed off: the clean `make signoff` of commit `829705d` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed). Of the project's own checks, flat timing misses setup at slow by 0.187 ns on 8 paths inside the partitions; every other own check and simulation passes (see below).
+This is release 1.0 (`doc/release-1.0.rst`). Both levels are signed off: the clean `make signoff` of commit `829705d` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed), and the release runs on that build (`signoff run ... --release`) end `SIGNOFF PASS` at both levels (30 and 33 passed). Of the project's own checks, flat timing misses setup at slow by 0.187 ns on 8 paths inside the partitions; every other own check and simulation passes (see below).
 
 ## RTL freeze
 
@@ -25,6 +25,7 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 - `doc/interface.rst`: ports, registers and the outcome of every meeting on a shared resource.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: pins, clocking, port budgets, resets, scan, power and exceptions for placing the block in the chip.
+- `doc/release-1.0.rst`: the release runs, results, hand-off files with their checksums, open items and candidates for the next release.
 - `runs/`: the table of runs, a record of each run that decided something, and `runs/signoff.csv`, the sign-off command's recorded figures.
 
 ## Targets and measured results
@@ -85,7 +86,7 @@ The RTL builds at 4 or 5 correlators with the define `CORRELATORS` (for example 
 
 The test command is `make ci`. `.ci/run` installs what is missing and calls it. It runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, `signoff run --only lock,design,bench,coverage` at both levels, the bench at `CORRELATORS` = 4 and 5 (`make bench-sizes`), the mutants, `signoff run --early` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage, the top's sign-off run, the rest of the hand-off views, then the project's own checks. It ends with `signoff: N passed, N failed`, and took about four hours (`runs/make-signoff.rst`).
+`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage, the top's sign-off run, the rest of the hand-off views, the flattened GDS, then the project's own checks. It ends with `signoff: N passed, N failed`. At `NUM_CORES=6 THREADS=10` it took 1 h 42 min on this machine, without the flattened GDS (about 2 min), which joined the steps after that run (`runs/make-signoff.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run's sign-off figures, outside CI only.
 
 Own checks, outside the sign-off command:
 
