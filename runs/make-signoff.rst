@@ -84,6 +84,8 @@ With ``TOP_LOOP_LATENCY`` at 2.95 ns the skew across the hierarchy fell from 0.8
 
 The failing paths are those of run ``r7``, from ``u_history/pending[4]`` to the lower history SRAM's ``B_MEN`` in the partitions (``signoff/pending``, ``flat_timing``). Flat hold at fast is +0.020 ns.
 
+On the same build, ``signoff run signoff/psync_track.toml --release -D run=main`` ended ``SIGNOFF PASS psync_track`` (30 passed) and ``signoff run signoff/psync.toml --release -D run=main`` ended ``SIGNOFF PASS psync`` (33 passed), both from 03:52 to about 04:07 UTC. ``make flat-gds`` then wrote the flattened top (124,948,308 shapes, 8.5 GB) in 2 min; the target joined ``make signoff`` after this run.
+
 Commit ``bd9b245``
 ------------------
 
