@@ -249,5 +249,16 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - 0 router markers, DRC and LVS clean
      - 11,306 synthesized
      - 193,943 um2 cells
+   * - ``exp`` (SRAM hold cells at the pins)
+     - ``f898654`` (branch ``holdtrim``)
+     - ``psync_track``
+     - GDS; sign-off slack, clocks and electrical only
+     - +0.346 ns (func, slow)
+     - 0
+     - +0.029 ns (fast)
+     - 0 at global route
+     - not run
+     - 41,501 synthesized
+     - not read
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

@@ -69,7 +69,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder. The committed constraints in `handoff/` are not compared by `[[rebuilt]]`, since they are written after the top's sign-off run.
-- **Flat setup at slow.** `make flat-timing` finds -0.187 ns on 8 endpoints in `func` at slow (clean run of `829705d`; -0.279 ns in top run `r7`). The paths run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing that the partition alone meets by +0.158 ns. Three hold buffers of about 0.66 ns each lie in series at shared drivers on that path. The partition's post-tree repair placed them for the SRAMs' port A inputs, which it holds to 0.25 ns of hold uncertainty, and those inputs keep 0.49 ns of hold slack at fast with all three in place. In the flattened design the two clocks also run 2.8 ns apart from the trunk's end, so the 5% derates take about 0.28 ns more than in the partition alone. Moving the partitions' `clk_core` pins earlier at the top was weighed on a flat analysis with the flow's parasitics and rejected, because `clk_loop` to `clk_core` setup (+0.40 ns) and `clk_core` to `clk_loop` hold at fast (+0.10 ns) leave no room. The fix belongs in the partition's repair (`signoff/pending`, `flat_timing`).
+- **Flat setup at slow.** `make flat-timing` finds -0.187 ns on 8 endpoints in `func` at slow (clean run of `829705d`; -0.279 ns in top run `r7`). The paths run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing that the partition alone meets by +0.158 ns. Three hold buffers of about 0.66 ns each lie in series at shared drivers on that path. The partition's post-tree repair placed them for the SRAMs' port A inputs, which it holds to 0.25 ns of hold uncertainty, and those inputs keep 0.49 ns of hold slack at fast with all three in place. In the flattened design the two clocks also run 2.8 ns apart from the trunk's end, so the 5% derates take about 0.28 ns more than in the partition alone. Moving the partitions' `clk_core` pins earlier at the top was weighed on a flat analysis with the flow's parasitics and rejected, because `clk_loop` to `clk_core` setup (+0.40 ns) and `clk_core` to `clk_loop` hold at fast (+0.10 ns) leave no room. In partition run `exp`, which gives the SRAM data inputs their margin by delay cells at the pins, the partition alone meets that path by +1.54 ns and its worst `clk_core` to `clk_loop` crossing by +0.75 ns, with hold +0.029 ns (`runs/partition-sram-hold.rst`). That change is not merged, since it needs both levels rebuilt and signed off again (`signoff/pending`, `flat_timing`).
 - The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In top run `r7` the check failed so (615 named, 608 logged). In the clean run of `829705d` the counts agree (667 and 667).
 - Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length:
   - `u_history.recording[2]` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for `track_loop`. A record waits for `track_loop` only while the loop serves other slaves, seven `clk_loop` cycles each, or while `rst_loop_n` is held, and that reset clears every `ENABLE`. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
