@@ -12,13 +12,37 @@ if {[env_var_exists_and_non_empty CLOCK_BALANCE_TCL]} {
   source $::env(CLOCK_BALANCE_TCL)
 }
 
-# the SRAMs' data pins missed hold by up to 0.1 ns at sign-off after repair with the 0.05 ns margin, because
-# the routed clock reaches the macros later than estimated here; their clock pins get 0.2 ns more for repair
-set sram_clocks [get_pins -quiet -hierarchical */u_sram/?_CLK]
-if {[llength $sram_clocks] > 0} {
-  set_clock_uncertainty -hold 0.25 $sram_clocks
-}
-
 repair_timing_helper
+
+# the SRAMs' data pins missed hold by up to 0.1 ns at sign-off after repair with the 0.05 ns margin, because
+# the routed clock reaches the macros later than estimated here; a pin under 0.25 ns gets delay cells of
+# its own, since repair with extra uncertainty on the SRAM clocks put them at shared drivers, on the
+# clk_core to clk_loop paths into port B
+set sram_margin 0.25
+set sram_cells 0
+foreach pin [get_pins -quiet -hierarchical */u_sram/*] {
+  if {[get_property $pin direction] ne "input" || [string match *_CLK [get_name $pin]]} {
+    continue
+  }
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$hold eq "INF" || $hold >= $sram_margin} {
+    continue
+  }
+  set cells [expr {min(3, int(ceil(($sram_margin - $hold) / 0.1)))}]
+  if {$setup < 0.5 * $cells + 0.5} {
+    puts [format "sram pins: %s hold %.3f ns, setup %.3f ns too short for delay cells" [get_full_name $pin] $hold $setup]
+    continue
+  }
+  puts [format "macro pins: %s hold %.3f ns, %d delay cells" [get_full_name $pin] $hold $cells]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name macro_hold_$sram_cells \
+      -net_name macro_hold_net_$sram_cells
+    incr sram_cells
+  }
+}
+puts "sram pins: $sram_cells delay cells in all"
+estimate_parasitics -placement
+
 detailed_placement
 check_placement -verbose
