@@ -14,11 +14,11 @@ if {[env_var_exists_and_non_empty CLOCK_BALANCE_TCL]} {
 
 repair_timing_helper
 
-# the SRAMs' data pins missed hold by up to 0.1 ns at sign-off after repair with the 0.05 ns margin, because
-# the routed clock reaches the macros later than estimated here; a pin under 0.25 ns gets delay cells of
-# its own, since repair with extra uncertainty on the SRAM clocks put them at shared drivers, on the
-# clk_core to clk_loop paths into port B
-set sram_margin 0.25
+# the SRAMs' data pins read up to 0.22 ns less hold slack at sign-off than estimated here (partition run
+# exp), because the routed clock reaches the macros later; a pin under 0.35 ns gets delay cells of its own,
+# since repair with extra uncertainty on the SRAM clocks put them at shared drivers, on the clk_core to
+# clk_loop paths into port B
+set sram_margin 0.35
 set sram_cells 0
 foreach pin [get_pins -quiet -hierarchical */u_sram/*] {
   if {[get_property $pin direction] ne "input" || [string match *_CLK [get_name $pin]]} {
