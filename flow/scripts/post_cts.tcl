@@ -30,8 +30,13 @@ foreach pin [get_pins -quiet -hierarchical */u_sram/*] {
     continue
   }
   set cells [expr {min(3, int(ceil(($sram_margin - $hold) / 0.1)))}]
-  if {$setup < 0.5 * $cells + 0.5} {
-    puts [format "sram pins: %s hold %.3f ns, setup %.3f ns too short for delay cells" [get_full_name $pin] $hold $setup]
+  set room [expr {max(0, int(($setup - 0.5) / 0.5))}]
+  if {$room < $cells} {
+    puts [format "sram pins: %s hold %.3f ns, setup %.3f ns leaves room for %d of %d delay cells" \
+      [get_full_name $pin] $hold $setup $room $cells]
+    set cells $room
+  }
+  if {$cells == 0} {
     continue
   }
   puts [format "macro pins: %s hold %.3f ns, %d delay cells" [get_full_name $pin] $hold $cells]
