@@ -87,7 +87,6 @@ module psync_track
     .clk_smp(clk_smp),
     .rst_smp_n(rst_smp_n),
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
     .res_i(res_i),
     .res_q(res_q),
     .res_valid(res_valid),

@@ -4,7 +4,6 @@ module track_capture
   input  logic                  clk_smp,
   input  logic                  rst_smp_n,
   input  logic                  clk_core,
-  input  logic                  rst_core_n,
   input  logic [3:0]            res_i,
   input  logic [3:0]            res_q,
   input  logic                  res_valid,
@@ -76,8 +75,9 @@ module track_capture
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // cleared with toggle, so that a release of rst_core_n alone serves the right half of the slaves
+  always_ff @(posedge clk_core or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
       toggle_core <= 1'b0;
     end else begin
       toggle_core <= toggle;
