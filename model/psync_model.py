@@ -65,6 +65,15 @@ PARTITION_LOST_BEFORE = 1
 PARTITION_LOST_AFTER = RESET_CYCLES // 2 - 1
 
 
+def partition_core_first(k, delay, slave):
+    """First sample that a slave of a partition alone takes after rst_core_n, asserted delay clk_core edges after
+    sample k is driven and held 16 clk_core cycles. With no delay the release comes just after the clk_smp edge
+    that captures sample k+7, and with a delay of one in the second cycle of that sample, which only the odd
+    slaves then take."""
+    release = delay + RESET_CYCLES
+    return k - 1 + (release + 1 - slave % 2) // 2
+
+
 def stamp_origin(k):
     return k + SMP_LOST_AFTER + 1 - STAMP_FIRST
 
@@ -358,6 +367,7 @@ class Block:
         self.registers = RegisterTimeline(self.writes, loop_resets)
         self.smp_resets = [k for k, mask in self.resets if mask & RESET_SMP]
         self.core_resets = [k for k, mask in self.resets if mask & RESET_CORE]
+        self.core_stops = {}
         self.loop_resets = loop_resets
 
     # top: canceller, scheduler and broadcast
@@ -511,7 +521,7 @@ class Block:
         """Valid positions at which the slave is forced idle: core resets and ENABLE cleared."""
         stops = []
         for k in self.core_resets:
-            stops.append(k)
+            stops.append(self.core_stops[k][s] if k in self.core_stops else k)
         ctrl_addr = partition_address(p, SLAVE_CTRL + s)
         times = self.registers.times
         states = self.registers.states
@@ -809,20 +819,23 @@ class Block:
     # one partition driven at its own ports
 
     @classmethod
-    def partition_alone(cls, residual, writes, loop_resets=(), smp_resets=()):
+    def partition_alone(cls, residual, writes, loop_resets=(), smp_resets=(), core_resets=()):
         """Model of psync_track alone, from its residual ports: sample n is the one driven after the n-th clk_smp
         edge from the release of its resets, so every sample is valid and has the stamp n + 1 until the first
         rst_smp_n. That reset clears the capture registers and the sample counters: msample is 131,071 until the
-        next master epoch, the stamps restart, and enabled slaves keep their state but do not advance."""
+        next master epoch, the stamps restart, and enabled slaves keep their state but do not advance.
+        core_resets holds (k, delay) pairs for rst_core_n alone, placed as partition_core_first gives."""
         block = cls.__new__(cls)
         n_total = len(residual["res_i"])
         block.length = n_total
         block.writes = sorted(writes, key=lambda w: w[0])
-        block.resets = sorted([(k, RESET_LOOP) for k in loop_resets] + [(k, RESET_SMP) for k in smp_resets])
+        block.resets = sorted([(k, RESET_LOOP) for k in loop_resets] + [(k, RESET_SMP) for k in smp_resets]
+                              + [(k, RESET_CORE) for k, _ in core_resets])
         block.ready_changes = []
         block.loop_resets = sorted(loop_resets)
         block.smp_resets = sorted(smp_resets)
-        block.core_resets = []
+        block.core_resets = sorted(k for k, _ in core_resets)
+        block.core_stops = {k: [partition_core_first(k, delay, s) for s in range(SLAVES)] for k, delay in core_resets}
         block.registers = RegisterTimeline(block.writes, block.loop_resets)
         block.valid = np.ones(n_total, dtype=bool)
         block.origins = [PARTITION_ORIGIN]

@@ -134,6 +134,18 @@ check((entry >> 20) & 0xFFFFFF == 0x13579B, "corr_code field")
 check((entry >> 4) & 0xFFFF == 0x2468, "corr_carrier field")
 check(entry & 15 == 0, "low bits of the entry")
 
+# first sample after rst_core_n of a partition alone, against a count of clk_core edges from the capture of
+# sample k-1: slave 2c is served sample m on edge 2(m-k+1)+1 and slave 2c+1 on the next edge
+k = 1000
+for delay in range(4):
+    release = delay + model.RESET_CYCLES
+    for slave in range(model.SLAVES):
+        m = k - 1
+        while 2 * (m - k + 1) + 1 + slave % 2 <= release:
+            m += 1
+        got = model.partition_core_first(k, delay, slave)
+        check(got == m, f"rst_core_n delayed {delay}: slave {slave} takes sample {got} first, the edges give {m}")
+
 if failures:
     print(f"model self-test: {len(failures)} failures")
     sys.exit(1)

@@ -1484,6 +1484,11 @@ module psync_tb;
             fail($sformatf("reset %0d planned 1 ns after sample %0d is driven comes at sample %0d",
                            reset_field[2:0], events[EVENT_WORDS * e], smp_index));
           #1;
+          // bits 15:8 move the assertion and the release by whole clk_core cycles
+          if (reset_field[15:8] != 0) begin
+            repeat (reset_field[15:8]) @(posedge a_clk_core);
+            #1;
+          end
           if (reset_field[0])
             a_rst_core_n = 1'b0;
           if (reset_field[1])
@@ -1495,6 +1500,12 @@ module psync_tb;
           a_rst_core_n = 1'b1;
           a_rst_smp_n = 1'b1;
           a_rst_loop_n = 1'b1;
+          // the model takes an even count of edges to release just after a clk_smp edge, an odd one a cycle later
+          if (($realtime - smp_edge_time < period_ns / 2.0) != ((reset_field[15:8] + reset_field[31:16]) % 2 == 0))
+            fail($sformatf("reset %0d planned at sample %0d is released %0.1f ns after the clk_smp edge",
+                           reset_field[2:0], events[EVENT_WORDS * e], $realtime - smp_edge_time));
+          else
+            pass_check();
         end
         OP_END: begin
           if (a_taken != correction_count)
