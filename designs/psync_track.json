@@ -80,7 +80,8 @@
       "+test=collisions",
       "+test=nominal",
       "+test=track_drops",
-      "+test=track_armed"
+      "+test=track_armed",
+      "+test=track_core_release"
     ]
   },
   "spec": "doc/spec.rst",

@@ -80,6 +80,8 @@ reset           what it clears, alone
 ``rst_loop_n``  Every register of the register map (configuration returns to its reset values, so every slave is disabled and the scheduler enable is cleared), the register port, the loop filter states, the measurement slots and drop counters, the combiner's valid-epoch counts and history pointers, and the correction output. SRAM contents are kept but are not used until rewritten.
 ==============  =====================================================================================================
 
+A slave takes every valid sample that it is served after ``rst_core_n`` is released. Slave 2k is served in the first ``clk_core`` cycle of a sample and slave 2k+1 in the second, so a release in the second cycle of a master epoch sample leaves that epoch to the odd slaves, and the even slaves are armed at the next one. A release before the first cycle of the epoch sample, such as one just after the ``clk_smp`` edge that captures it, arms every enabled slave on that epoch. Either way each slave steps once per sample, and on its start sample it holds its start states even when that sample is served on the first ``clk_core`` edge after the release.
+
 No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low while ``rst_loop_n`` is in effect, and an access to the slot table also waits for ``rst_smp_n`` to end. ``corr_valid`` is low while ``rst_loop_n`` is in effect. ``fe_*`` and ``mod_*`` samples are ignored while ``rst_smp_n`` is in effect.
 
 Every handshake between clocks is a four-phase handshake of levels (request held until acknowledged, acknowledge held until the request falls). A reset of either side returns it to idle without a spurious transfer, and a request still high when the other side leaves reset is served then.

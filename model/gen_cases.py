@@ -191,8 +191,9 @@ class Plan:
         self.inexact.add(start + 2)
         return event
 
-    def reset(self, mask, at=None):
-        """A reset that the bench asserts 1 ns after the clk_smp edge of its sample, as the model assumes."""
+    def reset(self, mask, at=None, delay=0):
+        """A reset that the bench asserts 1 ns after the clk_smp edge of its sample, as the model assumes. A
+        partition alone takes a delay in clk_core edges, which moves both the assertion and the release."""
         self.cursor = max(self.cursor + RESET_GAP, at if at is not None else 0)
         start = self._place(24)
         for event in self.events:
@@ -200,7 +201,7 @@ class Plan:
                 event.deadline = start - 2
                 assert event.deadline > event.start + 8, f"{self.name}: no room before the reset at {start}"
         self.events.append(Event(OP_RESET, start, deadline=self._deadline(start, 24),
-                                 reset=mask | (model.RESET_CYCLES << 16)))
+                                 reset=mask | (delay << 8) | (model.RESET_CYCLES << 16)))
         self.resets.append((start, mask))
         return start
 
@@ -689,7 +690,8 @@ def finish(plan, base, length, out, extra=None):
 # KI_C of 0 to 3, turned by one partition from case to case, so that every loop sees small integrator steps
 GAINS = [0x0102, 0x0211, 0x1122, 0x0031]
 TURN = {"workload": 0, "resets": 1, "reset_min": 2, "handshake": 3, "div_sync": 1, "backpressure": 0,
-        "collisions": 2, "nominal": 3, "track_drops": 1, "history_wait": 2, "track_armed": 2}
+        "collisions": 2, "nominal": 3, "track_drops": 1, "history_wait": 2, "track_armed": 2,
+        "track_core_release": 3}
 CARRIER_BASES = [0, 419430, 0xFFF99999, 123456]
 
 
@@ -1890,6 +1892,103 @@ def case_track_armed(out, seed):
     return block
 
 
+def case_track_core_release(out, seed):
+    """rst_core_n alone with slaves 0 to 3 enabled, released just after the clk_smp edge that captures a master
+    epoch or in the second clk_core cycle of that sample, on epochs of both parities. The slaves that are served
+    the epoch after the release start on it at their START (0 for slaves 0 and 1, 37 for slaves 2 and 3), and the
+    even slaves of a release in the second cycle wait for the next epoch. Their status is read after each of the
+    two epochs, and their first measurements after every release are compared with the model."""
+    preroll = 400
+    spacing = 1024
+    starts = {0: 0, 1: 0, 2: 37, 3: 37}
+    lag = model.RESET_CYCLES // 2 - 1
+    # the sample's parity sets the capture toggle that marks the first clk_core cycle, so each release point is
+    # taken on an odd and an even epoch
+    releases = [(0, 1), (1, 0), (0, 0), (1, 1)]
+    epochs = [preroll + spacing * j for j in range(3)]
+    segments = []
+    for delay, parity in releases:
+        epoch = epochs[-1] + spacing
+        epoch += (epoch - parity) % 2
+        epochs.append(epoch)
+        begins = {s: model.partition_core_first(epoch - lag, delay, s) for s in starts}
+        armed = {s: epoch + spacing * (begins[s] > epoch) for s in starts}
+        segments.append({"reset": epoch - lag, "delay": delay, "epoch": epoch,
+                         "starts": {s: armed[s] + starts[s] for s in starts}})
+        quiet = max(segments[-1]["starts"].values()) + FRAME + 300
+        while epochs[-1] + spacing < quiet:
+            epochs.append(epochs[-1] + spacing)
+    length = quiet + 200
+    while epochs[-1] + spacing < length:
+        epochs.append(epochs[-1] + spacing)
+    plan = Plan("track_core_release", length, spacing, preroll)
+    rng = np.random.default_rng(seed)
+    seeds = {s: 1 + ((s * 389 + 77) % 16382) for s in range(SLAVES)}
+
+    # residual codes from the samples the slaves start on in each stretch, slaves 4 and 5 idle
+    idle = {4: 900, 5: 1700}
+    stretches = [({s: starts[s] for s in starts}, 0)]
+    stretches += [({s: segment["starts"][s] - preroll for s in starts}, segment["reset"]) for segment in segments]
+    residual = None
+    for index, (begins, first) in enumerate(stretches):
+        part = partition_residual(plan, {**begins, **idle}, seeds, rng)
+        if residual is None:
+            residual = part
+        end = stretches[index + 1][1] if index + 1 < len(stretches) else length
+        for key in residual:
+            residual[key][first:end] = part[key][first:end]
+    residual["res_epoch"] = np.zeros(length, dtype=np.int64)
+    residual["res_epoch"][epochs] = 1
+
+    plan.batch(20, preroll - 40)
+    plan.write(partition_address(0, LOOP_GAINS), GAINS[3])
+    plan.write(partition_address(0, CODE_BASE), FAST_CODE_BASE)
+    plan.write(partition_address(0, CARRIER_BASE), CARRIER_BASES[3])
+    for s in range(SLAVES):
+        plan.write(partition_address(0, model.SLAVE_SEED + s), seeds[s])
+    for s in starts:
+        plan.write(partition_address(0, SLAVE_CTRL + s), 3 | (starts[s] << 2))
+    plan.close()
+
+    # each release, then the status after its epoch and after the next one
+    for segment in segments:
+        epoch = segment["epoch"]
+        plan.batch(segment["reset"] - 60, segment["reset"] + 30)
+        at = plan.reset(model.RESET_CORE, at=segment["reset"], delay=segment["delay"])
+        assert at == segment["reset"], f"{plan.name}: reset placed at {at}, not {segment['reset']}"
+        plan.close()
+        for begin in (epoch, epoch + spacing):
+            plan.batch(begin + max(starts.values()) + 40, begin + spacing - 100)
+            for s in starts:
+                read_slave_state(plan, s, quiet=None)
+            plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], aux=LATENCY_PARTITION)
+            plan.close()
+
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+
+    block = model.Block.partition_alone(residual, plan.writes,
+                                        core_resets=[(segment["reset"], segment["delay"]) for segment in segments])
+    for s in starts:
+        begun = [begin for begin, _ in block.active[(0, s)]]
+        planned = [preroll + starts[s]] + [segment["starts"][s] for segment in segments]
+        assert begun == planned, f"{plan.name}: slave {s} starts at {begun}, planned {planned}"
+    dumped = sorted(d["slave"] for d in block.dumps)
+    assert dumped == sorted(list(starts) * len(segments)), f"{plan.name}: dumps of slaves {dumped}"
+    taken = block.measurement_port(0, [])
+    resolve_reads(plan, block)
+    problems = quiet_check(plan, block)
+    if problems:
+        raise SystemExit(f"{plan.name}: " + "; ".join(problems[:10]))
+    emit_partition(plan, residual, taken, out)
+    exponents = sorted({d["record"] >> 60 for d in block.dumps})
+    print(f"{plan.name}: {length} samples, releases at epochs {[s['epoch'] for s in segments]} with delays "
+          f"{[s['delay'] for s in segments]}, {len(block.dumps)} dumps, {len(taken)} measurements taken, "
+          f"{len(plan.events)} events, exponents {exponents}")
+    return block
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -1902,6 +2001,7 @@ CASES = {
     "track_drops": case_track_drops,
     "history_wait": case_history_wait,
     "track_armed": case_track_armed,
+    "track_core_release": case_track_core_release,
 }
 
 SIZE_CASES = {
