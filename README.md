@@ -73,10 +73,10 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In top run `r7` the check failed so (615 named, 608 logged). In the clean run of `829705d` the counts agree (667 and 667).
 - Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length:
   - `u_history.recording[2]` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for `track_loop`. A record waits for `track_loop` only while the loop serves other slaves, seven `clk_loop` cycles each, or while `rst_loop_n` is held, and that reset clears every `ENABLE`. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
-  - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave, and after a `rst_core_n` release that meets a master epoch (below), where the unmutated partition already steps an odd slave twice.
+  - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave.
   - Bit 27 of the `MEAS_DROPS` increment stuck at 0. It shows after 2^27 drops, and the count rises by at most six in a code period of 10,240 samples.
   - `dump_held` never reset in correlator 1. Every slave is idle while `rst_core_n` is low, so the register loads 0 on the first `clk_core` edge of the reset, which lasts at least 16 cycles, before `record_valid` is released.
-- `toggle_core` is cleared by `rst_core_n` while `toggle` runs on, so the first `clk_core` cycle after the release can serve the wrong half of the slaves. A probe simulation of the partition alone (not a bench case) showed both forms. Released in the second cycle of a sample while `toggle` is 1, the even slaves take that sample and the odd slaves miss it. Released just after the `clk_smp` edge that sets `toggle` to 0, the odd slaves take the sample twice and the even slaves miss it. The slaves are idle after the reset, so this matters only when that sample is a master epoch. A second probe, with slaves 0 and 1 enabled at `START` 0 and the release just after the `clk_smp` edge that captures an epoch, showed slave 1 starting there with two NCO steps for the start sample and slave 0 missing the epoch, so it is armed one epoch late. No bench case places a `rst_core_n` release on an epoch sample.
+- **Start states after `rst_core_n`.** A slave whose start sample is served on the first `clk_core` edge after a `rst_core_n` release takes that sample with its code registers and its previous chip at their reset values (0) instead of its start states, because `track_slave` loads the start states only on an edge at which the slave is idle. This happens to slave 0 with `START` 0 after a release just after the `clk_smp` edge that captures an epoch, and to an odd slave after a release in the second cycle of the epoch sample (specification, sections Resets and Slaves). Bench run `track_core_release` (Testbench cases, Partition alone) fails on it with 4 of 102 checks, all measurements of slave 0, first `measurement 0 is slave 0 {code, carrier, freq, mref} 1ac900228a00004aa3592, expected slave 0 1ac90022a000004aa3592`. The later three follow from the first through the loop filter, which `rst_core_n` keeps. The error is one sample's terms, so the record's mantissas hide it at a large exponent, and the run does not show it after every release that meets it. A probe build whose idle slaves present the chips of their start states passed all 106 checks of the run; that change is not in the RTL. The run also checks which half of the slaves the first cycle after a release serves, which the earlier `toggle_core`, cleared by `rst_core_n`, got wrong (21 failed checks on that RTL).
 
 ## Building and testing
 
