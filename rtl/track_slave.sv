@@ -35,6 +35,9 @@ module track_slave
   logic [13:0]            chip_index;
   logic [CODE_STAGES-1:0] g1;
   logic [CODE_STAGES-1:0] g2;
+  logic [CODE_STAGES-1:0] chip_g1;
+  logic [CODE_STAGES-1:0] chip_g2;
+  logic                   chip_previous;
   logic [CODE_STAGES-1:0] start_state;
   logic [31:0]            code_phase;
   logic [31:0]            carrier_phase;
@@ -56,11 +59,16 @@ module track_slave
   assign restart = dump || starting;
 
   // chips of the sample
+  // an idle slave shows its start state, because its registers take it only on the first edge after a
+  // reset, which may already serve the start sample
+  assign chip_g1 = active ? g1 : G1_START;
+  assign chip_g2 = active ? g2 : seed;
+  assign chip_previous = active ? previous : !(^(seed & LAST_CHIP_SEED_MASK));
   assign last_chip = chip_index == LAST_CHIP;
-  assign prompt = g1[13] ^ g2[13];
-  assign next = last_chip ? !start_state[13] : g1[12] ^ g2[12];
+  assign prompt = chip_g1[13] ^ chip_g2[13];
+  assign next = last_chip ? !start_state[13] : chip_g1[12] ^ chip_g2[12];
   assign early = code_phase[31] ? next : prompt;
-  assign late = code_phase[31] ? prompt : previous;
+  assign late = code_phase[31] ? prompt : chip_previous;
   assign carrier = carrier_phase[31:29];
 
   // arming and start
