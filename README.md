@@ -76,7 +76,7 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
   - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave.
   - Bit 27 of the `MEAS_DROPS` increment stuck at 0. It shows after 2^27 drops, and the count rises by at most six in a code period of 10,240 samples.
   - `dump_held` never reset in correlator 1. Every slave is idle while `rst_core_n` is low, so the register loads 0 on the first `clk_core` edge of the reset, which lasts at least 16 cycles, before `record_valid` is released.
-- **Start states after `rst_core_n`.** A slave whose start sample is served on the first `clk_core` edge after a `rst_core_n` release takes that sample with its code registers and its previous chip at their reset values (0) instead of its start states, because `track_slave` loads the start states only on an edge at which the slave is idle. This happens to slave 0 with `START` 0 after a release just after the `clk_smp` edge that captures an epoch, and to an odd slave after a release in the second cycle of the epoch sample (specification, sections Resets and Slaves). Bench run `track_core_release` (Testbench cases, Partition alone) fails on it with 4 of 102 checks, all measurements of slave 0, first `measurement 0 is slave 0 {code, carrier, freq, mref} 1ac900228a00004aa3592, expected slave 0 1ac90022a000004aa3592`. The later three follow from the first through the loop filter, which `rst_core_n` keeps. The error is one sample's terms, so the record's mantissas hide it at a large exponent, and the run does not show it after every release that meets it. A probe build whose idle slaves present the chips of their start states passed all 106 checks of the run; that change is not in the RTL. The run also checks which half of the slaves the first cycle after a release serves, which the earlier `toggle_core`, cleared by `rst_core_n`, got wrong (21 failed checks on that RTL).
+- Bench run `track_core_release` (Testbench cases, Partition alone) releases `rst_core_n` alone on master epochs. It found two faults, both fixed in the partition RTL: the first `clk_core` cycle after the release served the wrong half of the slaves (`toggle_core` was cleared by `rst_core_n`, 21 failed checks), and a slave whose start sample was served on the first `clk_core` edge after the release took it with its code registers at their reset values (4 of 102 checks failed). The second fault shows only as one sample's terms in a dump record, which the record's mantissas hide at a large exponent, so the run does not show it after every release that meets it.
 
 ## Building and testing
 
