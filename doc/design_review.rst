@@ -141,3 +141,8 @@ Findings from the routed runs
      - high
      - ``window`` is clocked from the balanced ``clk_core`` tree. The counter reads it through ``window & ~test_mode``, since ``window`` runs on ``scan_clk`` in test mode. ``phase`` is then the only clock-source register. It stays at the trunk end, so that ``clk_smp`` and ``clk_loop`` leave ``psync_clkgen`` with ``clk_core``. The ``window`` to ``phase`` path runs from a late clock to an early one, like the ``sync_previous`` path, with about 4 ns of setup room at slow. The cycle behaviour is unchanged.
      - ``make divider-sim`` on RTL, which the divider fault still fails; in the clean ``make signoff`` of commit ``829705d`` the top sign-off clocks check passes at every corner (``clk_core`` 0.305 ns at slow, 0.191 ns typical, 0.129 ns fast) and ``make divider-sim-netlist`` passes on the routed top (``runs/make-signoff.rst``)
+   * - R16
+     - A ``rst_core_n`` release alone that meets a master epoch sample starts the slaves wrongly. The capture's ``toggle_core`` was cleared by ``rst_core_n`` while its ``clk_smp`` twin ran on, so the first ``clk_core`` cycle after the release served the wrong half of the slaves, and an odd slave could step twice on one sample while an even one missed the epoch. A slave whose start sample fell on the first edge after the release also took it with its code registers at their reset values, because the start states load only on an edge at which the slave is idle.
+     - medium
+     - ``toggle_core`` is cleared by ``rst_smp_n`` with ``toggle``, and an idle slave presents the chips of its start states. The specification (Resets) states which slaves take the epoch sample for a release in either ``clk_core`` cycle of it.
+     - partition bench run ``track_core_release``, which fails on each of the two faults (21 and 4 failed checks) and passes on the fixed RTL
