@@ -64,7 +64,7 @@ The change lies in the partition's post-tree hook. The extra uncertainty on the 
    }
    estimate_parasitics -placement
 
-The delay cells are named ``macro_hold_<N>``, which the hold-buffer check counts, and each is logged in the ``macro pins:`` form that it reads. It is not merged: it changes the signed-off partition of release 1.0, and both levels would have to be rebuilt and signed off again.
+The delay cells are named ``macro_hold_<N>``, which the hold-buffer check counts, and each is logged in the ``macro pins:`` form that it reads. It changes the signed-off partition of release 1.0, so both levels are rebuilt and signed off again for release 1.1, in the form below.
 
 The routed partition of run ``exp`` (``runs/images/psync_track_exp_routed.png``, rendered from its GDS by ``scripts/layout_picture_gds.py``) has the floorplan of run ``r7``. Global route ended with no overflow.
 
