@@ -2,6 +2,21 @@
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 
+# the tree builder can leave more loads than the library's fanout limit of 8 on a small tree's root, when its
+# sinks lie closer than the buffer distance (clk_smp's root drove 16 in the clean run of 3fe2498); such a
+# buffer then drives two new ones, which take half of its loads each
+foreach cell [get_cells -quiet -hierarchical *clkbuf_*] {
+  set name [get_full_name $cell]
+  set loads [get_pins -quiet -leaf -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set half [expr {([llength $loads] + 1) / 2}]
+  puts "clock fanout: $name drives [llength $loads] loads, split in two"
+  insert_buffer -load_pins [lrange $loads 0 [expr {$half - 1}]] -buffer_cell sg13g2_buf_16 -buffer_name ${name}_split_0
+  insert_buffer -load_pins [lrange $loads $half end] -buffer_cell sg13g2_buf_16 -buffer_name ${name}_split_1
+}
+
 # the platform estimates clock wires with Metal2's resistance, and the partition's routed clk_core tree came
 # out 0.31 ns faster than that estimate (1.83 against 1.52 ns), which left the padded divided trees late;
 # clock wires are estimated with Metal4's RC instead
