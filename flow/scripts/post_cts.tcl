@@ -7,7 +7,7 @@ read_sdc $::env(PROJECT_SDC)
 # buffer then drives two new ones, which take half of its loads each
 foreach cell [get_cells -quiet -hierarchical *clkbuf_*] {
   set name [get_full_name $cell]
-  set loads [get_pins -quiet -leaf -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
   if {[llength $loads] <= 8} {
     continue
   }
