@@ -65,17 +65,18 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - The partition's faults for its own checks (scan, floorplan, stage gate and clock report) are recorded in `runs/own-check-faults.rst` but are not `[[fault]]` entries of a sign-off run.
 - The ECO stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. The factor rests on the two clean runs of `runs/make-signoff.rst` only.
 - **Top insertion margin.** The latest top sink, on `clk_loop`, arrives at 2.995 ns against the 3.0 ns cap at slow, because its target (`TOP_LOOP_LATENCY`, 2.95 ns) was raised by 0.15 ns to bring the skew across the hierarchy from 0.845 to 0.612 ns. A target near 2.88 ns would leave margin on both.
-- Mutant survivors (29 of 30 and 19 of 20 caught, 96.7% and 95.0%): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode.
+- Mutant survivors (29 of 30 and 18 of 20 caught, 96.7% and 90.0%, in the block's mutants check on commit 3273cfd): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode. The third, `toggle_core` never reset in `u_track3`, is described with the partition mutant survivors below.
 - A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder. The committed constraints in `handoff/` are not compared by `[[rebuilt]]`, since they are written after the top's sign-off run.
 - **Flat setup at slow.** `make flat-timing` finds -0.187 ns on 8 endpoints in `func` at slow (clean run of `829705d`; -0.279 ns in top run `r7`). The paths run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing that the partition alone meets by +0.158 ns. Three hold buffers of about 0.66 ns each lie in series at shared drivers on that path. The partition's post-tree repair placed them for the SRAMs' port A inputs, which it holds to 0.25 ns of hold uncertainty, and those inputs keep 0.49 ns of hold slack at fast with all three in place. In the flattened design the two clocks also run 2.8 ns apart from the trunk's end, so the 5% derates take about 0.28 ns more than in the partition alone. Moving the partitions' `clk_core` pins earlier at the top was weighed on a flat analysis with the flow's parasitics and rejected, because `clk_loop` to `clk_core` setup (+0.40 ns) and `clk_core` to `clk_loop` hold at fast (+0.10 ns) leave no room. In partition run `exp`, which gives the SRAM data inputs their margin by delay cells at the pins, the partition alone meets that path by +1.54 ns and its worst `clk_core` to `clk_loop` crossing by +0.75 ns, with hold +0.029 ns (`runs/partition-sram-hold.rst`). That change is not merged, since it needs both levels rebuilt and signed off again (`signoff/pending`, `flat_timing`).
 - The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In top run `r7` the check failed so (615 named, 608 logged). In the clean run of `829705d` the counts agree (667 and 667).
-- Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length:
+- Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length, nor a fifth in the partition RTL that the block's mutants check draws in `u_track3` on commit 3273cfd:
   - `u_history.recording[2]` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for `track_loop`. A record waits for `track_loop` only while the loop serves other slaves, seven `clk_loop` cycles each, or while `rst_loop_n` is held, and that reset clears every `ENABLE`. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
   - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave.
   - Bit 27 of the `MEAS_DROPS` increment stuck at 0. It shows after 2^27 drops, and the count rises by at most six in a code period of 10,240 samples.
   - `dump_held` never reset in correlator 1. Every slave is idle while `rst_core_n` is low, so the register loads 0 on the first `clk_core` edge of the reset, which lasts at least 16 cycles, before `record_valid` is released.
+  - `toggle_core` never reset in `track_capture` (control mutant). It differs from the RTL only between an `rst_smp_n` assertion and the next `clk_core` edge, and at power-up before the first edge. The same reset clears `sample_valid` at once, and a slave update, a dump strobe and a clock gate enable all need it, so on that edge only the correlators' `term_held`, `slot_held` and `restart_held` take the other slot. The next edge overwrites them and is the only one that could use them, but its accumulator gate enables and `dump_held` were loaded with `sample_valid` low. `clk_smp` rises only with `clk_core`, so `toggle_core` is 0 again before the first sample after the reset is served. A scratch copy of the bench asserted `rst_smp_n` 1 ns after 29 slave wraps in runs `track_armed`, `track_drops` and `track_core_release`, with the dump strobe pending each time. In 14 of them `toggle_core` was high (9 with the strobe for the even slave that the mutant serves), and every partition port matched on every `clk_core` edge with and without the mutant. With `scan_en` high the gates stay open and the accumulators would take the other slot's sums. That is shift mode, and it was not simulated.
 - Bench run `track_core_release` (Testbench cases, Partition alone) releases `rst_core_n` alone on master epochs. It found two faults, both fixed in the partition RTL: the first `clk_core` cycle after the release served the wrong half of the slaves (`toggle_core` was cleared by `rst_core_n`, 21 failed checks), and a slave whose start sample was served on the first `clk_core` edge after the release took it with its code registers at their reset values (4 of 102 checks failed). The second fault shows only as one sample's terms in a dump record, which the record's mantissas hide at a large exponent, so the run does not show it after every release that meets it.
 
 ## Building and testing
