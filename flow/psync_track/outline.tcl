@@ -22,17 +22,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# square core at the start utilization, two rows and one site on the grid
+# core fixed at RTL freeze, square at 53% of the cells measured then (38,782 cells of 646,516 um2 and the two
+# macros), 167 row pairs high; a later RTL change fills it a little more or less instead of moving the outline,
+# which the top's floorplan is built around
 set utilization $::env(TRACK_UTILIZATION)
-set row_pair 7.56
-set site 0.48
-set core_area [expr {($logic_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area) / $row_pair) * $row_pair}]
-set core_width [expr {ceil($core_area / $core_height / $site) * $site}]
-puts [format "outline: %d cells of %.0f um2 and macros of %.0f um2 at %.2f utilization need %.0f um2" \
-  $cells $logic_area $macro_area $utilization $core_area]
+set core_width 1254.24
+set core_height 1262.52
+puts [format "outline: %d cells of %.0f um2 and macros of %.0f um2 need %.0f um2 at %.2f utilization" \
+  $cells $logic_area $macro_area [expr {($logic_area + $macro_area) / $utilization}] $utilization]
 puts [format "outline: core %.2f x %.2f um (%d row pairs), %.2f%% utilization" \
-  $core_width $core_height [expr {round($core_height / $row_pair)}] \
+  $core_width $core_height [expr {round($core_height / 7.56)}] \
   [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
 
 # margins of two rows and sixteen sites
