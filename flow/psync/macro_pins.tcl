@@ -17,10 +17,11 @@ proc outside_macro {iterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# data inputs: the macro needs 0.375 ns of hold, and extraction read up to 0.07 ns less slack at the fast
-# corner than these estimates (top run r4), so an input with less than 0.15 ns gets delay cells of about
-# 0.1 ns each, where its setup slack at the slow corner can spare them
-set hold_margin 0.15
+# data inputs: the macro needs 0.375 ns of hold, and sign-off read up to 0.15 ns less slack at the fast
+# corner than these estimates (the combiner's A_DIN[47], -0.001 ns, in the clean run of 3fe2498), so an
+# input with less than 0.25 ns gets delay cells of about 0.1 ns each, where its setup slack at the slow
+# corner can spare them
+set hold_margin 0.25
 set hold_cells 0
 set hold_targets {}
 set memories {}
