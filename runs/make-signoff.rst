@@ -3,6 +3,42 @@
 
 Each run below is ``make signoff`` on a fresh clone with an empty build folder, newest first. The step timings are those that ``scripts/ci_steps.sh`` printed.
 
+Commit ``3fe2498``
+------------------
+
+``make signoff NUM_CORES=6 THREADS=8 SIGNOFF_FLAGS=--record`` ran from 06:21 to about 08:25 UTC on the first build with the partition's SRAM pin margin by delay cells (``runs/partition-sram-hold.rst``), the two ``rst_core_n`` release fixes (review finding R16) and ``TOP_LOOP_LATENCY`` at 2.88 ns. Both levels end ``SIGNOFF FAIL``, and the run decided four fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``flow-track-gds``
+     - 2,405 s
+     - the hook gave 166 delay cells to SRAM inputs, and 15 pins got fewer than they asked for or none, because their setup estimate after the tree was only 0.78 to 1.98 ns
+   * - ``signoff-track``
+     - 691 s
+     - ``SIGNOFF FAIL psync_track``, 27 passed; electrical (``clkbuf_0_clk_smp/X`` drives 16 loads against 8, every mode and corner) and goals (``die_area_um2`` 1.6282e+06 against 1.6221e+06)
+   * - ``flow-top-gds``, ``flow-top-eco``
+     - 1,541 s, 372 s
+     - the ECO stage repaired one hold target (``u_combiner/u_memory_low/u_sram/A_DIN[27]``, 0.011 ns)
+   * - ``signoff-top``
+     - 759 s
+     - ``SIGNOFF FAIL psync``, 28 passed; slack (hold -0.001 ns at fast, ``u_combiner/entry_code[7]`` to the upper combiner SRAM's ``A_DIN[47]``), rebuilt (the committed partition views predate the change), levels and goals (``die_area_um2`` 7.7214e+06)
+   * - ``own-physical``
+     - 367 s
+     - utilization and clock report PASS; hold buffers FAIL at the top (653 named against 643 logged); flat timing FAIL
+   * - ``own-simulation``
+     -
+     - PASS
+
+The partition's setup and hold were +0.359 and +0.052 ns. The RTL fixes added 0.5% of cell area, and the partition's outline script sized its core from the synthesized area at 53%, so the outline grew by 4.8 um and the top with it. The outline is now fixed at its RTL freeze size, where the cells start at 53.20%. The tree builder had hung all 16 loads of the small ``clk_smp`` tree on its root. The partition's post-tree hook now splits a clock buffer with more than 8 loads over two new buffers, which a stage run from this run's placement showed (``clock fanout: clkbuf_0_clk_smp drives 16 loads, split in two``). The top's SRAM inputs lose more hold from the global-route estimate to sign-off than the 0.15 ns that ``flow/psync/macro_pins.tcl`` allowed, so it now gives delay cells below 0.25 ns.
+
+Flat timing missed in ``func`` at slow by 0.056 ns on 4 endpoints, from ``u_cfg/carrier_base[0]`` (``clk_loop``) to ``gen_slave[2].u_slave/carrier_rate[30]`` (``clk_core``) in ``u_track0`` and ``u_track1``, a 32-bit addition across the crossing. The path from ``u_history/pending[4]`` to the SRAM's ``B_MEN`` no longer shows. Flat hold missed at fast by 0.018 ns, at the combiner SRAM pins that the top's own sign-off flagged. The clock report read 2.821 ns at the latest top sink and 0.744 ns of skew across the hierarchy at slow, so ``TOP_LOOP_LATENCY`` went to 2.92 ns for the next run.
+
+The hold-buffer check failed because the global-route stage's log reports 18 hold buffers, while its database holds 28 more ``hold<N>`` cells than the tree stage's (576 against 548, counted in ``4_1_cts.odb`` and ``5_1_grt.odb``). The repair printed its table rows 0, 10, 20 and ``final`` with 0, 9, 9 and 18 buffers, so a second pass began between two printed rows and hid the first pass's last count. This is the log weakness already listed in the README, here in the top's run.
+
 Commit ``829705d``
 ------------------
 
