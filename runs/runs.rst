@@ -260,5 +260,27 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - not run
      - 41,501 synthesized
      - not read
+   * - ``make signoff``, clean checkout
+     - ``3fe2498``
+     - ``psync_track``
+     - full sign-off run (FAIL: electrical, goals)
+     - +0.359 ns (func, slow)
+     - 0
+     - +0.052 ns (fast)
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,881 synthesized
+     - 768,441 um2 cells, die 1,274.40 x 1,277.64 um
+   * - ``make signoff``, clean checkout
+     - ``3fe2498``
+     - ``psync``
+     - full sign-off run (FAIL: slack, rebuilt, levels, goals)
+     - +0.493 ns (func, slow); flat -0.056 ns
+     - 0
+     - -0.001 ns (fast); flat -0.018 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 11,306 synthesized
+     - 193,874 um2 cells
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.
