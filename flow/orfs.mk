@@ -20,8 +20,16 @@ views:
 .PHONY: eco
 eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	for step in find change check; do \
-	  ECO_STEP=$$step $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/psync/eco.tcl > $(LOG_DIR)/6_0_eco_$$step.log 2>&1 \
-	    || { tail -30 $(LOG_DIR)/6_0_eco_$$step.log; exit 1; }; \
+	ECO_STEP=find ECO_ROUND=1 $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/psync/eco.tcl > $(LOG_DIR)/6_0_eco_find.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/6_0_eco_find.log; exit 1; }
+	round=1; \
+	while :; do \
+	  ECO_STEP=change ECO_ROUND=$$round $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/psync/eco.tcl \
+	    > $(LOG_DIR)/6_0_eco_change_$$round.log 2>&1 || { tail -30 $(LOG_DIR)/6_0_eco_change_$$round.log; exit 1; }; \
+	  status=0; \
+	  ECO_STEP=check ECO_ROUND=$$round $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/psync/eco.tcl \
+	    > $(LOG_DIR)/6_0_eco_check_$$round.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then grep '^eco: done' $(LOG_DIR)/6_0_eco_check_$$round.log; break; fi; \
+	  if [ $$status -ne 3 ]; then tail -30 $(LOG_DIR)/6_0_eco_check_$$round.log; exit 1; fi; \
+	  round=$$((round + 1)); \
 	done
-	grep '^eco: done' $(LOG_DIR)/6_0_eco_check.log

@@ -1,12 +1,17 @@
 # Engineering changes on the routed top, found on its own extraction: hold misses and electrical misses that
 # the estimates before routing did not show. The base variant's routed database and SDC come in as
 # 6_0_eco.odb and .sdc; the result is 6_1_fill.odb and .sdc of the ECO variant, from which the flow's final
-# report and GDS follow. With no target the database passes through unchanged. A target that remains after
-# the change stops the stage. Each step runs in a session of its own (ECO_STEP find, change, check), because
-# extract_parasitics drops the router's patches and leaves wires that detailed routing refuses (DRT-1010).
+# report and GDS follow. With no target the database passes through unchanged. Each step runs in a session
+# of its own (ECO_STEP find, change, check), because extract_parasitics drops the router's patches and leaves
+# wires that detailed routing refuses (DRT-1010). A change can push a pin that was not a target under the
+# target (u_scheduler/applied_length[6], 0.017 ns, in the clean run of 34db9b8), so a check that finds
+# targets hands them to another round (ECO_ROUND) on the changed database; a target left after the third
+# round stops the stage.
 set step $::env(ECO_STEP)
+set round $::env(ECO_ROUND)
+set last_round 3
 source $::env(SCRIPTS_DIR)/load.tcl
-if {$step eq "check"} {
+if {$step eq "check" || ($step eq "change" && $round > 1)} {
   load_design 6_1_fill.odb 6_1_fill.sdc
 } else {
   load_design 6_0_eco.odb 6_0_eco.sdc
@@ -132,16 +137,22 @@ if {$step eq "find" || $step eq "check"} {
   }
   puts "eco: $step: [expr {[llength $holds] / 3}] hold targets, [llength $loads] electrical targets"
   if {$step eq "check"} {
-    if {[llength $names] > 0} {
-      error "eco: targets remain after the change: [join $names {, }]"
+    if {[llength $names] == 0} {
+      puts "eco: done"
+      exit 0
     }
-    puts "eco: done"
-    exit 0
+    if {$round >= $last_round} {
+      error "eco: targets remain after round $round: [join $names {, }]"
+    }
+    puts "eco: round $round leaves [join $names {, }]"
   }
   set stream [open $targets_file w]
   puts $stream [list set holds [lmap {pin hold setup} $holds {list [get_full_name $pin] $hold $setup}]]
   puts $stream [list set loads [lmap pin $loads {get_full_name $pin}]]
   close $stream
+  if {$step eq "check"} {
+    exit 3
+  }
   exit 0
 }
 
@@ -169,7 +180,7 @@ foreach inst [$block getInsts] {
 # hold: sg13g2_dlygate4sd1_1 cells of about 0.1 ns at the fast corner ahead of the pin, half a
 # nanosecond of setup slack left for each
 set touched {}
-set index 0
+set index [expr {1000 * ($round - 1)}]
 foreach target $holds {
   lassign $target name hold setup
   set pin [pin_named $name]
@@ -187,7 +198,7 @@ foreach target $holds {
 }
 
 # capacitance and slew: a buffer beside the driver takes its net
-set index 0
+set index [expr {1000 * ($round - 1)}]
 foreach name $loads {
   set pin [pin_named $name]
   if {[get_property $pin direction] ne "output"} {
