@@ -20,6 +20,7 @@ views:
 .PHONY: eco
 eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	rm -f $(LOG_DIR)/6_0_eco_*.log
 	ECO_STEP=find ECO_ROUND=1 $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/psync/eco.tcl > $(LOG_DIR)/6_0_eco_find.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/6_0_eco_find.log; exit 1; }
 	round=1; \
