@@ -3,6 +3,35 @@
 
 Each run below is ``make signoff`` on a fresh clone with an empty build folder, newest first. The step timings are those that ``scripts/ci_steps.sh`` printed.
 
+Commit ``34db9b8``
+------------------
+
+``make signoff NUM_CORES=6 THREADS=8 SIGNOFF_FLAGS=--record`` ran from 07:14 UTC with the partition's outline fixed at its RTL freeze size and the clock fanout split. Its main use was to build the partition whose views were then committed (``c02dc0f``), since the top's sign-off compares them with those it builds. The partition's routed database of the later clean runs has the same checksum as this run's, and their views equal these but for the first line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``flow-track-gds``
+     - 2,087 s
+     - 256 hold buffers after the tree and 154 delay cells at SRAM inputs; no clock buffer over 8 loads
+   * - ``signoff-track``
+     - 577 s
+     - ``SIGNOFF PASS psync_track``, 29 passed; setup +0.034 ns (func, slow), hold +0.034 ns (fast)
+   * - ``flow-top-gds``, ``flow-top-eco``
+     - 1,541 s, 184 s
+     - the ECO stage repaired 14 hold targets, and its check step stopped on ``u_scheduler/applied_length[6]`` at 0.017 ns, which the change had pushed under the 0.02 ns target
+   * - later steps
+     -
+     - FAIL for want of the top's final database, but for ``own-simulation`` (PASS)
+
+The ECO stage now runs in rounds (``ba321df``). On this build the new stage, run by hand, took the remaining pin in a second round and ended ``eco: done``. The top's slack check (``signoff run signoff/psync.toml --only slack``) and ``make flat-timing`` then ran on that result. Flat timing failed in two places, both inside the partitions:
+
+- ``func`` at slow, -0.401 ns on 16 endpoints, from ``u_capture/msample[13]`` (``clk_smp``) to ``gen_slave[1].u_slave/code_rate[28]`` (``clk_core``) in ``u_track1`` to ``u_track3``. The partition alone meets it by +0.034 ns. In the flattened design the ``clk_smp`` pin path leaves the trunk through the divider and the partition's eleven ``clk_smp_balance`` buffers, 2.9 ns that the capturing ``clk_core`` path does not share, so the derates take about 0.43 ns more than in the partition alone.
+- ``shift`` at fast, hold -0.018 ns on 4 endpoints, from ``u_loop/ready_taken[1]`` to ``u_history/again[1]``, where the three roots of the flattened design reach the partition's clock pins through different muxes.
+
 Commit ``3fe2498``
 ------------------
 
