@@ -29,7 +29,7 @@ Commit ``34db9b8``
 
 The ECO stage now runs in rounds (``ba321df``). On this build the new stage, run by hand, took the remaining pin in a second round and ended ``eco: done``. The top's slack check (``signoff run signoff/psync.toml --only slack``) and ``make flat-timing`` then ran on that result. Flat timing failed in two places, both inside the partitions:
 
-- ``func`` at slow, -0.401 ns on 16 endpoints, from ``u_capture/msample[13]`` (``clk_smp``) to ``gen_slave[1].u_slave/code_rate[28]`` (``clk_core``) in ``u_track1`` to ``u_track3``. The partition alone meets it by +0.034 ns. In the flattened design the ``clk_smp`` pin path leaves the trunk through the divider and the partition's eleven ``clk_smp_balance`` buffers, 2.9 ns that the capturing ``clk_core`` path does not share, so the derates take about 0.43 ns more than in the partition alone.
+- ``func`` at slow, -0.401 ns on 16 endpoints, from ``u_capture/msample[13]`` (``clk_smp``) to ``gen_slave[1].u_slave/code_rate[28]`` (``clk_core``) in ``u_track1`` to ``u_track3``. The partition alone meets it by +0.034 ns. In the flattened design the ``clk_smp`` pin path leaves the trunk through the divider and the partition's eleven ``clk_smp_balance`` buffers, 2.9 ns that the capturing ``clk_core`` path does not share. The flattened design reads 0.435 ns less than the partition alone, of which the 5% derates on the two unshared paths make about 0.27 ns.
 - ``shift`` at fast, hold -0.018 ns on 4 endpoints, from ``u_loop/ready_taken[1]`` to ``u_history/again[1]``, where the three roots of the flattened design reach the partition's clock pins through different muxes.
 
 Commit ``3fe2498``
