@@ -4,9 +4,9 @@ sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP
 
 <img src="runs/images/psync_routed.png" width="300" alt="routed top level">
 
-The routed top from the clean `make signoff` of commit `829705d`: four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
+The routed top from the clean `make signoff` of commit `c02dc0f`: four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
 
-This is release 1.0 (`doc/release-1.0.rst`). Both levels are signed off: the clean `make signoff` of commit `829705d` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed), and the release runs on that build (`signoff run ... --release`) end `SIGNOFF PASS` at both levels (30 and 33 passed). Of the project's own checks, flat timing misses setup at slow by 0.187 ns on 8 paths inside the partitions; every other own check and simulation passes (see below).
+This is release 1.1 (`doc/release-1.1.rst`). Both levels are signed off: the clean `make signoff` of commit `c02dc0f` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed). Two of the project's own checks miss: flat timing (setup at slow by 0.394 ns on 16 paths inside the partitions, and hold in shift at fast by 0.012 ns on 4) and the clock report (`clk_smp` skew across the hierarchy 0.825 ns against 0.8). Every other own check and simulation passes (see below).
 
 ## RTL freeze
 
@@ -17,7 +17,7 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 | `psync_track` | 1,254.24 x 1,262.52 | 1,269.60 x 1,277.64 | 1,622,091.744 | 52.99% |
 | `psync` | 2,579.04 x 2,937.06 | 2,599.20 x 2,959.74 | 7,692,956.208 | |
 
-`die_area_um2` is the sign-off command's figure for each level's routed runs `main` and `r4`, which are equal. The start utilization is the flow's figure at the floorplan of run `main`; `make utilization` gives 53.22% at the floorplan of run `r4`.
+`die_area_um2` is the sign-off command's figure for each level's routed runs `main` and `r4`, which are equal. The start utilization is the flow's figure at the floorplan of run `main`; `make utilization` gives 53.22% at the floorplan of run `r4`. The partition's outline script keeps these sizes when the RTL changes. After the fixes of review finding R16 its cells start at 53.20% by the flow's count and at 53.43% by `make utilization` (clean run of `c02dc0f`).
 
 ## Documents
 
@@ -25,52 +25,53 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 - `doc/interface.rst`: ports, registers and the outcome of every meeting on a shared resource.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: pins, clocking, port budgets, resets, scan, power and exceptions for placing the block in the chip.
-- `doc/release-1.0.rst`: the release runs, results, hand-off files with their checksums, open items and candidates for the next release.
+- `doc/release-1.1.rst`: the release runs, results, hand-off files with their checksums, open items and candidates for the next release (`doc/release-1.0.rst` for the earlier one).
 - `runs/`: the table of runs, a record of each run that decided something, and `runs/signoff.csv`, the sign-off command's recorded figures.
 
 ## Targets and measured results
 
-Figures are from the sign-off command on extracted parasitics, or from the project's own check named, all from one `make signoff` of a clean checkout of commit `829705d` with an empty build folder (`runs/make-signoff.rst`). Misses are in bold and stand in `signoff/pending` with their causes.
+Figures are from the sign-off command on extracted parasitics, or from the project's own check named, all from one `make signoff` of a clean checkout of commit `c02dc0f` with an empty build folder (`runs/make-signoff.rst`). Misses are in bold and stand in `signoff/pending` with their causes.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, `clk_core` at 7.519 ns, `clk_smp`, `clk_loop` | slack at least 0 at every corner, both modes | partition +0.158 ns, top +1.113 ns (func, slow); **the flat design -0.187 ns** (func, slow, 8 endpoints) | sign-off; `make flat-timing` |
-| hold | slack at least 0, slow and fast | partition +0.043 ns, top +0.039 ns (fast); the flat design +0.020 ns (fast) | sign-off; `make flat-timing` |
-| insertion delay from the `clk_core` pin, slow | 3.0 ns top sinks, 5.1 ns partition sinks | 2.995 ns top, 3.460 ns partition (1.290 and 1.519 ns at fast) | `make clock-report` |
-| skew within a level, slow | 0.6 ns | 0.226 ns (partition alone 0.208 ns) | `make clock-report` |
-| skew across the hierarchy, slow | 0.8 ns | 0.612 ns (0.303 ns at fast) | `make clock-report` |
-| skew on `clk_core` to divided-clock crossing pairs, slow | 0.8 ns | 0.235 ns (0.091 ns at fast) | `make clock-report` |
-| port registers against the mean arrival | 0.5 ns (with macros) | 0.305 ns `clk_core` at slow, 0.191 ns typical, 0.129 ns fast | sign-off |
-| hold buffers | under 8% of cell area | 0.80% partition, 5.55% top | `make hold-buffers` |
-| static IR drop, fed at the TopMetal2 strap ends and the partitions' pin crossings | 2.0% partition, 1.0% top, 3% in all | `VDD` 0.115% + 0.303% = 0.418%, `VSS` 0.084% + 0.270% = 0.354% | sign-off |
+| setup, `clk_core` at 7.519 ns, `clk_smp`, `clk_loop` | slack at least 0 at every corner, both modes | partition +0.034 ns, top +0.405 ns (func, slow); **the flat design -0.394 ns** (func, slow, 16 endpoints) | sign-off; `make flat-timing` |
+| hold | slack at least 0, slow and fast | partition +0.034 ns, top +0.094 ns (fast); the flat design +0.012 ns in func, **-0.012 ns in shift** (fast, 4 endpoints) | sign-off; `make flat-timing` |
+| insertion delay from the `clk_core` pin, slow | 3.0 ns top sinks, 5.1 ns partition sinks | 2.912 ns top, 3.451 ns partition (1.243 and 1.529 ns at fast) | `make clock-report` |
+| skew within a level, slow | 0.6 ns | 0.306 ns (partition alone 0.282 ns) | `make clock-report` |
+| skew across the hierarchy, slow | 0.8 ns | **0.825 ns** `clk_smp`, 0.691 ns `clk_loop`, 0.586 ns `clk_core` (0.373 ns at fast) | `make clock-report` |
+| skew on `clk_core` to divided-clock crossing pairs, slow | 0.8 ns | 0.461 ns (0.255 ns at fast) | `make clock-report` |
+| port registers against the mean arrival | 0.5 ns (with macros) | 0.306 ns `clk_core` at slow, 0.192 ns typical, 0.130 ns fast | sign-off |
+| hold buffers | under 8% of cell area | 0.91% partition, 6.57% top | `make hold-buffers` |
+| static IR drop, fed at the TopMetal2 strap ends and the partitions' pin crossings | 2.0% partition, 1.0% top, 3% in all | `VDD` 0.148% + 0.303% = 0.451%, `VSS` 0.087% + 0.270% = 0.357% | sign-off |
 | DRC, LVS, antennas, routing | no marker | clean at both levels | sign-off |
 | divider phase after `div_sync` | aligned on RTL and netlist | aligned, RTL and routed top netlist | `make divider-sim divider-sim-netlist` |
 | no control output unknown after reset | none | none, RTL and routed netlists | `make reset-sim reset-sim-netlist` |
 | scan shift through every chain | 20 chains | 20 chains, lengths 243 to 1,340 | `make scan-sim` |
 | slave update rate | at least 100% | 100.00% | bench run `workload` |
 | correction latency | 14 `clk_loop` cycles | 11 | bench run `workload` |
-| coverage | 90% of lines and branches | 99.10% and 98.61% top, 99.12% and 98.93% partition | sign-off |
-| partition start utilization | 53% | 53.22% at floorplan, 60.27% routed | `make utilization` |
+| coverage | 90% of lines and branches | 99.10% and 98.63% top, 99.13% and 98.96% partition | sign-off |
+| partition start utilization | 53% | 53.43% at floorplan, 60.51% routed | `make utilization` |
 | top aspect ratio | at most 1.5 | 1.14 (2,599.20 x 2,959.74 um) | `make utilization` |
 | channels between partitions | at most 40 um | 39.84 um | `make utilization` |
-| power (workload) | none | 44.5 mW a partition, 183.8 mW the block | sign-off |
-| cells | 17,000 partition, 14,000 top (estimates) | **38,776** partition logic cells (41,501 synthesized with tie cells), 11,306 top synthesized | sign-off |
+| power (workload) | none | 44.6 mW a partition, 184.2 mW the block | sign-off |
+| cells | 17,000 partition, 14,000 top (estimates) | **39,124** partition logic cells (41,881 synthesized with tie cells), 11,306 top synthesized | sign-off; the flow's floorplan count |
 
 `CORRELATORS` is 3, set from the first synthesis count (`runs/first-count.rst`), so the network holds 24 slaves.
 
 ## Open items and known weaknesses
 
-- Partition cells: 38,776 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against the plan's 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
+- Partition cells: 39,124 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against the plan's 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
 - At `CORRELATORS` = 4 and 5 the RTL, register map and histories follow the value (`doc/interface.rst`, Sizes by `CORRELATORS`). There `make bench-sizes` passes three short cases at each size in a plain Verilator build (`runs/correlators-range.rst`), but the flow and the sign-off configurations name only the 256-deep macros, so no synthesis, coverage, mutant or gate-level run exists at 4 or 5.
 - The partition's faults for its own checks (scan, floorplan, stage gate and clock report) are recorded in `runs/own-check-faults.rst` but are not `[[fault]]` entries of a sign-off run.
+- The ECO stage runs up to three rounds, because a change can push a pin that was not a target under the target. The clean run of `34db9b8` stopped on such a pin before rounds existed; on its database a second round took it (`runs/make-signoff.rst`), while the clean run of `c02dc0f` needed one round, so a third round has not been seen to run.
 - The ECO stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. The factor rests on the two clean runs of `runs/make-signoff.rst` only.
-- **Top insertion margin.** The latest top sink, on `clk_loop`, arrives at 2.995 ns against the 3.0 ns cap at slow, because its target (`TOP_LOOP_LATENCY`, 2.95 ns) was raised by 0.15 ns to bring the skew across the hierarchy from 0.845 to 0.612 ns. A target near 2.88 ns would leave margin on both.
+- **`clk_smp` skew across the hierarchy.** `make clock-report` reads 0.825 ns at slow against 0.8 ns (clean run of `c02dc0f`). The top's `clk_smp` sinks arrive at 2.619 to 2.777 ns and the partitions' at 3.411 to 3.445 ns. The top's `clk_smp` tree aims at `TOP_CORE_LATENCY` (2.8 ns) and extracts faster than that estimate, as `clk_loop` did before it got `TOP_LOOP_LATENCY`, which now leaves `clk_loop` at 0.691 ns and the latest top sink at 2.912 ns. A `clk_smp` target of its own, near 2.95 ns, is the next change; it was not run (`signoff/pending`, `clock_hierarchy_smp`).
 - Mutant survivors (29 of 30 and 18 of 20 caught, 96.7% and 90.0%, in the block's mutants check on commit 3273cfd): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode. The third, `toggle_core` never reset in `u_track3`, is described with the partition mutant survivors below.
 - A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder. The committed constraints in `handoff/` are not compared by `[[rebuilt]]`, since they are written after the top's sign-off run.
-- **Flat setup at slow.** `make flat-timing` finds -0.187 ns on 8 endpoints in `func` at slow (clean run of `829705d`; -0.279 ns in top run `r7`). The paths run from `u_history/pending[4]` on `clk_core` to the lower history SRAM's `B_MEN` on `clk_loop`, a one-cycle crossing that the partition alone meets by +0.158 ns. Three hold buffers of about 0.66 ns each lie in series at shared drivers on that path. The partition's post-tree repair placed them for the SRAMs' port A inputs, which it holds to 0.25 ns of hold uncertainty, and those inputs keep 0.49 ns of hold slack at fast with all three in place. In the flattened design the two clocks also run 2.8 ns apart from the trunk's end, so the 5% derates take about 0.28 ns more than in the partition alone. Moving the partitions' `clk_core` pins earlier at the top was weighed on a flat analysis with the flow's parasitics and rejected, because `clk_loop` to `clk_core` setup (+0.40 ns) and `clk_core` to `clk_loop` hold at fast (+0.10 ns) leave no room. In partition run `exp`, which gives the SRAM data inputs their margin by delay cells at the pins, the partition alone meets that path by +1.54 ns and its worst `clk_core` to `clk_loop` crossing by +0.75 ns, with hold +0.029 ns (`runs/partition-sram-hold.rst`). That change is not merged, since it needs both levels rebuilt and signed off again (`signoff/pending`, `flat_timing`).
-- The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In top run `r7` the check failed so (615 named, 608 logged). In the clean run of `829705d` the counts agree (667 and 667).
+- **Flat timing.** `make flat-timing` finds setup at slow -0.394 ns on 16 endpoints in `func` and hold at fast -0.012 ns on 4 endpoints in `shift` (clean run of `c02dc0f`). The setup paths run from `u_capture/msample[13]` on `clk_smp` to `gen_slave[1].u_slave/code_rate[28]` on `clk_core` inside three partitions, which the partition alone meets by +0.034 ns. In the flattened design the `clk_smp` pin path runs 2.9 ns through the divider and the partition's eleven `clk_smp_balance` buffers apart from the capturing `clk_core` path, and the flattened design reads 0.435 ns less, about 0.27 ns of it from the 5% derates on those two paths. The hold paths run from `u_loop/ready_taken[1]` to `u_history/again[1]`, where the flattened roots reach the partition's clock pins through different muxes in shift. The earlier miss, from `u_history/pending[4]` to the history SRAM's `B_MEN` (-0.187 ns in the clean run of `829705d`), is closed, because the partition now gives SRAM inputs their hold margin by delay cells at the pins (`runs/partition-sram-hold.rst`). Two fixes are open for the next run: a flow-only setup margin on the partition's clock crossings for the flat loss, and a shorter `clk_smp` balance (`signoff/pending`, `flat_timing`).
+- The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of `3fe2498` the check failed so at the top (653 named, 643 logged; the global-route stage's database holds 28 new `hold<N>` cells where its log reports 18). In the clean run of `c02dc0f` the counts agree (445 and 445, 808 and 808).
 - Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length, nor a fifth in the partition RTL that the block's mutants check draws in `u_track3` on commit 3273cfd:
   - `u_history.recording[2]` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for `track_loop`. A record waits for `track_loop` only while the loop serves other slaves, seven `clk_loop` cycles each, or while `rst_loop_n` is held, and that reset clears every `ENABLE`. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
   - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave.
@@ -87,7 +88,7 @@ The RTL builds at 4 or 5 correlators with the define `CORRELATORS` (for example 
 
 The test command is `make ci`. `.ci/run` installs what is missing and calls it. It runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, `signoff run --only lock,design,bench,coverage` at both levels, the bench at `CORRELATORS` = 4 and 5 (`make bench-sizes`), the mutants, `signoff run --early` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage, the top's sign-off run, the rest of the hand-off views, the flattened GDS, then the project's own checks. It ends with `signoff: N passed, N failed`. At `NUM_CORES=6 THREADS=10` it took 1 h 42 min on this machine, without the flattened GDS (about 2 min), which joined the steps after that run (`runs/make-signoff.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run's sign-off figures, outside CI only.
+`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage, the top's sign-off run, the rest of the hand-off views, the flattened GDS, then the project's own checks. It ends with `signoff: N passed, N failed`. At `NUM_CORES=6 THREADS=8` it took 1 h 40 min on this machine for commit `c02dc0f`, with another flow run beside it (`runs/make-signoff.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run's sign-off figures, outside CI only.
 
 Own checks, outside the sign-off command:
 
