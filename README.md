@@ -4,9 +4,9 @@ sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP
 
 <img src="runs/images/psync_routed.png" width="300" alt="routed top level">
 
-The routed top from the clean `make signoff` of commit `c02dc0f`: four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
+The routed top from the clean `make signoff` of commit `2a66fcb`: four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
 
-This is release 1.1 (`doc/release-1.1.rst`). Both levels are signed off: the clean `make signoff` of commit `c02dc0f` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed). Two of the project's own checks miss: flat timing (setup at slow by 0.394 ns on 16 paths inside the partitions, and hold in shift at fast by 0.012 ns on 4) and the clock report (`clk_smp` skew across the hierarchy 0.825 ns against 0.8). Every other own check and simulation passes (see below).
+This is release 1.1 (`doc/release-1.1.rst`). Both levels are signed off: the clean `make signoff` of commit `2a66fcb` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed). Two of the project's own checks miss: flat timing (setup at slow by 0.394 ns on 16 paths inside the partitions, and hold in shift at fast by 0.012 ns on 4) and the clock report (`clk_smp` skew across the hierarchy 0.825 ns against 0.8). Every other own check and simulation passes (see below).
 
 ## RTL freeze
 
@@ -17,7 +17,7 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 | `psync_track` | 1,254.24 x 1,262.52 | 1,269.60 x 1,277.64 | 1,622,091.744 | 52.99% |
 | `psync` | 2,579.04 x 2,937.06 | 2,599.20 x 2,959.74 | 7,692,956.208 | |
 
-`die_area_um2` is the sign-off command's figure for each level's routed runs `main` and `r4`, which are equal. The start utilization is the flow's figure at the floorplan of run `main`; `make utilization` gives 53.22% at the floorplan of run `r4`. The partition's outline script keeps these sizes when the RTL changes. After the fixes of review finding R16 its cells start at 53.20% by the flow's count and at 53.43% by `make utilization` (clean run of `c02dc0f`).
+`die_area_um2` is the sign-off command's figure for each level's routed runs `main` and `r4`, which are equal. The start utilization is the flow's figure at the floorplan of run `main`; `make utilization` gives 53.22% at the floorplan of run `r4`. The partition's outline script keeps these sizes when the RTL changes. After the fixes of review finding R16 its cells start at 53.20% by the flow's count and at 53.43% by `make utilization` (clean run of `2a66fcb`).
 
 ## Documents
 
@@ -30,7 +30,7 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 
 ## Targets and measured results
 
-Figures are from the sign-off command on extracted parasitics, or from the project's own check named, all from one `make signoff` of a clean checkout of commit `c02dc0f` with an empty build folder (`runs/make-signoff.rst`). Misses are in bold and stand in `signoff/pending` with their causes.
+Figures are from the sign-off command on extracted parasitics, or from the project's own check named, all from one `make signoff` of a clean checkout of commit `2a66fcb` with an empty build folder (`runs/make-signoff.rst`); the clean run of `c02dc0f`, which differs only in the ECO stage's rounds, gave the same databases and figures. Misses are in bold and stand in `signoff/pending` with their causes.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -63,15 +63,15 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - Partition cells: 39,124 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against the plan's 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
 - At `CORRELATORS` = 4 and 5 the RTL, register map and histories follow the value (`doc/interface.rst`, Sizes by `CORRELATORS`). There `make bench-sizes` passes three short cases at each size in a plain Verilator build (`runs/correlators-range.rst`), but the flow and the sign-off configurations name only the 256-deep macros, so no synthesis, coverage, mutant or gate-level run exists at 4 or 5.
 - The partition's faults for its own checks (scan, floorplan, stage gate and clock report) are recorded in `runs/own-check-faults.rst` but are not `[[fault]]` entries of a sign-off run.
-- The ECO stage runs up to three rounds, because a change can push a pin that was not a target under the target. The clean run of `34db9b8` stopped on such a pin before rounds existed; on its database a second round took it (`runs/make-signoff.rst`), while the clean run of `c02dc0f` needed one round, so a third round has not been seen to run.
+- The ECO stage runs up to three rounds, because a change can push a pin that was not a target under the target. The clean run of `34db9b8` stopped on such a pin before rounds existed; on its database a second round took it (`runs/make-signoff.rst`), and the clean run of `2a66fcb` needed one round, so a third round has not been seen to run.
 - The ECO stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. The factor rests on the two clean runs of `runs/make-signoff.rst` only.
-- **`clk_smp` skew across the hierarchy.** `make clock-report` reads 0.825 ns at slow against 0.8 ns (clean run of `c02dc0f`). The top's `clk_smp` sinks arrive at 2.619 to 2.777 ns and the partitions' at 3.411 to 3.445 ns. The top's `clk_smp` tree aims at `TOP_CORE_LATENCY` (2.8 ns) and extracts faster than that estimate, as `clk_loop` did before it got `TOP_LOOP_LATENCY`, which now leaves `clk_loop` at 0.691 ns and the latest top sink at 2.912 ns. A `clk_smp` target of its own, near 2.95 ns, is the next change; it was not run (`signoff/pending`, `clock_hierarchy_smp`).
+- **`clk_smp` skew across the hierarchy.** `make clock-report` reads 0.825 ns at slow against 0.8 ns (clean run of `2a66fcb`). The top's `clk_smp` sinks arrive at 2.619 to 2.777 ns and the partitions' at 3.411 to 3.445 ns. The top's `clk_smp` tree aims at `TOP_CORE_LATENCY` (2.8 ns) and extracts faster than that estimate, as `clk_loop` did before it got `TOP_LOOP_LATENCY`, which now leaves `clk_loop` at 0.691 ns and the latest top sink at 2.912 ns. A `clk_smp` target of its own, near 2.95 ns, is the next change; it was not run (`signoff/pending`, `clock_hierarchy_smp`).
 - Mutant survivors (29 of 30 and 18 of 20 caught, 96.7% and 90.0%, in the block's mutants check on commit 3273cfd): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode. The third, `toggle_core` never reset in `u_track3`, is described with the partition mutant survivors below.
 - A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder. The committed constraints in `handoff/` are not compared by `[[rebuilt]]`, since they are written after the top's sign-off run.
-- **Flat timing.** `make flat-timing` finds setup at slow -0.394 ns on 16 endpoints in `func` and hold at fast -0.012 ns on 4 endpoints in `shift` (clean run of `c02dc0f`). The setup paths run from `u_capture/msample[13]` on `clk_smp` to `gen_slave[1].u_slave/code_rate[28]` on `clk_core` inside three partitions, which the partition alone meets by +0.034 ns. In the flattened design the `clk_smp` pin path runs 2.9 ns through the divider and the partition's eleven `clk_smp_balance` buffers apart from the capturing `clk_core` path, and the flattened design reads 0.435 ns less, about 0.27 ns of it from the 5% derates on those two paths. The hold paths run from `u_loop/ready_taken[1]` to `u_history/again[1]`, where the flattened roots reach the partition's clock pins through different muxes in shift. The earlier miss, from `u_history/pending[4]` to the history SRAM's `B_MEN` (-0.187 ns in the clean run of `829705d`), is closed, because the partition now gives SRAM inputs their hold margin by delay cells at the pins (`runs/partition-sram-hold.rst`). Two fixes are open for the next run: a flow-only setup margin on the partition's clock crossings for the flat loss, and a shorter `clk_smp` balance (`signoff/pending`, `flat_timing`).
-- The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of `3fe2498` the check failed so at the top (653 named, 643 logged; the global-route stage's database holds 28 new `hold<N>` cells where its log reports 18). In the clean run of `c02dc0f` the counts agree (445 and 445, 808 and 808).
+- **Flat timing.** `make flat-timing` finds setup at slow -0.394 ns on 16 endpoints in `func` and hold at fast -0.012 ns on 4 endpoints in `shift` (clean run of `2a66fcb`). The setup paths run from `u_capture/msample[13]` on `clk_smp` to `gen_slave[1].u_slave/code_rate[28]` on `clk_core` inside three partitions, which the partition alone meets by +0.034 ns. In the flattened design the `clk_smp` pin path runs 2.9 ns through the divider and the partition's eleven `clk_smp_balance` buffers apart from the capturing `clk_core` path, and the flattened design reads 0.435 ns less, about 0.27 ns of it from the 5% derates on those two paths. The hold paths run from `u_loop/ready_taken[1]` to `u_history/again[1]`, where the flattened roots reach the partition's clock pins through different muxes in shift. The earlier miss, from `u_history/pending[4]` to the history SRAM's `B_MEN` (-0.187 ns in the clean run of `829705d`), is closed, because the partition now gives SRAM inputs their hold margin by delay cells at the pins (`runs/partition-sram-hold.rst`). Two fixes are open for the next run: a flow-only setup margin on the partition's clock crossings for the flat loss, and a shorter `clk_smp` balance (`signoff/pending`, `flat_timing`).
+- The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of `3fe2498` the check failed so at the top (653 named, 643 logged; the global-route stage's database holds 28 new `hold<N>` cells where its log reports 18). In the clean run of `2a66fcb` the counts agree (445 and 445, 808 and 808).
 - Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length, nor a fifth in the partition RTL that the block's mutants check draws in `u_track3` on commit 3273cfd:
   - `u_history.recording[2]` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for `track_loop`. A record waits for `track_loop` only while the loop serves other slaves, seven `clk_loop` cycles each, or while `rst_loop_n` is held, and that reset clears every `ENABLE`. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
   - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave.
@@ -88,7 +88,7 @@ The RTL builds at 4 or 5 correlators with the define `CORRELATORS` (for example 
 
 The test command is `make ci`. `.ci/run` installs what is missing and calls it. It runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, `signoff run --only lock,design,bench,coverage` at both levels, the bench at `CORRELATORS` = 4 and 5 (`make bench-sizes`), the mutants, `signoff run --early` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage, the top's sign-off run, the rest of the hand-off views, the flattened GDS, then the project's own checks. It ends with `signoff: N passed, N failed`. At `NUM_CORES=6 THREADS=8` it took 1 h 40 min on this machine for commit `c02dc0f`, with another flow run beside it (`runs/make-signoff.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run's sign-off figures, outside CI only.
+`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage, the top's sign-off run, the rest of the hand-off views, the flattened GDS, then the project's own checks. It ends with `signoff: N passed, N failed`. At `NUM_CORES=6 THREADS=8` it took 1 h 52 min on this machine for commit `2a66fcb`, with another flow run beside it for most of that time (`runs/make-signoff.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run's sign-off figures, outside CI only.
 
 Own checks, outside the sign-off command:
 
