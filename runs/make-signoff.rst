@@ -3,6 +3,76 @@
 
 Each run below is ``make signoff`` on a fresh clone with an empty build folder, newest first. The step timings are those that ``scripts/ci_steps.sh`` printed.
 
+Commits ``2a66fcb`` and ``c02dc0f``
+-----------------------------------
+
+``make signoff NUM_CORES=6 THREADS=8 SIGNOFF_FLAGS=--record`` ran on ``c02dc0f`` from 08:08 to 09:48 UTC and on ``2a66fcb`` from 08:45 to 10:37 UTC, partly side by side. The two commits differ in the flow only by the ECO stage's rounds, and neither run needed a second round. Both end ``SIGNOFF PASS`` at both levels, and ``runs/signoff.csv`` was renewed from them (the two files are equal). Their last lines::
+
+    failed: own-physical
+    signoff: 10 passed, 1 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (``2a66fcb``)
+     - result
+   * - ``flow-track-gds``
+     - 2,192 s
+     - 256 hold buffers after the tree, 154 delay cells at SRAM inputs, 35 hold buffers at global route; ``6_final.odb`` has the checksum of the runs of ``34db9b8`` and ``c02dc0f``
+   * - ``signoff-track``
+     - 894 s
+     - ``SIGNOFF PASS psync_track``, 29 passed; mutants 27 of 30 and 19 of 20 caught
+   * - ``flow-track-views-final``, ``handoff-views``
+     - 53 s, 1 s
+     - the views equal the committed ones but for their first line
+   * - ``flow-top-gds``, ``flow-top-eco``
+     - 1,526 s, 296 s
+     - 200 delay cells at the band SRAMs' inputs; the ECO stage repaired 4 hold targets and ``scan_out_gate_2/X`` in one round. The top's base database has the checksum of the run of ``c02dc0f``
+   * - ``signoff-top``
+     - 937 s
+     - ``SIGNOFF PASS psync``, 32 passed; mutants 29 of 30 and 18 of 20 caught
+   * - ``own-physical``
+     - 503 s
+     - utilization and hold buffers PASS; clock report FAIL (``clk_smp`` across the hierarchy); flat timing FAIL
+   * - ``own-simulation``
+     - 235 s
+     - six simulations PASS
+
+Worst slack from the sign-off command (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup ``func`` slow
+     - setup ``shift`` slow
+     - hold ``func`` fast
+     - hold ``shift`` fast
+   * - ``psync_track``
+     - +0.034
+     - +22.623
+     - +0.034
+     - +0.034
+   * - ``psync``
+     - +0.405
+     - +1.368
+     - +0.094
+     - +0.094
+
+The partition's worst setup path runs from ``u_capture/msample[13]`` (``clk_smp``) to a slave's ``code_rate``. The top's hold at the band SRAMs rose from +0.039 ns (clean run of ``829705d``) and -0.001 ns (``3fe2498``) to +0.094 ns with the 0.25 ns margin of ``flow/psync/macro_pins.tcl``. The clocks check of the top passed at every corner (``clk_core`` port skew 0.306 ns at slow). Drop per rail: partition ``VDD`` 0.148% and ``VSS`` 0.087%, top ``VDD`` 0.303% and ``VSS`` 0.270%. Power at the workload: 44.6 mW a partition, 184.2 mW the block. Hold buffers: 445 named and logged in the partition (0.91% of cell area), 808 at the top (6.57%).
+
+Clock report at slow::
+
+    clock_report: FAIL flat slow: insertion top 2.912 ns (limit 3.0), partition 3.451 ns (limit 5.1); skew in a level 0.306 ns (limit 0.6), across the hierarchy 0.825 ns (limit 0.8), crossing pairs 0.461 ns (limit 0.8, 131394 pairs); 1 misses, first: clk_smp skew 0.825 ns across the hierarchy over 0.8
+
+The top's ``clk_smp`` sinks read 2.619 to 2.777 ns against the partitions' 3.411 to 3.445 ns. At fast every figure passes (skew across the hierarchy 0.373 ns). Flat timing::
+
+    flat_timing: FAIL func slow: setup WNS -0.394 TNS -4.496 ns (16 failing, limit 0.0), hold WNS 0.217 ...
+    flat_timing: FAIL shift fast: setup WNS 2.710 ... hold WNS -0.012 TNS -0.042 ns (4 failing, limit 0.0) ...
+
+The failing paths are those found on the build of ``34db9b8`` below, with the same partition. The release runs (``signoff run ... --release``) were not run on these builds.
+
 Commit ``34db9b8``
 ------------------
 

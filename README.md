@@ -30,7 +30,7 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 
 ## Targets and measured results
 
-Figures are from the sign-off command on extracted parasitics, or from the project's own check named, all from one `make signoff` of a clean checkout of commit `2a66fcb` with an empty build folder (`runs/make-signoff.rst`); the clean run of `c02dc0f`, which differs only in the ECO stage's rounds, gave the same databases and figures. Misses are in bold and stand in `signoff/pending` with their causes.
+Figures are from the sign-off command on extracted parasitics, or from the project's own check named, all from one `make signoff` of a clean checkout of commit `2a66fcb` with an empty build folder (`runs/make-signoff.rst`); the clean run of `c02dc0f`, which differs only in the ECO stage's rounds, gave the same routed databases before the ECO stage and the same figures. Misses are in bold and stand in `signoff/pending` with their causes.
 
 | target | limit | measured | source |
 |---|---|---|---|
