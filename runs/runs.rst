@@ -283,4 +283,48 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - 11,306 synthesized
      - 193,874 um2 cells
 
+   * - ``make signoff``, clean checkout
+     - ``34db9b8``
+     - ``psync_track``
+     - full sign-off run (PASS)
+     - +0.034 ns (func, slow)
+     - 0
+     - +0.034 ns (fast)
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,881 synthesized
+     - 765,708 um2 cells
+   * - ``make signoff``, clean checkout
+     - ``34db9b8``
+     - ``psync``
+     - ECO stage stopped (a target left after its one change); slack and flat timing after a second round by hand
+     - +0.360 ns (func, slow); flat -0.401 ns
+     - 0
+     - +0.025 ns (fast); flat -0.018 ns (shift)
+     - 0 at global route
+     - not run
+     - 11,306 synthesized
+     - not read
+   * - ``make signoff``, clean checkout
+     - ``2a66fcb`` and ``c02dc0f``
+     - ``psync_track``
+     - full sign-off run (PASS; recorded; same database as ``34db9b8``)
+     - +0.034 ns (func, slow)
+     - 0
+     - +0.034 ns (fast)
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,881 synthesized
+     - 765,708 um2 cells
+   * - ``make signoff``, clean checkout
+     - ``2a66fcb`` and ``c02dc0f``
+     - ``psync``
+     - full sign-off run (PASS; recorded)
+     - +0.405 ns (func, slow); flat -0.394 ns
+     - 0
+     - +0.094 ns (fast); flat -0.012 ns (shift)
+     - 0 at global route
+     - DRC and LVS clean
+     - 11,306 synthesized
+     - 195,264 um2 cells
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.
