@@ -69,7 +69,7 @@ Plan review
      - Top sinks at 2.6 ns plus 0.3 ns spread, with the 5% late derate, reach 3.05 ns.
      - medium
      - Insertion is measured with the late derate, and sinks are built to 2.5 ns (top) and 2.8 ns (partition) within 0.2 ns.
-     - ``make clock-report`` at both corners in the clean ``make signoff`` of commit ``829705d``: 2.995 ns top and 3.460 ns partition sinks at the slow corner, within the caps; skew 0.226 ns within a level, 0.612 ns across the hierarchy and 0.235 ns on crossing pairs at slow (0.134, 0.303 and 0.091 ns at fast). The top's ``clk_loop`` sinks aim at 2.95 ns, since that tree extracts about 0.15 ns faster than estimated, so the latest top sink leaves 5 ps below the cap
+     - ``make clock-report`` at both corners in the clean ``make signoff`` of commit ``2a66fcb``: 2.912 ns top and 3.451 ns partition sinks at the slow corner, within the caps; skew 0.306 ns within a level and 0.461 ns on crossing pairs at slow (0.169 and 0.255 ns at fast). Across the hierarchy ``clk_core`` reads 0.586 ns and ``clk_loop`` 0.691 ns, but ``clk_smp`` misses at 0.825 ns, because the top's ``clk_smp`` sinks extract faster than their 2.8 ns target (0.373 ns at fast; ``signoff/pending``, ``clock_hierarchy_smp``)
    * - R12
      - The channel carries 128 north nets, and only 230 um of the partition edge faces open band.
      - low
