@@ -26,10 +26,10 @@ Runs
      - ``signoff: 10 passed, 1 failed`` (own physical checks: flat timing and the clock report)
    * - partition release
      - ``signoff run signoff/psync_track.toml --release -D run=main`` on that build
-     - RELEASE_TRACK
+     - ``SIGNOFF PASS psync_track``, 30 passed
    * - top release
      - ``signoff run signoff/psync.toml --release -D run=main`` on that build
-     - RELEASE_TOP
+     - ``SIGNOFF PASS psync``, 33 passed
    * - clean build of ``c02dc0f``
      - the same ``make signoff``, before the ECO stage's rounds
      - the same figures; the partition's and the top's routed databases before the ECO stage have the same checksums

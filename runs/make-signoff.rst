@@ -71,7 +71,7 @@ The top's ``clk_smp`` sinks read 2.619 to 2.777 ns against the partitions' 3.411
     flat_timing: FAIL func slow: setup WNS -0.394 TNS -4.496 ns (16 failing, limit 0.0), hold WNS 0.217 ...
     flat_timing: FAIL shift fast: setup WNS 2.710 ... hold WNS -0.012 TNS -0.042 ns (4 failing, limit 0.0) ...
 
-The failing paths are those found on the build of ``34db9b8`` below, with the same partition. The release runs (``signoff run ... --release``) were not run on these builds.
+The failing paths are those found on the build of ``34db9b8`` below, with the same partition. On the build of ``2a66fcb``, ``signoff run signoff/psync_track.toml --release -D run=main`` ended ``SIGNOFF PASS psync_track`` (30 passed) and ``signoff run signoff/psync.toml --release -D run=main`` ended ``SIGNOFF PASS psync`` (33 passed), from 10:42 to 11:05 UTC, each with its own ``--out``. They were not run on the build of ``c02dc0f``.
 
 Commit ``34db9b8``
 ------------------

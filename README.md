@@ -6,7 +6,7 @@ sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP
 
 The routed top from the clean `make signoff` of commit `2a66fcb`: four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
 
-This is release 1.1 (`doc/release-1.1.rst`). Both levels are signed off: the clean `make signoff` of commit `2a66fcb` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed). Two of the project's own checks miss: flat timing (setup at slow by 0.394 ns on 16 paths inside the partitions, and hold in shift at fast by 0.012 ns on 4) and the clock report (`clk_smp` skew across the hierarchy 0.825 ns against 0.8). Every other own check and simulation passes (see below).
+This is release 1.1 (`doc/release-1.1.rst`). Both levels are signed off: the clean `make signoff` of commit `2a66fcb` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed), and the release runs on that build (`signoff run ... --release`) end `SIGNOFF PASS` at both levels (30 and 33 passed). Two of the project's own checks miss: flat timing (setup at slow by 0.394 ns on 16 paths inside the partitions, and hold in shift at fast by 0.012 ns on 4) and the clock report (`clk_smp` skew across the hierarchy 0.825 ns against 0.8). Every other own check and simulation passes (see below).
 
 ## RTL freeze
 
