@@ -25,6 +25,19 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -setup 0.90 [get_clocks clk_loop]
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
+if {$mode eq "flow"} {
+  # flow margin on crossings between the partition's clocks: in the flattened design each divided clock runs
+  # about 1.25 ns from the top's divider apart from clk_core and both sides take the 5% derates, which costs
+  # such a path about 0.13 ns that the partition alone does not see; setup keeps 0.2 ns for it. In shift the
+  # divider is bypassed while the top's clk_core branch keeps its func balancing delay, so clk_core reaches the
+  # partition pins after the divided clocks (0.245 ns at fast in the clean run of 2a66fcb, before the partition's
+  # clock pins were given the top's driver); hold from the divided clocks into clk_core keeps 0.1 ns for it
+  foreach {launch capture setup} {clk_smp clk_core 0.23 clk_loop clk_core 0.23 clk_core clk_smp 0.45
+                                  clk_loop clk_smp 0.45 clk_core clk_loop 0.90 clk_smp clk_loop 0.90} {
+    set_clock_uncertainty -setup [expr {$setup + 0.2}] -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+  set_clock_uncertainty -hold 0.15 -from [get_clocks {clk_smp clk_loop}] -to [get_clocks clk_core]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -52,6 +65,11 @@ set_timing_derate -late -net_delay 1.05
 # drivers and loads
 if {![info exists ::env(TIMING_VIEWS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+  # the top drives each clock pin from an sg13g2_buf_16 beside it; an sg13g2_buf_4 on the heavy clk_core port
+  # net had put 0.28 ns on clk_core's insertion at slow that the flattened design lacks, the divided trees were
+  # balanced to it, and crossings from them into clk_core read 0.23 ns better here than flat (flat timing of
+  # the clean run of 2a66fcb)
+  set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports {clk_core clk_smp clk_loop}]
 }
 set_load 0.010 [all_outputs]
 
