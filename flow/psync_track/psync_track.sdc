@@ -65,11 +65,14 @@ set_timing_derate -late -net_delay 1.05
 # drivers and loads
 if {![info exists ::env(TIMING_VIEWS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-  # the top drives each clock pin from an sg13g2_buf_16 beside it; an sg13g2_buf_4 on the heavy clk_core port
-  # net had put 0.28 ns on clk_core's insertion at slow that the flattened design lacks, the divided trees were
-  # balanced to it, and crossings from them into clk_core read 0.23 ns better here than flat (flat timing of
-  # the clean run of 2a66fcb)
-  set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports {clk_core clk_smp clk_loop}]
+  if {$mode eq "flow"} {
+    # the flow gives the clock pins the top's driver, an sg13g2_buf_16 beside each pin; sign-off keeps the
+    # specification's sg13g2_buf_4 on every input. On the heavy clk_core port net that cell put 0.28 ns on
+    # clk_core's insertion at slow that the flattened design lacks, the divided trees were balanced to it,
+    # and crossings from them into clk_core read 0.23 ns better in the flow than flat (flat timing of the clean
+    # run of 2a66fcb)
+    set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports {clk_core clk_smp clk_loop}]
+  }
 }
 set_load 0.010 [all_outputs]
 
