@@ -45,7 +45,10 @@ foreach pin [get_pins -quiet -hierarchical */u_sram/*] {
     continue
   }
   set cells [expr {min(3, int(ceil(($sram_margin - $hold) / 0.1)))}]
-  set room [expr {max(0, int(($setup - 0.5) / 0.5))}]
+  # an sg13g2_dlygate4sd1_1 takes 0.25 to 0.29 ns at slow (flat timing of the flow run of a8a8f0e), so each
+  # cell counts 0.3 ns of setup and the pin keeps 0.3 ns; at 0.5 ns and 0.5 ns, u_memory_low's A_DIN[0] got
+  # one of its three cells and read -0.012 ns of hold at fast in the flattened design of that run
+  set room [expr {max(0, int(($setup - 0.3) / 0.3))}]
   if {$room < $cells} {
     puts [format "sram pins: %s hold %.3f ns, setup %.3f ns leaves room for %d of %d delay cells" \
       [get_full_name $pin] $hold $setup $room $cells]
