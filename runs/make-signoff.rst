@@ -3,6 +3,87 @@
 
 Each run below is ``make signoff`` on a fresh clone with an empty build folder, newest first. The step timings are those that ``scripts/ci_steps.sh`` printed.
 
+Commit ``9fe9620``
+------------------
+
+``make signoff NUM_CORES=6 THREADS=8 SIGNOFF_FLAGS=--record`` ran on a fresh clone of ``9fe9620`` with an empty build folder from 15:22 to 17:02 UTC, beside other flow runs until about 16:10. It is the first clean run in which every step passes, and ``runs/signoff.csv`` was renewed from it. Its last lines::
+
+    own-simulation: PASS 6 simulations
+    signoff: 11 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``flow-track-gds``
+     - 2,261 s
+     - clock balance 8 ``sg13g2_buf_8`` on ``clk_smp`` and 1 on ``clk_loop``; 236 hold buffers after the tree, 144 delay cells at SRAM inputs, 64 hold buffers at global route; ``6_final.odb`` has the checksum of the flow run of ``979b568`` (run record *Partition clock pins*)
+   * - ``signoff-track``
+     - 621 s
+     - ``SIGNOFF PASS psync_track``, 29 passed; mutants 27 of 30 and 19 of 20 caught
+   * - ``flow-track-views-final``, ``handoff-views``
+     - 48 s, 0 s
+     - the views equal the committed ones but for their first line
+   * - ``flow-top-gds``, ``flow-top-eco``
+     - 1,167 s, 477 s
+     - 207 delay cells at the band SRAMs' inputs; the ECO stage buffered ``scan_out_gate_2/X`` and gave 2 hold targets a delay cell in its first round, then 3 more ``u_regport/reg_rdata`` inputs that the first round had left under target in a second. The top's base database has the checksum of the flow run of ``979b568``
+   * - ``signoff-top``
+     - 752 s
+     - ``SIGNOFF PASS psync``, 32 passed; mutants 29 of 30 and 18 of 20 caught
+   * - ``flat-gds``
+     - 89 s
+     - 8,485,607,738 bytes
+   * - ``own-physical``
+     - 419 s
+     - utilization, hold buffers, clock report and flat timing PASS
+   * - ``own-simulation``
+     - 191 s
+     - six simulations PASS
+
+Worst slack from the sign-off command, from each run's ``sta.tsv`` (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup ``func`` slow
+     - setup ``shift`` slow
+     - hold ``func`` fast
+     - hold ``shift`` fast
+   * - ``psync_track``
+     - +0.419
+     - +22.405
+     - +0.021
+     - +0.021
+   * - ``psync``
+     - +1.064
+     - +1.320
+     - +0.104
+     - +0.104
+
+The worst paths: partition setup from ``u_history/pending[0]`` to the lower history SRAM's ``A_DIN[10]``, partition hold from ``u_history/records[132]`` to its ``A_DIN[4]``. Top setup in ``func`` is from ``scan_in[2]`` to ``u_combiner/entry_code[12]``'s scan input and in ``shift`` from ``div_sync`` to ``u_clkgen/sync_capture``; top hold is from ``u_combiner/entry_mref[9]`` to the combiner SRAM's ``A_DIN[53]``. At fast, setup is +2.647 ns in the partition and +2.593 ns at the top; at slow, hold is +0.151 and +0.329 ns. The clocks check of the top passed at every corner (``clk_core`` port skew 0.299 ns at slow, 0.188 ns typical, 0.128 ns fast). Drop per rail: partition ``VDD`` 0.095% and ``VSS`` 0.101%, top ``VDD`` 0.302% and ``VSS`` 0.269%. Power at the workload: 44.3 mW a partition, 183.3 mW the block. Hold buffers: 444 named and logged in the partition (0.91% of cell area), 830 at the top (6.73%).
+
+Clock report::
+
+    clock_report: PASS flat slow: insertion top 2.895 ns (limit 3.0), partition 3.140 ns (limit 5.1); skew in a level 0.275 ns (limit 0.6), across the hierarchy 0.357 ns (limit 0.8), crossing pairs 0.231 ns (limit 0.8, 131394 pairs)
+    clock_report: PASS flat fast: insertion top 1.235 ns (limit 3.0), partition 1.397 ns (limit 5.1); skew in a level 0.164 ns (limit 0.6), across the hierarchy 0.187 ns (limit 0.8), crossing pairs 0.107 ns (limit 0.8, 131394 pairs)
+
+Flat timing::
+
+    flat_timing: PASS func slow: setup WNS 0.064 TNS 0.000 ns (0 failing, limit 0.0), hold WNS 0.161 ...
+    flat_timing: PASS func fast: setup WNS 2.572 ... hold WNS 0.001 TNS 0.000 ns (0 failing, limit 0.0) ...
+    flat_timing: PASS shift slow: setup WNS 1.315 ... hold WNS 0.161 ...
+    flat_timing: PASS shift fast: setup WNS 2.693 ... hold WNS 0.001 TNS 0.000 ns (0 failing, limit 0.0) ...
+
+The flat setup path at slow runs from ``u_track1/u_cfg/code_base[2]`` (``clk_loop``) to ``gen_slave[1].u_slave/code_rate[31]`` (``clk_core``), and the flat hold path at fast from ``u_history/records[132]`` to the lower history SRAM's ``A_DIN[4]``, in ``u_track0``, ``u_track1`` and ``u_track3``. On the same build, ``signoff run signoff/psync_track.toml --release -D run=main`` ended ``SIGNOFF PASS psync_track`` (30 passed) and ``signoff run signoff/psync.toml --release -D run=main`` ended ``SIGNOFF PASS psync`` (33 passed), from 16:57 to 17:15 UTC, each with its own ``--out``.
+
+Commit ``ecce560``
+------------------
+
+``make signoff NUM_CORES=6 THREADS=8 SIGNOFF_FLAGS=--record`` ran on a fresh clone of ``ecce560`` from 14:22 to about 16:04 UTC, beside other flow runs. It was the first clean run with the partition's clock pins driven by ``sg13g2_buf_16`` in the flow (run record *Partition clock pins*). Both levels end ``SIGNOFF PASS`` (29 and 32 passed), and it ended ``signoff: 10 passed, 1 failed``. The partition's routed database has the checksum of the flow run of ``a8a8f0e``, and the figures equal that run's: partition setup +0.466 ns and hold +0.011 ns, top +0.994 and +0.074 ns, flat setup at slow +0.193 ns, and the clock report passing (0.449 ns across the hierarchy). Flat hold at fast missed by 0.012 ns on 8 endpoints in each mode, from ``u_history/records[256]`` to the lower history SRAM's ``A_DIN[0]``, which ``979b568`` addresses. ``runs/signoff.csv`` was not taken from this run.
+
 Commits ``2a66fcb`` and ``c02dc0f``
 -----------------------------------
 

@@ -327,4 +327,60 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - DRC and LVS clean
      - 11,306 synthesized
      - 195,264 um2 cells
+   * - ``make signoff``, fresh clone (run record *Partition clock pins*)
+     - ``a8a8f0e``
+     - ``psync_track``
+     - full sign-off run (FAIL: ``sdc``, the clock pins' driver; ``record``)
+     - +0.466 ns (func, slow)
+     - 0
+     - +0.018 ns (fast)
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,881 synthesized
+     - 765,111 um2 cells
+   * - ``make signoff``, fresh clone (run record *Partition clock pins*)
+     - ``a8a8f0e``
+     - ``psync``
+     - full sign-off run (FAIL: ``rebuilt``, ``levels``, ``record``, as the views were new)
+     - +0.994 ns (func, slow); flat +0.193 ns
+     - 0
+     - +0.074 ns (fast); flat -0.012 ns (func and shift)
+     - 0 at global route
+     - DRC and LVS clean
+     - 11,306 synthesized
+     - 195,286 um2 cells
+   * - ``make signoff``, clean checkout
+     - ``ecce560``
+     - both
+     - full sign-off runs (PASS at both levels; same partition database as ``a8a8f0e``)
+     - +0.466 ns partition, +0.994 ns top (func, slow); flat +0.193 ns
+     - 0
+     - +0.011 ns partition, +0.074 ns top (fast); flat -0.012 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - as ``a8a8f0e``
+     - as ``a8a8f0e``
+   * - ``make signoff``, fresh clone (run record *Partition clock pins*)
+     - ``979b568`` (branch ``sram-room``)
+     - both
+     - full sign-off runs (FAIL: ``record`` at both levels, ``rebuilt`` and ``levels`` at the top)
+     - +0.419 ns partition, +1.064 ns top (func, slow); flat +0.064 ns
+     - 0
+     - +0.021 ns partition, +0.104 ns top (fast); flat +0.001 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,881 and 11,306 synthesized
+     - 765,729 and 195,716 um2 cells
+   * - ``make signoff``, clean checkout
+     - ``9fe9620``
+     - both
+     - full sign-off runs (PASS at both levels; recorded; same partition database as ``979b568``)
+     - +0.419 ns partition, +1.064 ns top (func, slow); flat +0.064 ns
+     - 0
+     - +0.021 ns partition, +0.104 ns top (fast); flat +0.001 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,881 and 11,306 synthesized
+     - 765,729 and 195,716 um2 cells
+
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.
