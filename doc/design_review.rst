@@ -69,7 +69,7 @@ Plan review
      - Top sinks at 2.6 ns plus 0.3 ns spread, with the 5% late derate, reach 3.05 ns.
      - medium
      - Insertion is measured with the late derate, and sinks are built to 2.5 ns (top) and 2.8 ns (partition) within 0.2 ns.
-     - ``make clock-report`` at both corners in the clean ``make signoff`` of commit ``2a66fcb``: 2.912 ns top and 3.451 ns partition sinks at the slow corner, within the caps; skew 0.306 ns within a level and 0.461 ns on crossing pairs at slow (0.169 and 0.255 ns at fast). Across the hierarchy ``clk_core`` reads 0.586 ns and ``clk_loop`` 0.691 ns, but ``clk_smp`` misses at 0.825 ns, because the top's ``clk_smp`` sinks extract faster than their 2.8 ns target (0.373 ns at fast; ``signoff/pending``, ``clock_hierarchy_smp``)
+     - ``make clock-report`` at both corners in the clean ``make signoff`` of commit ``9fe9620``: 2.895 ns top and 3.140 ns partition sinks at the slow corner, within the caps; skew 0.275 ns within a level, 0.357 ns across the hierarchy (``clk_smp``, the largest) and 0.231 ns on crossing pairs at slow (0.164, 0.187 and 0.107 ns at fast). Release 1.1 missed across the hierarchy on ``clk_smp`` at 0.825 ns, for the cause in R17
    * - R12
      - The channel carries 128 north nets, and only 230 um of the partition edge faces open band.
      - low
@@ -146,3 +146,8 @@ Findings from the routed runs
      - medium
      - ``toggle_core`` is cleared by ``rst_smp_n`` with ``toggle``, and an idle slave presents the chips of its start states. The specification (Resets) states which slaves take the epoch sample for a release in either ``clk_core`` cycle of it.
      - partition bench run ``track_core_release``, which fails on each of the two faults (21 and 4 failed checks) and passes on the fixed RTL
+   * - R17
+     - The partition's constraints drive every input with an ``sg13g2_buf_4``, the specification's port driver. On the ``clk_core`` pin, whose net carries the first buffers of a 3,400-sink tree, that cell took about 0.28 ns at slow, while the top drives the pin from an ``sg13g2_buf_16`` beside it. The partition's flow balanced ``clk_smp`` and ``clk_loop`` to that longer ``clk_core``, so in the flattened design the divided trees ended late: ``msample[13]`` (``clk_smp``) to a slave's ``code_rate[28]`` (``clk_core``) read -0.394 ns at slow where the partition alone read +0.034 ns, and ``clk_smp`` skew across the hierarchy read 0.825 ns (clean ``make signoff`` of ``2a66fcb``). A short STA session on that routed partition with ``sg13g2_buf_16`` on the clock pins read the path at -0.37 ns.
+     - high
+     - The flow's constraints give the partition's clock pins the top's ``sg13g2_buf_16``, and its clock crossings 0.2 ns more setup and 0.1 ns more hold uncertainty for the divided clocks' unshared path at the top; sign-off keeps the specification's driver. The SRAM data pins' delay cells count 0.3 ns of setup each instead of 0.5 ns, for the flat hold at the history SRAMs that the first run of the change showed (``runs/partition-clock-driver.rst``).
+     - clean ``make signoff`` of ``9fe9620``: flat timing +0.064 ns setup at slow and +0.001 ns hold at fast; ``make clock-report`` 0.357 ns across the hierarchy at slow

@@ -185,9 +185,9 @@ Insertion is measured from the block's ``clk_core`` pin, with the 5% late derate
    * - skew between ``clk_core`` and divided-clock sinks on every crossing pair
      - 0.8 ns
 
-The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``), and to 2.92 ns on ``clk_loop`` (``TOP_LOOP_LATENCY``), whose tree extracts about 0.1 ns faster than estimated. The top's ``clk_smp`` tree extracts faster too, so its sinks end 0.825 ns before the latest partition sink, over the 0.8 ns allowed across the hierarchy (``signoff/pending``, ``clock_hierarchy_smp``). The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends. A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
+The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``), and to 2.92 ns on ``clk_loop`` (``TOP_LOOP_LATENCY``), whose tree extracts about 0.1 ns faster than estimated. The top's ``clk_smp`` tree extracts faster too; its sinks end 0.357 ns before the latest partition sink at slow, within the 0.8 ns allowed across the hierarchy. The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends. A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
 
-.. list-table:: Latest arrival from the ``clk_core`` pin (ns), flat design, extracted parasitics, clean ``make signoff`` of commit ``2a66fcb``, ``make clock-report``
+.. list-table:: Latest arrival from the ``clk_core`` pin (ns), flat design, extracted parasitics, clean ``make signoff`` of commit ``9fe9620``, ``make clock-report``
    :header-rows: 1
 
    * - clock
@@ -196,20 +196,20 @@ The top's tree script builds the mean of the top sinks to 2.8 ns at the slow cor
      - partition sinks, slow
      - partition sinks, fast
    * - ``clk_core``
-     - 2.871
-     - 1.213
-     - 3.451
-     - 1.529
+     - 2.884
+     - 1.221
+     - 3.110
+     - 1.397
    * - ``clk_smp``
-     - 2.777
-     - 1.169
-     - 3.445
-     - 1.466
+     - 2.849
+     - 1.209
+     - 3.137
+     - 1.328
    * - ``clk_loop``
-     - 2.912
-     - 1.243
-     - 3.451
-     - 1.524
+     - 2.895
+     - 1.235
+     - 3.140
+     - 1.374
    * - cap
      - 3.0
      - 3.0
@@ -391,7 +391,7 @@ There are 20 chains, four at the top and four in each partition. Flops are swapp
      - ``scan_in[4+4p+j]`` to ``scan_out[4+4p+j]``
      - 1,339, 1,340, 1,339 and 1,340
 
-The partition lengths are from the floorplan check of partition run ``main`` (run record *Placement at 3 correlators*). ``make scan-sim`` shifted a pattern through all 20 chains in the clean ``make signoff`` of commit ``2a66fcb`` and found lengths of 243 to 1,340 registers. The top's chains hold two more registers than before finding R15, since the ``window`` counter now shifts with them. Where a chain passes from one clock domain to the next, stitching inserts a lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) that is transparent while the launching register's clock is low. With the ordering above a level has at most two. The number in the routed runs is not recorded. Each chain's last register reaches its ``scan_out`` through an AND with ``test_mode`` and a buffer, so every ``scan_out`` is low in functional mode.
+The partition lengths are from the floorplan check of partition run ``main`` (run record *Placement at 3 correlators*). ``make scan-sim`` shifted a pattern through all 20 chains in the clean ``make signoff`` of commit ``9fe9620`` and found lengths of 243 to 1,340 registers. The top's chains hold two more registers than before finding R15, since the ``window`` counter now shifts with them. Where a chain passes from one clock domain to the next, stitching inserts a lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) that is transparent while the launching register's clock is low. With the ordering above a level has at most two. The number in the routed runs is not recorded. Each chain's last register reaches its ``scan_out`` through an AND with ``test_mode`` and a buffer, so every ``scan_out`` is low in functional mode.
 
 The tester must follow this protocol:
 
@@ -418,19 +418,19 @@ The figures below come from the sign-off runs named, with the activity of the be
      - limit per rail
      - sign-off run
    * - ``psync`` (whole block)
-     - 184.2 mW
-     - 0.303%
-     - 0.270%
+     - 183.3 mW
+     - 0.302%
+     - 0.269%
      - 1.0%
-     - clean ``make signoff`` of ``2a66fcb``
+     - clean ``make signoff`` of ``9fe9620``
    * - ``psync_track`` (each of four)
-     - 44.6 mW
-     - 0.148%
-     - 0.087%
+     - 44.3 mW
+     - 0.095%
+     - 0.101%
      - 2.0%
-     - clean ``make signoff`` of ``2a66fcb``
+     - clean ``make signoff`` of ``9fe9620``
 
-The two levels add to 0.451% on ``VDD`` and 0.357% on ``VSS``, against 3% per rail.
+The two levels add to 0.397% on ``VDD`` and 0.370% on ``VSS``, against 3% per rail.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -527,16 +527,16 @@ The functional clocks have no clock group, false path or multicycle path among t
      - both
      - the field is six bits wide for up to 40 slaves, and the 24 slaves at three correlators need five
 
-Inside the partition the three clocks are declared related, and its ``meas_slave[3]`` is allowed to be constant for the same reason as ``corr_slave[5]``. The top's sign-off run in the clean ``make signoff`` of commit ``2a66fcb`` counted 10 exceptions covering 22 endpoints.
+Inside the partition the three clocks are declared related, and its ``meas_slave[3]`` is allowed to be constant for the same reason as ``corr_slave[5]``. The top's sign-off run in the clean ``make signoff`` of commit ``9fe9620`` counted 10 exceptions covering 24 endpoints.
 
 Known limitations
 -----------------
 
-- Both sign-off runs of the clean ``make signoff`` of commit ``2a66fcb`` end ``SIGNOFF PASS``. Of the project's own checks, flat timing misses setup at the slow corner by 0.394 ns on 16 endpoints inside the partitions, from ``clk_smp`` registers to slave rate registers on ``clk_core``, which the partition alone meets by +0.034 ns, and hold in ``shift`` at fast by 0.012 ns on 4 endpoints. In the flattened design the ``clk_smp`` path runs 2.9 ns through the divider and the partition's balance buffers apart from the ``clk_core`` path, and the 5% derates act on both. The clock report misses the skew across the hierarchy on ``clk_smp`` (0.825 ns against 0.8 ns).
+- Both sign-off runs of the clean ``make signoff`` of commit ``9fe9620`` end ``SIGNOFF PASS``, and every one of the project's own checks passes. Flat hold at fast has +0.001 ns, at the lower history SRAM's data pins inside the partitions, and flat setup at slow +0.064 ns, on ``clk_loop`` to ``clk_core`` crossings inside the partitions.
 - The engineering-change stage (``make flow-top-eco``) takes its targets from its own extraction of the routed top, repairs them in up to three rounds and stops when one remains after the third. That extraction is nominal, so a pin counts as a target once its load or slew times 1.15 reaches its limit.
 - The partition has 39,124 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
 - The block is built and signed off at ``CORRELATORS`` = 3. At 4 and 5 the testbench passes three short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists.
-- ``make signoff`` from a clean checkout of commit ``2a66fcb`` ends ``signoff: 10 passed, 1 failed``, the failing step being the project's physical checks (flat timing and the clock report).
+- The partition's own sign-off times its clock pins with the specification's ``sg13g2_buf_4`` as driver, while the top drives them from an ``sg13g2_buf_16``; its flow uses the latter (``runs/partition-clock-driver.rst``). Insertion figures of the partition alone therefore include that cell's delay.
 - A register read of the combiner history waits up to three ``clk_loop`` cycles for each combiner take that meets it (interface specification, *Combiner history*).
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL.
 - Two registers (``res_valid`` in ``psync_broadcast``, ``stage_epoch`` in ``psync_canceller``) survive as mutants because no port shows them, and partition mutants survive the partition's bench, among them ``toggle_core`` in ``track_capture`` (README, open items).

@@ -4,9 +4,9 @@ sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP
 
 <img src="runs/images/psync_routed.png" width="300" alt="routed top level">
 
-The routed top from the clean `make signoff` of commit `2a66fcb`: four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
+The routed top from the clean `make signoff` of commit `9fe9620`: four partitions placed R0, MY, MX and R180 around the hub band, with the 40 um channel between them.
 
-This is release 1.1 (`doc/release-1.1.rst`). Both levels are signed off: the clean `make signoff` of commit `2a66fcb` ends `SIGNOFF PASS psync_track` (29 passed) and `SIGNOFF PASS psync` (32 passed), and the release runs on that build (`signoff run ... --release`) end `SIGNOFF PASS` at both levels (30 and 33 passed). Two of the project's own checks miss: flat timing (setup at slow by 0.394 ns on 16 paths inside the partitions, and hold in shift at fast by 0.012 ns on 4) and the clock report (`clk_smp` skew across the hierarchy 0.825 ns against 0.8). Every other own check and simulation passes (see below).
+This is release 1.2 (`doc/release-1.2.rst`). The clean `make signoff` of commit `9fe9620` ends `SIGNOFF PASS psync_track` (29 passed), `SIGNOFF PASS psync` (32 passed) and `signoff: 11 passed, 0 failed`, so every one of the project's own checks and simulations passes too. The release runs on that build (`signoff run ... --release`) end `SIGNOFF PASS` at both levels (30 and 33 passed).
 
 ## RTL freeze
 
@@ -17,7 +17,7 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 | `psync_track` | 1,254.24 x 1,262.52 | 1,269.60 x 1,277.64 | 1,622,091.744 | 52.99% |
 | `psync` | 2,579.04 x 2,937.06 | 2,599.20 x 2,959.74 | 7,692,956.208 | |
 
-`die_area_um2` is the sign-off command's figure for each level's routed runs `main` and `r4`, which are equal. The start utilization is the flow's figure at the floorplan of run `main`; `make utilization` gives 53.22% at the floorplan of run `r4`. The partition's outline script keeps these sizes when the RTL changes. After the fixes of review finding R16 its cells start at 53.20% by the flow's count and at 53.43% by `make utilization` (clean run of `2a66fcb`).
+`die_area_um2` is the sign-off command's figure for each level's routed runs `main` and `r4`, which are equal. The start utilization is the flow's figure at the floorplan of run `main`; `make utilization` gives 53.22% at the floorplan of run `r4`. The partition's outline script keeps these sizes when the RTL changes. After the fixes of review finding R16 its cells start at 53.20% by the flow's count and at 53.43% by `make utilization` (clean runs of `2a66fcb` and `9fe9620`).
 
 ## Documents
 
@@ -25,24 +25,24 @@ The RTL is frozen at commit `07e9e14` (`runs/rtl-freeze.rst`), and coverage is p
 - `doc/interface.rst`: ports, registers and the outcome of every meeting on a shared resource.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: pins, clocking, port budgets, resets, scan, power and exceptions for placing the block in the chip.
-- `doc/release-1.1.rst`: the release runs, results, hand-off files with their checksums, open items and candidates for the next release (`doc/release-1.0.rst` for the earlier one).
+- `doc/release-1.2.rst`: the release runs, results, hand-off files with their checksums, open items and candidates for the next release (`doc/release-1.1.rst` and `doc/release-1.0.rst` for the earlier ones).
 - `runs/`: the table of runs, a record of each run that decided something, and `runs/signoff.csv`, the sign-off command's recorded figures.
 
 ## Targets and measured results
 
-Figures are from the sign-off command on extracted parasitics, or from the project's own check named, all from one `make signoff` of a clean checkout of commit `2a66fcb` with an empty build folder (`runs/make-signoff.rst`); the clean run of `c02dc0f`, which differs only in the ECO stage's rounds, gave the same routed databases before the ECO stage and the same figures. Misses are in bold and stand in `signoff/pending` with their causes.
+Figures are from the sign-off command on extracted parasitics, or from the project's own check named, all from one `make signoff` of a clean checkout of commit `9fe9620` with an empty build folder (`runs/make-signoff.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, `clk_core` at 7.519 ns, `clk_smp`, `clk_loop` | slack at least 0 at every corner, both modes | partition +0.034 ns, top +0.405 ns (func, slow); **the flat design -0.394 ns** (func, slow, 16 endpoints) | sign-off; `make flat-timing` |
-| hold | slack at least 0, slow and fast | partition +0.034 ns, top +0.094 ns (fast); the flat design +0.012 ns in func, **-0.012 ns in shift** (fast, 4 endpoints) | sign-off; `make flat-timing` |
-| insertion delay from the `clk_core` pin, slow | 3.0 ns top sinks, 5.1 ns partition sinks | 2.912 ns top, 3.451 ns partition (1.243 and 1.529 ns at fast) | `make clock-report` |
-| skew within a level, slow | 0.6 ns | 0.306 ns (partition alone 0.282 ns) | `make clock-report` |
-| skew across the hierarchy, slow | 0.8 ns | **0.825 ns** `clk_smp`, 0.691 ns `clk_loop`, 0.586 ns `clk_core` (0.373 ns at fast) | `make clock-report` |
-| skew on `clk_core` to divided-clock crossing pairs, slow | 0.8 ns | 0.461 ns (0.255 ns at fast) | `make clock-report` |
-| port registers against the mean arrival | 0.5 ns (with macros) | 0.306 ns `clk_core` at slow, 0.192 ns typical, 0.130 ns fast | sign-off |
-| hold buffers | under 8% of cell area | 0.91% partition, 6.57% top | `make hold-buffers` |
-| static IR drop, fed at the TopMetal2 strap ends and the partitions' pin crossings | 2.0% partition, 1.0% top, 3% in all | `VDD` 0.148% + 0.303% = 0.451%, `VSS` 0.087% + 0.270% = 0.357% | sign-off |
+| setup, `clk_core` at 7.519 ns, `clk_smp`, `clk_loop` | slack at least 0 at every corner, both modes | partition +0.419 ns, top +1.064 ns, the flat design +0.064 ns (func, slow) | sign-off; `make flat-timing` |
+| hold | slack at least 0, slow and fast | partition +0.021 ns, top +0.104 ns, the flat design +0.001 ns (fast, func and shift) | sign-off; `make flat-timing` |
+| insertion delay from the `clk_core` pin, slow | 3.0 ns top sinks, 5.1 ns partition sinks | 2.895 ns top, 3.140 ns partition (1.235 and 1.397 ns at fast) | `make clock-report` |
+| skew within a level, slow | 0.6 ns | 0.275 ns (partition alone 0.252 ns) | `make clock-report` |
+| skew across the hierarchy, slow | 0.8 ns | 0.357 ns `clk_smp`, 0.288 ns `clk_loop`, 0.275 ns `clk_core` (0.187 ns at fast) | `make clock-report` |
+| skew on `clk_core` to divided-clock crossing pairs, slow | 0.8 ns | 0.231 ns (0.107 ns at fast) | `make clock-report` |
+| port registers against the mean arrival | 0.5 ns (with macros) | 0.299 ns `clk_core` at slow, 0.188 ns typical, 0.128 ns fast | sign-off |
+| hold buffers | under 8% of cell area | 0.91% partition, 6.73% top | `make hold-buffers` |
+| static IR drop, fed at the TopMetal2 strap ends and the partitions' pin crossings | 2.0% partition, 1.0% top, 3% in all | `VDD` 0.095% + 0.302% = 0.397%, `VSS` 0.101% + 0.269% = 0.370% | sign-off |
 | DRC, LVS, antennas, routing | no marker | clean at both levels | sign-off |
 | divider phase after `div_sync` | aligned on RTL and netlist | aligned, RTL and routed top netlist | `make divider-sim divider-sim-netlist` |
 | no control output unknown after reset | none | none, RTL and routed netlists | `make reset-sim reset-sim-netlist` |
@@ -50,10 +50,10 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 | slave update rate | at least 100% | 100.00% | bench run `workload` |
 | correction latency | 14 `clk_loop` cycles | 11 | bench run `workload` |
 | coverage | 90% of lines and branches | 99.10% and 98.63% top, 99.13% and 98.96% partition | sign-off |
-| partition start utilization | 53% | 53.43% at floorplan, 60.51% routed | `make utilization` |
+| partition start utilization | 53% | 53.43% at floorplan, 60.52% routed | `make utilization` |
 | top aspect ratio | at most 1.5 | 1.14 (2,599.20 x 2,959.74 um) | `make utilization` |
 | channels between partitions | at most 40 um | 39.84 um | `make utilization` |
-| power (workload) | none | 44.6 mW a partition, 184.2 mW the block | sign-off |
+| power (workload) | none | 44.3 mW a partition, 183.3 mW the block | sign-off |
 | cells | 17,000 partition, 14,000 top (estimates) | **39,124** partition logic cells (41,881 synthesized with tie cells), 11,306 top synthesized | sign-off; the flow's floorplan count |
 
 `CORRELATORS` is 3, set from the first synthesis count (`runs/first-count.rst`), so the network holds 24 slaves.
@@ -63,15 +63,15 @@ Figures are from the sign-off command on extracted parasitics, or from the proje
 - Partition cells: 39,124 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against the plan's 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
 - At `CORRELATORS` = 4 and 5 the RTL, register map and histories follow the value (`doc/interface.rst`, Sizes by `CORRELATORS`). There `make bench-sizes` passes three short cases at each size in a plain Verilator build (`runs/correlators-range.rst`), but the flow and the sign-off configurations name only the 256-deep macros, so no synthesis, coverage, mutant or gate-level run exists at 4 or 5.
 - The partition's faults for its own checks (scan, floorplan, stage gate and clock report) are recorded in `runs/own-check-faults.rst` but are not `[[fault]]` entries of a sign-off run.
-- The ECO stage runs up to three rounds, because a change can push a pin that was not a target under the target. The clean run of `34db9b8` stopped on such a pin before rounds existed; on its database a second round took it (`runs/make-signoff.rst`), and the clean run of `2a66fcb` needed one round, so a third round has not been seen to run.
+- The ECO stage runs up to three rounds, because a change can push a pin that was not a target under the target. The clean run of `34db9b8` stopped on such a pin before rounds existed; on its database a second round took it (`runs/make-signoff.rst`), the clean run of `2a66fcb` needed one round, and that of `9fe9620` two (the second took three `u_regport/reg_rdata` inputs that the first had left under target), so a third round has not been seen to run.
 - The ECO stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. The factor rests on the two clean runs of `runs/make-signoff.rst` only.
-- **`clk_smp` skew across the hierarchy.** `make clock-report` reads 0.825 ns at slow against 0.8 ns (clean run of `2a66fcb`). The top's `clk_smp` sinks arrive at 2.619 to 2.777 ns and the partitions' at 3.411 to 3.445 ns. The top's `clk_smp` tree aims at `TOP_CORE_LATENCY` (2.8 ns) and extracts faster than that estimate, as `clk_loop` did before it got `TOP_LOOP_LATENCY`, which now leaves `clk_loop` at 0.691 ns and the latest top sink at 2.912 ns. A `clk_smp` target of its own, near 2.95 ns, is the next change; it was not run (`signoff/pending`, `clock_hierarchy_smp`).
+- Skew across the hierarchy was 0.825 ns on `clk_smp` in release 1.1 and flat timing missed setup at slow by 0.394 ns and hold at fast by 0.012 ns. Both came from the partition's clock pins: the flow timed them with the specification's `sg13g2_buf_4` as driver, whose delay on the heavy `clk_core` port net the flattened design lacks, and balanced the divided trees to it. The flow now gives the clock pins the top's `sg13g2_buf_16` and the partition's clock crossings 0.2 ns of setup and 0.1 ns of hold margin, in its own constraints only; sign-off keeps `sg13g2_buf_4` (`runs/partition-clock-driver.rst`). The partition alone therefore still times its clock pins with that driver, and its insertion in `make clock-report` includes it.
 - Mutant survivors (29 of 30 and 18 of 20 caught, 96.7% and 90.0%, in the block's mutants check on commit 3273cfd): `psync_broadcast` `res_valid` and `psync_canceller` `stage_epoch` are never reset; both copy a register cleared by `rst_smp_n` into a load cleared by the same reset, so no port shows them in either mode. The third, `toggle_core` never reset in `u_track3`, is described with the partition mutant survivors below.
 - A `HISTORY_DATA` word 0 read waits up to three `clk_loop` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so 3 + 3n edges for n takes (`doc/interface.rst`, Combiner history). The bench asserts that bound; run `history_wait` measured 5 edges for one take with `corr_ready` high and 6 with it low.
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL; clock insertion in `clock-report` includes the input driver's delay at the pin (0.23 to 0.26 ns at slow).
 - The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's `timing` folder. The committed constraints in `handoff/` are not compared by `[[rebuilt]]`, since they are written after the top's sign-off run.
-- **Flat timing.** `make flat-timing` finds setup at slow -0.394 ns on 16 endpoints in `func` and hold at fast -0.012 ns on 4 endpoints in `shift` (clean run of `2a66fcb`). The setup paths run from `u_capture/msample[13]` on `clk_smp` to `gen_slave[1].u_slave/code_rate[28]` on `clk_core` inside three partitions, which the partition alone meets by +0.034 ns. In the flattened design the `clk_smp` pin path runs 2.9 ns through the divider and the partition's eleven `clk_smp_balance` buffers apart from the capturing `clk_core` path, and the flattened design reads 0.435 ns less, about 0.27 ns of it from the 5% derates on those two paths. The hold paths run from `u_loop/ready_taken[1]` to `u_history/again[1]`, where the flattened roots reach the partition's clock pins through different muxes in shift. The earlier miss, from `u_history/pending[4]` to the history SRAM's `B_MEN` (-0.187 ns in the clean run of `829705d`), is closed, because the partition now gives SRAM inputs their hold margin by delay cells at the pins (`runs/partition-sram-hold.rst`). Two fixes are open for the next run: a flow-only setup margin on the partition's clock crossings for the flat loss, and a shorter `clk_smp` balance (`signoff/pending`, `flat_timing`).
-- The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of `3fe2498` the check failed so at the top (653 named, 643 logged; the global-route stage's database holds 28 new `hold<N>` cells where its log reports 18). In the clean run of `2a66fcb` the counts agree (445 and 445, 808 and 808).
+- Flat timing passes with little hold margin: +0.001 ns at fast in both modes, from `u_history/records[132]` to the lower history SRAM's `A_DIN[4]` in three partitions, a pin whose delay cells were cut by the setup room at it; the partition alone reads +0.021 ns there. Flat setup at slow is +0.064 ns, from `u_cfg/code_base[2]` (`clk_loop`) to a slave's `code_rate[31]` (`clk_core`). A partition change that moves these paths must be checked flat again (clean run of `9fe9620`).
+- The hold-buffer check compares the cells named as hold buffers with the counts in the flow logs. `repair_timing` prints its hold table every tenth iteration and `RSZ-0032` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of `3fe2498` the check failed so at the top (653 named, 643 logged; the global-route stage's database holds 28 new `hold<N>` cells where its log reports 18). In the clean runs of `2a66fcb` and `9fe9620` the counts agree (445 and 445, 808 and 808; 444 and 444, 830 and 830).
 - Partition mutant survivors (27 of 30 and 19 of 20 caught, 90.0% and 95.0%, in the partition's mutants check run alone with `signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants` on merge commit 02aa5dc). Bench run `track_armed` (Testbench cases, Partition alone) catches the `msample` wrap condition stuck at 1, bit 24 of the `slots_served` increment inverted and `u_loop.offer` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length, nor a fifth in the partition RTL that the block's mutants check draws in `u_track3` on commit 3273cfd:
   - `u_history.recording[2]` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for `track_loop`. A record waits for `track_loop` only while the loop serves other slaves, seven `clk_loop` cycles each, or while `rst_loop_n` is held, and that reset clears every `ENABLE`. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
   - `code_rate[21]` inverted on the hold path in slave 5. The bit then flips on every `clk_core` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against `clk_core` in a `div_sync` phase move, which asserts `rst_loop_n` and stops every slave.
@@ -88,7 +88,7 @@ The RTL builds at 4 or 5 correlators with the define `CORRELATORS` (for example 
 
 The test command is `make ci`. `.ci/run` installs what is missing and calls it. It runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, `signoff run --only lock,design,bench,coverage` at both levels, the bench at `CORRELATORS` = 4 and 5 (`make bench-sizes`), the mutants, `signoff run --early` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage, the top's sign-off run, the rest of the hand-off views, the flattened GDS, then the project's own checks. It ends with `signoff: N passed, N failed`. At `NUM_CORES=6 THREADS=8` it took 1 h 52 min on this machine for commit `2a66fcb`, with another flow run beside it for most of that time (`runs/make-signoff.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run's sign-off figures, outside CI only.
+`make signoff` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage, the top's sign-off run, the rest of the hand-off views, the flattened GDS, then the project's own checks. It ends with `signoff: N passed, N failed`. At `NUM_CORES=6 THREADS=8` it took 1 h 40 min on this machine for commit `9fe9620`, with other flow runs beside it for the first 50 minutes (`runs/make-signoff.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run's sign-off figures, outside CI only.
 
 Own checks, outside the sign-off command:
 
