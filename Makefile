@@ -4,6 +4,13 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 THREADS ?= 4
 
+# sizing: the released build is at three correlators; make CORRELATORS=5 builds the derivative into its own
+# folders, as the sign-off levels psync_c5 and psync_track_c5
+CORRELATORS ?= 3
+LEVEL = $(if $(filter 3,$(CORRELATORS)),,_c$(CORRELATORS))
+TOP_LEVEL = psync$(LEVEL)
+TRACK_LEVEL = psync_track$(LEVEL)
+
 include flow/flow.mk
 -include flow/top.mk
 -include checks/*.mk
@@ -23,24 +30,24 @@ cases:
 
 # function, through the sign-off command
 bench:
-	signoff run signoff/psync.toml --only lock,design,bench,coverage --out build/check/psync_bench -j $(THREADS)
+	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage --out build/check/$(TOP_LEVEL)_bench -j $(THREADS)
 
 bench-track:
-	signoff run signoff/psync_track.toml --only lock,design,bench,coverage --out build/check/psync_track_bench -j $(THREADS)
+	signoff run signoff/$(TRACK_LEVEL).toml --only lock,design,bench,coverage --out build/check/$(TRACK_LEVEL)_bench -j $(THREADS)
 
 # the same bench at CORRELATORS 4 and 5, on the cases of those sizes, in a plain Verilator build
 bench-sizes:
 	scripts/bench_sizes.sh
 
 mutants:
-	signoff run signoff/psync.toml --only mutants --out build/check/psync_mutants -j $(THREADS)
+	signoff run signoff/$(TOP_LEVEL).toml --only mutants --out build/check/$(TOP_LEVEL)_mutants -j $(THREADS)
 
 # constraints on the placed partition and the synthesized top
 early-track: flow-track-place
-	signoff run signoff/psync_track.toml --early $(TRACK_RESULTS)/3_3_place_gp.odb --out build/check/psync_track_early -j $(THREADS)
+	signoff run signoff/$(TRACK_LEVEL).toml --early $(TRACK_RESULTS)/3_3_place_gp.odb --out build/check/$(TRACK_LEVEL)_early -j $(THREADS)
 
 early-top: flow-top-synth
-	signoff run signoff/psync.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=build/flow/$(FLOW_RUN)/views_early --out build/check/psync_early -j $(THREADS)
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=build/flow/$(FLOW_RUN)/views_early --out build/check/$(TOP_LEVEL)_early -j $(THREADS)
 
 # continuous integration
 CI_STEPS = model-test flow-ci flow-track-views bench bench-track bench-sizes mutants early-track early-top \
@@ -54,16 +61,21 @@ SIGNOFF_STEPS = flow-track-gds signoff-track flow-track-views-final handoff-view
   handoff flat-gds own-physical own-simulation
 
 signoff:
-	STEPS_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
+	STEPS_NAME=signoff$(LEVEL) scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+# the derivative at five correlators, from its sources to GDS and through every check
+.PHONY: signoff-c5
+signoff-c5:
+	$(MAKE) signoff CORRELATORS=5
 
 .PHONY: signoff-track signoff-top
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run (a run outside CI only)
 SIGNOFF_FLAGS ?=
 signoff-track:
-	signoff run signoff/psync_track.toml -D run=$(FLOW_RUN) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TRACK_LEVEL).toml -D run=$(FLOW_RUN) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/psync.toml -D run=$(FLOW_RUN) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_LEVEL).toml -D run=$(FLOW_RUN) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/check build/flow

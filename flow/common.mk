@@ -4,6 +4,16 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 RTL_DIR ?= $(abspath $(FLOW_DIR)/../rtl)
 export FLOW_DIR
 
+# sizing: the released build is at three correlators; a derivative build defines its own (make CORRELATORS=5)
+CORRELATORS ?= 3
+ifneq ($(CORRELATORS),3)
+  export VERILOG_DEFINES = -DCORRELATORS=$(CORRELATORS)
+endif
+
+# history depths follow the slave count, as in psync_pkg: 256 words up to 8 slaves a partition, 512 above
+HISTORY_DEPTH = $(if $(filter 5,$(CORRELATORS)),512,256)
+COMBINER_DEPTH = $(if $(filter 5,$(CORRELATORS)),512,256)
+
 # sources
 export SDC_FILE = $(FLOW_DIR)/$(DESIGN_NAME)/$(DESIGN_NAME).sdc
 export SYNTH_HDL_FRONTEND = slang

@@ -1,10 +1,10 @@
-FLOW_RUN ?= main
+FLOW_RUN ?= $(if $(LEVEL),c$(CORRELATORS),main)
 FLOW_WORK = $(CURDIR)/build/flow/$(FLOW_RUN)
 TRACK_VIEWS = $(FLOW_WORK)/views
 EARLY_VIEWS = $(FLOW_WORK)/views_early
 FLOW_INPUTS = $(wildcard rtl/*.sv flow/*.mk flow/*/*.mk flow/*/*.tcl flow/*/*.sdc)
 ORFS = python3 scripts/restamp.py $(FLOW_WORK)/inputs.json $(FLOW_INPUTS) && $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/orfs.mk \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) TRACK_VIEWS=$(TRACK_VIEWS)
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) TRACK_VIEWS=$(TRACK_VIEWS) $(if $(LEVEL),CORRELATORS=$(CORRELATORS))
 TRACK_RESULTS = $(FLOW_WORK)/psync_track/results/ihp-sg13g2/psync_track/base
 TOP_RESULTS = $(FLOW_WORK)/psync/results/ihp-sg13g2/psync/base
 # the top's final results: the routed base after its engineering changes (flow/top.mk, flow-top-eco)
@@ -40,7 +40,7 @@ flow-track-views: flow-track-place
 	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=typ VIEW_DIR=$(EARLY_VIEWS)
 
 # routed views, one corner a session, on the parasitics that sign-off extracted from the routed partition
-TRACK_PARASITICS = $(CURDIR)/build/signoff/psync_track/parasitics
+TRACK_PARASITICS = $(CURDIR)/build/signoff/$(TRACK_LEVEL)/parasitics
 .PHONY: flow-track-views-final
 flow-track-views-final:
 	$(call ORFS,psync_track) views STAGE=6_final VIEW_CORNER=slow VIEW_DIR=$(TRACK_VIEWS) \
@@ -75,5 +75,5 @@ flat-gds:
 # the two files are committed
 .PHONY: feed-points
 feed-points:
-	FEED_RUN=$(FLOW_RUN) FEED_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_FEED=signoff/psync.feed.toml \
-	  TRACK_FEED=signoff/psync_track.feed.toml openroad -no_splash -exit -threads 1 scripts/feed_points.tcl
+	FEED_RUN=$(FLOW_RUN) FEED_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_FEED=signoff/$(TOP_LEVEL).feed.toml \
+	  TRACK_FEED=signoff/$(TRACK_LEVEL).feed.toml openroad -no_splash -exit -threads 1 scripts/feed_points.tcl

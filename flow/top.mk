@@ -27,7 +27,7 @@ flow-top-eco:
 # the netlists, the top's layout, parasitics and constraints after it
 .PHONY: handoff-views handoff
 handoff-views:
-	scripts/handoff.sh views $(FLOW_RUN) $(TRACK_VIEWS) $(TRACK_RESULTS) $(TOP_FINAL_RESULTS) build/signoff/psync
+	scripts/handoff.sh views $(FLOW_RUN) $(TRACK_VIEWS) $(TRACK_RESULTS) $(TOP_FINAL_RESULTS) build/signoff/$(TOP_LEVEL) build/handoff$(LEVEL)
 
 handoff:
-	scripts/handoff.sh all $(FLOW_RUN) $(TRACK_VIEWS) $(TRACK_RESULTS) $(TOP_FINAL_RESULTS) build/signoff/psync
+	scripts/handoff.sh all $(FLOW_RUN) $(TRACK_VIEWS) $(TRACK_RESULTS) $(TOP_FINAL_RESULTS) build/signoff/$(TOP_LEVEL) build/handoff$(LEVEL)

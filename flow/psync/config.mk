@@ -1,12 +1,12 @@
 export DESIGN_NAME = psync
-SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_$(COMBINER_DEPTH)x64_c2_bm_bist
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # the four partitions are one hardened block, read as its abstract and one timing view per corner
 # synthesis leaves out its RTL and takes the module from the view
 TRACK_VIEWS ?= $(FLOW_DIR)/../build/flow/main/views
-TRACK_FILES = $(RTL_DIR)/psync_track.sv $(wildcard $(RTL_DIR)/track_*.sv) $(RTL_DIR)/psync_sram_2p_256x32.sv
+TRACK_FILES = $(RTL_DIR)/psync_track.sv $(wildcard $(RTL_DIR)/track_*.sv) $(RTL_DIR)/psync_sram_2p_$(HISTORY_DEPTH)x32.sv
 export VERILOG_FILES = $(filter-out $(TRACK_FILES),$(RTL_FILES))
 export ADDITIONAL_LEFS += $(TRACK_VIEWS)/psync_track.lef
 BLOCK_SLOW_LIBS = $(TRACK_VIEWS)/psync_track_slow.lib
@@ -19,7 +19,13 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # outline around the partitions: the channel is the widest allowed (40 um) on the 0.48 um site grid, the band 380 um
 export TOP_CHANNEL = 39.84
-export TOP_BAND = 380
+# at five correlators the band grows by the taller combiner SRAMs (191.34 um against 118.78 um), which keeps
+# the hub's free height between them
+ifeq ($(CORRELATORS),5)
+  export TOP_BAND = 525
+else
+  export TOP_BAND = 380
+endif
 
 # keep-out around the band SRAMs and the partitions, narrow so that the channel keeps rows for the clock trunk
 export MACRO_PLACE_HALO = 4 4

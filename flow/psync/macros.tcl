@@ -37,11 +37,11 @@ foreach inst [$block getInsts] {
       set band_top [expr {$north - [lindex [size [$block findInst u_track0]] 1]}]
       set place [list $west [expr {$band_top - $height}] R0]
     }
-    *u_combiner/u_memory_low/u_sram {
+    *u_combiner/*u_memory_low/u_sram {
       set band_top [expr {$north - [lindex [size [$block findInst u_track1]] 1]}]
       set place [list [expr {$east - $width}] [expr {$band_top - $height}] R0]
     }
-    *u_combiner/u_memory_high/u_sram {
+    *u_combiner/*u_memory_high/u_sram {
       set band_bottom [expr {$south + [lindex [size [$block findInst u_track3]] 1]}]
       set place [list [expr {$east - $width}] $band_bottom MX]
     }

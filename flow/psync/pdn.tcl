@@ -24,7 +24,14 @@ define_pdn_grid -name track -macro -cells psync_track -voltage_domains CORE -hal
 add_pdn_connect -grid track -layers {TopMetal1 TopMetal2}
 
 # band SRAMs: Metal5 across them to their Metal4 supply pins
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ne "psync_track" && $master ni $srams} {
+    lappend srams $master
+  }
+}
+define_pdn_grid -name sram -macro -cells [lsort $srams] \
   -voltage_domains CORE -halo 0 -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -1,5 +1,5 @@
 export DESIGN_NAME = psync_track
-SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAMS = RM_IHPSG13_2P_$(HISTORY_DEPTH)x32_c2_bm_bist
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
@@ -8,6 +8,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 export TRACK_UTILIZATION = 0.53
+
+# core fixed from the first synthesis at each size, at 53% of its cells and macros (outline.tcl prints the
+# count): 38,782 cells of 646,516 um2 at three correlators, 59,717 cells of 1,011,842 um2 at five
+ifeq ($(CORRELATORS),5)
+  export TRACK_CORE = 1568.16 1580.04
+else
+  export TRACK_CORE = 1254.24 1262.52
+endif
 
 # keep-out around the history SRAMs; the edge covers the other sides, so y acts on the pin side
 export MACRO_PLACE_HALO = 10 15

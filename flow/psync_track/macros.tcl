@@ -14,9 +14,9 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set height [expr {[$master getHeight] / double($dbu)}]
-  if {[string match *u_history/u_memory_low/u_sram $name]} {
+  if {[string match *u_history/*u_memory_low/u_sram $name]} {
     place_macro -macro_name $name -location [list $west $south] -orientation MX -exact
-  } elseif {[string match *u_history/u_memory_high/u_sram $name]} {
+  } elseif {[string match *u_history/*u_memory_high/u_sram $name]} {
     place_macro -macro_name $name -location [list $west [expr {$north - $height}]] -orientation R0 -exact
   } else {
     error "macros: no place for $name"

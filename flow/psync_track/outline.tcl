@@ -22,12 +22,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core fixed at RTL freeze, square at 53% of the cells measured then (38,782 cells of 646,516 um2 and the two
-# macros), 167 row pairs high; a later RTL change fills it a little more or less instead of moving the outline,
+# core fixed at RTL freeze (TRACK_CORE), square at 53% of the cells measured then and the two macros, a whole
+# number of row pairs high; a later RTL change fills it a little more or less instead of moving the outline,
 # which the top's floorplan is built around
 set utilization $::env(TRACK_UTILIZATION)
-set core_width 1254.24
-set core_height 1262.52
+lassign $::env(TRACK_CORE) core_width core_height
 puts [format "outline: %d cells of %.0f um2 and macros of %.0f um2 need %.0f um2 at %.2f utilization" \
   $cells $logic_area $macro_area [expr {($logic_area + $macro_area) / $utilization}] $utilization]
 puts [format "outline: core %.2f x %.2f um (%d row pairs), %.2f%% utilization" \

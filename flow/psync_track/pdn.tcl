@@ -19,7 +19,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Metal5 across the history SRAMs to their Metal4 VDD!, VDDARRAY! and VSS!
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE \
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ni $srams} {
+    lappend srams $master
+  }
+}
+define_pdn_grid -name sram -macro -cells [lsort $srams] -voltage_domains CORE \
   -halo 0 -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
