@@ -323,3 +323,85 @@ slot table access, ``clk_loop`` to        top         four-phase handshake, carr
 configuration, ``clk_loop`` to            top         timed as one ``clk_core`` cycle, applied at master epochs
 ``clk_smp``
 ========================================  ==========  ====================================================================
+
+Verification
+------------
+
+Each level is signed off by the ``signoff`` command, and a level is signed off only when its run ends ``SIGNOFF PASS``. The project's own checks and simulations cover what the command does not, and ``make signoff`` runs them after both sign-off runs.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+   * - ``make flat-timing``
+     - setup and hold across the hierarchy, both modes, slow and fast, on each level's final netlist and parasitics
+   * - ``make clock-report``
+     - insertion from the block pin, skew within a level, across the hierarchy and on every crossing pair, slow and fast
+   * - ``make hold-buffers``
+     - hold-buffer share of cell area at each level
+   * - ``make utilization``
+     - partition utilization, channel widths and the top's aspect ratio
+   * - ``make divider-sim``, ``make divider-sim-netlist``
+     - both dividers phase-aligned after ``div_sync``, on RTL and on the netlist
+   * - ``make reset-sim``, ``make reset-sim-netlist``
+     - no control output unknown after reset, from an all-unknown start (Icarus)
+   * - ``make scan-sim``
+     - a pattern shifted through all 20 chains, each against its traced length
+
+The faults planted in the scan, floorplan, stage gate and clock-report checks are recorded in the run record *Faults planted in the project's own checks*, but they are not ``[[fault]]`` entries of a sign-off run. Flat timing was not given a planted fault.
+
+The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL. Clock insertion in ``make clock-report`` includes the input driver's delay at the pin, 0.23 to 0.26 ns at slow in the clean ``make signoff`` of commit ``9fe9620``.
+
+The flat checks and the hand-off constraints take the port budgets' reference pins from the top's sign-off run, so they need that run's ``timing`` folder. The committed constraints in ``handoff/`` are not compared by ``[[rebuilt]]``, since they are written after the top's sign-off run. The top's sign-off compares the committed abstract and Liberty with those just built.
+
+The static drop is fed at the TopMetal2 strap ends and the partitions' pin crossings. ``make feed-points`` takes these feed points from the top's floorplan, and they are committed in ``signoff/*.feed.toml``.
+
+Flat timing margins
+~~~~~~~~~~~~~~~~~~~
+
+In the clean ``make signoff`` of commit ``9fe9620`` flat timing passes with little hold margin, +0.001 ns at fast in both modes. The path runs from ``u_history/records[132]`` to the lower history SRAM's ``A_DIN[4]`` in three partitions, a pin whose delay cells were cut by the setup room at it, and the partition alone reads +0.021 ns there. Flat setup at slow is +0.064 ns, from ``u_cfg/code_base[2]`` (``clk_loop``) to a slave's ``code_rate[31]`` (``clk_core``). A partition change that moves these paths is checked flat again.
+
+Hold-buffer count
+~~~~~~~~~~~~~~~~~
+
+``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. In the clean runs of ``2a66fcb`` and ``9fe9620`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, partition before top).
+
+Engineering-change stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. The factor rests on the two clean runs of the run record *make signoff from a clean checkout* only. The stage runs up to three rounds, and the rounds seen so far are listed in that record (Rounds of the ECO stage).
+
+Test and sign-off targets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, ``signoff run --only lock,design,bench,coverage`` at both levels, the bench at ``CORRELATORS`` = 4 and 5 (``make bench-sizes``), the mutants, ``signoff run --early`` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. ``make bench-sizes`` builds the bench at 4 and 5 and runs it on those cases in about 45 s. ``make cases`` regenerates ``tests/cases`` from the model, with the cases of 4 and 5 in ``tests/cases/size4`` and ``size5``.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage (``make flow-top-eco``, variant ``eco``), the top's sign-off run, the rest of the hand-off views, the flattened GDS (``make flat-gds``, every level in one cell), then the project's own checks. ``make handoff-views`` and ``make handoff`` write the hand-off views into ``build/handoff``: the partition's abstract, Liberty at three corners and netlist, the top's netlist, DEF, SPEF at slow and fast and the effective constraints of both modes. The abstract, Liberty and constraints are committed in ``handoff/``.
+
+Testbench findings
+~~~~~~~~~~~~~~~~~~
+
+A ``HISTORY_DATA`` word 0 read waits up to three ``clk_loop`` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so it takes 3 + 3n edges for n takes (interface specification, Combiner history). The bench asserts that bound. Run ``history_wait`` measured 5 edges for one take with ``corr_ready`` high and 6 with it low.
+
+Bench run ``track_core_release`` (Testbench cases, Partition alone) releases ``rst_core_n`` alone on master epochs. It found two faults, both fixed in the partition RTL. The first ``clk_core`` cycle after the release served the wrong half of the slaves, because ``toggle_core`` was cleared by ``rst_core_n`` (21 failed checks). A slave whose start sample was served on the first ``clk_core`` edge after the release took it with its code registers at their reset values (4 of 102 checks failed). The second fault shows only as one sample's terms in a dump record, which the record's mantissas hide at a large exponent, so the run does not show it after every release that meets it.
+
+The RTL builds at 4 or 5 correlators with the define ``CORRELATORS`` (``-DCORRELATORS=5``, or ``"defines"`` in a design JSON). At ``CORRELATORS`` = 4 and 5 ``make bench-sizes`` passes three short cases at each size in a plain Verilator build (run record *CORRELATORS over 3 to 5*). No synthesis, coverage, mutant or gate-level run exists at 4 or 5.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The block's mutants check on commit ``3273cfd`` caught 29 of 30 and 18 of 20 mutants (96.7% and 90.0%). ``res_valid`` in ``psync_broadcast`` and ``stage_epoch`` in ``psync_canceller`` survive when never reset. Each copies a register cleared by ``rst_smp_n`` into a load cleared by the same reset, so no port shows them in either mode. The third survivor, ``toggle_core`` never reset in ``u_track3``, is described with the partition's below.
+
+The partition's mutants check, run alone with ``signoff run signoff/psync_track.toml --only lock,design,bench,coverage,mutants`` on merge commit ``02aa5dc``, caught 27 of 30 and 19 of 20 (90.0% and 95.0%). Bench run ``track_armed`` (Testbench cases, Partition alone) catches the ``msample`` wrap condition stuck at 1, bit 24 of the ``slots_served`` increment inverted and ``u_loop.offer`` stuck at 1 in the slot check. No port shows the four that remain in a run of reasonable length, nor a fifth in the partition RTL that the block's mutants check draws in ``u_track3`` on commit ``3273cfd``:
+
+- ``u_history.recording[2]`` stuck at 0. The flag matters only when slave 2 dumps while its previous record still waits for ``track_loop``. A record waits for ``track_loop`` only while the loop serves other slaves, seven ``clk_loop`` cycles each, or while ``rst_loop_n`` is held, and that reset clears every ``ENABLE``. No slave dumps twice within a code period (at least 10,230 samples), so its previous record is always taken first.
+- ``code_rate[21]`` inverted on the hold path in slave 5. The bit then flips on every ``clk_core`` cycle between loads, but a slave loads its rates and steps its NCOs only in the cycles that serve it, every second cycle, so every step sees the loaded value. The served cycles move against ``clk_core`` in a ``div_sync`` phase move, which asserts ``rst_loop_n`` and stops every slave.
+- Bit 27 of the ``MEAS_DROPS`` increment stuck at 0. It shows after 2^27 drops, and the count rises by at most six in a code period of 10,240 samples.
+- ``dump_held`` never reset in correlator 1. Every slave is idle while ``rst_core_n`` is low, so the register loads 0 on the first ``clk_core`` edge of the reset, which lasts at least 16 cycles, before ``record_valid`` is released.
+- ``toggle_core`` never reset in ``track_capture`` (control mutant). It differs from the RTL only between an ``rst_smp_n`` assertion and the next ``clk_core`` edge, and at power-up before the first edge. The same reset clears ``sample_valid`` at once, and a slave update, a dump strobe and a clock gate enable all need it, so on that edge only the correlators' ``term_held``, ``slot_held`` and ``restart_held`` take the other slot. The next edge overwrites them and is the only one that could use them, but its accumulator gate enables and ``dump_held`` were loaded with ``sample_valid`` low. ``clk_smp`` rises only with ``clk_core``, so ``toggle_core`` is 0 again before the first sample after the reset is served. A scratch copy of the bench asserted ``rst_smp_n`` 1 ns after 29 slave wraps in runs ``track_armed``, ``track_drops`` and ``track_core_release``, with the dump strobe pending each time. In 14 of them ``toggle_core`` was high (9 with the strobe for the even slave that the mutant serves), and every partition port matched on every ``clk_core`` edge with and without the mutant. With ``scan_en`` high the gates stay open and the accumulators would take the other slot's sums. That is shift mode, and it was not simulated.
+
+The clean ``make signoff`` of commit ``9fe9620`` gave the same counts at both levels (run record *make signoff from a clean checkout*).

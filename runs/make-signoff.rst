@@ -217,7 +217,7 @@ The partition's setup and hold were +0.359 and +0.052 ns. The RTL fixes added 0.
 
 Flat timing missed in ``func`` at slow by 0.056 ns on 4 endpoints, from ``u_cfg/carrier_base[0]`` (``clk_loop``) to ``gen_slave[2].u_slave/carrier_rate[30]`` (``clk_core``) in ``u_track0`` and ``u_track1``, a 32-bit addition across the crossing. The path from ``u_history/pending[4]`` to the SRAM's ``B_MEN`` no longer shows. Flat hold missed at fast by 0.018 ns, at the combiner SRAM pins that the top's own sign-off flagged. The clock report read 2.821 ns at the latest top sink and 0.744 ns of skew across the hierarchy at slow, so ``TOP_LOOP_LATENCY`` went to 2.92 ns for the next run.
 
-The hold-buffer check failed because the global-route stage's log reports 18 hold buffers, while its database holds 28 more ``hold<N>`` cells than the tree stage's (576 against 548, counted in ``4_1_cts.odb`` and ``5_1_grt.odb``). The repair printed its table rows 0, 10, 20 and ``final`` with 0, 9, 9 and 18 buffers, so a second pass began between two printed rows and hid the first pass's last count. This is the log weakness already listed in the README, here in the top's run.
+The hold-buffer check failed because the global-route stage's log reports 18 hold buffers, while its database holds 28 more ``hold<N>`` cells than the tree stage's (576 against 548, counted in ``4_1_cts.odb`` and ``5_1_grt.odb``). The repair printed its table rows 0, 10, 20 and ``final`` with 0, 9, 9 and 18 buffers, so a second pass began between two printed rows and hid the first pass's last count. This is the log weakness described in the specification (Verification, Hold-buffer count), here in the top's run.
 
 Commit ``829705d``
 ------------------
@@ -361,3 +361,8 @@ What each step reported:
 - Simulations: all six PASS (divider and four-state reset on RTL and netlist, scan shift through 4 and 20 chains).
 
 The hold-buffer count mismatch is not explained yet; on partition run ``r4`` the same check passed with equal counts (364 and 364). The fixes that later runs made (scan-out buffers, the top's clock pins, the partition GDS path at the top) are not in this run; it was not repeated at a later commit.
+
+Rounds of the ECO stage
+-----------------------
+
+The ECO stage runs up to three rounds, because a change can push a pin that was not a target under the target. The clean run of ``34db9b8`` stopped on such a pin before rounds existed, and on its database a second round took it. The clean run of ``2a66fcb`` needed one round, and that of ``9fe9620`` two, the second taking three ``u_regport/reg_rdata`` inputs that the first had left under target. A third round has not been seen to run.

@@ -19,6 +19,8 @@ In the flow's mode of ``flow/psync_track/psync_track.sdc`` only:
 - crossings between the partition's clocks carry 0.2 ns more setup uncertainty, for the 5% derates on the roughly 1.25 ns that each divided clock runs from the top's divider apart from ``clk_core``;
 - hold from ``clk_smp`` and ``clk_loop`` into ``clk_core`` carries 0.1 ns more, because in shift the divider is bypassed while the top's ``clk_core`` branch keeps its func balancing delay.
 
+The partition alone therefore still times its clock pins with ``sg13g2_buf_4``, and its insertion in ``make clock-report`` includes that cell's delay.
+
 Commit ``a8a8f0e`` first set the driver in every mode. Its partition sign-off failed ``sdc`` (``driver/func``, ``driver/shift``: the specification has ``sg13g2_buf_4``), and commit ``23fa4d2`` limits it to the flow. The flow reads the same commands in both commits.
 
 Flow run of ``a8a8f0e``

@@ -27,4 +27,6 @@ The outlines are fixed with it. The partition was sized from its measured cell a
      - 91.3% with the partitions as macros
      - flow run ``main`` and its first sign-off run (top flow at ``ac0dad4``)
 
+``die_area_um2`` is the sign-off command's figure for each level's routed runs ``main`` and ``r4``, which are equal. The utilization at floorplan is the flow's figure for run ``main``, and ``make utilization`` gives 53.22% at the floorplan of run ``r4``. The partition's outline script keeps these sizes when the RTL changes. After the fixes of review finding R16 the partition's cells start at 53.20% by the flow's count and at 53.43% by ``make utilization`` (clean runs of ``2a66fcb`` and ``9fe9620``).
+
 The plain channels between the partitions are 39.84 um, the widest multiple of the 0.48 um site under 40 um.
