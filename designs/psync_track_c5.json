@@ -71,17 +71,18 @@
     ],
     "instance": "dut.u_track0",
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=reset_min +seed=1",
-      "+test=handshake",
-      "+test=div_sync",
-      "+test=backpressure",
-      "+test=collisions",
-      "+test=nominal",
-      "+test=track_drops",
-      "+test=track_armed",
-      "+test=track_core_release"
+      "+test=workload +cases=tests/cases/size5",
+      "+test=resets +cases=tests/cases/size5",
+      "+test=reset_min +seed=1 +cases=tests/cases/size5",
+      "+test=handshake +cases=tests/cases/size5",
+      "+test=div_sync +cases=tests/cases/size5",
+      "+test=backpressure +cases=tests/cases/size5",
+      "+test=collisions +cases=tests/cases/size5",
+      "+test=nominal +cases=tests/cases/size5",
+      "+test=track_drops +cases=tests/cases/size5",
+      "+test=track_armed +cases=tests/cases/size5",
+      "+test=track_core_release +cases=tests/cases/size5",
+      "+test=track_history +cases=tests/cases/size5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,6 +20,14 @@ FRAME = 10240
 # five master epochs per code period, so that a slave restarts soon after a reset
 SHORT = 2048
 
+# the derivative is signed off at this size on every case of the released bench and on its own cases, which add the
+# checks of the sizes that differ
+DERIVATIVE = 5
+
+
+def derivative():
+    return model.CORRELATORS == DERIVATIVE
+
 
 def set_size(correlators):
     global SLAVES, NETWORK, EXTRA_SLOT, SHORT_SLOTS, SHORT_SLOT
@@ -51,6 +59,8 @@ OP_READ_DROPS = 14
 OP_SWEEP_DUMP = 15
 OP_WAITS = 16
 OP_MEAS_READY = 17
+OP_WRITTEN = 18
+OP_IDS = 19
 
 FLAG_RESET_DURING = 1
 FLAG_SPLIT = 2
@@ -62,11 +72,13 @@ LATENCY_PARTITION = 2
 LATENCY_PARTITION_HISTORY = 3
 LATENCY_SLOT = 4
 LATENCY_COMBINER_HISTORY = 5
+LATENCY_PARTITION_HELD = 7
 LATENCY_PARTITION_MEETING = 8
 
 # planning estimates of one access, in samples
 DURATION = {LATENCY_TOP: 14, LATENCY_PARTITION: 18, LATENCY_PARTITION_HISTORY: 22,
-            LATENCY_SLOT: 20, LATENCY_COMBINER_HISTORY: 16, LATENCY_NONE: 24, LATENCY_PARTITION_MEETING: 22}
+            LATENCY_SLOT: 20, LATENCY_COMBINER_HISTORY: 16, LATENCY_NONE: 24, LATENCY_PARTITION_HELD: 18,
+            LATENCY_PARTITION_MEETING: 22}
 
 # a planned reset waits this many samples after the previous action, which must be over by then
 RESET_GAP = 40
@@ -300,8 +312,10 @@ def cluster_windows(words, starts, slot_length, first_slot, last_slot):
         words[index] = sum((0x80 | ident) << (8 * k) for k, ident in enumerate(ids))
 
 
-def standard_starts(spacing=64, first=8100):
-    # partitions interleaved in the dump cluster
+def standard_starts(spacing=64, first=None):
+    # partitions interleaved in the dump cluster, which starts earlier when the network does not fit after 8,100
+    if first is None:
+        first = min(8100, FRAME - 140 - spacing * NETWORK)
     return {ident: first + spacing * ((ident % SLAVES) * 4 + ident // SLAVES) for ident in range(NETWORK)}
 
 
@@ -550,7 +564,7 @@ def quiet_check(plan, block):
                           if e.op in (OP_RESET, OP_SWEEP_DUMP, OP_DIV_SYNC) or e.flags & FLAG_RESET_DURING)
     for index, event in enumerate(plan.events):
         index_write = event.addr == HISTORY_INDEX or (event.addr >> 8 >= 4 and event.addr & 0xFF == P_HISTORY_INDEX)
-        if event.op == OP_WRITE and event.addr >> 8 in (0, 4, 5, 6, 7) and not index_write:
+        if event.op == OP_WRITE and event.addr >> 8 in (0, 4, 5, 6, 7) and not index_write and event.quiet != "strobe":
             if near(epochs, event.start - 2, event.deadline + 8):
                 problems.append(f"write {event.addr:#x} at {event.start} meets an epoch")
             if near(dump_samples, event.start - 8, event.deadline + model.LOOP_LATENCY + 8):
@@ -700,13 +714,15 @@ def period_window(plan, index, begin=120, end=7880):
 
 
 def case_workload(out, seed):
-    plan = Plan("workload", FRAME, FRAME, 4200)
+    # the register checks and the configuration grow with the network and must end before epoch 0
+    plan = Plan("workload", FRAME, FRAME, 4200 + 120 * (NETWORK - 24))
     rng = np.random.default_rng(seed)
     starts = standard_starts()
     slaves = standard_slaves(starts, rng)
     words = standard_slot_words(slot_count=52)
-    cluster_windows(words, starts, 200, 40, 52)
+    cluster_windows(words, starts, 200, min(starts.values()) // 200, 52)
     base = make_stream(plan, slaves, words, 200, 52, FAST_CODE_BASE / 2**32, seed)
+    end = min(7880, min(starts.values()) - 220)
     # one slave of each partition is stopped and started again with new fields
     restarted = [SLAVES * p + (2 * p + 1) % SLAVES for p in range(model.PARTITIONS)]
 
@@ -716,14 +732,14 @@ def case_workload(out, seed):
     plan.close()
 
     # slaves start in frame 0 and dump from the end of frame 1
-    plan.batch(*period_window(plan, 1))
+    plan.batch(*period_window(plan, 1, end=end))
     read_slots_served(plan)
     for ident in range(NETWORK):
         read_slave_state(plan, ident)
     plan.close()
 
     # the loops hold their frequencies at the dumps of frames 2, 4 and 6
-    plan.batch(*period_window(plan, 2))
+    plan.batch(*period_window(plan, 2, end=end))
     for ident in range(NETWORK):
         p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 0)
@@ -735,7 +751,7 @@ def case_workload(out, seed):
 
     # SEED and START of a running slave wait for its next start, CARRIER_BASE for its next dump. A slave whose
     # ENABLE is cleared stops at once and is armed again at the next epoch.
-    plan.batch(*period_window(plan, 3))
+    plan.batch(*period_window(plan, 3, end=end))
     for ident in range(NETWORK):
         read_offsets(plan, ident)
     for ident in range(1, NETWORK, 3):
@@ -757,7 +773,7 @@ def case_workload(out, seed):
     plan.close()
 
     # adaptation stops at epoch 5 and resumes at epoch 6
-    plan.batch(*period_window(plan, 4))
+    plan.batch(*period_window(plan, 4, end=end))
     for ident in range(NETWORK):
         p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 1 if ident in restarted else 2)
@@ -770,7 +786,7 @@ def case_workload(out, seed):
     write_loop_enable(plan, slaves, False, moved)
     plan.close()
 
-    plan.batch(*period_window(plan, 5))
+    plan.batch(*period_window(plan, 5, end=end))
     read_weights(plan)
     for ident in range(NETWORK):
         read_slave_state(plan, ident)
@@ -783,7 +799,7 @@ def case_workload(out, seed):
     plan.close()
 
     # the first records after the restart hold the sums from the start sample on
-    plan.batch(*period_window(plan, 6))
+    plan.batch(*period_window(plan, 6, end=end))
     write_loop_enable(plan, slaves, False, moved)
     for ident in sorted(set(range(0, NETWORK, 5)) | set(restarted)):
         p, s = divmod(ident, SLAVES)
@@ -1224,6 +1240,25 @@ def case_backpressure(out, seed):
         read_combiner_entry(plan, ident, 0)
         read_combiner_entry(plan, ident, 1, valid=False)
     plan.close()
+
+    # every slave has had eight measurements or more, so that every entry of the network is written
+    sweep = []
+    if derivative():
+        plan.batch(plan.cursor + 100, plan.epoch(15))
+        plan.write(HISTORY_INDEX, 0, model_write=False)
+        for index in range(32 * NETWORK):
+            ident = index >> 5
+            if index % 32 == 0:
+                clear_of_dump(ident)
+                read_register(plan, VALID_EPOCHS,
+                              lambda m, t, ident=ident: (lambda c: c[0] | (c[1] << 8))(m.valid_epochs(ident, t)),
+                              quiet=divmod(ident, SLAVES))
+            if index % 4 == 0:
+                clear_of_dump(ident)
+            sweep.append(read_combiner_word(plan, index))
+        plan.op(OP_WRITTEN, addr=HISTORY_DATA)
+        plan.close()
+
     length = plan.cursor + 200
     plan.batch(length - 100, length)
     plan.op(OP_END)
@@ -1231,6 +1266,9 @@ def case_backpressure(out, seed):
     plan.notes.append(f"corr_ready low for {hold_end - hold_start} samples, "
                       f"{(hold_end - hold_start) * 2 * 7.5193e-6:.3f} ms")
     finish(plan, base, length, out, extra=closed_windows)
+    unknown = [e.start for e in sweep if e.expect[1] != model.MASK32]
+    if unknown:
+        raise SystemExit(f"{plan.name}: {len(unknown)} combiner words read before their entry is written")
 
 
 def closed_windows(plan, block):
@@ -1530,6 +1568,8 @@ def case_nominal(out, seed, rounds=1):
 
     length = plan.cursor + 400
     plan.batch(length - 100, length)
+    if rounds == 2 and derivative():
+        plan.op(OP_IDS)
     plan.op(OP_END)
     plan.close()
     finish(plan, base, length, out)
@@ -1587,10 +1627,55 @@ def case_history_wait(out, seed):
     plan.close()
 
     length = plan.epoch(12) + 100
+    if derivative():
+        length = crowd_read(plan, slaves)
     plan.batch(length - 80, length)
     plan.op(OP_END)
     plan.close()
     finish(plan, base, length, out)
+
+
+def crowd_read(plan, slaves, start=1000, offset=9):
+    """Every slave is started again on one sample, and a word 0 read raised offset clk_loop edges after their
+    strobes meets the takes of the whole network. corr_ready is low, so every take holds the read off for three
+    edges, and the read must wait longer than a network of 24 slaves could hold it."""
+    plan.batch(plan.epoch(12) + 60, plan.epoch(13) - 60)
+    for slave in slaves:
+        p, s = divmod(slave["id"], SLAVES)
+        plan.write(partition_address(p, SLAVE_CTRL + s), 2 | (slave["start"] << 2))
+    for slave in slaves:
+        p, s = divmod(slave["id"], SLAVES)
+        plan.write(partition_address(p, SLAVE_CTRL + s), 3 | (start << 2))
+    plan.close()
+
+    # armed at epoch 13, the slaves dump together one code period after their start
+    crowd = plan.epoch(13) + start + FRAME
+    plan.batch(crowd - 400, crowd - 100)
+    plan.op(OP_CORR_READY, data=0)
+    plan.ready.append((plan.cursor - 4, 0))
+    plan.close()
+    other = 9
+    plan.batch(crowd - 60, crowd + 500)
+    plan.write(HISTORY_INDEX, other << 5, model_write=False)
+
+    def resolve(m, e):
+        value, mask, aux = entry_word(m, m.combiner_entry(other, 0, e.start), 0)
+        e.aux = (aux & ~0xFF) | LATENCY_NONE
+        return [value, mask, 3 + 3 * 24, 0], None
+    event = plan.read(HISTORY_DATA, cls=LATENCY_NONE, resolve=resolve)
+    event.start = crowd
+    event.deadline = crowd + 500
+    event.anchor = (0, 0)
+    event.timing = (1 << 17) | offset
+    plan.close()
+    plan.batch(crowd + 800, crowd + 1200)
+    plan.op(OP_CORR_READY, data=1)
+    plan.ready.append((plan.cursor - 4, 1))
+    plan.op(OP_READ_DROPS, duration=16, addr=CORR_DROPS, aux=LATENCY_TOP)
+    plan.close()
+    plan.notes.append(f"every slave dumps at sample {crowd}, and a word 0 read follows the strobes by {offset} "
+                      "clk_loop edges")
+    return crowd + 1400
 
 
 def index_widths(plan):
@@ -1702,7 +1787,9 @@ def partition_residual(plan, starts, seeds, rng, noise=1.6):
             "res_epoch": res_epoch, "res_mphase": res_mphase, "res_window": res_window}
 
 
-def emit_partition(plan, residual, taken, out):
+def emit_partition(plan, residual, taken, out, length=None):
+    """The stimulus holds one period of the residual, which is repeated up to the run length."""
+    length = plan.period if length is None else length
     folder = os.path.join(out, plan.name)
     os.makedirs(folder, exist_ok=True)
     packed = ((residual["res_epoch"] << 28) | (residual["res_mphase"] << 25) | (1 << 24)
@@ -1717,12 +1804,20 @@ def emit_partition(plan, residual, taken, out):
         words += e.words()
     write_hex(os.path.join(folder, "events.hex"), words, 8, f"{plan.name} timed actions, 12 words each")
     words = []
-    for d in taken:
-        words += [d["slave"], d["meas_code"], d["meas_carrier"], d["meas_freq"], d["sample"], d["meas_mref"]]
+    for index, d in enumerate(taken):
+        # records whose strobes come within two samples reach track_loop in one clk_loop cycle or in two, which the
+        # model does not follow. Served together, the lower slave goes first, so a higher one that the model puts
+        # first may come second.
+        later = taken[index + 1] if index + 1 < len(taken) else None
+        near = later is not None and later["slave"] < d["slave"] and 0 < later["sample"] - d["sample"] <= 2
+        # bit 17 marks a measurement that may not come
+        flags = int(near) | (int(d.get("optional", False)) << 1)
+        words += [d["slave"] | (flags << 16), d["meas_code"], d["meas_carrier"], d["meas_freq"], d["sample"],
+                  d["meas_mref"]]
     write_hex(os.path.join(folder, "corrections.hex"), words, 8,
               f"{plan.name} measurements in the order the port transfers them, six words each: slave, meas_code, "
               "meas_carrier, meas_freq, dump sample, meas_mref")
-    params = [plan.period, 0, plan.period, len(events), len(taken), plan.spacing, plan.preroll, model.CORRELATORS]
+    params = [plan.period, 0, length, len(events), len(taken), plan.spacing, plan.preroll, model.CORRELATORS]
     write_hex(os.path.join(folder, "params.hex"), params, 8,
               f"{plan.name}: period, stream offset, length, events, measurements, spacing, preroll, correlators")
 
@@ -1731,7 +1826,7 @@ def case_track_drops(out, seed):
     """meas_ready held low across the first and second dumps of the partition's slaves: the first measurement
     waits in the output register, every later one in its slave's slot, and each one that replaces an untaken one
     counts in MEAS_DROPS. Once meas_ready rises, the port gives the held word and then each slave's newest."""
-    preroll = 400
+    preroll = 160 + 40 * SLAVES
     starts = {s: 200 + 160 * s for s in range(SLAVES)}
     length = preroll + 2 * FRAME + max(starts.values()) + 700
     plan = Plan("track_drops", length, FRAME, preroll)
@@ -1803,7 +1898,7 @@ def case_track_armed(out, seed):
     output register while slot 4 is the lowest full slot. Slaves 0 and 1 are armed and not yet started when
     rst_smp_n is asserted: slave 1, whose START is 131,071, starts on the first sample after the reset, and slave
     0 waits for the next master epoch. SLOTS_SERVED is read before and after the reset."""
-    preroll = 400
+    preroll = 160 + 40 * SLAVES
     starts = {s: 200 + 160 * (SLAVES - 1 - s) for s in range(3, SLAVES)}
     starts[1] = model.MSAMPLE_LAST
     starts[0] = 600
@@ -1873,14 +1968,16 @@ def case_track_armed(out, seed):
     for k, _ in ready:
         assert all(abs(k - d) > 60 for d in samples), f"{plan.name}: meas_ready changes near a dump at {k}"
     dumped = {d["slave"]: d["sample"] for d in block.dumps}
-    assert sorted(dumped) == [0, 1, 3, 4, 5] and len(block.dumps) == 5, f"{plan.name}: dumps {dumped}"
+    assert sorted(dumped) == [0, 1] + list(range(3, SLAVES)) and len(block.dumps) == SLAVES - 1, \
+        f"{plan.name}: dumps {dumped}"
     assert all(dumped[s] == first[s] for s in range(3, SLAVES)), f"{plan.name}: dumps off their plan {dumped}"
     assert block.active[(0, late)][0][0] == reset_at + 1 + model.PARTITION_LOST_AFTER, \
         f"{plan.name}: slave {late} starts at {block.active[(0, late)]}"
     assert block.active[(0, waiting)][0][0] == restart, \
         f"{plan.name}: slave {waiting} starts at {block.active[(0, waiting)]}"
     taken = block.measurement_port(0, ready)
-    assert [d["slave"] for d in taken] == [5, 3, 4, late, waiting], [d["slave"] for d in taken]
+    order = [SLAVES - 1] + list(range(3, SLAVES - 1)) + [late, waiting]
+    assert [d["slave"] for d in taken] == order, [d["slave"] for d in taken]
     resolve_reads(plan, block)
     problems = quiet_check(plan, block)
     if problems:
@@ -1926,7 +2023,7 @@ def case_track_core_release(out, seed):
     seeds = {s: 1 + ((s * 389 + 77) % 16382) for s in range(SLAVES)}
 
     # residual codes from the samples the slaves start on in each stretch, slaves 4 and 5 idle
-    idle = {4: 900, 5: 1700}
+    idle = {s: 900 + 800 * (s - 4) for s in range(4, SLAVES)}
     stretches = [({s: starts[s] for s in starts}, 0)]
     stretches += [({s: segment["starts"][s] - preroll for s in starts}, segment["reset"]) for segment in segments]
     residual = None
@@ -1989,6 +2086,143 @@ def case_track_core_release(out, seed):
     return block
 
 
+def case_track_history(out, seed, rounds=2):
+    """Every ring position of every slave of a partition alone is written and read back. Before the slaves start,
+    every word of every slave block is read at its reset value, the unused words of each block are written and read
+    as 0, and the index register is written with all ones. The slaves then dump 33 times, so that each ring wraps
+    once, and are stopped, and the whole index range is read through HISTORY_INDEX and HISTORY_DATA.
+
+    In the two rounds that follow, the slaves run with LOOP_EN cleared, and each one's ENABLE is cleared by a write
+    that the testbench raises 3 samples before the dump sample, so that it lands on the clk_loop edge that captures
+    the dump sample or on the one before. The start sample's parity changes from round to round, so that an odd
+    slave is stopped once between its code wrap and its dump strobe. It then leaves no dump, and it must not dump on
+    the sample after it starts again. The dump of a stopped slave may or may not come."""
+    preroll = 2400
+    dumps = model.HISTORY_DUMPS + 1
+    starts = {s: 200 + 160 * s for s in range(SLAVES)}
+    last_dump = preroll + max(starts.values()) + dumps * FRAME
+    sweep_end = last_dump + 3000 + 8 * (1 << model.PARTITION_INDEX_BITS)
+    # a round arms the slaves at one epoch, stops them at their dumps five epochs later and arms them again two
+    # epochs after that
+    first = -(-(sweep_end - preroll) // SHORT) + 1
+    epochs = [first + 7 * r for r in range(rounds + 2)]
+    length = preroll + SHORT * epochs[-1] + max(starts.values()) + 400
+    plan = Plan("track_history", FRAME, SHORT, preroll)
+    rng = np.random.default_rng(seed)
+    seeds = {s: 1 + ((s * 389 + 77) % 16382) for s in range(SLAVES)}
+    # the codes repeat exactly every FRAME samples at the fast rate, so one period of the residual serves the run
+    residual = partition_residual(plan, starts, seeds, rng)
+    # the epoch before the preroll keeps the repeated epochs 2,048 samples apart across the period's end
+    residual["res_epoch"] = ((np.arange(FRAME) - preroll) % SHORT == 0).astype(np.int64)
+    played = {key: np.resize(value, length) for key, value in residual.items()}
+
+    plan.batch(20, preroll - 40)
+    for s in range(SLAVES):
+        for offset, value in ((SLAVE_CTRL, 0), (model.SLAVE_SEED, s + 1), (model.SLAVE_STATUS, 0),
+                              (model.CODE_OFFSET, 0), (model.CARRIER_OFFSET, 0)):
+            plan.read(partition_address(0, offset + s), value)
+    for s in range(SLAVES, model.SLAVE_BLOCK):
+        for offset in (SLAVE_CTRL, model.SLAVE_SEED):
+            plan.write(partition_address(0, offset + s), 0xFFFFFFFF)
+        for offset in (SLAVE_CTRL, model.SLAVE_SEED, model.SLAVE_STATUS, model.CODE_OFFSET, model.CARRIER_OFFSET):
+            plan.read(partition_address(0, offset + s), 0)
+    plan.write(partition_address(0, P_HISTORY_INDEX), 0xFFFFFFFF, model_write=False)
+    plan.read(partition_address(0, P_HISTORY_INDEX), model.PARTITION_MASK[P_HISTORY_INDEX])
+    plan.read(partition_address(0, P_HISTORY_DATA), 0, cls=LATENCY_PARTITION_HELD)
+    plan.read(partition_address(0, P_HISTORY_INDEX), 0)
+    plan.write(partition_address(0, LOOP_GAINS), GAINS[0])
+    plan.write(partition_address(0, CODE_BASE), FAST_CODE_BASE)
+    plan.write(partition_address(0, CARRIER_BASE), CARRIER_BASES[0])
+    for s in range(SLAVES):
+        plan.write(partition_address(0, model.SLAVE_SEED + s), seeds[s])
+    for s in range(SLAVES):
+        plan.write(partition_address(0, SLAVE_CTRL + s), 3 | (starts[s] << 2))
+    plan.close()
+    plan.batch(preroll + FRAME + max(starts.values()) + 300, preroll + 2 * FRAME - 300)
+    plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], aux=LATENCY_PARTITION)
+    plan.close()
+
+    # the slaves stopped after their last dump, so that no port A write or track_loop read meets the sweep
+    plan.batch(last_dump + 300, sweep_end)
+    for s in range(SLAVES):
+        plan.write(partition_address(0, SLAVE_CTRL + s), 0)
+    for s in range(SLAVES):
+        read_slave_state(plan, s, quiet=None)
+    plan.write(partition_address(0, P_HISTORY_INDEX), 0, model_write=False)
+    sweep = []
+    for index in range(1 << model.PARTITION_INDEX_BITS):
+        slave, position, word = index >> 6, (index >> 1) & 31, index & 1
+
+        def resolve(m, e, slave=slave, position=position, word=word):
+            record = m.partition_record(0, slave, position, e.start)
+            if record is None:
+                return 0, 0
+            return (record >> (32 * word)) & model.MASK32, model.MASK32
+        sweep.append(plan.read(partition_address(0, P_HISTORY_DATA), resolve=resolve, duration=8,
+                               cls=LATENCY_PARTITION_HELD if word else LATENCY_PARTITION_HISTORY))
+    plan.read(partition_address(0, P_HISTORY_INDEX), 0)
+    plan.op(OP_WRITTEN, addr=partition_address(0, P_HISTORY_DATA))
+    plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], aux=LATENCY_PARTITION)
+    plan.close()
+
+    # stops timed against the dumps; the model stops each slave 40 samples after its dump. The first round stops
+    # the slaves after their dumps, so that the loop update with LOOP_EN cleared sets every offset to its frequency.
+    stops = []
+    for r in range(rounds + 2):
+        parity = r % 2
+        plan.batch(max(plan.cursor, plan.epoch(epochs[r] - 1) + 40), plan.epoch(epochs[r]) - 40)
+        for s in range(SLAVES):
+            plan.write(partition_address(0, SLAVE_CTRL + s), 1 | ((starts[s] + parity) << 2))
+        plan.close()
+        if r == rounds + 1:
+            break
+        for s in range(SLAVES):
+            dump = plan.epoch(epochs[r] + 5) + starts[s] + parity
+            lead = -40 if r == 0 else 3
+            plan.batch(dump - 20, dump + 60)
+            plan.cursor = dump - lead
+            event = plan.op(OP_WRITE, duration=18, addr=partition_address(0, SLAVE_CTRL + s), data=0,
+                            aux=LATENCY_PARTITION, anchor=(0, s), quiet="strobe")
+            event.start = dump
+            plan.writes.append((dump + 40, event.addr, 0))
+            if r > 0:
+                stops.append((event, lead, s))
+            else:
+                event.anchor = None
+                event.start = dump + 40
+            plan.close()
+        plan.cursor = plan.epoch(epochs[r] + 5) + max(starts.values()) + 200
+    plan.batch(length - 100, length)
+    plan.op(OP_IDS)
+    plan.op(OP_END)
+    plan.close()
+
+    block = model.Block.partition_alone(played, plan.writes)
+    counts = [sum(1 for d in block.dumps if d["slave"] == s) for s in range(SLAVES)]
+    assert counts == [dumps + rounds + 1] * SLAVES, f"{plan.name}: dumps of each slave {counts}"
+    anchor_events(plan, block)
+    stopped = set()
+    for event, lead, s in stops:
+        stopped.add((s, event.start))
+        event.start -= lead
+    taken = block.measurement_port(0, [])
+    for d in taken:
+        d["optional"] = (d["slave"], d["sample"]) in stopped
+    assert sum(d["optional"] for d in taken) == rounds * SLAVES, f"{plan.name}: stopped dumps"
+    resolve_reads(plan, block)
+    known = sum(1 for e in sweep if e.expect[1] == model.MASK32)
+    assert known == 2 * model.HISTORY_DUMPS * SLAVES, f"{plan.name}: {known} history words written"
+    problems = quiet_check(plan, block)
+    if problems:
+        raise SystemExit(f"{plan.name}: " + "; ".join(problems[:10]))
+    emit_partition(plan, residual, taken, out, length)
+    exponents = sorted({d["record"] >> 60 for d in block.dumps})
+    print(f"{plan.name}: {length} samples, {len(block.dumps)} dumps, {len(taken)} measurements taken, {known} "
+          f"history words written, {rounds} rounds of stops at the dumps, {len(plan.events)} events, exponents "
+          f"{exponents}")
+    return block
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -2010,6 +2244,11 @@ SIZE_CASES = {
     "collisions": case_collisions,
 }
 
+DERIVATIVE_CASES = {
+    "track_history": case_track_history,
+}
+
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -2024,7 +2263,7 @@ def main():
         out = args.out or os.path.join(ROOT, "tests", "cases")
     else:
         set_size(args.correlators)
-        cases = SIZE_CASES
+        cases = dict(CASES, **SIZE_CASES, **DERIVATIVE_CASES) if derivative() else SIZE_CASES
         out = args.out or os.path.join(ROOT, "tests", "cases", f"size{args.correlators}")
     names = args.cases or list(cases)
     for name in names:

@@ -28,6 +28,8 @@ module psync_tb;
   localparam int OP_SWEEP_DUMP = 15;
   localparam int OP_WAITS = 16;
   localparam int OP_MEAS_READY = 17;
+  localparam int OP_WRITTEN = 18;
+  localparam int OP_IDS = 19;
 
   localparam int FLAG_RESET_DURING = 1;
   localparam int FLAG_SPLIT = 2;
@@ -53,14 +55,27 @@ module psync_tb;
   localparam logic [11:0] REG_CORR_DROPS = 12'h009;
   localparam logic [11:0] REG_HISTORY_INDEX = 12'h00A;
   localparam logic [11:0] REG_HISTORY_DATA = 12'h00B;
-  localparam logic [31:0] ID_VALUE = {8'h50, 8'h53, 8'(PARTITIONS), 8'(CORRELATORS)};
+
+  // sizes by CORRELATORS from the interface specification's table, so that no check follows the package
+  localparam int SIZE_SLAVES = CORRELATORS == 5 ? 10 : CORRELATORS == 4 ? 8 : 6;
+  localparam int SIZE_NETWORK = CORRELATORS == 5 ? 40 : CORRELATORS == 4 ? 32 : 24;
+  localparam logic [31:0] SIZE_ID = CORRELATORS == 5 ? 32'h5053_0405 : CORRELATORS == 4 ? 32'h5053_0404 :
+                                    32'h5053_0403;
+  localparam int SIZE_SLOTS_STEP = CORRELATORS == 5 ? 5 : CORRELATORS == 4 ? 4 : 3;
+  localparam int SIZE_BLOCK = CORRELATORS == 5 ? 16 : 8;
+  localparam int SIZE_PARTITION_INDEX_LAST = CORRELATORS == 5 ? 1023 : 511;
+  localparam int SIZE_TOP_INDEX_LAST = CORRELATORS == 5 ? 2047 : 1023;
+  localparam int SIZE_RECORDS = CORRELATORS == 5 ? 320 : CORRELATORS == 4 ? 256 : 192;
+  localparam int SIZE_ENTRIES = CORRELATORS == 5 ? 320 : CORRELATORS == 4 ? 256 : 192;
+
+  localparam logic [31:0] ID_VALUE = SIZE_ID;
 
   // history indices {slave, dump[4:0], word} and {id, epoch[2:0], word[1:0]}, and the slave block spacing
-  localparam int PARTITION_INDEX_BITS = $clog2(SLAVES) + 6;
-  localparam int TOP_INDEX_BITS = $clog2(NETWORK_SLAVES) + 5;
+  localparam int PARTITION_INDEX_BITS = $clog2(SIZE_PARTITION_INDEX_LAST + 1);
+  localparam int TOP_INDEX_BITS = $clog2(SIZE_TOP_INDEX_LAST + 1);
   localparam int PARTITION_WORDS = 2 ** PARTITION_INDEX_BITS;
   localparam int TOP_WORDS = 2 ** TOP_INDEX_BITS;
-  localparam int SLAVE_BLOCK = 2 ** $clog2(SLAVES);
+  localparam int SLAVE_BLOCK = SIZE_BLOCK;
   localparam logic [11:0] SLAVE_STATUS_FIRST = 12'h410 + 12'(2 * SLAVE_BLOCK);
 
   // ports
@@ -168,6 +183,9 @@ module psync_tb;
   bit combiner_known [0:TOP_WORDS-1];
   logic [31:0] partition_last [0:PARTITIONS*PARTITION_WORDS-1];
   bit partition_known [0:PARTITIONS*PARTITION_WORDS-1];
+  bit combiner_checked [0:TOP_WORDS-1];
+  bit partition_checked [0:PARTITIONS*PARTITION_WORDS-1];
+  bit ids_seen [0:63];
   bit stamp_known [0:1023];
   logic [16:0] stamp_base [0:1023];
   int meeting_waits [0:PARTITIONS-1];
@@ -525,7 +543,7 @@ module psync_tb;
   // the combiner takes that a read may meet, as the case gives them in the reset word of a read without a reset
   function automatic int takes_of(int e);
     if (events[EVENT_WORDS * e + 2][0] || events[EVENT_WORDS * e + 10] == 0)
-      return NETWORK_SLAVES;
+      return SIZE_NETWORK;
     return events[EVENT_WORDS * e + 10];
   endfunction
 
@@ -628,6 +646,7 @@ module psync_tb;
                                           logic [23:0] freq);
     int i;
     received++;
+    ids_seen[slave] = 1'b1;
     if (verbose)
       $display("BENCH NOTE correction %0d of slave %0d at sample %0d: %h %h %h", received, slave, smp_index, code,
                carrier, freq);
@@ -776,11 +795,13 @@ module psync_tb;
     logic [31:0] rdata;
     int latency;
     int cls;
+    int index;
     logic [11:0] addr;
     logic [31:0] reset_field;
     addr = events[EVENT_WORDS * e + 3][11:0];
     cls = latency_subclass(events[EVENT_WORDS * e + 11][3:0], addr);
     reset_field = events[EVENT_WORDS * e + 10];
+    index = history_index(addr);
     if (events[EVENT_WORDS * e + 2][0]) begin
       fork
         access(write, addr, events[EVENT_WORDS * e + 4], rdata, latency);
@@ -797,9 +818,80 @@ module psync_tb;
     check_latency(cls, latency, addr);
     if (cls == 0 && !write)
       check_history_wait(addr, latency, takes_of(e));
-    if (!write)
+    if (!write && events[EVENT_WORDS * e + 7] != 0) begin
+      if (latency <= events[EVENT_WORDS * e + 7])
+        fail($sformatf("read of %h acknowledged after %0d clk_loop edges, the takes that meet it hold it off for more than %0d",
+                       addr, latency, events[EVENT_WORDS * e + 7]));
+      else
+        pass_check();
+    end
+    if (!write) begin
       check_read(addr, rdata, events[EVENT_WORDS * e + 5], events[EVENT_WORDS * e + 6], events[EVENT_WORDS * e + 11]);
+      if (!events[EVENT_WORDS * e + 2][0])
+        mark_checked(addr, index, rdata, events[EVENT_WORDS * e + 5], events[EVENT_WORDS * e + 6],
+                     events[EVENT_WORDS * e + 11]);
+    end
   endtask
+
+  // history words compared in full, by index: -1 for other addresses, partitions after the combiner
+  function automatic int history_index(logic [11:0] addr);
+    if (addr == REG_HISTORY_DATA)
+      return int'(top_index);
+    if (addr[11:8] >= 4'd4 && addr[11:8] <= 4'd7 && addr[7:0] == 8'h02)
+      return TOP_WORDS + PARTITION_WORDS * (addr[11:8] - 4) + int'(partition_index[addr[11:8] - 4]);
+    return -1;
+  endfunction
+
+  function automatic void mark_checked(logic [11:0] addr, int index, logic [31:0] actual, logic [31:0] expected,
+                                       logic [31:0] mask, logic [31:0] aux);
+    if (index < 0 || mask != 32'hFFFF_FFFF || aux[16] || actual != expected)
+      return;
+    if (index < TOP_WORDS)
+      combiner_checked[index] = 1'b1;
+    else
+      partition_checked[index - TOP_WORDS] = 1'b1;
+  endfunction
+
+  // every word of the written entries or records was compared with the model
+  function automatic void check_written(logic [11:0] addr);
+    int count;
+    int expected;
+    count = 0;
+    if (addr == REG_HISTORY_DATA) begin
+      expected = 4 * SIZE_ENTRIES;
+      for (int i = 0; i < expected; i++)
+        count += combiner_checked[i];
+    end else begin
+      expected = 2 * SIZE_RECORDS;
+      for (int i = 0; i < expected; i++)
+        count += partition_checked[PARTITION_WORDS * (addr[11:8] - 4) + i];
+    end
+    $display("BENCH NOTE %0d of the %0d written history words behind %h compared", count, expected, addr);
+    if (count != expected)
+      fail($sformatf("%0d of the %0d words of index 0 to %0d behind %h compared with written contents", count,
+                     expected, expected - 1, addr));
+    else
+      pass_check();
+  endfunction
+
+  // network slave IDs, or slaves of a partition alone, taken at the port
+  function automatic void check_ids(int count);
+    int missing;
+    int beyond;
+    missing = 0;
+    beyond = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (i < count && !ids_seen[i])
+        missing++;
+      if (i >= count && ids_seen[i])
+        beyond++;
+    end
+    if (missing != 0 || beyond != 0)
+      fail($sformatf("%0d of IDs 0 to %0d never taken at the port, %0d IDs from %0d up taken", missing, count - 1,
+                     beyond, count));
+    else
+      pass_check();
+  endfunction
 
   task automatic do_slots(int e);
     logic [31:0] rdata;
@@ -827,16 +919,16 @@ module psync_tb;
       slots_total += delta;
       slots_cycles += cycles;
     end
-    if (delta != 2 * CORRELATORS * (cycles - lost))
+    if (delta != 2 * SIZE_SLOTS_STEP * (cycles - lost))
       fail($sformatf("SLOTS_SERVED of partition %0d rose by %0d in %0d clk_smp cycles with %0d lost, expected %0d", p,
-                     delta, cycles, lost, 2 * CORRELATORS * (cycles - lost)));
+                     delta, cycles, lost, 2 * SIZE_SLOTS_STEP * (cycles - lost)));
     else
       pass_check();
   endtask
 
   task automatic do_figure();
     real percent;
-    percent = 100.0 * real'(slots_total) / (real'(SLAVES) * real'(slots_cycles));
+    percent = 100.0 * real'(slots_total) / (real'(SIZE_SLAVES) * real'(slots_cycles));
     $display("FIGURE slave_update_pct %0.2f", percent);
     $display("FIGURE correction_latency_loop_edges %0d", latency_max);
     if (percent < 100.0)
@@ -1119,6 +1211,8 @@ module psync_tb;
         OP_READ_DROPS: do_read_drops();
         OP_SWEEP_DUMP: do_sweep_dump(e);
         OP_WAITS: do_waits(e);
+        OP_WRITTEN: check_written(events[EVENT_WORDS * e + 3][11:0]);
+        OP_IDS: check_ids(SIZE_NETWORK);
         OP_END: begin
           finish_checks();
           finish_run("end of case");
@@ -1172,12 +1266,21 @@ module psync_tb;
     for (int c = 0; c < 16; c++) begin
       latency_seen[c] = 0;
     end
-    for (int i = 0; i < TOP_WORDS; i++)
+    if (SLAVES != SIZE_SLAVES || NETWORK_SLAVES != SIZE_NETWORK)
+      fail($sformatf("psync_pkg gives %0d slaves per partition and %0d in the network at CORRELATORS = %0d, the interface %0d and %0d",
+                     SLAVES, NETWORK_SLAVES, CORRELATORS, SIZE_SLAVES, SIZE_NETWORK));
+    for (int i = 0; i < TOP_WORDS; i++) begin
       combiner_known[i] = 1'b0;
+      combiner_checked[i] = 1'b0;
+    end
+    for (int i = 0; i < 64; i++)
+      ids_seen[i] = 1'b0;
     for (int i = 0; i < 1024; i++)
       stamp_known[i] = 1'b0;
-    for (int i = 0; i < PARTITIONS * PARTITION_WORDS; i++)
+    for (int i = 0; i < PARTITIONS * PARTITION_WORDS; i++) begin
       partition_known[i] = 1'b0;
+      partition_checked[i] = 1'b0;
+    end
     for (int p = 0; p < PARTITIONS; p++)
       partition_index[p] = '0;
     for (int s = 0; s < 64; s++) begin
@@ -1329,7 +1432,7 @@ module psync_tb;
       if (!a_rst_core_n)
         a_served = 0;
       else if (a_captured)
-        a_served += CORRELATORS;
+        a_served += SIZE_SLOTS_STEP;
       if (smp_rose)
         a_captured = a_rst_smp_n && a_res_valid;
       #(period_ns / 2.0);
@@ -1346,8 +1449,8 @@ module psync_tb;
 
   task automatic alone_drive(int index);
     logic [31:0] word;
-    word = index < period ? stimulus[index] : 32'd0;
-    a_res_valid = index < period;
+    word = index < run_length ? stimulus[index % period] : 32'd0;
+    a_res_valid = index < run_length;
     a_res_epoch = word[28];
     a_res_mphase = word[27:25];
     a_res_window = word[8 +: SLAVES];
@@ -1385,17 +1488,52 @@ module psync_tb;
     a_ready_before = a_meas_ready;
   endfunction
 
+  function automatic logic [83:0] alone_expected(int n);
+    int i;
+    i = CORRECTION_WORDS * n;
+    return {corrections[i + 1][23:0], corrections[i + 2][15:0], corrections[i + 3][23:0], corrections[i + 5][19:0]};
+  endfunction
+
   function automatic void alone_take(logic [3:0] slave, logic [83:0] word);
     int i;
     logic [83:0] expected;
     i = CORRECTION_WORDS * a_taken;
     if (verbose)
       $display("BENCH NOTE measurement %0d of slave %0d at sample %0d: %h", a_taken, slave, smp_index, word);
+    ids_seen[slave] = 1'b1;
     if (a_taken >= correction_count) begin
       fail($sformatf("unexpected measurement of slave %0d: %h", slave, word));
       return;
     end
-    expected = {corrections[i + 1][23:0], corrections[i + 2][15:0], corrections[i + 3][23:0], corrections[i + 5][19:0]};
+    expected = alone_expected(a_taken);
+    // the case marks measurements that may not come, after a stop that may fall before the dump, and the word
+    // skips them only when it is the one after them
+    if (slave != corrections[i][3:0] || word != expected) begin
+      int j;
+      j = a_taken;
+      while (j + 1 < correction_count && corrections[CORRECTION_WORDS * j][17] &&
+             !(slave == corrections[CORRECTION_WORDS * (j + 1)][3:0] && word == alone_expected(j + 1)))
+        j++;
+      if (j + 1 < correction_count && corrections[CORRECTION_WORDS * j][17]) begin
+        for (int k = a_taken; k <= j; k++)
+          $display("BENCH NOTE measurement %0d of slave %0d did not come", k, corrections[CORRECTION_WORDS * k][3:0]);
+        a_taken = j + 1;
+        i = CORRECTION_WORDS * a_taken;
+        expected = alone_expected(a_taken);
+      end
+    end
+    // the case marks a measurement that may trade places with the next one
+    if ((slave != corrections[i][3:0] || word != expected) && corrections[i][16] && a_taken + 1 < correction_count &&
+        slave == corrections[i + CORRECTION_WORDS][3:0] && word == alone_expected(a_taken + 1)) begin
+      for (int w = 0; w < CORRECTION_WORDS; w++) begin
+        logic [31:0] swap;
+        swap = corrections[i + w];
+        corrections[i + w] = corrections[i + CORRECTION_WORDS + w];
+        corrections[i + CORRECTION_WORDS + w] = swap;
+      end
+      expected = alone_expected(a_taken);
+      $display("BENCH NOTE measurements %0d and %0d came in the other order", a_taken, a_taken + 1);
+    end
     if (slave != corrections[i][3:0] || word != expected)
       fail($sformatf("measurement %0d is slave %0d {code, carrier, freq, mref} %h, expected slave %0d %h (dump at sample %0d)",
                      a_taken, slave, word, corrections[i][3:0], expected, corrections[i + 4]));
@@ -1448,24 +1586,43 @@ module psync_tb;
   task automatic alone_events();
     logic [31:0] rdata;
     int edges;
+    int expected;
+    int index;
+    logic [PARTITION_INDEX_BITS-1:0] alone_index;
+    alone_index = '0;
     for (int e = 0; e < event_count; e++) begin
       int op;
       logic [31:0] reset_field;
+      logic [7:0] addr;
       op = events[EVENT_WORDS * e + 2][31:24];
+      addr = events[EVENT_WORDS * e + 3][7:0];
       wait_sample(events[EVENT_WORDS * e]);
       case (op)
         OP_WRITE, OP_READ: begin
-          alone_access(op == OP_WRITE, events[EVENT_WORDS * e + 3][7:0], events[EVENT_WORDS * e + 4], rdata, edges);
-          // the partition raises cfg_ack on the clk_loop edge that first samples cfg_req
-          if (edges != 1)
-            fail($sformatf("partition address %h acknowledged after %0d clk_loop edges, expected 1",
-                           events[EVENT_WORDS * e + 3][7:0], edges));
+          index = TOP_WORDS + int'(alone_index);
+          alone_access(op == OP_WRITE, addr, events[EVENT_WORDS * e + 4], rdata, edges);
+          // the partition raises cfg_ack on the clk_loop edge that first samples cfg_req, and a word 0 history read
+          // two edges later, after the SRAM read
+          expected = events[EVENT_WORDS * e + 11][3:0] == LATENCY_PARTITION_HISTORY ? 3 : 1;
+          if (edges != expected)
+            fail($sformatf("partition address %h acknowledged after %0d clk_loop edges, expected %0d", addr, edges,
+                           expected));
           else
             pass_check();
-          if (op == OP_READ)
+          if (op == OP_READ) begin
             check_read(events[EVENT_WORDS * e + 3][11:0], rdata, events[EVENT_WORDS * e + 5],
                        events[EVENT_WORDS * e + 6], 32'd0);
+            if (addr == 8'h02)
+              mark_checked(events[EVENT_WORDS * e + 3][11:0], index, rdata, events[EVENT_WORDS * e + 5],
+                           events[EVENT_WORDS * e + 6], 32'd0);
+          end
+          if (op == OP_WRITE && addr == 8'h01)
+            alone_index = events[EVENT_WORDS * e + 4][PARTITION_INDEX_BITS-1:0];
+          if (op == OP_READ && addr == 8'h02)
+            alone_index = alone_index + 1'b1;
         end
+        OP_WRITTEN: check_written(events[EVENT_WORDS * e + 3][11:0]);
+        OP_IDS: check_ids(SIZE_SLAVES);
         OP_MEAS_READY: a_ready_level = events[EVENT_WORDS * e + 4][0];
         OP_SLOTS: begin
           alone_access(1'b0, 8'h00, 32'd0, rdata, edges);
@@ -1493,8 +1650,10 @@ module psync_tb;
             a_rst_core_n = 1'b0;
           if (reset_field[1])
             a_rst_smp_n = 1'b0;
-          if (reset_field[2])
+          if (reset_field[2]) begin
             a_rst_loop_n = 1'b0;
+            alone_index = '0;
+          end
           repeat (reset_field[31:16]) @(posedge a_clk_core);
           #1;
           a_rst_core_n = 1'b1;
@@ -1508,6 +1667,8 @@ module psync_tb;
             pass_check();
         end
         OP_END: begin
+          while (a_taken < correction_count && corrections[CORRECTION_WORDS * a_taken][17])
+            a_taken++;
           if (a_taken != correction_count)
             fail($sformatf("%0d of %0d measurements taken", a_taken, correction_count));
           else
