@@ -7,6 +7,8 @@ run = "c5"
 # the routed top after its engineering changes (flow/psync/eco.tcl); base is the flow's own result
 variant = "eco"
 views = "build/flow/$run/views"
+# the partition's own sign-off, which the levels check reads
+track_report = "build/signoff/psync_track_c5/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -20,7 +22,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # the hardened partition at five correlators, from its own flow run and sign-off
 [[macro]]
 name = "psync_track"
-report = "build/signoff/psync_track_c5/report.json"
+report = "$track_report"
 lef = "$views/psync_track.lef"
 gds = "build/flow/$run/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds"
 lib = { slow = "$views/psync_track_slow.lib", typical = "$views/psync_track_typ.lib", fast = "$views/psync_track_fast.lib" }
