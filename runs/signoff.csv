@@ -28,3 +28,16 @@ psync_track,setup_slack_ns,0.418631
 psync_track,synth_cells,41881
 psync_track,timed_endpoints,27260
 psync_track,wire_length_um,2.19119e+06
+psync_track_c5,bench_correction_latency_loop_edges,11
+psync_track_c5,bench_slave_update_pct,100
+psync_track_c5,cell_area_um2,1.1959e+06
+psync_track_c5,core_area_um2,2.47776e+06
+psync_track_c5,die_area_um2,2.52597e+06
+psync_track_c5,excepted_endpoints,0
+psync_track_c5,exceptions,5
+psync_track_c5,hold_slack_ns,0.013326
+psync_track_c5,period_ns,7.5193
+psync_track_c5,power_mw,73.0542
+psync_track_c5,setup_slack_ns,0.011618
+psync_track_c5,timed_endpoints,43443
+psync_track_c5,wire_length_um,3.56137e+06
