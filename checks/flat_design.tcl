@@ -29,7 +29,7 @@ switch -- $corner {
   }
 }
 read_liberty [input $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
-foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+foreach sram $::env(CHECK_SRAMS) {
   read_liberty [input $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib]
 }
 

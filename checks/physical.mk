@@ -1,6 +1,6 @@
 # inputs: full sign-off runs of both levels, and the flow's databases
-TRACK_SIGNOFF ?= build/signoff/psync_track
-TOP_SIGNOFF ?= build/signoff/psync
+TRACK_SIGNOFF ?= build/signoff/$(TRACK_LEVEL)
+TOP_SIGNOFF ?= build/signoff/$(TOP_LEVEL)
 TRACK_NETLIST ?= $(TRACK_SIGNOFF)/layout/final.v
 TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 TRACK_SPEF_slow ?= $(TRACK_SIGNOFF)/parasitics/slow_1p08V_125C.spef
@@ -30,7 +30,7 @@ START_TOLERANCE ?= 1.0
 CHANNEL_LIMIT ?= 40.0
 ASPECT_LIMIT ?= 1.5
 
-CHECKS_OUT = build/checks
+CHECKS_OUT = build/checks$(LEVEL)
 CHECK_THREADS ?= 3
 CHECK_MODES ?= func shift
 CHECK_CORNERS ?= slow fast
@@ -48,7 +48,8 @@ check_run = mkdir -p $(CHECKS_OUT)/$(1); \
 
 flat_settings = CHECK_CORNER=$(1) SIGNOFF_MODE=$(2) TRACK_NETLIST=$(TRACK_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
   TRACK_SPEF=$(TRACK_SPEF_$(1)) TOP_SPEF=$(TOP_SPEF_$(1)) TRACK_SDC=flow/psync_track/psync_track.sdc \
-  TOP_SDC=flow/psync/psync.sdc TOP_SIGNOFF=$(TOP_SIGNOFF) TRACK_INSTANCES="u_track0 u_track1 u_track2 u_track3"
+  TOP_SDC=flow/psync/psync.sdc TOP_SIGNOFF=$(TOP_SIGNOFF) TRACK_INSTANCES="u_track0 u_track1 u_track2 u_track3" \
+  CHECK_SRAMS="$(CHECK_SRAMS)"
 
 .PHONY: flat-timing clock-report hold-buffers utilization own-physical
 
@@ -72,7 +73,7 @@ clock-report:
 hold-buffers:
 	@status=0; \
 	$(call check_run,hold_buffers,psync_track,$(OPENROAD_CHECK),LEVEL_ODB=$(TRACK_FINAL_ODB) \
-	  FLOW_LOGS=$(TRACK_FLOW_LOGS) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT)) \
+	  FLOW_LOGS="$(TRACK_FLOW_LOGS)" HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT)) \
 	$(call check_run,hold_buffers,psync,$(OPENROAD_CHECK),LEVEL_ODB=$(TOP_FINAL_ODB) \
 	  FLOW_LOGS="$(TOP_FLOW_LOGS)" HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT)) \
 	exit $$status
@@ -92,3 +93,15 @@ own-physical:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# the floorplan check on the partition's floorplan database, from synthesis and floorplan alone: pins, macros,
+# rows against the keep-outs, layers and settings, with no chain, since placement stitches them
+.PHONY: check-floorplan-early
+check-floorplan-early:
+	$(call ORFS,psync_track) $(TRACK_RESULTS)/2_floorplan.odb
+	$(call ORFS,psync_track) check-floorplan STAGE=2_floorplan
+
+# the same on the derivative at five correlators, as one step for the step runner
+.PHONY: check-floorplan-early-c5
+check-floorplan-early-c5:
+	$(MAKE) --no-print-directory check-floorplan-early CORRELATORS=5

@@ -1,14 +1,13 @@
 # tools and models
-SIM_DIR = build/sim
+SIM_DIR = build/sim$(LEVEL)
 SIM_RUN = checks/sim_run.sh
-SIM_IVERILOG = iverilog -g2012 -DFUNCTIONAL
+SIM_IVERILOG = iverilog -g2012 -DFUNCTIONAL $(CHECK_DEFINES)
 SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_KIT_CELLS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIM_UDP = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SIM_DELAYED_CELLS = $(SIM_DIR)/cells/sg13g2_stdcell_q.v
 SIM_GATE_CELLS = $(SIM_DELAYED_CELLS)
-SIM_SRAMS = 2P_256x32 1P_256x32 1P_256x64
-SIM_SRAM_MODELS = $(foreach macro,$(SIM_SRAMS),$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+SIM_SRAM_MODELS = $(foreach macro,$(CHECK_SRAMS),$(SIM_KIT)/sg13g2_sram/verilog/$(macro).v) \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_RTL_FILES = rtl/psync_pkg.sv $(filter-out rtl/psync_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -63,7 +62,7 @@ divider-sim-netlist:
 # four-state reset; Icarus cannot read the partition RTL, so the RTL is first elaborated by Yosys into
 # word-level cells, whose simulation library is at least as pessimistic about X as the RTL
 SIM_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach macro,$(SIM_SRAMS),$(SIM_KIT)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
+  $(foreach macro,$(CHECK_SRAMS),$(SIM_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 SIM_YOSYS_SIMLIB = $(shell yosys-config --datdir 2>/dev/null)/simlib.v
 RESET_NETLIST ?= $(call sim_top,1_2_yosys.v)
 RESET_TRACK_NETLIST ?= $(call sim_latest,$(TRACK_RESULTS),1_2_yosys.v)
@@ -73,7 +72,7 @@ RESET_TRACK_VERILOG = $(call sim_verilog,$(RESET_TRACK_NETLIST),$(SIM_DIR)/reset
 reset-sim:
 	@$(SIM_RUN) --step elaboration $@ $(SIM_DIR)/reset/elaborate.log 300 \
 	  yosys -q -p "$(foreach lib,$(SIM_LIBERTY),read_liberty -lib $(lib);) \
-	  read_slang --keep-hierarchy --compat=vcs --ignore-assertions --top psync $(SIM_RTL_FILES); \
+	  read_slang --keep-hierarchy --compat=vcs --ignore-assertions $(CHECK_DEFINES) --top psync $(SIM_RTL_FILES); \
 	  setattr -unset init; proc; opt_clean; write_verilog -noexpr -noattr $(SIM_DIR)/reset/psync_rtl.v"
 	@$(SIM_RUN) --step compile $@ $(SIM_DIR)/reset/rtl_compile.log 300 \
 	  $(SIM_IVERILOG) -s reset_x_tb -o $(SIM_DIR)/reset/rtl.vvp tb/reset_x_tb.sv $(SIM_DIR)/reset/psync_rtl.v \

@@ -1,4 +1,4 @@
-# holds the placed partition and the flow's settings to the floorplan and scan plan; any miss fails
+# holds the partition, floorplanned or placed, and the flow's settings to the floorplan and scan plan; any miss fails
 set odb $::env(FLOORPLAN_ODB)
 set failures {}
 proc miss {text} {
@@ -14,6 +14,13 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# a database ahead of global placement has its cells unplaced and its chains not yet stitched
+set stage [file rootname [file tail $odb]]
+set unplaced [regexp {^[12]_} $stage]
+if {$unplaced} {
+  puts "floorplan: $stage is ahead of placement, so only rows are held to the keep-outs and no scan chain is traced"
+}
 
 # settings
 set settings {
@@ -60,8 +67,8 @@ puts [format "floorplan: utilization now %.2f%% with %d instances" [expr {100 * 
 
 # macros: history SRAMs at the west edge, low word near (south, MX), high word far (north, R0), pins facing the logic
 set expected {
-  u_history/u_memory_low/u_sram {MX south}
-  u_history/u_memory_high/u_sram {R0 north}
+  u_history/*u_memory_low/u_sram {MX south}
+  u_history/*u_memory_high/u_sram {R0 north}
 }
 lassign $::env(MACRO_PLACE_HALO) keepout_x keepout_y
 set keepouts {}
@@ -125,13 +132,15 @@ if {$macros != 2} {
 }
 
 # keep-outs: no row inside a macro's keep-out, and no cell there once legalized (in memory only)
-if {[catch {detailed_placement} message]} {
+# before placement the only placed cells are tie cells at the macro pins, which placement moves, and legalizing
+# the unplaced rest does not finish, so cells are held from placement on
+if {!$unplaced && [catch {detailed_placement} message]} {
   miss "keep-out: legalization failed: $message"
 }
 foreach {name area} $keepouts {
   lassign $area x0 y0 x1 y1
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {$unplaced || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
@@ -182,6 +191,13 @@ foreach bterm [$block getBTerms] {
   lappend signal_x [list $x $name]
 }
 set signal_x [lsort -integer -index 0 $signal_x]
+
+# one res_window pin for each slave, two a correlator; the flow passes CORRELATORS only to a derivative
+set correlators [expr {[info exists ::env(CORRELATORS)] ? $::env(CORRELATORS) : 3}]
+set windows [llength [lsearch -all -regexp -index 1 $signal_x {^res_window\[\d+\]$}]]
+if {$windows != 2 * $correlators} {
+  miss "pins: $windows res_window pins, the plan has [expr {2 * $correlators}] at $correlators correlators"
+}
 set count [llength $signal_x]
 foreach clock {clk_core clk_smp clk_loop} {
   set position [lsearch -index 1 $signal_x $clock]
@@ -249,77 +265,80 @@ proc through_buffers {net} {
   return $loads
 }
 
-set chained 0
-set lengths {}
-for {set chain 0} {$chain < 4} {incr chain} {
-  set input [$block findBTerm scan_in\[$chain\]]
-  set output [$block findBTerm scan_out\[$chain\]]
-  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
-    miss "scan: chain $chain has no ports"
-    continue
+# chains, once placement has stitched them
+if {!$unplaced} {
+  set chained 0
+  set lengths {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set input [$block findBTerm scan_in\[$chain\]]
+    set output [$block findBTerm scan_out\[$chain\]]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
+      miss "scan: chain $chain has no ports"
+      continue
+    }
+    set net [$input getNet]
+    set length 0
+    set domain ""
+    set last ""
+    set ended 0
+    while {!$ended} {
+      set next ""
+      foreach iterm [through_buffers $net] {
+        if {$iterm eq $output} {
+          set ended 1
+          continue
+        }
+        if {$iterm in [$block getBTerms]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {($master in $twins && $pin eq "SCD") || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$ended} {
+        break
+      }
+      if {$next eq ""} {
+        miss "scan: chain $chain breaks after [expr {$last eq "" ? "its input" : [$last getName]}]"
+        break
+      }
+      if {[[$next getMaster] getName] eq "sg13g2_dllrq_1"} {
+        set domain ""
+      } else {
+        set here [clock_domain [[$next findITerm CLK] getNet] $roots]
+        if {$domain ne "" && $here ne $domain} {
+          miss "scan: chain $chain passes from $domain to $here at [$next getName] without a lockup latch"
+        }
+        set domain $here
+        incr length
+        set last $next
+      }
+      set net [[$next findITerm Q] getNet]
+      if {$net eq "NULL" || $length > $registers} {
+        miss "scan: chain $chain stops at [$next getName]"
+        break
+      }
+    }
+    if {$ended && $last ne ""} {
+      set data [[$last findITerm D] getNet]
+      foreach iterm [expr {$data eq "NULL" ? {} : [$data getITerms]}] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+          miss "scan: chain $chain ends on the synchronizer first stage [$last getName]"
+        }
+      }
+    }
+    incr chained $length
+    lappend lengths $length
   }
-  set net [$input getNet]
-  set length 0
-  set domain ""
-  set last ""
-  set ended 0
-  while {!$ended} {
-    set next ""
-    foreach iterm [through_buffers $net] {
-      if {$iterm eq $output} {
-        set ended 1
-        continue
-      }
-      if {$iterm in [$block getBTerms]} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      set master [[[$iterm getInst] getMaster] getName]
-      if {($master in $twins && $pin eq "SCD") || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$ended} {
-      break
-    }
-    if {$next eq ""} {
-      miss "scan: chain $chain breaks after [expr {$last eq "" ? "its input" : [$last getName]}]"
-      break
-    }
-    if {[[$next getMaster] getName] eq "sg13g2_dllrq_1"} {
-      set domain ""
-    } else {
-      set here [clock_domain [[$next findITerm CLK] getNet] $roots]
-      if {$domain ne "" && $here ne $domain} {
-        miss "scan: chain $chain passes from $domain to $here at [$next getName] without a lockup latch"
-      }
-      set domain $here
-      incr length
-      set last $next
-    }
-    set net [[$next findITerm Q] getNet]
-    if {$net eq "NULL" || $length > $registers} {
-      miss "scan: chain $chain stops at [$next getName]"
-      break
-    }
+  puts "floorplan: scan chains of $lengths registers, $registers scan registers"
+  if {$chained != $registers} {
+    miss "scan: chains hold $chained registers of $registers"
   }
-  if {$ended && $last ne ""} {
-    set data [[$last findITerm D] getNet]
-    foreach iterm [expr {$data eq "NULL" ? {} : [$data getITerms]}] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
-        miss "scan: chain $chain ends on the synchronizer first stage [$last getName]"
-      }
-    }
+  if {[llength $lengths] == 4 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+    miss "scan: chain lengths $lengths are not balanced"
   }
-  incr chained $length
-  lappend lengths $length
-}
-puts "floorplan: scan chains of $lengths registers, $registers scan registers"
-if {$chained != $registers} {
-  miss "scan: chains hold $chained registers of $registers"
-}
-if {[llength $lengths] == 4 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
-  miss "scan: chain lengths $lengths are not balanced"
 }
 
 if {[llength $failures]} {

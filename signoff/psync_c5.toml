@@ -122,13 +122,13 @@ reason = "clock-source flops of the divider: the divider counter is clocked from
 [[fault]]
 name = "divider_early_reload"
 patch = "tests/faults/divider_early_reload.patch"
-command = "make divider-sim"
+command = "make divider-sim CORRELATORS=5"
 says = "divider-sim: FAIL"
 
 [[fault]]
 name = "scheduler_enable_unreset"
 patch = "tests/faults/scheduler_enable_unreset.patch"
-command = "make reset-sim"
+command = "make reset-sim CORRELATORS=5"
 says = "res_window is x"
 
 # the partition's hand-off views, committed in handoff/ and written again by make handoff-views

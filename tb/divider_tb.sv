@@ -297,7 +297,14 @@ endmodule
 
 `ifdef DIVIDER_TRACK_STUB
 // the partitions play no part in the clocks; their outputs float
-module psync_track (
+// a netlist bench reads no package, so the window width comes from CORRELATORS, two slaves a correlator
+module psync_track #(
+`ifdef CORRELATORS
+  parameter int SLAVES = 2 * `CORRELATORS
+`else
+  parameter int SLAVES = 6
+`endif
+) (
   input  logic        clk_core,
   input  logic        clk_smp,
   input  logic        clk_loop,
@@ -307,7 +314,7 @@ module psync_track (
   input  logic [3:0]  res_i,
   input  logic [3:0]  res_q,
   input  logic        res_valid,
-  input  logic [5:0]  res_window,
+  input  logic [SLAVES-1:0] res_window,
   input  logic        res_epoch,
   input  logic [2:0]  res_mphase,
   input  logic        cfg_req,

@@ -11,6 +11,14 @@ module reset_x_tb;
   localparam int LAST_EDGE = 700;
   localparam int REPORT_LIMIT = 20;
   localparam int READS = 5;
+  // the netlist reads no package, so the sizes come from CORRELATORS
+`ifdef CORRELATORS
+  localparam int CORRELATORS = `CORRELATORS;
+`else
+  localparam int CORRELATORS = 3;
+`endif
+  localparam int PARTITIONS = 4;
+  localparam int WINDOW_BITS = PARTITIONS * 2 * CORRELATORS;
 `ifdef NETLIST
   localparam string NAME = "reset-sim-netlist";
 `else
@@ -19,7 +27,8 @@ module reset_x_tb;
 
   // register reads after reset, with the reset values the interface gives (x: any known value)
   localparam logic [12*READS-1:0] READ_ADDRESSES = {12'h705, 12'h400, 12'h004, 12'h002, 12'h000};
-  localparam logic [32*READS-1:0] READ_VALUES = {32'h27627627, 32'hxxxxxxxx, 32'h408, 32'd260, 32'h50530403};
+  localparam logic [32*READS-1:0] READ_VALUES = {32'h27627627, 32'hxxxxxxxx, 32'h408, 32'd260,
+                                                 8'h50, 8'h53, 8'(PARTITIONS), 8'(CORRELATORS)};
 
   logic clk_core = 1'b0;
   logic div_sync = 1'b0;
@@ -86,8 +95,8 @@ module reset_x_tb;
   wire [3:0] cfg_req = {dut.u_track3.cfg_req, dut.u_track2.cfg_req, dut.u_track1.cfg_req, dut.u_track0.cfg_req};
   wire [3:0] res_valid = {dut.u_track3.res_valid, dut.u_track2.res_valid, dut.u_track1.res_valid,
                           dut.u_track0.res_valid};
-  wire [23:0] res_window = {dut.u_track3.res_window, dut.u_track2.res_window, dut.u_track1.res_window,
-                            dut.u_track0.res_window};
+  wire [WINDOW_BITS-1:0] res_window = {dut.u_track3.res_window, dut.u_track2.res_window,
+                                       dut.u_track1.res_window, dut.u_track0.res_window};
   wire [3:0] res_epoch = {dut.u_track3.res_epoch, dut.u_track2.res_epoch, dut.u_track1.res_epoch,
                           dut.u_track0.res_epoch};
   wire [11:0] partition_clocks = {dut.u_track3.clk_core, dut.u_track3.clk_smp, dut.u_track3.clk_loop,
@@ -149,7 +158,7 @@ module reset_x_tb;
       expect_known("cfg_req", 64'(cfg_req), 4);
       expect_known("res_valid", 64'(res_valid), 4);
       expect_known("res_epoch", 64'(res_epoch), 4);
-      expect_known("res_window", 64'(res_window), 24);
+      expect_known("res_window", 64'(res_window), WINDOW_BITS);
       if (corr_valid === 1'b1) begin
         expect_known("corr_slave with corr_valid", 64'(corr_slave), 6);
         expect_known("corr_code with corr_valid", 64'(corr_code), 24);

@@ -85,7 +85,7 @@ module scan_shift_tb;
     .res_i(4'd0),
     .res_q(4'd0),
     .res_valid(1'b0),
-    .res_window(6'd0),
+    .res_window('0),
     .res_epoch(1'b0),
     .res_mphase(3'd0),
     .cfg_req(1'b0),
