@@ -39,6 +39,12 @@ bench-track:
 bench-sizes:
 	scripts/bench_sizes.sh
 
+# the derivative's design files and bench at five correlators, as one step for the step runner
+.PHONY: bench-c5
+bench-c5:
+	signoff run signoff/psync_c5.toml --only lock,design,bench --out build/check/psync_c5_bench -j $(THREADS)
+	signoff run signoff/psync_track_c5.toml --only lock,design,bench --out build/check/psync_track_c5_bench -j $(THREADS)
+
 mutants:
 	signoff run signoff/$(TOP_LEVEL).toml --only mutants --out build/check/$(TOP_LEVEL)_mutants -j $(THREADS)
 
@@ -51,7 +57,7 @@ early-top: flow-top-synth
 
 # continuous integration
 CI_STEPS = model-test flow-ci flow-track-views bench bench-track bench-sizes mutants early-track early-top \
-  divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track
+  divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track bench-c5 check-floorplan-early-c5
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
