@@ -151,3 +151,33 @@ Findings from the routed runs
      - high
      - The flow's constraints give the partition's clock pins the top's ``sg13g2_buf_16``, and its clock crossings 0.2 ns more setup and 0.1 ns more hold uncertainty for the divided clocks' unshared path at the top; sign-off keeps the specification's driver. The SRAM data pins' delay cells count 0.3 ns of setup each instead of 0.5 ns, for the flat hold at the history SRAMs that the first run of the change showed (``runs/partition-clock-driver.rst``).
      - clean ``make signoff`` of ``9fe9620``: flat timing +0.064 ns setup at slow and +0.001 ns hold at fast; ``make clock-report`` 0.357 ns across the hierarchy at slow
+
+Derivative review
+-----------------
+
+The plan for the derivative at five correlators (specification, *Derivative at five correlators*) was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The released top tree was built to 2.5 ns and its latest sink came out at 2.895 ns, 0.395 ns above its target. With top sinks near 2.2 to 2.6 ns, the 0.8 ns cap across the hierarchy holds partition sinks to about 3.0 ns, while the trunk 260 to 335 um longer and the partition tree's reach of 1,980 um add 0.17 to 0.34 ns, so the skew across the hierarchy reads 0.97 to 1.14 ns. The 5.1 ns partition cap never binds.
+     - high
+     - The released targets stay (top sinks at 2.5 ns and partition sinks at 2.8 ns within 0.2 ns, slow). The reach is paid for in the trunk (0.25 ns over about 1,750 um on TopMetal1 with sized drivers) and in the partition (1.7 ns). The trunk is confirmed at both corners on a trial placement before the outlines are fixed, and partition sinks are judged against the earliest top sink plus 0.8 ns.
+     - not closed. ``make clock-report CORRELATORS=5`` on the clean build of ``b6e05fc``: 2.819 ns top and 3.932 ns partition sinks at slow, within the caps, but 1.318 ns across the hierarchy and 0.892 ns on a crossing pair; every figure passes at fast (0.639 ns across the hierarchy). The trunk read 0.735 ns at slow on the trial placement against the 0.25 ns budget, and four flow attempts did not bring it down (``runs/clock-plan-c5.rst``); the plan's TopMetal1 trunk is not built yet
+   * - D2
+     - The area increment of the plan (+99,000 um2 for +9,400 cells, 10.5 um2 a cell) is below the released average of 16.7 um2 a cell, at which the partition is about 960,000 um2 and 1,543 um square and the die about 3,146 x 3,630 um.
+     - low
+     - Both estimates are carried, the outline is fixed from the first synthesis at five correlators, and the clock budget is sized for the larger one.
+     - first synthesis at five correlators (``runs/first-count-c5.rst``): 59,717 cells of 1,011,842 um2, above both estimates; partition 1,583.52 x 1,595.16 um and die 3,227.04 x 3,738.42 um (aspect 1.16)
+   * - D3
+     - ``res_window`` is ``2*CORRELATORS`` bits wide, so each partition gains four pins and the hub drives 40 window nets in place of 24, and the partition's pin script and abstract change.
+     - low
+     - The plan lists the partition port widths that follow ``CORRELATORS``; the top ports are unchanged.
+     - ``make check-floorplan CORRELATORS=5`` and, in CI, ``make check-floorplan-early-c5``, which hold the ten ``res_window`` pins and every other pin on the band-facing edge; the derivative's partition has 204 pins from x 1,372.80 to 1,573.44 um

@@ -3,7 +3,7 @@ sorgue-psync integration notes
 
 ``psync`` is a hard block of 2,599.20 um by 2,959.74 um on IHP SG13G2. It sits between the RF front end on its west edge and the transmit modulator on its east edge, and it is reached from the control processor through its north edge. The block takes ``clk_core`` at 132.99 MHz from the chip's PLL and divides it into ``clk_smp`` and ``clk_loop`` itself. The front-end and modulator dividers must follow the same phase rule from the same ``div_sync``. These notes give what the chip must provide at the block's boundary. The function, the registers and the handshakes are specified in the specification and in the interface specification.
 
-The block is not signed off. Every layout figure below names the run that produced it. Figures that the final run will replace are marked.
+Release 1.2 signs the block off at three correlators, and every layout figure below names the run that produced it. The derivative at five correlators is described in its own section near the end, and is not signed off.
 
 Outline
 -------
@@ -216,7 +216,7 @@ The top's tree script builds the mean of the top sinks to 2.8 ns at the slow cor
      - 5.1
      - 5.1
 
-The same report gave 0.226 ns of skew within a level, 0.612 ns across the hierarchy and 0.235 ns on crossing pairs at the slow corner (0.134, 0.303 and 0.091 ns at fast). The latest top sink leaves 5 ps below the 3.0 ns cap at slow. Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The front-end and modulator dividers and their port registers should be built to the same arrivals, so that the mean arrivals that the west and east budgets count from agree across the boundary.
+The same report gave 0.275 ns of skew within a level, 0.357 ns across the hierarchy and 0.231 ns on crossing pairs at the slow corner (0.164, 0.187 and 0.107 ns at fast). The latest top sink leaves 0.105 ns below the 3.0 ns cap at slow. Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The front-end and modulator dividers and their port registers should be built to the same arrivals, so that the mean arrivals that the west and east budgets count from agree across the boundary.
 
 Port budgets
 ------------
@@ -529,15 +529,83 @@ The functional clocks have no clock group, false path or multicycle path among t
 
 Inside the partition the three clocks are declared related, and its ``meas_slave[3]`` is allowed to be constant for the same reason as ``corr_slave[5]``. The top's sign-off run in the clean ``make signoff`` of commit ``9fe9620`` counted 10 exceptions covering 24 endpoints.
 
+Derivative at five correlators
+------------------------------
+
+The derivative ``psync`` at ``CORRELATORS`` = 5 holds 40 slaves, ten in each partition. Its top ports, clocks, modes, port budgets, register map and constraints are those of the released block, and the chip must provide the same clock, ``div_sync``, resets, supplies and neighbours' dividers. What differs is listed here, from the clean build of ``b6e05fc`` and its sign-off runs (release notes, *Release 1.3*). It is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - released (3)
+     - derivative (5)
+   * - die
+     - 2,599.20 x 2,959.74 um
+     - 3,227.04 x 3,738.42 um (12,064,107 um2), aspect 1.158
+   * - partition
+     - 1,269.60 x 1,277.64 um
+     - 1,583.52 x 1,595.16 um
+   * - band between the partitions
+     - about 380 um
+     - 525 um of core, for the 191.34 um combiner SRAMs
+   * - history SRAMs
+     - 2P 256x32 (partition), 1P 256x64 (combiner)
+     - 2P 512x32, 1P 512x64; the slot table stays 1P 256x32
+   * - partition pins
+     - 200, from x 1,062.72 to 1,259.52 um on the band-facing edge
+     - 204 with ``res_window[9:0]``, from x 1,372.80 to 1,573.44 um
+   * - north pins (128)
+     - channel mouth, ``clk_core`` at x 1,301.28 um
+     - channel mouth, x 1,598.40 to 1,628.64 um, ``clk_core`` at x 1,615.20 um
+   * - west and east pins
+     - centred on the band
+     - centred on the band, y 1,859.34 to 1,878.66 um (west) and 1,837.08 to 1,900.92 um (east)
+   * - ``corr_slave``
+     - IDs 0 to 23
+     - IDs 0 to 39, so ``corr_slave[5]`` toggles
+
+Every top port keeps its name, width and edge. ``ID`` reads 0x50530405, and the history indices are 10 bits (partition) and 11 bits (combiner) wide (interface specification, *Sizes by CORRELATORS*).
+
+.. list-table:: Latest arrival from the ``clk_core`` pin (ns), flat design, extracted parasitics, ``make clock-report CORRELATORS=5`` on the clean build of ``b6e05fc``
+   :header-rows: 1
+
+   * - clock
+     - top sinks, slow
+     - partition sinks, slow
+     - skew across the hierarchy, slow
+   * - ``clk_core``
+     - 2.726
+     - 3.733
+     - 1.018
+   * - ``clk_smp``
+     - 2.778
+     - 3.902
+     - 1.318
+   * - ``clk_loop``
+     - 2.819
+     - 3.932
+     - 1.305
+   * - cap
+     - 3.0
+     - 5.1
+     - 0.8
+
+At fast the latest top sink is 1.217 ns and the latest partition sink 1.757 ns, with 0.639 ns across the hierarchy. The top's ``clk_core`` sinks are built to about 2.7 ns at slow, so a neighbour's port registers should be built near that arrival, as for the released block.
+
+The derivative draws 298.6 mW at the workload, 73.1 mW in each partition, against 183.3 mW for the released block. The worst static drop is 0.145% inside a partition and 0.464% at the top, with the same feed points at the TopMetal2 strap ends (``signoff/psync_c5.feed.toml``, ``signoff/psync_track_c5.feed.toml``). A chip that feeds the straps elsewhere changes the top's figure.
+
+Its hand-off files are in ``handoff/c5``: the partition's abstract and timing views at three corners, and the top's constraints for both modes. The layouts are built by ``make signoff-c5``.
+
 Known limitations
 -----------------
 
 - Both sign-off runs of the clean ``make signoff`` of commit ``9fe9620`` end ``SIGNOFF PASS``, and every one of the project's own checks passes. Flat hold at fast has +0.001 ns, at the lower history SRAM's data pins inside the partitions, and flat setup at slow +0.064 ns, on ``clk_loop`` to ``clk_core`` crossings inside the partitions.
 - The engineering-change stage (``make flow-top-eco``) takes its targets from its own extraction of the routed top, repairs them in up to three rounds and stops when one remains after the third. That extraction is nominal, so a pin counts as a target once its load or slew times 1.15 reaches its limit.
 - The partition has 39,124 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
-- The block is built and signed off at ``CORRELATORS`` = 3. At 4 and 5 the testbench passes three short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists.
+- The block is signed off at ``CORRELATORS`` = 3. At 4 the testbench passes three short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists. At 5 the derivative is built and signed off as its own levels, and misses skew across the hierarchy and flat timing at slow (section *Derivative at five correlators*).
 - The partition's own sign-off times its clock pins with the specification's ``sg13g2_buf_4`` as driver, while the top drives them from an ``sg13g2_buf_16``; its flow uses the latter (``runs/partition-clock-driver.rst``). Insertion figures of the partition alone therefore include that cell's delay.
 - A register read of the combiner history waits up to three ``clk_loop`` cycles for each combiner take that meets it (interface specification, *Combiner history*).
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL.
-- Two registers (``res_valid`` in ``psync_broadcast``, ``stage_epoch`` in ``psync_canceller``) survive as mutants because no port shows them, and partition mutants survive the partition's bench, among them ``toggle_core`` in ``track_capture`` (README, open items).
+- Two registers (``res_valid`` in ``psync_broadcast``, ``stage_epoch`` in ``psync_canceller``) survive as mutants because no port shows them, and partition mutants survive the partition's bench, among them ``toggle_core`` in ``track_capture`` (specification, *Verification*).
 - ``make handoff`` writes the partition's abstract, timing views at three corners and netlist, and the top's netlist, DEF, SPEF at slow and fast and the constraints of both modes into ``build/handoff``; the abstract, timing views and constraints are also committed in ``handoff/``. No top-level abstract or timing model is built. The top's GDS (variant ``eco``) and the flattened GDS of ``make flat-gds`` are built, not committed.

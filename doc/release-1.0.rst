@@ -121,8 +121,8 @@ Open items
 - Flat timing misses setup at slow by 0.187 ns on 8 paths inside the partitions, from ``u_history/pending[4]`` to the lower history SRAM's ``B_MEN``. The partition alone meets them by +0.158 ns. Three hold buffers that the partition's post-tree repair placed for the SRAMs' port A inputs lie in series on these paths, and the 5% derates act on 2.8 ns of clock path that the two clocks do not share in the flattened design (``signoff/pending``, ``flat_timing``).
 - The partition holds 38,776 logic cells against the plan's 17,000 (``signoff/pending``, ``cell_count``).
 - At ``CORRELATORS`` = 4 and 5 only the testbench has run, on three short cases each.
-- A ``rst_core_n`` release in certain cycles of a sample serves that sample to the wrong half of the slaves. It matters only when the sample is a master epoch, and no bench case covers it (README, open items).
-- Four partition mutants and one top mutant pair survive, with the reasons given in the README.
+- A ``rst_core_n`` release in certain cycles of a sample serves that sample to the wrong half of the slaves. It matters only when the sample is a master epoch, and no bench case covers it (specification, *Verification*).
+- Four partition mutants and one top mutant pair survive, with the reasons given in the specification (*Verification*).
 
 Candidates after the release
 ----------------------------

@@ -131,7 +131,7 @@ Open items
 - Skew across the hierarchy on ``clk_smp`` is 0.825 ns at slow against 0.8 ns (``signoff/pending``, ``clock_hierarchy_smp``).
 - The partition holds 39,124 logic cells against the plan's 17,000 (``signoff/pending``, ``cell_count``).
 - At ``CORRELATORS`` = 4 and 5 only the testbench has run, on three short cases each.
-- The surviving mutants of both levels are listed in the README with their reasons.
+- The surviving mutants of both levels are listed with their reasons in the specification (*Verification*).
 
 Candidates after the release
 ----------------------------

@@ -130,7 +130,7 @@ Open items
 - Flat hold at fast has +0.001 ns, at the lower history SRAM's ``A_DIN`` pins inside the partitions.
 - The partition holds 39,124 logic cells against the plan's 17,000 (``signoff/pending``, ``cell_count``).
 - At ``CORRELATORS`` = 4 and 5 only the testbench has run, on three short cases each.
-- The surviving mutants of both levels are listed in the README with their reasons.
+- The surviving mutants of both levels are listed with their reasons in the specification (*Verification*).
 
 Candidates after the release
 ----------------------------

@@ -389,7 +389,7 @@ A ``HISTORY_DATA`` word 0 read waits up to three ``clk_loop`` cycles for each co
 
 Bench run ``track_core_release`` (Testbench cases, Partition alone) releases ``rst_core_n`` alone on master epochs. It found two faults, both fixed in the partition RTL. The first ``clk_core`` cycle after the release served the wrong half of the slaves, because ``toggle_core`` was cleared by ``rst_core_n`` (21 failed checks). A slave whose start sample was served on the first ``clk_core`` edge after the release took it with its code registers at their reset values (4 of 102 checks failed). The second fault shows only as one sample's terms in a dump record, which the record's mantissas hide at a large exponent, so the run does not show it after every release that meets it.
 
-The RTL builds at 4 or 5 correlators with the define ``CORRELATORS`` (``-DCORRELATORS=5``, or ``"defines"`` in a design JSON). At ``CORRELATORS`` = 4 and 5 ``make bench-sizes`` passes three short cases at each size in a plain Verilator build (run record *CORRELATORS over 3 to 5*). No synthesis, coverage, mutant or gate-level run exists at 4 or 5.
+The RTL builds at 4 or 5 correlators with the define ``CORRELATORS`` (``-DCORRELATORS=5``, or ``"defines"`` in a design JSON). At ``CORRELATORS`` = 4 ``make bench-sizes`` passes three short cases in a plain Verilator build (run record *CORRELATORS over 3 to 5*), and no other run exists. The derivative at 5 has its own sign-off levels, described below.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -405,3 +405,20 @@ The partition's mutants check, run alone with ``signoff run signoff/psync_track.
 - ``toggle_core`` never reset in ``track_capture`` (control mutant). It differs from the RTL only between an ``rst_smp_n`` assertion and the next ``clk_core`` edge, and at power-up before the first edge. The same reset clears ``sample_valid`` at once, and a slave update, a dump strobe and a clock gate enable all need it, so on that edge only the correlators' ``term_held``, ``slot_held`` and ``restart_held`` take the other slot. The next edge overwrites them and is the only one that could use them, but its accumulator gate enables and ``dump_held`` were loaded with ``sample_valid`` low. ``clk_smp`` rises only with ``clk_core``, so ``toggle_core`` is 0 again before the first sample after the reset is served. A scratch copy of the bench asserted ``rst_smp_n`` 1 ns after 29 slave wraps in runs ``track_armed``, ``track_drops`` and ``track_core_release``, with the dump strobe pending each time. In 14 of them ``toggle_core`` was high (9 with the strobe for the even slave that the mutant serves), and every partition port matched on every ``clk_core`` edge with and without the mutant. With ``scan_en`` high the gates stay open and the accumulators would take the other slot's sums. That is shift mode, and it was not simulated.
 
 The clean ``make signoff`` of commit ``9fe9620`` gave the same counts at both levels (run record *make signoff from a clean checkout*).
+
+Derivative at five correlators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The levels ``psync_c5`` and ``psync_track_c5`` run every released bench test on cases generated for 5 (``tests/cases/size5``), with two more: ``registers`` at the top and ``track_history`` at both levels. The bench takes the sizes it checks from its own copy of the interface table (*Sizes by CORRELATORS*) and fails when the package disagrees with it. At 5 it checks, beyond the released checks:
+
+- the ``ID`` value 0x50530405, the index widths (0x3FF for a partition history, 0x7FF for the combiner's) and the wrap of each index to 0 after its last word;
+- every combiner history word (1,280 words for 320 entries), compared with the model once every slave has at least eight measurements;
+- every partition history word (1,024 words, 640 of them written for 320 records), after ten slaves dump 33 times so that every ring wraps once, with the slave blocks 16 words apart;
+- every slave ID 0 to 39, and no other, on ``corr_slave``, and 0 to 9 on ``meas_slave``;
+- the ``HISTORY_DATA`` wait with all 40 slaves dumping in one sample and ``corr_ready`` low, which must end within 123 edges and take more than the 75 edges of 24 slaves (119 measured).
+
+Each of these checks was seen to fail on a planted fault in a scratch copy (a wrong table value, an RTL ``ID``, combiner address, partition write address, ``corr_slave`` or ``meas_slave`` width, slave block spacing, index width or slot step). The workload reads ``FIGURE slave_update_pct`` 100 and a worst correction latency of 11 ``clk_loop`` cycles over 174 corrections. Coverage on commit ``a72206c`` is 99.10% of lines and 98.63% of branches at the top, 99.13% and 98.96% in the partition.
+
+The mutants check at 5 caught 29 of 30 and 18 of 20 at the top (661 s) and 27 of 30 and 19 of 20 in the partition (421 s), one drawn mutant set aside there. The survivors are of the kinds described above: a register whose input is cleared by the same reset (top mutants 13, 98 and 104, partition mutant 1), ``wrapped`` cleared while a slave is idle (which a stopped slave cannot show, since it restarts only on the edge that clears it), ``recording[2]`` and ``code_rate[21]``.
+
+The cases whose code epoch comes every 2,048 samples (``resets``, ``reset_min``, ``div_sync``, ``history_wait``, ``registers``) have their 40 dumps 41 samples apart at 5, so the model takes their corrections as contending and their latency is not checked. Two loosenings apply only where the case generator marks them: two measurements whose dumps come within two samples may leave in either order, and a stopped slave's measurement may be absent.

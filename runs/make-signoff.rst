@@ -3,6 +3,31 @@
 
 Each run below is ``make signoff`` on a fresh clone with an empty build folder, newest first. The step timings are those that ``scripts/ci_steps.sh`` printed.
 
+Commit ``e9692ef``
+------------------
+
+``make signoff NUM_CORES=6 THREADS=8`` ran on a fresh clone of ``e9692ef`` with an empty build folder from 20:39 to 22:47 UTC, beside the flow runs of the derivative at five correlators, which took the machine to a load of about 20 on its 15 cores. The commit takes the memories, the partition outline and the band from ``CORRELATORS`` and finds the SRAMs' power grids and placement by query, so that one set of scripts serves both builds. The run shows that the released build is unchanged by it. Its last line::
+
+    signoff: 11 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - SHA-256, or figure
+   * - partition ``6_final.odb``
+     - ``fb7b1c56cf2e0b027d3c561977570d2236151adedd998b046f9eeffcd16ec16a``, as in the clean runs of ``9fe9620`` and ``57d8c13``
+   * - top base ``6_final.odb``
+     - ``24413532a42ced1771040b8984751947054e9c980ceb60b792f20b6de4b6ce02``, as in those runs
+   * - partition ``2_floorplan.odb`` (a floorplan-only run of the change before it was committed)
+     - ``024180077bdd2d9c18b96e855d0ca88d9b4eca0bba4560548ae2e5139c9fe8b5``, equal to that of the clean run of ``9fe9620``
+   * - sign-off
+     - ``SIGNOFF PASS psync_track`` (30 passed), ``SIGNOFF PASS psync`` (33 passed)
+   * - own checks
+     - all 18 verdict lines of the own checks equal those of the clean run of ``9fe9620``, run times aside: flat setup +0.064 ns (func, slow), flat hold +0.001 ns (fast), insertion 2.895 and 3.140 ns, skew 0.275, 0.357 and 0.231 ns at slow, hold buffers 0.91% and 6.73%
+
+The steps took 2,657 s (partition to GDS), 848 s (partition sign-off), 1,447 s (top to GDS), 710 s (ECO) and 222 s (simulations), longer than in the run of ``9fe9620`` for the load beside them.
+
 Commit ``9fe9620``
 ------------------
 

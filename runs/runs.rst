@@ -382,5 +382,49 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - DRC and LVS clean
      - 41,881 and 11,306 synthesized
      - 765,729 and 195,716 um2 cells
+   * - ``make signoff``, clean checkout
+     - ``e9692ef``
+     - both
+     - full sign-off runs (PASS at both levels); same partition and top base databases as ``9fe9620``
+     - +0.419 ns partition, +1.064 ns top (func, slow); flat +0.064 ns
+     - 0
+     - +0.021 ns partition, +0.104 ns top (fast); flat +0.001 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,881 and 11,306 synthesized
+     - 765,729 and 195,716 um2 cells
+   * - ``c5`` (run record *First synthesis count at five correlators*)
+     - ``e9692ef`` with the sign-off configurations of ``b6e05fc``
+     - ``psync_track`` at 5
+     - routed (flow report only)
+     - +0.28 ns (flow's final report, slow)
+     - 0
+     - not run
+     - 0 at global route
+     - 0 after detailed route
+     - 63,842 synthesized, 59,717 at the outline step
+     - 1,011,842 um2 cells at the outline step, core 1,568.16 x 1,580.04 um
+   * - ``c5`` top trials (run record *Clock plan at five correlators*)
+     - ``b6e05fc`` with changes in the top's clock scripts, not committed
+     - ``psync`` at 5
+     - clock tree (three trials), global route stopped (Metal5 clock layers), routed (Metal4 clock layers)
+     - +0.525 ns (routed trial, sign-off timing only)
+     - 0
+     - +0.072 ns (routed trial)
+     - overflow on clock nets with Metal5 to TopMetal1; 0 with Metal4 to TopMetal1
+     - not run
+     - as below
+     - as below
+   * - ``make signoff-c5``, clean checkout, with sign-off and own checks again from ``3e423da`` and ``9deea02`` (release notes *Release 1.3*)
+     - ``b6e05fc``
+     - both at 5
+     - full sign-off runs (OPEN at both levels: ``size``); own checks fail ``clock-report``, ``flat-timing``, ``hold-buffers``
+     - +0.012 ns partition, +0.665 ns top (slow); flat -0.469 ns
+     - flat -28.710 ns
+     - +0.013 ns partition, +0.070 ns top (fast); flat -0.016 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 63,842 synthesized a partition
+     - 1,195,898 and 218,918 um2 cells
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

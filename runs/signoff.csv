@@ -14,6 +14,20 @@ psync,setup_slack_ns,1.06381
 psync,synth_cells,11306
 psync,timed_endpoints,6036
 psync,wire_length_um,1.13376e+06
+psync_c5,bench_correction_latency_loop_edges,11
+psync_c5,bench_slave_update_pct,100
+psync_c5,cell_area_um2,218918
+psync_c5,core_area_um2,1.19159e+07
+psync_c5,die_area_um2,1.2064e+07
+psync_c5,excepted_endpoints,24
+psync_c5,exceptions,10
+psync_c5,hold_slack_ns,0.069545
+psync_c5,max_delays_ns,12.5
+psync_c5,period_ns,7.5193
+psync_c5,power_mw,298.587
+psync_c5,setup_slack_ns,0.665385
+psync_c5,timed_endpoints,6729
+psync_c5,wire_length_um,1.42299e+06
 psync_track,bench_correction_latency_loop_edges,11
 psync_track,bench_slave_update_pct,100
 psync_track,cell_area_um2,765729

@@ -32,18 +32,39 @@ Every figure is from the clean `make signoff` of commit `9fe9620` (fresh clone, 
 | power at the workload | none | 44.3 mW a partition, 183.3 mW the block | sign-off |
 | cells | 17,000 partition, 14,000 top (plan) | **39,124** partition logic (41,881 synthesized with tie cells), 11,306 top synthesized | sign-off, floorplan |
 
-## Derivative at five correlators
+## Derivative at five correlators (release 1.3, not signed off)
 
-The results table of the derivative at `CORRELATORS` = 5 is filled from its clean build (`make signoff-c5`).
+`make signoff-c5` builds the block at `CORRELATORS` = 5 (40 slaves, 512-deep histories) into its own folders, as the levels `psync_c5` and `psync_track_c5`; `make signoff` still builds release 1.2, whose databases are unchanged (clean run of `e9692ef`, same checksums). The layout figures are from the clean build of `b6e05fc` (fresh clone, empty build folder); its sign-off runs and own checks were run again on that build from commit `9deea02`, whose bench and own checks read the derivative's sizes (`doc/release-1.3.rst`). Both levels end `SIGNOFF OPEN`: the only open check is `size`, because the derivative's locked limits plan no cell count.
+
+<img src="runs/images/psync_c5_routed.png" width="300" alt="routed top level at five correlators">
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, slow | at least 0 ns | partition +0.012 ns, top +0.665 ns; **flat -0.469 ns** (212 endpoints, `clk_loop` to `clk_core` in the partitions) | sign-off, `flat-timing` |
+| hold, fast | at least 0 ns | partition +0.013 ns, top +0.070 ns; **flat -0.016 ns** (37 endpoints) | sign-off, `flat-timing` |
+| insertion, slow | 3.0 ns top, 5.1 ns partition | 2.819 ns top, 3.932 ns partition (1.217 and 1.757 ns fast) | `clock-report` |
+| skew in a level, across the hierarchy, crossing pairs, slow | 0.6, 0.8, 0.8 ns | 0.324 ns, **1.318 ns** (`clk_smp`), **0.892 ns** (all pass at fast: 0.180, 0.639, 0.486 ns) | `clock-report` |
+| hold buffers | under 8% of cell area | 0.75% partition, 7.39% top; the partition's count check fails (560 named, 549 in the logs) | `hold-buffers` |
+| static drop, worst rail | 2.0% + 1.0% | 0.145% + 0.464% | sign-off |
+| DRC, LVS, antennas, routing | no marker | clean at both levels | sign-off |
+| divider, four-state reset, scan shift | as released | pass; 20 chains of 276 to 2,148 | own simulations |
+| slave update rate, correction latency | 100%, 14 `clk_loop` cycles | 100.00%, 11 cycles | bench run `workload` |
+| coverage, mutants | 90% | top 99.10% and 98.63%, 29 of 30 and 18 of 20; partition 99.13% and 98.96%, 27 of 30 and 19 of 20 | sign-off |
+| outline | 53% start, 1.5 aspect, 40 um channels | partition 1,583.52 x 1,595.16 um at 53.15%; die 3,227.04 x 3,738.42 um (12,064,107 um2), aspect 1.158, 39.84 um | `utilization` |
+| power at the workload | none | 73.1 mW a partition, 298.6 mW the block | sign-off |
+| cells | none planned | 59,717 partition logic cells (63,842 synthesized), 16,364 placed at the top | floorplan, sign-off |
+
+The misses in bold come from the longer clock reach of the larger die (run record *Clock plan at five correlators*): the partition pins get `clk_core` about 2.0 ns after the block pin, and the trunk does not yet meet the plan's 0.25 ns.
 
 ## Closed and open
 
-Every check of that run passes. The flat misses of release 1.1 (`clk_smp` skew 0.825 ns across the hierarchy, flat setup -0.394 ns) went with the top's driver on the partition's clock pins in the flow (finding R17).
+Every check of the release 1.2 run passes. The flat misses of release 1.1 (`clk_smp` skew 0.825 ns across the hierarchy, flat setup -0.394 ns) went with the top's driver on the partition's clock pins in the flow (finding R17).
 
 Open items, with figures from that run unless another is named:
 
 - The partition has 39,124 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
-- At `CORRELATORS` = 4 and 5 only `make bench-sizes` has run (three short cases each), with no synthesis, coverage, mutant or gate-level run.
+- At `CORRELATORS` = 4 only `make bench-sizes` has run (three short cases).
+- Derivative at 5 (`signoff/pending`): skew across the hierarchy 1.318 ns and on a crossing pair 0.892 ns at slow (`clock_report_c5`), flat setup -0.469 ns at slow and hold -0.016 ns at fast (`flat_timing_c5`), the partition's hold-buffer count 560 against 549 logged (`hold_buffers_c5`), and `size` at both levels, which needs a planned cell count that the locked limits do not give. Two flow attempts at the clock reach, and two at the trunk and the partition tree, did not close it (run record *Clock plan at five correlators*).
 - Flat timing passes with little margin, hold +0.001 ns at fast and setup +0.064 ns at slow.
 - The partition's sign-off keeps `sg13g2_buf_4` on its clock pins, and its insertion alone includes that cell.
 - Mutants survive that no port shows (top 29 of 30 and 18 of 20 caught on `3273cfd`, partition 27 of 30 and 19 of 20 on `02aa5dc`), and one was not simulated in shift mode.
@@ -62,9 +83,10 @@ The specification (Verification) and the run records give the reasons.
 The project needs the installed `signoff` command, OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The `signoff` command is the project's sign-off, and only a run that ends `SIGNOFF PASS` signs a level off.
 
 - `make ci` runs the tests and ends `ci: N passed, N failed`. `.ci/run` installs what is missing and calls it.
+- `make signoff-c5` does the same for the derivative at five correlators (`make signoff CORRELATORS=5`), into `build/flow/c5`, `build/signoff/psync*_c5` and `build/checks_c5`.
 - `make signoff` builds both levels to GDS, runs the sign-off command on each, then the own checks, and ends `signoff: N passed, N failed` (1 h 40 min for `9fe9620` at `NUM_CORES=6 THREADS=8`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, outside CI only.
 - Own checks: `make flat-timing`, `clock-report`, `hold-buffers`, `utilization`, `divider-sim`, `divider-sim-netlist`, `reset-sim`, `reset-sim-netlist`, `scan-sim`.
-- Other targets: `make bench`, `mutants`, `bench-sizes`, `cases`, `flow-track-gds`, `flow-top-gds`, `flow-top-eco`, `flat-gds`, `feed-points`, `handoff-views`, `handoff`. Results go to `build/flow/$(FLOW_RUN)`, `main` by default.
+- Other targets: `make bench`, `bench-c5`, `check-floorplan-early-c5`, `mutants`, `bench-sizes`, `cases`, `flow-track-gds`, `flow-top-gds`, `flow-top-eco`, `flat-gds`, `feed-points`, `handoff-views`, `handoff`. Results go to `build/flow/$(FLOW_RUN)`, `main` by default.
 
 The define `CORRELATORS` (`-DCORRELATORS=5`) builds the RTL at 4 or 5, and without it at 3 (24 slaves), the signed-off value set from the first synthesis count.
 
