@@ -53,7 +53,7 @@ Results
      - partition +0.012 ns, top +0.665 ns, flat design -0.469 ns (212 endpoints)
    * - hold, fast
      - slack at least 0
-     - partition +0.013 ns, top +0.070 ns, flat design -0.016 ns (37 endpoints)
+     - partition +0.013 ns, top +0.070 ns, flat design -0.016 ns (37 endpoints in func, 32 in shift)
    * - insertion from the ``clk_core`` pin, slow
      - 3.0 ns top, 5.1 ns partition
      - 2.819 ns top, 3.932 ns partition

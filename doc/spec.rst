@@ -351,6 +351,10 @@ Own checks
      - no control output unknown after reset, from an all-unknown start (Icarus)
    * - ``make scan-sim``
      - a pattern shifted through all 20 chains, each against its traced length
+   * - ``make check-floorplan``, ``make check-floorplan-early``
+     - pin sides and the ``res_window`` pin count, macro placement and orientation, keep-outs, routing layers, rows, and on a placed database the scan chains
+
+Each target runs on the derivative with ``CORRELATORS=5`` on the command line, which selects its macros, defines, sign-off folders and outputs (``checks/sizes.mk``). The floorplan check on a floorplan-stage database (``check-floorplan-early``) leaves out legalization, the cells in keep-outs and the chains, which do not exist yet there; CI runs it on the derivative.
 
 The faults planted in the scan, floorplan, stage gate and clock-report checks are recorded in the run record *Faults planted in the project's own checks*, but they are not ``[[fault]]`` entries of a sign-off run. Flat timing was not given a planted fault.
 

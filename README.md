@@ -41,7 +41,7 @@ Every figure is from the clean `make signoff` of commit `9fe9620` (fresh clone, 
 | target | limit | measured | source |
 |---|---|---|---|
 | setup, slow | at least 0 ns | partition +0.012 ns, top +0.665 ns; **flat -0.469 ns** (212 endpoints, `clk_loop` to `clk_core` in the partitions) | sign-off, `flat-timing` |
-| hold, fast | at least 0 ns | partition +0.013 ns, top +0.070 ns; **flat -0.016 ns** (37 endpoints) | sign-off, `flat-timing` |
+| hold, fast | at least 0 ns | partition +0.013 ns, top +0.070 ns; **flat -0.016 ns** (37 endpoints in func, 32 in shift) | sign-off, `flat-timing` |
 | insertion, slow | 3.0 ns top, 5.1 ns partition | 2.819 ns top, 3.932 ns partition (1.217 and 1.757 ns fast) | `clock-report` |
 | skew in a level, across the hierarchy, crossing pairs, slow | 0.6, 0.8, 0.8 ns | 0.324 ns, **1.318 ns** (`clk_smp`), **0.892 ns** (all pass at fast: 0.180, 0.639, 0.486 ns) | `clock-report` |
 | hold buffers | under 8% of cell area | 0.75% partition, 7.39% top; the partition's count check fails (560 named, 549 in the logs) | `hold-buffers` |
