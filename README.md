@@ -34,7 +34,7 @@ Every figure is from the clean `make signoff` of commit `9fe9620` (fresh clone, 
 
 ## Derivative at five correlators (release 1.3, not signed off)
 
-`make signoff-c5` builds the block at `CORRELATORS` = 5 (40 slaves, 512-deep histories) into its own folders, as the levels `psync_c5` and `psync_track_c5`; `make signoff` still builds release 1.2, whose databases are unchanged (clean run of `e9692ef`, same checksums). The layout figures are from the clean build of `b6e05fc` (fresh clone, empty build folder); its sign-off runs and own checks were run again on that build from commit `9deea02`, whose bench and own checks read the derivative's sizes (`doc/release-1.3.rst`). Both levels end `SIGNOFF OPEN`: the only open check is `size`, because the derivative's locked limits plan no cell count.
+`make signoff-c5` builds the block at `CORRELATORS` = 5 (40 slaves, 512-deep histories) into its own folders, as the levels `psync_c5` and `psync_track_c5`; `make signoff` still builds release 1.2, whose databases are unchanged (clean run of `e9692ef`, same checksums). The layout figures are from the clean build of `b6e05fc` (fresh clone, empty build folder); its sign-off runs and own checks were run again on that build from commits `3e423da` (partition) and `9deea02` (top, own checks), whose bench and own checks read the derivative's sizes (`doc/release-1.3.rst`). Both levels end `SIGNOFF OPEN`. The partition's only open check is `size`, because the derivative's locked limits plan no cell count, and the top is open on `size` and on `levels`, which follows the partition.
 
 <img src="runs/images/psync_c5_routed.png" width="300" alt="routed top level at five correlators">
 
