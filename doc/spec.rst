@@ -47,7 +47,9 @@ Divider and ``div_sync``
 
 If the counter is 3 after E0, the stepping on E1 to E3 is the normal count, and nothing changes. Otherwise the resynchronization holds the clocks low for one to three extra ``clk_core`` cycles, so a divided period is only ever stretched, never shortened. The front-end and modulator dividers follow the same rule from the same ``div_sync``, so all three blocks rise on E4. A level held high is one rising edge and reloads once.
 
-When a ``div_sync`` edge finds the counter at any value other than 3 after E0, the phase moves. ``psync_clkgen`` then asserts the ``clk_smp`` and ``clk_loop`` domain resets from E1 for 16 ``clk_core`` cycles, and they are released through their synchronizers as after a pin reset. A phase move therefore acts as ``rst_smp_n`` and ``rst_loop_n`` asserted together. An edge that moves nothing asserts no reset.
+When a ``div_sync`` edge finds the counter at any value other than 3 after E0, the phase moves. ``psync_clkgen`` then asserts the ``clk_smp`` and ``clk_loop`` domain resets from E1 for 16 ``clk_core`` cycles, and they are released through their synchronizers as after a pin reset. A phase move therefore acts as ``rst_smp_n`` and ``rst_loop_n`` asserted together, whatever the state of ``rst_core_n``. An edge that moves nothing asserts no reset.
+
+The move is detected on the balanced tree from ``phase_copy``, a register that steps exactly as the counter does, so the detector sees the count from before the edge without a hold path from the trunk. The 16-cycle count is cleared only while ``rst_smp_n`` and ``rst_loop_n`` are both asserted, when their pins already hold both divided domains, and is released through a ``psync_reset_sync`` on ``clk_core``.
 
 The start-up sequence is: clocks running, ``div_sync`` pulsed (high for at least one ``clk_core`` cycle), then the three resets released.
 
@@ -56,7 +58,7 @@ The start-up sequence is: clocks running, ``div_sync`` pulsed (high for at least
 Test clocks
 ~~~~~~~~~~~
 
-Each of the three clock roots passes through one ``psync_clock_mux``, which selects ``scan_clk`` when ``test_mode`` is 1. The ``clk_core`` root also passes through a delay cell matched to the divider's clock-to-output, so the three roots leave ``psync_clkgen`` together.
+Each of the three clock roots passes through one ``psync_clock_mux``, which selects ``scan_clk`` when ``test_mode`` is 1. The ``clk_core`` root also passes through a delay cell matched to the divider's clock-to-output, so the three roots leave ``psync_clkgen`` together. A ``clk_smp`` or ``clk_loop`` register therefore takes the value that a ``clk_core`` register held before their common edge. In zero-delay simulation the delay cell is modelled as one scheduling step, as a register's output follows its clock (``tb/delay_cell.sv``), so the three roots rise in the same step in RTL and netlist simulation alike.
 
 ==========  =============  ===========  ============================================
 mode        ``test_mode``  ``scan_en``  clocks
@@ -76,7 +78,7 @@ Each clock domain has its own active-low reset pin. Each pin is asserted asynchr
 reset           what it clears, alone
 ==============  =====================================================================================================
 ``rst_core_n``  Every slave returns to idle (its NCOs, code generators and chip count cleared), every accumulator, dump record and pending flag, the history write pointers, the clock-core side of the dump handshakes and the slots-served counter. The history contents are kept. Slaves that are enabled start again at their programmed offset after the next master epoch.
-``rst_smp_n``   The canceller weights and pipeline, the scheduler's slot count and its applied configuration, the broadcast registers and the partitions' capture registers and sample counters. ``res_valid`` stays low until the pipeline is full again. Slaves do not advance while ``res_valid`` is low. A pending slot table access waits for the reset to end and is then carried out.
+``rst_smp_n``   The canceller weights and pipeline, the scheduler's slot count and its applied configuration, the broadcast registers and the partitions' capture registers and sample counters. ``res_valid`` stays low until the pipeline is full again. Every slave returns to idle, as after ``rst_core_n``, and slaves that are enabled start again at their programmed offset after the next master epoch, so every dump refers to a master epoch seen since the reset. Records dumped before the reset are still written and measured. A pending slot table access waits for the reset to end and is then carried out.
 ``rst_loop_n``  Every register of the register map (configuration returns to its reset values, so every slave is disabled and the scheduler enable is cleared), the register port, the loop filter states, the measurement slots and drop counters, the combiner's valid-epoch counts and history pointers, and the correction output. SRAM contents are kept but are not used until rewritten.
 ==============  =====================================================================================================
 
@@ -152,6 +154,8 @@ The code NCO is a 32-bit phase ``code_phase`` in units of 2^-32 chip, and the ca
 
 After the sample, ``carrier_phase += carrier_rate`` and ``code_phase += code_rate`` (modulo 2^32). A carry out of the code phase advances ``chip_index`` by one, from 10,229 back to 0, and steps the registers. A slave whose chip index has just wrapped to 0 raises its dump strobe on its next sample: that sample is the first of the new code period, and the sums taken before it form the dump.
 
+The correlator wipes each sample off at the angle W(q) of its table entry, not at the NCO phase. For every sample that its accumulators take with the window open, the slave therefore also adds the wipe-off error ``e = carrier_phase[31:16] - W(q)``, read as signed 16-bit (-4,836 to 4,835), to a 32-bit sum and counts the sample in a 17-bit count. Sum and count restart with the accumulators, and on a dump strobe the values from before that sample go with the dump's snapshot.
+
 A slave is idle after reset and while ``ENABLE`` is 0. An enabled idle slave is armed at the next master epoch and starts at the first sample whose ``msample`` equals its ``START`` field: on that sample the chip index is 0, both phases are 0 and the registers hold their start states. No dump is raised on the start sample, and the slave's accumulators restart from that sample's contribution. Clearing ``ENABLE`` returns the slave to idle at once.
 
 A slave's active ``code_rate`` and ``carrier_rate`` are loaded on its start sample and on every sample with a dump strobe, from ``CODE_BASE + code_offset`` and ``CARRIER_BASE + carrier_offset`` (modulo 2^32), where the offsets are the slave's loop outputs. Between those samples the rates do not change, so the loop's result for one code period steers the next.
@@ -166,9 +170,10 @@ q            0     1     2     3     4     5     6     7
 ===========  ====  ====  ====  ====  ====  ====  ====  ====
 cos          2     1     -1    -2    -2    -1    1     2
 sin          1     2     2     1     -1    -2    -2    -1
+W            4836  11548 21220 27932 37604 44316 53988 60700
 ===========  ====  ====  ====  ====  ====  ====  ====  ====
 
-``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``. Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
+``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``, a rotation by the angle W of the entry, in units of 2^-16 cycle. Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
 
 On a sample with a dump strobe, the six values as they stand before that sample form the dump, and the accumulators restart from that sample's contribution (0 if the window is closed). The accumulators of a slave are clock-gated by ``window open or dump strobe`` of the slave served, and the dump is taken into an ungated register.
 
@@ -199,9 +204,10 @@ Loop unit
 ``track_loop`` runs at ``clk_loop``. It serves the slaves whose records are ready, lowest slave first, reading each slave's newest record through port B. For one record:
 
 1. Carrier phase. A vectoring CORDIC turns (``PROMPT_I``, ``PROMPT_Q``) into the angle ``theta`` in units of 2^-16 cycle (16 bits). ``x`` and ``y`` are 18-bit signed, started at the mantissas shifted left by 4, and ``z`` is 16 bits modulo 2^16. If ``x < 0``, then ``x = -x``, ``y = -y`` and ``z = 32768``, else ``z = 0``. Then, for i = 0 to 15: if ``y >= 0``, ``x, y, z = x + (y >>> i), y - (x >>> i), z + A(i)``, else ``x, y, z = x - (y >>> i), y + (x >>> i), z - A(i)``, with both updates using the old ``x`` and ``y``. ``A`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. ``theta`` is the final ``z``; the exponent is not used.
-2. Code discriminator. ``pe = EARLY_I^2 + EARLY_Q^2`` and ``pl = LATE_I^2 + LATE_Q^2``; ``code_error = clamp((pe - pl) >>> 4, -32768, 32767)``.
-3. Loop filters (32-bit, modulo 2^32), with ``t`` = ``theta`` read as signed 16-bit and both values sign-extended. When the slave's ``LOOP_EN`` is 1: ``carrier_frequency += t << KI_C``, ``carrier_offset = carrier_frequency + (t << KP_C)``, ``code_frequency += code_error << KI_D``, ``code_offset = code_frequency + (code_error << KP_D)``. When ``LOOP_EN`` is 0 the frequencies hold and each offset equals its frequency.
-4. Measurement: ``meas_code = {stamp[16:0], code_phase[31:25]}`` with the dump's sample stamp, ``meas_carrier = carrier_phase[31:16] + theta`` (modulo 2^16), ``meas_freq = (CARRIER_BASE + carrier_offset)[31:8]`` with the new offset, and ``meas_mref = {mphase[2:0], reference stamp[16:0]}``.
+2. Phase against the NCO. ``c`` is the snapshot's error sum divided by its count, rounded toward zero, and 0 when the count is 0. ``phase = theta - c`` (modulo 2^16) is the residual carrier phase against the slave's NCO, because ``theta`` is taken against the table angles that the wipe-off applied. The quotient is formed four bits a cycle beside the CORDIC.
+3. Code discriminator. ``pe = EARLY_I^2 + EARLY_Q^2`` and ``pl = LATE_I^2 + LATE_Q^2``; ``code_error = clamp((pe - pl) >>> 4, -32768, 32767)``.
+4. Loop filters (32-bit, modulo 2^32), with ``t`` = ``phase`` read as signed 16-bit and both values sign-extended. When the slave's ``LOOP_EN`` is 1: ``carrier_frequency += t << KI_C``, ``carrier_offset = carrier_frequency + (t << KP_C)``, ``code_frequency += code_error << KI_D``, ``code_offset = code_frequency + (code_error << KP_D)``. When ``LOOP_EN`` is 0 the frequencies hold and each offset equals its frequency.
+5. Measurement: ``meas_code = {stamp[16:0], code_phase[31:25]}`` with the dump's sample stamp, ``meas_carrier = carrier_phase[31:16] + phase`` (modulo 2^16), ``meas_freq = (CARRIER_BASE + carrier_offset)[31:8]`` with the new offset, and ``meas_mref = {mphase[2:0], reference stamp[16:0]}``.
 
 The frequencies and offsets are cleared by ``rst_loop_n``. The new offsets reach the slave at its next dump strobe.
 
@@ -213,7 +219,7 @@ Combiner
 The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = SLAVES*p + s``:
 
 - ``corr_code = {(meas_code[23:7] - meas_mref[16:0]) mod 2^17, meas_code[6:0]}``, the slave's code epoch in samples after the master epoch, with 7 bits of chip fraction;
-- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's;
+- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period, of which the wipe-off correction leaves at most 0.2 degrees, for code periods of up to 131,071 samples;
 - ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
 
 It keeps a history of 8 epochs for each of the ``4*SLAVES`` slave IDs in two 1P 256x64 (1P 512x64 at 5 correlators) at address ``{id[ID_BITS-1:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:

@@ -20,7 +20,9 @@ module psync_clkgen (
   logic [1:0] window;
   logic [1:0] window_live;
   logic       sync_edge;
+  logic [1:0] phase_copy;
   logic       phase_move;
+  logic       resync_clear_n;
   logic       resync_n;
   logic [3:0] resync_count;
   logic       smp_request_n;
@@ -64,11 +66,35 @@ module psync_clkgen (
     end
   end
 
-  // resynchronization reset, 16 cycles from E1 when the phase moves
-  assign phase_move = sync_edge & (phase != 2'd3);
+  // copy of the counter on the balanced tree for the move detector, which must see the count from before the
+  // edge; reading phase itself would be a hold path from the trunk end, and a zero-delay simulation would give
+  // the new count
+  always_ff @(posedge clock_core) begin
+    if (sync_edge || window_live == 2'd2) begin
+      if (phase_copy != 2'd0) begin
+        phase_copy <= phase_copy - 2'd1;
+      end
+    end else if (window_live == 2'd1) begin
+      phase_copy <= 2'd0;
+    end else begin
+      phase_copy <= phase_copy - 2'd1;
+    end
+  end
 
-  always_ff @(posedge clock_core or negedge reset_core_n) begin
-    if (!reset_core_n) begin
+  // resynchronization reset, 16 cycles from E1 when the phase moves
+  assign phase_move = sync_edge & (phase_copy != 2'd3);
+
+  // cleared only while both divided domains are held by their own pins, so that rst_core_n never blocks a
+  // resynchronization
+  psync_reset_sync u_resync_reset (
+    .clock(clock_core),
+    .reset_in_n(rst_smp_n | rst_loop_n),
+    .test_mode(test_mode),
+    .reset_out_n(resync_clear_n)
+  );
+
+  always_ff @(posedge clock_core or negedge resync_clear_n) begin
+    if (!resync_clear_n) begin
       resync_n <= 1'b1;
       resync_count <= 4'd0;
     end else if (phase_move) begin

@@ -47,6 +47,7 @@ module psync_track
   logic [STAMP_BITS-1:0]                      stamp;
   logic [STAMP_BITS-1:0]                      reference;
   logic                                       first_cycle;
+  logic                                       sample_live;
   logic [SLAVES-1:0]                          early;
   logic [SLAVES-1:0]                          prompt;
   logic [SLAVES-1:0]                          late;
@@ -56,6 +57,8 @@ module psync_track
   logic [SLAVES-1:0]                          dump;
   logic [SLAVES-1:0]                          active;
   logic [SLAVES-1:0][SNAPSHOT_BITS-1:0]       snapshot;
+  logic [SLAVES-1:0][31:0]                    wipe_error;
+  logic [SLAVES-1:0][STAMP_BITS-1:0]          wipe_count;
   logic [SLAVES-1:0]                          dumping;
   logic [CORRELATORS-1:0][RECORD_BITS-1:0]    record;
   logic [CORRELATORS-1:0]                     record_valid;
@@ -102,7 +105,8 @@ module psync_track
     .msample(msample),
     .stamp(stamp),
     .reference(reference),
-    .first_cycle(first_cycle)
+    .first_cycle(first_cycle),
+    .sample_live(sample_live)
   );
 
   for (genvar s = 0; s < SLAVES; s++) begin : gen_slave
@@ -111,6 +115,8 @@ module psync_track
       .rst_core_n(rst_core_n),
       .served(first_cycle == (s % 2 == 0)),
       .sample_valid(sample_valid),
+      .sample_live(sample_live),
+      .sample_window(sample_window[s]),
       .sample_epoch(sample_epoch),
       .sample_mphase(sample_mphase),
       .msample(msample),
@@ -131,7 +137,9 @@ module psync_track
       .restart(restart[s]),
       .dump(dump[s]),
       .active(active[s]),
-      .snapshot(snapshot[s])
+      .snapshot(snapshot[s]),
+      .wipe_error(wipe_error[s]),
+      .wipe_count(wipe_count[s])
     );
   end
 
@@ -186,6 +194,8 @@ module psync_track
     .recording(recording),
     .pointer(pointer),
     .snapshot(snapshot),
+    .wipe_error(wipe_error),
+    .wipe_count(wipe_count),
     .read_data(read_data[RECORD_BITS-EXPONENT_BITS-1:0]),
     .loop_gains(loop_gains),
     .loop_enable(loop_enable),

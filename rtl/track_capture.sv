@@ -19,7 +19,8 @@ module track_capture
   output logic [STAMP_BITS-1:0] msample,
   output logic [STAMP_BITS-1:0] stamp,
   output logic [STAMP_BITS-1:0] reference,
-  output logic                  first_cycle
+  output logic                  first_cycle,
+  output logic                  sample_live
 );
 
   localparam logic [STAMP_BITS-1:0] MSAMPLE_LAST = '1;
@@ -85,5 +86,15 @@ module track_capture
   end
 
   assign first_cycle = toggle != toggle_core;
+
+  // low from rst_smp_n to the first clk_core edge after it, so that the slaves return to idle and restart after
+  // the next master epoch instead of running on behind the samples that the reset lost
+  always_ff @(posedge clk_core or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      sample_live <= 1'b0;
+    end else begin
+      sample_live <= 1'b1;
+    end
+  end
 
 endmodule

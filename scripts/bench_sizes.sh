@@ -17,7 +17,7 @@ mapfile -t bench < <(design "'\n'.join(d['bench']['files'])")
 top=$(design "d['bench']['top']")
 period=$(design "d['clocks'][0]['period_ns']")
 
-models=(tb/kit_cells.sv)
+models=(tb/kit_cells.sv tb/delay_cell.sv)
 for macro in 2P_256x32 2P_512x32 1P_256x32 1P_256x64 1P_512x64; do
   models+=("$kit/RM_IHPSG13_${macro}_c2_bm_bist.v")
 done

@@ -29,6 +29,11 @@ synth = "build/flow/$run/psync/results/ihp-sg13g2/psync/base/1_2_yosys.v"
 odb = "build/flow/$run/psync/results/ihp-sg13g2/psync/$variant/6_final.odb"
 gds = "build/flow/$run/psync/results/ihp-sg13g2/psync/$variant/6_final.gds"
 
+# the delay cell on the clk_core root stands for the divider's clock-to-output, one scheduling step in a zero-delay
+# simulation, so the three roots rise together
+[sim]
+models = ["tb/delay_cell.sv"]
+
 # modes
 [[mode]]
 name = "func"

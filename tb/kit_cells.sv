@@ -1,15 +1,6 @@
 // functional models of the kit cells that the RTL instantiates, for a plain Verilator build; the kit's own models
 // take their inputs through the delayed nets of timing checks, which Verilator leaves undriven
 
-module sg13g2_dlygate4sd2_1 (
-  input  wire A,
-  output wire X
-);
-
-  assign X = A;
-
-endmodule
-
 module sg13g2_mux2_2 (
   input  wire A0,
   input  wire A1,

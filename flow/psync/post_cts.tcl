@@ -191,7 +191,8 @@ foreach {root clock} [clock_roots $block] {
       [[[lindex $loads 0] getInst] getName] $cells $start $shortfall]
   }
 }
-if {$delays > 0} {
+source $::env(FLOW_DIR)/scripts/sram_clocks.tcl
+if {$delays > 0 || $sram_clock_cells > 0} {
   detailed_placement
   estimate_parasitics -placement
 }

@@ -26,3 +26,4 @@ foreach clock {clk_smp clk_loop} {
 foreach clock {clk_core clk_smp clk_loop} {
   puts "clock balance: $clock slow [format %.3f [mean_clock_arrival $clock slow]] fast [format %.3f [mean_clock_arrival $clock fast]]"
 }
+source $::env(FLOW_DIR)/scripts/sram_clocks.tcl
