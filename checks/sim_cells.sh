@@ -1,6 +1,11 @@
 #!/usr/bin/env bash
 set -euo pipefail
 source_file="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+mode=netlist
+if [ "$1" = "--rtl" ]; then
+  mode=rtl
+  shift
+fi
 target="$1"
 
 # the models are written into the build folder and nowhere else, so the kit is never touched
@@ -15,6 +20,20 @@ esac
 mkdir -p "$(dirname "$target")"
 temporary=$(mktemp "$target.XXXXXX")
 trap 'rm -f "$temporary"' EXIT
+
+# RTL: the kit's models without the clk_core root's delay cell, which tb/delay_cell.sv models as one scheduling
+# step like the RTL registers' outputs
+if [ "$mode" = rtl ]; then
+  sed -e '/^module sg13g2_dlygate4sd2_1 /,/^endmodule/d' "$source_file" > "$temporary"
+  removed=$(( $(grep -c '^module ' "$source_file") - $(grep -c '^module ' "$temporary") ))
+  if [ "$removed" -ne 1 ] || grep -q 'module sg13g2_dlygate4sd2_1 ' "$temporary"; then
+    echo "sim_cells: $removed modules left out of $source_file, expected sg13g2_dlygate4sd2_1 alone" >&2
+    exit 1
+  fi
+  chmod 644 "$temporary"
+  mv "$temporary" "$target"
+  exit 0
+fi
 
 # 100 ps on every flip-flop and latch output and on the delay cells: with zero delays a register behind
 # clock buffers or a clock gate samples its neighbour's new value, and the delay cell on the clk_core root

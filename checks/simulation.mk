@@ -3,9 +3,9 @@ SIM_DIR = build/sim$(LEVEL)
 SIM_RUN = checks/sim_run.sh
 SIM_IVERILOG = iverilog -g2012 -DFUNCTIONAL $(CHECK_DEFINES)
 SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SIM_KIT_CELLS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIM_UDP = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SIM_DELAYED_CELLS = $(SIM_DIR)/cells/sg13g2_stdcell_q.v
+SIM_RTL_CELLS = $(SIM_DIR)/cells/sg13g2_stdcell_rtl.v tb/delay_cell.sv
 SIM_GATE_CELLS = $(SIM_DELAYED_CELLS)
 SIM_SRAM_MODELS = $(foreach macro,$(CHECK_SRAMS),$(SIM_KIT)/sg13g2_sram/verilog/$(macro).v) \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -42,9 +42,10 @@ DIVIDER_NETLIST ?= $(call sim_top,1_2_yosys.v)
 DIVIDER_VERILOG = $(call sim_verilog,$(DIVIDER_NETLIST),$(SIM_DIR)/divider/psync.v)
 
 divider-sim:
+	@$(SIM_RUN) --step "cell models" $@ $(SIM_DIR)/cells/$@.log 60 checks/sim_cells.sh --rtl $(firstword $(SIM_RTL_CELLS))
 	@$(SIM_RUN) --step compile $@ $(SIM_DIR)/divider/rtl_compile.log 120 \
 	  $(SIM_IVERILOG) -DDIVIDER_TRACK_STUB -s divider_tb -o $(SIM_DIR)/divider/rtl.vvp \
-	  tb/divider_tb.sv $(DIVIDER_RTL_FILES) $(SIM_KIT_CELLS) $(SIM_UDP) $(SIM_SRAM_MODELS)
+	  tb/divider_tb.sv $(DIVIDER_RTL_FILES) $(SIM_RTL_CELLS) $(SIM_UDP) $(SIM_SRAM_MODELS)
 	@$(SIM_RUN) $@ $(SIM_DIR)/divider/rtl.log 60 vvp -n $(SIM_DIR)/divider/rtl.vvp
 
 divider-sim-netlist:
@@ -74,9 +75,10 @@ reset-sim:
 	  yosys -q -p "$(foreach lib,$(SIM_LIBERTY),read_liberty -lib $(lib);) \
 	  read_slang --keep-hierarchy --compat=vcs --ignore-assertions $(CHECK_DEFINES) --top psync $(SIM_RTL_FILES); \
 	  setattr -unset init; proc; opt_clean; write_verilog -noexpr -noattr $(SIM_DIR)/reset/psync_rtl.v"
+	@$(SIM_RUN) --step "cell models" $@ $(SIM_DIR)/cells/$@.log 60 checks/sim_cells.sh --rtl $(firstword $(SIM_RTL_CELLS))
 	@$(SIM_RUN) --step compile $@ $(SIM_DIR)/reset/rtl_compile.log 300 \
 	  $(SIM_IVERILOG) -s reset_x_tb -o $(SIM_DIR)/reset/rtl.vvp tb/reset_x_tb.sv $(SIM_DIR)/reset/psync_rtl.v \
-	  $(SIM_YOSYS_SIMLIB) $(SIM_KIT_CELLS) $(SIM_UDP) $(SIM_SRAM_MODELS)
+	  $(SIM_YOSYS_SIMLIB) $(SIM_RTL_CELLS) $(SIM_UDP) $(SIM_SRAM_MODELS)
 	@$(SIM_RUN) $@ $(SIM_DIR)/reset/rtl.log 300 vvp -n $(SIM_DIR)/reset/rtl.vvp '+netlist=RTL elaborated by Yosys'
 
 reset-sim-netlist:
