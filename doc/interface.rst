@@ -74,7 +74,7 @@ The port is a four-phase handshake on ``clk_loop``:
 3. The processor lowers ``reg_req``.
 4. The block lowers ``reg_ack`` on the next ``clk_loop`` edge. A new request may be raised once ``reg_ack`` is low.
 
-``reg_ack`` rises two ``clk_loop`` edges after ``reg_req`` is first seen for a top register, and later for the slot table, a partition register or a history word, by the waits given below. While ``rst_loop_n`` is in effect ``reg_ack`` stays low, and a request held through the reset is carried out after it. Because the reset is released through a two-stage synchronizer, a request raised in the first cycle after the reset pin rises is acknowledged up to two edges later than usual. Writes to read-only registers and to unused addresses are acknowledged and ignored. Reads of unused addresses and of unused bits return 0.
+``reg_ack`` rises two ``clk_loop`` edges after ``reg_req`` is first seen for a top register or an unused region, three for a slot table word or a partition register, and five for a partition ``HISTORY_DATA`` read with ``word`` 0, each plus the waits given below. While ``rst_loop_n`` is in effect ``reg_ack`` stays low, and a request held through the reset is carried out after it. Because the reset is released through a two-stage synchronizer, a request raised in the first cycle after the reset pin rises is acknowledged up to two edges later than usual. Writes to read-only registers and to unused addresses are acknowledged and ignored. Reads of unused addresses and of unused bits return 0.
 
 Register map
 ------------
@@ -140,7 +140,7 @@ address     name                 access  reset           fields
 
 ``CONTROL``, ``SLOT_LENGTH``, ``SLOT_COUNT`` and ``CANCEL_CFG`` are applied at the next master epoch. The weights are read as they stand when the read is carried out.
 
-Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Its ``reg_ack`` rises three ``clk_loop`` edges after ``reg_req`` is first seen when no combiner access meets it, one edge later than for other top registers. The combiner has the SRAM first. Each take holds the register read off for two ``clk_loop`` cycles (the read of the previous entry on the take and the write of the new one on the next edge), and for a third when that write finds an untaken correction at the east pins and waits one edge to learn whether it was taken. Partitions that keep offering are taken one after another, at most one measurement for each slave ID (``NETWORK_SLAVES``). A word 0 read that n takes meet is therefore acknowledged at most 3 + 3n edges after ``reg_req`` is first seen, and never later than 3 + 3 ``NETWORK_SLAVES`` edges (75 at ``CORRELATORS`` = 3). Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so they take the two edges of a top register, and the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX``, and its highest value wraps to 0. A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave IDs from ``NETWORK_SLAVES`` up select entries that are never written, and their data is undefined.
+Combiner history. Word 0 of an entry holds bits 31:0, word 3 bits 127:96. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 128-bit entry into a holding register and returns its word 0. Its ``reg_ack`` rises three ``clk_loop`` edges after ``reg_req`` is first seen when no combiner access meets it, one edge later than for other top registers. The combiner has the SRAM first. Each take holds the register read off for two ``clk_loop`` cycles (the read of the previous entry on the take and the write of the new one on the next edge), and for a third when that write finds an untaken correction at the east pins and waits one edge to learn whether it was taken. Partitions that keep offering are taken one after another, at most one measurement for each slave ID (``NETWORK_SLAVES``). A word 0 read that n takes meet is therefore acknowledged at most 3 + 3n edges after ``reg_req`` is first seen, and never later than 3 + 3 ``NETWORK_SLAVES`` edges (75 at ``CORRELATORS`` = 3). Reads with ``word`` 1 to 3 return the holding register's word and do not read the SRAM, so they take the two edges of a top register, and the four words of one entry always come from the same epoch even if the combiner writes that entry between the reads. Every read of ``HISTORY_DATA`` adds 1 to ``HISTORY_INDEX``, and its highest value wraps to 0. A read of ``word`` 1 to 3 that was not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave IDs from ``NETWORK_SLAVES`` up select entries that are never written, and their data and their ``VALID_EPOCHS`` are undefined.
 
 Slot table
 ~~~~~~~~~~
@@ -171,7 +171,7 @@ address     name                  access  reset           fields
 
 The five slave blocks start at 0x10, 0x10 + B, 0x10 + 2B, 0x10 + 3B and 0x10 + 4B. A slave block word with s from ``SLAVES`` to B - 1 is unused.
 
-``CODE_BASE`` 0x27627627 is 2^32 x 2/13, one chip every 6.5 samples. ``SLOTS_SERVED`` and the write pointers belong to the ``clk_core`` domain and are cleared by ``rst_core_n``; every other partition register belongs to ``clk_loop``. ``ENABLE``, ``START`` and ``SEED`` are taken when the slave is armed and started, ``CODE_BASE`` and ``CARRIER_BASE`` at its start and dumps, and ``LOOP_GAINS`` and ``LOOP_EN`` at each loop update.
+``CODE_BASE`` 0x27627627 is 2^32 x 2/13, one chip every 6.5 samples. ``SLOTS_SERVED`` and the write pointers belong to the ``clk_core`` domain and are cleared by ``rst_core_n``; every other partition register belongs to ``clk_loop``. ``START`` is compared on every sample while the slave is armed, ``SEED`` is taken on its start sample, ``CODE_BASE`` and ``CARRIER_BASE`` at its start and dumps, and ``LOOP_GAINS`` and ``LOOP_EN`` at each loop update. A partition register read returns the value held before the ``clk_loop`` edge on which the partition takes it, the second after ``reg_req`` is first seen when no wait applies.
 
 Partition history. The record at ring position ``dump`` of slave ``slave`` is read as two words, word 0 holding bits 31:0. A read of ``HISTORY_DATA`` with ``word`` 0 reads the whole 64-bit record into a holding register; a read with ``word`` 1 returns the holding register's high word without reading the SRAM. Every read adds 1 to ``HISTORY_INDEX``, and its highest value wraps to 0. A word 1 read not preceded by a word 0 read since ``rst_loop_n`` returns 0. Slave values from ``SLAVES`` up select ring positions that are never written, and their data is undefined.
 
@@ -244,6 +244,6 @@ port                    dir    width      clock          use
 ``scan_out``            out    4          ``scan_clk``   scan chain outputs
 ======================  =====  =========  =============  =================================================================
 
-The configuration port is the same four-phase handshake as the register port, on ``clk_loop``: ``cfg_req`` and the request fields held until ``cfg_ack``, ``cfg_ack`` held until ``cfg_req`` falls. A partition raises ``cfg_ack`` on the ``clk_loop`` edge after it sees ``cfg_req``, except for ``HISTORY_DATA``, whose acknowledge waits for the history read (two edges more, plus any wait for ``track_loop`` or port A).
+The configuration port is the same four-phase handshake as the register port, on ``clk_loop``: ``cfg_req`` and the request fields held until ``cfg_ack``, ``cfg_ack`` held until ``cfg_req`` falls. A partition raises ``cfg_ack`` on the ``clk_loop`` edge after it sees ``cfg_req``, except for a ``HISTORY_DATA`` read with ``word`` 0, whose acknowledge waits for the history read (two edges more, plus any wait for ``track_loop`` or port A).
 
 The measurement port transfers a word on a ``clk_loop`` edge at which ``meas_valid`` and ``meas_ready`` are both high, and the word stays unchanged until then.

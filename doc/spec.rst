@@ -79,7 +79,7 @@ reset           what it clears, alone
 ==============  =====================================================================================================
 ``rst_core_n``  Every slave returns to idle (its NCOs, code generators and chip count cleared), every accumulator, dump record and pending flag, the history write pointers, the clock-core side of the dump handshakes and the slots-served counter. The history contents are kept. Slaves that are enabled start again at their programmed offset after the next master epoch.
 ``rst_smp_n``   The canceller weights and pipeline, the scheduler's slot count and its applied configuration, the broadcast registers and the partitions' capture registers and sample counters. ``res_valid`` stays low until the pipeline is full again. Every slave returns to idle, as after ``rst_core_n``, and slaves that are enabled start again at their programmed offset after the next master epoch, so every dump refers to a master epoch seen since the reset. Records dumped before the reset are still written and measured. A pending slot table access waits for the reset to end and is then carried out.
-``rst_loop_n``  Every register of the register map (configuration returns to its reset values, so every slave is disabled and the scheduler enable is cleared), the register port, the loop filter states, the measurement slots and drop counters, the combiner's valid-epoch counts and history pointers, and the correction output. SRAM contents are kept but are not used until rewritten.
+``rst_loop_n``  Every register of the register map (configuration returns to its reset values, so every slave is disabled and the scheduler enable is cleared), the register port, the loop filter states, the measurement slots and drop counters, the combiner's valid-epoch counts and history pointers, and the correction output. SRAM contents are kept but are not used until rewritten. The slaves see ``ENABLE`` through a ``clk_core`` register, so a dump strobe on the first ``clk_core`` edge after the assertion is still recorded, and its record is measured from the reset loop state once the reset ends (one valid epoch, no correction).
 ==============  =====================================================================================================
 
 A slave takes every valid sample that it is served after ``rst_core_n`` is released. Slave 2k is served in the first ``clk_core`` cycle of a sample and slave 2k+1 in the second, so a release in the second cycle of a master epoch sample leaves that epoch to the odd slaves, and the even slaves are armed at the next one. A release before the first cycle of the epoch sample, such as one just after the ``clk_smp`` edge that captures it, arms every enabled slave on that epoch. Either way each slave steps once per sample, and on its start sample it holds its start states even when that sample is served on the first ``clk_core`` edge after the release.
@@ -124,9 +124,9 @@ The residual is requantized to 4-bit signed parts: ``res = clamp(e >>> RQ_SHIFT,
 Scheduler and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The slot table (1P 256x32) holds one word per TDMA slot. Each word holds four entries of 8 bits, ``{valid, 0, id[5:0]}`` in bits 31:24, 23:16, 15:8 and 7:0. The window of slave ID ``i`` is open in a slot whose word has a valid entry equal to ``i``.
+The slot table (1P 256x32) holds one word per TDMA slot. Each word holds four entries of 8 bits, ``{valid, 0, id[5:0]}`` (bit 6 is ignored) in bits 31:24, 23:16, 15:8 and 7:0. The window of slave ID ``i`` is open in a slot whose word has a valid entry equal to ``i``.
 
-For sample n the slot is ``msample(n) / SLOT_LENGTH`` (integer division). The window bits of sample n are those of that slot's word if the slot is below ``SLOT_COUNT``, the scheduler enable is applied, and ``msample(n)`` is below 131,071; otherwise every window is closed. ``SCHED_EN``, ``SLOT_LENGTH`` and ``SLOT_COUNT`` are applied at master epochs, like the canceller fields, and ``rst_smp_n`` returns them to their reset values, so every window stays closed until the first master epoch after ``SCHED_EN`` is set. ``SLOT_LENGTH`` must be at least 4.
+For sample n the slot is ``msample(n) / SLOT_LENGTH`` (integer division). The window bits of sample n are those of that slot's word as read on the slot's first sample if the slot is below ``SLOT_COUNT``, the scheduler enable is applied, and ``msample(n)`` is below 131,071; otherwise every window is closed. ``SCHED_EN``, ``SLOT_LENGTH`` and ``SLOT_COUNT`` are applied at master epochs, like the canceller fields, and ``rst_smp_n`` returns them to their reset values, so every window stays closed until the first master epoch after ``SCHED_EN`` is set. ``SLOT_LENGTH`` must be at least 4.
 
 The residual bus carries, for each sample n, ``res_i``, ``res_q``, ``res_valid``, the partition's ``SLAVES`` window bits ``res_window``, ``res_epoch`` (the master epoch mark) and ``res_mphase`` (``mod_phase`` of sample n). ``psync_broadcast`` launches it from top ``clk_smp`` registers and every partition captures it in ``track_capture`` one ``clk_smp`` cycle later, with buffering only between them.
 
@@ -156,7 +156,7 @@ After the sample, ``carrier_phase += carrier_rate`` and ``code_phase += code_rat
 
 The correlator wipes each sample off at the angle W(q) of its table entry, not at the NCO phase. For every sample that its accumulators take with the window open, the slave therefore also adds the wipe-off error ``e = carrier_phase[31:16] - W(q)``, read as signed 16-bit (-4,836 to 4,835), to a 32-bit sum and counts the sample in a 17-bit count. Sum and count restart with the accumulators, and on a dump strobe the values from before that sample go with the dump's snapshot.
 
-A slave is idle after reset and while ``ENABLE`` is 0. An enabled idle slave is armed at the next master epoch and starts at the first sample whose ``msample`` equals its ``START`` field: on that sample the chip index is 0, both phases are 0 and the registers hold their start states. No dump is raised on the start sample, and the slave's accumulators restart from that sample's contribution. Clearing ``ENABLE`` returns the slave to idle at once.
+A slave is idle after reset and while ``ENABLE`` is 0. An enabled idle slave is armed at the next master epoch and starts at the first sample whose ``msample`` equals its ``START`` field: on that sample the chip index is 0, both phases are 0 and the registers hold their start states. No dump is raised on the start sample, and the slave's accumulators restart from that sample's contribution. Clearing ``ENABLE`` returns the slave to idle at once, and a dump taken before is still written and measured.
 
 A slave's active ``code_rate`` and ``carrier_rate`` are loaded on its start sample and on every sample with a dump strobe, from ``CODE_BASE + code_offset`` and ``CARRIER_BASE + carrier_offset`` (modulo 2^32), where the offsets are the slave's loop outputs. Between those samples the rates do not change, so the loop's result for one code period steers the next.
 
@@ -165,13 +165,13 @@ Correlators
 
 Correlator k serves slave 2k in the first ``clk_core`` cycle of each sample and slave 2k+1 in the second. The residual is wiped off with the carrier index q of the served slave, with the table below:
 
-===========  ====  ====  ====  ====  ====  ====  ====  ====
-q            0     1     2     3     4     5     6     7
-===========  ====  ====  ====  ====  ====  ====  ====  ====
-cos          2     1     -1    -2    -2    -1    1     2
-sin          1     2     2     1     -1    -2    -2    -1
-W            4836  11548 21220 27932 37604 44316 53988 60700
-===========  ====  ====  ====  ====  ====  ====  ====  ====
+===========  =====  =====  =====  =====  =====  =====  =====  =====
+q            0      1      2      3      4      5      6      7
+===========  =====  =====  =====  =====  =====  =====  =====  =====
+cos          2      1      -1     -2     -2     -1     1      2
+sin          1      2      2      1      -1     -2     -2     -1
+W            4836   11548  21220  27932  37604  44316  53988  60700
+===========  =====  =====  =====  =====  =====  =====  =====  =====
 
 ``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``, a rotation by the angle W of the entry, in units of 2^-16 cycle. Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
 
