@@ -4,12 +4,17 @@
 source /opt/signoff/sdc.tcl
 
 proc ::sram_clock_arrival {pin clock} {
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $times $clock slow]]
 }
 
+set sram_clock_pins [get_pins -quiet -hierarchical {*/u_sram/A_CLK */u_sram/B_CLK}]
+if {![llength $sram_clock_pins]} {
+  error "sram clocks: no SRAM clock pin found"
+}
 set sram_clock_cells 0
-foreach pin [get_pins -quiet -hierarchical */u_sram/*_CLK] {
+foreach pin $sram_clock_pins {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     error "sram clocks: [get_full_name $pin] is reached by [llength $clocks] clocks"
