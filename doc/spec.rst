@@ -51,14 +51,14 @@ When a ``div_sync`` edge finds the counter at any value other than 3 after E0, t
 
 The move is detected on the balanced tree from ``phase_copy``, a register that steps exactly as the counter does, so the detector sees the count from before the edge without a hold path from the trunk. The 16-cycle count is cleared only while ``rst_smp_n`` and ``rst_loop_n`` are both asserted, when their pins already hold both divided domains, and is released through a ``psync_reset_sync`` on ``clk_core``.
 
-The start-up sequence is: clocks running, ``div_sync`` pulsed (high for at least one ``clk_core`` cycle), then the three resets released.
+The start-up sequence is: clocks running, ``div_sync`` pulsed (high for at least one ``clk_core`` cycle), then the three resets released. It is repeated after ``test_mode`` returns to 0, because ``phase_copy`` (below) then holds scan data.
 
 ``div_sync`` is launched from ``clk_core`` outside the block. Its budget counts from the mean ``clk_core`` arrival at the port registers, like the west and east budgets, with an input delay of 4.0 ns maximum and 1.0 ns minimum. Counted from the pin, the 1.0 ns minimum would miss hold at its balanced port register by the tree's insertion.
 
 Test clocks
 ~~~~~~~~~~~
 
-Each of the three clock roots passes through one ``psync_clock_mux``, which selects ``scan_clk`` when ``test_mode`` is 1. The ``clk_core`` root also passes through a delay cell matched to the divider's clock-to-output, so the three roots leave ``psync_clkgen`` together. A ``clk_smp`` or ``clk_loop`` register therefore takes the value that a ``clk_core`` register held before their common edge. In zero-delay simulation the delay cell is modelled as one scheduling step, as a register's output follows its clock (``tb/delay_cell.sv``), so the three roots rise in the same step in RTL and netlist simulation alike.
+Each of the three clock roots passes through one ``psync_clock_mux``, which selects ``scan_clk`` when ``test_mode`` is 1. The ``clk_core`` root also passes through a delay cell matched to the divider's clock-to-output, so the three roots leave ``psync_clkgen`` together. A ``clk_smp`` or ``clk_loop`` register therefore takes the value that a ``clk_core`` register held before their common edge. In zero-delay simulation the delay cell is modelled as one scheduling step, as a register's output follows its clock (``tb/delay_cell.sv``), so the three roots rise in the same step in RTL and netlist simulation alike, where the flip-flop models update on that step as well. The project's own netlist simulations instead put 100 ps on every flip-flop output and on the delay cell.
 
 ==========  =============  ===========  ============================================
 mode        ``test_mode``  ``scan_en``  clocks
@@ -154,7 +154,7 @@ The code NCO is a 32-bit phase ``code_phase`` in units of 2^-32 chip, and the ca
 
 After the sample, ``carrier_phase += carrier_rate`` and ``code_phase += code_rate`` (modulo 2^32). A carry out of the code phase advances ``chip_index`` by one, from 10,229 back to 0, and steps the registers. A slave whose chip index has just wrapped to 0 raises its dump strobe on its next sample: that sample is the first of the new code period, and the sums taken before it form the dump.
 
-The correlator wipes each sample off at the angle W(q) of its table entry, not at the NCO phase. For every sample that its accumulators take with the window open, the slave therefore also adds the wipe-off error ``e = carrier_phase[31:16] - W(q)``, read as signed 16-bit (-4,836 to 4,835), to a 32-bit sum and counts the sample in a 17-bit count. Sum and count restart with the accumulators, and on a dump strobe the values from before that sample go with the dump's snapshot.
+The correlator wipes each sample off at the angle W(q) of its table entry, not at the NCO phase. For every sample that its accumulators take with the window open, the slave therefore also adds the wipe-off error ``e = carrier_phase[31:16] - W(q)``, read as signed 16-bit (-4,836 to 4,835), to a 32-bit sum and counts the sample in a 17-bit count. Sum and count restart with the accumulators, and on a dump strobe the values from before that sample go with the dump's snapshot. The count holds a code period of up to 131,071 samples, the range of the sample stamps, so ``code_rate`` must be at least 0x13FB09FE.
 
 A slave is idle after reset and while ``ENABLE`` is 0. An enabled idle slave is armed at the next master epoch and starts at the first sample whose ``msample`` equals its ``START`` field: on that sample the chip index is 0, both phases are 0 and the registers hold their start states. No dump is raised on the start sample, and the slave's accumulators restart from that sample's contribution. Clearing ``ENABLE`` returns the slave to idle at once, and a dump taken before is still written and measured.
 
@@ -219,7 +219,7 @@ Combiner
 The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = SLAVES*p + s``:
 
 - ``corr_code = {(meas_code[23:7] - meas_mref[16:0]) mod 2^17, meas_code[6:0]}``, the slave's code epoch in samples after the master epoch, with 7 bits of chip fraction;
-- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period, of which the wipe-off correction leaves at most 0.2 degrees, for code periods of up to 131,071 samples;
+- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period. The wipe-off correction leaves at most 0.8 degree of that, when a code period's samples straddle a table angle 90 degrees from the next, because the mean of the errors stands in for the angle of their phasor sum;
 - ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
 
 It keeps a history of 8 epochs for each of the ``4*SLAVES`` slave IDs in two 1P 256x64 (1P 512x64 at 5 correlators) at address ``{id[ID_BITS-1:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:
