@@ -181,3 +181,48 @@ The plan for the derivative at five correlators (specification, *Derivative at f
      - low
      - The plan lists the partition port widths that follow ``CORRELATORS``; the top ports are unchanged.
      - ``make check-floorplan CORRELATORS=5`` and, in CI, ``make check-floorplan-early-c5``, which hold the ten ``res_window`` pins and every other pin on the band-facing edge; the derivative's partition has 204 pins from x 1,372.80 to 1,573.44 um
+
+Review of the measurement and reset mends
+-----------------------------------------
+
+The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-move reset and the delay cell model (specification, *Slaves*, *Loop unit*, *Resets*, *Divider and div_sync*, *Test clocks*) were reviewed in the same way, against the requirements and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A noiseless carrier that the NCO tracks, turning 0.2 degree in a code period of 66,495 samples from 89.85 to 90.05 degrees, puts 50,374 samples in octant 1 (error about +4,808) and 16,121 in octant 2 (about -4,828). The mean gives ``c`` = 2,481 while the CORDIC reads 2,619.1, so ``phase`` is 138 units (0.76 degree) where it should be 0. A claim of 0.2 degree at most was wrong.
+     - medium
+     - The specification gives 0.8 degree as the correction's bound, and about 1 degree overall. A phasor sum of the errors would remove it at a cost in cells that the accuracy asked for does not need.
+     - specification, *Combiner*; bench run ``nominal`` with carriers that do not turn
+   * - C2
+     - After ``rst_smp_n`` alone a slave restarts at the next master epoch and skips one dump, and its next correction's ``corr_freq`` spans two epochs (600 in place of 300 in the case worked). The first loop update after the restart also takes the NCO's restart at phase 0 as a phase error. The same holds after ``rst_core_n`` or an ``ENABLE`` cleared and set.
+     - medium
+     - None in this change: ``corr_freq`` is the change since the slave's previous valid epoch, as specified, and the behaviour equals that of ``rst_core_n``. A first-dump flag that restarts the epoch count would be a new feature.
+     - listed in the specification's Verification section
+   * - C3
+     - ``CODE_BASE`` = 0x13000000 gives a code period of 137,836 samples, so the 17-bit error count wraps to 6,764, the quotient saturates and ``phase`` is 26.6 degrees off.
+     - low
+     - The specification limits ``code_rate`` to at least 0x13FB09FE (a code period of 131,071 samples at most), the range of the stamps as well.
+     - specification, *Slaves*
+   * - C4
+     - In shift mode ``phase_copy`` takes scan data while the divider keeps running, so after scan the copy can differ from the counter, and a ``div_sync`` edge that moves nothing can assert the divided resets.
+     - low
+     - The start-up sequence is repeated after ``test_mode`` returns to 0.
+     - specification, *Divider and div_sync*
+   * - C5
+     - With the kit's Verilog flip-flop models (user-defined primitives at zero delay), a ``clk_core`` register still takes a ``clk_smp`` register's new value at a common edge, because those outputs change before the delay cell's one-step update.
+     - low
+     - The specification names the condition: flip-flop models that update on the same step, as in RTL and in the sign-off command's netlist simulation; the own netlist simulations put 100 ps on flip-flop outputs and on the delay cell.
+     - specification, *Test clocks*; ``make divider-sim-netlist``
+   * - C6
+     - A code period with the window closed on every sample gives a zero prompt, which the CORDIC turns into 18,182, and with ``LOOP_EN`` set the carrier frequency runs off by that each epoch. The change defines ``c`` = 0 for a count of 0 but does not stop it.
+     - low
+     - None in this change; it predates it. A slave must be given a window in every code period while its loop is enabled.
+     - listed in the specification's Verification section
