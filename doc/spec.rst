@@ -388,7 +388,7 @@ The stage judges capacitance and slew on the flow's own nominal extraction, with
 Test and sign-off targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make ci`` runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, ``signoff run --only lock,design,bench,coverage`` at both levels, the bench at ``CORRELATORS`` = 4 and 5 (``make bench-sizes``), the mutants, ``signoff run --early`` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. ``make bench-sizes`` builds the bench at 4 and 5 and runs it on those cases in about 45 s. ``make cases`` regenerates ``tests/cases`` from the model, with the cases of 4 and 5 in ``tests/cases/size4`` and ``size5``.
+``make ci`` runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, ``signoff run --only lock,design,bench,coverage`` at both levels, the bench at ``CORRELATORS`` = 4 and 5 (``make bench-sizes``), the mutants, ``signoff run --early`` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. ``make bench-sizes`` builds the bench at 4 and 5 and runs it on those cases in about 50 s. ``make cases`` regenerates ``tests/cases`` from the model, with the cases of 4 and 5 in ``tests/cases/size4`` and ``size5``.
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS: the partition, its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage (``make flow-top-eco``, variant ``eco``), the top's sign-off run, the rest of the hand-off views, the flattened GDS (``make flat-gds``, every level in one cell), then the project's own checks. ``make handoff-views`` and ``make handoff`` write the hand-off views into ``build/handoff``: the partition's abstract, Liberty at three corners and netlist, the top's netlist, DEF, SPEF at slow and fast and the effective constraints of both modes. The abstract, Liberty and constraints are committed in ``handoff/``.
 
@@ -398,6 +398,10 @@ Testbench findings
 A ``HISTORY_DATA`` word 0 read waits up to three ``clk_loop`` cycles for each combiner take that meets it (the take, the entry write, and the edge that a write waits while the correction register is full), so it takes 3 + 3n edges for n takes (interface specification, Combiner history). The bench asserts that bound. Run ``history_wait`` measured 5 edges for one take with ``corr_ready`` high and 6 with it low.
 
 Bench run ``track_core_release`` (Testbench cases, Partition alone) releases ``rst_core_n`` alone on master epochs. It found two faults, both fixed in the partition RTL. The first ``clk_core`` cycle after the release served the wrong half of the slaves, because ``toggle_core`` was cleared by ``rst_core_n`` (21 failed checks). A slave whose start sample was served on the first ``clk_core`` edge after the release took it with its code registers at their reset values (4 of 102 checks failed). The second fault shows only as one sample's terms in a dump record, which the record's mantissas hide at a large exponent, so the run does not show it after every release that meets it.
+
+Four checks follow the changes to the carrier measurement, to ``rst_smp_n``, to a phase move while ``rst_core_n`` is held and to the crossings from ``clk_core`` in simulation, and each fails on the RTL of commit ``ccbed67`` (Testbench cases). In ``nominal`` two slaves of partition 0 carry a carrier that does not turn, and the combiner entry of slave 2 then holds a ``corr_carrier`` 4,836 LSB (26.6 degrees) from the model. In ``resets`` and ``track_armed`` the ``SLAVE_STATUS`` reads after ``rst_smp_n`` find the slaves still running, and the corrections after the reset in mid-traffic of ``resets`` come at other samples. In ``div_sync`` the register map read after a move under ``rst_core_n`` gives ``CONTROL`` 5 instead of 0. The exact ``SLOTS_SERVED`` reads of ``resets`` and ``div_sync`` return ``CORRELATORS`` more than the count before the ``clk_loop`` edge that takes them when the ``clk_core`` root's delay cell adds no scheduling step. The partition's sign-off levels run ``psync`` beside the partition, so they load the same delay cell model as the top's. After the reset in mid-traffic of ``resets`` each slave skips one dump, so the ``corr_freq`` of its first correction spans the seven master epochs since its last dump before the reset (finding C2 of the design review).
+
+A slave whose window stays closed for a whole code period dumps a zero prompt, which the CORDIC turns into 18,182, and its carrier loop, when enabled, takes that as its phase (finding C6 of the design review). No test covers it, and a slave must be given a window in every code period while its loop is enabled.
 
 The RTL builds at 4 or 5 correlators with the define ``CORRELATORS`` (``-DCORRELATORS=5``, or ``"defines"`` in a design JSON). At ``CORRELATORS`` = 4 ``make bench-sizes`` passes three short cases in a plain Verilator build (run record *CORRELATORS over 3 to 5*), and no other run exists. The derivative at 5 has its own sign-off levels, described below.
 

@@ -359,7 +359,7 @@ def configure(plan, slaves, words, slot_length, slot_count, control, cancel_cfg,
         plan.cursor = max(plan.cursor, arm_after)
     for slave in chosen:
         p, s = divmod(slave["id"], SLAVES)
-        ctrl = 1 | (2 if loop_en else 0) | (slave["start"] << 2)
+        ctrl = 1 | (2 if slave.get("loop_en", loop_en) else 0) | (slave["start"] << 2)
         plan.write(partition_address(p, SLAVE_CTRL + s), ctrl)
     plan.write(CONTROL, control)
     if check:
@@ -375,12 +375,16 @@ def write_loop_enable(plan, slaves, loop_en, starts):
         plan.write(partition_address(p, SLAVE_CTRL + s), 1 | (2 if loop_en else 0) | (starts[slave["id"]] << 2))
 
 
-def short_frame(plan, seed, first=200):
-    """Slaves of a short master frame: one TDMA slot each, code epochs interleaved by partition."""
+def short_frame(plan, seed, first=200, turns=None):
+    """Slaves of a short master frame: one TDMA slot each, code epochs interleaved by partition. turns gives the
+    carrier cycles per code period of every slave of a partition, whose code then starts exactly on its START."""
     rng = np.random.default_rng(seed)
     starts = standard_starts(min(64, (SHORT - 2 * first) // NETWORK), first)
     assert max(starts.values()) + 200 < SHORT
     slaves = standard_slaves(starts, rng)
+    for slave in slaves:
+        if turns and slave["id"] // SLAVES in turns:
+            slave.update(cycles=turns[slave["id"] // SLAVES], delay=0.0)
     words = standard_slot_words(SHORT_SLOTS)
     base = make_stream(plan, slaves, words, SHORT_SLOT, SHORT_SLOTS, FAST_CODE_BASE / 2**32, seed)
     return starts, slaves, words, base
@@ -481,6 +485,13 @@ def read_slots_served(plan, second=False):
                 return [0, 0, 0, 0], None
             event.resolve = resolve
     return events
+
+
+def read_slots_exact(plan):
+    """SLOTS_SERVED of every partition, which the testbench counts from the rst_core_n before it. Samples must be
+    valid since well before that reset and until the read."""
+    return [plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], addr=p, data=2, aux=LATENCY_PARTITION)
+            for p in range(model.PARTITIONS)]
 
 
 def read_reset_values(plan):
@@ -821,9 +832,19 @@ def case_workload(out, seed):
 
 
 def case_resets(out, seed):
-    """rst_smp_n around the master epochs while every slave keeps running, then each other reset alone."""
+    """rst_smp_n around the master epochs, each returning every slave to idle until the next epoch that it keeps,
+    then rst_smp_n alone in mid-traffic between two rounds of dumps, then each other reset alone."""
     plan = Plan("resets", FRAME, SHORT, 4200)
-    starts, slaves, words, base = short_frame(plan, seed)
+    # the carriers of partitions 1 and 2 turn at their CARRIER_BASE, and those slaves hold their loops, so that
+    # their measurements after the reset in mid-traffic can be set against the signal itself. The short windows
+    # that four slaves share leave several degrees of crosstalk in a carrier, hence 15 degrees. Their codes start
+    # exactly on START, so a code epoch must come within a sample, where a slave that only paused over the reset
+    # would be 15 samples late.
+    turns = {1: 1, 2: -1}
+    starts, slaves, words, base = short_frame(plan, seed, turns=turns)
+    for slave in slaves:
+        if slave["id"] // SLAVES in turns:
+            slave["loop_en"] = False
 
     plan.batch(40, plan.preroll - 80)
     configure_short(plan, slaves, words, 7)
@@ -832,8 +853,8 @@ def case_resets(out, seed):
     read_slots_served(plan)
     plan.close()
 
-    # each reset comes this many samples after an epoch, which is lost for -10 to 4 and kept otherwise. The
-    # dumps of frames 5, 10 and 15 need their epoch.
+    # each reset comes this many samples after an epoch, which is lost for -10 to 4 and kept otherwise. The slaves
+    # start again after every one and first dump in frame 18.
     positions = {1: 5, 2: 4, 3: 3, 4: 2, 5: -11, 6: 1, 7: 0, 8: -1, 9: -5, 11: -10}
     for frame in range(1, 14):
         if frame in positions:
@@ -852,6 +873,8 @@ def case_resets(out, seed):
             read_weights(plan)
         if frame == 9:
             read_slots_served(plan, second=True)
+        for ident in (1, SLAVES + 2):
+            read_slave_state(plan, ident, quiet=None)
         plan.close()
     plan.notes.append("rst_smp_n at epoch offsets " + ", ".join(f"{-d:+d}" for d in positions.values())
                       + " and 1,000 samples after an epoch")
@@ -862,25 +885,36 @@ def case_resets(out, seed):
     plan.close()
     plan.batch(plan.epoch(14) + 100, plan.epoch(14) + 1900)
     read_weights(plan)
-    for ident in (4, 11, 18):
-        read_offsets(plan, ident)
+    plan.write(CONTROL, 7)
     plan.close()
 
-    # rst_core_n alone: slaves go idle, loops and combiner keep their state
-    plan.batch(plan.epoch(16) + 100, plan.epoch(17) - 100)
-    for ident in (3, 12):
+    # rst_smp_n alone in mid-traffic, a frame after the first dumps: the slaves start again after epoch 20 and
+    # dump in frame 25, which gives each its first correction after the reset
+    middle = plan.epoch(19) + 1000
+    plan.batch(plan.epoch(19) + 100, plan.epoch(20) - 100)
+    plan.reset(model.RESET_SMP, at=middle)
+    plan.cursor += 100
+    for ident in (4, SLAVES + 1, 2 * SLAVES + 3):
+        read_slave_state(plan, ident, quiet=None)
+    plan.close()
+
+    # rst_core_n alone: slaves go idle, loops and combiner keep their state. The first SLOTS_SERVED reads after it
+    # are exact.
+    plan.batch(plan.epoch(26) + 100, plan.epoch(27) - 100)
+    for ident in (4, SLAVES + 5, 3 * SLAVES, 3, 3 * SLAVES + 2):
         read_offsets(plan, ident)
     plan.reset(model.RESET_CORE)
-    for ident in (9, 3, 12, NETWORK - 2):
+    read_slots_exact(plan)
+    for ident in (9, 3, 2 * SLAVES, NETWORK - 2):
         read_slave_state(plan, ident)
-    for ident in (3, 12):
+    for ident in (3, 3 * SLAVES + 2):
         read_offsets(plan, ident)
-    read_combiner_entry(plan, 12, 2)
-    plan.read(CONTROL, 3)
+    read_combiner_entry(plan, 2 * SLAVES, 1)
+    plan.read(CONTROL, 7)
     plan.close()
 
     # rst_loop_n alone, with a register read held through it
-    plan.batch(plan.epoch(17) + 100, plan.epoch(18) - 100)
+    plan.batch(plan.epoch(27) + 100, plan.epoch(28) - 100)
     plan.read_held(CONTROL, model.RESET_LOOP, 5, expect=0)
     plan.read(ID, model.ID_VALUE)
     read_reset_values(plan)
@@ -888,11 +922,38 @@ def case_resets(out, seed):
         read_slave_state(plan, ident)
     plan.close()
 
-    length = plan.epoch(18) + 400
+    length = plan.epoch(28) + 400
     plan.batch(length - 100, length)
     plan.op(OP_END)
     plan.close()
-    finish(plan, base, length, out)
+
+    def against_signal(plan, block):
+        # every measurement after the reset in mid-traffic, of a slave whose NCO follows its signal
+        checked = 0
+        code_worst = carrier_worst = 0.0
+        signal = {slave["id"]: slave for slave in slaves}
+        for d in block.dumps:
+            if d["sample"] < middle or d["id"] // SLAVES not in turns:
+                continue
+            slave = signal[d["id"]]
+            code_phase = d["meas_code"] & 0x7F
+            epoch = (d["sample"] - d["reference"]) - code_phase / 128 * 2**32 / FAST_CODE_BASE
+            code_error = epoch - (slave["start"] + slave["delay"])
+            position = (d["sample"] - plan.preroll) % plan.period
+            truth = (slave["phase"] + slave["cycles"] * position / plan.period) * 65536 - 8192 * d["mphase"]
+            carrier = (d["meas_carrier"] - (d["mphase"] << 13)) & 0xFFFF
+            carrier_error = ((carrier - truth + 32768) % 65536 - 32768) * 360 / 65536
+            if abs(code_error) > 1.0 or abs(carrier_error) > 15.0:
+                raise SystemExit(f"{plan.name}: slave {d['id']} dumps at sample {d['sample']} with its code epoch "
+                                 f"{code_error:+.2f} samples and its carrier {carrier_error:+.2f} degrees from the "
+                                 "signal")
+            code_worst = max(code_worst, abs(code_error))
+            carrier_worst = max(carrier_worst, abs(carrier_error))
+            checked += 1
+        assert checked == len(turns) * SLAVES, f"{plan.name}: {checked} measurements after the reset checked"
+        plan.notes.append(f"{checked} measurements after rst_smp_n at sample {middle} within {code_worst:.2f} "
+                          f"samples and {carrier_worst:.2f} degrees of their signals")
+    finish(plan, base, length, out, extra=against_signal)
 
 
 def case_reset_min(out, seed):
@@ -1099,23 +1160,75 @@ def case_div_sync(out, seed):
         read_slave_state(plan, 6 + phase)
         plan.write(CONTROL, 3)
         plan.write(partition_address(phase, LOOP_GAINS), 0x1234)
-    configure_short(plan, slaves, words, 7, slot_words=False, arm_after=plan.epoch(12) + 20)
-    plan.reset(model.RESET_CORE)
     plan.close()
 
-    # slaves armed at epoch 13 dump in frame 18, the first measurement after the moves
-    plan.batch(plan.epoch(18) + max(starts.values()) + 100, plan.epoch(19) + 1900)
+    # moves while rst_core_n is held, lead cycles before div_sync rises for hold cycles, from a configuration
+    # applied at the epoch before with a slave of every partition running: the move still resets both divided
+    # domains, so the register map reads its reset values 40 cycles after rst_core_n rises
+    for number, (phase, lead, hold) in enumerate(((0, 0, 1), (1, 3, 2), (2, 6, 3))):
+        frame = 13 + number
+        plan.batch(max(plan.cursor + 40, plan.epoch(frame - 1) + 100), plan.epoch(frame) - 40)
+        running = configure_running(plan, number)
+        plan.close()
+        plan.batch(plan.epoch(frame) + 150, plan.epoch(frame + 1) - 100)
+        event = plan.op(OP_DIV_SYNC, duration=8, data=phase, addr=hold, flags=FLAG_RESET_DURING,
+                        reset=model.RESET_CORE | (lead << 8) | (24 << 16))
+        everything = model.RESET_CORE | model.RESET_SMP | model.RESET_LOOP
+        plan.resets.append((event.start + 2, everything))
+        plan.inexact.add(event.start + 2)
+        read_register_map(plan, running)
+        plan.close()
+
+    plan.batch(plan.epoch(16) + 100, plan.epoch(18) - 100)
+    configure_short(plan, slaves, words, 7, slot_words=False, arm_after=plan.epoch(17) + 20)
+    plan.reset(model.RESET_CORE)
+    read_slots_exact(plan)
+    plan.close()
+
+    # slaves armed at epoch 18 dump in frame 23, the first measurement after the moves
+    plan.batch(plan.epoch(23) + max(starts.values()) + 100, plan.epoch(24) + 1900)
     for ident in (2, 13, 21):
         p, s = divmod(ident, SLAVES)
         read_partition_record(plan, p, s, 0)
         read_combiner_entry(plan, ident, 0)
     plan.close()
 
-    length = plan.epoch(20) + 100
+    length = plan.epoch(25) + 100
     plan.batch(length - 80, length)
     plan.op(OP_END)
     plan.close()
     finish(plan, base, length, out)
+
+
+def configure_running(plan, number):
+    """Every writable register away from its reset value, CONTROL 5, and one slave of each partition enabled to
+    start 100 samples after the next epoch. Returns the (partition, slave) pairs enabled."""
+    plan.write(SLOT_LENGTH, SHORT_SLOT)
+    plan.write(SLOT_COUNT, SHORT_SLOTS)
+    plan.write(CANCEL_CFG, 0x306)
+    plan.write(HISTORY_INDEX, 0x55 + number, model_write=False)
+    running = []
+    for p in range(model.PARTITIONS):
+        s = (p + number) % SLAVES
+        plan.write(partition_address(p, LOOP_GAINS), GAINS[(p + number) % len(GAINS)])
+        plan.write(partition_address(p, CODE_BASE), FAST_CODE_BASE)
+        plan.write(partition_address(p, CARRIER_BASE), CARRIER_BASES[(p + 1) % len(CARRIER_BASES)] | 1)
+        plan.write(partition_address(p, P_HISTORY_INDEX), 0x21 + number, model_write=False)
+        plan.write(partition_address(p, model.SLAVE_SEED + s), 0x2A5 + 16 * p + number)
+        plan.write(partition_address(p, SLAVE_CTRL + s), 3 | (100 << 2))
+        running.append((p, s))
+    plan.write(CONTROL, 5)
+    return running
+
+
+def read_register_map(plan, running):
+    """The register map at its reset values, with the slave blocks of the slaves that were running."""
+    read_reset_values(plan)
+    read_weights(plan)
+    for p, s in running:
+        for offset, value in ((SLAVE_CTRL, 0), (model.SLAVE_SEED, s + 1), (model.SLAVE_STATUS, 0),
+                              (model.CODE_OFFSET, 0), (model.CARRIER_OFFSET, 0)):
+            plan.read(partition_address(p, offset + s), value)
 
 
 def read_combiner_word(plan, index):
@@ -1525,7 +1638,7 @@ def case_nominal(out, seed, rounds=1):
     """The reset code rate, one master epoch per code period. A second round of dumps gives every slave its first
     correction."""
     period = 66495
-    plan = Plan("nominal", period, period, 3600)
+    plan = Plan("nominal", period, period, 6400)
     rng = np.random.default_rng(seed)
     slot_length = 400
     # the code epochs early in the frame, inside the first slots, and one slot for each slave after them
@@ -1533,11 +1646,18 @@ def case_nominal(out, seed, rounds=1):
     starts = {ident: 400 + 100 * ((ident % SLAVES) * 4 + ident // SLAVES) for ident in enabled}
     words = {0: 0}
     own = max(10, max(starts.values()) // slot_length + 1)
-    slot_count = own + max(NETWORK, 32)
     cluster_windows(words, starts, slot_length, 1, own)
     for ident in enabled:
         words[own + ident] = 0x80 | ident | (((ident + 1) % 32) << 8)
-    for index in range(slot_count, 64):
+    # two slaves of partition 0 (CARRIER_BASE 0) whose carrier stands still, with their loops held, so that their
+    # NCO never turns and every wipe-off error is that of table entry 0. They share every slot after the cluster up
+    # to 64,000 samples, because a short window leaves enough of an unbalanced code, and of the master's residual,
+    # to move a still carrier's measurement by degrees.
+    still = {2: 0.3125, 5: 0.8}
+    slot_count = 160
+    for index in range(own, slot_count):
+        words[index] = words.get(index, 0) | sum((0x80 | ident) << (16 + 8 * k) for k, ident in enumerate(still))
+    for index in range(slot_count, slot_count + 16):
         words[index] = garbage_word(index)
     slaves = []
     for ident in enabled:
@@ -1545,7 +1665,9 @@ def case_nominal(out, seed, rounds=1):
         slaves.append({"id": ident, "seed": (1 + ((ident * 389 + 77) % 16382)) ^ 0x2000, "start": starts[ident],
                        "delay": float(rng.uniform(-2.5, 2.5)), "phase": float(rng.uniform(0, 1)),
                        "cycles": int(rng.integers(-2, 3)), "amplitude": float(rng.uniform(15, 40))})
-    base = make_stream(plan, slaves, words, slot_length, slot_count, 2 / 13, seed)
+    for ident, phase in still.items():
+        slaves[ident].update(cycles=0, phase=phase, amplitude=40.0, loop_en=False)
+    base = make_stream(plan, slaves, words, slot_length, slot_count, 2 / 13, seed, noise=6.0)
 
     plan.batch(40, plan.preroll - 80)
     configure(plan, slaves, words, slot_length, slot_count, 7, 0x409, plan.gains, None, CARRIER_BASES,
@@ -1572,7 +1694,25 @@ def case_nominal(out, seed, rounds=1):
         plan.op(OP_IDS)
     plan.op(OP_END)
     plan.close()
-    finish(plan, base, length, out)
+
+    def still_carriers(plan, block):
+        # corr_carrier of every measurement of a still carrier against the signal, 1 degree at most
+        worst = 0.0
+        for d in block.dumps:
+            if d["id"] not in still:
+                continue
+            carrier = (d["meas_carrier"] - (d["mphase"] << 13)) & 0xFFFF
+            truth = still[d["id"]] * 65536 - 8192 * d["mphase"]
+            error = ((carrier - truth + 32768) % 65536 - 32768) * 360 / 65536
+            worst = max(worst, abs(error))
+            if abs(error) > 1.0:
+                raise SystemExit(f"{plan.name}: slave {d['id']} measures its still carrier {error:+.2f} degrees off "
+                                 f"at sample {d['sample']}")
+        checked = sum(1 for d in block.dumps if d["id"] in still)
+        assert checked == len(still) * rounds, f"{plan.name}: {checked} measurements of still carriers"
+        plan.notes.append(f"{checked} measurements of the still carriers of slaves {sorted(still)}, "
+                          f"at most {worst:.2f} degrees off")
+    finish(plan, base, length, out, extra=still_carriers)
 
 
 def case_history_wait(out, seed):
@@ -1895,13 +2035,14 @@ def case_track_drops(out, seed):
 
 def case_track_armed(out, seed):
     """Slaves 3 to 5 start in falling order, so that with meas_ready low the first measurement waits in the
-    output register while slot 4 is the lowest full slot. Slaves 0 and 1 are armed and not yet started when
-    rst_smp_n is asserted: slave 1, whose START is 131,071, starts on the first sample after the reset, and slave
-    0 waits for the next master epoch. SLOTS_SERVED is read before and after the reset."""
+    output register while slot 4 is the lowest full slot. rst_smp_n returns every slave to idle between two master
+    epochs: slaves 3 to 5 are running, and slaves 0 and 1 are armed and not yet started. Slave 1, whose START is
+    131,071, never starts again, because msample leaves 131,071 only at an epoch. Slave 0 and slaves 3 to 5 are
+    armed again at the next epoch and start at their START. SLOTS_SERVED is read before and after the reset."""
     preroll = 160 + 40 * SLAVES
     starts = {s: 200 + 160 * (SLAVES - 1 - s) for s in range(3, SLAVES)}
     starts[1] = model.MSAMPLE_LAST
-    starts[0] = 600
+    starts[0] = 200 + 160 * (SLAVES - 3) + 300
     late, waiting = 1, 0
     reset_at = preroll + SHORT + 300
     restart = preroll + 2 * SHORT + starts[waiting]
@@ -1909,12 +2050,11 @@ def case_track_armed(out, seed):
     plan = Plan("track_armed", length, SHORT, preroll)
     rng = np.random.default_rng(seed)
     seeds = {s: 1 + ((s * 389 + 77) % 16382) for s in range(SLAVES)}
-    lost = model.PARTITION_LOST_BEFORE + 1 + model.PARTITION_LOST_AFTER
-    # residual codes from the samples the slaves start on, slave 2 idle
-    begins = {s: starts[s] for s in range(3, SLAVES)}
-    begins.update({late: reset_at + lost - 1 - preroll, waiting: restart - preroll, 2: 1500})
+    # residual codes from the samples the slaves start on after the reset, slaves 1 and 2 idle
+    begins = {s: 2 * SHORT + starts[s] for s in range(3, SLAVES)}
+    begins.update({late: 1500, waiting: restart - preroll, 2: 1500})
     residual = partition_residual(plan, begins, seeds, rng)
-    first = {s: preroll + starts[s] + FRAME + lost for s in range(3, SLAVES)}
+    first = {s: preroll + begins[s] + FRAME for s in list(range(3, SLAVES)) + [waiting]}
 
     plan.batch(20, preroll - 40)
     plan.write(partition_address(0, LOOP_GAINS), GAINS[2])
@@ -1937,13 +2077,14 @@ def case_track_armed(out, seed):
     plan.batch(reset_at - 60, reset_at + 100)
     plan.reset(model.RESET_SMP, at=reset_at)
     plan.close()
-    plan.batch(plan.epoch(1) + starts[waiting] + 500, plan.epoch(2) - 100)
+    plan.batch(plan.epoch(1) + starts[waiting] + 100, plan.epoch(2) - 100)
     plan.op(OP_SLOTS, duration=DURATION[LATENCY_PARTITION], aux=LATENCY_PARTITION)
-    for s in (late, waiting):
+    for s in (late, waiting, 3, SLAVES - 1):
         read_slave_state(plan, s, quiet=None)
     plan.close()
     plan.batch(restart + 100, restart + 400)
-    read_slave_state(plan, waiting, quiet=None)
+    for s in (waiting, late):
+        read_slave_state(plan, s, quiet=None)
     plan.close()
 
     # meas_ready low across the first measurements of slaves 5, 4 and 3
@@ -1968,15 +2109,15 @@ def case_track_armed(out, seed):
     for k, _ in ready:
         assert all(abs(k - d) > 60 for d in samples), f"{plan.name}: meas_ready changes near a dump at {k}"
     dumped = {d["slave"]: d["sample"] for d in block.dumps}
-    assert sorted(dumped) == [0, 1] + list(range(3, SLAVES)) and len(block.dumps) == SLAVES - 1, \
-        f"{plan.name}: dumps {dumped}"
-    assert all(dumped[s] == first[s] for s in range(3, SLAVES)), f"{plan.name}: dumps off their plan {dumped}"
-    assert block.active[(0, late)][0][0] == reset_at + 1 + model.PARTITION_LOST_AFTER, \
-        f"{plan.name}: slave {late} starts at {block.active[(0, late)]}"
-    assert block.active[(0, waiting)][0][0] == restart, \
-        f"{plan.name}: slave {waiting} starts at {block.active[(0, waiting)]}"
+    assert dumped == first and len(block.dumps) == len(first), f"{plan.name}: dumps {dumped}, planned {first}"
+    assert block.active[(0, late)] == [], f"{plan.name}: slave {late} runs {block.active[(0, late)]}"
+    assert [begin for begin, _ in block.active[(0, waiting)]] == [restart], \
+        f"{plan.name}: slave {waiting} runs {block.active[(0, waiting)]}"
+    for s in range(3, SLAVES):
+        runs = [begin for begin, _ in block.active[(0, s)]]
+        assert runs == [preroll + starts[s], preroll + begins[s]], f"{plan.name}: slave {s} starts at {runs}"
     taken = block.measurement_port(0, ready)
-    order = [SLAVES - 1] + list(range(3, SLAVES - 1)) + [late, waiting]
+    order = [SLAVES - 1] + list(range(3, SLAVES - 1)) + [waiting]
     assert [d["slave"] for d in taken] == order, [d["slave"] for d in taken]
     resolve_reads(plan, block)
     problems = quiet_check(plan, block)
@@ -2271,12 +2412,11 @@ def main():
             raise SystemExit(f"no case {name}; the cases are {', '.join(cases)}")
         cases[name](out, args.seed)
     if cases is CASES and set(names) == set(CASES):
-        # theta is always even, so bit 0 of a frequency never rises
         for index, what in enumerate(("at 1 by an update", "at 0 by an update", "at 1 by a hold", "at 0 by a hold")):
-            missing = {key: ~bits[index] & 0xFFFFFFFE for key, bits in FREQUENCY_BITS.items()
-                       if ~bits[index] & 0xFFFFFFFE}
+            missing = {key: ~bits[index] & model.MASK32 for key, bits in FREQUENCY_BITS.items()
+                       if ~bits[index] & model.MASK32}
             count = sum(bin(value).count("1") for value in missing.values())
-            print(f"carrier_frequency bits 31:1 never read {what}: {count} of {31 * len(FREQUENCY_BITS)} "
+            print(f"carrier_frequency bits never read {what}: {count} of {32 * len(FREQUENCY_BITS)} "
                   + " ".join(f"{key}:{value:08x}" for key, value in sorted(missing.items())))
 
 

@@ -36,6 +36,10 @@ LOOP_LATENCY = 40
 REPLICA = [(8, 0), (6, 6), (0, 8), (-6, 6), (-8, 0), (-6, -6), (0, -8), (6, -6)]
 WIPE_COS = [2, 1, -1, -2, -2, -1, 1, 2]
 WIPE_SIN = [1, 2, 2, 1, -1, -2, -2, -1]
+# angle of each (cos, sin) entry, 2^-16 cycle
+WIPE_ANGLE = [4836, 11548, 21220, 27932, 37604, 44316, 53988, 60700]
+ERROR_SUM_BITS = 32
+ERROR_COUNT_BITS = 17
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
 RESET_CORE = 1
@@ -175,6 +179,21 @@ def cordic(prompt_i, prompt_q):
     return z
 
 
+def wipe_error(carrier_phase):
+    """Angle of the carrier NCO against the wipe-off entry that its index selects, read as signed 16-bit."""
+    return sext((carrier_phase >> 16) - WIPE_ANGLE[carrier_phase >> 29], 16)
+
+
+def mean_error(error_sum, error_count):
+    """Wipe-off error sum over count, rounded toward zero, from the wrapped register values."""
+    total = sext(error_sum, ERROR_SUM_BITS)
+    count = error_count & ((1 << ERROR_COUNT_BITS) - 1)
+    if count == 0:
+        return 0
+    magnitude = abs(total) // count
+    return -magnitude if total < 0 else magnitude
+
+
 def code_error(early_i, early_q, late_i, late_q):
     early = early_i * early_i + early_q * early_q
     late = late_i * late_i + late_q * late_q
@@ -216,19 +235,21 @@ class Loop:
         # bits of carrier_frequency seen at 1 and at 0 by updates with LOOP_EN set, and then by those without
         self.observed = observed if observed is not None else [0, 0, 0, 0]
 
-    def update(self, record, loop_en, gains):
+    def update(self, record, loop_en, gains, error_sum=0, error_count=0):
+        """One loop update; returns the carrier phase against the NCO, theta less the mean wipe-off error."""
         held = 0 if loop_en else 2
         self.observed[held] |= self.carrier_frequency
         self.observed[held + 1] |= ~self.carrier_frequency & MASK32
         _, (early_i, early_q, prompt_i, prompt_q, late_i, late_q) = unpack_record(record)
         theta = cordic(prompt_i, prompt_q)
+        phase = (theta - mean_error(error_sum, error_count)) & MASK16
         error = code_error(early_i, early_q, late_i, late_q)
         if loop_en:
             kp_c = gains & 15
             ki_c = (gains >> 4) & 15
             kp_d = (gains >> 8) & 15
             ki_d = (gains >> 12) & 15
-            t = sext(theta, 16)
+            t = sext(phase, 16)
             self.carrier_frequency = (self.carrier_frequency + (t << ki_c)) & MASK32
             self.carrier_offset = (self.carrier_frequency + (t << kp_c)) & MASK32
             self.code_frequency = (self.code_frequency + (error << ki_d)) & MASK32
@@ -236,7 +257,7 @@ class Loop:
         else:
             self.carrier_offset = self.carrier_frequency
             self.code_offset = self.code_frequency
-        return theta
+        return phase
 
 
 # registers
@@ -366,6 +387,8 @@ class Block:
         loop_resets = [k for k, mask in self.resets if mask & RESET_LOOP]
         self.registers = RegisterTimeline(self.writes, loop_resets)
         self.smp_resets = [k for k, mask in self.resets if mask & RESET_SMP]
+        # rst_smp_n returns every slave to idle from the first sample that it clears
+        self.smp_stops = [max(0, k - SMP_LOST_BEFORE) for k in self.smp_resets]
         self.core_resets = [k for k, mask in self.resets if mask & RESET_CORE]
         self.core_stops = {}
         self.loop_resets = loop_resets
@@ -505,6 +528,7 @@ class Block:
         epoch_positions = np.flatnonzero(v_epoch & (self.msample[valid_index] == 0))
         cos_table = np.array(WIPE_COS, dtype=np.int64)
         sin_table = np.array(WIPE_SIN, dtype=np.int64)
+        self.angle_table = np.array(WIPE_ANGLE, dtype=np.int64)
 
         self.dumps = []
         self.active = {}
@@ -518,8 +542,8 @@ class Block:
         self.dumps.sort(key=lambda d: (d["sample"], d["partition"], d["slave"]))
 
     def _stop_positions(self, p, s, valid_index):
-        """Valid positions at which the slave is forced idle: core resets and ENABLE cleared."""
-        stops = []
+        """Valid positions at which the slave is forced idle: core and smp resets and ENABLE cleared."""
+        stops = list(self.smp_stops)
         for k in self.core_resets:
             stops.append(self.core_stops[k][s] if k in self.core_stops else k)
         ctrl_addr = partition_address(p, SLAVE_CTRL + s)
@@ -617,6 +641,12 @@ class Block:
                 sums = [int(np.sum(wi * early)), int(np.sum(wq * early)),
                         int(np.sum(wi * prompt)), int(np.sum(wq * prompt)),
                         int(np.sum(wi * late)), int(np.sum(wq * late))]
+
+                # wipe-off error, gated as the accumulators
+                error = ((carrier >> 16) - self.angle_table[q]) & MASK16
+                error = np.where(error >= 32768, error - 65536, error)
+                error_sum = int(np.sum(np.where(open_, error, 0))) & MASK32
+                error_count = int(np.count_nonzero(open_)) & ((1 << ERROR_COUNT_BITS) - 1)
                 if stop <= dump_position and stop < n_valid:
                     self.active[key][-1][1] = int(valid_index[stop])
                     position = stop
@@ -647,10 +677,12 @@ class Block:
                 loop = self._loop_state_at(loop, loop_events, dump_sample)
                 # the rates loaded at this dump come from the previous record's loop update
                 steering = (loop.code_offset, loop.carrier_offset)
-                theta = loop.update(record, bool(ctrl & 2), gains)
-                dump["theta"] = theta
+                measured = loop.update(record, bool(ctrl & 2), gains, error_sum, error_count)
+                dump["error_sum"] = error_sum
+                dump["error_count"] = error_count
+                dump["phase"] = measured
                 dump["meas_code"] = (((dump_sample - origin) & 0x1FFFF) << 7) | (code_phase >> 25)
-                dump["meas_carrier"] = ((carrier_phase >> 16) + theta) & MASK16
+                dump["meas_carrier"] = ((carrier_phase >> 16) + measured) & MASK16
                 dump["meas_freq"] = ((carrier_base + loop.carrier_offset) & MASK32) >> 8
                 dump["meas_mref"] = (dump["mphase"] << 17) | ((reference - origin) & 0x1FFFF)
                 dump["code_offset"] = loop.code_offset
@@ -823,7 +855,7 @@ class Block:
         """Model of psync_track alone, from its residual ports: sample n is the one driven after the n-th clk_smp
         edge from the release of its resets, so every sample is valid and has the stamp n + 1 until the first
         rst_smp_n. That reset clears the capture registers and the sample counters: msample is 131,071 until the
-        next master epoch, the stamps restart, and enabled slaves keep their state but do not advance.
+        next master epoch, the stamps restart, and every slave returns to idle until the next master epoch arms it.
         core_resets holds (k, delay) pairs for rst_core_n alone, placed as partition_core_first gives."""
         block = cls.__new__(cls)
         n_total = len(residual["res_i"])
@@ -834,6 +866,7 @@ class Block:
         block.ready_changes = []
         block.loop_resets = sorted(loop_resets)
         block.smp_resets = sorted(smp_resets)
+        block.smp_stops = [k - PARTITION_LOST_BEFORE for k in block.smp_resets]
         block.core_resets = sorted(k for k, _ in core_resets)
         block.core_stops = {k: [partition_core_first(k, delay, s) for s in range(SLAVES)] for k, delay in core_resets}
         block.registers = RegisterTimeline(block.writes, block.loop_resets)

@@ -4,6 +4,8 @@ import random
 import sys
 import tempfile
 
+import numpy as np
+
 import psync_model as model
 
 failures = []
@@ -118,6 +120,71 @@ for values, exponent in cases:
     check(word >> 64 == 0, "record wider than 64 bits")
 check(model.pack_record([1, 2, 3, 4, 5, 6]) == (1 << 50) | (2 << 40) | (3 << 30) | (4 << 20) | (5 << 10) | 6,
       "field order of the record")
+
+# wipe-off angles and the carrier measurement against the NCO
+for q in range(8):
+    angle = round(math.atan2(model.WIPE_SIN[q], model.WIPE_COS[q]) / (2 * math.pi) * 65536) % 65536
+    check(model.WIPE_ANGLE[q] == angle, f"wipe-off angle of entry {q} is {model.WIPE_ANGLE[q]}, atan2 gives {angle}")
+errors = [model.wipe_error(top << 16) for top in range(65536)]
+check(min(errors) == -4836 and max(errors) == 4835, f"wipe-off error spans {min(errors)} to {max(errors)}")
+for total, count, mean in ((0, 0, 0), (123, 0, 0), (7, 2, 3), (-7, 2, -3), (0xFFFFFFF9, 2, -3), (-4836 * 9, 9, -4836),
+                           (10, 1 << 17, 0), (10, (1 << 17) + 2, 5), (-1, 3, 0)):
+    got = model.mean_error(total & model.MASK32, count)
+    check(got == mean, f"mean wipe-off error of {total} over {count} is {got}, not {mean}")
+
+
+def carrier_measurement(vector, cycles, start=50, epoch=100):
+    """Phase measured by a slave of a partition alone against its own NCO, for a noiseless residual of one chip
+    stream at the given start phase (res_i, res_q of chip 0) that turns the given cycles per code period."""
+    length = epoch + start + 10240 + 200
+    seed = 0x155
+    rate = int(round(cycles * 2**32 / 10240)) & model.MASK32
+    n = np.arange(length)
+    chips = model.gold_code(seed)
+    index = ((n - epoch - start) * 0xFFC00000) >> 32
+    bpsk = np.where(n >= epoch + start, 1 - 2 * chips[index % model.CODE_LENGTH].astype(np.int64), 0)
+    turn = np.exp(2j * math.pi * (rate * (n - epoch - start) / 2**32)) * complex(*vector)
+    residual = {"res_i": np.clip(np.round(bpsk * turn.real), -8, 7).astype(np.int64),
+                "res_q": np.clip(np.round(bpsk * turn.imag), -8, 7).astype(np.int64),
+                "res_epoch": (n == epoch).astype(np.int64), "res_mphase": np.zeros(length, dtype=np.int64),
+                "res_window": np.ones(length, dtype=np.uint64)}
+    writes = [(10, model.partition_address(0, model.CODE_BASE), 0xFFC00000),
+              (12, model.partition_address(0, model.CARRIER_BASE), rate),
+              (14, model.partition_address(0, model.SLAVE_SEED), seed),
+              (16, model.partition_address(0, model.SLAVE_CTRL), 1 | (start << 2))]
+    block = model.Block.partition_alone(residual, writes)
+    check(len(block.dumps) == 1, f"{len(block.dumps)} dumps of the measurement run")
+    dump = block.dumps[0]
+    measured = (dump["meas_carrier"] - (dump["carrier_phase"] >> 16)) & 0xFFFF
+    return measured, dump
+
+
+# the phase of the residual against the NCO, whether the carrier turns or not; none of these straddles a table
+# angle for long, so each comes within 0.2 degree
+for vector, cycles in (((5, -4), 0), ((-3, 6), 0), ((6, 2), 0), ((7, 0), 3), ((-5, -5), -2)):
+    truth = math.atan2(vector[1], vector[0]) / (2 * math.pi) * 65536
+    measured, dump = carrier_measurement(vector, cycles)
+    difference = (measured - truth + 32768) % 65536 - 32768
+    check(abs(difference) <= 65536 * 0.2 / 360,
+          f"carrier of {vector} turning {cycles} cycles measured {difference:+.1f} LSB off")
+    check(dump["error_count"] == 10240, f"wipe-off error count {dump['error_count']}")
+    if cycles == 0:
+        check(model.sext(dump["error_sum"], 32) == -4836 * 10240, f"wipe-off error sum {dump['error_sum']:#x}")
+
+# rst_smp_n alone returns every slave to idle, and the next master epoch arms it again
+length = 9000
+n = np.arange(length)
+residual = {"res_i": np.zeros(length, dtype=np.int64), "res_q": np.zeros(length, dtype=np.int64),
+            "res_epoch": ((n >= 100) & ((n - 100) % 2048 == 0)).astype(np.int64),
+            "res_mphase": np.zeros(length, dtype=np.int64), "res_window": np.ones(length, dtype=np.uint64)}
+writes = [(10, model.partition_address(0, model.SLAVE_CTRL), 1 | (50 << 2)),
+          (2300, model.partition_address(0, model.SLAVE_CTRL + 1), 1 | (model.MSAMPLE_LAST << 2))]
+for reset in (3000, 4296):
+    block = model.Block.partition_alone(residual, writes, smp_resets=[reset])
+    begun = [begin for begin, _ in block.active[(0, 0)]]
+    check(begun == [150, 4246 if reset < 4196 else 6294],
+          f"slave 0 with rst_smp_n at sample {reset} starts at {begun}")
+    check(block.active[(0, 1)] == [], f"slave 1 armed before rst_smp_n at {reset} runs {block.active[(0, 1)]}")
 
 # discriminator
 check(model.code_error(-512, -512, 0, 0) == 32767, "code error clamp high")

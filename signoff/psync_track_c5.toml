@@ -23,6 +23,11 @@ synth = "build/flow/$run/psync_track/results/ihp-sg13g2/psync_track/base/1_2_yos
 odb = "build/flow/$run/psync_track/results/ihp-sg13g2/psync_track/base/6_final.odb"
 gds = "build/flow/$run/psync_track/results/ihp-sg13g2/psync_track/base/6_final.gds"
 
+# the bench runs psync beside the partition, whose clk_core root delay cell is one scheduling step in a zero-delay
+# simulation, as at the top level
+[sim]
+models = ["tb/delay_cell.sv"]
+
 # modes
 [[mode]]
 name = "func"

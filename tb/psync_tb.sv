@@ -175,6 +175,15 @@ module psync_tb;
   int moves = 0;
   bit drive_due = 1'b0;
 
+  // SLOTS_SERVED as the testbench counts it
+  localparam int SMP_SETTLE = 40;
+  longint served_count = 0;
+  longint served_before [0:15];
+  int core_high = 0;
+  int core_release = -1;
+  int smp_reset_last = 0;
+  int request_edge = 0;
+
   // register port state
   int latency_seen [0:15];
   logic [TOP_INDEX_BITS-1:0] top_index = '0;
@@ -275,7 +284,9 @@ module psync_tb;
       loop_due = 1'b1;
       loop_reset_seen = loop_reset_on();
       request_seen = reg_req;
+      served_before[loop_edges % 16] = served_count;
     end
+    served_edge();
     if (phase_model[0] && !last_phase[0]) begin
       smp_edges++;
       smp_edge_time = $realtime;
@@ -303,6 +314,24 @@ module psync_tb;
       correction_monitor();
     end
   end
+
+  // SLOTS_SERVED as the interface gives it, where samples are known to be valid: CORRELATORS on every clk_core edge
+  // from the third after the rst_core_n pin rises (two for its synchronizer), and the count before each clk_loop
+  // edge. The clk_smp domain must have left reset well before that release for the count to be exact.
+  function automatic void served_edge();
+    if (!rst_smp_n || core_edges <= move_end + 8)
+      smp_reset_last = core_edges;
+    if (!rst_core_n) begin
+      served_count = 0;
+      core_high = 0;
+      return;
+    end
+    if (core_high == 0)
+      core_release = core_edges;
+    if (core_high >= 2)
+      served_count += SIZE_SLOTS_STEP;
+    core_high++;
+  endfunction
 
   // samples
   function automatic void sample_edge();
@@ -392,6 +421,7 @@ module psync_tb;
     int edges;
     @(posedge clk_loop_out);
     @(negedge clk_core);
+    request_edge = loop_edges;
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = addr;
@@ -907,6 +937,19 @@ module psync_tb;
     edge_count = smp_edges;
     access(1'b0, 12'h400 + 12'(p * 256), 32'd0, rdata, latency);
     check_latency(LATENCY_PARTITION, latency, 12'h400 + 12'(p * 256));
+    // reg_req is first seen on clk_loop edge S = request_edge + 1, and the partition returns its count from
+    // before edge S+2
+    if (events[EVENT_WORDS * e + 4] == 2) begin
+      if (core_release < 0 || smp_reset_last + SMP_SETTLE > core_release)
+        fail($sformatf("SLOTS_SERVED of partition %0d read as exact, but the clk_smp domain was in reset %0d clk_core edges before rst_core_n was released",
+                       p, core_release - smp_reset_last));
+      else if (rdata !== 32'(served_before[(request_edge + 3) % 16]))
+        fail($sformatf("SLOTS_SERVED of partition %0d is %0d on clk_loop edge %0d, the count before that edge is %0d",
+                       p, rdata, request_edge + 3, served_before[(request_edge + 3) % 16]));
+      else
+        pass_check();
+      return;
+    end
     if (events[EVENT_WORDS * e + 4] == 0) begin
       slots_first_value[p] = rdata;
       slots_first_edge[p] = edge_count;
@@ -935,24 +978,45 @@ module psync_tb;
       fail($sformatf("slave_update_pct %0.2f is below 100", percent));
   endtask
 
+  // with FLAG_RESET_DURING, rst_core_n falls lead clk_core cycles before div_sync rises and is held for the length
+  // in the reset word, and the task returns 40 cycles after its release
   task automatic do_div_sync(int e);
     int target;
     int hold;
     int moves_before;
+    bit core_held;
+    int lead;
+    int length;
     target = events[EVENT_WORDS * e + 4];
     hold = events[EVENT_WORDS * e + 3];
+    core_held = events[EVENT_WORDS * e + 2][0];
+    lead = core_held ? int'(events[EVENT_WORDS * e + 10][15:8]) : 0;
+    length = events[EVENT_WORDS * e + 10][31:16];
     moves_before = moves;
     forever begin
       @(posedge clk_core);
       #1;
-      if (((phase_model - 2'd1) & 2'd3) == 2'(target))
+      if (2'(phase_model - 2'd1 - 2'(lead)) == 2'(target))
         break;
+    end
+    if (core_held) begin
+      if (length < lead + hold)
+        fail($sformatf("rst_core_n held %0d cycles ends before div_sync falls", length));
+      rst_core_n = 1'b0;
+      repeat (lead) @(posedge clk_core);
+      #1;
     end
     div_sync = 1'b1;
     repeat (hold) @(posedge clk_core);
     #1;
     div_sync = 1'b0;
-    repeat (24) @(posedge clk_core);
+    if (core_held) begin
+      repeat (length - lead - hold) @(posedge clk_core);
+      #1;
+      rst_core_n = 1'b1;
+      repeat (40) @(posedge clk_core);
+    end else
+      repeat (24) @(posedge clk_core);
     if ((target == 3) != (moves == moves_before))
       fail($sformatf("divider model: a div_sync edge in phase %0d moved %0d times", target, moves - moves_before));
     if (moves != moves_before) begin
