@@ -185,7 +185,7 @@ The plan for the derivative at five correlators (specification, *Derivative at f
 Review of the measurement and reset mends
 -----------------------------------------
 
-The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-move reset and the delay cell model (specification, *Slaves*, *Loop unit*, *Resets*, *Divider and div_sync*, *Test clocks*) were reviewed in the same way, against the requirements and the RTL.
+The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-move reset and the delay cell model (specification, *Slaves*, *Loop unit*, *Resets*, *Divider and div_sync*, *Test clocks*) were reviewed in the same way, against the requirements and the RTL. The carrier measurement was then a sum of wipe-off errors divided by their count in the loop unit.
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +197,10 @@ The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-m
      - fix
      - covered by
    * - C1
-     - A noiseless carrier that the NCO tracks, turning 0.2 degree in a code period of 66,495 samples from 89.85 to 90.05 degrees, puts 50,374 samples in octant 1 (error about +4,808) and 16,121 in octant 2 (about -4,828). The mean gives ``c`` = 2,481 while the CORDIC reads 2,619.1, so ``phase`` is 138 units (0.76 degree) where it should be 0. A claim of 0.2 degree at most was wrong.
+     - A noiseless carrier that the NCO tracks, turning 0.2 degree in a code period of 66,495 samples from 89.85 to 90.05 degrees, puts 50,374 samples in octant 1 (error about +4,808) and 16,121 in octant 2 (about -4,828). The mean gives ``c`` = 2,481 while the CORDIC reads 2,619.1, so ``phase`` is 138 units (0.76 degree) where it should be 0, against a stated bound of 0.2 degree.
      - medium
-     - The specification gives 0.8 degree as the correction's bound, and about 1 degree overall. A phasor sum of the errors would remove it at a cost in cells that the accuracy asked for does not need.
-     - specification, *Combiner*; bench run ``nominal`` with carriers that do not turn
+     - The error sum and count were replaced by a dithered choice between the two table entries around the NCO phase, which also costs 84,600 um2 less in a partition (the sum, count and divider took 14% of its cell area). The mean wipe-off angle then follows the NCO phase within 0.9 degree, the bound the specification gives.
+     - specification, *Correlators* and *Combiner*; bench run ``nominal`` with carriers that do not turn
    * - C2
      - After ``rst_smp_n`` alone a slave restarts at the next master epoch and skips one dump, and its next correction's ``corr_freq`` spans two epochs (600 in place of 300 in the case worked). The first loop update after the restart also takes the NCO's restart at phase 0 as a phase error. The same holds after ``rst_core_n`` or an ``ENABLE`` cleared and set.
      - medium
@@ -209,8 +209,8 @@ The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-m
    * - C3
      - ``CODE_BASE`` = 0x13000000 gives a code period of 137,836 samples, so the 17-bit error count wraps to 6,764, the quotient saturates and ``phase`` is 26.6 degrees off.
      - low
-     - The specification limits ``code_rate`` to at least 0x13FB09FE (a code period of 131,071 samples at most), the range of the stamps as well.
-     - specification, *Slaves*
+     - None needed after the change of C1: the dithered wipe-off keeps no count.
+     - specification, *Correlators*
    * - C4
      - In shift mode ``phase_copy`` takes scan data while the divider keeps running, so after scan the copy can differ from the counter, and a ``div_sync`` edge that moves nothing can assert the divided resets.
      - low

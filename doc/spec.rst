@@ -149,12 +149,10 @@ The code NCO is a 32-bit phase ``code_phase`` in units of 2^-32 chip, and the ca
 - the prompt chip P, chip ``chip_index`` of the code;
 - the early chip E, which is the next chip when ``code_phase[31]`` is 1 and P otherwise;
 - the late chip L, which is P when ``code_phase[31]`` is 1 and the previous chip otherwise (the previous chip of chip 0 is chip 10,229);
-- the carrier index ``carrier_phase[31:29]``;
+- the carrier phase ``carrier_phase[31:18]`` for the wipe-off;
 - the dump strobe, described below.
 
 After the sample, ``carrier_phase += carrier_rate`` and ``code_phase += code_rate`` (modulo 2^32). A carry out of the code phase advances ``chip_index`` by one, from 10,229 back to 0, and steps the registers. A slave whose chip index has just wrapped to 0 raises its dump strobe on its next sample: that sample is the first of the new code period, and the sums taken before it form the dump.
-
-The correlator wipes each sample off at the angle W(q) of its table entry, not at the NCO phase. For every sample that its accumulators take with the window open, the slave therefore also adds the wipe-off error ``e = carrier_phase[31:16] - W(q)``, read as signed 16-bit (-4,836 to 4,835), to a 32-bit sum and counts the sample in a 17-bit count. Sum and count restart with the accumulators, and on a dump strobe the values from before that sample go with the dump's snapshot. The count holds a code period of up to 131,071 samples, the range of the sample stamps, so ``code_rate`` must be at least 0x13FB09FE.
 
 A slave is idle after reset and while ``ENABLE`` is 0. An enabled idle slave is armed at the next master epoch and starts at the first sample whose ``msample`` equals its ``START`` field: on that sample the chip index is 0, both phases are 0 and the registers hold their start states. No dump is raised on the start sample, and the slave's accumulators restart from that sample's contribution. Clearing ``ENABLE`` returns the slave to idle at once, and a dump taken before is still written and measured.
 
@@ -163,7 +161,7 @@ A slave's active ``code_rate`` and ``carrier_rate`` are loaded on its start samp
 Correlators
 ~~~~~~~~~~~
 
-Correlator k serves slave 2k in the first ``clk_core`` cycle of each sample and slave 2k+1 in the second. The residual is wiped off with the carrier index q of the served slave, with the table below:
+Correlator k serves slave 2k in the first ``clk_core`` cycle of each sample and slave 2k+1 in the second. The residual is wiped off with one entry q of the table below, whose angle W is given in units of 2^-16 cycle:
 
 ===========  =====  =====  =====  =====  =====  =====  =====  =====
 q            0      1      2      3      4      5      6      7
@@ -173,7 +171,11 @@ sin          1      2      2      1      -1     -2     -2     -1
 W            4836   11548  21220  27932  37604  44316  53988  60700
 ===========  =====  =====  =====  =====  =====  =====  =====  =====
 
-``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``, a rotation by the angle W of the entry, in units of 2^-16 cycle. Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
+``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``, a rotation by the angle W of the entry.
+
+The entries lie 36.87 and 53.13 degrees apart, so the entry is dithered between the two around the slave's NCO phase ``x = carrier_phase[31:18]``, in units of 2^-14 cycle. With ``x[13:11]`` as s and ``x[10:0]`` as o, and a = 839 for odd s and 1,209 for even s, the entry below x is k = s with f = o - a when o >= a, and k = s - 1 (modulo 8) with f = o + a otherwise. The gap from entry k to the next is g = 1,678 for even k and 2,418 for odd k. With r the sample's ``stamp[7:0]`` in reversed bit order, the thresholds are ``Ts = ((2r + 1) * 1678) >> 9`` and ``Tl = 8 * (2r + 1) - 1 - Ts``, and the correlator takes entry k + 1 when f >= ``Ts`` (short gap) or f >= ``Tl`` (long gap), else entry k. Any 256 consecutive samples take every r once, so entry k + 1 is taken on the fraction f/g of them and the mean wipe-off angle follows the NCO phase within 0.9 degree. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not.
+
+Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
 
 On a sample with a dump strobe, the six values as they stand before that sample form the dump, and the accumulators restart from that sample's contribution (0 if the window is closed). The accumulators of a slave are clock-gated by ``window open or dump strobe`` of the slave served, and the dump is taken into an ungated register.
 
@@ -204,10 +206,9 @@ Loop unit
 ``track_loop`` runs at ``clk_loop``. It serves the slaves whose records are ready, lowest slave first, reading each slave's newest record through port B. For one record:
 
 1. Carrier phase. A vectoring CORDIC turns (``PROMPT_I``, ``PROMPT_Q``) into the angle ``theta`` in units of 2^-16 cycle (16 bits). ``x`` and ``y`` are 18-bit signed, started at the mantissas shifted left by 4, and ``z`` is 16 bits modulo 2^16. If ``x < 0``, then ``x = -x``, ``y = -y`` and ``z = 32768``, else ``z = 0``. Then, for i = 0 to 15: if ``y >= 0``, ``x, y, z = x + (y >>> i), y - (x >>> i), z + A(i)``, else ``x, y, z = x - (y >>> i), y + (x >>> i), z - A(i)``, with both updates using the old ``x`` and ``y``. ``A`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. ``theta`` is the final ``z``; the exponent is not used.
-2. Phase against the NCO. ``c`` is the snapshot's error sum divided by its count, rounded toward zero, and 0 when the count is 0. ``phase = theta - c`` (modulo 2^16) is the residual carrier phase against the slave's NCO, because ``theta`` is taken against the table angles that the wipe-off applied. The quotient is formed four bits a cycle beside the CORDIC.
-3. Code discriminator. ``pe = EARLY_I^2 + EARLY_Q^2`` and ``pl = LATE_I^2 + LATE_Q^2``; ``code_error = clamp((pe - pl) >>> 4, -32768, 32767)``.
-4. Loop filters (32-bit, modulo 2^32), with ``t`` = ``phase`` read as signed 16-bit and both values sign-extended. When the slave's ``LOOP_EN`` is 1: ``carrier_frequency += t << KI_C``, ``carrier_offset = carrier_frequency + (t << KP_C)``, ``code_frequency += code_error << KI_D``, ``code_offset = code_frequency + (code_error << KP_D)``. When ``LOOP_EN`` is 0 the frequencies hold and each offset equals its frequency.
-5. Measurement: ``meas_code = {stamp[16:0], code_phase[31:25]}`` with the dump's sample stamp, ``meas_carrier = carrier_phase[31:16] + phase`` (modulo 2^16), ``meas_freq = (CARRIER_BASE + carrier_offset)[31:8]`` with the new offset, and ``meas_mref = {mphase[2:0], reference stamp[16:0]}``.
+2. Code discriminator. ``pe = EARLY_I^2 + EARLY_Q^2`` and ``pl = LATE_I^2 + LATE_Q^2``; ``code_error = clamp((pe - pl) >>> 4, -32768, 32767)``.
+3. Loop filters (32-bit, modulo 2^32), with ``t`` = ``theta`` read as signed 16-bit and both values sign-extended. When the slave's ``LOOP_EN`` is 1: ``carrier_frequency += t << KI_C``, ``carrier_offset = carrier_frequency + (t << KP_C)``, ``code_frequency += code_error << KI_D``, ``code_offset = code_frequency + (code_error << KP_D)``. When ``LOOP_EN`` is 0 the frequencies hold and each offset equals its frequency.
+4. Measurement: ``meas_code = {stamp[16:0], code_phase[31:25]}`` with the dump's sample stamp, ``meas_carrier = carrier_phase[31:16] + theta`` (modulo 2^16), ``meas_freq = (CARRIER_BASE + carrier_offset)[31:8]`` with the new offset, and ``meas_mref = {mphase[2:0], reference stamp[16:0]}``.
 
 The frequencies and offsets are cleared by ``rst_loop_n``. The new offsets reach the slave at its next dump strobe.
 
@@ -219,7 +220,7 @@ Combiner
 The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = SLAVES*p + s``:
 
 - ``corr_code = {(meas_code[23:7] - meas_mref[16:0]) mod 2^17, meas_code[6:0]}``, the slave's code epoch in samples after the master epoch, with 7 bits of chip fraction;
-- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period. The wipe-off correction leaves at most 0.8 degree of that, when a code period's samples straddle a table angle 90 degrees from the next, because the mean of the errors stands in for the angle of their phasor sum;
+- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period. The dithered wipe-off leaves at most 0.9 degree of that, for an NCO phase that stays a quarter of the way into a 53-degree gap, and none at an NCO phase of 0;
 - ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
 
 It keeps a history of 8 epochs for each of the ``4*SLAVES`` slave IDs in two 1P 256x64 (1P 512x64 at 5 correlators) at address ``{id[ID_BITS-1:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:

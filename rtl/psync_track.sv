@@ -48,17 +48,17 @@ module psync_track
   logic [STAMP_BITS-1:0]                      reference;
   logic                                       first_cycle;
   logic                                       sample_live;
+  logic [11:0]                                threshold_short;
+  logic [11:0]                                threshold_long;
   logic [SLAVES-1:0]                          early;
   logic [SLAVES-1:0]                          prompt;
   logic [SLAVES-1:0]                          late;
-  logic [SLAVES-1:0][2:0]                     carrier;
+  logic [SLAVES-1:0][13:0]                    carrier;
   logic [SLAVES-1:0]                          tracking;
   logic [SLAVES-1:0]                          restart;
   logic [SLAVES-1:0]                          dump;
   logic [SLAVES-1:0]                          active;
   logic [SLAVES-1:0][SNAPSHOT_BITS-1:0]       snapshot;
-  logic [SLAVES-1:0][31:0]                    wipe_error;
-  logic [SLAVES-1:0][STAMP_BITS-1:0]          wipe_count;
   logic [SLAVES-1:0]                          dumping;
   logic [CORRELATORS-1:0][RECORD_BITS-1:0]    record;
   logic [CORRELATORS-1:0]                     record_valid;
@@ -105,6 +105,8 @@ module psync_track
     .msample(msample),
     .stamp(stamp),
     .reference(reference),
+    .threshold_short(threshold_short),
+    .threshold_long(threshold_long),
     .first_cycle(first_cycle),
     .sample_live(sample_live)
   );
@@ -116,7 +118,6 @@ module psync_track
       .served(first_cycle == (s % 2 == 0)),
       .sample_valid(sample_valid),
       .sample_live(sample_live),
-      .sample_window(sample_window[s]),
       .sample_epoch(sample_epoch),
       .sample_mphase(sample_mphase),
       .msample(msample),
@@ -137,9 +138,7 @@ module psync_track
       .restart(restart[s]),
       .dump(dump[s]),
       .active(active[s]),
-      .snapshot(snapshot[s]),
-      .wipe_error(wipe_error[s]),
-      .wipe_count(wipe_count[s])
+      .snapshot(snapshot[s])
     );
   end
 
@@ -157,6 +156,8 @@ module psync_track
       .prompt(prompt[2*k+1:2*k]),
       .late(late[2*k+1:2*k]),
       .carrier(carrier[2*k+1:2*k]),
+      .threshold_short(threshold_short),
+      .threshold_long(threshold_long),
       .tracking(tracking[2*k+1:2*k]),
       .restart(restart[2*k+1:2*k]),
       .dump(dump[2*k+1:2*k]),
@@ -194,8 +195,6 @@ module psync_track
     .recording(recording),
     .pointer(pointer),
     .snapshot(snapshot),
-    .wipe_error(wipe_error),
-    .wipe_count(wipe_count),
     .read_data(read_data[RECORD_BITS-EXPONENT_BITS-1:0]),
     .loop_gains(loop_gains),
     .loop_enable(loop_enable),

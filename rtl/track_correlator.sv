@@ -12,7 +12,9 @@ module track_correlator
   input  logic [1:0]             early,
   input  logic [1:0]             prompt,
   input  logic [1:0]             late,
-  input  logic [1:0][2:0]        carrier,
+  input  logic [1:0][13:0]       carrier,
+  input  logic [11:0]            threshold_short,
+  input  logic [11:0]            threshold_long,
   input  logic [1:0]             tracking,
   input  logic [1:0]             restart,
   input  logic [1:0]             dump,
@@ -27,6 +29,12 @@ module track_correlator
   localparam int SPREAD_BITS = ACCUMULATOR_BITS - MANTISSA_BITS;
 
   logic                                             slot;
+  logic [13:0]                                      phase;
+  logic [10:0]                                      table_offset;
+  logic                                             above;
+  logic [11:0]                                      fraction;
+  logic [2:0]                                       below_index;
+  logic [2:0]                                       index;
   logic signed [WIPE_BITS-1:0]                      sample_i1;
   logic signed [WIPE_BITS-1:0]                      sample_q1;
   logic signed [WIPE_BITS-1:0]                      sample_i2;
@@ -53,6 +61,22 @@ module track_correlator
   // slave 2k in the first cycle of a sample, 2k+1 in the second
   assign slot = !first_cycle;
 
+  // table entry of the sample: the one at or below the nco phase, or the next one with a probability that
+  // grows linearly across the gap, so that the wipe-off angle follows the phase on average
+  assign phase = carrier[slot];
+  assign table_offset = phase[11] ? 11'd839 : 11'd1209;
+  assign above = phase[10:0] >= table_offset;
+  assign fraction = above ? 12'(phase[10:0] - table_offset) : 12'(phase[10:0]) + 12'(table_offset);
+  assign below_index = above ? phase[13:11] : phase[13:11] - 3'd1;
+
+  always_comb begin
+    if (fraction >= ((phase[11] ^ !above) ? threshold_long : threshold_short)) begin
+      index = below_index + 3'd1;
+    end else begin
+      index = below_index;
+    end
+  end
+
   // carrier wipe-off
   assign sample_i1 = WIPE_BITS'(signed'(sample_i));
   assign sample_q1 = WIPE_BITS'(signed'(sample_q));
@@ -60,7 +84,7 @@ module track_correlator
   assign sample_q2 = sample_q1 <<< 1;
 
   always_comb begin
-    case (carrier[slot])
+    case (index)
       3'd0: begin
         wipe_i = sample_i2 + sample_q1;
         wipe_q = sample_q2 - sample_i1;

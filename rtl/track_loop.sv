@@ -7,8 +7,6 @@ module track_loop
   input  logic [SLAVES-1:0]                       recording,
   input  logic [SLAVES-1:0][DUMP_BITS-1:0]        pointer,
   input  logic [SLAVES-1:0][SNAPSHOT_BITS-1:0]    snapshot,
-  input  logic [SLAVES-1:0][31:0]                 wipe_error,
-  input  logic [SLAVES-1:0][STAMP_BITS-1:0]       wipe_count,
   input  logic [RECORD_BITS-EXPONENT_BITS-1:0]    read_data,
   input  logic [15:0]                             loop_gains,
   input  logic [SLAVES-1:0]                       loop_enable,
@@ -38,14 +36,6 @@ module track_loop
   logic [SLAVE_BITS-1:0]                    slave;
   logic [DUMP_BITS-1:0]                     dump_index;
   logic [SNAPSHOT_BITS-1:0]                 dump_snapshot;
-  logic [31:0]                              dump_error;
-  logic [STAMP_BITS-1:0]                    dump_count;
-  logic [31:0]                              remainder;
-  logic [15:0]                              quotient;
-  logic [31:0]                              round_remainder;
-  logic [15:0]                              round_quotient;
-  logic [15:0]                              correction;
-  logic [15:0]                              phase_error;
   logic [SLAVES-1:0]                        candidate;
   logic                                     selecting;
   logic [SLAVE_BITS-1:0]                    selected;
@@ -60,7 +50,7 @@ module track_loop
   logic signed [15:0]                       code_error_next;
   logic [SLAVES-1:0][31:0]                  carrier_frequency;
   logic [SLAVES-1:0][31:0]                  code_frequency;
-  logic [31:0]                              phase_wide;
+  logic [31:0]                              theta_wide;
   logic [31:0]                              error_wide;
   logic [31:0]                              carrier_frequency_next;
   logic [31:0]                              carrier_offset_next;
@@ -127,15 +117,11 @@ module track_loop
       slave <= '0;
       dump_index <= '0;
       dump_snapshot <= '0;
-      dump_error <= '0;
-      dump_count <= '0;
     end else if (selecting) begin
       step <= STEP_READ;
       slave <= selected;
       dump_index <= pointer[selected] - 1'b1;
       dump_snapshot <= snapshot[selected];
-      dump_error <= wipe_error[selected];
-      dump_count <= wipe_count[selected];
     end else if (step == STEP_UPDATE) begin
       step <= STEP_IDLE;
     end else if (step != STEP_IDLE) begin
@@ -193,48 +179,6 @@ module track_loop
     end
   end
 
-  // mean wipe-off error, four quotient bits a cycle beside the cordic
-  always_comb begin
-    logic [32:0] divisor;
-    if (step == STEP_FIRST_ROUND) begin
-      round_remainder = dump_error[31] ? -dump_error : dump_error;
-      round_quotient = '0;
-    end else begin
-      round_remainder = remainder;
-      round_quotient = quotient;
-    end
-    for (int j = 0; j < 4; j++) begin
-      divisor = 33'(dump_count) << (15 - 4 * round - j);
-      if ({1'b0, round_remainder} >= divisor) begin
-        round_remainder = 32'({1'b0, round_remainder} - divisor);
-        round_quotient[15 - 4 * round - j] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_loop or negedge rst_loop_n) begin
-    if (!rst_loop_n) begin
-      remainder <= '0;
-      quotient <= '0;
-    end else if (step >= STEP_FIRST_ROUND && step < STEP_UPDATE) begin
-      remainder <= round_remainder;
-      quotient <= round_quotient;
-    end
-  end
-
-  // phase against the carrier nco: theta is taken against the table angle that the wipe-off applied
-  always_comb begin
-    if (dump_count == '0) begin
-      correction = '0;
-    end else if (dump_error[31]) begin
-      correction = -quotient;
-    end else begin
-      correction = quotient;
-    end
-  end
-
-  assign phase_error = z - correction;
-
   // code discriminator
   function automatic logic [20:0] square(input logic [9:0] value);
     logic [9:0] size;
@@ -270,13 +214,13 @@ module track_loop
   end
 
   // loop filters
-  assign phase_wide = 32'(signed'(phase_error));
+  assign theta_wide = 32'(signed'(z));
   assign error_wide = 32'(code_error);
 
   always_comb begin
     if (loop_enable[slave]) begin
-      carrier_frequency_next = carrier_frequency[slave] + (phase_wide << loop_gains[7:4]);
-      carrier_offset_next = carrier_frequency_next + (phase_wide << loop_gains[3:0]);
+      carrier_frequency_next = carrier_frequency[slave] + (theta_wide << loop_gains[7:4]);
+      carrier_offset_next = carrier_frequency_next + (theta_wide << loop_gains[3:0]);
       code_frequency_next = code_frequency[slave] + (error_wide << loop_gains[15:12]);
       code_offset_next = code_frequency_next + (error_wide << loop_gains[11:8]);
     end else begin
@@ -306,7 +250,7 @@ module track_loop
   end
 
   // measurement of code, carrier, frequency and master reference
-  assign measurement = {dump_snapshot[59:36], dump_snapshot[15:0] + phase_error, 24'((carrier_base + carrier_offset_next) >> 8), dump_snapshot[35:16]};
+  assign measurement = {dump_snapshot[59:36], dump_snapshot[15:0] + z, 24'((carrier_base + carrier_offset_next) >> 8), dump_snapshot[35:16]};
 
   // measurement slots, lowest slave first
   // a slot empties when its word moves to the output register, so a newer measurement never changes an offered word

@@ -6,7 +6,6 @@ module track_slave
   input  logic                     served,
   input  logic                     sample_valid,
   input  logic                     sample_live,
-  input  logic                     sample_window,
   input  logic                     sample_epoch,
   input  logic [2:0]               sample_mphase,
   input  logic [STAMP_BITS-1:0]    msample,
@@ -22,14 +21,12 @@ module track_slave
   output logic                     early,
   output logic                     prompt,
   output logic                     late,
-  output logic [2:0]               carrier,
+  output logic [13:0]              carrier,
   output logic                     tracking,
   output logic                     restart,
   output logic                     dump,
   output logic                     active,
-  output logic [SNAPSHOT_BITS-1:0] snapshot,
-  output logic [31:0]              wipe_error,
-  output logic [STAMP_BITS-1:0]    wipe_count
+  output logic [SNAPSHOT_BITS-1:0] snapshot
 );
 
   logic                   armed;
@@ -54,10 +51,6 @@ module track_slave
   logic                   next;
   logic                   code_carry;
   logic [31:0]            code_phase_next;
-  logic [15:0]            wipe_angle;
-  logic [31:0]            error;
-  logic [31:0]            error_sum;
-  logic [STAMP_BITS-1:0]  error_count;
 
   assign update = served && sample_valid;
   assign starting = enable && !active && (armed || sample_epoch) && msample == start_sample;
@@ -77,7 +70,7 @@ module track_slave
   assign next = last_chip ? !start_state[13] : chip_g1[12] ^ chip_g2[12];
   assign early = code_phase[31] ? next : prompt;
   assign late = code_phase[31] ? prompt : chip_previous;
-  assign carrier = carrier_phase[31:29];
+  assign carrier = carrier_phase[31:18];
 
   // arming and start
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -166,48 +159,12 @@ module track_slave
     end
   end
 
-  // wipe-off error, the nco phase against the angle of the table entry that wiped the sample off
-  always_comb begin
-    case (carrier)
-      3'd0: wipe_angle = 16'd4836;
-      3'd1: wipe_angle = 16'd11548;
-      3'd2: wipe_angle = 16'd21220;
-      3'd3: wipe_angle = 16'd27932;
-      3'd4: wipe_angle = 16'd37604;
-      3'd5: wipe_angle = 16'd44316;
-      3'd6: wipe_angle = 16'd53988;
-      default: wipe_angle = 16'd60700;
-    endcase
-  end
-
-  assign error = 32'(signed'(carrier_phase[31:16] - wipe_angle));
-
-  // error sum and count over the window, restarted with the accumulators
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      error_sum <= '0;
-      error_count <= '0;
-    end else if (update && tracking) begin
-      if (restart) begin
-        error_sum <= sample_window ? error : '0;
-        error_count <= STAMP_BITS'(sample_window);
-      end else if (sample_window) begin
-        error_sum <= error_sum + error;
-        error_count <= error_count + 1'b1;
-      end
-    end
-  end
-
   // snapshot of the dump sample
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       snapshot <= '0;
-      wipe_error <= '0;
-      wipe_count <= '0;
     end else if (update && dump) begin
       snapshot <= {stamp, code_phase[31:25], sample_mphase, reference, carrier_phase[31:16]};
-      wipe_error <= error_sum;
-      wipe_count <= error_count;
     end
   end
 
