@@ -149,7 +149,7 @@ The code NCO is a 32-bit phase ``code_phase`` in units of 2^-32 chip, and the ca
 - the prompt chip P, chip ``chip_index`` of the code;
 - the early chip E, which is the next chip when ``code_phase[31]`` is 1 and P otherwise;
 - the late chip L, which is P when ``code_phase[31]`` is 1 and the previous chip otherwise (the previous chip of chip 0 is chip 10,229);
-- the carrier phase ``carrier_phase[31:18]`` for the wipe-off;
+- the carrier phase ``carrier_phase[31:20]`` for the wipe-off;
 - the dump strobe, described below.
 
 After the sample, ``carrier_phase += carrier_rate`` and ``code_phase += code_rate`` (modulo 2^32). A carry out of the code phase advances ``chip_index`` by one, from 10,229 back to 0, and steps the registers. A slave whose chip index has just wrapped to 0 raises its dump strobe on its next sample: that sample is the first of the new code period, and the sums taken before it form the dump.
@@ -173,7 +173,7 @@ W            4836   11548  21220  27932  37604  44316  53988  60700
 
 ``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``, a rotation by the angle W of the entry.
 
-The entries lie 36.87 and 53.13 degrees apart, so the entry is dithered between the two around the slave's NCO phase ``x = carrier_phase[31:18]``, in units of 2^-14 cycle. With ``x[13:11]`` as s and ``x[10:0]`` as o, and a = 839 for odd s and 1,209 for even s, the entry below x is k = s with f = o - a when o >= a, and k = s - 1 (modulo 8) with f = o + a otherwise. The gap from entry k to the next is g = 1,678 for even k and 2,418 for odd k. With r the sample's ``stamp[7:0]`` in reversed bit order, the thresholds are ``Ts = ((2r + 1) * 1678) >> 9`` and ``Tl = 8 * (2r + 1) - 1 - Ts``, and the correlator takes entry k + 1 when f >= ``Ts`` (short gap) or f >= ``Tl`` (long gap), else entry k. Any 256 consecutive samples take every r once, so entry k + 1 is taken on the fraction f/g of them and the mean wipe-off angle follows the NCO phase within 0.9 degree. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not.
+The entries lie 36.87 and 53.13 degrees apart, with every 45-degree step midway between two of them, so the entry is chosen by error feedback to follow the slave's NCO phase ``x = carrier_phase[31:20]``, in units of 2^-12 cycle. The correlator keeps a residue e for each of its two slaves, a signed 10-bit value that is 0 on the slave's start and dump samples. For a sample taken with the window open, the target is ``t = x - e`` (modulo 2^12), the entry is ``q = t[11:9]``, the one nearest to t, and the residue becomes ``a - t[8:0]``, with a = 210 for odd q and 302 for even q, the entry's angle within its step (W(q) is 16 times ``512 q + a`` within 0.03 degree). A sample with the window closed leaves e as it was, and a start or dump sample with the window closed sets it to 0. The residue stays within -301 to 302, so over any run of samples taken the wipe-off angles add up to the NCO phases within 302 units (26.5 degrees), and the mean wipe-off angle of a code period follows the NCO phase. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not. Without noise the remaining error, from averaging angles where the prompt sums phasors, is at most 0.88 degree for a carrier that does not turn (0.94 degree over 260 samples) and smaller for one that turns. Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), against none in a wipe-off at one fixed entry.
 
 Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
 
@@ -220,7 +220,7 @@ Combiner
 The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = SLAVES*p + s``:
 
 - ``corr_code = {(meas_code[23:7] - meas_mref[16:0]) mod 2^17, meas_code[6:0]}``, the slave's code epoch in samples after the master epoch, with 7 bits of chip fraction;
-- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period. The dithered wipe-off leaves at most 0.9 degree of that, for an NCO phase that stays a quarter of the way into a 53-degree gap, and none at an NCO phase of 0;
+- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period. The wipe-off leaves at most 0.9 degree of that (Correlators) and none at an NCO phase of 0;
 - ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
 
 It keeps a history of 8 epochs for each of the ``4*SLAVES`` slave IDs in two 1P 256x64 (1P 512x64 at 5 correlators) at address ``{id[ID_BITS-1:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:

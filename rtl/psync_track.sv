@@ -48,12 +48,10 @@ module psync_track
   logic [STAMP_BITS-1:0]                      reference;
   logic                                       first_cycle;
   logic                                       sample_live;
-  logic [11:0]                                threshold_short;
-  logic [11:0]                                threshold_long;
   logic [SLAVES-1:0]                          early;
   logic [SLAVES-1:0]                          prompt;
   logic [SLAVES-1:0]                          late;
-  logic [SLAVES-1:0][13:0]                    carrier;
+  logic [SLAVES-1:0][11:0]                    carrier;
   logic [SLAVES-1:0]                          tracking;
   logic [SLAVES-1:0]                          restart;
   logic [SLAVES-1:0]                          dump;
@@ -105,8 +103,6 @@ module psync_track
     .msample(msample),
     .stamp(stamp),
     .reference(reference),
-    .threshold_short(threshold_short),
-    .threshold_long(threshold_long),
     .first_cycle(first_cycle),
     .sample_live(sample_live)
   );
@@ -156,8 +152,6 @@ module psync_track
       .prompt(prompt[2*k+1:2*k]),
       .late(late[2*k+1:2*k]),
       .carrier(carrier[2*k+1:2*k]),
-      .threshold_short(threshold_short),
-      .threshold_long(threshold_long),
       .tracking(tracking[2*k+1:2*k]),
       .restart(restart[2*k+1:2*k]),
       .dump(dump[2*k+1:2*k]),

@@ -19,8 +19,6 @@ module track_capture
   output logic [STAMP_BITS-1:0] msample,
   output logic [STAMP_BITS-1:0] stamp,
   output logic [STAMP_BITS-1:0] reference,
-  output logic [11:0]           threshold_short,
-  output logic [11:0]           threshold_long,
   output logic                  first_cycle,
   output logic                  sample_live
 );
@@ -28,7 +26,6 @@ module track_capture
   localparam logic [STAMP_BITS-1:0] MSAMPLE_LAST = '1;
 
   logic [STAMP_BITS-1:0] stamp_next;
-  logic [8:0]            dither_next;
   logic                  toggle;
   logic                  toggle_core;
 
@@ -67,26 +64,6 @@ module track_capture
       end else if (msample != MSAMPLE_LAST) begin
         msample <= msample + 1'b1;
       end
-    end
-  end
-
-  // wipe-off dither thresholds of the sample, from its stamp[7:0] in reversed bit order, so that any 256
-  // consecutive samples take every dither value once; the gaps between table angles are 1678 and 2418 in units
-  // of 2^-14 cycle, which add up to 4096, so the long gap's threshold is the rest of the short one's
-  always_comb begin
-    dither_next[0] = 1'b1;
-    for (int b = 0; b < 8; b++) begin
-      dither_next[b + 1] = stamp_next[7 - b];
-    end
-  end
-
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
-      threshold_short <= 12'd3;
-      threshold_long <= 12'd4;
-    end else begin
-      threshold_short <= 12'((21'(dither_next) * 21'd1678) >> 9);
-      threshold_long <= 12'({dither_next, 3'd0} - 12'd1) - 12'((21'(dither_next) * 21'd1678) >> 9);
     end
   end
 

@@ -21,7 +21,7 @@ module track_slave
   output logic                     early,
   output logic                     prompt,
   output logic                     late,
-  output logic [13:0]              carrier,
+  output logic [11:0]              carrier,
   output logic                     tracking,
   output logic                     restart,
   output logic                     dump,
@@ -70,7 +70,7 @@ module track_slave
   assign next = last_chip ? !start_state[13] : chip_g1[12] ^ chip_g2[12];
   assign early = code_phase[31] ? next : prompt;
   assign late = code_phase[31] ? prompt : chip_previous;
-  assign carrier = carrier_phase[31:18];
+  assign carrier = carrier_phase[31:20];
 
   // arming and start
   always_ff @(posedge clk_core or negedge rst_core_n) begin
