@@ -199,7 +199,7 @@ The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-m
    * - C1
      - A noiseless carrier that the NCO tracks, turning 0.2 degree in a code period of 66,495 samples from 89.85 to 90.05 degrees, puts 50,374 samples in octant 1 (error about +4,808) and 16,121 in octant 2 (about -4,828). The mean gives ``c`` = 2,481 while the CORDIC reads 2,619.1, so ``phase`` is 138 units (0.76 degree) where it should be 0, against a stated bound of 0.2 degree.
      - medium
-     - The error sum and count were replaced by a dithered choice between the two table entries around the NCO phase, which also costs 84,600 um2 less in a partition (the sum, count and divider took 14% of its cell area). The mean wipe-off angle then follows the NCO phase within 0.9 degree, the bound the specification gives.
+     - The error sum and count were replaced by a choice of the table entry that follows the NCO phase (C7 gives its final form), which also costs about 80,000 um2 less in a partition (the sum, count and divider took 14% of its cell area). The remaining error is at most 0.88 degree for a still carrier, the bound the specification gives.
      - specification, *Correlators* and *Combiner*; bench run ``nominal`` with carriers that do not turn
    * - C2
      - After ``rst_smp_n`` alone a slave restarts at the next master epoch and skips one dump, and its next correction's ``corr_freq`` spans two epochs (600 in place of 300 in the case worked). The first loop update after the restart also takes the NCO's restart at phase 0 as a phase error. The same holds after ``rst_core_n`` or an ``ENABLE`` cleared and set.
@@ -209,7 +209,7 @@ The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-m
    * - C3
      - ``CODE_BASE`` = 0x13000000 gives a code period of 137,836 samples, so the 17-bit error count wraps to 6,764, the quotient saturates and ``phase`` is 26.6 degrees off.
      - low
-     - None needed after the change of C1: the dithered wipe-off keeps no count.
+     - None needed after the change of C1: the wipe-off keeps no count.
      - specification, *Correlators*
    * - C4
      - In shift mode ``phase_copy`` takes scan data while the divider keeps running, so after scan the copy can differ from the counter, and a ``div_sync`` edge that moves nothing can assert the divided resets.
@@ -226,3 +226,28 @@ The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-m
      - low
      - None in this change; it predates it. A slave must be given a window in every code period while its loop is enabled.
      - listed in the specification's Verification section
+   * - C7
+     - The first replacement dithered the entry with a threshold from the sample's ``stamp[7:0]`` in reversed bit order. A carrier at a rate of 0x10000000 (a sixteenth of the sample rate) repeats its phase every 16 samples, so each phase meets only a sixteenth of the thresholds, and ``theta`` read 11.25 degrees off in every window; a sixth of the sample rate and similar rates gave 4.5 to 9.6 degrees.
+     - medium
+     - Error feedback: each correlator keeps a 10-bit residue for each slave, the entry is the top three bits of the NCO phase less the residue, and the residue becomes the entry's angle less that target. The wipe-off angles then add up to the NCO phases within half a gap for any rate; a carrier at a sixteenth of the sample rate reads within 0.53 degree.
+     - specification, *Correlators*; bench run ``nominal`` with a carrier at 0x10000000
+   * - C8
+     - With the dither, a window of 260 samples read up to 1.07 degrees off for a still carrier, and one of 4 samples (the least ``SLOT_LENGTH``) 13.9 degrees, because the thresholds even out only over whole blocks of 256 samples.
+     - medium
+     - Error feedback spreads the error over any run of samples taken: 0.94 degree at most over 260 samples. A window of a few samples in a code period still reads up to half a gap off, which the specification's bound leaves out.
+     - specification, *Correlators*
+   * - C9
+     - The reference model and the cases still held the error sum of the first form, so the bench compared the RTL with a model that no longer described it.
+     - high
+     - The model takes the entry rule of the specification, and every case was generated again at 3, 4 and 5 correlators.
+     - ``make model-test``, bench runs at both levels and at every size
+   * - C10
+     - The still slaves of ``nominal`` keep their NCO at phase 0, where the entry alternates between 0 and 7 whatever the rule's other branches do, so the check reaches only part of the rule.
+     - low
+     - Bench cases with NCO phases away from 0, a carrier at 0x10000000 and a window of 260 samples.
+     - bench run ``nominal``
+   * - C11
+     - Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), where a fixed entry cost none, and the code discriminator's gain varies with it between 1.0 and 0.80.
+     - low
+     - Stated in the specification; it is the price of a wipe-off that follows the NCO with the table's small multipliers.
+     - specification, *Correlators*
