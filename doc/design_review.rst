@@ -227,7 +227,7 @@ The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-m
      - None in this change; it predates it. A slave must be given a window in every code period while its loop is enabled.
      - listed in the specification's Verification section
    * - C7
-     - The first replacement dithered the entry with a threshold from the sample's ``stamp[7:0]`` in reversed bit order. A carrier at a rate of 0x10000000 (a sixteenth of the sample rate) repeats its phase every 16 samples, so each phase meets only a sixteenth of the thresholds, and ``theta`` read 11.25 degrees off in every window; a sixth of the sample rate and similar rates gave 4.5 to 9.6 degrees.
+     - The first replacement dithered the entry with a threshold from the sample's ``stamp[7:0]`` in reversed bit order. A carrier at a rate of 0x10000000 (a sixteenth of the sample rate) repeats its phase every 16 samples, so each phase meets only a sixteenth of the thresholds, and ``theta`` read 11.25 degrees off in every window; an eighth and a thirty-second of the sample rate gave 4.5 and 5.6 degrees.
      - medium
      - Error feedback: each correlator keeps a 10-bit residue for each slave, the entry is the top three bits of the NCO phase less the residue, and the residue becomes the entry's angle less that target. The wipe-off angles then add up to the NCO phases within half a gap for any rate; a carrier at a sixteenth of the sample rate reads within 0.53 degree.
      - specification, *Correlators*; bench run ``nominal`` with a carrier at 0x10000000
