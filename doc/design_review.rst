@@ -229,12 +229,12 @@ The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-m
    * - C7
      - The first replacement dithered the entry with a threshold from the sample's ``stamp[7:0]`` in reversed bit order. A carrier at a rate of 0x10000000 (a sixteenth of the sample rate) repeats its phase every 16 samples, so each phase meets only a sixteenth of the thresholds, and ``theta`` read 11.25 degrees off in every window; an eighth and a thirty-second of the sample rate gave 4.5 and 5.6 degrees.
      - medium
-     - Error feedback: each correlator keeps a 10-bit residue for each slave, the entry is the top three bits of the NCO phase less the residue, and the residue becomes the entry's angle less that target. The wipe-off angles then add up to the NCO phases within half a gap for any rate; a carrier at a sixteenth of the sample rate reads within 0.53 degree.
+     - Error feedback: each slave keeps the target of its next sample, its NCO phase less the residue of its previous entry, the entry is the target's top three bits, and the residue becomes the entry's angle less that target. The wipe-off angles then add up to the NCO phases within half a gap for any rate; a carrier at a sixteenth of the sample rate reads within 0.53 degree.
      - specification, *Correlators*; bench run ``nominal`` with a carrier at 0x10000000
    * - C8
      - With the dither, a window of 260 samples read up to 1.07 degrees off for a still carrier, and one of 4 samples (the least ``SLOT_LENGTH``) 13.9 degrees, because the thresholds even out only over whole blocks of 256 samples.
      - medium
-     - Error feedback spreads the error over any run of samples taken: 0.94 degree at most over 260 samples. A window of a few samples in a code period still reads up to half a gap off, which the specification's bound leaves out.
+     - Error feedback spreads the error over any run of samples: about 1 degree at most over a window of 260 samples. A window of a few samples in a code period still reads up to half a gap off, which the specification's bound leaves out.
      - specification, *Correlators*
    * - C9
      - The reference model and the cases still held the error sum of the first form, so the bench compared the RTL with a model that no longer described it.

@@ -149,7 +149,7 @@ The code NCO is a 32-bit phase ``code_phase`` in units of 2^-32 chip, and the ca
 - the prompt chip P, chip ``chip_index`` of the code;
 - the early chip E, which is the next chip when ``code_phase[31]`` is 1 and P otherwise;
 - the late chip L, which is P when ``code_phase[31]`` is 1 and the previous chip otherwise (the previous chip of chip 0 is chip 10,229);
-- the carrier phase ``carrier_phase[31:20]`` for the wipe-off;
+- the carrier index, the wipe-off entry described under Correlators;
 - the dump strobe, described below.
 
 After the sample, ``carrier_phase += carrier_rate`` and ``code_phase += code_rate`` (modulo 2^32). A carry out of the code phase advances ``chip_index`` by one, from 10,229 back to 0, and steps the registers. A slave whose chip index has just wrapped to 0 raises its dump strobe on its next sample: that sample is the first of the new code period, and the sums taken before it form the dump.
@@ -173,7 +173,7 @@ W            4836   11548  21220  27932  37604  44316  53988  60700
 
 ``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``, a rotation by the angle W of the entry.
 
-The entries lie 36.87 and 53.13 degrees apart, with every 45-degree step midway between two of them, so the entry is chosen by error feedback to follow the slave's NCO phase ``x = carrier_phase[31:20]``, in units of 2^-12 cycle. The correlator keeps a residue e for each of its two slaves, a signed 10-bit value that is 0 on the slave's start and dump samples. For a sample taken with the window open, the target is ``t = x - e`` (modulo 2^12), the entry is ``q = t[11:9]``, the one nearest to t, and the residue becomes ``a - t[8:0]``, with a = 210 for odd q and 302 for even q, the entry's angle within its step (W(q) is 16 times ``512 q + a`` within 0.03 degree). A sample with the window closed leaves e as it was, and a start or dump sample with the window closed sets it to 0. The residue stays within -301 to 302, so over any run of samples taken the wipe-off angles add up to the NCO phases within 302 units (26.5 degrees), and the mean wipe-off angle of a code period follows the NCO phase. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not. Without noise the remaining error, from averaging angles where the prompt sums phasors, is at most 0.88 degree for a carrier that does not turn (0.94 degree over 260 samples) and smaller for one that turns. Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), against none in a wipe-off at one fixed entry.
+The entries lie 36.87 and 53.13 degrees apart, with every 45-degree step midway between two of them, so each slave chooses its entry by error feedback to follow its NCO phase ``x = carrier_phase[31:20]``, in units of 2^-12 cycle. On every sample it takes, window open or not, the slave's target is ``t = x - e`` (modulo 2^12), where e is the residue of its previous sample and is taken as 0 on its start and dump samples. The entry is ``q = t[11:9]``, the one nearest to t, and the residue becomes ``a - t[8:0]``, with a = 210 for odd q and 302 for even q, the entry's angle within its step (W(q) is 16 times ``512 q + a`` within 0.03 degree). The slave forms the target of its next sample when its NCO steps, holds it in a register and gives ``t[11:9]`` to the correlator as the carrier index. The residue stays within -301 to 302, so over any run of samples the wipe-off angles add up to the NCO phases within 604 units (53 degrees), and the mean wipe-off angle of a window or a code period follows the NCO phase. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not. Without noise the remaining error, from averaging angles where the prompt sums phasors, is at most 0.88 degree for a carrier that does not turn and stays in the window for the whole code period, about 1 degree over a window of 260 samples, and less for a carrier that turns (0.53 degree at a quarter cycle every four samples). Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), against none in a wipe-off at one fixed entry.
 
 Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
 

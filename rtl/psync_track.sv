@@ -51,7 +51,7 @@ module psync_track
   logic [SLAVES-1:0]                          early;
   logic [SLAVES-1:0]                          prompt;
   logic [SLAVES-1:0]                          late;
-  logic [SLAVES-1:0][11:0]                    carrier;
+  logic [SLAVES-1:0][2:0]                     carrier;
   logic [SLAVES-1:0]                          tracking;
   logic [SLAVES-1:0]                          restart;
   logic [SLAVES-1:0]                          dump;

@@ -12,7 +12,7 @@ module track_correlator
   input  logic [1:0]             early,
   input  logic [1:0]             prompt,
   input  logic [1:0]             late,
-  input  logic [1:0][11:0]       carrier,
+  input  logic [1:0][2:0]        carrier,
   input  logic [1:0]             tracking,
   input  logic [1:0]             restart,
   input  logic [1:0]             dump,
@@ -27,12 +27,6 @@ module track_correlator
   localparam int SPREAD_BITS = ACCUMULATOR_BITS - MANTISSA_BITS;
 
   logic                                             slot;
-  logic [1:0][9:0]                                  residue;
-  logic [9:0]                                       residue_used;
-  logic [11:0]                                      target;
-  logic [2:0]                                       index;
-  logic [9:0]                                       residue_next;
-  logic [9:0]                                       residue_held;
   logic signed [WIPE_BITS-1:0]                      sample_i1;
   logic signed [WIPE_BITS-1:0]                      sample_q1;
   logic signed [WIPE_BITS-1:0]                      sample_i2;
@@ -59,14 +53,6 @@ module track_correlator
   // slave 2k in the first cycle of a sample, 2k+1 in the second
   assign slot = !first_cycle;
 
-  // table entry: the one nearest to the nco phase less the residue of the slave's earlier entries, so that the
-  // wipe-off angles sum to the nco phases within half a gap; the gaps' midpoints are the 45 degree steps, so the
-  // entry is the top three bits, and the new residue is its angle, 302 or 210 into the step, less the target
-  assign residue_used = restart[slot] ? '0 : residue[slot];
-  assign target = carrier[slot] - 12'(signed'(residue_used));
-  assign index = target[11:9];
-  assign residue_next = (target[9] ? 10'd210 : 10'd302) - 10'(target[8:0]);
-
   // carrier wipe-off
   assign sample_i1 = WIPE_BITS'(signed'(sample_i));
   assign sample_q1 = WIPE_BITS'(signed'(sample_q));
@@ -74,7 +60,7 @@ module track_correlator
   assign sample_q2 = sample_q1 <<< 1;
 
   always_comb begin
-    case (index)
+    case (carrier[slot])
       3'd0: begin
         wipe_i = sample_i2 + sample_q1;
         wipe_q = sample_q2 - sample_i1;
@@ -137,13 +123,11 @@ module track_correlator
       restart_held <= 1'b0;
       dump_held <= 1'b0;
       gate_enable <= '0;
-      residue_held <= '0;
     end else begin
       term_held <= term;
       slot_held <= slot;
       restart_held <= restart[slot];
       dump_held <= dumping[slot];
-      residue_held <= window[slot] ? residue_next : '0;
       for (int j = 0; j < 2; j++) begin
         gate_enable[j] <= slot == 1'(j) && sample_valid && tracking[j] && (window[j] || restart[j]);
       end
@@ -158,10 +142,9 @@ module track_correlator
     end
   end
 
-  // accumulators and residues, clocked only for the slave served with its window open or at its restart
+  // accumulators, clocked only for the slave served with its window open or at its restart
   for (genvar j = 0; j < 2; j++) begin : gen_slot
     logic [VALUES-1:0][ACCUMULATOR_BITS-1:0] stored;
-    logic [9:0]                              stored_residue;
 
     psync_clock_gate u_gate (
       .clock(clk_core),
@@ -173,15 +156,12 @@ module track_correlator
     always_ff @(posedge gated_clock[j] or negedge rst_core_n) begin
       if (!rst_core_n) begin
         stored <= '0;
-        stored_residue <= '0;
       end else begin
         stored <= sum;
-        stored_residue <= residue_held;
       end
     end
 
     assign accumulator[j] = stored;
-    assign residue[j] = stored_residue;
   end
 
   // shared exponent of the values before the dump sample

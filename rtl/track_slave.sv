@@ -21,7 +21,7 @@ module track_slave
   output logic                     early,
   output logic                     prompt,
   output logic                     late,
-  output logic [11:0]              carrier,
+  output logic [2:0]               carrier,
   output logic                     tracking,
   output logic                     restart,
   output logic                     dump,
@@ -51,6 +51,9 @@ module track_slave
   logic                   next;
   logic                   code_carry;
   logic [31:0]            code_phase_next;
+  logic [31:0]            carrier_phase_next;
+  logic [11:0]            wipe_target;
+  logic [9:0]             wipe_step;
 
   assign update = served && sample_valid;
   assign starting = enable && !active && (armed || sample_epoch) && msample == start_sample;
@@ -70,7 +73,7 @@ module track_slave
   assign next = last_chip ? !start_state[13] : chip_g1[12] ^ chip_g2[12];
   assign early = code_phase[31] ? next : prompt;
   assign late = code_phase[31] ? prompt : chip_previous;
-  assign carrier = carrier_phase[31:20];
+  assign carrier = wipe_target[11:9];
 
   // arming and start
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -109,6 +112,12 @@ module track_slave
   end
 
   assign {code_carry, code_phase_next} = {1'b0, code_phase} + {1'b0, code_rate};
+  assign carrier_phase_next = carrier_phase + carrier_rate;
+
+  // wipe-off entry by error feedback: the target is the nco phase less the residue of the entries since the last
+  // restart, the entry is the target's 45 degree step, and the entry's table angle lies 302 or 210 into the step,
+  // so the next target is the next phase less that angle's offset from this target
+  assign wipe_step = 10'(wipe_target[8:0]) - (wipe_target[9] ? 10'd210 : 10'd302);
 
   // ncos and code generators
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -120,6 +129,7 @@ module track_slave
       g2 <= '0;
       code_phase <= '0;
       carrier_phase <= '0;
+      wipe_target <= '0;
     end else if (!active) begin
       start_state <= seed;
       previous <= !(^(seed & LAST_CHIP_SEED_MASK));
@@ -128,9 +138,15 @@ module track_slave
       g2 <= seed;
       code_phase <= '0;
       carrier_phase <= '0;
+      wipe_target <= '0;
     end else if (advance) begin
       code_phase <= code_phase_next;
-      carrier_phase <= carrier_phase + carrier_rate;
+      carrier_phase <= carrier_phase_next;
+      if (code_carry && last_chip) begin
+        wipe_target <= carrier_phase_next[31:20];
+      end else begin
+        wipe_target <= carrier_phase_next[31:20] + 12'(signed'(wipe_step));
+      end
       if (code_carry) begin
         previous <= prompt;
         if (last_chip) begin
