@@ -400,7 +400,9 @@ A ``HISTORY_DATA`` word 0 read waits up to three ``clk_loop`` cycles for each co
 
 Bench run ``track_core_release`` (Testbench cases, Partition alone) releases ``rst_core_n`` alone on master epochs. It found two faults, both fixed in the partition RTL. The first ``clk_core`` cycle after the release served the wrong half of the slaves, because ``toggle_core`` was cleared by ``rst_core_n`` (21 failed checks). A slave whose start sample was served on the first ``clk_core`` edge after the release took it with its code registers at their reset values (4 of 102 checks failed). The second fault shows only as one sample's terms in a dump record, which the record's mantissas hide at a large exponent, so the run does not show it after every release that meets it.
 
-Four checks follow the changes to the carrier measurement, to ``rst_smp_n``, to a phase move while ``rst_core_n`` is held and to the crossings from ``clk_core`` in simulation, and each fails on the RTL of commit ``ccbed67`` (Testbench cases). In ``nominal`` two slaves of partition 0 carry a carrier that does not turn, and the combiner entry of slave 2 then holds a ``corr_carrier`` 4,836 LSB (26.6 degrees) from the model. In ``resets`` and ``track_armed`` the ``SLAVE_STATUS`` reads after ``rst_smp_n`` find the slaves still running, and the corrections after the reset in mid-traffic of ``resets`` come at other samples. In ``div_sync`` the register map read after a move under ``rst_core_n`` gives ``CONTROL`` 5 instead of 0. The exact ``SLOTS_SERVED`` reads of ``resets`` and ``div_sync`` return ``CORRELATORS`` more than the count before the ``clk_loop`` edge that takes them when the ``clk_core`` root's delay cell adds no scheduling step. The partition's sign-off levels run ``psync`` beside the partition, so they load the same delay cell model as the top's. After the reset in mid-traffic of ``resets`` each slave skips one dump, so the ``corr_freq`` of its first correction spans the seven master epochs since its last dump before the reset (finding C2 of the design review).
+Four checks follow the changes to the carrier measurement, to ``rst_smp_n``, to a phase move while ``rst_core_n`` is held and to the crossings from ``clk_core`` in simulation, and each fails on the RTL of commit ``ccbed67`` (Testbench cases). In ``nominal`` two slaves of partition 0 carry a carrier that does not turn, and the combiner entry of slave 2 then holds a ``corr_carrier`` 4,796 LSB (26.3 degrees) from the model. That RTL takes the table entry from the octant of the NCO phase without the residue, so the records of every case differ from the model as well. In ``resets`` and ``track_armed`` the ``SLAVE_STATUS`` reads after ``rst_smp_n`` find the slaves still running, and the corrections after the reset in mid-traffic of ``resets`` come at other samples. In ``div_sync`` the register map read after a move under ``rst_core_n`` gives ``CONTROL`` 5 instead of 0. The exact ``SLOTS_SERVED`` reads of ``resets`` and ``div_sync`` return ``CORRELATORS`` more than the count before the ``clk_loop`` edge that takes them when the ``clk_core`` root's delay cell adds no scheduling step. The partition's sign-off levels run ``psync`` beside the partition, so they load the same delay cell model as the top's. After the reset in mid-traffic of ``resets`` each slave skips one dump, so the ``corr_freq`` of its first correction spans the seven master epochs since its last dump before the reset (finding C2 of the design review).
+
+Bench run ``nominal`` holds eight measurements to the carrier of their signal within 1 degree (Testbench cases): still carriers with the NCO at phase 0 and with the NCO standing near half a cycle, one of them measured over a single slot of 260 samples, and a carrier turning with its NCO at ``CARRIER_BASE`` 0x10000000 (finding C10 of the design review). The generator refuses the case otherwise. The model measured them within 0.34, 0.83 and 0.55 degree at 3, 4 and 5 correlators. With the entry taken as ``x[11:9]``, the NCO phase without the residue, every one of them misses at every size, by 25.8 to 26.9 degrees at phase 0, 23.3 to 24.6 degrees near half a cycle and 10.9 to 11.1 degrees at 0x10000000.
 
 A slave whose window stays closed for a whole code period dumps a zero prompt, which the CORDIC turns into 18,182, and its carrier loop, when enabled, takes that as its phase (finding C6 of the design review). No test covers it, and a slave must be given a window in every code period while its loop is enabled.
 
@@ -420,6 +422,8 @@ The partition's mutants check, run alone with ``signoff run signoff/psync_track.
 - ``toggle_core`` never reset in ``track_capture`` (control mutant). It differs from the RTL only between an ``rst_smp_n`` assertion and the next ``clk_core`` edge, and at power-up before the first edge. The same reset clears ``sample_valid`` at once, and a slave update, a dump strobe and a clock gate enable all need it, so on that edge only the correlators' ``term_held``, ``slot_held`` and ``restart_held`` take the other slot. The next edge overwrites them and is the only one that could use them, but its accumulator gate enables and ``dump_held`` were loaded with ``sample_valid`` low. ``clk_smp`` rises only with ``clk_core``, so ``toggle_core`` is 0 again before the first sample after the reset is served. A scratch copy of the bench asserted ``rst_smp_n`` 1 ns after 29 slave wraps in runs ``track_armed``, ``track_drops`` and ``track_core_release``, with the dump strobe pending each time. In 14 of them ``toggle_core`` was high (9 with the strobe for the even slave that the mutant serves), and every partition port matched on every ``clk_core`` edge with and without the mutant. With ``scan_en`` high the gates stay open and the accumulators would take the other slot's sums. That is shift mode, and it was not simulated.
 
 The clean ``make signoff`` of commit ``9fe9620`` gave the same counts at both levels (run record *make signoff from a clean checkout*).
+
+With the wipe-off entry chosen by error feedback the block's check catches 29 of 30 and 18 of 20 with the same three survivors (540 s), and the partition's check catches 26 of 30 and 19 of 20 (263 s). The partition's survivors are ``recording[2]``, ``code_rate[21]``, bit 27 of the ``MEAS_DROPS`` increment and ``dump_held`` as above, and the ``msample`` wrap condition stuck at 1. ``track_armed`` caught that mutant while an armed slave stayed armed over ``rst_smp_n`` and started on the first valid sample after it, with ``msample`` held at 131,071. Now that ``rst_smp_n`` returns the slave to idle, an armed slave meets its ``START`` by the time ``msample`` reaches 131,071, so the mutant shows only when that sample is not valid and no master epoch follows for 131,072 samples. No case does that.
 
 Derivative at five correlators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -418,20 +418,8 @@ def read_partition_record(plan, p, s, position, quiet="dumps"):
     plan.read(partition_address(p, P_HISTORY_DATA), resolve=word(1), quiet=quiet)
 
 
-STAMP_FIELDS = {1: 12, 3: 15}
-
-
-def entry_word(block, written, w):
-    value = (written["entry"] >> (32 * w)) & model.MASK32
-    mask = model.MASK32
-    aux = LATENCY_COMBINER_HISTORY
-    era = written["era"]
-    # stamps after a reset that the bench times are compared against the first stamp read after it
-    if w in STAMP_FIELDS and not block.exact_eras[era]:
-        lsb = STAMP_FIELDS[w]
-        mask &= ~(0x1FFFF << lsb) & model.MASK32
-        aux |= (lsb << 8) | (1 << 16) | (era << 22)
-    return value, mask, aux
+def entry_word(written, w):
+    return (written["entry"] >> (32 * w)) & model.MASK32, model.MASK32, LATENCY_COMBINER_HISTORY
 
 
 def read_combiner_entry(plan, ident, epoch, quiet="dumps", valid=True):
@@ -444,7 +432,7 @@ def read_combiner_entry(plan, ident, epoch, quiet="dumps", valid=True):
             written = m.combiner_entry(ident, epoch, e.start)
             if written is None:
                 return 0, 0
-            value, mask, aux = entry_word(m, written, w)
+            value, mask, aux = entry_word(written, w)
             e.aux = aux
             return value, mask
         plan.read(HISTORY_DATA, resolve=resolve, quiet=quiet)
@@ -556,8 +544,6 @@ def register_map_checks(plan):
 def run_model(plan, base, length):
     stream, offset = tile_stream(plan, base, length)
     block = model.Block(stream, plan.writes, plan.resets, plan.ready).run()
-    # era 0 starts at power-up and the others at the clk_smp resets, in time order
-    block.exact_eras = [True] + [k not in plan.inexact for k in block.smp_resets]
     return block, offset
 
 
@@ -601,6 +587,13 @@ def quiet_check(plan, block):
         # the model places these resets within a few samples only, so no epoch may be near
         if k in plan.inexact and mask & model.RESET_SMP and near(epochs, k - 24, k + 30):
             problems.append(f"reset {mask} at {k}, timed by the bench, meets an epoch")
+    # meas_code and meas_mref carry stamps, which the model places only roughly after such a reset, and the
+    # combiner entries are compared in full. Era 0 starts at power-up and the others at the clk_smp resets, in
+    # time order.
+    exact_eras = [True] + [k not in plan.inexact for k in block.smp_resets]
+    for d in block.dumps:
+        if not exact_eras[d["era"]]:
+            problems.append(f"slave {d['id']} dumps at {d['sample']} after an rst_smp_n timed by the bench")
     return problems
 
 
@@ -996,6 +989,9 @@ def case_reset_min(out, seed):
                 plan.read_held(0x100 + 120 + offset, model.RESET_LOOP, offset, write=value)
                 plan.read(0x100 + 120 + offset, value)
     plan.read_held(0x100 + 40, model.RESET_LOOP, 3, expect=words[40])
+    # the held resets leave stamps that the model knows only roughly, and the combiner entries read below carry
+    # them, so an rst_smp_n on its sample restarts them first
+    plan.reset(model.RESET_SMP)
     configure_short(plan, slaves, words, 7, slot_words=False, check=False)
     plan.reset(model.RESET_CORE)
     plan.close()
@@ -1179,7 +1175,10 @@ def case_div_sync(out, seed):
         read_register_map(plan, running)
         plan.close()
 
+    # the moves leave stamps that the model knows only roughly, and every later measurement carries them, so an
+    # rst_smp_n on its sample restarts them first
     plan.batch(plan.epoch(16) + 100, plan.epoch(18) - 100)
+    plan.reset(model.RESET_SMP)
     configure_short(plan, slaves, words, 7, slot_words=False, arm_after=plan.epoch(17) + 20)
     plan.reset(model.RESET_CORE)
     read_slots_exact(plan)
@@ -1238,7 +1237,7 @@ def read_combiner_word(plan, index):
         written = m.combiner_entry(ident, epoch, e.start)
         if written is None:
             return 0, 0
-        value, mask, aux = entry_word(m, written, w)
+        value, mask, aux = entry_word(written, w)
         e.aux = (aux & ~0xFF) | LATENCY_NONE
         return value, mask
     return plan.read(HISTORY_DATA, resolve=resolve, quiet=divmod(ident, SLAVES), cls=LATENCY_NONE,
@@ -1576,7 +1575,7 @@ def case_collisions(out, seed):
                 plan.write(HISTORY_INDEX, (other << 5) | (1 << 2), model_write=False)
                 for w in range(4):
                     def resolve(m, e, other=other, w=w):
-                        value, mask, aux = entry_word(m, m.combiner_entry(other, 1, e.start), w)
+                        value, mask, aux = entry_word(m.combiner_entry(other, 1, e.start), w)
                         e.aux = (aux & ~0xFF) | LATENCY_NONE
                         return value, mask
                     event = plan.read(HISTORY_DATA, cls=LATENCY_NONE, resolve=resolve)
@@ -1625,7 +1624,7 @@ def combiner_collide(ident, epoch):
         expect = []
         aux = 0
         for w in range(4):
-            value, _, word_aux = entry_word(m, written, w)
+            value, _, word_aux = entry_word(written, w)
             expect.append(value)
             if w == 3:
                 aux = word_aux
@@ -1634,45 +1633,103 @@ def combiner_collide(ident, epoch):
     return resolve
 
 
-def case_nominal(out, seed, rounds=1):
-    """The reset code rate, one master epoch per code period. A second round of dumps gives every slave its first
+def balance_code(slave, words, slot_length, slot_count, period, chip_rate):
+    """Moves the low seed bits of a slave until its code sums to within one chip over its window. The requantizer
+    floors, so the residual holds -0.5 LSB in each part, and over a short window an unbalanced code turns that
+    into a phase error of degrees."""
+    windows = slot_windows(words, slot_length, slot_count, period)
+    positions = np.flatnonzero((windows >> np.uint64(slave["id"])) & np.uint64(1))
+    chip = np.floor((positions - slave["start"] - slave["delay"]) * chip_rate).astype(np.int64) % model.CODE_LENGTH
+    for change in range(256):
+        seed = slave["seed"] ^ change
+        if seed and abs(int(np.sum(1 - 2 * model.gold_code(seed)[chip].astype(np.int64)))) <= 1 / chip_rate:
+            slave["seed"] = seed
+            return
+    raise SystemExit(f"no seed balances the code of slave {slave['id']} over its window")
+
+
+def case_nominal(out, seed):
+    """The reset code rate, one master epoch per code period. The second round of dumps gives every slave its first
     correction."""
     period = 66495
-    plan = Plan("nominal", period, period, 6400)
+    # the configuration grows with the network and must end before epoch 0
+    plan = Plan("nominal", period, period, 6400 + 50 * (NETWORK - 24))
     rng = np.random.default_rng(seed)
-    slot_length = 400
+    slot_length = 260
+    slot_count = 240
+
+    # carriers held to their signals, all with LOOP_EN cleared. Slaves 2 and 5 of partition 0 (CARRIER_BASE 0)
+    # stand still, so their NCO stays at phase 0. Partitions 1 and 2 turn their NCOs in the first code period and
+    # run at CARRIER_BASE 0 from then on, so that still carriers of theirs are measured in the second with the NCO
+    # standing near half a cycle, one of them (single) over its own slot alone. A carrier of partition 3 turns
+    # with its NCO at a sixteenth of the sample rate.
+    still = {2: 0.3125, 5: 0.8}
+    away = {SLAVES + 1: 0.55, 2 * SLAVES + 2: 0.15}
+    single = SLAVES + 3
+    fast = 3 * SLAVES + 4
+    fast_base = 0x10000000
+    carrier_bases = CARRIER_BASES[:3] + [fast_base]
+
+    # the dumps held to the signal, by round. The NCOs of away and single stand still only in the second code
+    # period. The canceller settles over the first, and until then the master's residual moves the carrier at
+    # 0x10000000 by up to a degree, so that one too is held to its signal in the second.
+    checked = {ident: (0, 1) for ident in still}
+    checked.update({ident: (1,) for ident in list(away) + [single, fast]})
+
     # the code epochs early in the frame, inside the first slots, and one slot for each slave after them
     enabled = list(range(NETWORK))
     starts = {ident: 400 + 100 * ((ident % SLAVES) * 4 + ident // SLAVES) for ident in enabled}
+    # The checked slaves of partitions 1 to 3 stay out of the dump cluster, so that their windows hold no other
+    # slave and come before the master epoch. The stimulus repeats every 66,495 samples and a carrier at
+    # 0x10000000 does not, so its phase jumps at the epoch.
+    apart = set(away) | {single, fast}
     words = {0: 0}
     own = max(10, max(starts.values()) // slot_length + 1)
-    cluster_windows(words, starts, slot_length, 1, own)
+    cluster_windows(words, {i: k for i, k in starts.items() if i not in apart}, slot_length, 1, own)
     for ident in enabled:
         words[own + ident] = 0x80 | ident | (((ident + 1) % 32) << 8)
-    # two slaves of partition 0 (CARRIER_BASE 0) whose carrier stands still, with their loops held, so that their
-    # NCO never turns and every wipe-off error is that of table entry 0. They share every slot after the cluster up
-    # to 64,000 samples, because a short window leaves enough of an unbalanced code, and of the master's residual,
-    # to move a still carrier's measurement by degrees.
-    still = {2: 0.3125, 5: 0.8}
-    slot_count = 160
+
+    # A short window leaves enough of an unbalanced code, and of the master's residual, to move a carrier's
+    # measurement by degrees, so the slots after the own slots go in turn to each slave of away and to fast alone
+    # and to slaves 2 and 5 together, which also share every own slot but that of single.
+    pair = sum((0x80 | ident) << (16 + 8 * k) for k, ident in enumerate(still))
+    turns = sorted(away) + [fast, None, None]
     for index in range(own, slot_count):
-        words[index] = words.get(index, 0) | sum((0x80 | ident) << (16 + 8 * k) for k, ident in enumerate(still))
+        if index < own + NETWORK:
+            if index != own + single:
+                words[index] |= pair
+            continue
+        ident = turns[(index - own - NETWORK) % len(turns)]
+        words[index] = pair if ident is None else 0x80 | ident
     for index in range(slot_count, slot_count + 16):
         words[index] = garbage_word(index)
+
     slaves = []
     for ident in enabled:
         # seed bit 13 opposite to the cases at the fast code rate, for the early chip of the last chip
         slaves.append({"id": ident, "seed": (1 + ((ident * 389 + 77) % 16382)) ^ 0x2000, "start": starts[ident],
                        "delay": float(rng.uniform(-2.5, 2.5)), "phase": float(rng.uniform(0, 1)),
                        "cycles": int(rng.integers(-2, 3)), "amplitude": float(rng.uniform(15, 40))})
-    for ident, phase in still.items():
+    for ident, phase in list(still.items()) + list(away.items()):
         slaves[ident].update(cycles=0, phase=phase, amplitude=40.0, loop_en=False)
+    slaves[single].update(cycles=0, phase=0.4, amplitude=90.0, loop_en=False)
+    slaves[fast].update(cycles=period * fast_base / 2**32, phase=0.05, amplitude=80.0, loop_en=False)
+    # codes aligned with the slaves' own chips, so that no prompt term changes sign at a chip edge
+    for ident in checked:
+        slaves[ident]["delay"] = 0.25
+    balance_code(slaves[single], words, slot_length, slot_count, period, 2 / 13)
     base = make_stream(plan, slaves, words, slot_length, slot_count, 2 / 13, seed, noise=6.0)
 
     plan.batch(40, plan.preroll - 80)
-    configure(plan, slaves, words, slot_length, slot_count, 7, 0x409, plan.gains, None, CARRIER_BASES,
+    configure(plan, slaves, words, slot_length, slot_count, 7, 0x409, plan.gains, None, carrier_bases,
               enabled=set(enabled))
     plan.read(partition_address(2, CODE_BASE), model.CODE_BASE_RESET)
+    plan.close()
+    plan.batch(plan.epoch(0) + 20000, plan.epoch(0) + 22000)
+    for p in (1, 2):
+        plan.write(partition_address(p, CARRIER_BASE), 0)
+    # a smaller step from epoch 1 on, which leaves less of the master in the residual for the checks above
+    plan.write(CANCEL_CFG, 0x406)
     plan.close()
     plan.batch(plan.epoch(1) + max(starts.values()) + 100, plan.epoch(1) + 20000)
     for ident in enabled:
@@ -1681,38 +1738,46 @@ def case_nominal(out, seed, rounds=1):
         read_offsets(plan, ident)
         read_combiner_entry(plan, ident, 0)
     plan.close()
-    if rounds == 2:
-        plan.batch(plan.epoch(2) + max(starts.values()) + 100, plan.epoch(2) + 20000)
-        for ident in enabled:
-            read_combiner_entry(plan, ident, 1)
-            read_offsets(plan, ident)
-        plan.close()
+    plan.batch(plan.epoch(2) + max(starts.values()) + 100, plan.epoch(2) + 20000)
+    for ident in enabled:
+        read_combiner_entry(plan, ident, 1)
+        read_offsets(plan, ident)
+    plan.close()
 
     length = plan.cursor + 400
     plan.batch(length - 100, length)
-    if rounds == 2 and derivative():
+    if derivative():
         plan.op(OP_IDS)
     plan.op(OP_END)
     plan.close()
 
-    def still_carriers(plan, block):
-        # corr_carrier of every measurement of a still carrier against the signal, 1 degree at most
+    def against_signal(plan, block):
+        signal = {slave["id"]: slave for slave in slaves}
+        misses = []
         worst = 0.0
-        for d in block.dumps:
-            if d["id"] not in still:
-                continue
-            carrier = (d["meas_carrier"] - (d["mphase"] << 13)) & 0xFFFF
-            truth = still[d["id"]] * 65536 - 8192 * d["mphase"]
-            error = ((carrier - truth + 32768) % 65536 - 32768) * 360 / 65536
-            worst = max(worst, abs(error))
-            if abs(error) > 1.0:
-                raise SystemExit(f"{plan.name}: slave {d['id']} measures its still carrier {error:+.2f} degrees off "
-                                 f"at sample {d['sample']}")
-        checked = sum(1 for d in block.dumps if d["id"] in still)
-        assert checked == len(still) * rounds, f"{plan.name}: {checked} measurements of still carriers"
-        plan.notes.append(f"{checked} measurements of the still carriers of slaves {sorted(still)}, "
-                          f"at most {worst:.2f} degrees off")
-    finish(plan, base, length, out, extra=still_carriers)
+        for ident, rounds in sorted(checked.items()):
+            dumps = sorted(d["sample"] for d in block.dumps if d["id"] == ident)
+            assert len(dumps) == 2, f"{plan.name}: slave {ident} dumps at {dumps}"
+            for d in block.dumps:
+                if d["id"] != ident or dumps.index(d["sample"]) not in rounds:
+                    continue
+                # every window of a code period comes before the master epoch that precedes its dump
+                slave = signal[ident]
+                position = (d["sample"] - plan.preroll) % plan.period + plan.period
+                truth = (slave["phase"] + slave["cycles"] * position / plan.period) * 65536 - 8192 * d["mphase"]
+                carrier = (d["meas_carrier"] - (d["mphase"] << 13)) & 0xFFFF
+                error = ((carrier - truth + 32768) % 65536 - 32768) * 360 / 65536
+                nco = d["carrier_phase"] >> 20
+                worst = max(worst, abs(error))
+                if abs(error) > 1.0:
+                    misses.append(f"slave {ident} measures its carrier {error:+.2f} degrees off at sample "
+                                  f"{d['sample']}, NCO phase {nco}")
+        if misses:
+            raise SystemExit("\n".join(f"{plan.name}: {m}" for m in misses))
+        count = sum(len(rounds) for rounds in checked.values())
+        plan.notes.append(f"{count} measurements of slaves {sorted(checked)} within {worst:.2f} degrees of their "
+                          "signals")
+    finish(plan, base, length, out, extra=against_signal)
 
 
 def case_history_wait(out, seed):
@@ -1740,7 +1805,7 @@ def case_history_wait(out, seed):
                 written = m.combiner_entry(other, 0, e.start)
                 if written is None:
                     return 0, 0
-                value, mask, aux = entry_word(m, written, 0)
+                value, mask, aux = entry_word(written, 0)
                 e.aux = (aux & ~0xFF) | LATENCY_NONE
                 return value, mask
             event = plan.read(HISTORY_DATA, cls=LATENCY_NONE, resolve=resolve)
@@ -1799,7 +1864,7 @@ def crowd_read(plan, slaves, start=1000, offset=9):
     plan.write(HISTORY_INDEX, other << 5, model_write=False)
 
     def resolve(m, e):
-        value, mask, aux = entry_word(m, m.combiner_entry(other, 0, e.start), 0)
+        value, mask, aux = entry_word(m.combiner_entry(other, 0, e.start), 0)
         e.aux = (aux & ~0xFF) | LATENCY_NONE
         return [value, mask, 3 + 3 * 24, 0], None
     event = plan.read(HISTORY_DATA, cls=LATENCY_NONE, resolve=resolve)
@@ -2380,7 +2445,7 @@ CASES = {
 }
 
 SIZE_CASES = {
-    "nominal": lambda out, seed: case_nominal(out, seed, rounds=2),
+    "nominal": case_nominal,
     "registers": case_registers,
     "collisions": case_collisions,
 }

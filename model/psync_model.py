@@ -38,8 +38,11 @@ WIPE_COS = [2, 1, -1, -2, -2, -1, 1, 2]
 WIPE_SIN = [1, 2, 2, 1, -1, -2, -2, -1]
 # angle of each (cos, sin) entry, 2^-16 cycle
 WIPE_ANGLE = [4836, 11548, 21220, 27932, 37604, 44316, 53988, 60700]
-ERROR_SUM_BITS = 32
-ERROR_COUNT_BITS = 17
+
+# wipe-off residue, 2^-12 cycle: the angle of an odd and an even entry within its step of 512
+RESIDUE_ODD = 210
+RESIDUE_EVEN = 302
+
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
 RESET_CORE = 1
@@ -179,19 +182,28 @@ def cordic(prompt_i, prompt_q):
     return z
 
 
-def wipe_error(carrier_phase):
-    """Angle of the carrier NCO against the wipe-off entry that its index selects, read as signed 16-bit."""
-    return sext((carrier_phase >> 16) - WIPE_ANGLE[carrier_phase >> 29], 16)
+def wipe_step(phase, residue):
+    """Table entry and next residue for a sample taken at the NCO phase carrier_phase[31:20], either of which may
+    be an array."""
+    target = (phase - residue) & 0xFFF
+    entry = target >> 9
+    return entry, np.where(entry & 1, RESIDUE_ODD, RESIDUE_EVEN) - (target & 0x1FF)
 
 
-def mean_error(error_sum, error_count):
-    """Wipe-off error sum over count, rounded toward zero, from the wrapped register values."""
-    total = sext(error_sum, ERROR_SUM_BITS)
-    count = error_count & ((1 << ERROR_COUNT_BITS) - 1)
-    if count == 0:
-        return 0
-    magnitude = abs(total) // count
-    return -magnitude if total < 0 else magnitude
+# the next target less the next NCO phase, by target, for the sample loop
+WIPE_FEEDBACK = [int(-wipe_step(target, 0)[1]) & 0xFFF for target in range(4096)]
+
+
+def wipe_entries(phase):
+    """Table entries of a run of samples from a start or dump sample, where the residue is 0, for the NCO phases
+    carrier_phase[31:20]. Every sample steps the residue, whether the window is open or not."""
+    targets = []
+    feedback = 0
+    for x in np.asarray(phase, dtype=np.int64).tolist():
+        target = (x + feedback) & 0xFFF
+        targets.append(target)
+        feedback = WIPE_FEEDBACK[target]
+    return np.array(targets, dtype=np.int64) >> 9
 
 
 def code_error(early_i, early_q, late_i, late_q):
@@ -235,21 +247,20 @@ class Loop:
         # bits of carrier_frequency seen at 1 and at 0 by updates with LOOP_EN set, and then by those without
         self.observed = observed if observed is not None else [0, 0, 0, 0]
 
-    def update(self, record, loop_en, gains, error_sum=0, error_count=0):
-        """One loop update; returns the carrier phase against the NCO, theta less the mean wipe-off error."""
+    def update(self, record, loop_en, gains):
+        """One loop update, which returns theta, the prompt's angle against the NCO."""
         held = 0 if loop_en else 2
         self.observed[held] |= self.carrier_frequency
         self.observed[held + 1] |= ~self.carrier_frequency & MASK32
         _, (early_i, early_q, prompt_i, prompt_q, late_i, late_q) = unpack_record(record)
         theta = cordic(prompt_i, prompt_q)
-        phase = (theta - mean_error(error_sum, error_count)) & MASK16
         error = code_error(early_i, early_q, late_i, late_q)
         if loop_en:
             kp_c = gains & 15
             ki_c = (gains >> 4) & 15
             kp_d = (gains >> 8) & 15
             ki_d = (gains >> 12) & 15
-            t = sext(phase, 16)
+            t = sext(theta, 16)
             self.carrier_frequency = (self.carrier_frequency + (t << ki_c)) & MASK32
             self.carrier_offset = (self.carrier_frequency + (t << kp_c)) & MASK32
             self.code_frequency = (self.code_frequency + (error << ki_d)) & MASK32
@@ -257,7 +268,7 @@ class Loop:
         else:
             self.carrier_offset = self.carrier_frequency
             self.code_offset = self.code_frequency
-        return phase
+        return theta
 
 
 # registers
@@ -528,7 +539,6 @@ class Block:
         epoch_positions = np.flatnonzero(v_epoch & (self.msample[valid_index] == 0))
         cos_table = np.array(WIPE_COS, dtype=np.int64)
         sin_table = np.array(WIPE_SIN, dtype=np.int64)
-        self.angle_table = np.array(WIPE_ANGLE, dtype=np.int64)
 
         self.dumps = []
         self.active = {}
@@ -625,7 +635,7 @@ class Block:
                 phase = total & MASK32
                 upper = (phase >> 31).astype(bool)
                 carrier = (carrier_phase + carrier_rate * offsets) & MASK32
-                q = carrier >> 29
+                q = wipe_entries(carrier >> 20)
                 ri = v_res_i[segment_start:end]
                 rq = v_res_q[segment_start:end]
                 wi = ri * cos_table[q] + rq * sin_table[q]
@@ -641,12 +651,6 @@ class Block:
                 sums = [int(np.sum(wi * early)), int(np.sum(wq * early)),
                         int(np.sum(wi * prompt)), int(np.sum(wq * prompt)),
                         int(np.sum(wi * late)), int(np.sum(wq * late))]
-
-                # wipe-off error, gated as the accumulators
-                error = ((carrier >> 16) - self.angle_table[q]) & MASK16
-                error = np.where(error >= 32768, error - 65536, error)
-                error_sum = int(np.sum(np.where(open_, error, 0))) & MASK32
-                error_count = int(np.count_nonzero(open_)) & ((1 << ERROR_COUNT_BITS) - 1)
                 if stop <= dump_position and stop < n_valid:
                     self.active[key][-1][1] = int(valid_index[stop])
                     position = stop
@@ -677,12 +681,9 @@ class Block:
                 loop = self._loop_state_at(loop, loop_events, dump_sample)
                 # the rates loaded at this dump come from the previous record's loop update
                 steering = (loop.code_offset, loop.carrier_offset)
-                measured = loop.update(record, bool(ctrl & 2), gains, error_sum, error_count)
-                dump["error_sum"] = error_sum
-                dump["error_count"] = error_count
-                dump["phase"] = measured
+                theta = loop.update(record, bool(ctrl & 2), gains)
                 dump["meas_code"] = (((dump_sample - origin) & 0x1FFFF) << 7) | (code_phase >> 25)
-                dump["meas_carrier"] = ((carrier_phase >> 16) + measured) & MASK16
+                dump["meas_carrier"] = ((carrier_phase >> 16) + theta) & MASK16
                 dump["meas_freq"] = ((carrier_base + loop.carrier_offset) & MASK32) >> 8
                 dump["meas_mref"] = (dump["mphase"] << 17) | ((reference - origin) & 0x1FFFF)
                 dump["code_offset"] = loop.code_offset

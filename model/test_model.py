@@ -121,22 +121,86 @@ for values, exponent in cases:
 check(model.pack_record([1, 2, 3, 4, 5, 6]) == (1 << 50) | (2 << 40) | (3 << 30) | (4 << 20) | (5 << 10) | 6,
       "field order of the record")
 
-# wipe-off angles and the carrier measurement against the NCO
+# wipe-off angles
 for q in range(8):
     angle = round(math.atan2(model.WIPE_SIN[q], model.WIPE_COS[q]) / (2 * math.pi) * 65536) % 65536
     check(model.WIPE_ANGLE[q] == angle, f"wipe-off angle of entry {q} is {model.WIPE_ANGLE[q]}, atan2 gives {angle}")
-errors = [model.wipe_error(top << 16) for top in range(65536)]
-check(min(errors) == -4836 and max(errors) == 4835, f"wipe-off error spans {min(errors)} to {max(errors)}")
-for total, count, mean in ((0, 0, 0), (123, 0, 0), (7, 2, 3), (-7, 2, -3), (0xFFFFFFF9, 2, -3), (-4836 * 9, 9, -4836),
-                           (10, 1 << 17, 0), (10, (1 << 17) + 2, 5), (-1, 3, 0)):
-    got = model.mean_error(total & model.MASK32, count)
-    check(got == mean, f"mean wipe-off error of {total} over {count} is {got}, not {mean}")
 
+# entry and residue, worked by hand: NCO phase and residue before the sample, entry and residue after it
+for phase, residue, entry, after in ((0, 0, 0, 302), (0, 302, 7, 0), (1000, 0, 1, -278), (1000, -278, 2, 48),
+                                     (1000, 48, 1, -230), (4095, 0, 7, -301), (4095, -301, 0, 2), (2048, 0, 4, 302),
+                                     (2048, 302, 3, 0), (511, -301, 1, -90)):
+    got = tuple(int(v) for v in model.wipe_step(phase, residue))
+    check(got == (entry, after), f"phase {phase} from residue {residue} gives {got}, not {(entry, after)}")
 
-def carrier_measurement(vector, cycles, start=50, epoch=100):
-    """Phase measured by a slave of a partition alone against its own NCO, for a noiseless residual of one chip
-    stream at the given start phase (res_i, res_q of chip 0) that turns the given cycles per code period."""
-    length = epoch + start + 10240 + 200
+# a run from residue 0
+entries = model.wipe_entries(np.array([0, 0, 3000, 0, 0, 1000, 1000]))
+check(entries.tolist() == [0, 7, 5, 0, 7, 2, 1], f"entries of a run {entries.tolist()}")
+
+# every residue within -301 to 302 steps to one within it, both ends are reached, and the entry's angle is the
+# phase with the residue taken off before and put back after
+residues = np.repeat(np.arange(-301, 303), 4096)
+entries, reached = model.wipe_step(np.tile(np.arange(4096), 604), residues)
+angles = 512 * entries + np.where(entries & 1, model.RESIDUE_ODD, model.RESIDUE_EVEN)
+unbalanced = np.count_nonzero((angles - np.tile(np.arange(4096), 604) + residues - reached) % 4096)
+check(reached.min() == -301 and reached.max() == 302, f"residues reach {reached.min()} to {reached.max()}")
+check(unbalanced == 0, f"{unbalanced} steps whose entry angle is not the phase with the residues")
+
+# angle of the wipe-off phasors summed against every NCO phase of 12 bits that stands still, over a whole code
+# period from residue 0 and over every slot of 260 samples in the run. The residue of a still phase repeats
+# within 1,208 samples, so the slots that start in those cover every slot of the run.
+phases = np.arange(4096)
+cos_table = np.array(model.WIPE_COS)
+sin_table = np.array(model.WIPE_SIN)
+residue = np.zeros(4096, dtype=np.int64)
+totals = np.zeros((10241, 4096), dtype=complex)
+for k in range(10240):
+    entry, residue = model.wipe_step(phases, residue)
+    totals[k + 1] = totals[k] + cos_table[entry] + 1j * sin_table[entry]
+for length, starts, bound in ((10240, 1, 0.88), (260, 1208, 0.98)):
+    sums = totals[length:length + starts] - totals[:starts]
+    offsets = ((np.angle(sums) / (2 * math.pi) * 4096 - phases + 2048) % 4096 - 2048) * 360 / 4096
+    start, worst = np.unravel_index(np.abs(offsets).argmax(), offsets.shape)
+    check(abs(offsets[start, worst]) <= bound, f"wipe-off angle over {length} samples from sample {start} at phase "
+          f"{worst} is {offsets[start, worst]:+.3f} degrees off")
+
+# the residue steps on every sample, and the window only gates the terms: a still residual of one chip stream
+# against a turning NCO, with the window open on some samples only
+length = 10600
+n = np.arange(length)
+seed = 0x155
+rate = int(round(0.37 * 2**32 / 10240))
+chips = model.gold_code(seed)
+bpsk = np.where(n >= 150, 1 - 2 * chips[(((n - 150) * 0xFFC00000) >> 32) % model.CODE_LENGTH].astype(np.int64), 0)
+open_samples = (n // 37) % 3 == 1
+residual = {"res_i": 5 * bpsk, "res_q": -4 * bpsk, "res_epoch": (n == 100).astype(np.int64),
+            "res_mphase": np.zeros(length, dtype=np.int64), "res_window": open_samples.astype(np.uint64)}
+writes = [(10, model.partition_address(0, model.CODE_BASE), 0xFFC00000),
+          (12, model.partition_address(0, model.CARRIER_BASE), rate),
+          (14, model.partition_address(0, model.SLAVE_SEED), seed),
+          (16, model.partition_address(0, model.SLAVE_CTRL), 1 | (50 << 2))]
+block = model.Block.partition_alone(residual, writes)
+first = block.active[(0, 0)][0][0]
+dump = block.dumps[0]
+prompt_i = prompt_q = 0
+residue = 0
+for k in range(dump["sample"] - first):
+    entry, residue = (int(v) for v in model.wipe_step(((rate * k) >> 20) & 0xFFF, residue))
+    if open_samples[first + k]:
+        prompt_i += 5 * model.WIPE_COS[entry] - 4 * model.WIPE_SIN[entry]
+        prompt_q += -4 * model.WIPE_COS[entry] - 5 * model.WIPE_SIN[entry]
+check(first == 150 and dump["values"][2:4] == [prompt_i, prompt_q],
+      f"prompt of a run with a part-open window {dump['values'][2:4]} from sample {first}, "
+      f"every sample stepped gives {[prompt_i, prompt_q]} from 150")
+
+def carrier_measurement(vector, cycles=0, turned=None, start=50, epoch=100):
+    """corr_carrier of a slave of a partition alone, against the phase at its dump sample of a noiseless residual
+    of one chip stream, which starts at the given vector (res_i, res_q of chip 0) and turns the given cycles per
+    code period with the slave's NCO. With turned, the residual stands still while the NCO turns that many cycles
+    in a first code period and stands at the phase reached in the second, which is measured. Returns the
+    difference in degrees."""
+    periods = 1 if turned is None else 2
+    length = epoch + start + periods * 10240 + 200
     seed = 0x155
     rate = int(round(cycles * 2**32 / 10240)) & model.MASK32
     n = np.arange(length)
@@ -148,28 +212,34 @@ def carrier_measurement(vector, cycles, start=50, epoch=100):
                 "res_q": np.clip(np.round(bpsk * turn.imag), -8, 7).astype(np.int64),
                 "res_epoch": (n == epoch).astype(np.int64), "res_mphase": np.zeros(length, dtype=np.int64),
                 "res_window": np.ones(length, dtype=np.uint64)}
+    first_rate = rate if turned is None else int(round(turned * 2**32 / 10240)) & model.MASK32
     writes = [(10, model.partition_address(0, model.CODE_BASE), 0xFFC00000),
-              (12, model.partition_address(0, model.CARRIER_BASE), rate),
+              (12, model.partition_address(0, model.CARRIER_BASE), first_rate),
               (14, model.partition_address(0, model.SLAVE_SEED), seed),
               (16, model.partition_address(0, model.SLAVE_CTRL), 1 | (start << 2))]
+    if turned is not None:
+        writes.append((epoch + start + 5000, model.partition_address(0, model.CARRIER_BASE), rate))
     block = model.Block.partition_alone(residual, writes)
-    check(len(block.dumps) == 1, f"{len(block.dumps)} dumps of the measurement run")
-    dump = block.dumps[0]
-    measured = (dump["meas_carrier"] - (dump["carrier_phase"] >> 16)) & 0xFFFF
-    return measured, dump
+    block.run_combiner()
+    check(len(block.entry_writes) == periods, f"{len(block.entry_writes)} combiner entries of the measurement run")
+    if turned is not None:
+        standing = block.dumps[0]["carrier_phase"] / 2**32
+        check(abs((standing - turned + 0.5) % 1 - 0.5) < 1e-6, f"NCO stands at {standing:.4f} cycle, not {turned}")
+    sample, _, _, written = block.entry_writes[-1]
+    corr_carrier = (written["entry"] >> 4) & model.MASK16
+    signal = math.atan2(vector[1], vector[0]) / (2 * math.pi) + rate * (sample - epoch - start) / 2**32
+    return ((corr_carrier - signal * 65536 + 32768) % 65536 - 32768) * 360 / 65536
 
 
-# the phase of the residual against the NCO, whether the carrier turns or not; none of these straddles a table
-# angle for long, so each comes within 0.2 degree
-for vector, cycles in (((5, -4), 0), ((-3, 6), 0), ((6, 2), 0), ((7, 0), 3), ((-5, -5), -2)):
-    truth = math.atan2(vector[1], vector[0]) / (2 * math.pi) * 65536
-    measured, dump = carrier_measurement(vector, cycles)
-    difference = (measured - truth + 32768) % 65536 - 32768
-    check(abs(difference) <= 65536 * 0.2 / 360,
-          f"carrier of {vector} turning {cycles} cycles measured {difference:+.1f} LSB off")
-    check(dump["error_count"] == 10240, f"wipe-off error count {dump['error_count']}")
-    if cycles == 0:
-        check(model.sext(dump["error_sum"], 32) == -4836 * 10240, f"wipe-off error sum {dump['error_sum']:#x}")
+# still carriers with the NCO at phase 0, carriers that turn with the NCO, slowly, by whole cycles or at a
+# sixteenth of the sample rate (0x10000000), and still carriers with the NCO standing at other phases
+for vector, cycles, turned in (((5, -4), 0, None), ((-3, 6), 0, None), ((6, 2), 0, None), ((0, 7), 0, None),
+                               ((7, 0), 3, None), ((-5, -5), -2, None), ((4, 5), 0.25, None), ((6, -3), -0.1, None),
+                               ((6, 4), 640, None), ((5, -5), -640, None), ((5, -4), 0, 0.1), ((-3, 6), 0, 0.37),
+                               ((6, 2), 0, 0.5), ((0, 7), 0, 0.69), ((-6, -3), 0, 0.93), ((7, 1), 0, 3.2)):
+    difference = carrier_measurement(vector, cycles, turned)
+    check(abs(difference) <= 1.0, f"carrier of {vector} turning {cycles} cycles with the NCO turned {turned} "
+          f"measured {difference:+.2f} degrees off")
 
 # rst_smp_n alone returns every slave to idle, and the next master epoch arms it again
 length = 9000
