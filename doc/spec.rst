@@ -173,7 +173,7 @@ W            4836   11548  21220  27932  37604  44316  53988  60700
 
 ``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``, a rotation by the angle W of the entry.
 
-The entries lie 36.87 and 53.13 degrees apart, with every 45-degree step midway between two of them, so each slave chooses its entry by error feedback to follow its NCO phase ``x = carrier_phase[31:20]``, in units of 2^-12 cycle. On every sample it takes, window open or not, the slave's target is ``t = x - e`` (modulo 2^12), where e is the residue of its previous sample and is taken as 0 on its start and dump samples. The entry is ``q = t[11:9]``, the one nearest to t, and the residue becomes ``a - t[8:0]``, with a = 210 for odd q and 302 for even q, the entry's angle within its step (W(q) is 16 times ``512 q + a`` within 0.03 degree). The slave forms the target of its next sample when its NCO steps, holds it in a register and gives ``t[11:9]`` to the correlator as the carrier index. The residue stays within -301 to 302, so over any run of samples the wipe-off angles add up to the NCO phases within 604 units (53 degrees), and the mean wipe-off angle of a window or a code period follows the NCO phase. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not. Without noise the remaining error, from averaging angles where the prompt sums phasors, is at most 0.88 degree for a carrier that does not turn and stays in the window for the whole code period, about 1 degree over a window of 260 samples, and less for a carrier that turns (0.53 degree at a quarter cycle every four samples). Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), against none in a wipe-off at one fixed entry.
+The entries lie 36.87 and 53.13 degrees apart, with every 45-degree step midway between two of them, so each slave chooses its entry by error feedback to follow its NCO phase ``x = carrier_phase[31:20]``, in units of 2^-12 cycle. On every sample it takes, window open or not, the slave's target is ``t = x - e`` (modulo 2^12), where e is the residue of its previous sample and is taken as 0 on its start and dump samples. The entry is ``q = t[11:9]``, the one nearest to t, and the residue becomes ``a - t[8:0]``, with a = 210 for odd q and 302 for even q, the entry's angle within its step (W(q) is 16 times ``512 q + a`` within 0.03 degree). The slave forms the target of its next sample when its NCO steps, holds it in a register and gives ``t[11:9]`` to the correlator as the carrier index. The residue stays within -301 to 302, so over any run of samples the wipe-off angles add up to the NCO phases within 604 units (53 degrees), and the mean wipe-off angle of a window or a code period follows the NCO phase. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not. Without noise the remaining error, from averaging angles where the prompt sums phasors, is at most 0.88 degree for a carrier that does not turn and stays in the window for the whole code period, 0.98 degree over a window of 260 samples, and less for a carrier that turns (0.53 degree at a quarter cycle every four samples). Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), against none in a wipe-off at one fixed entry.
 
 Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
 
@@ -220,7 +220,7 @@ Combiner
 The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = SLAVES*p + s``:
 
 - ``corr_code = {(meas_code[23:7] - meas_mref[16:0]) mod 2^17, meas_code[6:0]}``, the slave's code epoch in samples after the master epoch, with 7 bits of chip fraction;
-- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period. The wipe-off leaves at most 0.9 degree of that (Correlators) and none at an NCO phase of 0;
+- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period. The wipe-off leaves at most 0.88 degree of that over a code period with the window open throughout, and 0.98 degree over a window of 260 samples (Correlators), and none at an NCO phase of 0;
 - ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
 
 It keeps a history of 8 epochs for each of the ``4*SLAVES`` slave IDs in two 1P 256x64 (1P 512x64 at 5 correlators) at address ``{id[ID_BITS-1:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:
@@ -423,7 +423,7 @@ The partition's mutants check, run alone with ``signoff run signoff/psync_track.
 
 The clean ``make signoff`` of commit ``9fe9620`` gave the same counts at both levels (run record *make signoff from a clean checkout*).
 
-With the wipe-off entry chosen by error feedback the block's check catches 29 of 30 and 18 of 20 with the same three survivors (540 s), and the partition's check catches 26 of 30 and 19 of 20 (263 s). The partition's survivors are ``recording[2]``, ``code_rate[21]``, bit 27 of the ``MEAS_DROPS`` increment and ``dump_held`` as above, and the ``msample`` wrap condition stuck at 1. ``track_armed`` caught that mutant while an armed slave stayed armed over ``rst_smp_n`` and started on the first valid sample after it, with ``msample`` held at 131,071. Now that ``rst_smp_n`` returns the slave to idle, an armed slave meets its ``START`` by the time ``msample`` reaches 131,071, so the mutant shows only when that sample is not valid and no master epoch follows for 131,072 samples. No case does that.
+On the RTL of commit ``00d421d``, with the wipe-off entry chosen by error feedback in the slaves, the block's check catches 29 of 30 and 18 of 20 with the same three survivors (508 s), and the partition's check catches 27 of 30 and 19 of 20 (269 s). The partition's survivors are ``recording[2]``, ``code_rate[21]`` and ``dump_held`` as above, and the ``msample`` wrap condition stuck at 1. ``track_armed`` caught that mutant while an armed slave stayed armed over ``rst_smp_n`` and started on the first valid sample after it, with ``msample`` held at 131,071. Now that ``rst_smp_n`` returns the slave to idle, an armed slave meets its ``START`` by the time ``msample`` reaches 131,071, so the mutant shows only when that sample is not valid and no master epoch follows for 131,072 samples. No case does that.
 
 Derivative at five correlators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
