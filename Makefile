@@ -63,7 +63,7 @@ ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 # sign-off: both levels from their sources to GDS, the command on each, then the project's own checks
-SIGNOFF_STEPS = flow-track-gds signoff-track flow-track-views-final handoff-views flow-top-gds flow-top-eco signoff-top \
+SIGNOFF_STEPS = flow-track-gds flow-track-eco signoff-track flow-track-views-final handoff-views flow-top-gds flow-top-eco signoff-top \
   handoff flat-gds own-physical own-simulation
 
 signoff:

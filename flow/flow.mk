@@ -39,6 +39,24 @@ flow-track-views: flow-track-place
 	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=fast VIEW_DIR=$(EARLY_VIEWS)
 	$(call ORFS,psync_track) views STAGE=3_3_place_gp VIEW_CORNER=typ VIEW_DIR=$(EARLY_VIEWS)
 
+# engineering changes on the routed partition (flow/psync_track/eco.tcl): setup paths that sign-off's extraction and
+# derates find and the estimates before routing passed; a changed database replaces the base variant's final
+# results, which every later step reads, and with no target nothing changes
+TRACK_ECO_RESULTS = $(FLOW_WORK)/psync_track/results/ihp-sg13g2/psync_track/eco
+.PHONY: flow-track-eco
+flow-track-eco:
+	mkdir -p $(TRACK_ECO_RESULTS)
+	cp $(TRACK_RESULTS)/6_final.odb $(TRACK_ECO_RESULTS)/6_0_eco.odb
+	cp $(TRACK_RESULTS)/6_1_fill.sdc $(TRACK_ECO_RESULTS)/6_0_eco.sdc
+	rm -f $(TRACK_ECO_RESULTS)/6_1_fill.odb
+	$(call ORFS,psync_track) eco FLOW_VARIANT=eco ECO_SCRIPT=$(CURDIR)/flow/psync_track/eco.tcl
+	if ! cmp -s $(TRACK_ECO_RESULTS)/6_0_eco.odb $(TRACK_ECO_RESULTS)/6_1_fill.odb; then \
+	  $(call ORFS,psync_track) do-6_report do-gds FLOW_VARIANT=eco && \
+	  for file in 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_1_fill.odb 6_1_fill.sdc; do \
+	    cp $(TRACK_ECO_RESULTS)/$$file $(TRACK_RESULTS)/$$file || exit 1; \
+	  done; \
+	fi
+
 # routed views, one corner a session, on the parasitics that sign-off extracted from the routed partition
 TRACK_PARASITICS = $(CURDIR)/build/signoff/$(TRACK_LEVEL)/parasitics
 .PHONY: flow-track-views-final
