@@ -52,7 +52,7 @@ flow-track-eco:
 	$(call ORFS,psync_track) eco FLOW_VARIANT=eco ECO_SCRIPT=$(CURDIR)/flow/psync_track/eco.tcl
 	if ! cmp -s $(TRACK_ECO_RESULTS)/6_0_eco.odb $(TRACK_ECO_RESULTS)/6_1_fill.odb; then \
 	  $(call ORFS,psync_track) do-6_report do-gds FLOW_VARIANT=eco && \
-	  for file in 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_1_fill.odb 6_1_fill.sdc; do \
+	  for file in 6_final.odb 6_final.gds 6_final.def 6_final.v 6_1_fill.odb 6_1_fill.sdc; do \
 	    cp $(TRACK_ECO_RESULTS)/$$file $(TRACK_RESULTS)/$$file || exit 1; \
 	  done; \
 	fi
