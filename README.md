@@ -6,7 +6,22 @@ sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP
 
 The routed top of the clean `make signoff` of `9fe9620`.
 
-## Results of release 1.2
+## State of the mended RTL (not signed off)
+
+Five defects of release 1.2 were mended in the RTL and the checks, and the bench has a case for each that fails on the released RTL (`ccbed67`) and passes now (specification, *Verification*):
+
+- The carrier wipe-off now follows each slave's NCO phase by error feedback over the table entries, so `corr_carrier` is within about 1 degree of the signal whether or not its carrier turns (it was up to 26.6 degrees off for a still carrier).
+- `rst_smp_n` alone, and a `div_sync` phase move, return every slave to idle; enabled slaves start again after the next master epoch.
+- A phase move while `rst_core_n` is held now resets both divided domains.
+- The `clk_core` root's delay cell is one scheduling step in simulation (`tb/delay_cell.sv`), so `clk_core` to `clk_smp` and `clk_loop` transfers simulate as the hardware behaves.
+- `make clock-report` judges the SRAM clock pins as sinks and their ports in the crossing pairs.
+
+The interface and specification also state eight behaviours that they left out before (design review *Review of the measurement and reset mends* covers the changes).
+
+The layout of these mends is not finished. In the clean `make signoff` of `00d421d` (run record *Carrier wipe-off and reset mends*), the partition routed and, after the partition's new setup ECO stage (`make flow-track-eco`, commit `bfec9c9`), its sign-off run ends as below. The top stopped at global route with 106 gcells over capacity at the north channel's mouth, so no routed top, flat design, flat timing, clock report across the hierarchy, utilization or hand-off views exist for the mended RTL, and release 1.2 below remains the last signed-off layout, of the released RTL.
+
+
+## Results of release 1.2 (released RTL)
 
 Every figure is from the clean `make signoff` of commit `9fe9620` (fresh clone, empty build folder) by the sign-off command on extracted parasitics or the own check named. It ends `SIGNOFF PASS psync_track` (29 passed), `SIGNOFF PASS psync` (32 passed) and `signoff: 11 passed, 0 failed`. The release runs on its build (`signoff run ... --release`) end `SIGNOFF PASS` at both levels (30 and 33 passed).
 
@@ -14,10 +29,10 @@ Every figure is from the clean `make signoff` of commit `9fe9620` (fresh clone, 
 |---|---|---|---|
 | setup, all clocks (`clk_core` 7.519 ns) | at least 0 ns, every corner and mode | partition +0.419 ns, top +1.064 ns, flat +0.064 ns (func, slow) | sign-off, `flat-timing` |
 | hold, slow and fast | at least 0 ns | partition +0.021 ns, top +0.104 ns, flat +0.001 ns (fast, func and shift) | sign-off, `flat-timing` |
-| insertion from the `clk_core` pin, slow | 3.0 ns top, 5.1 ns partition | 2.895 ns top, 3.140 ns partition (1.235 and 1.397 ns fast) | `clock-report` |
-| skew in a level, slow | 0.6 ns | 0.275 ns (partition alone 0.252 ns) | `clock-report` |
-| skew across the hierarchy, slow | 0.8 ns | 0.357 ns `clk_smp`, 0.288 ns `clk_loop`, 0.275 ns `clk_core` (0.187 ns fast) | `clock-report` |
-| skew on crossing pairs, slow | 0.8 ns | 0.231 ns (0.107 ns fast) | `clock-report` |
+| insertion from the `clk_core` pin, slow | 3.0 ns top, 5.1 ns partition | 2.895 ns top, 3.140 ns partition (1.235 and 1.397 ns fast), register clock pins only | `clock-report` of that run |
+| skew in a level, slow | 0.6 ns | 0.275 ns (partition alone 0.252 ns), register clock pins only | `clock-report` of that run, which left the SRAM clock pins and their crossings out |
+| skew across the hierarchy, slow | 0.8 ns | 0.357 ns `clk_smp`, 0.288 ns `clk_loop`, 0.275 ns `clk_core` (0.187 ns fast), register clock pins only | `clock-report` of that run |
+| skew on crossing pairs, slow | 0.8 ns | 0.231 ns (0.107 ns fast), register pairs only | `clock-report` of that run |
 | `clk_core` port registers to mean arrival | 0.5 ns with macros | 0.299 ns slow, 0.188 ns typical, 0.128 ns fast | sign-off |
 | hold buffers | under 8% of cell area | 0.91% partition, 6.73% top | `hold-buffers` |
 | static drop, partition + top | 2.0% + 1.0%, 3% in all | `VDD` 0.095% + 0.302% = 0.397%, `VSS` 0.101% + 0.269% = 0.370% | sign-off |
