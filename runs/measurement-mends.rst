@@ -43,3 +43,53 @@ The first clean run of ``7a8e227`` stopped at clock tree synthesis: ``sram clock
 The clean runs of the earlier forms were stopped at the stage named, each from a fresh clone with an empty build folder: ``7a8e227`` and ``494b3f7`` at detailed route, ``b3cd47c`` at clock tree synthesis, ``badf27e`` at global route.
 
 The other mends change little logic. ``track_capture`` gains ``sample_live``, a ``clk_core`` flop cleared by ``rst_smp_n``, through which every slave returns to idle. ``psync_clkgen`` gains ``phase_copy``, a balanced-tree copy of the divider counter for the move detector, and a ``psync_reset_sync`` on ``clk_core`` that clears the resynchronization count only while ``rst_smp_n`` and ``rst_loop_n`` are both asserted. ``flow/scripts/sram_clocks.tcl`` delays any SRAM clock pin more than 0.1 ns ahead of its clock's mean register arrival after clock tree synthesis; in the partition of the final run it found the ``A_CLK`` pins 0.016 and 0.025 ns and the ``B_CLK`` pins 0.083 ns ahead (flow estimate, slow) and added no cell.
+
+Clean run of ``00d421d``
+------------------------
+
+``make signoff NUM_CORES=12 THREADS=8`` in a fresh clone of ``00d421d`` with an empty build folder, from 11:57 UTC. Before its sign-off steps the checkout was moved to ``076b29d`` and then ``839db32``, which change the model, the cases, the clock report and documents but no file that the flow reads, so the partition's sign-off ran the cases of the error-feedback model.
+
+The partition routed with no overflow (global route 31.0% of the resources used, Metal2 65%). Its sign-off met every check but one::
+
+    FAIL  slack        35 of 36 items passed, 123 s
+        fail setup/func/slow_1p08V_125C: -0.54886 ns (at least 0), u_history/ready[2]$_DFF_PN0_/Q to u_loop/dump_snapshot[41]$_DFFE_PN0P_/D; 9 of 10973 endpoints miss, by 2.338 ns in all
+
+The path selects a slave's snapshot into ``track_loop`` on the ``clk_core`` to ``clk_loop`` crossing. Two stages of its select net took most of it: ``u_loop/place12639`` (``sg13g2_buf_1``) drove 220 fF in 1.08 ns and ``u_loop/_14033_`` (``sg13g2_inv_1``) 180 fF in 1.60 ns. The flow's own timing, with global-route and then its own extraction but no derate, ended at -0.02 ns, and repair had passed these cells by.
+
+``make flow-track-eco`` (``flow/psync_track/eco.tcl``) now follows the partition's routing. It extracts the routed partition, times it with sign-off's func constraints and 5% derates, and on every path under 0.35 ns of setup slack sizes up each buffer or inverter slower than 0.35 ns to the 8 drive and gives any other such stage an ``sg13g2_buf_8``. It routes the changed nets again and, when it changed anything, replaces the base variant's final database and GDS. On this run::
+
+    eco: find: 45 setup endpoints under 0.35 ns, 36 stages over 0.35 ns
+    eco: changed
+    eco: check: 0 setup endpoints under 0.35 ns, 0 stages over 0.35 ns
+    eco: done
+
+The partition's sign-off run after it (``make signoff-track`` from ``6e4f6af``, same build) passed ``slack`` (36 of 36) and failed only ``record``, since its figures differ from release 1.2's. ``make signoff-track SIGNOFF_FLAGS=--record`` from ``d8d44b8`` on the same build then ended ``SIGNOFF PASS psync_track: 29 passed`` and wrote the partition's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition figure (sign-off)
+     - release 1.2 (clean run of ``9fe9620``)
+     - mended RTL, after the ECO stage
+   * - setup slack, hold slack
+     - +0.419, +0.021 ns
+     - +0.220, +0.040 ns
+   * - cell area, synthesized cells
+     - 765,730 um2, 41,881
+     - 790,280 um2, 42,831
+   * - wire length
+     - 2,191,200 um
+     - 2,267,600 um
+   * - power at the workload
+     - 44.3 mW
+     - 48.2 mW
+
+The routed partition (``runs/images/psync_track_mended_routed.png``, rendered from its GDS by ``scripts/layout_picture_gds.py``) keeps the released floorplan. The clock report with the SRAM pins as sinks passed on it (run record *Faults planted in the project's own checks*).
+
+The top stopped at global route. Its first full route had no overflow, but the routes after hold repair ended over capacity, and the full route in ``flow/psync/post_global_route.tcl``, which must end without overflow, left 106 gcells over (Metal2 40, Metal3 18, Metal4 46, TopMetal1 2)::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Every gcell over capacity lay within 100 um of the north channel's mouth (x 1,238 to 1,332 um, y 2,800 to 2,937 um), on the nets of the north ports (``scan_in[0]``, ``reg_wdata[13]``, ``reg_write`` and their buffers). The channel's mouth is the hot spot that the run record *Top to GDS, first sign-off run* describes, where a full route has failed before. Letting the full routes end over capacity (``bfec9c9``) was tried on the same placement: the antenna repair's reroute then stopped with ``GRT-0232`` (routing congestion too high), and the change was taken back (``6e4f6af``). The top of the mended RTL therefore has no routed database yet, and neither the flat checks nor the top's sign-off ran.
+
+What was not run on the mended RTL: the top's sign-off, flat timing, the clock report across the hierarchy, the hold-buffer count, utilization, the flat GDS, the hand-off views and the netlist simulations of the routed top.

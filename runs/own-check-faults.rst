@@ -95,6 +95,19 @@ Not run
 
 Flat timing was not run on a fault, and neither was the flattened level of the clock report. Both read the top's sign-off netlist and parasitics and the port reference pins from its ``sta.tsv``, and no top sign-off run of ``r6`` existed. The fault for flat timing is ready as ``tests/faults/hold_buffers_fast.tcl``, which turns the 387 hold buffers of the partition's sign-off netlist into ``sg13g2_buf_1`` without changing a net. On its own, outside the check, the partition then timed at the fast corner with a hold WNS of -0.468 ns over 57 endpoints against 0.026 ns clean. That run sourced ``checks/flat_design.tcl`` with ``CHECK_LEVEL=partition`` in a four-line STA script and is not the flat timing check. Once the top has been signed off, the fault should be run through ``make flat-timing``.
 
+SRAM clock pins in the clock report
+-----------------------------------
+
+The clock report now counts the SRAM port clock pins as sinks. Its fault ``tests/faults/sram_clock_delay.tcl`` turns every buffer that feeds only ``u_history/u_memory_high/u_sram/A_CLK`` in the partition's sign-off netlist into ``sg13g2_dlygate4sd3_1``, so no register moves and the parasitics still annotate. It ran on the partition of the clean run of ``00d421d`` after its ECO stage and sign-off, from commit ``d8d44b8``, with the netlist copied back afterwards (three buffers changed)::
+
+    make clock-report CLOCK_LEVELS=partition CHECK_THREADS=4
+    clock_report: PASS partition slow: insertion 1.725 ns from its clock pins; skew 0.227 ns (limit 0.6), crossing pairs 0.450 ns (limit 0.8, 32791 pairs); 4 macro sinks
+    tclsh tests/faults/sram_clock_delay.tcl
+    make clock-report CLOCK_LEVELS=partition CHECK_THREADS=4 CHECKS_OUT=build/checks_fault
+    clock_report: FAIL partition slow: insertion 5.951 ns from its clock pins; skew 4.453 ns (limit 0.6), crossing pairs 0.450 ns (limit 0.8, 32791 pairs); 4 macro sinks; 1 misses, first: clk_core skew 4.453 ns in the partition level over 0.6
+
+The fast corner failed the same way (1.871 ns). The report of commit ``ccbed67`` passes the same fault, since it left the SRAM pins out of every figure; that was seen on estimated parasitics of an earlier placement of the mended partition, not on this one. The flat form of the report has not run with the SRAM pins.
+
 The netlist runs of the divider and reset simulations and the top's scan shift simulation have no fault of their own. They use the same testbenches as the runs above. The hold-buffer check was not tried at the top level.
 
 The partition's faults need the placed partition in ``build/flow/main`` and the sign-off outputs in ``build/signoff/psync_track``. A full ``signoff run signoff/psync_track.toml`` empties that folder when it starts. Whether the ``clock_leaf_delay`` fault then finds the netlist depends on when the ``faults`` check copies the build, and this was not tried. If the netlist is missing, the clean copy fails and so does the ``faults`` check, so a missing input cannot pass unnoticed.

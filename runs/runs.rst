@@ -426,5 +426,38 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - DRC and LVS clean
      - 63,842 synthesized a partition
      - 1,195,898 and 218,918 um2 cells
+   * - clean runs of the first three forms of the carrier mend (run record *Carrier wipe-off and reset mends*)
+     - ``7a8e227``, ``494b3f7``, ``b3cd47c``, ``badf27e``
+     - ``psync_track``
+     - stopped at detailed route, clock tree and global route; ``badf27e`` failed global route (``GRT-0116``)
+     - ``badf27e``: -0.515 ns after global route before repair, -0.384 ns after it (flow estimate)
+     - not read
+     - not run
+     - ``badf27e``: over capacity after repair
+     - not run
+     - 877,656 (``7a8e227``), 805,260 (``b3cd47c``) and 800,913 (``badf27e``) um2 synthesized with the SRAMs
+     - start 58.96% (``7a8e227``, outline script), 54.09% and 54.10% (utilization check's measure)
+   * - ``make signoff``, clean checkout, partition with ``make flow-track-eco`` and its sign-off again from ``6e4f6af``
+     - ``00d421d``
+     - ``psync_track``
+     - routed, sign-off run before and after the ECO stage
+     - -0.549 ns before the ECO (9 endpoints, ``u_history/ready[2]`` to ``u_loop/dump_snapshot``); met after it
+     - -2.338 ns before the ECO
+     - met
+     - 0 at global route
+     - DRC and LVS clean
+     - 802,297 um2 synthesized with the SRAMs
+     - start 54.12% (utilization check's measure), 53.88% (outline script)
+   * - same run
+     - ``00d421d``
+     - ``psync``
+     - stopped at global route: 106 gcells over capacity at the channel's mouth after hold repair (``GRT-0116``); the same placement with the full routes allowed over capacity stopped in antenna repair (``GRT-0232``)
+     - not read
+     - not read
+     - not run
+     - 106 gcells
+     - not run
+     - not read
+     - not read
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

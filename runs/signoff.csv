@@ -30,18 +30,18 @@ psync_c5,timed_endpoints,6729
 psync_c5,wire_length_um,1.42299e+06
 psync_track,bench_correction_latency_loop_edges,11
 psync_track,bench_slave_update_pct,100
-psync_track,cell_area_um2,765729
+psync_track,cell_area_um2,790280
 psync_track,core_area_um2,1.5835e+06
 psync_track,die_area_um2,1.62209e+06
 psync_track,excepted_endpoints,0
 psync_track,exceptions,5
-psync_track,hold_slack_ns,0.02109
+psync_track,hold_slack_ns,0.03951
 psync_track,period_ns,7.5193
-psync_track,power_mw,44.3407
-psync_track,setup_slack_ns,0.418631
-psync_track,synth_cells,41881
-psync_track,timed_endpoints,27260
-psync_track,wire_length_um,2.19119e+06
+psync_track,power_mw,48.1923
+psync_track,setup_slack_ns,0.219687
+psync_track,synth_cells,42831
+psync_track,timed_endpoints,27623
+psync_track,wire_length_um,2.26758e+06
 psync_track_c5,bench_correction_latency_loop_edges,11
 psync_track_c5,bench_slave_update_pct,100
 psync_track_c5,cell_area_um2,1.1959e+06

@@ -18,7 +18,7 @@ Five defects of release 1.2 were mended in the RTL and the checks, and the bench
 
 The interface and specification also state eight behaviours that they left out before (design review *Review of the measurement and reset mends* covers the changes).
 
-The layout of these mends is not finished. In the clean `make signoff` of `00d421d` (run record *Carrier wipe-off and reset mends*), the partition routed and, after the partition's new setup ECO stage (`make flow-track-eco`, commit `bfec9c9`), its sign-off run ends as below. The top stopped at global route with 106 gcells over capacity at the north channel's mouth, so no routed top, flat design, flat timing, clock report across the hierarchy, utilization or hand-off views exist for the mended RTL, and release 1.2 below remains the last signed-off layout, of the released RTL.
+The layout of these mends is not finished. In the clean `make signoff` of `00d421d` (run record *Carrier wipe-off and reset mends*), the partition routed and, after the partition's new setup ECO stage (`make flow-track-eco`, commit `bfec9c9`), its sign-off run (`make signoff-track SIGNOFF_FLAGS=--record` from `d8d44b8` on that build) ends `SIGNOFF PASS psync_track` (29 passed), with setup +0.220 ns and hold +0.040 ns, 48.2 mW at the workload and 790,280 um2 of cells; `runs/signoff.csv` holds its figures for the partition, and release 1.2's for the top. The top stopped at global route with 106 gcells over capacity at the north channel's mouth, so no routed top, flat design, flat timing, clock report across the hierarchy, utilization or hand-off views exist for the mended RTL, and release 1.2 below remains the last signed-off layout, of the released RTL.
 
 
 ## Results of release 1.2 (released RTL)
@@ -49,7 +49,7 @@ Every figure is from the clean `make signoff` of commit `9fe9620` (fresh clone, 
 
 ## Derivative at five correlators (release 1.3, not signed off)
 
-`make signoff-c5` builds the block at `CORRELATORS` = 5 (40 slaves, 512-deep histories) into its own folders, as the levels `psync_c5` and `psync_track_c5`; `make signoff` still builds release 1.2, whose databases are unchanged (clean run of `e9692ef`, same checksums). The layout figures are from the clean build of `b6e05fc` (fresh clone, empty build folder); its sign-off runs and own checks were run again on that build from commits `3e423da` (partition) and `9deea02` (top, own checks), whose bench and own checks read the derivative's sizes (`doc/release-1.3.rst`). Both levels end `SIGNOFF OPEN`. The partition's only open check is `size`, because the derivative's locked limits plan no cell count, and the top is open on `size` and on `levels`, which follows the partition.
+The derivative's layout below is of the RTL before the mends. `make signoff-c5` builds the block at `CORRELATORS` = 5 (40 slaves, 512-deep histories) into its own folders, as the levels `psync_c5` and `psync_track_c5`; `make signoff` still builds release 1.2, whose databases are unchanged (clean run of `e9692ef`, same checksums). The layout figures are from the clean build of `b6e05fc` (fresh clone, empty build folder); its sign-off runs and own checks were run again on that build from commits `3e423da` (partition) and `9deea02` (top, own checks), whose bench and own checks read the derivative's sizes (`doc/release-1.3.rst`). Both levels end `SIGNOFF OPEN`. The partition's only open check is `size`, because the derivative's locked limits plan no cell count, and the top is open on `size` and on `levels`, which follows the partition.
 
 <img src="runs/images/psync_c5_routed.png" width="300" alt="routed top level at five correlators">
 
@@ -73,9 +73,14 @@ The misses in bold come from the longer clock reach of the larger die (run recor
 
 ## Closed and open
 
-Every check of the release 1.2 run passes. The flat misses of release 1.1 (`clk_smp` skew 0.825 ns across the hierarchy, flat setup -0.394 ns) went with the top's driver on the partition's clock pins in the flow (finding R17).
+Every check of the release 1.2 run passes, on the released RTL. The mended RTL is not signed off (`signoff/pending`):
 
-Open items, with figures from that run unless another is named:
+- Its top stops at global route, 106 gcells over capacity at the north channel's mouth after hold repair (`top_global_route`), so the top's sign-off and every flat check wait for a routed top.
+- Its partition starts at 54.12% of the fixed outline by the utilization check's measure, against 53% within 1 point (`utilization`; the check itself needs the routed top).
+- The clock report with the SRAM clock pins has run on the mended partition alone (skew 0.227 ns, crossing pairs 0.450 ns at slow, the widest at a history SRAM's `B_CLK`), not across the hierarchy (`clock_report`).
+- Review findings C2 (a restarted slave's first `corr_freq` spans the epochs it missed) and C6 (a window closed for a whole code period drives the carrier loop) are described, not changed.
+
+Open items of release 1.2, with figures from its run unless another is named:
 
 - The partition has 39,124 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
 - At `CORRELATORS` = 4 only `make bench-sizes` has run (three short cases).
@@ -101,7 +106,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts (`$FLOW
 - `make signoff-c5` does the same for the derivative at five correlators (`make signoff CORRELATORS=5`), into `build/flow/c5`, `build/signoff/psync*_c5` and `build/checks_c5`.
 - `make signoff` builds both levels to GDS, runs the sign-off command on each, then the own checks, and ends `signoff: N passed, N failed` (1 h 40 min for `9fe9620` at `NUM_CORES=6 THREADS=8`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, outside CI only.
 - Own checks: `make flat-timing`, `clock-report`, `hold-buffers`, `utilization`, `divider-sim`, `divider-sim-netlist`, `reset-sim`, `reset-sim-netlist`, `scan-sim`.
-- Other targets: `make bench`, `bench-c5`, `check-floorplan-early-c5`, `mutants`, `bench-sizes`, `cases`, `flow-track-gds`, `flow-top-gds`, `flow-top-eco`, `flat-gds`, `feed-points`, `handoff-views`, `handoff`. Results go to `build/flow/$(FLOW_RUN)`, `main` by default.
+- Other targets: `make flow-track-eco` (the partition's setup ECO stage, part of `make signoff`), `make bench`, `bench-c5`, `check-floorplan-early-c5`, `mutants`, `bench-sizes`, `cases`, `flow-track-gds`, `flow-top-gds`, `flow-top-eco`, `flat-gds`, `feed-points`, `handoff-views`, `handoff`. Results go to `build/flow/$(FLOW_RUN)`, `main` by default.
 
 The define `CORRELATORS` (`-DCORRELATORS=5`) builds the RTL at 4 or 5, and without it at 3 (24 slaves), the signed-off value set from the first synthesis count.
 
