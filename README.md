@@ -16,10 +16,16 @@ Five defects of release 1.2 were mended in the RTL and the checks, and the bench
 - The `clk_core` root's delay cell is one scheduling step in simulation (`tb/delay_cell.sv`), so `clk_core` to `clk_smp` and `clk_loop` transfers simulate as the hardware behaves.
 - `make clock-report` judges the SRAM clock pins as sinks and their ports in the crossing pairs.
 
-The interface and specification also state eight behaviours that they left out before (design review *Review of the measurement and reset mends* covers the changes).
+The design review's section *Review of the measurement and reset mends* covers these changes. The interface and specification also state eight behaviours that they left out before.
 
-The layout of these mends is not finished. In the clean `make signoff` of `00d421d` (run record *Carrier wipe-off and reset mends*), the partition routed and, after the partition's new setup ECO stage (`make flow-track-eco`, commit `bfec9c9`), its sign-off run (`make signoff-track SIGNOFF_FLAGS=--record` from `d8d44b8` on that build) ends `SIGNOFF PASS psync_track` (29 passed), with setup +0.220 ns and hold +0.040 ns, 48.2 mW at the workload and 790,280 um2 of cells; `runs/signoff.csv` holds its figures for the partition, and release 1.2's for the top. The top stopped at global route with 106 gcells over capacity at the north channel's mouth, so no routed top, flat design, flat timing, clock report across the hierarchy, utilization or hand-off views exist for the mended RTL, and release 1.2 below remains the last signed-off layout, of the released RTL.
+The layout of these mends is not finished (run record *Carrier wipe-off and reset mends*):
 
+| level | result | run |
+|---|---|---|
+| partition | `SIGNOFF PASS psync_track` (29 passed): setup +0.220 ns, hold +0.040 ns, 48.2 mW at the workload, 790,280 um2 of cells; its rows of `runs/signoff.csv` | clean `make signoff` of `00d421d`, the partition's new setup ECO stage (`make flow-track-eco`) from `bfec9c9`, then `make signoff-track SIGNOFF_FLAGS=--record` from `d8d44b8` on that build |
+| top | stopped at global route: 106 gcells over capacity at the north channel's mouth after hold repair | the same clean run |
+
+No routed top, flat check, utilization figure or hand-off view exists yet for the mended RTL. Release 1.2 below remains the last signed-off layout, of the released RTL.
 
 ## Results of release 1.2 (released RTL)
 
