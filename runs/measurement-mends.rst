@@ -90,8 +90,13 @@ The top stopped at global route. Its first full route had no overflow, but the r
 
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-Every gcell over capacity lay within 100 um of the north channel's mouth (x 1,238 to 1,332 um, y 2,800 to 2,937 um), on the nets of the north ports (``scan_in[0]``, ``reg_wdata[13]``, ``reg_write`` and their buffers). The channel's mouth is the hot spot that the run record *Top to GDS, first sign-off run* describes, where a full route has failed before. Letting the full routes end over capacity (``bfec9c9``) was tried on the same placement: the antenna repair's reroute then stopped with ``GRT-0232`` (routing congestion too high), and the change was taken back (``6e4f6af``). The top of the mended RTL therefore has no routed database yet, and neither the flat checks nor the top's sign-off ran.
+Every gcell over capacity lay within 100 um of the north channel's mouth (x 1,238 to 1,332 um, y 2,800 to 2,937 um), on the nets of the north ports (``scan_in[0]``, ``reg_wdata[13]``, ``reg_write`` and their buffers). The channel's mouth is the hot spot that the run record *Top to GDS, first sign-off run* describes, where a full route has failed before. Letting the full routes end over capacity (``bfec9c9``) was tried on the same placement: the antenna repair's reroute then stopped with ``GRT-0232`` (routing congestion too high), and the change was taken back (``6e4f6af``). The top of the mended RTL had no routed database then.
 
-The top's database after clock tree synthesis has 71 ``sg13g2_dlygate4sd3_1`` within the same 300 by 210 um of the mouth, two on each of 35 register-port inputs (``reg_wdata``, ``reg_addr``, ``reg_write``), traced back through their buffers to the ports. These are hold cells for the north inputs, which count their budgets from the pins and so need about the clock's insertion in delay, and the hold repair put them beside the pins, where the 128 north nets enter the channel. Hold repair at global route added 84 more. Moving the north ports' hold cells down the channel, towards their registers in the hub, is the next change to try; it was not made in this session.
+The top's database after clock tree synthesis has 71 ``sg13g2_dlygate4sd3_1`` within the same 300 by 210 um of the mouth, two on each of 35 register-port inputs (``reg_wdata``, ``reg_addr``, ``reg_write``), traced back through their buffers to the ports. These are hold cells for the north inputs, which count their budgets from the pins and so need about the clock's insertion in delay, and the hold repair put them beside the pins, where the 128 north nets enter the channel. Hold repair at global route added 84 more. ``flow/psync/post_global_route.tcl`` now moves each delay cell within 250 um of the north edge to the cell it drives, when that lies further south, before the full route (``3ca7d7b``). The top was then taken again from global route on the same placement, from that commit, with the partition after its ECO stage and the partition's timing views of before it (the ECO left the abstract as it was and changed the Liberty views only in area, pin capacitance and some arcs; the views were written again after it, before the top's sign-off)::
 
-What was not run on the mended RTL: the top's sign-off, flat timing, the clock report across the hierarchy, the hold-buffer count, utilization, the flat GDS, the hand-off views and the netlist simulations of the routed top.
+    north hold cells: 109 moves to their loads
+    Total           988119        159216           16.11%             0 /  0 /  0
+    Total           988119        159951           16.19%             0 /  0 /  0
+
+Both full routes ended without overflow, detailed routing ended clean, and the top's ECO stage gave 5 hold targets delay cells and then found none (``runs/images/psync_mended_routed.png``).
+
