@@ -216,7 +216,7 @@ The top's tree script builds the mean of the top sinks to 2.8 ns at the slow cor
      - 5.1
      - 5.1
 
-The same report gave 0.275 ns of skew within a level, 0.357 ns across the hierarchy and 0.231 ns on crossing pairs at the slow corner (0.164, 0.187 and 0.107 ns at fast). These figures are of register clock pins alone: the report of that run listed the eleven SRAM clock pins apart and left register-to-SRAM pairs out of the crossing figure. The report now counts them (``make clock-report``), and it has run on the mended partition alone so far, not on a flat design. The latest top sink leaves 0.105 ns below the 3.0 ns cap at slow. Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The front-end and modulator dividers and their port registers should be built to the same arrivals, so that the mean arrivals that the west and east budgets count from agree across the boundary.
+The same report gave 0.275 ns of skew within a level, 0.357 ns across the hierarchy and 0.231 ns on crossing pairs at the slow corner (0.164, 0.187 and 0.107 ns at fast). These figures are of register clock pins alone: the report of that run listed the SRAM clock pins apart and left register-to-SRAM pairs out of the crossing figure. The report now counts them. On the mended build (clean run of ``00d421d``, not signed off) it read, with the 19 SRAM clock pins among the sinks, 3.009 ns at the latest top sink and 3.268 ns at the latest partition sink, 0.240 ns of skew within a level, 0.554 ns across the hierarchy and 0.298 ns on crossing pairs at slow (1.293, 1.447, 0.172, 0.245 and 0.198 ns at fast); the top's latest sink is 0.009 ns over the 3.0 ns cap. The latest top sink leaves 0.105 ns below the 3.0 ns cap at slow. Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The front-end and modulator dividers and their port registers should be built to the same arrivals, so that the mean arrivals that the west and east budgets count from agree across the boundary.
 
 Port budgets
 ------------

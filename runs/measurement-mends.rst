@@ -100,3 +100,49 @@ The top's database after clock tree synthesis has 71 ``sg13g2_dlygate4sd3_1`` wi
 
 Both full routes ended without overflow, detailed routing ended clean, and the top's ECO stage gave 5 hold targets delay cells and then found none (``runs/images/psync_mended_routed.png``).
 
+
+Sign-off and own checks of the mended build
+-------------------------------------------
+
+The top's sign-off ran from ``ea5657b`` on that build (``make signoff-top THREADS=12 SIGNOFF_FLAGS=--record``), followed by ``make handoff``, ``flat-gds``, ``own-physical`` and ``own-simulation``::
+
+    SIGNOFF FAIL psync (not signed off): 31 passed; failed: gatesim; not applicable: frozen, record
+        fail synth/test=div_sync: fails from seed3: BENCH FAIL
+        fail synth/test=nominal: fails from seed3: BENCH FAIL
+        fail synth/test=history_wait: fails from seed3: BENCH FAIL
+    utilization: FAIL partition 54.12% at floorplan (plan 53.0% +/- 1.0), 56.87% placed, 62.07% final; top 91.38% final, aspect 1.139 (limit 1.5), widest plain channel 39.84 um of 2 (limit 40.0)
+    hold_buffers: PASS psync_track: 530 hold buffers, 8337.2 of 790280.1 um2, 1.05% (limit under 8.0%)
+    hold_buffers: PASS psync: 836 hold buffers, 13277.8 of 197722.4 um2, 6.72% (limit under 8.0%)
+    clock_report: FAIL flat slow: insertion top 3.009 ns (limit 3.0), partition 3.268 ns (limit 5.1); skew in a level 0.240 ns (limit 0.6), across the hierarchy 0.554 ns (limit 0.8), crossing pairs 0.298 ns (limit 0.8, 132019 pairs); 19 macro sinks
+    clock_report: PASS flat fast: insertion top 1.293 ns (limit 3.0), partition 1.447 ns (limit 5.1); skew in a level 0.172 ns (limit 0.6), across the hierarchy 0.245 ns (limit 0.8), crossing pairs 0.198 ns (limit 0.8, 132019 pairs); 19 macro sinks
+    flat_timing: FAIL func slow: setup WNS -0.212 TNS -0.212 ns (1 failing, limit 0.0), hold WNS 0.189 TNS 0.000 ns (0 failing, limit 0.0)
+    flat_timing: PASS func fast: setup WNS 2.599 TNS 0.000 ns (0 failing, limit 0.0), hold WNS 0.016 TNS 0.000 ns (0 failing, limit 0.0)
+
+The gate-level failures come from one of the bench's random starts of the synthesized top, which reads the partition as RTL. The same binary passes ``history_wait`` from starts 4, 5 and 6, from all ones and on the routed netlist from every start, and the partition's own gate-level runs pass. In ``history_wait`` the combiner entry read at sample 15,441 holds a ``corr_carrier`` 1,192 LSB from the model's. Some state that survives the resets differs in that start; it was not found in this session.
+
+The flat setup miss is a recovery check: ``rst_core_n`` from its synchronizer in the hub reaches ``u_track2``'s correlator accumulators 0.212 ns late at slow, the partition alone having met its 4.0 ns input budget for that pin. The top's latest sinks, ``clk_loop`` registers in ``u_clkgen`` and ``u_regport``, are 3.009 ns from the pin against 3.0 ns; the top's tree pads each branch to its target mean, and these sit 0.5 ns above it. The partition's start utilization follows from the mends' 9,000 um2 in an outline fixed at RTL freeze. None of the four was changed in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - mended build
+   * - setup, top and flat (slow)
+     - +1.064, +0.064 ns
+     - +0.599, -0.212 ns
+   * - hold, top and flat (fast)
+     - +0.104, +0.001 ns
+     - +0.078, +0.016 ns
+   * - top insertion, slow
+     - 2.895 ns (register clock pins only)
+     - 3.009 ns (with SRAM clock pins)
+   * - skew within a level, across the hierarchy, crossing pairs, slow
+     - 0.275, 0.357, 0.231 ns (registers only)
+     - 0.240, 0.554, 0.298 ns (with SRAM clock pins)
+   * - hold buffers, partition and top
+     - 0.91%, 6.73%
+     - 1.05%, 6.72%
+   * - power, partition and block
+     - 44.3, 183.3 mW
+     - 48.2, 198.7 mW

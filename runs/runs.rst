@@ -459,5 +459,16 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - not run
      - not read
      - not read
+   * - same build, top from global route on with the north hold cells moved, sign-off and own checks from ``ea5657b``
+     - ``3ca7d7b``
+     - ``psync``
+     - full sign-off run (FAIL: ``gatesim``, synthesized top from one random start); own checks fail ``flat-timing``, ``clock-report``, ``utilization``
+     - +0.599 ns top (slow); flat -0.212 ns (one recovery endpoint)
+     - flat -0.212 ns
+     - +0.078 ns top; flat +0.016 ns (fast)
+     - 0 at global route
+     - DRC and LVS clean
+     - 11,413 synthesized
+     - 197,722 um2 cells
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

@@ -1,19 +1,19 @@
 name,figure,value
 psync,bench_correction_latency_loop_edges,11
 psync,bench_slave_update_pct,100
-psync,cell_area_um2,195716
+psync,cell_area_um2,197722
 psync,core_area_um2,7.5748e+06
 psync,die_area_um2,7.69296e+06
-psync,excepted_endpoints,24
+psync,excepted_endpoints,28
 psync,exceptions,10
-psync,hold_slack_ns,0.103946
+psync,hold_slack_ns,0.078271
 psync,max_delays_ns,12.5
 psync,period_ns,7.5193
-psync,power_mw,183.256
-psync,setup_slack_ns,1.06381
-psync,synth_cells,11306
-psync,timed_endpoints,6036
-psync,wire_length_um,1.13376e+06
+psync,power_mw,198.739
+psync,setup_slack_ns,0.599317
+psync,synth_cells,11413
+psync,timed_endpoints,6052
+psync,wire_length_um,1.16084e+06
 psync_c5,bench_correction_latency_loop_edges,11
 psync_c5,bench_slave_update_pct,100
 psync_c5,cell_area_um2,218918

@@ -2,11 +2,11 @@
 
 sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP SG13G2. It removes the master's own emission from the front end's 12-bit I/Q samples with a two-tap adaptive canceller, tracks the code and carrier of every slave pseudolite in four hardened tracking partitions, and sends a correction word for each slave to the transmit modulator after every code epoch. `clk_core` runs at 132.99 MHz, with `clk_smp` and `clk_loop` divided by 2 and 4 on the block.
 
-<img src="runs/images/psync_routed.png" width="300" alt="routed top level">
+<img src="runs/images/psync_mended_routed.png" width="300" alt="routed top level">
 
-The routed top of the clean `make signoff` of `9fe9620`.
+The routed top of the mended build (clean `make signoff` of `00d421d`, top from global route on at `3ca7d7b`).
 
-## State of the mended RTL (not signed off)
+## Mended build (not signed off)
 
 Five defects of release 1.2 were mended in the RTL and the checks, and the bench has a case for each that fails on the released RTL (`ccbed67`) and passes now (specification, *Verification*):
 
@@ -18,14 +18,19 @@ Five defects of release 1.2 were mended in the RTL and the checks, and the bench
 
 The design review's section *Review of the measurement and reset mends* covers these changes. The interface and specification also state eight behaviours that they left out before.
 
-The layout of these mends is not finished (run record *Carrier wipe-off and reset mends*):
+The mended build is laid out but not signed off (run record *Carrier wipe-off and reset mends*). Its figures come from the clean `make signoff` of `00d421d`: the partition's new setup ECO stage (`make flow-track-eco`) and its sign-off from `bfec9c9` and `d8d44b8`, and the top from global route on from `3ca7d7b` (the north hold cells moved off the channel's mouth), its sign-off and the own checks from `ea5657b`, all on that build.
 
-| level | result | run |
-|---|---|---|
-| partition | `SIGNOFF PASS psync_track` (29 passed): setup +0.220 ns, hold +0.040 ns, 48.2 mW at the workload, 790,280 um2 of cells; its rows of `runs/signoff.csv` | clean `make signoff` of `00d421d`, the partition's new setup ECO stage (`make flow-track-eco`) from `bfec9c9`, then `make signoff-track SIGNOFF_FLAGS=--record` from `d8d44b8` on that build |
-| top | stopped at global route: 106 gcells over capacity at the north channel's mouth after hold repair | the same clean run |
-
-No routed top, flat check, utilization figure or hand-off view exists yet for the mended RTL. Release 1.2 below remains the last signed-off layout, of the released RTL.
+| target | limit | measured | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS psync_track` (29 passed); `SIGNOFF FAIL psync` (31 passed, `gatesim` failed, now in `signoff/pending`) | sign-off |
+| setup, slow | at least 0 ns | partition +0.220 ns, top +0.599 ns; **flat -0.212 ns** (one `rst_core_n` recovery endpoint in `u_track2`) | sign-off, `flat-timing` |
+| hold, fast | at least 0 ns | partition +0.040 ns, top +0.078 ns, flat +0.016 ns | sign-off, `flat-timing` |
+| insertion, slow (register and SRAM clock pins) | 3.0 ns top, 5.1 ns partition | **3.009 ns top** (`clk_loop`, `u_regport` and `u_clkgen`), 3.268 ns partition (1.293 and 1.447 ns fast) | `clock-report` |
+| skew in a level, across the hierarchy, crossing pairs, slow | 0.6, 0.8, 0.8 ns | 0.240, 0.554, 0.298 ns with 19 SRAM clock pins among the sinks (0.172, 0.245, 0.198 ns fast) | `clock-report` |
+| hold buffers | under 8% of cell area | 1.05% partition, 6.72% top | `hold-buffers` |
+| partition utilization | 53% at start | **54.12%** at floorplan, 62.07% routed | `utilization` |
+| divider, four-state reset, scan shift | as released | pass on RTL and the routed netlists; 20 chains | own simulations |
+| power at the workload | none | 48.2 mW a partition, 198.7 mW the block | sign-off |
 
 ## Results of release 1.2 (released RTL)
 
@@ -79,11 +84,12 @@ The misses in bold come from the longer clock reach of the larger die (run recor
 
 ## Closed and open
 
-Every check of the release 1.2 run passes, on the released RTL. The mended RTL is not signed off (`signoff/pending`):
+Every check of the release 1.2 run passes, on the released RTL. The mended build misses (`signoff/pending`):
 
-- Its top stops at global route, 106 gcells over capacity at the north channel's mouth after hold repair (`top_global_route`), so the top's sign-off and every flat check wait for a routed top.
-- Its partition starts at 54.12% of the fixed outline by the utilization check's measure, against 53% within 1 point (`utilization`; the check itself needs the routed top).
-- The clock report with the SRAM clock pins has run on the mended partition alone (skew 0.227 ns, crossing pairs 0.450 ns at slow, the widest at a history SRAM's `B_CLK`), not across the hierarchy (`clock_report`).
+- the synthesized top's gate-level bench from one random start (`psync:gatesim`), whose cause was not found;
+- flat setup by 0.212 ns on one `rst_core_n` recovery path into `u_track2` (`flat_timing`);
+- the top insertion cap by 0.009 ns at slow on `clk_loop` registers (`clock_report`);
+- the partition's start utilization, 54.12% against 53% within 1 point, since the mends add about 9,000 um2 to the outline fixed at RTL freeze (`utilization`).
 - Review findings C2 (a restarted slave's first `corr_freq` spans the epochs it missed) and C6 (a window closed for a whole code period drives the carrier loop) are described, not changed.
 
 Open items of release 1.2, with figures from its run unless another is named:
