@@ -98,7 +98,7 @@ The top's database after clock tree synthesis has 71 ``sg13g2_dlygate4sd3_1`` wi
     Total           988119        159216           16.11%             0 /  0 /  0
     Total           988119        159951           16.19%             0 /  0 /  0
 
-Both full routes ended without overflow, detailed routing ended clean, and the top's ECO stage gave 5 hold targets delay cells and then found none (``runs/images/psync_mended_routed.png``).
+Both full routes ended without overflow, detailed routing ended clean, and the top's ECO stage gave 5 hold targets delay cells and then found none (``runs/images/psync_mended_routed.png``, rendered from its GDS by ``scripts/layout_picture_gds.py``).
 
 
 Sign-off and own checks of the mended build
