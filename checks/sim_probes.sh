@@ -15,3 +15,11 @@ else
   echo "no clock muxes of psync_clkgen in $netlist" >&2
   exit 1
 fi
+
+# the domain resets that the divider bench judges at each div_sync: nets of the top in either netlist
+for net in reset_smp_n reset_loop_n; do
+  if ! grep -Eq "(wire|\\.Y|\\.X|\\.Q)[ (]*\\b$net\\b" "$netlist"; then
+    echo "no net $net in $netlist" >&2
+    exit 1
+  fi
+done

@@ -21,6 +21,7 @@ module psync_clkgen (
   logic [1:0] window_live;
   logic       sync_edge;
   logic [1:0] phase_copy;
+  logic [1:0] count;
   logic       phase_move;
   logic       resync_clear_n;
   logic       resync_n;
@@ -53,22 +54,29 @@ module psync_clkgen (
   assign window_live = window & {2{~test_mode}};
 
   // divider: the clock-source flops on the clk_core trunk, without reset; saturating on E1 and E2, loaded
-  // with 0 on E3, so both clocks rise on E4
+  // with 0 on E3, so both clocks rise on E4. The next count is formed from phase_copy, the count on the
+  // balanced tree, which the trunk edge reads before the balanced edge updates it (a balanced-to-early path,
+  // like sync_edge and window), so phase equals phase_copy after every clk_core edge from the first on,
+  // whatever either flop powered up with. In test mode phase_copy shifts scan data on scan_clk, so the
+  // counter counts down from its own value there, like the window and edge that test_mode masks
+  assign count = test_mode ? phase : phase_copy;
+
   always_ff @(posedge clk_core) begin
     if (sync_edge || window_live == 2'd2) begin
-      if (phase != 2'd0) begin
-        phase <= phase - 2'd1;
+      if (count != 2'd0) begin
+        phase <= count - 2'd1;
+      end else begin
+        phase <= 2'd0;
       end
     end else if (window_live == 2'd1) begin
       phase <= 2'd0;
     end else begin
-      phase <= phase - 2'd1;
+      phase <= count - 2'd1;
     end
   end
 
-  // copy of the counter on the balanced tree for the move detector, which must see the count from before the
-  // edge; reading phase itself would be a hold path from the trunk end, and a zero-delay simulation would give
-  // the new count
+  // the count on the balanced tree, read by the move detector and by the divider; reading phase itself would
+  // be a hold path from the trunk end, and a zero-delay simulation would give the new count
   always_ff @(posedge clock_core) begin
     if (sync_edge || window_live == 2'd2) begin
       if (phase_copy != 2'd0) begin

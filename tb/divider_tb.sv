@@ -9,12 +9,18 @@
 `ifndef DIVIDER_LOOP
 `define DIVIDER_LOOP dut.u_clkgen.clock_loop
 `endif
+`ifndef DIVIDER_RESET_SMP
+`define DIVIDER_RESET_SMP dut.reset_smp_n
+`endif
+`ifndef DIVIDER_RESET_LOOP
+`define DIVIDER_RESET_LOOP dut.reset_loop_n
+`endif
 
 module divider_tb;
 
   localparam real PERIOD = 7.5193;
   localparam real SYNC_DELAY = 2.0;
-  localparam int EDGES = 400;
+  localparam int EDGES = 600;
   localparam int SCENARIOS = 10;
   localparam int REPORT_LIMIT = 20;
 `ifdef NETLIST
@@ -75,6 +81,8 @@ module divider_tb;
 
   wire clock_smp = `DIVIDER_SMP;
   wire clock_loop = `DIVIDER_LOOP;
+  wire reset_smp = `DIVIDER_RESET_SMP;
+  wire reset_loop = `DIVIDER_RESET_LOOP;
 
   always #(PERIOD / 2.0) clk_core = ~clk_core;
 
@@ -84,6 +92,8 @@ module divider_tb;
   logic smp_after [EDGES + 1];
   logic loop_after [EDGES + 1];
   logic out_after [EDGES + 1];
+  logic reset_low [EDGES + 1];
+  logic pins_high [EDGES + 1];
   int smp_rises = 0;
   int loop_rises = 0;
   int out_rises = 0;
@@ -110,6 +120,8 @@ module divider_tb;
   int e0_phase = -1;
   int syncs = 0;
   int moves_seen = 0;
+  int resyncs_checked = 0;
+  int e0_count = -1;
   bit phase_covered [4];
 
   function automatic void fail(int k, string message);
@@ -139,10 +151,30 @@ module divider_tb;
     if (k > 1 && sampled[k] === 1'b1 && sampled[k - 1] === 1'b0) begin
       e0_edge = k;
       e0_phase = aligned_edge > 0 ? phase_after(k) : -1;
+      // the counter after E0 as the divided clocks show it (clk_loop is its bit 1, clk_smp its bit 0)
+      e0_count = known(loop_after[k]) && known(smp_after[k]) ? 2 * int'(loop_after[k]) + int'(smp_after[k]) : -1;
       syncs++;
       if (e0_phase >= 0) phase_covered[e0_phase] = 1'b1;
     end
     at_e4 = k == e0_edge + 4;
+
+    // the resynchronization reset: a div_sync that finds the counter away from 3 after E0 asserts the clk_smp
+    // and clk_loop domain resets from E1 on, and one that finds it at 3 asserts neither; judged over E1 to E6
+    // where the reset pins stayed released and the domain resets were off at E0
+    if (k == e0_edge + 6 && e0_count >= 0 && !reset_low[e0_edge]) begin
+      bit pins_released = 1'b1;
+      bit asserted = 1'b0;
+      for (int j = e0_edge; j <= k; j++) pins_released &= pins_high[j];
+      for (int j = e0_edge + 1; j <= k; j++) asserted |= reset_low[j];
+      if (pins_released) begin
+        resyncs_checked++;
+        if (asserted && e0_count == 3)
+          fail(k, $sformatf("div_sync at edge %0d found the counter at 3 after E0, domain resets asserted", e0_edge));
+        if (!asserted && e0_count != 3)
+          fail(k, $sformatf("div_sync at edge %0d found the counter at %0d after E0, domain resets not asserted",
+                            e0_edge, e0_count));
+      end
+    end
 
     if (out_after[k] !== loop_after[k])
       fail(k, $sformatf("clk_loop_out %b, clk_loop %b", out_after[k], loop_after[k]));
@@ -231,6 +263,8 @@ module divider_tb;
       smp_after[edge_index] = clock_smp;
       loop_after[edge_index] = clock_loop;
       out_after[edge_index] = clk_loop_out;
+      reset_low[edge_index] = reset_smp !== 1'b1 || reset_loop !== 1'b1;
+      pins_high[edge_index] = rst_smp_n && rst_loop_n;
       if (edge_index >= 2) check_edge(edge_index);
     end
   end
@@ -256,6 +290,7 @@ module divider_tb;
 
     if (!$value$plusargs("netlist=%s", netlist)) netlist = "RTL";
 
+`ifdef NETLIST
     // start-up: clocks running, div_sync pulsed, then the resets held 20 clk_core cycles and released
     repeat (6) @(posedge clk_core);
     #(SYNC_DELAY) div_sync = 1'b1;
@@ -267,6 +302,28 @@ module divider_tb;
     rst_smp_n = 1'b1;
     rst_loop_n = 1'b1;
     repeat (8) @(posedge clk_core);
+`else
+    // start-up from unequal counters: the divider counter and its copy on the balanced tree power up apart
+    // (Icarus would start both at x), the resets are released after 3 clk_core cycles and the first div_sync
+    // comes after them, so its move decision is judged against the clocks; the counters stand 2 apart, so a
+    // detector that read a copy that had not followed the counter would find 1 and reset the domains
+    dut.u_clkgen.phase = 2'd2;
+    dut.u_clkgen.phase_copy = 2'd0;
+    repeat (3) @(posedge clk_core);
+    #(SYNC_DELAY);
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_loop_n = 1'b1;
+    repeat (12) @(posedge clk_core);
+    // raised where the clocks show the counter at 0, so that E0 finds it at 3: no move, and with the copy
+    // apart no reset either
+    @(negedge clk_core);
+    while ({clock_loop, clock_smp} !== 2'd0) @(negedge clk_core);
+    div_sync = 1'b1;
+    @(posedge clk_core);
+    #(SYNC_DELAY) div_sync = 1'b0;
+    repeat (24) @(posedge clk_core);
+`endif
     if (aligned_edge == 0) begin
       $display("%s: FAIL the divided clocks did not start after the first div_sync", NAME);
       $fatal(1);
@@ -274,7 +331,8 @@ module divider_tb;
 
     for (int i = 0; i < SCENARIOS; i++) begin
       pulse_at_phase(int'(PHASES[4*i +: 4]), int'(WIDTHS[4*i +: 4]));
-      repeat (18) @(posedge clk_core);
+      // a resynchronization holds clk_loop's domain until about 25 clk_core edges after E0
+      repeat (30) @(posedge clk_core);
     end
     repeat (8) @(posedge clk_core);
     #(PERIOD);
@@ -283,8 +341,10 @@ module divider_tb;
       if (!phase_covered[p]) fail(edge_index, $sformatf("no div_sync found the counter at %0d", p));
     end
     if (edge_index > EDGES) fail(edge_index, "ran past the recorded edges");
-    verdict = $sformatf("%0d div_sync edges, %0d phase moves, %0d clk_core edges, %s", syncs, moves_seen, edge_index,
-                        netlist);
+    if (resyncs_checked < SCENARIOS) fail(edge_index, $sformatf("domain resets judged at %0d div_sync edges only",
+                                                               resyncs_checked));
+    verdict = $sformatf("%0d div_sync edges, %0d phase moves, %0d resynchronizations judged, %0d clk_core edges, %s",
+                        syncs, moves_seen, resyncs_checked, edge_index, netlist);
     if (errors == 0) begin
       $display("%s: PASS %s", NAME, verdict);
       $finish(0);

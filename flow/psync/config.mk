@@ -51,9 +51,10 @@ export TRACK_CORE_LATENCY = 2.8
 # the top's clk_loop tree extracts about 0.15 ns faster than this estimate, which took the skew across the
 # hierarchy to 0.845 ns on clk_loop (flat clock report of the clean run of bd9b245), so its sinks aim higher;
 # at 2.95 ns the latest top clk_loop sink read 2.995 ns against the 3.0 ns cap and the skew across the
-# hierarchy 0.612 ns (clean run of 829705d), at 2.88 ns 2.821 and 0.744 ns (clean run of 3fe2498), so
-# 2.92 ns leaves margin on both
-export TOP_LOOP_LATENCY = 2.92
+# hierarchy 0.612 ns (clean run of 829705d), at 2.88 ns 2.821 and 0.744 ns (clean run of 3fe2498); at
+# 2.92 ns the latest read 3.009 ns with the SRAM clock pins among the sinks (clean run of 00d421d, top sinks
+# 2.824 to 3.009 ns, skew across the hierarchy 0.368 ns), so 2.88 ns aims 0.04 ns lower
+export TOP_LOOP_LATENCY = 2.88
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/psync/global_route.tcl

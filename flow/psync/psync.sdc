@@ -162,6 +162,11 @@ if {$mode ne "shift"} {
   set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 }
 if {$mode eq "flow"} {
+  # the partitions' timing views tabulate input slews up to 0.6 ns; a 0.89 pF scan_in net reached a far
+  # partition pin at 1.85 ns, where the view's extrapolated setup read 0.8 ns less than the partition's own
+  # cells took (flat setup -0.212 ns at slow, own check of the clean run of 00d421d), so the flow's repair keeps
+  # every top net within the tables
+  set_max_transition 0.6 [current_design]
   set_input_delay {*}$core_outside -max 2.0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
   # scan_en changes only between shift bursts and no sign-off mode times it, so repair leaves its hold alone;
