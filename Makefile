@@ -57,7 +57,7 @@ early-top: flow-top-synth
 
 # continuous integration
 CI_STEPS = model-test flow-ci flow-track-views bench bench-track bench-sizes mutants early-track early-top \
-  divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track bench-c5 check-floorplan-early-c5
+  delay-cell-sim divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track bench-c5 check-floorplan-early-c5
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -26,7 +26,7 @@ sim_verilog = $(if $(filter %.odb,$(1)),$(2),$(1))
 sim_write = $(if $(filter %.odb,$(1)),SIM_ODB=$(1) SIM_VERILOG=$(2) \
   $(SIM_RUN) --step "writing $(2)" $(3) $(2).log 300 $(SIM_WRITE_NETLIST))
 
-SIM_TARGETS = divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track scan-sim-top
+SIM_TARGETS = delay-cell-sim divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track scan-sim-top
 .PHONY: own-simulation scan-sim $(SIM_TARGETS)
 
 own-simulation:
@@ -35,6 +35,17 @@ own-simulation:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-simulation: FAIL$$failed"; exit 1; fi; \
 	echo "own-simulation: PASS $(words $(SIM_TARGETS)) simulations"
+
+# the delay cell's model in two-state simulation with random initial values, as sign-off's gate-level runs
+# simulate it, from four random starts
+DELAY_CELL_SEEDS = 1 2 3 4
+delay-cell-sim:
+	@$(SIM_RUN) --step compile $@ $(SIM_DIR)/delay_cell/compile.log 300 \
+	  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --binary --x-initial unique \
+	  --x-assign unique --Mdir $(SIM_DIR)/delay_cell/obj -o bench --top-module delay_cell_tb \
+	  tb/delay_cell_tb.sv tb/delay_cell.sv
+	@$(SIM_RUN) $@ $(SIM_DIR)/delay_cell/run.log 60 bash -c 'for seed in $(DELAY_CELL_SEEDS); do \
+	  $(SIM_DIR)/delay_cell/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed || exit 1; done'
 
 # divider, with the partitions stubbed, since Icarus cannot read their RTL and they take no part in the clocks
 DIVIDER_RTL_FILES = $(filter-out rtl/psync_track.sv rtl/track_%.sv,$(SIM_RTL_FILES))
