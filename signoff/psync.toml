@@ -133,6 +133,12 @@ command = "make divider-sim"
 says = "divider-sim: FAIL"
 
 [[fault]]
+name = "delay_cell_edges_only"
+patch = "tests/faults/delay_cell_edges_only.patch"
+command = "make delay-cell-sim"
+says = "delay-cell-sim: FAIL"
+
+[[fault]]
 name = "scheduler_enable_unreset"
 patch = "tests/faults/scheduler_enable_unreset.patch"
 command = "make reset-sim"
