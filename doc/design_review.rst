@@ -214,7 +214,7 @@ The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-m
    * - C4
      - In shift mode ``phase_copy`` takes scan data while the divider keeps running, so after scan the copy can differ from the counter, and a ``div_sync`` edge that moves nothing can assert the divided resets.
      - low
-     - The start-up sequence is repeated after ``test_mode`` returns to 0.
+     - The start-up sequence is repeated after ``test_mode`` returns to 0. Since C13 the counter follows the copy from the first ``clk_core`` edge, so after scan the two hold the same count; the sequence still sets the phase.
      - specification, *Divider and div_sync*
    * - C5
      - With the kit's Verilog flip-flop models (user-defined primitives at zero delay), a ``clk_core`` register still takes a ``clk_smp`` register's new value at a common edge, because those outputs change before the delay cell's one-step update.
@@ -251,3 +251,28 @@ The changes to the carrier measurement, the ``rst_smp_n`` behaviour, the phase-m
      - low
      - Stated in the specification; it is the price of a wipe-off that follows the NCO with the table's small multipliers.
      - specification, *Correlators*
+
+Findings from the sign-off of the mended build
+----------------------------------------------
+
+Sign-off's gate-level run of the mended build (build of commit ``00d421d``) failed from one random start, and the divider was read again against the specification while its cause was sought.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C12
+     - Synthesis maps a plain buffer in ``u_canceller`` to ``sg13g2_dlygate4sd2_1``, the cell that the project models as one scheduling step, and its input there stays constant after reset. The model followed only its input's edges, so in a two-state simulation the output kept its random initial value and set eight bits of the canceller's error terms: sign-off's gate-level run of the synthesized top failed ``div_sync``, ``nominal`` and ``history_wait`` from the third random start (build of ``00d421d``), and from the first and third (build of ``b615106``), while every start of the RTL passed.
+     - high (sign-off)
+     - The model also takes its input's value once at the start of simulation (specification, *Test clocks*). The same gate-level run then passed every start on the synthesized top of ``b615106``.
+     - ``make delay-cell-sim`` and its planted fault ``delay_cell_edges_only`` in the top's sign-off run
+   * - C13
+     - The divider counter and its copy on the balanced tree had no reset and each stepped from its own value, so they could power up with different counts and keep them until the first ``div_sync`` reloaded both. That ``div_sync`` was judged on the copy: a counter at 3 after E0 with the copy elsewhere asserted both divided resets without a move, and a real move with the copy at 3 asserted none.
+     - medium
+     - The counter forms its next count from the copy (specification, *Divider and div_sync*), so the two agree after every ``clk_core`` edge from the first on.
+     - ``make divider-sim``, which starts the RTL from a counter and copy 2 apart and judges the domain resets at every ``div_sync``; on the RTL of ``5eb060f`` it fails with the resets asserted at a counter of 3

@@ -49,16 +49,16 @@ If the counter is 3 after E0, the stepping on E1 to E3 is the normal count, and 
 
 When a ``div_sync`` edge finds the counter at any value other than 3 after E0, the phase moves. ``psync_clkgen`` then asserts the ``clk_smp`` and ``clk_loop`` domain resets from E1 for 16 ``clk_core`` cycles, and they are released through their synchronizers as after a pin reset. A phase move therefore acts as ``rst_smp_n`` and ``rst_loop_n`` asserted together, whatever the state of ``rst_core_n``. An edge that moves nothing asserts no reset.
 
-The move is detected on the balanced tree from ``phase_copy``, a register that steps exactly as the counter does, so the detector sees the count from before the edge without a hold path from the trunk. The 16-cycle count is cleared only while ``rst_smp_n`` and ``rst_loop_n`` are both asserted, when their pins already hold both divided domains, and is released through a ``psync_reset_sync`` on ``clk_core``.
+The count is also held on the balanced tree, in ``phase_copy``, which steps by the same rule. The counter takes its next value from ``phase_copy``, not from itself: the trunk's edge comes before the balanced edge that updates the copy, so it reads the copy's count from before the edge, on a path from the balanced tree to the trunk's end like that of the ``div_sync`` window. The two registers therefore hold the same count after every ``clk_core`` edge from the first on, whatever values they power up with. The move is detected from ``phase_copy``, so the detector sees the count from before the edge without a hold path from the trunk. In test mode, where ``phase_copy`` shifts scan data on ``scan_clk``, the counter counts down from its own value. The 16-cycle count is cleared only while ``rst_smp_n`` and ``rst_loop_n`` are both asserted, when their pins already hold both divided domains, and is released through a ``psync_reset_sync`` on ``clk_core``.
 
-The start-up sequence is: clocks running, ``div_sync`` pulsed (high for at least one ``clk_core`` cycle), then the three resets released. It is repeated after ``test_mode`` returns to 0, because ``phase_copy`` (below) then holds scan data.
+The start-up sequence is: clocks running, ``div_sync`` pulsed (high for at least one ``clk_core`` cycle), then the three resets released. It is repeated after ``test_mode`` returns to 0, because ``phase_copy`` then holds scan data, which the counter follows from the first ``clk_core`` edge on.
 
 ``div_sync`` is launched from ``clk_core`` outside the block. Its budget counts from the mean ``clk_core`` arrival at the port registers, like the west and east budgets, with an input delay of 4.0 ns maximum and 1.0 ns minimum. Counted from the pin, the 1.0 ns minimum would miss hold at its balanced port register by the tree's insertion.
 
 Test clocks
 ~~~~~~~~~~~
 
-Each of the three clock roots passes through one ``psync_clock_mux``, which selects ``scan_clk`` when ``test_mode`` is 1. The ``clk_core`` root also passes through a delay cell matched to the divider's clock-to-output, so the three roots leave ``psync_clkgen`` together. A ``clk_smp`` or ``clk_loop`` register therefore takes the value that a ``clk_core`` register held before their common edge. In zero-delay simulation the delay cell is modelled as one scheduling step, as a register's output follows its clock (``tb/delay_cell.sv``), so the three roots rise in the same step in RTL and netlist simulation alike, where the flip-flop models update on that step as well. The project's own netlist simulations instead put 100 ps on every flip-flop output and on the delay cell.
+Each of the three clock roots passes through one ``psync_clock_mux``, which selects ``scan_clk`` when ``test_mode`` is 1. The ``clk_core`` root also passes through a delay cell matched to the divider's clock-to-output, so the three roots leave ``psync_clkgen`` together. A ``clk_smp`` or ``clk_loop`` register therefore takes the value that a ``clk_core`` register held before their common edge. In zero-delay simulation the delay cell is modelled as one scheduling step, as a register's output follows its clock (``tb/delay_cell.sv``), so the three roots rise in the same step in RTL and netlist simulation alike, where the flip-flop models update on that step as well. Synthesis also uses the same cell as a plain buffer in logic, where its input may stay constant from power-up on, so the model also takes its input's value once at the start of simulation; a model that only follows changes of its input leaves such an output at its initial value in a two-state simulation. The project's own netlist simulations instead put 100 ps on every flip-flop output and on the delay cell.
 
 ==========  =============  ===========  ============================================
 mode        ``test_mode``  ``scan_en``  clocks
@@ -352,8 +352,10 @@ Own checks
      - hold-buffer share of cell area at each level
    * - ``make utilization``
      - partition utilization, channel widths and the top's aspect ratio
+   * - ``make delay-cell-sim``
+     - the delay cell's simulation model (Verilator, four random starts): tied inputs reach the output, and a register on its output and one on a divided clock launched from its input take each other's values from before their common edge
    * - ``make divider-sim``, ``make divider-sim-netlist``
-     - both dividers phase-aligned after ``div_sync``, on RTL and on the netlist
+     - both dividers phase-aligned after ``div_sync``, and the ``clk_smp`` and ``clk_loop`` domain resets asserted at every ``div_sync`` that finds the counter away from 3 after E0 and at no other, on RTL and on the netlist; the RTL run starts from a counter and copy that power up 2 apart and releases the resets before the first ``div_sync``
    * - ``make reset-sim``, ``make reset-sim-netlist``
      - no control output unknown after reset, from an all-unknown start (Icarus)
    * - ``make scan-sim``
@@ -363,7 +365,7 @@ Own checks
 
 Each target runs on the derivative with ``CORRELATORS=5`` on the command line, which selects its macros, defines, sign-off folders and outputs (``checks/sizes.mk``). The floorplan check on a floorplan-stage database (``check-floorplan-early``) leaves out legalization, the cells in keep-outs and the chains, which do not exist yet there; CI runs it on the derivative.
 
-The faults planted in the scan, floorplan, stage gate and clock-report checks are recorded in the run record *Faults planted in the project's own checks*, but they are not ``[[fault]]`` entries of a sign-off run. Flat timing was not given a planted fault.
+The faults planted in the scan, floorplan, stage gate and clock-report checks are recorded in the run record *Faults planted in the project's own checks*, but they are not ``[[fault]]`` entries of a sign-off run. The divider, reset and delay cell simulations are: the top's sign-off run applies a planted fault to each and requires it to fail. Flat timing was not given a planted fault.
 
 The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL. Clock insertion in ``make clock-report`` includes the input driver's delay at the pin, 0.23 to 0.26 ns at slow in the clean ``make signoff`` of commit ``9fe9620``.
 
@@ -389,7 +391,7 @@ The stage judges capacitance and slew on the flow's own nominal extraction, with
 Test and sign-off targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make ci`` runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, ``signoff run --only lock,design,bench,coverage`` at both levels, the bench at ``CORRELATORS`` = 4 and 5 (``make bench-sizes``), the mutants, ``signoff run --early`` on the placed partition and the synthesized top, and the project's own divider, four-state reset and partition scan simulations. ``make bench-sizes`` builds the bench at 4 and 5 and runs it on those cases in about 50 s. ``make cases`` regenerates ``tests/cases`` from the model, with the cases of 4 and 5 in ``tests/cases/size4`` and ``size5``.
+``make ci`` runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, ``signoff run --only lock,design,bench,coverage`` at both levels, the bench at ``CORRELATORS`` = 4 and 5 (``make bench-sizes``), the mutants, ``signoff run --early`` on the placed partition and the synthesized top, and the project's own delay cell, divider, four-state reset and partition scan simulations. ``make bench-sizes`` builds the bench at 4 and 5 and runs it on those cases in about 50 s. ``make cases`` regenerates ``tests/cases`` from the model, with the cases of 4 and 5 in ``tests/cases/size4`` and ``size5``.
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS: the partition, its engineering-change stage (``make flow-track-eco``, setup paths found on its own extraction with sign-off's constraints and derates, which replaces the routed database when it changes anything), its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage (``make flow-top-eco``, variant ``eco``), the top's sign-off run, the rest of the hand-off views, the flattened GDS (``make flat-gds``, every level in one cell), then the project's own checks. ``make handoff-views`` and ``make handoff`` write the hand-off views into ``build/handoff``: the partition's abstract, Liberty at three corners and netlist, the top's netlist, DEF, SPEF at slow and fast and the effective constraints of both modes. The abstract, Liberty and constraints are committed in ``handoff/``.
 
@@ -401,6 +403,8 @@ A ``HISTORY_DATA`` word 0 read waits up to three ``clk_loop`` cycles for each co
 Bench run ``track_core_release`` (Testbench cases, Partition alone) releases ``rst_core_n`` alone on master epochs. It found two faults, both fixed in the partition RTL. The first ``clk_core`` cycle after the release served the wrong half of the slaves, because ``toggle_core`` was cleared by ``rst_core_n`` (21 failed checks). A slave whose start sample was served on the first ``clk_core`` edge after the release took it with its code registers at their reset values (4 of 102 checks failed). The second fault shows only as one sample's terms in a dump record, which the record's mantissas hide at a large exponent, so the run does not show it after every release that meets it.
 
 Four checks follow the changes to the carrier measurement, to ``rst_smp_n``, to a phase move while ``rst_core_n`` is held and to the crossings from ``clk_core`` in simulation, and each fails on the RTL of commit ``ccbed67`` (Testbench cases). In ``nominal`` two slaves of partition 0 carry a carrier that does not turn, and the combiner entry of slave 2 then holds a ``corr_carrier`` 4,796 LSB (26.3 degrees) from the model. That RTL takes the table entry from the octant of the NCO phase without the residue, so the records of every case differ from the model as well. In ``resets`` and ``track_armed`` the ``SLAVE_STATUS`` reads after ``rst_smp_n`` find the slaves still running, and the corrections after the reset in mid-traffic of ``resets`` come at other samples. In ``div_sync`` the register map read after a move under ``rst_core_n`` gives ``CONTROL`` 5 instead of 0. The exact ``SLOTS_SERVED`` reads of ``resets`` and ``div_sync`` return ``CORRELATORS`` more than the count before the ``clk_loop`` edge that takes them when the ``clk_core`` root's delay cell adds no scheduling step. The partition's sign-off levels run ``psync`` beside the partition, so they load the same delay cell model as the top's. After the reset in mid-traffic of ``resets`` each slave skips one dump, so the ``corr_freq`` of its first correction spans the seven master epochs since its last dump before the reset (finding C2 of the design review).
+
+Sign-off's gate-level run of the synthesized top, with the partitions as RTL, failed ``div_sync``, ``nominal`` and ``history_wait`` from some random starts, while every start of the RTL passed. Synthesis maps a plain buffer in ``u_canceller`` to the delay cell ``sg13g2_dlygate4sd2_1``, whose input there stays constant after reset, and the model then followed only changes of its input, so its output kept a random initial value in eight bits of the canceller's error terms (finding C12 of the design review). The model now takes its input's value at the start as well (Test clocks), and ``make delay-cell-sim`` fails on the previous model. The divider counter and its copy could power up with different counts, and the first ``div_sync`` was then judged on the copy (finding C13); ``make divider-sim`` starts the RTL from them 2 apart and fails on the RTL of commit ``5eb060f``.
 
 Bench run ``nominal`` holds eight measurements to the carrier of their signal within 1 degree (Testbench cases): still carriers with the NCO at phase 0 and with the NCO standing near half a cycle, one of them measured over a single slot of 260 samples, and a carrier turning with its NCO at ``CARRIER_BASE`` 0x10000000 (finding C10 of the design review). The generator refuses the case otherwise. The model measured them within 0.34, 0.83 and 0.55 degree at 3, 4 and 5 correlators. With the entry taken as ``x[11:9]``, the NCO phase without the residue, every one of them misses at every size, by 25.8 to 26.9 degrees at phase 0, 23.3 to 24.6 degrees near half a cycle and 10.9 to 11.1 degrees at 0x10000000.
 
