@@ -167,6 +167,11 @@ if {$mode eq "flow"} {
   # cells took (flat setup -0.212 ns at slow, own check of the clean run of 00d421d), so the flow's repair keeps
   # every top net within the tables
   set_max_transition 0.6 [current_design]
+  # the partitions' timing views give each input's setup as one figure, taken at an ideal input slew; on the
+  # scan_in paths, which pass three delay cells inside the partition, it read 0.396 ns less than the flattened
+  # design took (top +0.358 ns, flat -0.038 ns at slow, u_track0/scan_in[1], build of b615106), so the flow
+  # times those inputs 0.6 ns tighter than their budget
+  set_input_delay {*}$core_outside -max 2.6 [get_ports scan_in*]
   set_input_delay {*}$core_outside -max 2.0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
   # scan_en changes only between shift bursts and no sign-off mode times it, so repair leaves its hold alone;
