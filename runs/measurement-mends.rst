@@ -118,9 +118,9 @@ The top's sign-off ran from ``ea5657b`` on that build (``make signoff-top THREAD
     flat_timing: FAIL func slow: setup WNS -0.212 TNS -0.212 ns (1 failing, limit 0.0), hold WNS 0.189 TNS 0.000 ns (0 failing, limit 0.0)
     flat_timing: PASS func fast: setup WNS 2.599 TNS 0.000 ns (0 failing, limit 0.0), hold WNS 0.016 TNS 0.000 ns (0 failing, limit 0.0)
 
-The gate-level failures come from one of the bench's random starts of the synthesized top, which reads the partition as RTL. The same binary passes ``history_wait`` from starts 4, 5 and 6, from all ones and on the routed netlist from every start, and the partition's own gate-level runs pass. In ``history_wait`` the combiner entry read at sample 15,441 holds a ``corr_carrier`` 1,192 LSB from the model's. Some state that survives the resets differs in that start; it was not found in this session.
+The gate-level failures come from one of the bench's random starts of the synthesized top, which reads the partition as RTL. The same binary passes ``history_wait`` from starts 4, 5 and 6, from all ones and on the routed netlist from every start, and the partition's own gate-level runs pass. In ``history_wait`` the combiner entry read at sample 15,441 holds a ``corr_carrier`` 1,192 LSB from the model's. The cause, the delay cell's simulation model where synthesis uses the cell as a buffer, is in the run record *Sign-off of the mended build*.
 
-The flat setup miss is a recovery check: ``rst_core_n`` from its synchronizer in the hub reaches ``u_track2``'s correlator accumulators 0.212 ns late at slow, the partition alone having met its 4.0 ns input budget for that pin. The top's latest sinks, ``clk_loop`` registers in ``u_clkgen`` and ``u_regport``, are 3.009 ns from the pin against 3.0 ns; the top's tree pads each branch to its target mean, and these sit 0.5 ns above it. The partition's start utilization follows from the mends' 9,000 um2 in an outline fixed at RTL freeze. None of the four was changed in this session.
+The flat setup miss is at the scan input (``SCD``) of ``u_track3/u_history/records[151]``, the first register of a chain, from the port ``scan_in[17]``: the top's 0.89 pF net reaches the partition pin with a 1.85 ns slew, and the partition's delay cells behind it then take 0.8 ns more than the view's setup figure allows for, a single value taken at an ideal input slew. The top's latest sinks, ``clk_loop`` registers in ``u_clkgen`` and ``u_regport``, are 3.009 ns from the pin against 3.0 ns; the top's tree pads each branch to its target mean, and these sit 0.5 ns above it. The partition's start utilization follows from the mends' 9,000 um2 in an outline fixed at RTL freeze. None of the four was changed in this session.
 
 .. list-table::
    :header-rows: 1

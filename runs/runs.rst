@@ -463,7 +463,7 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - ``3ca7d7b``
      - ``psync``
      - full sign-off run (FAIL: ``gatesim``, synthesized top from one random start); own checks fail ``flat-timing``, ``clock-report``, ``utilization``
-     - +0.599 ns top (slow); flat -0.212 ns (one recovery endpoint)
+     - +0.599 ns top (slow); flat -0.212 ns (one endpoint, ``scan_in[17]`` to a chain's first register in ``u_track3``)
      - flat -0.212 ns
      - +0.078 ns top; flat +0.016 ns (fast)
      - 0 at global route
