@@ -1,19 +1,19 @@
 name,figure,value
 psync,bench_correction_latency_loop_edges,11
 psync,bench_slave_update_pct,100
-psync,cell_area_um2,197722
+psync,cell_area_um2,212864
 psync,core_area_um2,7.5748e+06
 psync,die_area_um2,7.69296e+06
-psync,excepted_endpoints,28
+psync,excepted_endpoints,26
 psync,exceptions,10
-psync,hold_slack_ns,0.078271
+psync,hold_slack_ns,0.118133
 psync,max_delays_ns,12.5
 psync,period_ns,7.5193
-psync,power_mw,198.739
-psync,setup_slack_ns,0.599317
-psync,synth_cells,11413
-psync,timed_endpoints,6052
-psync,wire_length_um,1.16084e+06
+psync,power_mw,198.71
+psync,setup_slack_ns,0.609983
+psync,synth_cells,11583
+psync,timed_endpoints,6051
+psync,wire_length_um,1.15205e+06
 psync_c5,bench_correction_latency_loop_edges,11
 psync_c5,bench_slave_update_pct,100
 psync_c5,cell_area_um2,218918
