@@ -3,7 +3,7 @@ sorgue-psync integration notes
 
 ``psync`` is a hard block of 2,599.20 um by 2,959.74 um on IHP SG13G2. It sits between the RF front end on its west edge and the transmit modulator on its east edge, and it is reached from the control processor through its north edge. The block takes ``clk_core`` at 132.99 MHz from the chip's PLL and divides it into ``clk_smp`` and ``clk_loop`` itself. The front-end and modulator dividers must follow the same phase rule from the same ``div_sync``. These notes give what the chip must provide at the block's boundary. The function, the registers and the handshakes are specified in the specification and in the interface specification.
 
-Release 1.2 signs the block off at three correlators, and every layout figure below names the run that produced it. The derivative at five correlators is described in its own section near the end, and is not signed off.
+Release 1.4 signs the block off at three correlators, with the mended RTL, and every layout figure below names the run that produced it; figures named from the clean run of ``9fe9620`` are of release 1.2, whose RTL preceded the mends. The derivative at five correlators is described in its own section near the end, and is not signed off.
 
 Outline
 -------
@@ -185,9 +185,9 @@ Insertion is measured from the block's ``clk_core`` pin, with the 5% late derate
    * - skew between ``clk_core`` and divided-clock sinks on every crossing pair
      - 0.8 ns
 
-The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``), and to 2.92 ns on ``clk_loop`` (``TOP_LOOP_LATENCY``), whose tree extracts about 0.1 ns faster than estimated. The top's ``clk_smp`` tree extracts faster too; its sinks end 0.357 ns before the latest partition sink at slow, within the 0.8 ns allowed across the hierarchy. The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends. A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
+The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``), and to 2.88 ns on ``clk_loop`` (``TOP_LOOP_LATENCY``), whose tree extracts about 0.1 ns faster than estimated. The top's ``clk_smp`` tree extracts faster too; its sinks end 0.328 ns before the latest partition sink at slow in release 1.4, within the 0.8 ns allowed across the hierarchy. The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends. A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
 
-.. list-table:: Latest arrival from the ``clk_core`` pin (ns), flat design, extracted parasitics, clean ``make signoff`` of commit ``9fe9620``, ``make clock-report``
+.. list-table:: Latest arrival from the ``clk_core`` pin (ns), register and SRAM clock pins, flat design, extracted parasitics, release 1.4 (clean ``make signoff`` of commit ``b615106``, top from ``cc70ce1``), ``make clock-report``
    :header-rows: 1
 
    * - clock
@@ -196,27 +196,27 @@ The top's tree script builds the mean of the top sinks to 2.8 ns at the slow cor
      - partition sinks, slow
      - partition sinks, fast
    * - ``clk_core``
-     - 2.884
-     - 1.221
-     - 3.110
-     - 1.397
+     - 2.904
+     - 1.230
+     - 3.040
+     - 1.377
    * - ``clk_smp``
-     - 2.849
-     - 1.209
-     - 3.137
-     - 1.328
+     - 2.848
+     - 1.223
+     - 3.025
+     - 1.309
    * - ``clk_loop``
-     - 2.895
-     - 1.235
-     - 3.140
-     - 1.374
+     - 2.940
+     - 1.267
+     - 3.118
+     - 1.396
    * - cap
      - 3.0
      - 3.0
      - 5.1
      - 5.1
 
-The same report gave 0.275 ns of skew within a level, 0.357 ns across the hierarchy and 0.231 ns on crossing pairs at the slow corner (0.164, 0.187 and 0.107 ns at fast). These figures are of register clock pins alone: the report of that run listed the SRAM clock pins apart and left register-to-SRAM pairs out of the crossing figure. The report now counts them. On the mended build (clean run of ``00d421d``, not signed off) it read, with the 19 SRAM clock pins among the sinks, 3.009 ns at the latest top sink and 3.268 ns at the latest partition sink, 0.240 ns of skew within a level, 0.554 ns across the hierarchy and 0.298 ns on crossing pairs at slow (1.293, 1.447, 0.172, 0.245 and 0.198 ns at fast); the top's latest sink is 0.009 ns over the 3.0 ns cap. The latest top sink leaves 0.105 ns below the 3.0 ns cap at slow. Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The front-end and modulator dividers and their port registers should be built to the same arrivals, so that the mean arrivals that the west and east budgets count from agree across the boundary.
+The same report gave 0.256 ns of skew within a level, 0.343 ns across the hierarchy and 0.222 ns on crossing pairs at the slow corner (0.167, 0.219 and 0.154 ns at fast), with the 19 SRAM clock pins among the sinks and register-to-SRAM pairs among the crossing pairs. The latest top sink leaves 0.060 ns below the 3.0 ns cap at slow. Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The front-end and modulator dividers and their port registers should be built to the same arrivals, so that the mean arrivals that the west and east budgets count from agree across the boundary.
 
 Port budgets
 ------------
@@ -418,19 +418,19 @@ The figures below come from the sign-off runs named, with the activity of the be
      - limit per rail
      - sign-off run
    * - ``psync`` (whole block)
-     - 183.3 mW
-     - 0.302%
-     - 0.269%
+     - 198.7 mW
+     - 0.328%
+     - 0.292%
      - 1.0%
-     - clean ``make signoff`` of ``9fe9620``
+     - release 1.4 (clean ``make signoff`` of ``b615106``, top from ``cc70ce1``)
    * - ``psync_track`` (each of four)
-     - 44.3 mW
-     - 0.095%
-     - 0.101%
+     - 48.2 mW
+     - 0.087%
+     - 0.100%
      - 2.0%
-     - clean ``make signoff`` of ``9fe9620``
+     - release 1.4 (clean ``make signoff`` of ``b615106``)
 
-The two levels add to 0.397% on ``VDD`` and 0.370% on ``VSS``, against 3% per rail.
+The two levels add to 0.415% on ``VDD`` and 0.392% on ``VSS``, against 3% per rail.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -593,14 +593,14 @@ Every top port keeps its name, width and edge. ``ID`` reads 0x50530405, and the 
 
 At fast the latest top sink is 1.217 ns and the latest partition sink 1.757 ns, with 0.639 ns across the hierarchy. The top's ``clk_core`` sinks are built to about 2.7 ns at slow, so a neighbour's port registers should be built near that arrival, as for the released block.
 
-The derivative draws 298.6 mW at the workload, 73.1 mW in each partition, against 183.3 mW for the released block. The worst static drop is 0.145% inside a partition and 0.464% at the top, with the same feed points at the TopMetal2 strap ends (``signoff/psync_c5.feed.toml``, ``signoff/psync_track_c5.feed.toml``). A chip that feeds the straps elsewhere changes the top's figure.
+The derivative draws 298.6 mW at the workload, 73.1 mW in each partition, against 183.3 mW for release 1.2 at three correlators, whose RTL it shares. The worst static drop is 0.145% inside a partition and 0.464% at the top, with the same feed points at the TopMetal2 strap ends (``signoff/psync_c5.feed.toml``, ``signoff/psync_track_c5.feed.toml``). A chip that feeds the straps elsewhere changes the top's figure.
 
 Its hand-off files are in ``handoff/c5``: the partition's abstract and timing views at three corners, and the top's constraints for both modes. The layouts are built by ``make signoff-c5``.
 
 Known limitations
 -----------------
 
-- Both sign-off runs of the clean ``make signoff`` of commit ``9fe9620`` end ``SIGNOFF PASS``, and every one of the project's own checks passes. Flat hold at fast has +0.001 ns, at the lower history SRAM's data pins inside the partitions, and flat setup at slow +0.064 ns, on ``clk_loop`` to ``clk_core`` crossings inside the partitions.
+- Both sign-off runs of release 1.4 end ``SIGNOFF PASS``, and every one of the project's own checks passes but the partition's start utilization (54.12% of the outline fixed at RTL freeze, against 53% within 1 point). Flat setup at slow has +0.002 ns inside the partitions (a slave's ``code_rate`` to its ``chip_index``) and +0.259 ns across their edges; flat hold at fast +0.016 ns.
 - The engineering-change stage (``make flow-top-eco``) takes its targets from its own extraction of the routed top, repairs them in up to three rounds and stops when one remains after the third. That extraction is nominal, so a pin counts as a target once its load or slew times 1.15 reaches its limit.
 - The partition has 39,124 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
 - The block is signed off at ``CORRELATORS`` = 3. At 4 the testbench passes three short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists. At 5 the derivative is built and signed off as its own levels, and misses skew across the hierarchy and flat timing at slow (section *Derivative at five correlators*).

@@ -376,12 +376,12 @@ The static drop is fed at the TopMetal2 strap ends and the partitions' pin cross
 Flat timing margins
 ~~~~~~~~~~~~~~~~~~~
 
-In the clean ``make signoff`` of commit ``9fe9620`` flat timing passes with little hold margin, +0.001 ns at fast in both modes. The path runs from ``u_history/records[132]`` to the lower history SRAM's ``A_DIN[4]`` in three partitions, a pin whose delay cells were cut by the setup room at it, and the partition alone reads +0.021 ns there. Flat setup at slow is +0.064 ns, from ``u_cfg/code_base[2]`` (``clk_loop``) to a slave's ``code_rate[31]`` (``clk_core``). A partition change that moves these paths is checked flat again.
+In release 1.4 (clean ``make signoff`` of commit ``b615106``, top from ``cc70ce1``) flat setup at slow is +0.002 ns, inside three partitions from a slave's ``code_rate[1]`` to its ``chip_index[6]``, and +0.259 ns across the partition edges; flat hold at fast is +0.016 ns. The partition's timing views give each input's setup as one figure at an ideal input slew, which read 0.396 ns optimistic against the flattened design on the ``scan_in`` paths through the partition's delay cells, so the top's flow times those inputs 0.6 ns tighter than their budget and caps every slew at 0.6 ns (run record *Sign-off of the mended build*). In release 1.2 (clean run of ``9fe9620``) flat hold at fast was +0.001 ns at the lower history SRAM's ``A_DIN[4]`` and flat setup at slow +0.064 ns. A partition change that moves these paths is checked flat again.
 
 Hold-buffer count
 ~~~~~~~~~~~~~~~~~
 
-``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. In the clean runs of ``2a66fcb`` and ``9fe9620`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, partition before top).
+``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. A top of ``b615106`` built on the partition of the clean run of ``00d421d`` failed it in the same way (907 named, 899 logged: global route's first hold pass ended between two printed rows of its table, 80 against 72). In the clean runs of ``2a66fcb``, ``9fe9620`` and ``b615106`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, 530 and 530, 869 and 869 in the third, partition before top).
 
 Engineering-change stage
 ~~~~~~~~~~~~~~~~~~~~~~~~

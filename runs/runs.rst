@@ -470,5 +470,38 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - DRC and LVS clean
      - 11,413 synthesized
      - 197,722 um2 cells
+   * - top rebuilt from synthesis on a copy of that build's partition, ``THREADS=6`` (run record *Sign-off of the mended build*)
+     - ``b615106``
+     - ``psync``
+     - full sign-off run (FAIL: ``gatesim`` on a pending row that no longer failed, ``rebuilt`` and ``levels`` for want of the hand-off views and a partition run of that commit, ``record``); an earlier ``--only gatesim`` run on its synthesized top with the edge-only delay cell model failed from two random starts; own checks fail ``flat-timing``, ``hold-buffers`` (907 named, 899 in the logs), ``utilization``
+     - +0.358 ns top (slow); flat -0.038 ns (``scan_in[5]`` to a chain's first register in ``u_track0``)
+     - flat -0.038 ns
+     - +0.107 ns top (fast); flat +0.016 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 11,583 synthesized
+     - 212,702 um2 cells
+   * - ``make signoff``, clean checkout, top from ``cc70ce1``, top sign-off again from ``d6ffe5f`` (release notes *Release 1.4*)
+     - ``b615106``
+     - ``psync_track``
+     - full sign-off run (PASS, 29 passed), ECO stage as in the run of ``00d421d``
+     - +0.220 ns
+     - 0
+     - +0.040 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 42,831 synthesized
+     - 790,280 um2 cells, start 54.12%
+   * - same run
+     - ``cc70ce1``
+     - ``psync``
+     - full sign-off run (PASS, 32 passed, after a stale pending row was removed); own checks fail ``utilization`` alone
+     - +0.610 ns top (slow); flat +0.002 ns
+     - 0
+     - +0.118 ns top; flat +0.016 ns (fast)
+     - 0 at global route
+     - DRC and LVS clean
+     - 11,583 synthesized
+     - 212,864 um2 cells
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

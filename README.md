@@ -2,37 +2,41 @@
 
 sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP SG13G2. It removes the master's own emission from the front end's 12-bit I/Q samples with a two-tap adaptive canceller, tracks the code and carrier of every slave pseudolite in four hardened tracking partitions, and sends a correction word for each slave to the transmit modulator after every code epoch. `clk_core` runs at 132.99 MHz, with `clk_smp` and `clk_loop` divided by 2 and 4 on the block.
 
-<img src="runs/images/psync_mended_routed.png" width="300" alt="routed top level">
+<img src="runs/images/psync_signoff_routed.png" width="300" alt="routed top level">
 
-The routed top of the mended build (clean `make signoff` of `00d421d`, top from global route on at `3ca7d7b`).
+The routed top of release 1.4 (clean `make signoff` of `b615106`, top from `cc70ce1`).
 
-## Mended build (not signed off)
+## Release 1.4 (mended RTL)
 
 Five defects of release 1.2 were mended in the RTL and the checks, and the bench has a case for each that fails on the released RTL (`ccbed67`) and passes now (specification, *Verification*):
 
 - The carrier wipe-off now follows each slave's NCO phase by error feedback over the table entries, so `corr_carrier` is within about 1 degree of the signal whether or not its carrier turns (it was up to 26.6 degrees off for a still carrier).
 - `rst_smp_n` alone, and a `div_sync` phase move, return every slave to idle; enabled slaves start again after the next master epoch.
 - A phase move while `rst_core_n` is held now resets both divided domains.
-- The `clk_core` root's delay cell is one scheduling step in simulation (`tb/delay_cell.sv`), so `clk_core` to `clk_smp` and `clk_loop` transfers simulate as the hardware behaves.
+- The `clk_core` root's delay cell is one scheduling step in simulation (`tb/delay_cell.sv`), so `clk_core` to `clk_smp` and `clk_loop` transfers simulate as the hardware behaves; the model also gives a tied input to its output, where synthesis uses the cell as a buffer.
 - `make clock-report` judges the SRAM clock pins as sinks and their ports in the crossing pairs.
 
-The design review's section *Review of the measurement and reset mends* covers these changes. The interface and specification also state eight behaviours that they left out before.
+The divider counter now takes its next count from its copy on the balanced tree, so the two cannot power up apart (design review C13). The design review's sections *Review of the measurement and reset mends* and *Findings from the sign-off of the mended build* cover these changes. The interface and specification also state eight behaviours that they left out before.
 
-The mended build is laid out but not signed off (run record *Carrier wipe-off and reset mends*). Its figures come from the clean `make signoff` of `00d421d`: the partition's new setup ECO stage (`make flow-track-eco`) and its sign-off from `bfec9c9` and `d8d44b8`, and the top from global route on from `3ca7d7b` (the north hold cells moved off the channel's mouth), its sign-off and the own checks from `ea5657b`, all on that build.
+Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `b615106` with an empty build folder (run record *Sign-off of the mended build*). The checkout was moved forward before the partition's sign-off, changing no file that the partition's steps read, and the top was built from synthesis at `cc70ce1`, whose flow times the `scan_in` inputs 0.6 ns tighter. The top's sign-off ran again on that build from `d6ffe5f`, once a pending row that no longer failed was removed. Both levels end `SIGNOFF PASS` (29 and 32 passed); every own check passes but the partition's start utilization.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS psync_track` (29 passed); `SIGNOFF FAIL psync` (31 passed, `gatesim` failed, now in `signoff/pending`) | sign-off |
-| setup, slow | at least 0 ns | partition +0.220 ns, top +0.599 ns; **flat -0.212 ns** (one `rst_core_n` recovery endpoint in `u_track2`) | sign-off, `flat-timing` |
-| hold, fast | at least 0 ns | partition +0.040 ns, top +0.078 ns, flat +0.016 ns | sign-off, `flat-timing` |
-| insertion, slow (register and SRAM clock pins) | 3.0 ns top, 5.1 ns partition | **3.009 ns top** (`clk_loop`, `u_regport` and `u_clkgen`), 3.268 ns partition (1.293 and 1.447 ns fast) | `clock-report` |
-| skew in a level, across the hierarchy, crossing pairs, slow | 0.6, 0.8, 0.8 ns | 0.240, 0.554, 0.298 ns with 19 SRAM clock pins among the sinks (0.172, 0.245, 0.198 ns fast) | `clock-report` |
-| hold buffers | under 8% of cell area | 1.05% partition, 6.72% top | `hold-buffers` |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS psync_track` (29 passed), `SIGNOFF PASS psync` (32 passed) | sign-off |
+| setup, slow | at least 0 ns | partition +0.220 ns, top +0.610 ns, flat +0.002 ns (inside the partitions; +0.259 ns across their edges) | sign-off, `flat-timing` |
+| hold, fast | at least 0 ns | partition +0.040 ns, top +0.118 ns, flat +0.016 ns | sign-off, `flat-timing` |
+| insertion, slow (register and SRAM clock pins) | 3.0 ns top, 5.1 ns partition | 2.940 ns top, 3.118 ns partition (1.267 and 1.396 ns fast) | `clock-report` |
+| skew in a level, across the hierarchy, crossing pairs, slow | 0.6, 0.8, 0.8 ns | 0.256, 0.343, 0.222 ns with 19 SRAM clock pins among the sinks (0.167, 0.219, 0.154 ns fast) | `clock-report` |
+| hold buffers | under 8% of cell area | 1.05% partition, 6.33% top | `hold-buffers` |
+| static drop, partition | 2.0% | `VDD` 0.087%, `VSS` 0.100% | sign-off |
+| DRC, LVS, antennas, routing | no marker | clean at both levels | sign-off |
 | partition utilization | 53% at start | **54.12%** at floorplan, 62.07% routed | `utilization` |
-| divider, four-state reset, scan shift | as released | pass on RTL and the routed netlists; 20 chains | own simulations |
+| delay cell model, divider, four-state reset, scan shift | as specified | pass on RTL and the routed netlists; 20 chains of 244 to 1,358 | own simulations |
+| slave update rate, correction latency | 100%, 14 `clk_loop` cycles | 100.00%, 11 cycles | bench run `workload` |
+| coverage, lines and branches | 90% | partition 99.15% and 98.98% | sign-off |
 | power at the workload | none | 48.2 mW a partition, 198.7 mW the block | sign-off |
 
-## Results of release 1.2 (released RTL)
+## Results of release 1.2 (RTL before the mends)
 
 Every figure is from the clean `make signoff` of commit `9fe9620` (fresh clone, empty build folder) by the sign-off command on extracted parasitics or the own check named. It ends `SIGNOFF PASS psync_track` (29 passed), `SIGNOFF PASS psync` (32 passed) and `signoff: 11 passed, 0 failed`. The release runs on its build (`signoff run ... --release`) end `SIGNOFF PASS` at both levels (30 and 33 passed).
 
@@ -60,7 +64,7 @@ Every figure is from the clean `make signoff` of commit `9fe9620` (fresh clone, 
 
 ## Derivative at five correlators (release 1.3, not signed off)
 
-The derivative's layout below is of the RTL before the mends. `make signoff-c5` builds the block at `CORRELATORS` = 5 (40 slaves, 512-deep histories) into its own folders, as the levels `psync_c5` and `psync_track_c5`; `make signoff` still builds release 1.2, whose databases are unchanged (clean run of `e9692ef`, same checksums). The layout figures are from the clean build of `b6e05fc` (fresh clone, empty build folder); its sign-off runs and own checks were run again on that build from commits `3e423da` (partition) and `9deea02` (top, own checks), whose bench and own checks read the derivative's sizes (`doc/release-1.3.rst`). Both levels end `SIGNOFF OPEN`. The partition's only open check is `size`, because the derivative's locked limits plan no cell count, and the top is open on `size` and on `levels`, which follows the partition.
+The derivative's layout below is of the RTL before the mends. `make signoff-c5` builds the block at `CORRELATORS` = 5 (40 slaves, 512-deep histories) into its own folders, as the levels `psync_c5` and `psync_track_c5`, while `make signoff` builds the block at three correlators (release 1.4). The layout figures are from the clean build of `b6e05fc` (fresh clone, empty build folder); its sign-off runs and own checks were run again on that build from commits `3e423da` (partition) and `9deea02` (top, own checks), whose bench and own checks read the derivative's sizes (release notes *Release 1.3*). Both levels end `SIGNOFF OPEN`. The partition's only open check is `size`, because the derivative's locked limits plan no cell count, and the top is open on `size` and on `levels`, which follows the partition.
 
 <img src="runs/images/psync_c5_routed.png" width="300" alt="routed top level at five correlators">
 
@@ -84,24 +88,18 @@ The misses in bold come from the longer clock reach of the larger die (run recor
 
 ## Closed and open
 
-Every check of the release 1.2 run passes, on the released RTL. The mended build misses (`signoff/pending`):
+Release 1.4 signs off at both levels, and every own check passes but one. Open, with figures from the release 1.4 run unless another is named:
 
-- the synthesized top's gate-level bench from one random start (`psync:gatesim`), whose cause was not found;
-- flat setup by 0.212 ns on one `rst_core_n` recovery path into `u_track2` (`flat_timing`);
-- the top insertion cap by 0.009 ns at slow on `clk_loop` registers (`clock_report`);
-- the partition's start utilization, 54.12% against 53% within 1 point, since the mends add about 9,000 um2 to the outline fixed at RTL freeze (`utilization`).
+- The partition starts at 54.12% of its outline against 53% within 1 point, since the mends add about 9,000 um2 to the outline fixed at RTL freeze (`signoff/pending`, `utilization`; 53.88% by the outline script's measure, which the CI floorplan check reads).
 - Review findings C2 (a restarted slave's first `corr_freq` spans the epochs it missed) and C6 (a window closed for a whole code period drives the carrier loop) are described, not changed.
-
-Open items of release 1.2, with figures from its run unless another is named:
-
-- The partition has 39,124 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
+- The partition has 39,124 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against 2,120 x 2,460 um (`signoff/pending`, `cell_count`; release 1.2's count).
+- The partition timing views give each input's setup as one figure at an ideal input slew. On the `scan_in` paths it read 0.396 ns optimistic against the flattened design, and the top's flow times those inputs 0.6 ns tighter to cover it; flat setup across the partition edges is +0.259 ns, and inside the partitions +0.002 ns.
 - At `CORRELATORS` = 4 only `make bench-sizes` has run (three short cases).
-- Derivative at 5 (`signoff/pending`): skew across the hierarchy 1.318 ns and on a crossing pair 0.892 ns at slow (`clock_report_c5`), flat setup -0.469 ns at slow and hold -0.016 ns at fast (`flat_timing_c5`), the partition's hold-buffer count 560 against 549 logged (`hold_buffers_c5`), and `size` at both levels, which needs a planned cell count that the locked limits do not give. Two flow attempts at the clock reach, and two at the trunk and the partition tree, did not close it (run record *Clock plan at five correlators*).
-- Flat timing passes with little margin, hold +0.001 ns at fast and setup +0.064 ns at slow.
+- Derivative at 5 (`signoff/pending`), whose layout is of the RTL before the mends: skew across the hierarchy 1.318 ns and on a crossing pair 0.892 ns at slow (`clock_report_c5`), flat setup -0.469 ns at slow and hold -0.016 ns at fast (`flat_timing_c5`), the partition's hold-buffer count 560 against 549 logged (`hold_buffers_c5`), and `size` at both levels, which needs a planned cell count that the locked limits do not give. Two flow attempts at the clock reach, and two at the trunk and the partition tree, did not close it (run record *Clock plan at five correlators*).
 - The partition's sign-off keeps `sg13g2_buf_4` on its clock pins, and its insertion alone includes that cell.
-- Mutants survive that no port shows (top 29 of 30 and 18 of 20 caught on `3273cfd`, partition 27 of 30 and 19 of 20 on `02aa5dc`), and one was not simulated in shift mode.
+- Mutants survive that no port shows (partition 27 of 30 and 19 of 20 caught in the release 1.4 run).
 - The ECO stage's third round has not been seen to run. Its targets come from its nominal extraction times 1.15, a factor resting on two clean runs.
-- The hold-buffer check can undercount from the flow logs, as at the top in the clean run of `3fe2498` (653 named, 643 logged).
+- The hold-buffer check can undercount from the flow logs: the top of `b615106` built on the partition of the clean run of `00d421d` had 907 hold cells named and 899 counted, where global route's first hold pass ended between two printed rows of its table.
 - The faults of the scan, floorplan, stage gate and clock-report checks are not sign-off `[[fault]]` entries, and flat timing has no planted fault.
 - The divider RTL simulation stubs the partitions, and the four-state one runs on Yosys's elaboration, since Icarus cannot read the partition RTL. `clock-report` insertion includes the pin's input driver (0.23 to 0.26 ns, slow).
 - The flat checks need the top's sign-off `timing` folder. `[[rebuilt]]` does not compare the committed hand-off constraints.
@@ -117,7 +115,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts (`$FLOW
 - `make ci` runs the tests and ends `ci: N passed, N failed`. `.ci/run` installs what is missing and calls it.
 - `make signoff-c5` does the same for the derivative at five correlators (`make signoff CORRELATORS=5`), into `build/flow/c5`, `build/signoff/psync*_c5` and `build/checks_c5`.
 - `make signoff` builds both levels to GDS, runs the sign-off command on each, then the own checks, and ends `signoff: N passed, N failed` (1 h 40 min for `9fe9620` at `NUM_CORES=6 THREADS=8`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, outside CI only.
-- Own checks: `make flat-timing`, `clock-report`, `hold-buffers`, `utilization`, `divider-sim`, `divider-sim-netlist`, `reset-sim`, `reset-sim-netlist`, `scan-sim`.
+- Own checks: `make flat-timing`, `clock-report`, `hold-buffers`, `utilization`, `delay-cell-sim`, `divider-sim`, `divider-sim-netlist`, `reset-sim`, `reset-sim-netlist`, `scan-sim`.
 - Other targets: `make flow-track-eco` (the partition's setup ECO stage, part of `make signoff`), `make bench`, `bench-c5`, `check-floorplan-early-c5`, `mutants`, `bench-sizes`, `cases`, `flow-track-gds`, `flow-top-gds`, `flow-top-eco`, `flat-gds`, `feed-points`, `handoff-views`, `handoff`. Results go to `build/flow/$(FLOW_RUN)`, `main` by default.
 
 The define `CORRELATORS` (`-DCORRELATORS=5`) builds the RTL at 4 or 5, and without it at 3 (24 slaves), the signed-off value set from the first synthesis count.
