@@ -42,10 +42,10 @@ Runs
      - ``SIGNOFF PASS psync``, 32 passed
    * - partition release
      - ``signoff run signoff/psync_track.toml --release -D run=main`` on that build from ``40d8f80``
-     - RELEASE_TRACK
+     - ``SIGNOFF PASS psync_track``, 30 passed
    * - top release
      - ``signoff run signoff/psync.toml --release -D run=main`` on that build from ``40d8f80``
-     - RELEASE_TOP
+     - ``SIGNOFF PASS psync``, 33 passed
 
 The runs are recorded in the run record *Sign-off of the mended build*, and their figures in ``runs/signoff.csv``. The partition's routed database of this build equals that of the clean run of ``00d421d`` (same DEF and netlist).
 

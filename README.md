@@ -18,7 +18,7 @@ Five defects of release 1.2 were mended in the RTL and the checks, and the bench
 
 The divider counter now takes its next count from its copy on the balanced tree, so the two cannot power up apart (design review C13). The design review's sections *Review of the measurement and reset mends* and *Findings from the sign-off of the mended build* cover these changes. The interface and specification also state eight behaviours that they left out before.
 
-Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `b615106` with an empty build folder (run record *Sign-off of the mended build*). The checkout was moved forward before the partition's sign-off, changing no file that the partition's steps read, and the top was built from synthesis at `cc70ce1`, whose flow times the `scan_in` inputs 0.6 ns tighter. The top's sign-off ran again on that build from `d6ffe5f`, once a pending row that no longer failed was removed. Both levels end `SIGNOFF PASS` (29 and 32 passed); every own check passes but the partition's start utilization.
+Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `b615106` with an empty build folder (run record *Sign-off of the mended build*). The checkout was moved forward before the partition's sign-off, changing no file that the partition's steps read, and the top was built from synthesis at `cc70ce1`, whose flow times the `scan_in` inputs 0.6 ns tighter. The top's sign-off ran again on that build from `d6ffe5f`, once a pending row that no longer failed was removed. Both levels end `SIGNOFF PASS` (29 and 32 passed), and so do the release runs on that build (`signoff run ... --release`, 30 and 33 passed); every own check passes but the partition's start utilization.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -122,4 +122,4 @@ The define `CORRELATORS` (`-DCORRELATORS=5`) builds the RTL at 4 or 5, and witho
 
 ## Documents
 
-The documents in `doc/` are the *sorgue-psync specification* (with its Verification section), the *sorgue-psync interface*, the *Design review*, the *sorgue-psync integration notes* and the release notes, with the hand-off checksums in *Release 1.2*. The run records, listed in *Runs*, are in `runs/`.
+The documents in `doc/` are the *sorgue-psync specification* (with its Verification section), the *sorgue-psync interface*, the *Design review*, the *sorgue-psync integration notes* and the release notes, with the hand-off checksums in *Release 1.4*. The run records, listed in *Runs*, are in `runs/`.
