@@ -404,7 +404,7 @@ Bench run ``track_core_release`` (Testbench cases, Partition alone) releases ``r
 
 Four checks follow the changes to the carrier measurement, to ``rst_smp_n``, to a phase move while ``rst_core_n`` is held and to the crossings from ``clk_core`` in simulation, and each fails on the RTL of commit ``ccbed67`` (Testbench cases). In ``nominal`` two slaves of partition 0 carry a carrier that does not turn, and the combiner entry of slave 2 then holds a ``corr_carrier`` 4,796 LSB (26.3 degrees) from the model. That RTL takes the table entry from the octant of the NCO phase without the residue, so the records of every case differ from the model as well. In ``resets`` and ``track_armed`` the ``SLAVE_STATUS`` reads after ``rst_smp_n`` find the slaves still running, and the corrections after the reset in mid-traffic of ``resets`` come at other samples. In ``div_sync`` the register map read after a move under ``rst_core_n`` gives ``CONTROL`` 5 instead of 0. The exact ``SLOTS_SERVED`` reads of ``resets`` and ``div_sync`` return ``CORRELATORS`` more than the count before the ``clk_loop`` edge that takes them when the ``clk_core`` root's delay cell adds no scheduling step. The partition's sign-off levels run ``psync`` beside the partition, so they load the same delay cell model as the top's. After the reset in mid-traffic of ``resets`` each slave skips one dump, so the ``corr_freq`` of its first correction spans the seven master epochs since its last dump before the reset (finding C2 of the design review).
 
-Sign-off's gate-level run of the synthesized top, with the partitions as RTL, failed ``div_sync``, ``nominal`` and ``history_wait`` from some random starts, while every start of the RTL passed. Synthesis maps a plain buffer in ``u_canceller`` to the delay cell ``sg13g2_dlygate4sd2_1``, whose input there stays constant after reset, and the model then followed only changes of its input, so its output kept a random initial value in eight bits of the canceller's error terms (finding C12 of the design review). The model now takes its input's value at the start as well (Test clocks), and ``make delay-cell-sim`` fails on the previous model. The divider counter and its copy could power up with different counts, and the first ``div_sync`` was then judged on the copy (finding C13); ``make divider-sim`` starts the RTL from them 2 apart and fails on the RTL of commit ``5eb060f``.
+Two checks follow design review findings C12 and C13. ``make delay-cell-sim`` holds the delay cell model to a tied input, as where synthesis uses the cell as a buffer, and fails on a model that follows only its input's edges, under which sign-off's gate-level run of the synthesized top failed from random starts. ``make divider-sim`` starts the RTL from a divider counter and copy 2 apart and fails on the RTL of commit ``5eb060f``.
 
 Bench run ``nominal`` holds eight measurements to the carrier of their signal within 1 degree (Testbench cases): still carriers with the NCO at phase 0 and with the NCO standing near half a cycle, one of them measured over a single slot of 260 samples, and a carrier turning with its NCO at ``CARRIER_BASE`` 0x10000000 (finding C10 of the design review). The generator refuses the case otherwise. The model measured them within 0.34, 0.83 and 0.55 degree at 3, 4 and 5 correlators. With the entry taken as ``x[11:9]``, the NCO phase without the residue, every one of them misses at every size, by 25.8 to 26.9 degrees at phase 0, 23.3 to 24.6 degrees near half a cycle and 10.9 to 11.1 degrees at 0x10000000.
 
