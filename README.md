@@ -28,12 +28,13 @@ Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF
 | insertion, slow (register and SRAM clock pins) | 3.0 ns top, 5.1 ns partition | 2.940 ns top, 3.118 ns partition (1.267 and 1.396 ns fast) | `clock-report` |
 | skew in a level, across the hierarchy, crossing pairs, slow | 0.6, 0.8, 0.8 ns | 0.256, 0.343, 0.222 ns with 19 SRAM clock pins among the sinks (0.167, 0.219, 0.154 ns fast) | `clock-report` |
 | hold buffers | under 8% of cell area | 1.05% partition, 6.33% top | `hold-buffers` |
-| static drop, partition | 2.0% | `VDD` 0.087%, `VSS` 0.100% | sign-off |
+| static drop, partition + top | 2.0% + 1.0%, 3% in all | `VDD` 0.087% + 0.328% = 0.415%, `VSS` 0.100% + 0.292% = 0.392% | sign-off |
 | DRC, LVS, antennas, routing | no marker | clean at both levels | sign-off |
 | partition utilization | 53% at start | **54.12%** at floorplan, 62.07% routed | `utilization` |
 | delay cell model, divider, four-state reset, scan shift | as specified | pass on RTL and the routed netlists; 20 chains of 244 to 1,358 | own simulations |
 | slave update rate, correction latency | 100%, 14 `clk_loop` cycles | 100.00%, 11 cycles | bench run `workload` |
-| coverage, lines and branches | 90% | partition 99.15% and 98.98% | sign-off |
+| coverage, lines and branches | 90% | top 99.12% and 98.41%, partition 99.15% and 98.98% | sign-off |
+| mutants caught | none | top 29 of 30 and 18 of 20, partition 27 of 30 and 19 of 20 | sign-off |
 | power at the workload | none | 48.2 mW a partition, 198.7 mW the block | sign-off |
 
 ## Results of release 1.2 (RTL before the mends)
