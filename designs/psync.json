@@ -73,6 +73,7 @@
       "+test=backpressure",
       "+test=collisions",
       "+test=nominal",
+      "+test=carrier_windows",
       "+test=track_drops",
       "+test=history_wait"
     ]

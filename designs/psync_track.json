@@ -79,6 +79,7 @@
       "+test=backpressure",
       "+test=collisions",
       "+test=nominal",
+      "+test=carrier_windows",
       "+test=track_drops",
       "+test=track_armed",
       "+test=track_core_release"

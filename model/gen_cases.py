@@ -709,7 +709,7 @@ def finish(plan, base, length, out, extra=None):
 GAINS = [0x0102, 0x0211, 0x1122, 0x0031]
 TURN = {"workload": 0, "resets": 1, "reset_min": 2, "handshake": 3, "div_sync": 1, "backpressure": 0,
         "collisions": 2, "nominal": 3, "track_drops": 1, "history_wait": 2, "track_armed": 2,
-        "track_core_release": 3}
+        "track_core_release": 3, "carrier_windows": 0}
 CARRIER_BASES = [0, 419430, 0xFFF99999, 123456]
 
 
@@ -1780,6 +1780,68 @@ def case_nominal(out, seed):
     finish(plan, base, length, out, extra=against_signal)
 
 
+def case_carrier_windows(out, seed):
+    """Still carriers measured through short windows of odd length that open in every other slot, so that every
+    window of a slave starts an even number of samples after the last. Each code period accumulates only part of
+    the samples between its restarts."""
+    period = 66495
+    plan = Plan("carrier_windows", period, period, 7000)
+    rng = np.random.default_rng(seed)
+    slot_length = 5
+    slot_count = 256
+
+    # two slaves, with START of either parity, inside and beyond the part of the period that has slots. More
+    # slaves in the same windows leave about a degree of crosstalk in the prompts.
+    starts = {0: 101, 2 * SLAVES + 2: 2002}
+    enabled = sorted(starts)
+    ids = sum((0x80 | ident) << (8 * k) for k, ident in enumerate(enabled))
+    words = {index: ids if index % 2 == 0 else 0 for index in range(slot_count)}
+
+    slaves = []
+    for ident in range(NETWORK):
+        slaves.append({"id": ident, "seed": 1 + ((ident * 389 + 77) % 16382), "start": starts.get(ident, 0),
+                       "delay": 0.25, "phase": float(rng.uniform(0, 1)), "cycles": 0, "amplitude": 40.0,
+                       "loop_en": False})
+    chosen = [slaves[ident] for ident in enabled]
+    base = make_stream(plan, chosen, words, slot_length, slot_count, 2 / 13, seed, noise=6.0,
+                       master_gain=(0.0, 0.0), echo_gain=(0.0, 0.0), master_cycles=0)
+
+    plan.batch(40, plan.preroll - 80)
+    configure(plan, slaves, words, slot_length, slot_count, 1, 0x508, [0] * model.PARTITIONS, None,
+              [0] * model.PARTITIONS, enabled=set(enabled))
+    plan.close()
+    for index in (1, 2):
+        plan.batch(plan.epoch(index) + max(starts.values()) + 100, plan.epoch(index) + 20000)
+        for ident in enabled:
+            read_combiner_entry(plan, ident, index - 1)
+        plan.close()
+
+    length = plan.cursor + 400
+    plan.batch(length - 100, length)
+    plan.op(OP_END)
+    plan.close()
+
+    def against_prompt(plan, block):
+        # the angle of the accumulated samples times their prompt chips, wiped off at the NCO phase itself
+        misses = []
+        worst = 0.0
+        checked = [d for d in block.dumps if d["id"] in starts]
+        assert len(checked) == 2 * len(starts), f"{plan.name}: dumps {[(d['id'], d['sample']) for d in checked]}"
+        for d in checked:
+            truth = (math.atan2(d["exact_prompt"].imag, d["exact_prompt"].real) / (2 * math.pi) * 65536
+                     + (d["carrier_phase"] >> 16))
+            error = ((d["meas_carrier"] - truth + 32768) % 65536 - 32768) * 360 / 65536
+            worst = max(worst, abs(error))
+            if abs(error) > 1.0:
+                misses.append(f"slave {d['id']} measures its carrier {error:+.2f} degrees off at sample "
+                              f"{d['sample']}")
+        if misses:
+            raise SystemExit("\n".join(f"{plan.name}: {m}" for m in misses))
+        plan.notes.append(f"{len(checked)} measurements of slaves {enabled} within {worst:.2f} degrees of their "
+                          "accumulated prompts")
+    finish(plan, base, length, out, extra=against_prompt)
+
+
 def case_history_wait(out, seed):
     """Combiner history word 0 reads timed across the combiner takes: in the first round of dumps, whose first
     measurements form no correction, and in the second while corr_ready is held low, so that the correction
@@ -2438,6 +2500,7 @@ CASES = {
     "backpressure": case_backpressure,
     "collisions": case_collisions,
     "nominal": case_nominal,
+    "carrier_windows": case_carrier_windows,
     "track_drops": case_track_drops,
     "history_wait": case_history_wait,
     "track_armed": case_track_armed,
@@ -2446,6 +2509,7 @@ CASES = {
 
 SIZE_CASES = {
     "nominal": case_nominal,
+    "carrier_windows": case_carrier_windows,
     "registers": case_registers,
     "collisions": case_collisions,
 }

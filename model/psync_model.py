@@ -1,4 +1,5 @@
 import bisect
+import math
 import os
 import re
 from functools import lru_cache
@@ -194,15 +195,20 @@ def wipe_step(phase, residue):
 WIPE_FEEDBACK = [int(-wipe_step(target, 0)[1]) & 0xFFF for target in range(4096)]
 
 
-def wipe_entries(phase):
+def wipe_entries(phase, window=None):
     """Table entries of a run of samples from a start or dump sample, where the residue is 0, for the NCO phases
-    carrier_phase[31:20]. Every sample steps the residue, whether the window is open or not."""
+    carrier_phase[31:20]. A sample steps the residue only with its window open, since only those are accumulated."""
+    phases = np.asarray(phase, dtype=np.int64).tolist()
+    opened = [True] * len(phases) if window is None else np.asarray(window, dtype=bool).tolist()
     targets = []
     feedback = 0
-    for x in np.asarray(phase, dtype=np.int64).tolist():
+    for x, open_ in zip(phases, opened):
         target = (x + feedback) & 0xFFF
         targets.append(target)
-        feedback = WIPE_FEEDBACK[target]
+        if open_:
+            feedback = WIPE_FEEDBACK[target]
+        else:
+            feedback = (target - x) & 0xFFF
     return np.array(targets, dtype=np.int64) >> 9
 
 
@@ -635,12 +641,12 @@ class Block:
                 phase = total & MASK32
                 upper = (phase >> 31).astype(bool)
                 carrier = (carrier_phase + carrier_rate * offsets) & MASK32
-                q = wipe_entries(carrier >> 20)
+                open_ = window[segment_start:end]
+                q = wipe_entries(carrier >> 20, open_)
                 ri = v_res_i[segment_start:end]
                 rq = v_res_q[segment_start:end]
                 wi = ri * cos_table[q] + rq * sin_table[q]
                 wq = rq * cos_table[q] - ri * sin_table[q]
-                open_ = window[segment_start:end]
                 prompt = amplitude[chip_index]
                 next_chip = amplitude[(chip_index + 1) % CODE_LENGTH]
                 previous_chip = amplitude[(chip_index - 1) % CODE_LENGTH]
@@ -648,6 +654,9 @@ class Block:
                 late = np.where(upper, prompt, previous_chip)
                 wi = np.where(open_, wi, 0)
                 wq = np.where(open_, wq, 0)
+                # the prompt wiped off at the NCO phase itself, against which the cases measure a carrier
+                rotation = np.exp(-2j * math.pi * carrier / 2**32)
+                exact = complex(np.sum(np.where(open_, prompt * (ri + 1j * rq) * rotation, 0)))
                 sums = [int(np.sum(wi * early)), int(np.sum(wq * early)),
                         int(np.sum(wi * prompt)), int(np.sum(wq * prompt)),
                         int(np.sum(wi * late)), int(np.sum(wq * late))]
@@ -671,7 +680,7 @@ class Block:
                     "sample": dump_sample, "partition": p, "slave": s, "id": SLAVES * p + s,
                     "record": record, "values": values,
                     "code_phase": code_phase, "carrier_phase": carrier_phase,
-                    "reference": reference, "mphase": int(self.mod_phase[dump_sample]),
+                    "reference": reference, "mphase": int(self.mod_phase[dump_sample]), "exact_prompt": exact,
                     "era": int(self.era[dump_sample]),
                 }
                 regs = self.registers.at(dump_sample)

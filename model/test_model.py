@@ -146,26 +146,27 @@ unbalanced = np.count_nonzero((angles - np.tile(np.arange(4096), 604) + residues
 check(reached.min() == -301 and reached.max() == 302, f"residues reach {reached.min()} to {reached.max()}")
 check(unbalanced == 0, f"{unbalanced} steps whose entry angle is not the phase with the residues")
 
-# angle of the wipe-off phasors summed against every NCO phase of 12 bits that stands still, over a whole code
-# period from residue 0 and over every slot of 260 samples in the run. The residue of a still phase repeats
-# within 1,208 samples, so the slots that start in those cover every slot of the run.
+# angle of the wipe-off phasors summed against every NCO phase of 12 bits that stands still, from residue 0 over
+# every number of samples from 260 to a code period at the reset code rate
 phases = np.arange(4096)
 cos_table = np.array(model.WIPE_COS)
 sin_table = np.array(model.WIPE_SIN)
 residue = np.zeros(4096, dtype=np.int64)
-totals = np.zeros((10241, 4096), dtype=complex)
-for k in range(10240):
+total = np.zeros(4096, dtype=complex)
+worst = (0.0, 0, 0)
+for k in range(1, 66496):
     entry, residue = model.wipe_step(phases, residue)
-    totals[k + 1] = totals[k] + cos_table[entry] + 1j * sin_table[entry]
-for length, starts, bound in ((10240, 1, 0.88), (260, 1208, 0.98)):
-    sums = totals[length:length + starts] - totals[:starts]
-    offsets = ((np.angle(sums) / (2 * math.pi) * 4096 - phases + 2048) % 4096 - 2048) * 360 / 4096
-    start, worst = np.unravel_index(np.abs(offsets).argmax(), offsets.shape)
-    check(abs(offsets[start, worst]) <= bound, f"wipe-off angle over {length} samples from sample {start} at phase "
-          f"{worst} is {offsets[start, worst]:+.3f} degrees off")
+    total += cos_table[entry] + 1j * sin_table[entry]
+    if k >= 260:
+        offsets = ((np.angle(total) / (2 * math.pi) * 4096 - phases + 2048) % 4096 - 2048) * 360 / 4096
+        phase = int(np.abs(offsets).argmax())
+        if abs(offsets[phase]) > abs(worst[0]):
+            worst = (float(offsets[phase]), k, phase)
+check(abs(worst[0]) <= 0.88, f"wipe-off angle over {worst[1]} samples at phase {worst[2]} is {worst[0]:+.3f} degrees "
+      "off")
 
-# the residue steps on every sample, and the window only gates the terms: a still residual of one chip stream
-# against a turning NCO, with the window open on some samples only
+# the residue steps only on samples with the window open, which are the ones accumulated: a still residual of one
+# chip stream against a turning NCO, with the window open on some samples only
 length = 10600
 n = np.arange(length)
 seed = 0x155
@@ -185,13 +186,26 @@ dump = block.dumps[0]
 prompt_i = prompt_q = 0
 residue = 0
 for k in range(dump["sample"] - first):
-    entry, residue = (int(v) for v in model.wipe_step(((rate * k) >> 20) & 0xFFF, residue))
+    entry, stepped = (int(v) for v in model.wipe_step(((rate * k) >> 20) & 0xFFF, residue))
     if open_samples[first + k]:
+        residue = stepped
         prompt_i += 5 * model.WIPE_COS[entry] - 4 * model.WIPE_SIN[entry]
         prompt_q += -4 * model.WIPE_COS[entry] - 5 * model.WIPE_SIN[entry]
 check(first == 150 and dump["values"][2:4] == [prompt_i, prompt_q],
       f"prompt of a run with a part-open window {dump['values'][2:4]} from sample {first}, "
-      f"every sample stepped gives {[prompt_i, prompt_q]} from 150")
+      f"open samples stepped give {[prompt_i, prompt_q]} from 150")
+
+# a still NCO phase in windows of odd length that open in every other slot, so that each window starts on the
+# same entry: the accumulated wipe-off angles still average to the phase
+for length in (5, 9, 13, 25):
+    slots = np.arange(10240) // length
+    opened = slots % 2 == 0
+    for phase in (0, 100, 256, 1000, 2048, 3900):
+        entries = model.wipe_entries(np.full(10240, phase), opened)[opened]
+        total = np.sum(cos_table[entries] + 1j * sin_table[entries])
+        offset = ((np.angle(total) / (2 * math.pi) * 4096 - phase + 2048) % 4096 - 2048) * 360 / 4096
+        check(abs(offset) <= 0.88, f"wipe-off angle of windows of {length} samples in every other slot at phase "
+              f"{phase} is {offset:+.3f} degrees off")
 
 def carrier_measurement(vector, cycles=0, turned=None, start=50, epoch=100):
     """corr_carrier of a slave of a partition alone, against the phase at its dump sample of a noiseless residual

@@ -114,6 +114,7 @@ module psync_track
       .served(first_cycle == (s % 2 == 0)),
       .sample_valid(sample_valid),
       .sample_live(sample_live),
+      .window(sample_window[s]),
       .sample_epoch(sample_epoch),
       .sample_mphase(sample_mphase),
       .msample(msample),

@@ -6,6 +6,7 @@ module track_slave
   input  logic                     served,
   input  logic                     sample_valid,
   input  logic                     sample_live,
+  input  logic                     window,
   input  logic                     sample_epoch,
   input  logic [2:0]               sample_mphase,
   input  logic [STAMP_BITS-1:0]    msample,
@@ -32,6 +33,7 @@ module track_slave
   logic                   armed;
   logic                   wrapped;
   logic                   advance;
+  logic                   advance_open;
   logic                   previous;
   logic [13:0]            chip_index;
   logic [CODE_STAGES-1:0] g1;
@@ -54,6 +56,7 @@ module track_slave
   logic [31:0]            carrier_phase_next;
   logic [11:0]            wipe_target;
   logic [9:0]             wipe_step;
+  logic [11:0]            wipe_offset;
 
   assign update = served && sample_valid;
   assign starting = enable && !active && (armed || sample_epoch) && msample == start_sample;
@@ -106,18 +109,23 @@ module track_slave
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       advance <= 1'b0;
+      advance_open <= 1'b0;
     end else begin
       advance <= start || update && active;
+      advance_open <= window;
     end
   end
 
   assign {code_carry, code_phase_next} = {1'b0, code_phase} + {1'b0, code_rate};
   assign carrier_phase_next = carrier_phase + carrier_rate;
 
-  // wipe-off entry by error feedback: the target is the nco phase less the residue of the entries since the last
-  // restart, the entry is the target's 45 degree step, and the entry's table angle lies 302 or 210 into the step,
-  // so the next target is the next phase less that angle's offset from this target
+  // wipe-off entry by error feedback: the target is the nco phase less the residue of the accumulated entries since
+  // the last restart, the entry is the target's 45 degree step, and the entry's table angle lies 302 or 210 into the
+  // step, so after a sample with its window open the next target is the next phase less that angle's offset from
+  // this target. After a closed window the target keeps its offset from the phase, because the accumulators skip
+  // that sample.
   assign wipe_step = 10'(wipe_target[8:0]) - (wipe_target[9] ? 10'd210 : 10'd302);
+  assign wipe_offset = wipe_target - carrier_phase[31:20];
 
   // ncos and code generators
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -144,8 +152,10 @@ module track_slave
       carrier_phase <= carrier_phase_next;
       if (code_carry && last_chip) begin
         wipe_target <= carrier_phase_next[31:20];
-      end else begin
+      end else if (advance_open) begin
         wipe_target <= carrier_phase_next[31:20] + 12'(signed'(wipe_step));
+      end else begin
+        wipe_target <= carrier_phase_next[31:20] + wipe_offset;
       end
       if (code_carry) begin
         previous <= prompt;

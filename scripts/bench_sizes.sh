@@ -3,7 +3,7 @@
 set -uo pipefail
 
 sizes=${SIZES:-4 5}
-cases=${SIZE_CASES:-nominal registers collisions}
+cases=${SIZE_CASES:-nominal carrier_windows registers collisions}
 out=${BENCH_SIZES_OUT:-build/bench_sizes}
 threads=${THREADS:-3}
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
