@@ -276,3 +276,23 @@ Sign-off's gate-level run of the mended build (build of commit ``00d421d``) fail
      - medium
      - The counter forms its next count from the copy (specification, *Divider and div_sync*), so the two agree after every ``clk_core`` edge from the first on.
      - ``make divider-sim``, which starts the RTL from a counter and copy 2 apart and judges the domain resets at every ``div_sync``; on the RTL of ``5eb060f`` it fails with the resets asserted at a counter of 3
+
+Findings after release 1.4
+--------------------------
+
+The carrier measurement of release 1.4 was worked through windows shorter than a slot of 260 samples, against the specification's *Combiner* bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C14
+     - Two still carriers with the NCO at phase 0, ``SLOT_LENGTH`` 5 and a window in every other slot. The residue stepped on every sample, but only the open ones are accumulated, so each window of five started on entry 0 and held three of entry 0 and two of entry 7. ``corr_carrier`` read 4.3 to 6.0 degrees from the accumulated prompt wiped off at the NCO phase itself, against about 1 degree, and at worst 0.8 to 3.5 degrees at the other odd lengths up to 25 (model, one seed).
+     - medium
+     - The residue steps only on samples with the window open, and the target follows the NCO with the residue unchanged on the others (specification, *Correlators*, run record *Wipe-off residue over closed windows*).
+     - bench run ``carrier_windows``, which fails on the RTL of ``ac70e4f``; the model self-test's windows in every other slot

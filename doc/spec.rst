@@ -173,7 +173,7 @@ W            4836   11548  21220  27932  37604  44316  53988  60700
 
 ``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``, a rotation by the angle W of the entry.
 
-The entries lie 36.87 and 53.13 degrees apart, with every 45-degree step midway between two of them, so each slave chooses its entry by error feedback to follow its NCO phase ``x = carrier_phase[31:20]``, in units of 2^-12 cycle. On every sample it takes, window open or not, the slave's target is ``t = x - e`` (modulo 2^12), where e is the residue of its previous sample and is taken as 0 on its start and dump samples. The entry is ``q = t[11:9]``, the one nearest to t, and the residue becomes ``a - t[8:0]``, with a = 210 for odd q and 302 for even q, the entry's angle within its step (W(q) is 16 times ``512 q + a`` within 0.03 degree). The slave forms the target of its next sample when its NCO steps, holds it in a register and gives ``t[11:9]`` to the correlator as the carrier index. The residue stays within -301 to 302, so over any run of samples the wipe-off angles add up to the NCO phases within 604 units (53 degrees), and the mean wipe-off angle of a window or a code period follows the NCO phase. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not. Without noise the remaining error, from averaging angles where the prompt sums phasors, is at most 0.88 degree for a carrier that does not turn and stays in the window for the whole code period, 0.98 degree over a window of 260 samples, and less for a carrier that turns (0.53 degree at a quarter cycle every four samples). Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), against none in a wipe-off at one fixed entry.
+The entries lie 36.87 and 53.13 degrees apart, with every 45-degree step midway between two of them, so each slave chooses its entry by error feedback to follow its NCO phase ``x = carrier_phase[31:20]``, in units of 2^-12 cycle. On every sample it takes, the slave's target is ``t = x - e`` (modulo 2^12), where e is its residue, and the entry is ``q = t[11:9]``, the one nearest to t. The residue is 0 on the start and dump samples. After a sample with the slave's window open it becomes ``a - t[8:0]``, with a = 210 for odd q and 302 for even q, the entry's angle within its step (W(q) is 16 times ``512 q + a`` within 0.03 degree). After a sample with the window closed, which the accumulators skip, it does not change, and the target follows the NCO. The slave forms the target of its next sample when its NCO steps, from the window bit of the sample just taken, holds it in a register and gives ``t[11:9]`` to the correlator as the carrier index. The residue stays within -301 to 302, so over the accumulated samples of any run the wipe-off angles add up to the NCO phases within 604 units (53 degrees), whatever the pattern of the windows, and the mean wipe-off angle of a code period follows the NCO phase. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not. For a carrier that does not turn, the accumulated samples of a code period take the entries of an unbroken run of as many samples from residue 0. Without noise the remaining error, from averaging angles where the prompt sums phasors, is then at most 0.88 degree when the code period accumulates 260 samples or more, in windows of any length and spacing. At an NCO phase of 0 the entries alternate between 0 and 7, and the error is 0 for an even number N of accumulated samples and atan(1/2N) for an odd one (0.11 degree at 261). A carrier that turns leaves less (0.53 degree at a quarter cycle every four samples with the window open throughout). Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), against none in a wipe-off at one fixed entry.
 
 Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
 
@@ -220,7 +220,7 @@ Combiner
 The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = SLAVES*p + s``:
 
 - ``corr_code = {(meas_code[23:7] - meas_mref[16:0]) mod 2^17, meas_code[6:0]}``, the slave's code epoch in samples after the master epoch, with 7 bits of chip fraction;
-- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period. The wipe-off leaves at most 0.88 degree of that over a code period with the window open throughout, and 0.98 degree over a window of 260 samples (Correlators), and none at an NCO phase of 0;
+- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period, and whatever the pattern of its windows. For a still carrier the wipe-off leaves at most 0.88 degree of that when the code period accumulates 260 samples or more (Correlators), and at an NCO phase of 0 at most 0.11 degree;
 - ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
 
 It keeps a history of 8 epochs for each of the ``4*SLAVES`` slave IDs in two 1P 256x64 (1P 512x64 at 5 correlators) at address ``{id[ID_BITS-1:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:
@@ -402,11 +402,17 @@ A ``HISTORY_DATA`` word 0 read waits up to three ``clk_loop`` cycles for each co
 
 Bench run ``track_core_release`` (Testbench cases, Partition alone) releases ``rst_core_n`` alone on master epochs. It found two faults, both fixed in the partition RTL. The first ``clk_core`` cycle after the release served the wrong half of the slaves, because ``toggle_core`` was cleared by ``rst_core_n`` (21 failed checks). A slave whose start sample was served on the first ``clk_core`` edge after the release took it with its code registers at their reset values (4 of 102 checks failed). The second fault shows only as one sample's terms in a dump record, which the record's mantissas hide at a large exponent, so the run does not show it after every release that meets it.
 
-Four checks follow the changes to the carrier measurement, to ``rst_smp_n``, to a phase move while ``rst_core_n`` is held and to the crossings from ``clk_core`` in simulation, and each fails on the RTL of commit ``ccbed67`` (Testbench cases). In ``nominal`` two slaves of partition 0 carry a carrier that does not turn, and the combiner entry of slave 2 then holds a ``corr_carrier`` 4,796 LSB (26.3 degrees) from the model. That RTL takes the table entry from the octant of the NCO phase without the residue, so the records of every case differ from the model as well. In ``resets`` and ``track_armed`` the ``SLAVE_STATUS`` reads after ``rst_smp_n`` find the slaves still running, and the corrections after the reset in mid-traffic of ``resets`` come at other samples. In ``div_sync`` the register map read after a move under ``rst_core_n`` gives ``CONTROL`` 5 instead of 0. The exact ``SLOTS_SERVED`` reads of ``resets`` and ``div_sync`` return ``CORRELATORS`` more than the count before the ``clk_loop`` edge that takes them when the ``clk_core`` root's delay cell adds no scheduling step. The partition's sign-off levels run ``psync`` beside the partition, so they load the same delay cell model as the top's. After the reset in mid-traffic of ``resets`` each slave skips one dump, so the ``corr_freq`` of its first correction spans the seven master epochs since its last dump before the reset (finding C2 of the design review).
+Bench runs hold the carrier measurement, ``rst_smp_n``, a phase move while ``rst_core_n`` is held and the crossings from ``clk_core`` to the rules above (Testbench cases):
+
+- ``nominal`` holds eight measurements to the carrier of their signal within 1 degree: still carriers with the NCO at phase 0 and with the NCO standing near half a cycle, one of them measured over a single slot of 260 samples, and a carrier turning with its NCO at ``CARRIER_BASE`` 0x10000000 (finding C10 of the design review). The model measures them within 0.57, 0.83 and 0.76 degree at 3, 4 and 5 correlators.
+- ``carrier_windows`` holds four measurements of still carriers, taken through windows of five samples in every other slot with the NCO at phase 0, to the angle of their accumulated prompts wiped off at the NCO phase itself, within 1 degree (finding C14). The model measures them within 0.48, 0.90 and 0.61 degree at 3, 4 and 5 correlators.
+- ``resets`` and ``track_armed`` read ``SLAVE_STATUS`` after ``rst_smp_n`` and find every slave idle, and the corrections after the reset in mid-traffic of ``resets`` come at the model's samples.
+- ``div_sync`` reads the register map after a phase move under ``rst_core_n`` and finds ``CONTROL`` at 0.
+- The exact ``SLOTS_SERVED`` reads of ``resets`` and ``div_sync`` hold the count from before the ``clk_loop`` edge that takes them, which requires the ``clk_core`` root's delay cell to add one scheduling step. The partition's sign-off levels run ``psync`` beside the partition, so they load the same delay cell model as the top's.
+
+The generator refuses ``nominal`` and ``carrier_windows`` when a measurement misses its bound, and the bench compares every correction, and every record and combiner entry that a case reads, with the model exactly. After the reset in mid-traffic of ``resets`` each slave skips one dump, so the ``corr_freq`` of its first correction spans the seven master epochs since its last dump before the reset (finding C2 of the design review).
 
 Two checks follow design review findings C12 and C13. ``make delay-cell-sim`` holds the delay cell model to a tied input, as where synthesis uses the cell as a buffer, and fails on a model that follows only its input's edges, under which sign-off's gate-level run of the synthesized top failed from random starts. ``make divider-sim`` starts the RTL from a divider counter and copy 2 apart and fails on the RTL of commit ``5eb060f``.
-
-Bench run ``nominal`` holds eight measurements to the carrier of their signal within 1 degree (Testbench cases): still carriers with the NCO at phase 0 and with the NCO standing near half a cycle, one of them measured over a single slot of 260 samples, and a carrier turning with its NCO at ``CARRIER_BASE`` 0x10000000 (finding C10 of the design review). The generator refuses the case otherwise. The model measured them within 0.34, 0.83 and 0.55 degree at 3, 4 and 5 correlators. With the entry taken as ``x[11:9]``, the NCO phase without the residue, every one of them misses at every size, by 25.8 to 26.9 degrees at phase 0, 23.3 to 24.6 degrees near half a cycle and 10.9 to 11.1 degrees at 0x10000000.
 
 A slave whose window stays closed for a whole code period dumps a zero prompt, which the CORDIC turns into 18,182, and its carrier loop, when enabled, takes that as its phase (finding C6 of the design review). No test covers it, and a slave must be given a window in every code period while its loop is enabled.
 

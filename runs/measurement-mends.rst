@@ -44,6 +44,14 @@ The clean runs of the earlier forms were stopped at the stage named, each from a
 
 The other mends change little logic. ``track_capture`` gains ``sample_live``, a ``clk_core`` flop cleared by ``rst_smp_n``, through which every slave returns to idle. ``psync_clkgen`` gains ``phase_copy``, a balanced-tree copy of the divider counter for the move detector, and a ``psync_reset_sync`` on ``clk_core`` that clears the resynchronization count only while ``rst_smp_n`` and ``rst_loop_n`` are both asserted. ``flow/scripts/sram_clocks.tcl`` delays any SRAM clock pin more than 0.1 ns ahead of its clock's mean register arrival after clock tree synthesis; in the partition of the final run it found the ``A_CLK`` pins 0.016 and 0.025 ns and the ``B_CLK`` pins 0.083 ns ahead (flow estimate, slow) and added no cell.
 
+Checks on the released RTL
+--------------------------
+
+Bench and generator runs of the mended cases against the RTL of ``ccbed67`` and the entry rule before the mend:
+
+- Four checks, on the carrier measurement, ``rst_smp_n``, a phase move while ``rst_core_n`` is held and the crossings from ``clk_core`` in simulation, each fail on the RTL of ``ccbed67``. In ``nominal`` two slaves of partition 0 carry a carrier that does not turn, and the combiner entry of slave 2 then holds a ``corr_carrier`` 4,796 LSB (26.3 degrees) from the model. That RTL takes the table entry from the octant of the NCO phase without the residue, so the records of every case differ from the model as well. In ``resets`` and ``track_armed`` the ``SLAVE_STATUS`` reads after ``rst_smp_n`` find the slaves still running, and the corrections after the reset in mid-traffic of ``resets`` come at other samples. In ``div_sync`` the register map read after a move under ``rst_core_n`` gives ``CONTROL`` 5 instead of 0. The exact ``SLOTS_SERVED`` reads of ``resets`` and ``div_sync`` return ``CORRELATORS`` more than the count before the ``clk_loop`` edge that takes them when the ``clk_core`` root's delay cell adds no scheduling step.
+- The model of the error-feedback rule of ``00d421d``, which stepped the residue on every sample, measured the eight checked carriers of ``nominal`` within 0.34, 0.83 and 0.55 degree at 3, 4 and 5 correlators. With the entry taken as ``x[11:9]``, the NCO phase without the residue, every one of them misses at every size, by 25.8 to 26.9 degrees at phase 0, 23.3 to 24.6 degrees near half a cycle and 10.9 to 11.1 degrees at 0x10000000.
+
 Clean run of ``00d421d``
 ------------------------
 

@@ -1,0 +1,53 @@
+Wipe-off residue over closed windows
+====================================
+
+Cause
+-----
+
+The error feedback of release 1.4 chose each slave's wipe-off entry so that the entry angles summed to the NCO phases over every sample the slave took, window open or not. The accumulators add only the samples with the window open. With the NCO at phase 0 the entries alternate between 0 and 7 (+26.57 and -26.57 degrees) from each start and dump sample. A window of odd length L then holds one more sample of one of them, and when the windows start an even number of samples apart, as with a slave in every other slot, every window starts on the same entry. The excess adds up over the code period to about 26.57/L degrees of ``corr_carrier``.
+
+The slave now holds the window bit of each sample it takes for the NCO step that follows (``advance_open`` in ``track_slave``). After an open sample the residue steps as before. After a closed one the target keeps its offset from the NCO phase (``wipe_offset``), so the residue is unchanged and the entry angles of the accumulated samples alone sum to the NCO phases. The residue still restarts at 0 on the start and dump samples. The model's ``wipe_entries`` takes the window of each sample and follows the same rule.
+
+Before and after, in the model
+------------------------------
+
+The case ``carrier_windows`` (Testbench cases) with its ``SLOT_LENGTH`` set from 5 to 25 in a scratch copy of the generator, at 3 correlators, seed 11. Each figure is the difference of a dump's ``meas_carrier`` from the angle of its accumulated prompt wiped off at the NCO phase itself, over the four dumps of the two slaves (degrees):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLOT_LENGTH``
+     - residue stepped on every sample
+     - residue stepped on open samples
+   * - 5
+     - -5.97 to +6.03
+     - -0.48 to +0.33
+   * - 9
+     - -3.47 to +3.46
+     - -0.07 to +0.54
+   * - 11
+     - -2.01 to +2.11
+     - -0.18 to +1.14
+   * - 13
+     - -2.48 to +2.46
+     - -0.40 to +0.12
+   * - 15
+     - -2.17 to +2.10
+     - -0.86 to +0.78
+   * - 17 to 25
+     - -1.51 to +1.46
+     - -0.65 to +0.51
+
+What remains after the change is not the wipe-off's mean angle. With the stream's Gaussian noise removed the same runs give -0.61 to +0.66 degree at 5, 11 and 15, and with the second slave removed as well -0.18 to +0.15 degree. The alternating entries rotate the noise, the requantization error and the other slave's signal by +26.57 and -26.57 degrees in turn, where the exact rotation is by 0, so these differ from the exact prompt by up to about a degree (1.14 degrees at ``SLOT_LENGTH`` 11 for one slave). The case runs at ``SLOT_LENGTH`` 5, where the change shows most.
+
+The model self-test adds the same window pattern at lengths 5, 9, 13 and 25 and six still NCO phases, which the rule that steps on every sample fails by up to 5.71 degrees, and it now checks every count of accumulated samples from 260 to a code period from residue 0, 0.877 degree at worst (within 0.88).
+
+Checks on the previous RTL
+--------------------------
+
+``make bench`` on the previous RTL (``ac70e4f``) with the regenerated cases fails every case with partly open windows, and ``carrier_windows`` with the two corrections 860 and 1,134 LSB (4.7 and 6.2 degrees) from the model::
+
+    BENCH CHECK FAILED at 2107480000 ns, core cycle 280250, sample 140119: correction of slave 0 is {code 003313, carrier fcf4, freq fff9c8}, expected {003313, 0050, 00008a} (dump at sample 140092)
+    BENCH CHECK FAILED at 2136086000 ns, core cycle 284054, sample 142021: correction of slave 14 is {code 03e993, carrier ff90, freq fff778}, expected {03e993, 03fe, 000000} (dump at sample 141993)
+
+On the RTL of ``ead687a`` both levels pass the bench and coverage (``make bench``, ``make bench-track``), and ``make bench-sizes`` passes at 4 and 5.
