@@ -77,6 +77,8 @@ module psync_track
   logic [15:0]                                loop_gains;
   logic [31:0]                                code_base;
   logic [31:0]                                carrier_base;
+  logic [CORRELATORS-1:0][31:0]               code_sum;
+  logic [CORRELATORS-1:0][31:0]               carrier_sum;
   logic [SLAVES-1:0]                          enable;
   logic [SLAVES-1:0]                          loop_enable;
   logic [SLAVES-1:0][STAMP_BITS-1:0]          start_sample;
@@ -107,6 +109,13 @@ module psync_track
     .sample_live(sample_live)
   );
 
+  // rates that a slave loads, one sum per slave pair: a slave loads only in the clk_core cycle that serves it, and
+  // the two slaves of a correlator are served in different cycles
+  for (genvar k = 0; k < CORRELATORS; k++) begin : gen_rate
+    assign code_sum[k] = code_base + (first_cycle ? code_offset[2*k] : code_offset[2*k+1]);
+    assign carrier_sum[k] = carrier_base + (first_cycle ? carrier_offset[2*k] : carrier_offset[2*k+1]);
+  end
+
   for (genvar s = 0; s < SLAVES; s++) begin : gen_slave
     track_slave u_slave (
       .clk_core(clk_core),
@@ -123,10 +132,8 @@ module psync_track
       .enable(enable[s]),
       .start_sample(start_sample[s]),
       .seed(seed[s]),
-      .code_base(code_base),
-      .carrier_base(carrier_base),
-      .code_offset(code_offset[s]),
-      .carrier_offset(carrier_offset[s]),
+      .code_sum(code_sum[s / 2]),
+      .carrier_sum(carrier_sum[s / 2]),
       .early(early[s]),
       .prompt(prompt[s]),
       .late(late[s]),

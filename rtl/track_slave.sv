@@ -15,10 +15,8 @@ module track_slave
   input  logic                     enable,
   input  logic [STAMP_BITS-1:0]    start_sample,
   input  logic [CODE_STAGES-1:0]   seed,
-  input  logic [31:0]              code_base,
-  input  logic [31:0]              carrier_base,
-  input  logic [31:0]              code_offset,
-  input  logic [31:0]              carrier_offset,
+  input  logic [31:0]              code_sum,
+  input  logic [31:0]              carrier_sum,
   output logic                     early,
   output logic                     prompt,
   output logic                     late,
@@ -56,7 +54,7 @@ module track_slave
   logic [31:0]            carrier_phase_next;
   logic [11:0]            wipe_target;
   logic [9:0]             wipe_step;
-  logic [11:0]            wipe_offset;
+  logic [9:0]             wipe_subtrahend;
 
   assign update = served && sample_valid;
   assign starting = enable && !active && (armed || sample_epoch) && msample == start_sample;
@@ -100,8 +98,8 @@ module track_slave
       code_rate <= '0;
       carrier_rate <= '0;
     end else if (start || update && dump) begin
-      code_rate <= code_base + code_offset;
-      carrier_rate <= carrier_base + carrier_offset;
+      code_rate <= code_sum;
+      carrier_rate <= carrier_sum;
     end
   end
 
@@ -120,12 +118,13 @@ module track_slave
   assign carrier_phase_next = carrier_phase + carrier_rate;
 
   // wipe-off entry by error feedback: the target is the nco phase less the residue of the accumulated entries since
-  // the last restart, the entry is the target's 45 degree step, and the entry's table angle lies 302 or 210 into the
-  // step, so after a sample with its window open the next target is the next phase less that angle's offset from
-  // this target. After a closed window the target keeps its offset from the phase, because the accumulators skip
-  // that sample.
-  assign wipe_step = 10'(wipe_target[8:0]) - (wipe_target[9] ? 10'd210 : 10'd302);
-  assign wipe_offset = wipe_target - carrier_phase[31:20];
+  // the last restart, and the entry is the target's 45 degree step. After a sample with its window open the next
+  // target is the next phase less the offset of the entry's table angle (302 or 210 into the step) from this
+  // target. After a closed one the accumulators skip the sample, so the next target keeps this target's offset
+  // from the phase. Both offsets lie within -302 to 301, so one 10-bit subtraction serves them, with 722 (512 + 210)
+  // in place of 210 because it takes bit 9 of the target.
+  assign wipe_subtrahend = advance_open ? (wipe_target[9] ? 10'd722 : 10'd302) : carrier_phase[29:20];
+  assign wipe_step = wipe_target[9:0] - wipe_subtrahend;
 
   // ncos and code generators
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -152,10 +151,8 @@ module track_slave
       carrier_phase <= carrier_phase_next;
       if (code_carry && last_chip) begin
         wipe_target <= carrier_phase_next[31:20];
-      end else if (advance_open) begin
-        wipe_target <= carrier_phase_next[31:20] + 12'(signed'(wipe_step));
       end else begin
-        wipe_target <= carrier_phase_next[31:20] + wipe_offset;
+        wipe_target <= carrier_phase_next[31:20] + 12'(signed'(wipe_step));
       end
       if (code_carry) begin
         previous <= prompt;
