@@ -73,7 +73,6 @@
       "+test=backpressure +cases=tests/cases/size5",
       "+test=collisions +cases=tests/cases/size5",
       "+test=nominal +cases=tests/cases/size5",
-      "+test=carrier_windows +cases=tests/cases/size5",
       "+test=track_drops +cases=tests/cases/size5",
       "+test=history_wait +cases=tests/cases/size5",
       "+test=registers +cases=tests/cases/size5",

@@ -79,7 +79,6 @@
       "+test=backpressure +cases=tests/cases/size5",
       "+test=collisions +cases=tests/cases/size5",
       "+test=nominal +cases=tests/cases/size5",
-      "+test=carrier_windows +cases=tests/cases/size5",
       "+test=track_drops +cases=tests/cases/size5",
       "+test=track_armed +cases=tests/cases/size5",
       "+test=track_core_release +cases=tests/cases/size5",

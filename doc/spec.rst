@@ -438,7 +438,7 @@ On the RTL of commit ``00d421d``, with the wipe-off entry chosen by error feedba
 Derivative at five correlators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The levels ``psync_c5`` and ``psync_track_c5`` run every released bench test on cases generated for 5 (``tests/cases/size5``), with two more: ``registers`` at the top and ``track_history`` at both levels. The bench takes the sizes it checks from its own copy of the interface table (*Sizes by CORRELATORS*) and fails when the package disagrees with it. At 5 it checks, beyond the released checks:
+The levels ``psync_c5`` and ``psync_track_c5`` run every released bench test but ``carrier_windows`` on cases generated for 5 (``tests/cases/size5``), with two more: ``registers`` at the top and ``track_history`` at both levels. The sign-off command takes at most 12 bench runs a level, and ``make bench-sizes`` runs ``carrier_windows`` at 5. The bench takes the sizes it checks from its own copy of the interface table (*Sizes by CORRELATORS*) and fails when the package disagrees with it. At 5 it checks, beyond the released checks:
 
 - the ``ID`` value 0x50530405, the index widths (0x3FF for a partition history, 0x7FF for the combiner's) and the wrap of each index to 0 after its last word;
 - every combiner history word (1,280 words for 320 entries), compared with the model once every slave has at least eight measurements;
