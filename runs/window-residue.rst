@@ -42,6 +42,37 @@ What remains after the change is not the wipe-off's mean angle. With the stream'
 
 The model self-test adds the same window pattern at lengths 5, 9, 13 and 25 and six still NCO phases, which the rule that steps on every sample fails by up to 5.71 degrees, and it now checks every count of accumulated samples from 260 to a code period from residue 0, 0.877 degree at worst (within 0.88).
 
+Area
+----
+
+The partition's outline is fixed at RTL freeze, and the floorplan check in CI holds its start utilization to 53% within 1 point (outline script's measure, flow synthesis of each form, ``make flow-ci``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - cells
+     - cell area with scan twins
+     - start utilization
+   * - release 1.4 (``ac70e4f``, clean run of ``b615106``)
+     - 39,918
+     - 660,732 um2
+     - 53.88%
+   * - a second adder and a 12-bit subtraction for the closed-window target (``ead687a``)
+     - 40,659
+     - 667,438 um2
+     - 54.31%, CI floorplan check fails
+   * - one 10-bit subtraction with a selected subtrahend for both offsets
+     - 40,208
+     - 663,072 um2
+     - 54.03%, fails
+   * - the same, and one pair of rate sums per correlator (``8c241b7``)
+     - 38,675
+     - 655,305 um2
+     - 53.54%
+
+Both offsets that the next target takes, the entry's angle against the target after an open sample and the target against the NCO phase after a closed one, lie within -302 to 301, so the third form forms either in one 10-bit subtraction. A slave loads its rates only in the ``clk_core`` cycle that serves it, and the two slaves of a correlator are served in different cycles, so in the fourth form each pair shares one ``CODE_BASE`` + offset and one ``CARRIER_BASE`` + offset sum, selected by ``first_cycle``. That recovers 7,767 um2 and leaves the function as it was (the bench passes on the same cases). At five correlators the check on the floorplan gives 54.04% for the second form and 53.40% for the fourth.
+
 Checks on the previous RTL
 --------------------------
 
