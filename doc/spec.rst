@@ -405,7 +405,7 @@ Bench run ``track_core_release`` (Testbench cases, Partition alone) releases ``r
 Bench runs hold the carrier measurement, ``rst_smp_n``, a phase move while ``rst_core_n`` is held and the crossings from ``clk_core`` to the rules above (Testbench cases):
 
 - ``nominal`` holds eight measurements to the carrier of their signal within 1 degree: still carriers with the NCO at phase 0 and with the NCO standing near half a cycle, one of them measured over a single slot of 260 samples, and a carrier turning with its NCO at ``CARRIER_BASE`` 0x10000000 (finding C10 of the design review). The model measures them within 0.57, 0.83 and 0.76 degree at 3, 4 and 5 correlators.
-- ``carrier_windows`` holds four measurements of still carriers, taken through windows of five samples in every other slot with the NCO at phase 0, to the angle of their accumulated prompts wiped off at the NCO phase itself, within 1 degree (finding C14). The model measures them within 0.48, 0.90 and 0.61 degree at 3, 4 and 5 correlators.
+- ``carrier_windows`` holds four measurements, taken through windows of five samples in every other slot, to the angle of their accumulated prompts wiped off at the NCO phase itself, within 1 degree (finding C14). One carrier is still with its NCO at phase 0, and one turns with its NCO at ``CARRIER_BASE`` 0x00400000. The model measures them within 0.60, 0.96 and 0.40 degree at 3, 4 and 5 correlators.
 - ``resets`` and ``track_armed`` read ``SLAVE_STATUS`` after ``rst_smp_n`` and find every slave idle, and the corrections after the reset in mid-traffic of ``resets`` come at the model's samples.
 - ``div_sync`` reads the register map after a phase move under ``rst_core_n`` and finds ``CONTROL`` at 0.
 - The exact ``SLOTS_SERVED`` reads of ``resets`` and ``div_sync`` hold the count from before the ``clk_loop`` edge that takes them, which requires the ``clk_core`` root's delay cell to add one scheduling step. The partition's sign-off levels run ``psync`` beside the partition, so they load the same delay cell model as the top's.

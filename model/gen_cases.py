@@ -1781,18 +1781,21 @@ def case_nominal(out, seed):
 
 
 def case_carrier_windows(out, seed):
-    """Still carriers measured through short windows of odd length that open in every other slot, so that every
-    window of a slave starts an even number of samples after the last. Each code period accumulates only part of
-    the samples between its restarts."""
+    """Carriers measured through short windows of odd length that open in every other slot, so that every window of
+    a slave starts an even number of samples after the last. Each code period accumulates only part of the samples
+    between its restarts."""
     period = 66495
     plan = Plan("carrier_windows", period, period, 7000)
     rng = np.random.default_rng(seed)
     slot_length = 5
     slot_count = 256
 
-    # two slaves, with START of either parity, inside and beyond the part of the period that has slots. More
-    # slaves in the same windows leave about a degree of crosstalk in the prompts.
-    starts = {0: 101, 2 * SLAVES + 2: 2002}
+    # two slaves, with START of either parity, inside and beyond the part of the period that has slots, both on a
+    # sample with the window closed: an odd slave of partition 0 with its NCO at phase 0, and an even one of
+    # partition 2 whose NCO and carrier turn together. More slaves in the same windows leave about a degree of
+    # crosstalk in the prompts.
+    starts = {1: 107, 2 * SLAVES + 2: 2002}
+    carrier_bases = [0, 0, 0x00400000, 0]
     enabled = sorted(starts)
     ids = sum((0x80 | ident) << (8 * k) for k, ident in enumerate(enabled))
     words = {index: ids if index % 2 == 0 else 0 for index in range(slot_count)}
@@ -1802,13 +1805,15 @@ def case_carrier_windows(out, seed):
         slaves.append({"id": ident, "seed": 1 + ((ident * 389 + 77) % 16382), "start": starts.get(ident, 0),
                        "delay": 0.25, "phase": float(rng.uniform(0, 1)), "cycles": 0, "amplitude": 40.0,
                        "loop_en": False})
+    turning = 2 * SLAVES + 2
+    slaves[turning]["cycles"] = period * carrier_bases[2] / 2**32
     chosen = [slaves[ident] for ident in enabled]
     base = make_stream(plan, chosen, words, slot_length, slot_count, 2 / 13, seed, noise=6.0,
                        master_gain=(0.0, 0.0), echo_gain=(0.0, 0.0), master_cycles=0)
 
     plan.batch(40, plan.preroll - 80)
     configure(plan, slaves, words, slot_length, slot_count, 1, 0x508, [0] * model.PARTITIONS, None,
-              [0] * model.PARTITIONS, enabled=set(enabled))
+              carrier_bases, enabled=set(enabled))
     plan.close()
     for index in (1, 2):
         plan.batch(plan.epoch(index) + max(starts.values()) + 100, plan.epoch(index) + 20000)

@@ -11,7 +11,7 @@ The slave now holds the window bit of each sample it takes for the NCO step that
 Before and after, in the model
 ------------------------------
 
-The case ``carrier_windows`` (Testbench cases) with its ``SLOT_LENGTH`` set from 5 to 25 in a scratch copy of the generator, at 3 correlators, seed 11. Each figure is the difference of a dump's ``meas_carrier`` from the angle of its accumulated prompt wiped off at the NCO phase itself, over the four dumps of the two slaves (degrees):
+A first form of the case ``carrier_windows`` (Testbench cases), with two slaves at NCO phase 0 (slave 0 from ``START`` 101, slave 14 from 2,002), run with its ``SLOT_LENGTH`` set from 5 to 25 in a scratch copy of the generator, at 3 correlators, seed 11. Each figure is the difference of a dump's ``meas_carrier`` from the angle of its accumulated prompt wiped off at the NCO phase itself, over the four dumps of the two slaves (degrees):
 
 .. list-table::
    :header-rows: 1
