@@ -173,7 +173,7 @@ W            4836   11548  21220  27932  37604  44316  53988  60700
 
 ``wi = res_i * cos + res_q * sin`` and ``wq = res_q * cos - res_i * sin``, a rotation by the angle W of the entry.
 
-The entries lie 36.87 and 53.13 degrees apart, with every 45-degree step midway between two of them, so each slave chooses its entry by error feedback to follow its NCO phase ``x = carrier_phase[31:20]``, in units of 2^-12 cycle. On every sample it takes, the slave's target is ``t = x - e`` (modulo 2^12), where e is its residue, and the entry is ``q = t[11:9]``, the one nearest to t. The residue is 0 on the start and dump samples. After a sample with the slave's window open it becomes ``a - t[8:0]``, with a = 210 for odd q and 302 for even q, the entry's angle within its step (W(q) is 16 times ``512 q + a`` within 0.03 degree). After a sample with the window closed, which the accumulators skip, it does not change, and the target follows the NCO. The slave forms the target of its next sample when its NCO steps, from the window bit of the sample just taken, holds it in a register and gives ``t[11:9]`` to the correlator as the carrier index. The residue stays within -301 to 302, so over the accumulated samples of any run the wipe-off angles add up to the NCO phases within 604 units (53 degrees), whatever the pattern of the windows, and the mean wipe-off angle of a code period follows the NCO phase. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not. For a carrier that does not turn, the accumulated samples of a code period take the entries of an unbroken run of as many samples from residue 0. Without noise the remaining error, from averaging angles where the prompt sums phasors, is then at most 0.88 degree when the code period accumulates 260 samples or more, in windows of any length and spacing. At an NCO phase of 0 the entries alternate between 0 and 7, and the error is 0 for an even number N of accumulated samples and atan(1/2N) for an odd one (0.11 degree at 261). A carrier that turns leaves less (0.53 degree at a quarter cycle every four samples with the window open throughout). Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), against none in a wipe-off at one fixed entry.
+The entries lie 36.87 and 53.13 degrees apart, with every 45-degree step midway between two of them, so each slave chooses its entry by error feedback to follow its NCO phase ``x = carrier_phase[31:20]``, in units of 2^-12 cycle. On every sample it takes, the slave's target is ``t = x - e`` (modulo 2^12), where e is its residue, and the entry is ``q = t[11:9]``, the one nearest to t. The residue is 0 on the start and dump samples. After a sample with the slave's window open it becomes ``a - t[8:0]``, with a = 210 for odd q and 302 for even q, the entry's angle within its step (W(q) is 16 times ``512 q + a`` within 0.03 degree). After a sample with the window closed, which the accumulators skip, it does not change, and the target follows the NCO. The slave forms the target of its next sample when its NCO steps, from the window bit of the sample just taken, holds it in a register and gives ``t[11:9]`` to the correlator as the carrier index. The residue stays within -301 to 302, so over the accumulated samples of any run the entries' angles ``512 q + a`` add up to the NCO phases within 604 units (53 degrees), whatever the pattern of the windows, and the mean wipe-off angle of a code period follows the NCO phase. ``theta`` in the loop unit is therefore the prompt's angle against the NCO phase, whether the carrier turns or not. For a carrier that does not turn, the accumulated samples of a code period take the entries of an unbroken run of as many samples from residue 0. Without noise the remaining error, from averaging angles where the prompt sums phasors, is then at most 0.88 degree when the code period accumulates 260 samples or more, in windows of any length and spacing. At an NCO phase of 0 the entries alternate between 0 and 7, and the error is 0 for an even number N of accumulated samples and atan(1/2N) for an odd one (0.11 degree at 261). For a carrier that turns no bound is derived. At a quarter cycle every four samples with the window open throughout it leaves 0.53 degree, and over 260 samples of a slow turn (``CARRIER_BASE`` 0x17197) up to 0.87 degree against x and 0.91 degree against ``carrier_phase``, whose truncation to x adds up to 0.09 degree. Mixing two entries up to 53.13 degrees apart costs up to 0.97 dB of correlation at a still NCO phase (0.49 dB on average), against none in a wipe-off at one fixed entry.
 
 Each slave has six 24-bit accumulators, early, prompt and late for I and Q. For a sample with the slave's window open, each is increased by ``wi`` or ``wq`` times the amplitude of its chip. Accumulators wrap modulo 2^24.
 
@@ -220,7 +220,7 @@ Combiner
 The combiner takes measurements from the four partitions, lowest partition first, and forms for slave ID ``i = SLAVES*p + s``:
 
 - ``corr_code = {(meas_code[23:7] - meas_mref[16:0]) mod 2^17, meas_code[6:0]}``, the slave's code epoch in samples after the master epoch, with 7 bits of chip fraction;
-- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period, and whatever the pattern of its windows. For a still carrier the wipe-off leaves at most 0.88 degree of that when the code period accumulates 260 samples or more (Correlators), and at an NCO phase of 0 at most 0.11 degree;
+- ``corr_carrier = meas_carrier - {meas_mref[19:17], 13'b0}`` (modulo 2^16), the slave's carrier phase against the master's, at the slave's dump sample; apart from noise it is within about 1 degree of the signal's phase whether or not the slave's carrier turns within the code period, and whatever the pattern of its windows. For a still carrier the wipe-off leaves at most 0.88 degree of that when the code period accumulates 260 samples or more (Correlators), and at an NCO phase of 0 at most 0.11 degree for 260 samples or more;
 - ``corr_freq``, the change of ``corr_carrier`` since the slave's previous epoch, read as signed 16-bit and sign-extended to 24 bits.
 
 It keeps a history of 8 epochs for each of the ``4*SLAVES`` slave IDs in two 1P 256x64 (1P 512x64 at 5 correlators) at address ``{id[ID_BITS-1:0], epoch[2:0]}``. Each entry (128 bits, high word in ``u_memory_high``) is:

@@ -76,9 +76,11 @@ Both offsets that the next target takes, the entry's angle against the target af
 Checks on the previous RTL
 --------------------------
 
-``make bench`` on the previous RTL (``ac70e4f``) with the regenerated cases fails every case with partly open windows, and ``carrier_windows`` with the two corrections 860 and 1,134 LSB (4.7 and 6.2 degrees) from the model::
+``make bench`` on the previous RTL (``ac70e4f``) with the regenerated cases fails every case with partly open windows, and ``carrier_windows`` with the correction of slave 1 (NCO at phase 0) 1,092 LSB (6.0 degrees) from the model and that of slave 14 (turning NCO) 58 LSB::
 
-    BENCH CHECK FAILED at 2107480000 ns, core cycle 280250, sample 140119: correction of slave 0 is {code 003313, carrier fcf4, freq fff9c8}, expected {003313, 0050, 00008a} (dump at sample 140092)
-    BENCH CHECK FAILED at 2136086000 ns, core cycle 284054, sample 142021: correction of slave 14 is {code 03e993, carrier ff90, freq fff778}, expected {03e993, 03fe, 000000} (dump at sample 141993)
+    BENCH CHECK FAILED at 2107570000 ns, core cycle 280262, sample 140125: correction of slave 1 is {code 003613, carrier 5b88, freq fff7fc}, expected {003613, 5fcc, 000000} (dump at sample 140098)
+    BENCH CHECK FAILED at 2136086000 ns, core cycle 284054, sample 142021: correction of slave 14 is {code 03e993, carrier f7c8, freq 000048}, expected {03e993, f78e, 000052} (dump at sample 141993)
 
-On the RTL of ``ead687a`` both levels pass the bench and coverage (``make bench``, ``make bench-track``), and ``make bench-sizes`` passes at 4 and 5.
+A read-only review of the change found two wrong forms of the rule that the first form of the case (both slaves even, NCOs at phase 0, slave 0's restart sample with its window open) could not tell from the built one: a closed sample that holds the target itself, and an odd slave that steps on the next sample's window. With the case as it is now (slave 1 from ``START`` 107, a closed slot, and partition 2's NCO turning), each of them changes the case's corrections in a scratch copy of the model, and the rule that steps on every sample is refused by the generator at +5.70 degrees.
+
+On the RTL of ``8c241b7`` with the cases of ``df53d77`` both levels pass the bench and coverage (``make bench``, ``make bench-track``), and ``make bench-sizes`` passes at 4 and 5.
