@@ -234,13 +234,18 @@ global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+# antenna repair, up to five rounds as in the flow's detailed routing stage, since a diode inserted beside a gate
+# can leave the rerouted net still over the ratio
+set repairs 0
+while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+  if {$repairs == 5} {
+    error "eco: antenna violations remain after $repairs repairs"
+  }
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
-  if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-    error "eco: antenna violations remain"
-  }
+  incr repairs
+  puts "eco: antenna repair $repairs"
 }
 set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $drc]]
