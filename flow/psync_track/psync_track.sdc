@@ -28,13 +28,17 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 if {$mode eq "flow"} {
   # flow margin on crossings between the partition's clocks: in the flattened design each divided clock runs
   # about 1.25 ns from the top's divider apart from clk_core and both sides take the 5% derates, which costs
-  # such a path about 0.13 ns that the partition alone does not see; setup keeps 0.2 ns for it. In shift the
+  # such a path about 0.13 ns that the partition alone does not see; setup keeps 0.2 ns for it. The top also
+  # brings clk_smp to the partition pins after clk_core (0.355 ns at slow in the build of 8c241b7), so a path
+  # from a clk_smp register into clk_core lost at least 0.60 ns against the partition alone there
+  # (u_capture/toggle to the slaves' rate sums, -0.169 ns flat); that crossing keeps 0.65 ns. In shift the
   # divider is bypassed while the top's clk_core branch keeps its func balancing delay, so clk_core reaches the
-  # partition pins after the divided clocks (0.245 ns at fast in the clean run of 2a66fcb, before the partition's
-  # clock pins were given the top's driver); hold from the divided clocks into clk_core keeps 0.1 ns for it
-  foreach {launch capture setup} {clk_smp clk_core 0.23 clk_loop clk_core 0.23 clk_core clk_smp 0.45
-                                  clk_loop clk_smp 0.45 clk_core clk_loop 0.90 clk_smp clk_loop 0.90} {
-    set_clock_uncertainty -setup [expr {$setup + 0.2}] -from [get_clocks $launch] -to [get_clocks $capture]
+  # partition pins after the divided clocks (0.245 ns at fast in the clean run of 2a66fcb, before the
+  # partition's clock pins were given the top's driver); hold from the divided clocks into clk_core keeps 0.1 ns
+  # for it
+  foreach {launch capture setup} {clk_smp clk_core 0.68 clk_loop clk_core 0.43 clk_core clk_smp 0.65
+                                  clk_loop clk_smp 0.65 clk_core clk_loop 1.10 clk_smp clk_loop 1.10} {
+    set_clock_uncertainty -setup $setup -from [get_clocks $launch] -to [get_clocks $capture]
   }
   set_clock_uncertainty -hold 0.15 -from [get_clocks {clk_smp clk_loop}] -to [get_clocks clk_core]
 }
