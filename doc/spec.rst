@@ -381,7 +381,7 @@ In release 1.4 (clean ``make signoff`` of commit ``b615106``, top from ``cc70ce1
 Hold-buffer count
 ~~~~~~~~~~~~~~~~~
 
-``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. A top of ``b615106`` built on the partition of the clean run of ``00d421d`` failed it in the same way (907 named, 899 logged: global route's first hold pass ended between two printed rows of its table, 80 against 72). In the clean runs of ``2a66fcb``, ``9fe9620`` and ``b615106`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, 530 and 530, 869 and 869 in the third, partition before top).
+``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. A top of ``b615106`` built on the partition of the clean run of ``00d421d`` failed it in the same way (907 named, 899 logged: global route's first hold pass ended between two printed rows of its table, 80 against 72). The top of the clean run of ``8c241b7`` failed it again (876 named, 874 logged). In the clean runs of ``2a66fcb``, ``9fe9620`` and ``b615106`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, 530 and 530, 869 and 869 in the third, partition before top).
 
 Engineering-change stage
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,7 +433,7 @@ The partition's mutants check, run alone with ``signoff run signoff/psync_track.
 
 The clean ``make signoff`` of commit ``9fe9620`` gave the same counts at both levels (run record *make signoff from a clean checkout*).
 
-On the RTL of commit ``00d421d``, with the wipe-off entry chosen by error feedback in the slaves, the block's check catches 29 of 30 and 18 of 20 with the same three survivors (508 s), and the partition's check catches 27 of 30 and 19 of 20 (269 s). The partition's survivors are ``recording[2]``, ``code_rate[21]`` and ``dump_held`` as above, and the ``msample`` wrap condition stuck at 1. ``track_armed`` caught that mutant while an armed slave stayed armed over ``rst_smp_n`` and started on the first valid sample after it, with ``msample`` held at 131,071. Now that ``rst_smp_n`` returns the slave to idle, an armed slave meets its ``START`` by the time ``msample`` reaches 131,071, so the mutant shows only when that sample is not valid and no master epoch follows for 131,072 samples. No case does that.
+On the RTL of release 1.5 (clean run of ``8c241b7``) the block's check catches 29 of 30 and 18 of 20 with the same three survivors (576 s), and the partition's check catches 27 of 30 and 19 of 20 (583 s). The partition's survivors are ``recording[2]``, ``code_rate[21]`` and ``dump_held`` as above, and the ``msample`` wrap condition stuck at 1. ``rst_smp_n`` returns every slave to idle, so an armed slave meets its ``START`` by the time ``msample`` reaches 131,071, and that mutant shows only when that sample is not valid and no master epoch follows for 131,072 samples. No case does that. The ``advance_open`` register of each slave would survive a mutant that never resets it, since its value is used only in the cycle after a served sample, which loads it; the drawn sets did not include it.
 
 Derivative at five correlators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -503,5 +503,27 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - DRC and LVS clean
      - 11,583 synthesized
      - 212,864 um2 cells
+   * - ``make signoff``, clean checkout (run record *Wipe-off residue over closed windows*)
+     - ``8c241b7``
+     - ``psync_track``
+     - full sign-off run (PASS, 29 passed); the ECO stage found nothing to change
+     - +0.374 ns
+     - 0
+     - +0.079 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,297 synthesized
+     - 769,942 um2 cells, start 53.77%
+   * - same run, top's ECO stage stopped on an antenna ratio, then ECO, sign-off and own checks from ``3ec779c``
+     - ``8c241b7``
+     - ``psync``
+     - full sign-off run (PASS, 32 passed); own checks fail ``flat-timing`` and ``hold-buffers`` (876 named, 874 in the logs)
+     - +1.049 ns top (slow); flat -0.169 ns (``u_capture/toggle`` to ``carrier_rate[31]`` in the partitions)
+     - flat -1.224 ns
+     - +0.086 ns top; flat +0.051 ns (fast)
+     - 0 at global route
+     - DRC and LVS clean
+     - 11,583 synthesized
+     - 211,804 um2 cells
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

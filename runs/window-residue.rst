@@ -84,3 +84,30 @@ Checks on the previous RTL
 A read-only review of the change found two wrong forms of the rule that the first form of the case (both slaves even, NCOs at phase 0, slave 0's restart sample with its window open) could not tell from the built one: a closed sample that holds the target itself, and an odd slave that steps on the next sample's window. With the case as it is now (slave 1 from ``START`` 107, a closed slot, and partition 2's NCO turning), each of them changes the case's corrections in a scratch copy of the model, and the rule that steps on every sample is refused by the generator at +5.70 degrees.
 
 On the RTL of ``8c241b7`` with the cases of ``df53d77`` both levels pass the bench and coverage (``make bench``, ``make bench-track``), and ``make bench-sizes`` passes at 4 and 5.
+
+Clean run of ``8c241b7``
+------------------------
+
+``make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of ``8c241b7`` with an empty build folder, from 20:07 UTC. The checkout was moved to ``df53d77`` during the partition's routing, which changes the generator and the cases of ``carrier_windows`` but no file that the flow reads, so the partition's sign-off ran the current case.
+
+The partition routed with no overflow (29.3% of the resources used), its ECO stage found no setup endpoint under 0.35 ns and changed nothing, and its sign-off passed (``SIGNOFF PASS psync_track``, 29 passed; setup +0.374 ns, hold +0.079 ns). The top's ECO stage stopped on an antenna ratio after rerouting the nets it had changed::
+
+    [INFO GRT-0015] Inserted 1 diodes.
+    [INFO ANT-0002] Found 1 net violations.
+    Error: eco.tcl, 244 eco: antenna violations remain
+
+The net was ``net8828`` into ``place8382/A``, with a Metal2 cumulative ratio of 210.54 against 200. Both ECO stages now repair and route again up to five times, as the flow's own detailed routing stage does (``3ec779c``); the top's stage then needed two rounds. The partition's views of this build were committed (``7458395``), and the top's sign-off, hand-off, flattened GDS and own checks ran from ``3ec779c`` on this build. The top ends ``SIGNOFF PASS psync`` (32 passed; setup +1.049 ns, hold +0.086 ns), and the own checks fail twice::
+
+    hold_buffers: FAIL psync: 876 hold buffers, 13479.2 of 211804.0 um2, 6.36% (limit under 8.0%), flow logs report 874 inserted; more hold<N> instances than the flow inserted
+    flat_timing: FAIL func slow: setup WNS -0.169 TNS -1.224 ns (8 failing, limit 0.0), hold WNS 0.240 TNS 0.000 ns (0 failing, limit 0.0), across partitions setup 0.758 hold 0.697 ns
+
+The hold-buffer count is the log undercount of the specification (Verification, Hold-buffer count); the cells are 6.36% of the top's cell area against 8%. The eight flat misses run from ``u_capture/toggle`` (``clk_smp``) through ``first_cycle``'s buffer tree and a pair's rate sum into a slave's ``carrier_rate[31]``. The partition alone times them with more than 0.43 ns to spare, but the top brings ``clk_smp`` to the partition pins 0.355 ns after ``clk_core`` (1.720 against 1.365 ns at ``u_track0``), and the derates on the top's part of both trees take the rest::
+
+    u_track0/u_capture/toggle$_DFF_PN0_/CLK         3.086   (clk_smp)
+    u_track0/place13975/X (sg13g2_buf_1)     0.444   5.284
+    u_track0/place13974/X (sg13g2_buf_2)     0.373   5.656
+    u_track0/place13972/X (sg13g2_buf_1)     0.354   6.011
+    u_track0/gen_slave[5].u_slave/carrier_rate[31]$_DFFE_PN0P_/CLK   2.633 (clk_core, one period later)
+    -0.169   slack (VIOLATED)
+
+The tree's stages are the placement's ``buf_1`` and ``buf_2``, which repair had no reason to size with 0.2 ns of flow margin on the crossing. The partition's flow now keeps 0.65 ns on ``clk_smp`` to ``clk_core`` (``3369dff``). Every other own check passed on this build: utilization 53.77% at the floorplan, clock report (top 2.964 ns, partition 3.100 ns at slow, skews 0.192, 0.331 and 0.286 ns), flat hold (+0.051 ns at fast), the delay cell, divider, four-state reset and scan simulations.
