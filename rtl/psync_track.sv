@@ -77,6 +77,7 @@ module psync_track
   logic [15:0]                                loop_gains;
   logic [31:0]                                code_base;
   logic [31:0]                                carrier_base;
+  logic                                       after_first;
   logic [CORRELATORS-1:0][31:0]               code_sum;
   logic [CORRELATORS-1:0][31:0]               carrier_sum;
   logic [SLAVES-1:0]                          enable;
@@ -106,14 +107,16 @@ module psync_track
     .stamp(stamp),
     .reference(reference),
     .first_cycle(first_cycle),
+    .after_first(after_first),
     .sample_live(sample_live)
   );
 
-  // rates that a slave loads, one sum per slave pair: a slave loads only in the clk_core cycle that serves it, and
-  // the two slaves of a correlator are served in different cycles
+  // rates that a slave loads, one sum per slave pair: a slave loads only in the clk_core cycle that serves it with a
+  // valid sample, and the two slaves of a correlator are served in different cycles; after_first selects the odd
+  // slave in exactly those cycles
   for (genvar k = 0; k < CORRELATORS; k++) begin : gen_rate
-    assign code_sum[k] = code_base + (first_cycle ? code_offset[2*k] : code_offset[2*k+1]);
-    assign carrier_sum[k] = carrier_base + (first_cycle ? carrier_offset[2*k] : carrier_offset[2*k+1]);
+    assign code_sum[k] = code_base + (after_first ? code_offset[2*k+1] : code_offset[2*k]);
+    assign carrier_sum[k] = carrier_base + (after_first ? carrier_offset[2*k+1] : carrier_offset[2*k]);
   end
 
   for (genvar s = 0; s < SLAVES; s++) begin : gen_slave

@@ -20,6 +20,7 @@ module track_capture
   output logic [STAMP_BITS-1:0] stamp,
   output logic [STAMP_BITS-1:0] reference,
   output logic                  first_cycle,
+  output logic                  after_first,
   output logic                  sample_live
 );
 
@@ -86,6 +87,17 @@ module track_capture
   end
 
   assign first_cycle = toggle != toggle_core;
+
+  // first_cycle of the cycle before, for the rate sums of the slave pairs: clk_smp edges are at least two clk_core
+  // cycles apart, so it is the inverse of first_cycle whenever a sample is valid, and it leaves a clk_core
+  // register where first_cycle comes from a clk_smp one through a gate
+  always_ff @(posedge clk_core or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      after_first <= 1'b0;
+    end else begin
+      after_first <= first_cycle;
+    end
+  end
 
   // low from rst_smp_n to the first clk_core edge after it, so that the slaves return to idle and restart after
   // the next master epoch instead of running on behind the samples that the reset lost
