@@ -110,9 +110,9 @@ The hold-buffer count is the log undercount of the specification (Verification, 
     u_track0/gen_slave[5].u_slave/carrier_rate[31]$_DFFE_PN0P_/CLK   2.633 (clk_core, one period later)
     -0.169   slack (VIOLATED)
 
-The tree's stages are the placement's ``buf_1`` and ``buf_2``, which repair had no reason to size with 0.2 ns of flow margin on the crossing. The partition's flow now keeps 0.65 ns on ``clk_smp`` to ``clk_core`` (``3369dff``). Every other own check passed on this build: utilization 53.77% at the floorplan, clock report (top 2.964 ns, partition 3.100 ns at slow, skews 0.192, 0.331 and 0.286 ns), flat hold (+0.051 ns at fast), the delay cell, divider, four-state reset and scan simulations.
+The tree's stages are the placement's ``buf_1`` and ``buf_2``, which repair had no reason to size with 0.2 ns of flow margin on the crossing. The partition's flow now keeps 0.45 ns on ``clk_smp`` to ``clk_core`` (``3369dff``, 0.68 ns of uncertainty in all; its commit message says 0.65 ns in error). Every other own check passed on this build: utilization 53.77% at the floorplan, clock report (top 2.964 ns, partition 3.100 ns at slow, skews 0.192, 0.331 and 0.286 ns), flat hold (+0.051 ns at fast), the delay cell, divider, four-state reset and scan simulations.
 
 The pair select
 ---------------
 
-A clean run of ``3369dff``, with 0.65 ns of flow margin on that crossing, was stopped after the partition's global route. Repair had sized ``first_cycle``'s tree up to ``sg13g2_buf_8`` and ``buf_16`` stages, but the flow's estimate still read -0.115 ns on ``u_capture/toggle`` to ``gen_slave[4].u_slave/code_rate[30]`` with that margin, about 6.65 ns from the launching clock pin through the exclusive OR, the tree and the 32-bit sum, so the flattened design would still have missed. The pair's select is now ``after_first`` (``e285a5b``), a ``clk_core`` register that holds ``first_cycle`` of the cycle before, so the path starts at a ``clk_core`` register with no gate ahead of the select (specification, *Slaves*, for why it selects the served slave in every cycle with a valid sample). At global placement, ideal clocks and no repair, the worst ``clk_core`` setup slack went from +0.017 ns (``8c241b7``, on the select path with 0.43 ns of uncertainty on the crossing) to +0.252 ns (``e285a5b``, with the 0.68 ns of ``3369dff``).
+A clean run of ``3369dff``, with 0.45 ns of flow margin on that crossing, was stopped after the partition's global route. Repair had sized ``first_cycle``'s tree up to ``sg13g2_buf_8`` and ``buf_16`` stages, but the flow's estimate still read -0.115 ns on ``u_capture/toggle`` to ``gen_slave[4].u_slave/code_rate[30]`` with that margin, about 6.65 ns from the launching clock pin through the exclusive OR, the tree and the 32-bit sum, so the flattened design would still have missed. The pair's select is now ``after_first`` (``e285a5b``), a ``clk_core`` register that holds ``first_cycle`` of the cycle before, so the path starts at a ``clk_core`` register with no gate ahead of the select (specification, *Slaves*, for why it selects the served slave in every cycle with a valid sample). At global placement, ideal clocks and no repair, the worst ``clk_core`` setup slack went from +0.017 ns (``8c241b7``, on the select path with 0.43 ns of uncertainty on the crossing) to +0.252 ns (``e285a5b``, with the 0.68 ns of ``3369dff``).

@@ -31,7 +31,7 @@ if {$mode eq "flow"} {
   # such a path about 0.13 ns that the partition alone does not see; setup keeps 0.2 ns for it. The top also
   # brings clk_smp to the partition pins after clk_core (0.355 ns at slow in the build of 8c241b7), so a path
   # from a clk_smp register into clk_core lost at least 0.60 ns against the partition alone there
-  # (u_capture/toggle to the slaves' rate sums, -0.169 ns flat); that crossing keeps 0.65 ns. In shift the
+  # (u_capture/toggle to the slaves' rate sums, -0.169 ns flat); that crossing keeps 0.45 ns. In shift the
   # divider is bypassed while the top's clk_core branch keeps its func balancing delay, so clk_core reaches the
   # partition pins after the divided clocks (0.245 ns at fast in the clean run of 2a66fcb, before the
   # partition's clock pins were given the top's driver); hold from the divided clocks into clk_core keeps 0.1 ns
