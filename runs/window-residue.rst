@@ -116,3 +116,12 @@ The pair select
 ---------------
 
 A clean run of ``3369dff``, with 0.45 ns of flow margin on that crossing, was stopped after the partition's global route. Repair had sized ``first_cycle``'s tree up to ``sg13g2_buf_8`` and ``buf_16`` stages, but the flow's estimate still read -0.115 ns on ``u_capture/toggle`` to ``gen_slave[4].u_slave/code_rate[30]`` with that margin, about 6.65 ns from the launching clock pin through the exclusive OR, the tree and the 32-bit sum, so the flattened design would still have missed. The pair's select is now ``after_first`` (``e285a5b``), a ``clk_core`` register that holds ``first_cycle`` of the cycle before, so the path starts at a ``clk_core`` register with no gate ahead of the select (specification, *Slaves*, for why it selects the served slave in every cycle with a valid sample). At global placement, ideal clocks and no repair, the worst ``clk_core`` setup slack went from +0.017 ns (``8c241b7``, on the select path with 0.43 ns of uncertainty on the crossing) to +0.252 ns (``e285a5b``, with the 0.68 ns of ``3369dff``).
+
+Checks of the changed arithmetic
+--------------------------------
+
+Scratch copies outside the repository checked the two changes that claim to leave the function as it was:
+
+- The one-subtraction form of the target update equals the form of ``ead687a`` for every 12-bit target and ``carrier_phase[31:20]`` with the target within -512 to 511 of the phase (an exhaustive C program). Outside that range the two differ, and the range is never left: Yosys ``sat -tempinduct`` on a copy of ``track_slave`` proves the target's offset from the phase within -302 to 301 at induction length 1, and fails for a bound of -200.
+- The rate registers of ``psync_track`` of ``8c241b7`` (select ``first_cycle``) were proved equal to those of ``ead687a`` with Yosys ``equiv_simple -seq 2``, every other matched register assumed equal, and a Verilator run of both side by side from random configuration, windows, epochs, pin resets, ``div_sync`` edges and test-mode spells compared them over 201,138 rate loads in 8 runs of 50 million ``clk_core`` cycles at 3 correlators and 2 runs of 30 million at 4 and 5, with no mismatch; the select swapped gave 431,919.
+- For ``e285a5b`` (select ``after_first``) the same side-by-side run gave no mismatch over 42,920 loads in 4 runs of 30 million cycles that follow the start-up sequence after each test-mode spell, and none in functional mode in 6 more runs; the select swapped gave 656 mismatching loads. In test mode both clocks run on ``scan_clk``, every cycle is a first cycle, and an even slave that loads takes the odd slave's offsets, 1 to 8 times a run; the specification requires the start-up sequence, with its resets, after ``test_mode`` returns to 0. Yosys proved all 384 rate register bits with ``equiv_induct -set-assumes -seq 2`` under the assumption that ``after_first`` differs from ``first_cycle`` whenever a sample is valid (0 without it, 0 with the select swapped). That assumption is argued in the specification (*Slaves*) and seen in simulation, not proved.
