@@ -156,7 +156,7 @@ After the sample, ``carrier_phase += carrier_rate`` and ``code_phase += code_rat
 
 A slave is idle after reset and while ``ENABLE`` is 0. An enabled idle slave is armed at the next master epoch and starts at the first sample whose ``msample`` equals its ``START`` field: on that sample the chip index is 0, both phases are 0 and the registers hold their start states. No dump is raised on the start sample, and the slave's accumulators restart from that sample's contribution. Clearing ``ENABLE`` returns the slave to idle at once, and a dump taken before is still written and measured.
 
-A slave's active ``code_rate`` and ``carrier_rate`` are loaded on its start sample and on every sample with a dump strobe, from ``CODE_BASE + code_offset`` and ``CARRIER_BASE + carrier_offset`` (modulo 2^32), where the offsets are the slave's loop outputs. Between those samples the rates do not change, so the loop's result for one code period steers the next. A slave loads its rates only in a ``clk_core`` cycle that serves it with a valid sample, so the two slaves of a correlator share one pair of these sums, formed from the offsets of the slave served in each cycle. The pair's select is a ``clk_core`` register that holds the first-cycle flag of the cycle before. ``clk_smp`` edges are at least two ``clk_core`` cycles apart, so the register selects the odd slave in every second cycle of a sample. Two second cycles follow each other only between ``rst_smp_n`` and the first sample after it, and in the extra cycles of a resynchronization, which come after the divided domain resets are asserted at E1 (Divider and ``div_sync``), and no sample is valid in either.
+A slave's active ``code_rate`` and ``carrier_rate`` are loaded on its start sample and on every sample with a dump strobe, from ``CODE_BASE + code_offset`` and ``CARRIER_BASE + carrier_offset`` (modulo 2^32), where the offsets are the slave's loop outputs. Between those samples the rates do not change, so the loop's result for one code period steers the next. A slave loads its rates only in a ``clk_core`` cycle that serves it with a valid sample, so the two slaves of a correlator share one pair of these sums, formed from the offsets of the slave served in each cycle. The pair's select is a ``clk_core`` register that holds the first-cycle flag of the cycle before. In ``func`` mode ``clk_smp`` edges are at least two ``clk_core`` cycles apart, so the register selects the odd slave in every second cycle of a sample. Two second cycles follow each other only between ``rst_smp_n`` and the first sample after it, and in the extra cycles of a resynchronization, which come after the divided domain resets are asserted at E1 (Divider and ``div_sync``), and no sample is valid in either. With ``test_mode`` at 1 every cycle is a first cycle and an even slave that loads takes the odd slave's offsets, so the start-up sequence, which resets the rates, must follow test mode.
 
 Correlators
 ~~~~~~~~~~~
