@@ -112,8 +112,8 @@ module psync_track
   );
 
   // rates that a slave loads, one sum per slave pair: a slave loads only in the clk_core cycle that serves it with a
-  // valid sample, and the two slaves of a correlator are served in different cycles; after_first selects the odd
-  // slave in exactly those cycles
+  // valid sample, and the two slaves of a correlator are served in different cycles; in func mode after_first
+  // selects the odd slave in exactly those cycles
   for (genvar k = 0; k < CORRELATORS; k++) begin : gen_rate
     assign code_sum[k] = code_base + (after_first ? code_offset[2*k+1] : code_offset[2*k]);
     assign carrier_sum[k] = carrier_base + (after_first ? carrier_offset[2*k+1] : carrier_offset[2*k]);

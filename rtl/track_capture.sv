@@ -88,9 +88,10 @@ module track_capture
 
   assign first_cycle = toggle != toggle_core;
 
-  // first_cycle of the cycle before, for the rate sums of the slave pairs: clk_smp edges are at least two clk_core
-  // cycles apart, so it is the inverse of first_cycle whenever a sample is valid, and it leaves a clk_core
-  // register where first_cycle comes from a clk_smp one through a gate
+  // first_cycle of the cycle before, for the rate sums of the slave pairs: in func mode clk_smp edges are at least
+  // two clk_core cycles apart, so it is the inverse of first_cycle whenever a sample is valid, and it leaves a
+  // clk_core register where first_cycle comes from a clk_smp one through a gate. In test mode every cycle is a first
+  // cycle, and the start-up sequence after it resets the rates.
   always_ff @(posedge clk_core or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       after_first <= 1'b0;
