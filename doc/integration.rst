@@ -3,7 +3,7 @@ sorgue-psync integration notes
 
 ``psync`` is a hard block of 2,599.20 um by 2,959.74 um on IHP SG13G2. It sits between the RF front end on its west edge and the transmit modulator on its east edge, and it is reached from the control processor through its north edge. The block takes ``clk_core`` at 132.99 MHz from the chip's PLL and divides it into ``clk_smp`` and ``clk_loop`` itself. The front-end and modulator dividers must follow the same phase rule from the same ``div_sync``. These notes give what the chip must provide at the block's boundary. The function, the registers and the handshakes are specified in the specification and in the interface specification.
 
-Release 1.4 signs the block off at three correlators, with the mended RTL, and every layout figure below names the run that produced it; figures named from the clean run of ``9fe9620`` are of release 1.2, whose RTL preceded the mends. The derivative at five correlators is described in its own section near the end, and is not signed off.
+Release 1.5 signs the block off at three correlators, and every layout figure below names the run that produced it; figures named from the clean run of ``9fe9620`` are of release 1.2, whose RTL preceded the mends of release 1.4. The derivative at five correlators is described in its own section near the end, and is not signed off.
 
 Outline
 -------
@@ -185,9 +185,9 @@ Insertion is measured from the block's ``clk_core`` pin, with the 5% late derate
    * - skew between ``clk_core`` and divided-clock sinks on every crossing pair
      - 0.8 ns
 
-The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``), and to 2.88 ns on ``clk_loop`` (``TOP_LOOP_LATENCY``), whose tree extracts about 0.1 ns faster than estimated. The top's ``clk_smp`` tree extracts faster too; its sinks end 0.328 ns before the latest partition sink at slow in release 1.4, within the 0.8 ns allowed across the hierarchy. The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends. A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
+The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``), and to 2.88 ns on ``clk_loop`` (``TOP_LOOP_LATENCY``), whose tree extracts about 0.1 ns faster than estimated. The top's ``clk_smp`` tree extracts faster too; its sinks end 0.201 ns before the latest partition sink at slow in release 1.5, within the 0.8 ns allowed across the hierarchy. The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends. A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
 
-.. list-table:: Latest arrival from the ``clk_core`` pin (ns), register and SRAM clock pins, flat design, extracted parasitics, release 1.4 (clean ``make signoff`` of commit ``b615106``, top from ``cc70ce1``), ``make clock-report``
+.. list-table:: Latest arrival from the ``clk_core`` pin (ns), register and SRAM clock pins, flat design, extracted parasitics, release 1.5 (clean ``make signoff`` of commit ``e285a5b``), ``make clock-report``
    :header-rows: 1
 
    * - clock
@@ -196,27 +196,27 @@ The top's tree script builds the mean of the top sinks to 2.8 ns at the slow cor
      - partition sinks, slow
      - partition sinks, fast
    * - ``clk_core``
-     - 2.904
-     - 1.230
-     - 3.040
-     - 1.377
+     - 2.873
+     - 1.217
+     - 3.010
+     - 1.322
    * - ``clk_smp``
-     - 2.848
-     - 1.223
-     - 3.025
-     - 1.309
+     - 2.826
+     - 1.195
+     - 3.027
+     - 1.296
    * - ``clk_loop``
-     - 2.940
-     - 1.267
-     - 3.118
-     - 1.396
+     - 2.833
+     - 1.213
+     - 3.019
+     - 1.333
    * - cap
      - 3.0
      - 3.0
      - 5.1
      - 5.1
 
-The same report gave 0.256 ns of skew within a level, 0.343 ns across the hierarchy and 0.222 ns on crossing pairs at the slow corner (0.167, 0.219 and 0.154 ns at fast), with the 19 SRAM clock pins among the sinks and register-to-SRAM pairs among the crossing pairs. The latest top sink leaves 0.060 ns below the 3.0 ns cap at slow. Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The front-end and modulator dividers and their port registers should be built to the same arrivals, so that the mean arrivals that the west and east budgets count from agree across the boundary.
+The same report gave 0.213 ns of skew within a level, 0.374 ns across the hierarchy and 0.208 ns on crossing pairs at the slow corner (0.140, 0.201 and 0.137 ns at fast), with the 19 SRAM clock pins among the sinks and register-to-SRAM pairs among the crossing pairs. The latest top sink leaves 0.127 ns below the 3.0 ns cap at slow. Its insertion includes the input driver's delay at the pin (0.23 to 0.26 ns at slow). The front-end and modulator dividers and their port registers should be built to the same arrivals, so that the mean arrivals that the west and east budgets count from agree across the boundary.
 
 Port budgets
 ------------
@@ -418,19 +418,19 @@ The figures below come from the sign-off runs named, with the activity of the be
      - limit per rail
      - sign-off run
    * - ``psync`` (whole block)
-     - 198.7 mW
-     - 0.328%
-     - 0.292%
+     - 185.7 mW
+     - 0.306%
+     - 0.272%
      - 1.0%
-     - release 1.4 (clean ``make signoff`` of ``b615106``, top from ``cc70ce1``)
+     - release 1.5 (clean ``make signoff`` of ``e285a5b``)
    * - ``psync_track`` (each of four)
-     - 48.2 mW
-     - 0.087%
-     - 0.100%
+     - 45.0 mW
+     - 0.089%
+     - 0.086%
      - 2.0%
-     - release 1.4 (clean ``make signoff`` of ``b615106``)
+     - release 1.5 (clean ``make signoff`` of ``e285a5b``)
 
-The two levels add to 0.415% on ``VDD`` and 0.392% on ``VSS``, against 3% per rail.
+The two levels add to 0.395% on ``VDD`` and 0.358% on ``VSS``, against 3% per rail.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -600,9 +600,9 @@ Its hand-off files are in ``handoff/c5``: the partition's abstract and timing vi
 Known limitations
 -----------------
 
-- Both sign-off runs of release 1.4 end ``SIGNOFF PASS``, and every one of the project's own checks passes but the partition's start utilization (54.12% of the outline fixed at RTL freeze, against 53% within 1 point). Flat setup at slow has +0.002 ns inside the partitions (a slave's ``code_rate`` to its ``chip_index``) and +0.259 ns across their edges; flat hold at fast +0.016 ns.
+- Both sign-off runs of release 1.5 end ``SIGNOFF PASS``, and every one of the project's own checks passes. Flat setup at slow has +0.150 ns inside the partitions (a slave's ``code_rate`` to its code generator) and +0.576 ns across their edges; flat hold at fast +0.045 ns.
 - The engineering-change stage (``make flow-top-eco``) takes its targets from its own extraction of the routed top, repairs them in up to three rounds and stops when one remains after the third. That extraction is nominal, so a pin counts as a target once its load or slew times 1.15 reaches its limit.
-- The partition has 39,124 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
+- The partition has 38,675 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
 - The block is signed off at ``CORRELATORS`` = 3. At 4 the testbench passes three short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists. At 5 the derivative is built and signed off as its own levels, and misses skew across the hierarchy and flat timing at slow (section *Derivative at five correlators*).
 - The partition's own sign-off times its clock pins with the specification's ``sg13g2_buf_4`` as driver, while the top drives them from an ``sg13g2_buf_16``; its flow uses the latter (``runs/partition-clock-driver.rst``). Insertion figures of the partition alone therefore include that cell's delay.
 - A register read of the combiner history waits up to three ``clk_loop`` cycles for each combiner take that meets it (interface specification, *Combiner history*).

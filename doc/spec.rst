@@ -376,12 +376,12 @@ The static drop is fed at the TopMetal2 strap ends and the partitions' pin cross
 Flat timing margins
 ~~~~~~~~~~~~~~~~~~~
 
-In release 1.4 (clean ``make signoff`` of commit ``b615106``, top from ``cc70ce1``) flat setup at slow is +0.002 ns, inside three partitions from a slave's ``code_rate[1]`` to its ``chip_index[6]``, and +0.259 ns across the partition edges; flat hold at fast is +0.016 ns. The partition's timing views give each input's setup as one figure at an ideal input slew, which read 0.396 ns optimistic against the flattened design on the ``scan_in`` paths through the partition's delay cells, so the top's flow times those inputs 0.6 ns tighter than their budget and caps every slew at 0.6 ns (run record *Sign-off of the mended build*). In release 1.2 (clean run of ``9fe9620``) flat hold at fast was +0.001 ns at the lower history SRAM's ``A_DIN[4]`` and flat setup at slow +0.064 ns. A partition change that moves these paths is checked flat again.
+In release 1.5 (clean ``make signoff`` of ``e285a5b``) flat setup at slow is +0.150 ns, inside the partitions from a slave's ``code_rate[1]`` to its ``g2[0]``, and +0.576 ns across the partition edges; flat hold at fast is +0.045 ns. The partition's timing views give each input's setup as one figure at an ideal input slew, which read 0.396 ns optimistic against the flattened design on the ``scan_in`` paths through the partition's delay cells, so the top's flow times those inputs 0.6 ns tighter than their budget and caps every slew at 0.6 ns (run record *Sign-off of the mended build*). The top brings ``clk_smp`` to the partition pins after ``clk_core`` (0.355 ns at slow at ``u_track0`` in the clean run of ``8c241b7``), so the partition's flow keeps 0.45 ns of setup margin on ``clk_smp`` to ``clk_core`` crossings (run record *Wipe-off residue over closed windows*). A partition change that moves these paths is checked flat again.
 
 Hold-buffer count
 ~~~~~~~~~~~~~~~~~
 
-``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. A top of ``b615106`` built on the partition of the clean run of ``00d421d`` failed it in the same way (907 named, 899 logged: global route's first hold pass ended between two printed rows of its table, 80 against 72). The top of the clean run of ``8c241b7`` failed it again (876 named, 874 logged). In the clean runs of ``2a66fcb``, ``9fe9620`` and ``b615106`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, 530 and 530, 869 and 869 in the third, partition before top).
+``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. A top of ``b615106`` built on the partition of the clean run of ``00d421d`` failed it in the same way (907 named, 899 logged: global route's first hold pass ended between two printed rows of its table, 80 against 72). The top of the clean run of ``8c241b7`` failed it again (876 named, 874 logged). In the clean runs of ``2a66fcb``, ``9fe9620``, ``b615106`` and ``e285a5b`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, 530 and 530, 869 and 869 in the third, 395 and 395, 831 and 831 in the fourth, partition before top).
 
 Engineering-change stage
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,7 +433,7 @@ The partition's mutants check, run alone with ``signoff run signoff/psync_track.
 
 The clean ``make signoff`` of commit ``9fe9620`` gave the same counts at both levels (run record *make signoff from a clean checkout*).
 
-On the RTL of release 1.5 (clean run of ``8c241b7``) the block's check catches 29 of 30 and 18 of 20 with the same three survivors (576 s), and the partition's check catches 27 of 30 and 19 of 20 (583 s). The partition's survivors are ``recording[2]``, ``code_rate[21]`` and ``dump_held`` as above, and the ``msample`` wrap condition stuck at 1. ``rst_smp_n`` returns every slave to idle, so an armed slave meets its ``START`` by the time ``msample`` reaches 131,071, and that mutant shows only when that sample is not valid and no master epoch follows for 131,072 samples. No case does that. The ``advance_open`` register of each slave would survive a mutant that never resets it, since its value is used only in the cycle after a served sample, which loads it; the drawn sets did not include it.
+On the RTL of release 1.5 (clean run of ``e285a5b``) the block's check catches 29 of 30 and 18 of 20 with the same three survivors (596 s), and the partition's check catches 27 of 30 and 19 of 20 (532 s). The partition's survivors are ``recording[2]``, ``code_rate[21]`` and ``dump_held`` as above, and the ``msample`` wrap condition stuck at 1. ``rst_smp_n`` returns every slave to idle, so an armed slave meets its ``START`` by the time ``msample`` reaches 131,071, and that mutant shows only when that sample is not valid and no master epoch follows for 131,072 samples. No case does that. The ``advance_open`` register of each slave would survive a mutant that never resets it, since its value is used only in the cycle after a served sample, which loads it; the drawn sets did not include it.
 
 Derivative at five correlators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -525,5 +525,38 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - DRC and LVS clean
      - 11,583 synthesized
      - 211,804 um2 cells
+   * - ``make signoff``, clean checkout, stopped after the partition's global route (run record *Wipe-off residue over closed windows*)
+     - ``3369dff``
+     - ``psync_track``
+     - global route; flow estimate -0.115 ns on ``u_capture/toggle`` to a slave's ``code_rate[30]`` with 0.68 ns of uncertainty on the crossing
+     - -0.115 ns (flow, with its margins)
+     - 
+     - +0.050 ns (flow)
+     - 0 at global route
+     - 
+     - 
+     - start 53.54%
+   * - ``make signoff``, clean checkout, checkout moved to ``c8f3ceb`` before the top's steps (release notes *Release 1.5*)
+     - ``e285a5b``
+     - ``psync_track``
+     - full sign-off run (PASS, 29 passed); the ECO stage found nothing to change
+     - +0.446 ns
+     - 0
+     - +0.071 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,310 synthesized
+     - 768,008 um2 cells, start 53.76%
+   * - same run
+     - ``c8f3ceb``
+     - ``psync``
+     - full sign-off run (PASS, 32 passed); every own check passes, ``signoff: 12 passed, 0 failed``
+     - +0.921 ns top (slow); flat +0.150 ns
+     - 0
+     - +0.069 ns top; flat +0.045 ns (fast)
+     - 0 at global route
+     - DRC and LVS clean
+     - 11,583 synthesized
+     - 212,221 um2 cells
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

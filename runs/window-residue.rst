@@ -125,3 +125,43 @@ Scratch copies outside the repository checked the two changes that claim to leav
 - The one-subtraction form of the target update equals the form of ``ead687a`` for every 12-bit target and ``carrier_phase[31:20]`` with the target within -512 to 511 of the phase (an exhaustive C program). Outside that range the two differ, and the range is never left: Yosys ``sat -tempinduct`` on a copy of ``track_slave`` proves the target's offset from the phase within -302 to 301 at induction length 1, and fails for a bound of -200.
 - The rate registers of ``psync_track`` of ``8c241b7`` (select ``first_cycle``) were proved equal to those of ``ead687a`` with Yosys ``equiv_simple -seq 2``, every other matched register assumed equal, and a Verilator run of both side by side from random configuration, windows, epochs, pin resets, ``div_sync`` edges and test-mode spells compared them over 201,138 rate loads in 8 runs of 50 million ``clk_core`` cycles at 3 correlators and 2 runs of 30 million at 4 and 5, with no mismatch; the select swapped gave 431,919.
 - For ``e285a5b`` (select ``after_first``) the same side-by-side run gave no mismatch over 42,920 loads in 4 runs of 30 million cycles that follow the start-up sequence after each test-mode spell, and none in functional mode in 6 more runs; the select swapped gave 656 mismatching loads. In test mode both clocks run on ``scan_clk``, every cycle is a first cycle, and an even slave that loads takes the odd slave's offsets, 1 to 8 times a run; the specification requires the start-up sequence, with its resets, after ``test_mode`` returns to 0. Yosys proved all 384 rate register bits with ``equiv_induct -set-assumes -seq 2`` under the assumption that ``after_first`` differs from ``first_cycle`` whenever a sample is valid (0 without it, 0 with the select swapped). That assumption is argued in the specification (*Slaves*) and seen in simulation, not proved.
+
+Clean run of ``e285a5b``
+------------------------
+
+``make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of ``e285a5b`` with an empty build folder, from 22:20 UTC; the checkout was moved to ``c8f3ceb`` before the top's steps, so that the partition views of this build were committed for the top's ``[[rebuilt]]`` check. It ends ``signoff: 12 passed, 0 failed`` at 23:46 UTC: ``SIGNOFF PASS psync_track`` (29 passed), ``SIGNOFF PASS psync`` (32 passed) and every own check passes. The partition's ECO stage changed nothing, and the top's buffered one load. The flat setup now ends on a slave's code NCO, not on the rate sums::
+
+    flat_timing: PASS func slow: setup WNS 0.150 TNS 0.000 ns (0 failing, limit 0.0), hold WNS 0.232 TNS 0.000 ns (0 failing, limit 0.0), across partitions setup 0.576 hold 0.610 ns
+    0.150 Startpoint: u_track0/gen_slave[2].u_slave/code_rate[1]$_DFFE_PN0P_ | Endpoint: u_track0/gen_slave[2].u_slave/g2[0]$_DFFE_PN0P_
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (clean run of ``b615106``)
+     - clean run of ``8c241b7``
+     - clean run of ``e285a5b``
+   * - partition start utilization (own check)
+     - 54.12%
+     - 53.77%
+     - 53.76%
+   * - setup: partition, top, flat (slow)
+     - +0.220, +0.610, +0.002 ns
+     - +0.374, +1.049, -0.169 ns
+     - +0.446, +0.921, +0.150 ns
+   * - hold: partition, top, flat (fast)
+     - +0.040, +0.118, +0.016 ns
+     - +0.079, +0.086, +0.051 ns
+     - +0.071, +0.069, +0.045 ns
+   * - insertion, top and partition (slow)
+     - 2.940, 3.118 ns
+     - 2.964, 3.100 ns
+     - 2.873, 3.027 ns
+   * - hold buffers, partition and top
+     - 1.05%, 6.33%
+     - 0.72%, 6.36% (count check failed)
+     - 0.80%, 6.04%
+   * - power, partition and block
+     - 48.2, 198.7 mW
+     - 44.8, 185.2 mW
+     - 45.0, 185.7 mW
