@@ -165,3 +165,9 @@ Clean run of ``e285a5b``
      - 48.2, 198.7 mW
      - 44.8, 185.2 mW
      - 45.0, 185.7 mW
+
+The release runs on this build (``signoff run ... --release -D run=main``) first ran from ``918ad2c`` and failed ``record`` at both levels, because ``runs/signoff.csv`` in that checkout still held the figures of release 1.4, and ``levels`` at the top::
+
+    fail psync_track: build/signoff/psync_track/report.json says PASS, but changed since: rtl/track_capture.sv, rtl/psync_track.sv
+
+``918ad2c`` changed comments in those two files. The partition's sign-off ran again on the build from ``3fce95e``, with the new figures recorded (``SIGNOFF PASS psync_track``, 29 passed), and both release runs after it.

@@ -12,7 +12,7 @@ Release 1.5 mends the carrier measurement through short windows. The wipe-off's 
 
 To keep the partition within the outline fixed at RTL freeze, the two slaves of a correlator now share one pair of rate sums, which they load in different `clk_core` cycles, and the wipe-off forms both of its offsets in one 10-bit subtraction. The partition starts at 53.76% of its outline, against 54.12% in release 1.4. The ECO stages repair antennas in up to five rounds, and the partition's flow keeps 0.45 ns of setup margin on `clk_smp` to `clk_core` crossings (run record *Wipe-off residue over closed windows*).
 
-Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `e285a5b` with an empty build folder. The checkout was moved forward to `c8f3ceb` before the top's steps, to commit the partition views of this build for the top's `[[rebuilt]]` check; the commits between change no file that the flow reads. Both levels end `SIGNOFF PASS` (29 and 32 passed), every own check passes, and the run ends `signoff: 12 passed, 0 failed`, so the block is signed off. @@RELEASE@@
+Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `e285a5b` with an empty build folder. The checkout was moved forward to `c8f3ceb` before the top's steps, to commit the partition views of this build for the top's `[[rebuilt]]` check; the commits between change no file that the flow reads. Both levels end `SIGNOFF PASS` (29 and 32 passed), every own check passes, and the run ends `signoff: 12 passed, 0 failed`, so the block is signed off. The partition's sign-off ran again on that build from `3fce95e`, after a comment change in two RTL files, and the release runs on that build (`signoff run ... --release`) end `SIGNOFF PASS` at both levels (30 and 33 passed).
 
 | target | limit | measured | source |
 |---|---|---|---|
