@@ -34,7 +34,7 @@ Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF
 
 ## Earlier releases
 
-Release 1.4 (release notes *Release 1.4*) mended five defects of release 1.2: the wipe-off's table entry by error feedback, slaves returned to idle by `rst_smp_n` and a phase move, both divided domains reset by a phase move under `rst_core_n`, the delay cell's simulation model and the clock report's SRAM sinks. Release 1.2 (*Release 1.2*) is the first build signed off at both levels, with the RTL before those mends. Their figures are in their release notes and the run records.
+Release 1.4 (release notes *Release 1.4*) mended five defects of release 1.2: the wipe-off's table entry by error feedback, slaves returned to idle by `rst_smp_n` and a phase move, both divided domains reset by a phase move under `rst_core_n`, the delay cell's simulation model and the clock report's SRAM sinks. Release 1.2 (*Release 1.2*) was signed off at both levels with the RTL before those mends. Their figures are in their release notes and the run records.
 
 ## Derivative at five correlators (release 1.3, not signed off)
 
