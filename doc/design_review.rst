@@ -135,7 +135,7 @@ Findings from the routed runs
      - ``CORRELATORS`` is accepted from 3 to 5, but at 5 the partition register blocks overlap, 320 records overflow the 256-word histories and the slave fields, and 40 slaves overflow the combiner ID.
      - medium
      - Every width, the register map and the history depth derive from ``CORRELATORS``. At 5 the partition histories are 2P 512x32 and the combiner's 1P 512x64. At 3 the logic is unchanged.
-     - bench at 3, and at 4 and 5 on three short cases each (``make bench-sizes``); the synthesized netlists at 3 compared (``runs/correlators-range.rst``)
+     - bench at 3, and at 4 and 5 on four short cases each (``make bench-sizes``); the synthesized netlists at 3 compared (``runs/correlators-range.rst``)
    * - R15
      - After R13 the mean ``clk_core`` arrival that the clocks check holds port registers to still took in four clock-source flops: the divider counter ``phase`` and the ``window`` counter, at 0.51 ns (midway between early and late, slow corner), against ten balanced top sinks at 2.68 ns. The mean fell to 2.068 ns and ``sync_capture`` read 0.613 ns off it against 0.5 ns (top sign-off of run ``r7``, clocks check, slow corner). The check leaves out macros and clock dividers; it counts the ``phase`` flops, whose outputs reach the clock only through the muxes that carry the generated clocks. The sinks that this run's ``sta.tsv`` lists account for that mean.
      - high

@@ -603,7 +603,7 @@ Known limitations
 - Both sign-off runs of release 1.5 end ``SIGNOFF PASS``, and every one of the project's own checks passes. Flat setup at slow has +0.150 ns inside the partitions (a slave's ``code_rate`` to its code generator) and +0.576 ns across their edges; flat hold at fast +0.045 ns.
 - The engineering-change stage (``make flow-top-eco``) takes its targets from its own extraction of the routed top, repairs them in up to three rounds and stops when one remains after the third. That extraction is nominal, so a pin counts as a target once its load or slew times 1.15 reaches its limit.
 - The partition has 38,675 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
-- The block is signed off at ``CORRELATORS`` = 3. At 4 the testbench passes three short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists. At 5 the derivative is built and signed off as its own levels, and misses skew across the hierarchy and flat timing at slow (section *Derivative at five correlators*).
+- The block is signed off at ``CORRELATORS`` = 3. At 4 the testbench passes four short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists. At 5 the derivative is built and signed off as its own levels, and misses skew across the hierarchy and flat timing at slow (section *Derivative at five correlators*).
 - The partition's own sign-off times its clock pins with the specification's ``sg13g2_buf_4`` as driver, while the top drives them from an ``sg13g2_buf_16``; its flow uses the latter (``runs/partition-clock-driver.rst``). Insertion figures of the partition alone therefore include that cell's delay.
 - A register read of the combiner history waits up to three ``clk_loop`` cycles for each combiner take that meets it (interface specification, *Combiner history*).
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL.

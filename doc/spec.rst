@@ -416,7 +416,7 @@ Two checks follow design review findings C12 and C13. ``make delay-cell-sim`` ho
 
 A slave whose window stays closed for a whole code period dumps a zero prompt, which the CORDIC turns into 18,182, and its carrier loop, when enabled, takes that as its phase (finding C6 of the design review). No test covers it, and a slave must be given a window in every code period while its loop is enabled.
 
-The RTL builds at 4 or 5 correlators with the define ``CORRELATORS`` (``-DCORRELATORS=5``, or ``"defines"`` in a design JSON). At ``CORRELATORS`` = 4 ``make bench-sizes`` passes three short cases in a plain Verilator build (run record *CORRELATORS over 3 to 5*), and no other run exists. The derivative at 5 has its own sign-off levels, described below.
+The RTL builds at 4 or 5 correlators with the define ``CORRELATORS`` (``-DCORRELATORS=5``, or ``"defines"`` in a design JSON). At ``CORRELATORS`` = 4 ``make bench-sizes`` passes four short cases (``nominal``, ``carrier_windows``, ``registers`` and ``collisions``) in a plain Verilator build (run record *CORRELATORS over 3 to 5*), and no other run exists. The derivative at 5 has its own sign-off levels, described below.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

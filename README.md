@@ -8,7 +8,7 @@ The routed top of release 1.5 (clean `make signoff` of `e285a5b`).
 
 ## Release 1.5
 
-Release 1.5 mends the carrier measurement through short windows. The wipe-off's error feedback stepped its residue on every sample a slave took, while the accumulators add only the samples with the window open. With windows of odd length that open an even number of samples apart, every window then started on the same table entry, and a still carrier read up to 6 degrees off at `SLOT_LENGTH` 5. The residue now steps only on samples with the window open, and the target follows the NCO with the residue unchanged on the others, so `corr_carrier` is within about 1 degree of the accumulated signal for every window pattern (specification, *Correlators* and *Combiner*; design review C14). Bench case `carrier_windows` fails on release 1.4's RTL (`ac70e4f`) and passes now.
+The wipe-off's residue steps only on samples whose window is open, and on the other samples the target follows the NCO with the residue held, so `corr_carrier` stays within about 1 degree of the accumulated signal for every window pattern (specification, *Correlators* and *Combiner*; design review C14). Bench case `carrier_windows` checks this through windows of five samples in every other slot.
 
 To keep the partition within the outline fixed at RTL freeze, the two slaves of a correlator now share one pair of rate sums, which they load in different `clk_core` cycles, and the wipe-off forms both of its offsets in one 10-bit subtraction. The partition starts at 53.76% of its outline, against 54.12% in release 1.4. The ECO stages repair antennas in up to five rounds, and the partition's flow keeps 0.45 ns of setup margin on `clk_smp` to `clk_core` crossings (run record *Wipe-off residue over closed windows*).
 
