@@ -57,14 +57,15 @@ early-top: flow-top-synth
 
 # continuous integration
 CI_STEPS = model-test flow-ci flow-track-views bench bench-track bench-sizes mutants early-track early-top \
-  delay-cell-sim divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track bench-c5 check-floorplan-early-c5
+  delay-cell-sim divider-sim divider-sim-netlist reset-sim reset-sim-netlist scan-sim-track bench-c5 check-floorplan-early-c5 \
+  antenna-test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 # sign-off: both levels from their sources to GDS, the command on each, then the project's own checks
 SIGNOFF_STEPS = flow-track-gds flow-track-eco signoff-track flow-track-views-final handoff-views flow-top-gds flow-top-eco signoff-top \
-  handoff flat-gds own-physical own-simulation
+  handoff flat-gds own-physical own-simulation antenna
 
 signoff:
 	STEPS_NAME=signoff$(LEVEL) scripts/ci_steps.sh $(SIGNOFF_STEPS)

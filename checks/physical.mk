@@ -105,3 +105,15 @@ check-floorplan-early:
 .PHONY: check-floorplan-early-c5
 check-floorplan-early-c5:
 	$(MAKE) --no-print-directory check-floorplan-early CORRELATORS=5
+
+# antennas on the top's GDS with the partitions' and SRAMs' own metal and gates (checks/antenna.sh); its
+# test layout, from tests/cases/antenna/make_gds.py, must fail with the faults listed in tests/cases/antenna/expected.txt
+ANTENNA_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 4
+ANTENNA_TIMEOUT ?= 7200
+.PHONY: antenna antenna-test
+antenna:
+	checks/antenna.sh $(ANTENNA_GDS) psync $(CHECKS_OUT)/antenna $(ANTENNA_THREADS) $(ANTENNA_TIMEOUT)
+
+antenna-test:
+	tests/cases/antenna/run.sh build/check/antenna_test

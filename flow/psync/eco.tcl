@@ -216,6 +216,10 @@ foreach name $loads {
   incr index
 }
 
+# diodes for the new cells on nets across the macros' edges
+source $::env(FLOW_DIR)/scripts/diodes.tcl
+lappend touched {*}[edge_diodes]
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

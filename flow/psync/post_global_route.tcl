@@ -36,7 +36,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "north hold cells: $moved moves to their loads"
-if {$moved > 0} {
+
+# diodes for the cells that the stage's repair put on nets across the macros' edges
+source $::env(FLOW_DIR)/scripts/diodes.tcl
+set diode_nets [edge_diodes]
+if {[llength $diode_nets] > 0} {
+  source $::env(FLOW_DIR)/scripts/connect_supplies.tcl
+}
+if {$moved > 0 || [llength $diode_nets] > 0} {
   detailed_placement
   check_placement -verbose
 }

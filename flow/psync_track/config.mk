@@ -20,6 +20,10 @@ endif
 # keep-out around the history SRAMs; the edge covers the other sides, so y acts on the pin side
 export MACRO_PLACE_HALO = 10 15
 
+# antenna diodes beside the SRAM inputs, before global routing and after its repair
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/psync_track/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/psync_track/post_global_route.tcl
+
 # divided trees padded to clk_core's insertion after the tree is built
 export CLOCK_BALANCE_TCL = $(FLOW_DIR)/psync_track/clock_balance.tcl
 export CLOCK_PAD_CELL = sg13g2_buf_8

@@ -151,6 +151,10 @@ dict for {name cell} $targets {
   }
 }
 
+# diodes for the new cells on nets into the SRAMs
+source $::env(FLOW_DIR)/scripts/diodes.tcl
+lappend touched {*}[edge_diodes]
+
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
