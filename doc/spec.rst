@@ -331,6 +331,11 @@ configuration, ``clk_loop`` to            top         timed as one ``clk_core`` 
 ``clk_smp``
 ========================================  ==========  ====================================================================
 
+Antenna protection
+~~~~~~~~~~~~~~~~~~
+
+The abstracts of the partition and the SRAMs state no antenna figures for the metal and gates inside them, so ``check_antennas`` can pass a net across a macro's edge that breaks the rule in the GDS, where a diode or a driver protects a gate only from the first metal that joins it. An ``sg13g2_antennanp`` therefore sits beside every input pin of every macro, partitions and SRAMs alike, and, at the top, beside every gate that a partition output drives (``flow/scripts/diodes.tcl``). Each level adds them before global routing and again, for the cells that repair adds, after the global-route stage's repair and in its engineering-change stage; the router's own antenna repair handles the other nets. ``make antenna`` checks the top's GDS, partitions and SRAMs included, with the kit's antenna deck changed at run time so that a diffusion protects a gate only from the first metal that joins it.
+
 Verification
 ------------
 
@@ -362,6 +367,10 @@ Own checks
      - a pattern shifted through all 20 chains, each against its traced length
    * - ``make check-floorplan``, ``make check-floorplan-early``
      - pin sides and the ``res_window`` pin count, macro placement and orientation, keep-outs, routing layers, rows, and on a placed database the scan chains
+   * - ``make antenna``
+     - antenna ratios on the top's GDS with the partitions' and SRAMs' own metal and gates, by the kit's deck with a diffusion counted only from the first metal that joins it; a summed metal ratio up to 220 against the limit of 200 stands and is listed, anything else fails (``checks/antenna.sh``)
+   * - ``make antenna-test``
+     - the antenna check on a generated test layout (``tests/cases/antenna``), which it must fail with three faults and one standing ratio
 
 Each target runs on the derivative with ``CORRELATORS=5`` on the command line, which selects its macros, defines, sign-off folders and outputs (``checks/sizes.mk``). The floorplan check on a floorplan-stage database (``check-floorplan-early``) leaves out legalization, the cells in keep-outs and the chains, which do not exist yet there; CI runs it on the derivative.
 
@@ -391,9 +400,9 @@ The stage judges capacitance and slew on the flow's own nominal extraction, with
 Test and sign-off targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make ci`` runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, ``signoff run --only lock,design,bench,coverage`` at both levels, the bench at ``CORRELATORS`` = 4 and 5 (``make bench-sizes``), the mutants, ``signoff run --early`` on the placed partition and the synthesized top, and the project's own delay cell, divider, four-state reset and partition scan simulations. ``make bench-sizes`` builds the bench at 4 and 5 and runs it on those cases in about 50 s. ``make cases`` regenerates ``tests/cases`` from the model, with the cases of 4 and 5 in ``tests/cases/size4`` and ``size5``.
+``make ci`` runs the reference model's own test, the partition's flow through global placement with its stage gate and floorplan check, the partition's early timing views, ``signoff run --only lock,design,bench,coverage`` at both levels, the bench at ``CORRELATORS`` = 4 and 5 (``make bench-sizes``), the mutants, ``signoff run --early`` on the placed partition and the synthesized top, the project's own delay cell, divider, four-state reset and partition scan simulations, and the antenna check on its test layout. ``make bench-sizes`` builds the bench at 4 and 5 and runs it on those cases in about 50 s. ``make cases`` regenerates ``tests/cases`` from the model, with the cases of 4 and 5 in ``tests/cases/size4`` and ``size5``.
 
-``make signoff`` rebuilds both levels from a clean checkout to GDS: the partition, its engineering-change stage (``make flow-track-eco``, setup paths found on its own extraction with sign-off's constraints and derates, which replaces the routed database when it changes anything), its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage (``make flow-top-eco``, variant ``eco``), the top's sign-off run, the rest of the hand-off views, the flattened GDS (``make flat-gds``, every level in one cell), then the project's own checks. ``make handoff-views`` and ``make handoff`` write the hand-off views into ``build/handoff``: the partition's abstract, Liberty at three corners and netlist, the top's netlist, DEF, SPEF at slow and fast and the effective constraints of both modes. The abstract, Liberty and constraints are committed in ``handoff/``.
+``make signoff`` rebuilds both levels from a clean checkout to GDS: the partition, its engineering-change stage (``make flow-track-eco``, setup paths found on its own extraction with sign-off's constraints and derates, which replaces the routed database when it changes anything), its full sign-off run, its routed views (one corner a session, on the sign-off run's parasitics) and their hand-off copies, the top, the top's engineering-change stage (``make flow-top-eco``, variant ``eco``), the top's sign-off run, the rest of the hand-off views, the flattened GDS (``make flat-gds``, every level in one cell), then the project's own checks, the antenna check on the top's GDS last. ``make handoff-views`` and ``make handoff`` write the hand-off views into ``build/handoff``: the partition's abstract, Liberty at three corners and netlist, the top's netlist, DEF, SPEF at slow and fast and the effective constraints of both modes. The abstract, Liberty and constraints are committed in ``handoff/``.
 
 Testbench findings
 ~~~~~~~~~~~~~~~~~~

@@ -91,6 +91,33 @@ proc electrical_targets {} {
   return [lsort -unique $targets]
 }
 
+# partition inputs: the flow caps their slew at 0.6 ns because the partition's timing views take each input
+# at an ideal slew, and a detour of the router can undo it (net9467 to u_track3/scan_in[3], 4.6 mm routed for
+# 1.3 mm apart, read 1.76 ns at sign-off's slow corner, and flat setup lost 0.3 ns inside the partition, clean
+# run of b107804); test_mode is left out, since both modes hold it constant
+set edge_slew 0.6
+proc edge_targets {} {
+  set targets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "psync_track"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "test_mode"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew eq "INF"} {
+        error "eco: no slew at [get_full_name $pin]"
+      }
+      if {$slew * $::electrical_scale >= $::edge_slew} {
+        lappend targets $pin $slew
+      }
+    }
+  }
+  return $targets
+}
+
 # a point beside the pin, outside a macro's edge for a macro pin, from which legalisation finds a site
 proc beside_pin {pin} {
   set block [ord::get_db_block]
@@ -130,6 +157,7 @@ if {$step eq "find" || $step eq "check"} {
   extract
   set holds [hold_targets]
   set loads [electrical_targets]
+  set edges [edge_targets]
   report_worst_slack -min
   report_worst_slack -max
   set names {}
@@ -139,7 +167,11 @@ if {$step eq "find" || $step eq "check"} {
   foreach pin $loads {
     lappend names [get_full_name $pin]
   }
-  puts "eco: $step: [expr {[llength $holds] / 3}] hold targets, [llength $loads] electrical targets"
+  foreach {pin slew} $edges {
+    lappend names [format "%s slew %.3f ns" [get_full_name $pin] $slew]
+  }
+  puts "eco: $step: [expr {[llength $holds] / 3}] hold targets, [llength $loads] electrical targets,\
+    [expr {[llength $edges] / 2}] partition input targets"
   if {$step eq "check"} {
     if {[llength $names] == 0} {
       puts "eco: done"
@@ -153,6 +185,7 @@ if {$step eq "find" || $step eq "check"} {
   set stream [open $targets_file w]
   puts $stream [list set holds [lmap {pin hold setup} $holds {list [get_full_name $pin] $hold $setup}]]
   puts $stream [list set loads [lmap pin $loads {get_full_name $pin}]]
+  puts $stream [list set edges [lmap {pin slew} $edges {get_full_name $pin}]]
   close $stream
   if {$step eq "check"} {
     exit 3
@@ -161,7 +194,7 @@ if {$step eq "find" || $step eq "check"} {
 }
 
 source $targets_file
-if {[llength $holds] == 0 && [llength $loads] == 0} {
+if {[llength $holds] == 0 && [llength $loads] == 0 && [llength $edges] == 0} {
   file copy -force $::env(RESULTS_DIR)/6_0_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   puts "eco: no change"
@@ -213,6 +246,16 @@ foreach name $loads {
   insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location [beside_pin $pin] \
     -buffer_name eco_load_$index -net_name eco_load_net_$index
   puts "eco: sg13g2_buf_4 eco_load_$index after $name"
+  incr index
+}
+
+# partition inputs: a buffer beside the pin takes the long wire
+foreach name $edges {
+  set pin [pin_named $name]
+  lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location [beside_pin $pin] \
+    -buffer_name eco_edge_$index -net_name eco_edge_net_$index
+  puts "eco: sg13g2_buf_4 eco_edge_$index before $name"
   incr index
 }
 
