@@ -3,7 +3,7 @@ sorgue-psync integration notes
 
 ``psync`` is a hard block of 2,599.20 um by 2,959.74 um on IHP SG13G2. It sits between the RF front end on its west edge and the transmit modulator on its east edge, and it is reached from the control processor through its north edge. The block takes ``clk_core`` at 132.99 MHz from the chip's PLL and divides it into ``clk_smp`` and ``clk_loop`` itself. The front-end and modulator dividers must follow the same phase rule from the same ``div_sync``. These notes give what the chip must provide at the block's boundary. The function, the registers and the handshakes are specified in the specification and in the interface specification.
 
-Release 1.5 signs the block off at three correlators, and every layout figure below names the run that produced it; figures named from the clean run of ``9fe9620`` are of release 1.2, whose RTL preceded the mends of release 1.4. The derivative at five correlators is described in its own section near the end, and is not signed off.
+Release 1.6 signs the block off at three correlators, and every layout figure below names the run that produced it; figures named from the clean run of ``9fe9620`` are of release 1.2, whose RTL preceded the mends of release 1.4. The derivative at five correlators is described in its own section near the end, and is not signed off.
 
 Outline
 -------
@@ -185,9 +185,9 @@ Insertion is measured from the block's ``clk_core`` pin, with the 5% late derate
    * - skew between ``clk_core`` and divided-clock sinks on every crossing pair
      - 0.8 ns
 
-The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``), and to 2.88 ns on ``clk_loop`` (``TOP_LOOP_LATENCY``), whose tree extracts about 0.1 ns faster than estimated. The top's ``clk_smp`` tree extracts faster too; its sinks end 0.201 ns before the latest partition sink at slow in release 1.5, within the 0.8 ns allowed across the hierarchy. The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends. A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
+The top's tree script builds the mean of the top sinks to 2.8 ns at the slow corner (``TOP_CORE_LATENCY`` in ``flow/psync/config.mk``), and to 2.88 ns on ``clk_loop`` (``TOP_LOOP_LATENCY``), whose tree extracts about 0.1 ns faster than estimated. The top's ``clk_smp`` tree extracts faster too; its sinks end 0.299 ns before the latest partition sink at slow in release 1.6, within the 0.8 ns allowed across the hierarchy. The partitions' sinks of all three clocks are brought to end together at 2.8 ns, or later where the latest partition pin with its internal latency already ends. A neighbour's port registers should therefore be built near 2.8 ns at the slow corner.
 
-.. list-table:: Latest arrival from the ``clk_core`` pin (ns), register and SRAM clock pins, flat design, extracted parasitics, release 1.5 (clean ``make signoff`` of commit ``e285a5b``), ``make clock-report``
+.. list-table:: Latest arrival from the ``clk_core`` pin (ns), register and SRAM clock pins, flat design, extracted parasitics, release 1.6 (clean ``make signoff`` of commit ``b107804``, top's ECO stage of ``157f23c``), ``make clock-report``
    :header-rows: 1
 
    * - clock
@@ -196,20 +196,20 @@ The top's tree script builds the mean of the top sinks to 2.8 ns at the slow cor
      - partition sinks, slow
      - partition sinks, fast
    * - ``clk_core``
-     - 2.873
-     - 1.217
-     - 3.010
-     - 1.322
-   * - ``clk_smp``
-     - 2.826
+     - 2.842
      - 1.195
-     - 3.027
-     - 1.296
+     - 3.057
+     - 1.346
+   * - ``clk_smp``
+     - 2.769
+     - 1.182
+     - 3.068
+     - 1.298
    * - ``clk_loop``
-     - 2.833
-     - 1.213
-     - 3.019
-     - 1.333
+     - 2.902
+     - 1.240
+     - 3.054
+     - 1.336
    * - cap
      - 3.0
      - 3.0
@@ -418,17 +418,17 @@ The figures below come from the sign-off runs named, with the activity of the be
      - limit per rail
      - sign-off run
    * - ``psync`` (whole block)
-     - 185.7 mW
+     - 185.8 mW
      - 0.306%
      - 0.272%
      - 1.0%
-     - release 1.5 (clean ``make signoff`` of ``e285a5b``)
+     - release 1.6 (clean ``make signoff`` of ``b107804``, top's ECO stage of ``157f23c``)
    * - ``psync_track`` (each of four)
-     - 45.0 mW
-     - 0.089%
+     - 44.9 mW
+     - 0.0895%
      - 0.086%
      - 2.0%
-     - release 1.5 (clean ``make signoff`` of ``e285a5b``)
+     - release 1.6 (clean ``make signoff`` of ``b107804``)
 
 The two levels add to 0.395% on ``VDD`` and 0.358% on ``VSS``, against 3% per rail.
 
@@ -600,7 +600,8 @@ Its hand-off files are in ``handoff/c5``: the partition's abstract and timing vi
 Known limitations
 -----------------
 
-- Both sign-off runs of release 1.5 end ``SIGNOFF PASS``, and every one of the project's own checks passes. Flat setup at slow has +0.150 ns inside the partitions (a slave's ``code_rate`` to its code generator) and +0.576 ns across their edges; flat hold at fast +0.045 ns.
+- Both sign-off runs of release 1.6 end ``SIGNOFF PASS``, and every one of the project's own checks passes but the top's hold-buffer count, which finds 863 hold cells against 832 in the flow logs (``hold_buffers`` in ``signoff/pending``); the hold share is 6.13%. Flat setup at slow has +0.123 ns inside the partitions (``after_first`` to a slave's ``carrier_rate``) and +0.514 ns across their edges; flat hold at fast +0.045 ns.
+- Sign-off's antenna check sees of the partition and the SRAMs only their abstracts, which state no antenna figures. Every input pin of a partition or SRAM, and every top gate that a partition output drives, has an antenna diode beside it, and ``make antenna`` checks the top's GDS with the macros' own metal and gates (``antenna_gds`` in ``signoff/pending``, a ``tool:`` row). The block's own input ports have no diode inside the block, so chip-level wires to them should be judged on a GDS that includes the block's, as ``make antenna`` does at the top.
 - The engineering-change stage (``make flow-top-eco``) takes its targets from its own extraction of the routed top, repairs them in up to three rounds and stops when one remains after the third. That extraction is nominal, so a pin counts as a target once its load or slew times 1.15 reaches its limit.
 - The partition has 38,675 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
 - The block is signed off at ``CORRELATORS`` = 3. At 4 the testbench passes four short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists. At 5 the derivative is built and signed off as its own levels, and misses skew across the hierarchy and flat timing at slow (section *Derivative at five correlators*).

@@ -385,17 +385,17 @@ The static drop is fed at the TopMetal2 strap ends and the partitions' pin cross
 Flat timing margins
 ~~~~~~~~~~~~~~~~~~~
 
-In release 1.5 (clean ``make signoff`` of ``e285a5b``) flat setup at slow is +0.150 ns, inside the partitions from a slave's ``code_rate[1]`` to its ``g2[0]``, and +0.576 ns across the partition edges; flat hold at fast is +0.045 ns. The partition's timing views give each input's setup as one figure at an ideal input slew, which read 0.396 ns optimistic against the flattened design on the ``scan_in`` paths through the partition's delay cells, so the top's flow times those inputs 0.6 ns tighter than their budget and caps every slew at 0.6 ns (run record *Sign-off of the mended build*). The top brings ``clk_smp`` to the partition pins after ``clk_core`` (0.355 ns at slow at ``u_track0`` in the clean run of ``8c241b7``), so the partition's flow keeps 0.45 ns of setup margin on ``clk_smp`` to ``clk_core`` crossings (run record *Wipe-off residue over closed windows*). A partition change that moves these paths is checked flat again.
+In release 1.6 (clean ``make signoff`` of ``b107804``, with the top's ECO stage and checks run again from ``157f23c``) flat setup at slow is +0.123 ns, inside ``u_track1`` from ``after_first`` to a slave's ``carrier_rate[31]``, and +0.514 ns across the partition edges; flat hold at fast is +0.045 ns. The partition's timing views give each input's setup as one figure at an ideal input slew, which read 0.396 ns optimistic against the flattened design on the ``scan_in`` paths through the partition's delay cells, so the top's flow times those inputs 0.6 ns tighter than their budget and caps every slew at 0.6 ns (run record *Sign-off of the mended build*). The top brings ``clk_smp`` to the partition pins after ``clk_core`` (0.355 ns at slow at ``u_track0`` in the clean run of ``8c241b7``), so the partition's flow keeps 0.45 ns of setup margin on ``clk_smp`` to ``clk_core`` crossings (run record *Wipe-off residue over closed windows*). A partition change that moves these paths is checked flat again. A partition input's slew is as invisible to the top's timing: the router can undo the flow's 0.6 ns cap with a detour, so the top's engineering-change stage buffers any partition input that reaches it (section *Engineering-change stage*).
 
 Hold-buffer count
 ~~~~~~~~~~~~~~~~~
 
-``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. A top of ``b615106`` built on the partition of the clean run of ``00d421d`` failed it in the same way (907 named, 899 logged: global route's first hold pass ended between two printed rows of its table, 80 against 72). The top of the clean run of ``8c241b7`` failed it again (876 named, 874 logged). In the clean runs of ``2a66fcb``, ``9fe9620``, ``b615106`` and ``e285a5b`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, 530 and 530, 869 and 869 in the third, 395 and 395, 831 and 831 in the fourth, partition before top).
+``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. A top of ``b615106`` built on the partition of the clean run of ``00d421d`` failed it in the same way (907 named, 899 logged: global route's first hold pass ended between two printed rows of its table, 80 against 72). The top of the clean run of ``8c241b7`` failed it again (876 named, 874 logged), and so did the top of release 1.6 (clean run of ``b107804`` with the ECO of ``157f23c``: 863 named, 832 logged, where the global-route stage's database gained 121 ``hold<N>`` cells and its log's table, with three passes, shows 90); this miss stands in ``signoff/pending`` (``hold_buffers``). In the clean runs of ``2a66fcb``, ``9fe9620``, ``b615106`` and ``e285a5b`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, 530 and 530, 869 and 869 in the third, 395 and 395, 831 and 831 in the fourth, partition before top).
 
 Engineering-change stage
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. The factor rests on the two clean runs of the run record *make signoff from a clean checkout* only. The stage runs up to three rounds, and the rounds seen so far are listed in that record (Rounds of the ECO stage).
+The stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. At the top it also puts an ``sg13g2_buf_4`` beside each partition input (``test_mode`` aside, constant in both modes) whose slew, times that factor, reaches the flow's cap of 0.6 ns, since the partition's timing views take each input at an ideal slew: in the clean run of ``b107804`` a detour of 4.6 mm left ``u_track3/scan_in[3]`` at 1.76 ns, and flat setup missed by 0.305 ns inside the partition while both levels signed off (run record *Antennas across macro edges*). Each stage adds antenna diodes for the cells it inserts (section *Antenna protection*). The factor rests on the two clean runs of the run record *make signoff from a clean checkout* only. The stage runs up to three rounds, and the rounds seen so far are listed in that record (Rounds of the ECO stage).
 
 Test and sign-off targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -558,5 +558,38 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - DRC and LVS clean
      - 11,583 synthesized
      - 212,221 um2 cells
+   * - flow steps to the top's ECO stage, clean checkout (run record *Antennas across macro edges*)
+     - ``afa6742``
+     - ``psync``
+     - routed top with the databases of release 1.5; ``make antenna`` on its GDS fails (``wire9398``, 327 summed to Metal4 against 200)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``make signoff``, clean checkout, checkout moved to ``a44753e`` before the top's steps (release notes *Release 1.6*)
+     - ``b107804``
+     - ``psync_track``
+     - full sign-off run (PASS, 29 passed); 623 edge diodes; the ECO stage found nothing to change
+     - +0.419 ns
+     - 0
+     - +0.072 ns
+     - 0 at global route
+     - DRC and LVS clean
+     - 41,310 synthesized
+     - 771,467 um2 cells, start 53.76%
+   * - same run; flat setup failed (-0.305 ns, ``u_track3/scan_in[3]`` at a slew of 1.76 ns), then the top's ECO stage, sign-off and own checks again from ``157f23c``
+     - ``b107804``
+     - ``psync``
+     - full sign-off run (PASS, 32 passed); 1,673 edge diodes; own checks pass but ``hold-buffers`` (863 named, 832 in the logs); ``make antenna`` 0 faults
+     - +0.831 ns top (slow); flat +0.123 ns
+     - 0
+     - +0.124 ns top; flat +0.045 ns (fast)
+     - 0 at global route
+     - DRC and LVS clean
+     - 11,583 synthesized
+     - 219,303 um2 cells
 
 The top's figures at global placement rest on the partition's early views, taken from its placed database, so they are estimates. The routed tops are timed on the routed partition's views, written one corner a session from sign-off's extracted parasitics. The SRAMs are timed by their kit Liberty at each corner.

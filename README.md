@@ -2,39 +2,38 @@
 
 sorgue-psync is the receive-and-sync block of a pseudolite master station on IHP SG13G2. It removes the master's own emission from the front end's 12-bit I/Q samples with a two-tap adaptive canceller, tracks the code and carrier of every slave pseudolite in four hardened tracking partitions, and sends a correction word for each slave to the transmit modulator after every code epoch. `clk_core` runs at 132.99 MHz, with `clk_smp` and `clk_loop` divided by 2 and 4 on the block.
 
-<img src="runs/images/psync_signoff_routed.png" width="300" alt="routed top level">
+<img src="runs/images/psync_antenna_routed.png" width="300" alt="routed top level">
 
-The routed top of release 1.5 (clean `make signoff` of `e285a5b`).
+The routed top of release 1.6 (clean `make signoff` of `b107804`, with the top's ECO stage of `157f23c`).
 
-## Release 1.5
+## Release 1.6
 
-The wipe-off's residue steps only on samples whose window is open, and on the other samples the target follows the NCO with the residue held, so `corr_carrier` stays within about 1 degree of the accumulated signal for every window pattern (specification, *Correlators* and *Combiner*; design review C14). Bench case `carrier_windows` checks this through windows of five samples in every other slot.
+Release 1.6 keeps the RTL of release 1.5 and protects every net across a macro's edge from antenna damage. The abstracts of the partition and the SRAMs state no antenna figures for their own metal and gates, so sign-off's antenna check cannot judge these nets. Each level now puts an antenna diode beside every input pin of every partition and SRAM and, at the top, beside every gate that a partition output drives, including the cells that repair and the ECO stages add (specification, *Antenna protection*). `make antenna` checks the top's GDS, partitions and SRAMs included, with the kit's antenna deck changed so that a diffusion protects a gate only from the first metal that joins it. It fails on the layout of release 1.5 (`wire9398` on `cfg_rdata[80]`, 327 summed to Metal4 against 200) and on its own test layout (`make antenna-test`, in CI). The top's ECO stage also buffers any partition input whose slew reaches the flow's 0.6 ns cap (run record *Antennas across macro edges*).
 
-To keep the partition within the outline fixed at RTL freeze, the two slaves of a correlator now share one pair of rate sums, which they load in different `clk_core` cycles, and the wipe-off forms both of its offsets in one 10-bit subtraction. The partition starts at 53.76% of its outline, against 54.12% in release 1.4. The ECO stages repair antennas in up to five rounds, and the partition's flow keeps 0.45 ns of setup margin on `clk_smp` to `clk_core` crossings (run record *Wipe-off residue over closed windows*).
-
-Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `e285a5b` with an empty build folder. The checkout was moved forward to `c8f3ceb` before the top's steps, to commit the partition views of this build for the top's `[[rebuilt]]` check; the commits between change no file that the flow reads. Both levels end `SIGNOFF PASS` (29 and 32 passed), every own check passes, and the run ends `signoff: 12 passed, 0 failed`, so the block is signed off. The partition's sign-off ran again on that build from `3fce95e`, after a comment change in two RTL files, and the release runs on that build (`signoff run ... --release`) end `SIGNOFF PASS` at both levels (30 and 33 passed).
+Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `b107804` with an empty build folder. The checkout was moved to `a44753e` before the top's steps, to commit the partition views of this build. In that run flat setup missed by 0.305 ns at slow, where a routing detour left `u_track3/scan_in[3]` at a slew of 1.76 ns. The top's ECO stage, its sign-off and the own checks then ran again on that build from `157f23c`. Both levels end `SIGNOFF PASS` (29 and 32 passed), so the block is signed off. Every own check passes but `hold-buffers` at the top, which counts 863 hold cells against 832 in the flow logs. The hold share is 6.13%, within the 8% target, and the miss comes from the log undercount listed below. `make antenna` passes on the top's final GDS: 0 faults, and no ratio between 200 and 220. The release runs (`signoff run ... --release`) on that build end RELEASE_README.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS psync_track` (29 passed), `SIGNOFF PASS psync` (32 passed), `signoff: 12 passed, 0 failed` | sign-off |
-| setup, slow | at least 0 ns | partition +0.446 ns, top +0.921 ns, flat +0.150 ns (inside the partitions; +0.576 ns across their edges) | sign-off, `flat-timing` |
-| hold, fast | at least 0 ns | partition +0.071 ns, top +0.069 ns, flat +0.045 ns | sign-off, `flat-timing` |
-| insertion, slow (register and SRAM clock pins) | 3.0 ns top, 5.1 ns partition | 2.873 ns top, 3.027 ns partition (1.217 and 1.333 ns fast) | `clock-report` |
-| skew in a level, across the hierarchy, crossing pairs, slow | 0.6, 0.8, 0.8 ns | 0.213, 0.374, 0.208 ns with 19 SRAM clock pins among the sinks (0.140, 0.201, 0.137 ns fast) | `clock-report` |
-| hold buffers | under 8% of cell area | 0.80% partition (395 cells), 6.04% top (831 cells) | `hold-buffers` |
-| static drop, partition + top | 2.0% + 1.0%, 3% in all | `VDD` 0.089% + 0.306% = 0.395%, `VSS` 0.086% + 0.272% = 0.358% | sign-off |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS psync_track` (29 passed), `SIGNOFF PASS psync` (32 passed) | sign-off |
+| setup, slow | at least 0 ns | partition +0.419 ns, top +0.831 ns, flat +0.123 ns (inside the partitions; +0.514 ns across their edges) | sign-off, `flat-timing` |
+| hold, fast | at least 0 ns | partition +0.072 ns, top +0.124 ns, flat +0.045 ns | sign-off, `flat-timing` |
+| insertion, slow (register and SRAM clock pins) | 3.0 ns top, 5.1 ns partition | 2.902 ns top, 3.068 ns partition (1.240 and 1.346 ns fast) | `clock-report` |
+| skew in a level, across the hierarchy, crossing pairs, slow | 0.6, 0.8, 0.8 ns | 0.211, 0.456, 0.309 ns with 19 SRAM clock pins among the sinks (0.126, 0.205, 0.174 ns fast) | `clock-report` |
+| hold buffers | under 8% of cell area | 0.80% partition (398 cells), 6.13% top (863 cells); **the top's count check fails** (863 named, 832 in the logs) | `hold-buffers` |
+| static drop, partition + top | 2.0% + 1.0%, 3% in all | `VDD` 0.0895% + 0.306% = 0.395%, `VSS` 0.086% + 0.272% = 0.358% | sign-off |
 | DRC, LVS, antennas, routing | no marker | clean at both levels | sign-off |
-| partition utilization | 53% at start, within 1 point | 53.76% at floorplan, 60.66% routed; top aspect 1.139, channels 39.84 um | `utilization` |
+| antennas on the GDS, macros included | ratio 200 (up to 220 may stand) | 0 faults, none from 200 to 220, on the top's GDS (release 1.5's layout: 2 faults, 327) | `antenna` |
+| partition utilization | 53% at start, within 1 point | 53.76% at floorplan, 60.88% routed; top aspect 1.139, channels 39.84 um | `utilization` |
 | delay cell model, divider, four-state reset, scan shift | as specified | pass on RTL and the routed netlists; 20 chains of 244 to 1,360 | own simulations |
 | slave update rate, correction latency | 100%, 14 `clk_loop` cycles | 100.00%, 11 cycles | bench run `workload` |
 | carrier through windows of 5 samples in every other slot | about 1 degree | within 0.60 degree of the accumulated prompt (model; the bench compares the RTL with it exactly) | bench run `carrier_windows` |
 | coverage, lines and branches | 90% | top 99.13% and 98.43%, partition 99.16% and 99.01% | sign-off |
 | mutants caught | none | top 29 of 30 and 18 of 20, partition 27 of 30 and 19 of 20 | sign-off |
-| power at the workload | none | 45.0 mW a partition, 185.7 mW the block | sign-off |
+| power at the workload | none | 44.9 mW a partition, 185.8 mW the block | sign-off |
 
 ## Earlier releases
 
-Release 1.4 (release notes *Release 1.4*) mended five defects of release 1.2: the wipe-off's table entry by error feedback, slaves returned to idle by `rst_smp_n` and a phase move, both divided domains reset by a phase move under `rst_core_n`, the delay cell's simulation model and the clock report's SRAM sinks. Release 1.2 (*Release 1.2*) was signed off at both levels with the RTL before those mends. Their figures are in their release notes and the run records.
+Release 1.5 (release notes *Release 1.5*) mended the wipe-off's residue over closed windows and was signed off at both levels; its layout, rebuilt from `afa6742` with the databases' release 1.5 checksums, fails `make antenna`. Release 1.4 (release notes *Release 1.4*) mended five defects of release 1.2: the wipe-off's table entry by error feedback, slaves returned to idle by `rst_smp_n` and a phase move, both divided domains reset by a phase move under `rst_core_n`, the delay cell's simulation model and the clock report's SRAM sinks. Release 1.2 (*Release 1.2*) was signed off at both levels with the RTL before those mends. Their figures are in their release notes and the run records.
 
 ## Derivative at five correlators (release 1.3, not signed off)
 
@@ -62,11 +61,15 @@ The misses in bold come from the longer clock reach of the larger die (run recor
 
 ## Closed and open
 
-Release 1.5 signs off at both levels, and every own check passes. Open, with figures from the release 1.5 run unless another is named:
+Release 1.6 signs off at both levels, and every own check passes but the top's hold-buffer count. Open, with figures from the release 1.6 build unless another is named:
 
+- Sign-off's antenna check does not see the partitions' and SRAMs' own metal and gates (`signoff/pending`, `antenna_gds`, a `tool:` row). `make antenna` stands in for it on the top's GDS, with a stricter copy of the kit's deck made at run time. It is the project's own check, and it takes about half an hour.
+- The top's hold-buffer count check fails: 863 hold cells named against 832 in the flow logs (`signoff/pending`, `hold_buffers`). `repair_timing` prints its hold table every tenth iteration and reports only its last pass, and at global route three passes added 121 cells where the printed rows show 90.
+- The top's ECO stage buffers partition inputs on its own nominal extraction times 1.15, like its other targets; in this build it buffered three pins in one round.
+- The edge diodes sit beside pins and gates within a reach of 30 and 12 um; a diode that legalisation moves farther gets a second one in the next call.
 - Review findings C2 (a restarted slave's first `corr_freq` spans the epochs it missed) and C6 (a window closed for a whole code period drives the carrier loop) are described, not changed.
 - The partition has 38,675 logic cells against the plan's 17,000, so the die is 2,599 x 2,960 um against 2,120 x 2,460 um (`signoff/pending`, `cell_count`).
-- The partition timing views give each input's setup as one figure at an ideal input slew, which read 0.396 ns optimistic on the `scan_in` paths in release 1.4; the top's flow times those inputs 0.6 ns tighter to cover it. Flat setup across the partition edges is +0.576 ns, and inside the partitions +0.150 ns.
+- The partition timing views give each input's setup as one figure at an ideal input slew, which read 0.396 ns optimistic on the `scan_in` paths in release 1.4; the top's flow times those inputs 0.6 ns tighter to cover it, and its ECO stage keeps their slew under 0.6 ns. Flat setup across the partition edges is +0.514 ns, and inside the partitions +0.123 ns.
 - The partition's flow keeps 0.45 ns of setup margin on `clk_smp` to `clk_core` crossings, where the flattened design lost about 0.6 ns against the partition alone in the build of `8c241b7`; the margin is not derived from the top's clock arrivals.
 - The pair select of the rate sums is argued and simulated, not proved: in `func` mode it selects the served slave whenever a sample is valid (scratch Verilator runs with no mismatch, run record *Wipe-off residue over closed windows*). In test mode an even slave that loads takes the odd slave's offsets until the start-up sequence.
 - The carrier through short windows differs from the exactly wiped prompt by up to about a degree when noise and another slave share the windows (1.14 degrees at `SLOT_LENGTH` 11 in one model run), from the alternating entries, not from their mean.
@@ -74,8 +77,7 @@ Release 1.5 signs off at both levels, and every own check passes. Open, with fig
 - Derivative at 5 (`signoff/pending`), whose layout is of the RTL before the mends of release 1.4: skew across the hierarchy 1.318 ns and on a crossing pair 0.892 ns at slow (`clock_report_c5`), flat setup -0.469 ns at slow and hold -0.016 ns at fast (`flat_timing_c5`), the partition's hold-buffer count 560 against 549 logged (`hold_buffers_c5`), and `size` at both levels, which needs a planned cell count that the locked limits do not give. Two flow attempts at the clock reach, and two at the trunk and the partition tree, did not close it (run record *Clock plan at five correlators*). Its sign-off levels leave out `carrier_windows`, which `make bench-sizes` runs at 5, because the sign-off command takes at most 12 bench runs a level.
 - The partition's sign-off keeps `sg13g2_buf_4` on its clock pins, and its insertion alone includes that cell.
 - Mutants survive that no port shows (partition 27 of 30 and 19 of 20 caught).
-- The ECO stage's third round has not been seen to run. Its targets come from its nominal extraction times 1.15, a factor resting on two clean runs. In this build the partition's stage changed nothing, and the top's repaired one load.
-- The hold-buffer check can undercount from the flow logs: the top of the clean run of `8c241b7` had 876 hold cells named and 874 counted, where a hold pass ended between two printed rows of its table.
+- The ECO stage's third round has not been seen to run. Its targets come from its nominal extraction times 1.15, a factor resting on two clean runs. In this build the partition's stage changed nothing, and the top's gave three hold targets a delay cell and buffered three partition inputs.
 - The faults of the scan, floorplan, stage gate and clock-report checks are not sign-off `[[fault]]` entries, and flat timing has no planted fault.
 - The divider RTL simulation stubs the partitions, and the four-state one runs on Yosys's elaboration, since Icarus cannot read the partition RTL. `clock-report` insertion includes the pin's input driver (0.23 to 0.26 ns, slow).
 - The flat checks need the top's sign-off `timing` folder. `[[rebuilt]]` does not compare the committed hand-off constraints.
@@ -90,12 +92,12 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts (`$FLOW
 
 - `make ci` runs the tests and ends `ci: N passed, N failed`. `.ci/run` installs what is missing and calls it.
 - `make signoff-c5` does the same for the derivative at five correlators (`make signoff CORRELATORS=5`), into `build/flow/c5`, `build/signoff/psync*_c5` and `build/checks_c5`.
-- `make signoff` builds both levels to GDS, runs the sign-off command on each, then the own checks, and ends `signoff: N passed, N failed` (1 h 26 min for `e285a5b` at `NUM_CORES=8 THREADS=8`, with the partition views committed during the run). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, outside CI only.
-- Own checks: `make flat-timing`, `clock-report`, `hold-buffers`, `utilization`, `delay-cell-sim`, `divider-sim`, `divider-sim-netlist`, `reset-sim`, `reset-sim-netlist`, `scan-sim`.
+- `make signoff` builds both levels to GDS, runs the sign-off command on each, then the own checks, and ends `signoff: N passed, N failed` (2 h 31 min to the own simulations for `b107804` at `NUM_CORES=8 THREADS=8` beside another flow run, with the partition views committed during the run, then about half an hour for `make antenna`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, outside CI only.
+- Own checks: `make flat-timing`, `clock-report`, `hold-buffers`, `utilization`, `delay-cell-sim`, `divider-sim`, `divider-sim-netlist`, `reset-sim`, `reset-sim-netlist`, `scan-sim`, `antenna` (and `antenna-test`, its test layout, in CI).
 - Other targets: `make flow-track-eco` (the partition's setup ECO stage, part of `make signoff`), `make bench`, `bench-c5`, `check-floorplan-early-c5`, `mutants`, `bench-sizes`, `cases`, `flow-track-gds`, `flow-top-gds`, `flow-top-eco`, `flat-gds`, `feed-points`, `handoff-views`, `handoff`. Results go to `build/flow/$(FLOW_RUN)`, `main` by default.
 
 The define `CORRELATORS` (`-DCORRELATORS=5`) builds the RTL at 4 or 5, and without it at 3 (24 slaves), the signed-off value set from the first synthesis count.
 
 ## Documents
 
-The documents in `doc/` are the *sorgue-psync specification* (with its Verification section), the *sorgue-psync interface*, the *Design review*, the *sorgue-psync integration notes* and the release notes, with the hand-off checksums in *Release 1.5*. The run records, listed in *Runs*, are in `runs/`.
+The documents in `doc/` are the *sorgue-psync specification* (with its Verification section), the *sorgue-psync interface*, the *Design review*, the *sorgue-psync integration notes* and the release notes, with the hand-off checksums in *Release 1.6*. The run records, listed in *Runs*, are in `runs/`.
