@@ -36,10 +36,10 @@ Runs
      - ``SIGNOFF PASS psync`` (32 passed); every own check passes but the top's hold-buffer count; ``make antenna`` passes (0 faults, none from 200 to 220)
    * - partition release
      - ``signoff run signoff/psync_track.toml --release -D run=main`` on that build from ``c1c2783``
-     - TRACK_RELEASE
+     - ``SIGNOFF PASS psync_track``, 30 passed
    * - top release
      - ``signoff run signoff/psync.toml --release -D run=main`` on that build from ``c1c2783``
-     - TOP_RELEASE
+     - ``SIGNOFF PASS psync``, 33 passed
 
 The runs are recorded in the run record *Antennas across macro edges*, and their figures in ``runs/signoff.csv``. The commits after ``157f23c`` change the recorded figures, the hand-off constraints, the pending list and documents.
 

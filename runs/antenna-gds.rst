@@ -90,6 +90,10 @@ The top's sign-off and own checks then ran again from ``157f23c`` on that build:
    * - ``clock-report``, ``utilization``, own simulations
      - pass
    * - ``antenna`` on the top's ``eco/6_final.gds``
-     - ``antenna: PASS 0 faults, 0 metal ratios from 200 to 220``, 1,809 s
+     - ``antenna: PASS 0 faults, 0 metal ratios from 200 to 220`` as the chain's ``make antenna`` step (1,870 s, 4 threads), and the same from ``checks/antenna.sh`` run beside it with 2 threads (1,809 s)
+
+The steps of this second pass (``flow-top-eco`` to ``antenna``, run by ``scripts/ci_steps.sh``) ended ``6 passed, 1 failed``, the failure being ``own-physical`` for its hold-buffer count. Step times: partition to GDS 2,191 s, partition ECO 58 s, partition sign-off 835 s, views 66 s, top to GDS 2,960 s, top ECO 762 s, top sign-off 972 s, flattened GDS 132 s, own physical checks 613 s, own simulations 305 s, ``make antenna`` 1,871 s, beside the build of ``afa6742`` and the hand runs of the antenna check.
+
+The release runs on that build from ``c1c2783`` (``signoff run ... --release -D run=main``) end ``SIGNOFF PASS psync_track`` (30 passed) and ``SIGNOFF PASS psync`` (33 passed).
 
 The strict check passed the partition's GDS of this build alone (0 faults, 871 s) and the top's ``base/6_final.gds`` before the ECO stage (0 faults, 1,694 s).

@@ -10,7 +10,7 @@ The routed top of release 1.6 (clean `make signoff` of `b107804`, with the top's
 
 Release 1.6 keeps the RTL of release 1.5 and protects every net across a macro's edge from antenna damage. The abstracts of the partition and the SRAMs state no antenna figures for their own metal and gates, so sign-off's antenna check cannot judge these nets. Each level now puts an antenna diode beside every input pin of every partition and SRAM and, at the top, beside every gate that a partition output drives, including the cells that repair and the ECO stages add (specification, *Antenna protection*). `make antenna` checks the top's GDS, partitions and SRAMs included, with the kit's antenna deck changed so that a diffusion protects a gate only from the first metal that joins it. It fails on the layout of release 1.5 (`wire9398` on `cfg_rdata[80]`, 327 summed to Metal4 against 200) and on its own test layout (`make antenna-test`, in CI). The top's ECO stage also buffers any partition input whose slew reaches the flow's 0.6 ns cap (run record *Antennas across macro edges*).
 
-Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `b107804` with an empty build folder. The checkout was moved to `a44753e` before the top's steps, to commit the partition views of this build. In that run flat setup missed by 0.305 ns at slow, where a routing detour left `u_track3/scan_in[3]` at a slew of 1.76 ns. The top's ECO stage, its sign-off and the own checks then ran again on that build from `157f23c`. Both levels end `SIGNOFF PASS` (29 and 32 passed), so the block is signed off. Every own check passes but `hold-buffers` at the top, which counts 863 hold cells against 832 in the flow logs. The hold share is 6.13%, within the 8% target, and the miss comes from the log undercount listed below. `make antenna` passes on the top's final GDS: 0 faults, and no ratio between 200 and 220. The release runs (`signoff run ... --release`) on that build end RELEASE_README.
+Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `b107804` with an empty build folder. The checkout was moved to `a44753e` before the top's steps, to commit the partition views of this build. In that run flat setup missed by 0.305 ns at slow, where a routing detour left `u_track3/scan_in[3]` at a slew of 1.76 ns. The top's ECO stage, its sign-off and the own checks then ran again on that build from `157f23c`. Both levels end `SIGNOFF PASS` (29 and 32 passed), so the block is signed off. Every own check passes but `hold-buffers` at the top, which counts 863 hold cells against 832 in the flow logs. The hold share is 6.13%, within the 8% target, and the miss comes from the log undercount listed below. `make antenna` passes on the top's final GDS: 0 faults, and no ratio between 200 and 220. The release runs (`signoff run ... --release`) on that build end `SIGNOFF PASS` at both levels (30 and 33 passed).
 
 | target | limit | measured | source |
 |---|---|---|---|
