@@ -395,7 +395,7 @@ Hold-buffer count
 Engineering-change stage
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. At the top it also puts an ``sg13g2_buf_4`` beside each partition input (``test_mode`` aside, constant in both modes) whose slew, times that factor, reaches the flow's cap of 0.6 ns, since the partition's timing views take each input at an ideal slew: in the clean run of ``b107804`` a detour of 4.6 mm left ``u_track3/scan_in[3]`` at 1.76 ns, and flat setup missed by 0.305 ns inside the partition while both levels signed off (run record *Antennas across macro edges*). Each stage adds antenna diodes for the cells it inserts (section *Antenna protection*). The factor rests on the two clean runs of the run record *make signoff from a clean checkout* only. The stage runs up to three rounds, and the rounds seen so far are listed in that record (Rounds of the ECO stage).
+The stage judges capacitance and slew on the flow's own nominal extraction, with a factor of 1.15 for sign-off's slow corner, which reads about 11% more capacitance. At the top it also puts an ``sg13g2_buf_4`` beside each partition input (``test_mode`` aside, constant in both modes) whose slew, times that factor, reaches the flow's cap of 0.6 ns, since the partition's timing views take each input at an ideal slew and a routing detour can undo the flow's cap unseen by either level's sign-off (run record *Antennas across macro edges*). Each stage adds antenna diodes for the cells it inserts (section *Antenna protection*). The factor rests on the two clean runs of the run record *make signoff from a clean checkout* only. The stage runs up to three rounds, and the rounds seen so far are listed in that record (Rounds of the ECO stage).
 
 Test and sign-off targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -91,10 +91,8 @@ proc electrical_targets {} {
   return [lsort -unique $targets]
 }
 
-# partition inputs: the flow caps their slew at 0.6 ns because the partition's timing views take each input
-# at an ideal slew, and a detour of the router can undo it (net9467 to u_track3/scan_in[3], 4.6 mm routed for
-# 1.3 mm apart, read 1.76 ns at sign-off's slow corner, and flat setup lost 0.3 ns inside the partition, clean
-# run of b107804); test_mode is left out, since both modes hold it constant
+# partition inputs: the partition's timing views take each input at an ideal slew, so a slew that reaches the
+# flow's 0.6 ns cap after a routing detour is buffered beside the pin; test_mode is constant in both modes
 set edge_slew 0.6
 proc edge_targets {} {
   set targets {}
