@@ -74,7 +74,7 @@ Plan review
      - The channel carries 128 north nets, and only 230 um of the partition edge faces open band.
      - low
      - 128 nets at about 75% of the channel's tracks, and the partition pins in the open 230 um.
-     - floorplan check in CI; the top's global route has no overflow, with Metal2 at 26% (``runs/route-top.rst``)
+     - floorplan check in CI; the top's global route has no overflow, with Metal2 at 26% (run record *Top to GDS, first sign-off run*)
 
 Second review
 -------------
@@ -135,12 +135,12 @@ Findings from the routed runs
      - ``CORRELATORS`` is accepted from 3 to 5, but at 5 the partition register blocks overlap, 320 records overflow the 256-word histories and the slave fields, and 40 slaves overflow the combiner ID.
      - medium
      - Every width, the register map and the history depth derive from ``CORRELATORS``. At 5 the partition histories are 2P 512x32 and the combiner's 1P 512x64. At 3 the logic is unchanged.
-     - bench at 3, and at 4 and 5 on four short cases each (``make bench-sizes``); the synthesized netlists at 3 compared (``runs/correlators-range.rst``)
+     - bench at 3, and at 4 and 5 on four short cases each (``make bench-sizes``); the synthesized netlists at 3 compared (run record *CORRELATORS over 3 to 5: the logic at 3 unchanged*)
    * - R15
      - After R13 the mean ``clk_core`` arrival that the clocks check holds port registers to still took in four clock-source flops: the divider counter ``phase`` and the ``window`` counter, at 0.51 ns (midway between early and late, slow corner), against ten balanced top sinks at 2.68 ns. The mean fell to 2.068 ns and ``sync_capture`` read 0.613 ns off it against 0.5 ns (top sign-off of run ``r7``, clocks check, slow corner). The check leaves out macros and clock dividers; it counts the ``phase`` flops, whose outputs reach the clock only through the muxes that carry the generated clocks. The sinks that this run's ``sta.tsv`` lists account for that mean.
      - high
      - ``window`` is clocked from the balanced ``clk_core`` tree. The counter reads it through ``window & ~test_mode``, since ``window`` runs on ``scan_clk`` in test mode. ``phase`` is then the only clock-source register. It stays at the trunk end, so that ``clk_smp`` and ``clk_loop`` leave ``psync_clkgen`` with ``clk_core``. The ``window`` to ``phase`` path runs from a late clock to an early one, like the ``sync_previous`` path, with about 4 ns of setup room at slow. The cycle behaviour is unchanged.
-     - ``make divider-sim`` on RTL, which the divider fault still fails; in the clean ``make signoff`` of commit ``829705d`` the top sign-off clocks check passes at every corner (``clk_core`` 0.305 ns at slow, 0.191 ns typical, 0.129 ns fast) and ``make divider-sim-netlist`` passes on the routed top (``runs/make-signoff.rst``)
+     - ``make divider-sim`` on RTL, which the divider fault still fails; in the clean ``make signoff`` of commit ``829705d`` the top sign-off clocks check passes at every corner (``clk_core`` 0.305 ns at slow, 0.191 ns typical, 0.129 ns fast) and ``make divider-sim-netlist`` passes on the routed top (run record *make signoff from a clean checkout*)
    * - R16
      - A ``rst_core_n`` release alone that meets a master epoch sample starts the slaves wrongly. The capture's ``toggle_core`` was cleared by ``rst_core_n`` while its ``clk_smp`` twin ran on, so the first ``clk_core`` cycle after the release served the wrong half of the slaves, and an odd slave could step twice on one sample while an even one missed the epoch. A slave whose start sample fell on the first edge after the release also took it with its code registers at their reset values, because the start states load only on an edge at which the slave is idle.
      - medium
@@ -149,7 +149,7 @@ Findings from the routed runs
    * - R17
      - The partition's constraints drive every input with an ``sg13g2_buf_4``, the specification's port driver. On the ``clk_core`` pin, whose net carries the first buffers of a 3,400-sink tree, that cell took about 0.28 ns at slow, while the top drives the pin from an ``sg13g2_buf_16`` beside it. The partition's flow balanced ``clk_smp`` and ``clk_loop`` to that longer ``clk_core``, so in the flattened design the divided trees ended late: ``msample[13]`` (``clk_smp``) to a slave's ``code_rate[28]`` (``clk_core``) read -0.394 ns at slow where the partition alone read +0.034 ns, and ``clk_smp`` skew across the hierarchy read 0.825 ns (clean ``make signoff`` of ``2a66fcb``). A short STA session on that routed partition with ``sg13g2_buf_16`` on the clock pins read the path at -0.37 ns.
      - high
-     - The flow's constraints give the partition's clock pins the top's ``sg13g2_buf_16``, and its clock crossings 0.2 ns more setup and 0.1 ns more hold uncertainty for the divided clocks' unshared path at the top; sign-off keeps the specification's driver. The SRAM data pins' delay cells count 0.3 ns of setup each instead of 0.5 ns, for the flat hold at the history SRAMs that the first run of the change showed (``runs/partition-clock-driver.rst``).
+     - The flow's constraints give the partition's clock pins the top's ``sg13g2_buf_16``, and its clock crossings 0.2 ns more setup and 0.1 ns more hold uncertainty for the divided clocks' unshared path at the top; sign-off keeps the specification's driver. The SRAM data pins' delay cells count 0.3 ns of setup each instead of 0.5 ns, for the flat hold at the history SRAMs that the first run of the change showed (run record *Partition clock pins: the flow's driver and the flat misses*).
      - clean ``make signoff`` of ``9fe9620``: flat timing +0.064 ns setup at slow and +0.001 ns hold at fast; ``make clock-report`` 0.357 ns across the hierarchy at slow
 
 Derivative review
@@ -170,12 +170,12 @@ The plan for the derivative at five correlators (specification, *Derivative at f
      - The released top tree was built to 2.5 ns and its latest sink came out at 2.895 ns, 0.395 ns above its target. With top sinks near 2.2 to 2.6 ns, the 0.8 ns cap across the hierarchy holds partition sinks to about 3.0 ns, while the trunk 260 to 335 um longer and the partition tree's reach of 1,980 um add 0.17 to 0.34 ns, so the skew across the hierarchy reads 0.97 to 1.14 ns. The 5.1 ns partition cap never binds.
      - high
      - The released targets stay (top sinks at 2.5 ns and partition sinks at 2.8 ns within 0.2 ns, slow). The reach is paid for in the trunk (0.25 ns over about 1,750 um on TopMetal1 with sized drivers) and in the partition (1.7 ns). The trunk is confirmed at both corners on a trial placement before the outlines are fixed, and partition sinks are judged against the earliest top sink plus 0.8 ns.
-     - not closed. ``make clock-report CORRELATORS=5`` on the clean build of ``b6e05fc``: 2.819 ns top and 3.932 ns partition sinks at slow, within the caps, but 1.318 ns across the hierarchy and 0.892 ns on a crossing pair; every figure passes at fast (0.639 ns across the hierarchy). The trunk read 0.735 ns at slow on the trial placement against the 0.25 ns budget, and four flow attempts did not bring it down (``runs/clock-plan-c5.rst``); the plan's TopMetal1 trunk is not built yet
+     - not closed. ``make clock-report CORRELATORS=5`` on the clean build of ``b6e05fc``: 2.819 ns top and 3.932 ns partition sinks at slow, within the caps, but 1.318 ns across the hierarchy and 0.892 ns on a crossing pair; every figure passes at fast (0.639 ns across the hierarchy). The trunk read 0.735 ns at slow on the trial placement against the 0.25 ns budget, and four flow attempts did not bring it down (run record *Clock plan at five correlators*); the plan's TopMetal1 trunk is not built yet
    * - D2
      - The area increment of the plan (+99,000 um2 for +9,400 cells, 10.5 um2 a cell) is below the released average of 16.7 um2 a cell, at which the partition is about 960,000 um2 and 1,543 um square and the die about 3,146 x 3,630 um.
      - low
      - Both estimates are carried, the outline is fixed from the first synthesis at five correlators, and the clock budget is sized for the larger one.
-     - first synthesis at five correlators (``runs/first-count-c5.rst``): 59,717 cells of 1,011,842 um2, above both estimates; partition 1,583.52 x 1,595.16 um and die 3,227.04 x 3,738.42 um (aspect 1.16)
+     - first synthesis at five correlators (run record *First synthesis count at five correlators and the derivative's outlines*): 59,717 cells of 1,011,842 um2, above both estimates; partition 1,583.52 x 1,595.16 um and die 3,227.04 x 3,738.42 um (aspect 1.16)
    * - D3
      - ``res_window`` is ``2*CORRELATORS`` bits wide, so each partition gains four pins and the hub drives 40 window nets in place of 24, and the partition's pin script and abstract change.
      - low

@@ -3,7 +3,7 @@ sorgue-psync integration notes
 
 ``psync`` is a hard block of 2,599.20 um by 2,959.74 um on IHP SG13G2. It sits between the RF front end on its west edge and the transmit modulator on its east edge, and it is reached from the control processor through its north edge. The block takes ``clk_core`` at 132.99 MHz from the chip's PLL and divides it into ``clk_smp`` and ``clk_loop`` itself. The front-end and modulator dividers must follow the same phase rule from the same ``div_sync``. These notes give what the chip must provide at the block's boundary. The function, the registers and the handshakes are specified in the specification and in the interface specification.
 
-Release 1.6 signs the block off at three correlators, and every layout figure below names the run that produced it; figures named from the clean run of ``9fe9620`` are of release 1.2, whose RTL preceded the mends of release 1.4. The derivative at five correlators is described in its own section near the end, and is not signed off.
+Release 1.6 is built at three correlators and is not signed off (*Known limitations*). Every layout figure below names the run that produced it; figures named from the clean run of ``9fe9620`` are of release 1.2, whose RTL preceded the mends of release 1.4. The derivative at five correlators is described in its own section near the end, and is not signed off.
 
 Outline
 -------
@@ -600,12 +600,12 @@ Its hand-off files are in ``handoff/c5``: the partition's abstract and timing vi
 Known limitations
 -----------------
 
-- Both sign-off runs of release 1.6 end ``SIGNOFF PASS``, and every one of the project's own checks passes but the top's hold-buffer count, which finds 863 hold cells against 832 in the flow logs (``hold_buffers`` in ``signoff/pending``); the hold share is 6.13%. Flat setup at slow has +0.123 ns inside the partitions (``after_first`` to a slave's ``carrier_rate``) and +0.514 ns across their edges; flat hold at fast +0.045 ns.
+- Both sign-off runs of release 1.6 end ``SIGNOFF PASS``, but the block is not signed off, because the top's hold-buffer count check fails. Every other one of the project's own checks passes. The failing check finds 863 hold cells against 832 in the flow logs (``hold_buffers`` in ``signoff/pending``); the hold share is 6.13%. Flat setup at slow has +0.123 ns inside the partitions (``after_first`` to a slave's ``carrier_rate``) and +0.514 ns across their edges; flat hold at fast +0.045 ns.
 - Sign-off's antenna check sees of the partition and the SRAMs only their abstracts, which state no antenna figures. Every input pin of a partition or SRAM, and every top gate that a partition output drives, has an antenna diode beside it, and ``make antenna`` checks the top's GDS with the macros' own metal and gates (``antenna_gds`` in ``signoff/pending``, a ``tool:`` row). The block's own input ports have no diode inside the block, so chip-level wires to them should be judged on a GDS that includes the block's, as ``make antenna`` does at the top.
 - The engineering-change stage (``make flow-top-eco``) takes its targets from its own extraction of the routed top, repairs them in up to three rounds and stops when one remains after the third. That extraction is nominal, so a pin counts as a target once its load or slew times 1.15 reaches its limit.
 - The partition has 38,675 logic cells against the plan's 17,000, so the die is 2,599 um by 2,960 um against the plan's 2,120 um by 2,460 um (``cell_count`` in ``signoff/pending``).
-- The block is signed off at ``CORRELATORS`` = 3. At 4 the testbench passes four short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists. At 5 the derivative is built and signed off as its own levels, and misses skew across the hierarchy and flat timing at slow (section *Derivative at five correlators*).
-- The partition's own sign-off times its clock pins with the specification's ``sg13g2_buf_4`` as driver, while the top drives them from an ``sg13g2_buf_16``; its flow uses the latter (``runs/partition-clock-driver.rst``). Insertion figures of the partition alone therefore include that cell's delay.
+- The released block is built at ``CORRELATORS`` = 3. At 4 the testbench passes four short cases in a plain Verilator build (``make bench-sizes``), and no synthesis or flow run exists. At 5 the derivative is built and run through sign-off as its own levels, and misses skew across the hierarchy and flat timing at slow (section *Derivative at five correlators*).
+- The partition's own sign-off times its clock pins with the specification's ``sg13g2_buf_4`` as driver, while the top drives them from an ``sg13g2_buf_16``; its flow uses the latter (run record *Partition clock pins: the flow's driver and the flat misses*). Insertion figures of the partition alone therefore include that cell's delay.
 - A register read of the combiner history waits up to three ``clk_loop`` cycles for each combiner take that meets it (interface specification, *Combiner history*).
 - The divider RTL simulation stubs the partitions, and the four-state RTL simulation runs on Yosys's elaboration, because Icarus cannot read the partition RTL.
 - Two registers (``res_valid`` in ``psync_broadcast``, ``stage_epoch`` in ``psync_canceller``) survive as mutants because no port shows them, and partition mutants survive the partition's bench, among them ``toggle_core`` in ``track_capture`` (specification, *Verification*).

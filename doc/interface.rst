@@ -1,7 +1,7 @@
 sorgue-psync interface
 ======================
 
-This document specifies what is seen at the ports of ``psync`` and of its partition ``psync_track``, and every register. The function behind them is in the specification (doc/spec.rst).
+This document specifies what is seen at the ports of ``psync`` and of its partition ``psync_track``, and every register. The function behind them is in the sorgue-psync specification.
 
 Top ports
 ---------
@@ -93,7 +93,7 @@ others              unused
 Sizes by ``CORRELATORS``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every field and address below that depends on ``CORRELATORS`` (``psync_pkg``, 3 to 5) takes these values. The block is built and signed off at 3, and the tables give that value where one figure is shown.
+Every field and address below that depends on ``CORRELATORS`` (``psync_pkg``, 3 to 5) takes these values. The block is built at 3, and the tables give that value where one figure is shown.
 
 ====================================================  ==========================  ==========================  ==========================
 ``CORRELATORS``                                       3                           4                           5

@@ -25,7 +25,7 @@ Runs
      - ``make flat-gds`` on that build, after the clean run
      - 124,948,308 shapes in one cell
 
-The clean run is recorded in ``runs/make-signoff.rst``, and its figures in ``runs/signoff.csv``.
+The clean run is recorded in the run record *make signoff from a clean checkout*, and its figures in ``runs/signoff.csv``.
 
 Results
 -------
@@ -127,7 +127,7 @@ Open items
 Candidates after the release
 ----------------------------
 
-- Partition hold repair. Holding the SRAMs' port A inputs to their margin with delay cells at the pins, as the top does (``flow/psync/macro_pins.tcl``), in place of the extra hold uncertainty on the SRAM clock pins, would keep hold delay off the shared drivers and is the first candidate fix for flat timing. Partition run ``exp`` tried it: the partition alone then meets the failing path by +1.54 ns, with hold +0.029 ns (``runs/partition-sram-hold.rst``).
+- Partition hold repair. Holding the SRAMs' port A inputs to their margin with delay cells at the pins, as the top does (``flow/psync/macro_pins.tcl``), in place of the extra hold uncertainty on the SRAM clock pins, would keep hold delay off the shared drivers and is the first candidate fix for flat timing. Partition run ``exp`` tried it: the partition alone then meets the failing path by +1.54 ns, with hold +0.029 ns (run record *Partition SRAM hold margin at the pins*).
 - Area recovery in ``u_loop``. In the partition's routed database ``u_loop`` holds 200,408 um2 of the 761,828 um2 of standard cells (26.3%, 12,582 cells), ahead of each correlator (7.9%) and ``u_history`` (7.0%). It is the largest unit and the first place to look for area.
 - Top insertion. The latest top sink arrives 5 ps under the 3.0 ns cap, because the ``clk_loop`` target (``TOP_LOOP_LATENCY``, 2.95 ns) was raised to bring the skew across the hierarchy from 0.845 to 0.612 ns. A target near 2.88 ns would leave margin on both.
 - The tightest sign-off margins: top hold +0.039 ns at the combiner's lower SRAM (``u_combiner/entry_mref[15]`` to ``u_combiner/u_memory_low/u_sram``, fast), partition hold +0.043 ns inside correlator 0 (fast), partition setup +0.158 ns from ``u_history/pending[4]`` to the lower history SRAM (slow), and flat hold +0.020 ns (fast).

@@ -7,7 +7,7 @@ Changes from release 1.0
 ------------------------
 
 - Partition RTL (review finding R16). ``toggle_core`` in ``track_capture`` is cleared by ``rst_smp_n`` with ``toggle``, and an idle slave presents the chips of its start states, so a ``rst_core_n`` release alone that meets a master epoch starts every slave as the specification (Resets) states. Bench run ``track_core_release`` covers both.
-- Partition hold repair. SRAM data inputs get their 0.35 ns of hold margin by delay cells at the pins, as many as setup can spare, instead of 0.25 ns of extra hold uncertainty on the SRAM clocks (``runs/partition-sram-hold.rst``). This closes the flat setup miss of release 1.0.
+- Partition hold repair. SRAM data inputs get their 0.35 ns of hold margin by delay cells at the pins, as many as setup can spare, instead of 0.25 ns of extra hold uncertainty on the SRAM clocks (run record *Partition SRAM hold margin at the pins*). This closes the flat setup miss of release 1.0.
 - Partition outline. The core keeps its RTL freeze size (1,254.24 x 1,262.52 um) when the cell area changes.
 - Partition clock trees. A clock buffer with more than 8 loads drives them through two new buffers.
 - Top. Band SRAM inputs get delay cells below 0.25 ns of estimated hold (was 0.15 ns), the ECO stage runs in up to three rounds, and the top's ``clk_loop`` sinks aim at 2.92 ns.
@@ -34,7 +34,7 @@ Runs
      - the same ``make signoff``, before the ECO stage's rounds
      - the same figures; the partition's and the top's routed databases before the ECO stage have the same checksums
 
-The clean runs are recorded in ``runs/make-signoff.rst``, and their figures in ``runs/signoff.csv``.
+The clean runs are recorded in the run record *make signoff from a clean checkout*, and their figures in ``runs/signoff.csv``.
 
 Results
 -------

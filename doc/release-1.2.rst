@@ -6,7 +6,7 @@ Release 1.2 is the sorgue-psync block at three correlators per partition. It is 
 Changes from release 1.1
 ------------------------
 
-The RTL is unchanged. Only the partition's flow changed, for review finding R17 (``runs/partition-clock-driver.rst``):
+The RTL is unchanged. Only the partition's flow changed, for review finding R17 (run record *Partition clock pins: the flow's driver and the flat misses*):
 
 - The flow's constraints give the partition's clock pins the top's driver, ``sg13g2_buf_16``, in place of the specification's ``sg13g2_buf_4``, which sign-off keeps. With ``sg13g2_buf_4`` on the heavy ``clk_core`` port net the flow had balanced the divided trees to an insertion 0.28 ns longer than the flattened design has. The partition's ``clk_smp`` balance now has 8 ``sg13g2_buf_8`` (was 11), and ``clk_loop`` has 1 (was 4).
 - The flow's constraints add 0.2 ns of setup uncertainty to crossings between the partition's clocks, and 0.1 ns of hold uncertainty from the divided clocks into ``clk_core``. These cover the unshared clock paths from the top's divider.
@@ -34,7 +34,7 @@ Runs
      - the same ``make signoff``, before the SRAM pin change
      - ``SIGNOFF PASS`` at both levels, ``signoff: 10 passed, 1 failed`` (flat hold at fast -0.012 ns at a history SRAM pin)
 
-The clean runs are recorded in ``runs/make-signoff.rst``, and their figures in ``runs/signoff.csv``.
+The clean runs are recorded in the run record *make signoff from a clean checkout*, and their figures in ``runs/signoff.csv``.
 
 Results
 -------

@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 adds the derivative at five correlators per partition (40 slaves) beside the released build at three, which is unchanged from release 1.2. The derivative is built from the same RTL with the define ``CORRELATORS=5``, into its own build folders, by ``make signoff-c5``, and is signed off as the levels ``psync_c5`` and ``psync_track_c5``. It is not signed off: both levels end ``SIGNOFF OPEN`` with ``size`` open, and three of the project's own checks miss at the slow corner.
+Release 1.3 adds the derivative at five correlators per partition (40 slaves) beside the released build at three, which is unchanged from release 1.2. The derivative is built from the same RTL with the define ``CORRELATORS=5``, into its own build folders, by ``make signoff-c5``, and goes through sign-off as the levels ``psync_c5`` and ``psync_track_c5``. It is not signed off: both levels end ``SIGNOFF OPEN`` with ``size`` open, and three of the project's own checks miss at the slow corner.
 
 Changes from release 1.2
 ------------------------

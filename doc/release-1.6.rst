@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-Release 1.6 is the RTL of release 1.5 with antenna diodes at every macro edge. Both levels end ``SIGNOFF PASS`` in one clean ``make signoff``, so the block is signed off. Every one of the project's own checks passes but the top's hold-buffer count, a miss of the log count that ``signoff/pending`` lists (``hold_buffers``). The derivative at five correlators (release 1.3) is not rebuilt here.
+Release 1.6 is the RTL of release 1.5 with antenna diodes at every macro edge. Both levels end ``SIGNOFF PASS`` in one clean ``make signoff``, but the block is not signed off, because the top's hold-buffer count check fails. Every other one of the project's own checks passes, and ``signoff/pending`` lists the miss (``hold_buffers``). The derivative at five correlators (release 1.3) is not rebuilt here.
 
 Changes from release 1.5
 ------------------------

@@ -3,7 +3,7 @@ sorgue-psync specification
 
 sorgue-psync is the receive-and-sync block of a pseudolite master station, one block per chip. It takes 12-bit I/Q samples from the RF front end, removes the master's own emission with a replica from the transmit modulator, and tracks the code and carrier of every slave pseudolite in four identical tracking partitions. After each slave's code epoch it sends a correction word (slave ID, code phase, carrier phase and frequency corrections) to the modulator, which broadcasts it in the next TDMA slot. The block is built on IHP SG13G2 with OpenROAD-flow-scripts.
 
-Ports, registers and handshakes are specified in the interface specification (doc/interface.rst). This document gives the function, the clocking, the resets and the physical plan.
+Ports, registers and handshakes are specified in the interface specification. This document gives the function, the clocking, the resets and the physical plan.
 
 Levels and sizing
 -----------------
@@ -339,7 +339,7 @@ The abstracts of the partition and the SRAMs state no antenna figures for the me
 Verification
 ------------
 
-Each level is signed off by the ``signoff`` command, and a level is signed off only when its run ends ``SIGNOFF PASS``. The project's own checks and simulations cover what the command does not, and ``make signoff`` runs them after both sign-off runs.
+Each level is signed off by the ``signoff`` command, and a level is signed off only when its run ends ``SIGNOFF PASS``. The project's own checks and simulations cover what the command does not, and ``make signoff`` runs them after both sign-off runs. The block is signed off when one clean ``make signoff`` gives ``SIGNOFF PASS`` at both levels and every own check passes.
 
 Own checks
 ~~~~~~~~~~
@@ -390,7 +390,7 @@ In release 1.6 (clean ``make signoff`` of ``b107804``, with the top's ECO stage 
 Hold-buffer count
 ~~~~~~~~~~~~~~~~~
 
-``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted. In the clean run of ``3fe2498`` the check failed in this way at the top (653 named, 643 logged), where the global-route stage's database holds 28 new ``hold<N>`` cells and its log reports 18. A top of ``b615106`` built on the partition of the clean run of ``00d421d`` failed it in the same way (907 named, 899 logged: global route's first hold pass ended between two printed rows of its table, 80 against 72). The top of the clean run of ``8c241b7`` failed it again (876 named, 874 logged), and so did the top of release 1.6 (clean run of ``b107804`` with the ECO of ``157f23c``: 863 named, 832 logged, where the global-route stage's database gained 121 ``hold<N>`` cells and its log's table, with three passes, shows 90); this miss stands in ``signoff/pending`` (``hold_buffers``). In the clean runs of ``2a66fcb``, ``9fe9620``, ``b615106`` and ``e285a5b`` the counts agree (445 and 445, 808 and 808 in the first, 444 and 444, 830 and 830 in the second, 530 and 530, 869 and 869 in the third, 395 and 395, 831 and 831 in the fourth, partition before top).
+``make hold-buffers`` compares the cells named as hold buffers with the counts in the flow logs. ``repair_timing`` prints its hold table every tenth iteration and ``RSZ-0032`` reports only the last pass, so a pass whose last rows go unprinted is undercounted, and the check then fails while the hold share is met. The top of release 1.6 fails it in this way (clean run of ``b107804`` with the ECO of ``157f23c``): 863 named and 832 logged, where the global-route stage's database gained 121 ``hold<N>`` cells and its log's table, with three passes, shows 90. This miss stands in ``signoff/pending`` (``hold_buffers``). The runs table lists the earlier runs in which the counts failed or agreed.
 
 Engineering-change stage
 ~~~~~~~~~~~~~~~~~~~~~~~~

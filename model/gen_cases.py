@@ -20,7 +20,7 @@ FRAME = 10240
 # five master epochs per code period, so that a slave restarts soon after a reset
 SHORT = 2048
 
-# the derivative is signed off at this size on every case of the released bench and on its own cases, which add the
+# the derivative's sign-off runs every case of the released bench at this size, and its own cases, which add the
 # checks of the sizes that differ
 DERIVATIVE = 5
 

@@ -58,7 +58,7 @@ The plan gives 1.5 ns inside a partition. At 1.85 ns the partition's registers l
 Trial ``r5``: a stronger balance buffer
 ---------------------------------------
 
-The flat timing of top run ``r4`` (``runs/route-top.rst``) traced its fast-corner hold misses to the partition's ``clk_loop`` tree, which the partition's views put 0.40 ns above its ``clk_core`` tree at slow and 0.11 ns at fast. ``clock_balance.tcl`` pads each divided tree at its port with ``CLOCK_PAD_CELL`` (``sg13g2_buf_2``) until its mean insertion at slow is within 0.1 ns of ``clk_core``'s; the first such buffer drives the whole port net, and for ``clk_loop`` it added 0.355 ns at slow (run ``r4``'s tree step)::
+The flat timing of top run ``r4`` (run record *Top to GDS, first sign-off run*) traced its fast-corner hold misses to the partition's ``clk_loop`` tree, which the partition's views put 0.40 ns above its ``clk_core`` tree at slow and 0.11 ns at fast. ``clock_balance.tcl`` pads each divided tree at its port with ``CLOCK_PAD_CELL`` (``sg13g2_buf_2``) until its mean insertion at slow is within 0.1 ns of ``clk_core``'s; the first such buffer drives the whole port net, and for ``clk_loop`` it added 0.355 ns at slow (run ``r4``'s tree step)::
 
     clock balance: clk_loop 1.357 ns after 0 buffers
     clock balance: clk_loop 1.712 ns after 1 buffers

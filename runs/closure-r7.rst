@@ -1,7 +1,7 @@
 Partition run r7 and top run r7
 ===============================
 
-Run ``r7`` rebuilt both levels on the closure changes: the ``div_sync`` port register on the balanced ``clk_core`` tree (review finding R13), the partition's ``clk_loop`` balance buffer ``sg13g2_buf_8`` in place of ``sg13g2_buf_2``, Metal5 straps across the whole partition (``runs/power-grid.rst``), margins at the band SRAM pins after the top's global route, and an ECO stage that finds its own targets. The partition is ``flow-track-gds`` at 6 threads; the top is ``flow-top-gds`` and ``flow-top-eco`` at 7.
+Run ``r7`` rebuilt both levels on the closure changes: the ``div_sync`` port register on the balanced ``clk_core`` tree (review finding R13), the partition's ``clk_loop`` balance buffer ``sg13g2_buf_8`` in place of ``sg13g2_buf_2``, Metal5 straps across the whole partition (run record *Partition grid on Metal5 and TopMetal1, and the drop from feed points*), margins at the band SRAM pins after the top's global route, and an ECO stage that finds its own targets. The partition is ``flow-track-gds`` at 6 threads; the top is ``flow-top-gds`` and ``flow-top-eco`` at 7.
 
 Partition
 ---------

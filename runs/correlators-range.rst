@@ -1,7 +1,7 @@
 CORRELATORS over 3 to 5: the logic at 3 unchanged
 ==================================================
 
-Commit ``3572dd8`` derives every width, the partition register map and both history depths from ``CORRELATORS`` (sizes in doc/interface.rst, Sizes by ``CORRELATORS``). The 512-deep macros (2P 512x32, 1P 512x64) sit behind the new wrappers ``psync_sram_2p_512x32`` and ``psync_sram_1p_512x64``. They are chosen by generate on ``HISTORY_DEPTH`` and ``COMBINER_DEPTH`` only in a build that defines ``CORRELATORS``. A generate block is a scope of its own and would rename ``u_history/u_memory_low/u_sram`` and ``u_combiner/u_memory_low/u_sram``, which flow/psync_track/macros.tcl, flow/psync/macros.tcl, flow/psync/eco.tcl and scripts/check_floorplan.tcl name. So the default build (package value 3) keeps the 256-deep pairs outside any generate block. This run compares that build with commit ``0b5e8ca``.
+Commit ``3572dd8`` derives every width, the partition register map and both history depths from ``CORRELATORS`` (interface specification, *Sizes by* ``CORRELATORS``). The 512-deep macros (2P 512x32, 1P 512x64) sit behind the new wrappers ``psync_sram_2p_512x32`` and ``psync_sram_1p_512x64``. They are chosen by generate on ``HISTORY_DEPTH`` and ``COMBINER_DEPTH`` only in a build that defines ``CORRELATORS``. A generate block is a scope of its own and would rename ``u_history/u_memory_low/u_sram`` and ``u_combiner/u_memory_low/u_sram``, which flow/psync_track/macros.tcl, flow/psync/macros.tcl, flow/psync/eco.tcl and scripts/check_floorplan.tcl name. So the default build (package value 3) keeps the 256-deep pairs outside any generate block. This run compares that build with commit ``0b5e8ca``.
 
 Synthesis at 3
 --------------

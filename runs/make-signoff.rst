@@ -211,7 +211,7 @@ The ECO stage now runs in rounds (``ba321df``). On this build the new stage, run
 Commit ``3fe2498``
 ------------------
 
-``make signoff NUM_CORES=6 THREADS=8 SIGNOFF_FLAGS=--record`` ran from 06:21 to about 08:25 UTC on the first build with the partition's SRAM pin margin by delay cells (``runs/partition-sram-hold.rst``), the two ``rst_core_n`` release fixes (review finding R16) and ``TOP_LOOP_LATENCY`` at 2.88 ns. Both levels end ``SIGNOFF FAIL``, and the run decided four fixes.
+``make signoff NUM_CORES=6 THREADS=8 SIGNOFF_FLAGS=--record`` ran from 06:21 to about 08:25 UTC on the first build with the partition's SRAM pin margin by delay cells (run record *Partition SRAM hold margin at the pins*), the two ``rst_core_n`` release fixes (review finding R16) and ``TOP_LOOP_LATENCY`` at 2.88 ns. Both levels end ``SIGNOFF FAIL``, and the run decided four fixes.
 
 .. list-table::
    :header-rows: 1

@@ -97,6 +97,6 @@ The same ``make signoff`` in a fresh clone of branch ``sram-room`` (one commit o
      - 2.959 and 3.196 ns
      - 2.895 and 3.140 ns
 
-The views of this run were committed as ``9fe9620``, whose tree otherwise equals ``979b568``. Its clean run is in ``runs/make-signoff.rst``; the partition's and the top's routed databases before the ECO stage have the same checksums as this run's.
+The views of this run were committed as ``9fe9620``, whose tree otherwise equals ``979b568``. Its clean run is in the run record *make signoff from a clean checkout*; the partition's and the top's routed databases before the ECO stage have the same checksums as this run's.
 
 The routed partition of the clean run of ``9fe9620`` (``runs/images/psync_track_routed.png``, rendered from its GDS by ``scripts/layout_picture_gds.py``) has the floorplan of the earlier runs.

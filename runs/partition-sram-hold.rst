@@ -71,4 +71,4 @@ The routed partition of run ``exp`` (``runs/images/psync_track_exp_routed.png``,
 Merged form
 -----------
 
-Run ``exp`` signed off the lower SRAM's ``A_DIN[31]`` at +0.029 ns of hold at the fast corner. After the tree the hook had estimated 0.156 ns there and given the pin one delay cell, so routing took about 0.22 ns from the estimate. The merged hook therefore aims at 0.35 ns. In the first clean run with that margin (commit ``e9d693e``, stopped in partition detailed routing, since it was superseded) 13 ``A_DIN`` pins were left without a cell. Their setup estimate after the tree, 1.27 to 1.97 ns, was too short for all the cells that 0.35 ns asks for, and the hook skipped such a pin whole. It now gives a pin as many cells as its setup can spare at 0.5 ns a cell. A stage run from the placed partition of that clean run shows the 13 pins with one or two cells each and 193 delay cells in all (hold repair itself inserted 153 buffers). The figures after routing are those of the clean ``make signoff`` (``runs/make-signoff.rst``).
+Run ``exp`` signed off the lower SRAM's ``A_DIN[31]`` at +0.029 ns of hold at the fast corner. After the tree the hook had estimated 0.156 ns there and given the pin one delay cell, so routing took about 0.22 ns from the estimate. The merged hook therefore aims at 0.35 ns. In the first clean run with that margin (commit ``e9d693e``, stopped in partition detailed routing, since it was superseded) 13 ``A_DIN`` pins were left without a cell. Their setup estimate after the tree, 1.27 to 1.97 ns, was too short for all the cells that 0.35 ns asks for, and the hook skipped such a pin whole. It now gives a pin as many cells as its setup can spare at 0.5 ns a cell. A stage run from the placed partition of that clean run shows the 13 pins with one or two cells each and 193 delay cells in all (hold repair itself inserted 153 buffers). The figures after routing are those of the clean ``make signoff`` (run record *make signoff from a clean checkout*).

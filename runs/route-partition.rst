@@ -109,4 +109,4 @@ Its sign-off run (``-j 6``, recorded in ``runs/signoff.csv``) passed every check
      - 1.678
      - 1.501
 
-The views are written without a driving cell on the clock pins, while the partition's own clock balancing measures with the SDC's ``sg13g2_buf_4`` driver, whose delay into the large ``clk_core`` root is about 0.25 ns longer than into the divided roots' single pad buffers. Driven by the top's ``sg13g2_buf_16``, the partition's ``clk_loop`` tree is therefore 0.4 ns longer than its ``clk_core`` tree, and the top brings the pins in apart to make up for it (``runs/route-top.rst``).
+The views are written without a driving cell on the clock pins, while the partition's own clock balancing measures with the SDC's ``sg13g2_buf_4`` driver, whose delay into the large ``clk_core`` root is about 0.25 ns longer than into the divided roots' single pad buffers. Driven by the top's ``sg13g2_buf_16``, the partition's ``clk_loop`` tree is therefore 0.4 ns longer than its ``clk_core`` tree, and the top brings the pins in apart to make up for it (run record *Top to GDS, first sign-off run*).

@@ -169,7 +169,7 @@ Each row is one flow run. Up to global placement, slack figures are at the slow 
      - 0
      - +0.056 ns (fast)
      - 0
-     - 485 M5.b markers at the new Metal5 straps' edges (``runs/power-grid.rst``)
+     - 485 M5.b markers at the new Metal5 straps' edges (run record *Partition grid on Metal5 and TopMetal1, and the drop from feed points*)
      - 41,501 synthesized
      - 761,750 um2 cells
    * - ``r6``

@@ -10,7 +10,7 @@ The routed top of release 1.6 (clean `make signoff` of `b107804`, with the top's
 
 Release 1.6 keeps the RTL of release 1.5 and protects every net across a macro's edge from antenna damage. The abstracts of the partition and the SRAMs state no antenna figures for their own metal and gates, so sign-off's antenna check cannot judge these nets. Each level now puts an antenna diode beside every input pin of every partition and SRAM and, at the top, beside every gate that a partition output drives, including the cells that repair and the ECO stages add (specification, *Antenna protection*). `make antenna` checks the top's GDS, partitions and SRAMs included, with the kit's antenna deck changed so that a diffusion protects a gate only from the first metal that joins it. It fails on the layout of release 1.5 (`wire9398` on `cfg_rdata[80]`, 327 summed to Metal4 against 200) and on its own test layout (`make antenna-test`, in CI). The top's ECO stage also buffers any partition input whose slew reaches the flow's 0.6 ns cap (run record *Antennas across macro edges*).
 
-Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `b107804` with an empty build folder. The checkout was moved to `a44753e` before the top's steps, to commit the partition views of this build. In that run flat setup missed by 0.305 ns at slow, where a routing detour left `u_track3/scan_in[3]` at a slew of 1.76 ns. The top's ECO stage, its sign-off and the own checks then ran again on that build from `157f23c`. Both levels end `SIGNOFF PASS` (29 and 32 passed), so the block is signed off. Every own check passes but `hold-buffers` at the top, which counts 863 hold cells against 832 in the flow logs. The hold share is 6.13%, within the 8% target, and the miss comes from the log undercount listed below. `make antenna` passes on the top's final GDS: 0 faults, and no ratio between 200 and 220. The release runs (`signoff run ... --release`) on that build end `SIGNOFF PASS` at both levels (30 and 33 passed).
+Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of `b107804` with an empty build folder. The checkout was moved to `a44753e` before the top's steps, to commit the partition views of this build. The top's ECO stage, its sign-off and the own checks then ran again on that build from `157f23c`, whose ECO stage buffers the slow partition inputs. Both levels end `SIGNOFF PASS` (29 and 32 passed), but the block is not signed off, because the top's hold-buffer count check fails (*Closed and open*). `make antenna` passes on the top's final GDS: 0 faults, and no ratio between 200 and 220. The release runs (`signoff run ... --release`) on that build end `SIGNOFF PASS` at both levels (30 and 33 passed).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Every figure below is from one clean `make signoff NUM_CORES=8 THREADS=8 SIGNOFF
 
 ## Earlier releases
 
-Release 1.5 (release notes *Release 1.5*) mended the wipe-off's residue over closed windows and was signed off at both levels; its layout, rebuilt from `afa6742` with the databases' release 1.5 checksums, fails `make antenna`. Release 1.4 (release notes *Release 1.4*) mended five defects of release 1.2: the wipe-off's table entry by error feedback, slaves returned to idle by `rst_smp_n` and a phase move, both divided domains reset by a phase move under `rst_core_n`, the delay cell's simulation model and the clock report's SRAM sinks. Release 1.2 (*Release 1.2*) was signed off at both levels with the RTL before those mends. Their figures are in their release notes and the run records.
+Release 1.5 (release notes *Release 1.5*) mended the wipe-off's residue over closed windows and was signed off when it was released; its layout, rebuilt from `afa6742` with the databases' release 1.5 checksums, fails `make antenna`. Release 1.4 (release notes *Release 1.4*) mended five defects of release 1.2: the wipe-off's table entry by error feedback, slaves returned to idle by `rst_smp_n` and a phase move, both divided domains reset by a phase move under `rst_core_n`, the delay cell's simulation model and the clock report's SRAM sinks. Release 1.2 (*Release 1.2*) was signed off at both levels with the RTL before those mends. Their figures are in their release notes and the run records.
 
 ## Derivative at five correlators (release 1.3, not signed off)
 
@@ -61,10 +61,10 @@ The misses in bold come from the longer clock reach of the larger die (run recor
 
 ## Closed and open
 
-Release 1.6 signs off at both levels, and every own check passes but the top's hold-buffer count. Open, with figures from the release 1.6 build unless another is named:
+Release 1.6 ends `SIGNOFF PASS` at both levels and is not signed off. Every own check passes but the top's hold-buffer count. Open, with figures from the release 1.6 build unless another is named:
 
 - Sign-off's antenna check does not see the partitions' and SRAMs' own metal and gates (`signoff/pending`, `antenna_gds`, a `tool:` row). `make antenna` stands in for it on the top's GDS, with a stricter copy of the kit's deck made at run time. It is the project's own check, and it takes about half an hour.
-- The top's hold-buffer count check fails: 863 hold cells named against 832 in the flow logs (`signoff/pending`, `hold_buffers`). `repair_timing` prints its hold table every tenth iteration and reports only its last pass, and at global route three passes added 121 cells where the printed rows show 90.
+- The top's hold-buffer count check fails (counts in the table above, `signoff/pending`, `hold_buffers`). `repair_timing` prints its hold table every tenth iteration and reports only its last pass, and at global route three passes added 121 cells where the printed rows show 90.
 - The top's ECO stage buffers partition inputs on its own nominal extraction times 1.15, like its other targets; in this build it buffered three pins in one round.
 - The edge diodes sit beside pins and gates within a reach of 30 and 12 um; a diode that legalisation moves farther gets a second one in the next call.
 - Review findings C2 (a restarted slave's first `corr_freq` spans the epochs it missed) and C6 (a window closed for a whole code period drives the carrier loop) are described, not changed.
@@ -96,7 +96,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts (`$FLOW
 - Own checks: `make flat-timing`, `clock-report`, `hold-buffers`, `utilization`, `delay-cell-sim`, `divider-sim`, `divider-sim-netlist`, `reset-sim`, `reset-sim-netlist`, `scan-sim`, `antenna` (and `antenna-test`, its test layout, in CI).
 - Other targets: `make flow-track-eco` (the partition's setup ECO stage, part of `make signoff`), `make bench`, `bench-c5`, `check-floorplan-early-c5`, `mutants`, `bench-sizes`, `cases`, `flow-track-gds`, `flow-top-gds`, `flow-top-eco`, `flat-gds`, `feed-points`, `handoff-views`, `handoff`. Results go to `build/flow/$(FLOW_RUN)`, `main` by default.
 
-The define `CORRELATORS` (`-DCORRELATORS=5`) builds the RTL at 4 or 5, and without it at 3 (24 slaves), the signed-off value set from the first synthesis count.
+The define `CORRELATORS` (`-DCORRELATORS=5`) builds the RTL at 4 or 5, and without it at 3 (24 slaves), the released value, set from the first synthesis count.
 
 ## Documents
 
