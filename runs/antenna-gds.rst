@@ -97,3 +97,10 @@ The steps of this second pass (``flow-top-eco`` to ``antenna``, run by ``scripts
 The release runs on that build from ``c1c2783`` (``signoff run ... --release -D run=main``) end ``SIGNOFF PASS psync_track`` (30 passed) and ``SIGNOFF PASS psync`` (33 passed).
 
 The strict check passed the partition's GDS of this build alone (0 faults, 871 s) and the top's ``base/6_final.gds`` before the ECO stage (0 faults, 1,694 s).
+
+Sign-off's antenna check was run again, alone, on the top of this build with the same command version (``signoff run signoff/psync.toml --only antenna``, 27 s)::
+
+    PASS  antenna      1 of 1 items passed, 27 s
+            note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of psync_track
+
+The partition's abstract states no gate area on its pins, so the check still leaves the partition inputs out, and ``make antenna`` stays in its place.
